@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// moc_sram.sv: wrapper of the 128 x 64 slot and tag SRAM
+// ----------------------------------------------------------------------------
+
+module moc_sram (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram7_128x64 u_ram (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+endmodule
