@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# moc_bank_shift.sdc: way bank, scan shift mode
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift mode opens every clock gate and selects the scan input of every flop
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Drive, load and derates
+# ------------------------------------------------------------------
+
+# The clock port is left undriven because the top's tree drives it and
+# the bank's timing views must not count a port driver into every arc.
+set data_inputs [get_ports -filter "direction == input" {rst_n rd_* wr_* scan_*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The slot SRAM has a typical view only, so it carries 10% at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# ------------------------------------------------------------------
+# Ports on clk
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Read index and hold from the lookup
+set_input_delay {*}$outside -max 700 [get_ports rd_*]
+set_input_delay {*}$outside -min 0   [get_ports rd_*]
+
+# Line write from the centre channel
+set_input_delay {*}$outside -max 700 [get_ports wr_*]
+set_input_delay {*}$outside -min 0   [get_ports wr_*]
+
+# Core reset, synchronous here, from the top's synchronizer
+set_input_delay {*}$outside -max 700 [get_ports rst_n]
+set_input_delay {*}$outside -min 0   [get_ports rst_n]
+
+# Ops to the spine select
+set_output_delay {*}$outside -max 900 [get_ports op_*]
+set_output_delay {*}$outside -min 0   [get_ports op_*]
+
+# Scan chain ends
+set_input_delay  {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0    [get_ports scan_out*]
