@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl: die, SRAM columns and pins
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_lefs
+read_libraries slow
+read_verilog $results/synth.v
+link_design $design
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+
+# ============================================================================
+# Die
+# ============================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+set srams      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match $sram_pattern [$inst getName]]} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+
+set sram_master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+
+# The width follows from the columns, the height from the utilization
+set column_pitch [expr {$sram_width + $column_width}]
+set die_width    [expr {ceil($sram_columns * $column_pitch / $site_width) * $site_width}]
+set die_height   [expr {($cell_area + $macro_area) / $utilization / $die_width}]
+set die_height   [expr {ceil($die_height / $row_height) * $row_height}]
+set least_height [expr {$sram_rows * $sram_height + 2 * $halo_y + $row_height}]
+if {$die_height < $least_height} {
+  set die_height [expr {ceil($least_height / $row_height) * $row_height}]
+}
+
+puts [format "cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um" \
+  $cell_area $macro_area $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# ============================================================================
+# SRAM columns
+# ============================================================================
+
+# Each SRAM is mirrored so that its pin edge faces east into its own unpack
+# column, and the two rows are turned against each other so that their
+# address and control pins meet in the middle.
+foreach name $srams {
+  regexp {u_slot([0-9]+)} $name -> slot
+  set column [expr {$slot / $sram_rows}]
+  set row    [expr {$slot % $sram_rows}]
+  set x [expr {round($column * $column_pitch / $site_width) * $site_width}]
+  set y [expr {$row * $sram_height}]
+  place_macro -macro_name $name -location [list $x $y] \
+    -orientation [lindex $sram_orient $row] -exact
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Spreads pins evenly over a stretch of one edge, each on the nearest free
+# track of its layer; the layers take turns.
+proc place_pin_row {pins edge layers from to} {
+  global block tech dbu pin_length die_width die_height
+  set step [expr {($to - $from) / [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    set layer [$tech findLayer [lindex $layers [expr {$index % [llength $layers]}]]]
+    set grid  [$block findTrackGrid $layer]
+    set along [expr {$from + ($index + 0.5) * $step}]
+    if {$edge in {east west}} {
+      set tracks [$grid getGridY]
+    } else {
+      set tracks [$grid getGridX]
+    }
+    set track [expr {round($along * $dbu)}]
+    foreach candidate $tracks {
+      if {$candidate >= $track && ![info exists ::taken([$layer getName],$candidate)]} {
+        set track $candidate
+        break
+      }
+    }
+    set ::taken([$layer getName],$track) 1
+    set along [expr {double($track) / $dbu}]
+    set width [expr {double([$layer getWidth]) / $dbu}]
+    switch $edge {
+      east  { set location [list $die_width $along]; set size [list $pin_length $width] }
+      west  { set location [list 0 $along];          set size [list $pin_length $width] }
+      north { set location [list $along $die_height]; set size [list $width $pin_length] }
+      south { set location [list $along 0];           set size [list $width $pin_length] }
+    }
+    place_pin -pin_name $pin -layer [$layer getName] -location $location \
+      -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+proc bus {name from to} {
+  set bits {}
+  for {set bit $from} {$bit <= $to} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# North: the line of each slot above its own column, one scan chain end
+# pair beside it, and the read, write and clock controls in the middle
+set slot_width [expr {[llength [get_ports wr_line*]] / [llength $srams]}]
+set north {}
+for {set column 0} {$column < $sram_columns} {incr column} {
+  if {$column == $sram_columns / 2} {
+    lappend north clk rst_n rd_valid rd_hold {*}[bus rd_set 0 6] \
+      wr_valid {*}[bus wr_set 0 6] scan_en
+  }
+  for {set row 0} {$row < $sram_rows} {incr row} {
+    set slot [expr {$column * $sram_rows + $row}]
+    lappend north "scan_in\[$slot\]" "scan_out\[$slot\]"
+    lappend north {*}[bus wr_line [expr {$slot * $slot_width}] \
+      [expr {($slot + 1) * $slot_width - 1}]]
+  }
+}
+place_pin_row $north north $north_layers 0.5 [expr {$die_width - 0.5}]
+
+# East: ops of the south SRAM row low, of the north row high, each op
+# beside the row that it comes from
+set op_width [expr {[llength [get_ports op_data*]] / [llength $srams]}]
+set east {}
+for {set row 0} {$row < $sram_rows} {incr row} {
+  for {set column 0} {$column < $sram_columns} {incr column} {
+    set slot [expr {$column * $sram_rows + $row}]
+    lappend east {*}[bus op_data [expr {$slot * $op_width}] \
+      [expr {($slot + 1) * $op_width - 1}]]
+  }
+  if {$row == 0} {
+    lappend east op_valid
+  }
+}
+place_pin_row $east east $east_layers 0.3 [expr {$die_height - 0.3}]
+
+# Every port must have a place
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    puts "unplaced port [$bterm getName]"
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "$unplaced ports have no place"
+}
+
+save_stage floorplan

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: way bank layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+set site_name asap7sc7p5t
+set tap_cell  TAPCELL_ASAP7_75t_L
+set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Cells and SRAMs over the core
+set utilization    0.52
+
+# Unpack column beside the pin edge of each SRAM pair
+set column_width   19.0
+set sram_columns   4
+set sram_rows      2
+set sram_pattern   u_slot*/u_ram
+
+# Slot k sits in column k/2, in the south row when k is even
+set sram_orient    {MY R180}
+
+set east_layers    {M4 M6}
+set north_layers   {M5}
+set pin_length     0.3
+
+# ============================================================================
+# Taps and grid
+# ============================================================================
+
+set tap_distance   25
+set halo_x         1.08
+set halo_y         0.54
+
+set rail_width     0.018
+set rail_pitch     0.54
+set m5_width       0.12
+set m5_spacing     0.072
+set m5_pitch       5.4
+set m5_offset      0.3
+set m6_width       0.288
+set m6_spacing     0.096
+set m6_pitch       10.8
+set m6_offset      2.7
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains    8
+set scan_flop_map  {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# No chain may end on the first stage of a synchronizer
+set scan_no_end    {}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set place_density  0.60
+set layer_adjustment 0.25
+set setup_margin     0
