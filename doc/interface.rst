@@ -1,0 +1,445 @@
+=====================
+KUNZITE-MOC Interface
+=====================
+
+1 Ports of kunzite_moc
+======================
+
+KUNZITE-MOC has a fill port from the decoders on the west edge, a lookup port from
+the branch predictor on the east edge, a rename port on the south edge, and split
+report, invalidate, AXI4-Lite, clock, reset and test ports on the north edge. Every
+input and output is registered at the port, except that rn_ready also steers the
+hold of the rename output register. Budgets are the external delays of the
+Specification, section 10.1, counted from the mean clock arrival at the port
+registers. A transfer takes place at a rising edge of its clock at which valid and
+ready are both high.
+
+The fill port is listed in the following table. The instruction format is given in
+the Specification, section 3.1.
+
+===========  =====  ===  ====  =====  ======  ===================================================
+Name         Width  Dir  Side  Clock  Budget  Meaning
+===========  =====  ===  ====  =====  ======  ===================================================
+fill_valid   1      in   west  clk    550 ps  a group is offered
+fill_start   1      in   west  clk    550 ps  first group of a block
+fill_end     1      in   west  clk    550 ps  the group's last valid instruction ends the block
+fill_pc      46     in   west  clk    550 ps  word address of the group's first instruction
+fill_count   4      in   west  clk    550 ps  instructions in the group, 1 to 8
+fill_insn    576    in   west  clk    550 ps  instruction k at bits 72k+71:72k, k < fill_count
+fill_ready   1      out  west  clk    550 ps  a group can be taken
+===========  =====  ===  ====  =====  ======  ===================================================
+
+The lookup port is listed below.
+
+=============  =====  ===  ====  =====  ======  ===============================================
+Name           Width  Dir  Side  Clock  Budget  Meaning
+=============  =====  ===  ====  =====  ======  ===============================================
+lk_valid       1      in   east  clk    625 ps  a lookup is offered
+lk_start       46     in   east  clk    625 ps  word address of the block start
+lk_exit        4      in   east  clk    625 ps  exit offset, instruction count of the block - 1
+lk_ready       1      out  east  clk    600 ps  a lookup can be taken
+lk_resp_valid  1      out  east  clk    600 ps  response to one accepted lookup, for one cycle
+lk_hit         1      out  east  clk    600 ps  the response is a hit, valid with lk_resp_valid
+=============  =====  ===  ====  =====  ======  ===============================================
+
+The rename port is listed below. The op format is given in the Specification,
+section 3.4.
+
+========  =====  ===  =====  =====  ======  ===============================================
+Name      Width  Dir  Side   Clock  Budget  Meaning
+========  =====  ===  =====  =====  ======  ===============================================
+rn_valid  1      out  south  clk    500 ps  an op group is offered
+rn_ops    768    out  south  clk    500 ps  op k at bits 96k+95:96k, zero for k >= rn_count
+rn_count  4      out  south  clk    500 ps  slots used in the line, 1 to 8
+rn_set    7      out  south  clk    500 ps  set of the hit line
+rn_way    2      out  south  clk    500 ps  way of the hit line
+rn_pair   8      out  south  clk    500 ps  bit k set when op k is a fused pair
+rn_ready  1      in   south  clk    650 ps  rename takes the group
+========  =====  ===  =====  =====  ======  ===============================================
+
+The split report and invalidate ports are listed below. They have no ready.
+
+===========  =====  ===  =====  =====  ======  ============================================
+Name         Width  Dir  Side   Clock  Budget  Meaning
+===========  =====  ===  =====  =====  ======  ============================================
+split_valid  1      in   north  clk    450 ps  a fused pair was split by a fault
+split_set    7      in   north  clk    450 ps  set carried with the op (rn_set)
+split_way    2      in   north  clk    450 ps  way carried with the op, for the record only
+icinv_valid  1      in   north  clk    450 ps  an instruction-cache line is invalidated
+icinv_line   42     in   north  clk    450 ps  the line as byte address bits 47:6
+===========  =====  ===  =====  =====  ======  ============================================
+
+The AXI4-Lite slave port is listed below. All its ports are on the north edge,
+clocked by axi_clk, with a budget of 1000 ps each way.
+
+=============  =====  ===  ==================================================
+Name           Width  Dir  Meaning
+=============  =====  ===  ==================================================
+s_axi_awvalid  1      in   write address valid
+s_axi_awaddr   12     in   write byte address, bits 1:0 ignored
+s_axi_awready  1      out  write address taken
+s_axi_wvalid   1      in   write data valid
+s_axi_wdata    32     in   write data
+s_axi_wstrb    4      in   byte strobes, bytes with strobe low are not written
+s_axi_wready   1      out  write data taken
+s_axi_bvalid   1      out  write response valid
+s_axi_bresp    2      out  always 0 (OKAY)
+s_axi_bready   1      in   write response taken
+s_axi_arvalid  1      in   read address valid
+s_axi_araddr   12     in   read byte address, bits 1:0 ignored
+s_axi_arready  1      out  read address taken
+s_axi_rvalid   1      out  read data valid
+s_axi_rdata    32     out  read data
+s_axi_rresp    2      out  always 0 (OKAY)
+s_axi_rready   1      in   read data taken
+=============  =====  ===  ==================================================
+
+The clock, reset and test ports are listed below. All are on the north edge.
+
+=========  =====  ===  ==========  =======================================================
+Name       Width  Dir  Timing      Meaning
+=========  =====  ===  ==========  =======================================================
+clk        1      in   1250 ps     core clock, 10 ns in shift
+rst_n      1      in   async       core reset, active low
+axi_rst_n  1      in   async       AXI reset, active low
+axi_phase  1      in   clk 450 ps  high in the clk cycle that ends on a rising edge of the
+                                   agent's 400 MHz clock, alternates every cycle
+test_mode  1      in   static      1 runs every register on clk, for scan
+scan_en    1      in   shift       scan enable and clock-gate test enable, 0 in func
+scan_in    8      in   shift       scan chain inputs
+scan_out   8      out  shift       scan chain outputs, 0 in the RTL
+=========  =====  ===  ==========  =======================================================
+
+2 Ports of moc_bank
+===================
+
+The partition moc_bank holds one way. Its ports are listed in the following table.
+Sides are those of the R0 copy, whose orientations in the top are given in the
+Specification, section 11.1. All ports are on clk.
+
+==========  =====  ===  =====  ======  ====================================================
+Name        Width  Dir  Side   Budget  Meaning
+==========  =====  ===  =====  ======  ====================================================
+clk         1      in   north          core clock
+rst_n       1      in   north  700 ps  synchronous reset, active low, the top's core reset
+rd_valid    1      in   north  700 ps  read of set rd_set, from LK0
+rd_set      7      in   north  700 ps  set to read
+rd_hold     1      in   north  700 ps  hold, from hold_s
+wr_valid    1      in   north  700 ps  line write to this way, from W1
+wr_set      7      in   north  700 ps  set to write
+wr_line     512    in   north  700 ps  slot k at bits 64k+63:64k
+op_valid    1      out  east   900 ps  op_data holds a read line
+op_data     768    out  east   900 ps  op k at bits 96k+95:96k, unpacked from slot k
+scan_en     1      in   north  shift   scan enable and clock-gate test enable
+scan_in     8      in   north  shift   scan chain inputs
+scan_out    8      out  north  shift   scan chain outputs, 0 in the RTL
+==========  =====  ===  =====  ======  ====================================================
+
+The bank registers rd_valid and rd_set (LK1) and wr_valid, wr_set and wr_line (W2)
+at the end of every cycle in which rd_hold is low. Its SRAMs are written in a cycle
+in which W2 is valid and rd_hold is low, at W2's set, and otherwise read at LK1's set
+when LK1 is valid and rd_hold is low. The output register loads the unpacked SRAM
+outputs in the next cycle without hold. A read presented in cycle c with rd_hold low
+in c, c+1 and c+2 is on op_data in c+3, with op_valid high. Each cycle with rd_hold
+high adds one cycle, and during it every bank register keeps its value. A read that
+met a write in its SRAM cycle leaves op_data undefined, and the top discards it by
+the write kill.
+
+3 Fill port
+===========
+
+The fill port never stalls. fill_ready is high in every cycle outside the core
+domain's reset and the first cycle after it (section 9), whatever fill_valid, the
+rename port or hold do. A group is taken at each edge with fill_valid high.
+
+fill_count must be 1 to 8. Instructions at positions fill_count and above, the
+fill_pc of a group without fill_start and the sideband of every instruction are
+ignored. A group may carry both fill_start and fill_end. How groups form blocks,
+which pairs fuse and which blocks are discarded is given in the Specification,
+section 4.
+
+A line is written, and its valid bit set, at the latest at the end of cycle g+16,
+where g is the cycle in which the block's last group was accepted, provided hold is
+low throughout. Each cycle with hold high can add one cycle. A lookup accepted in
+g+15 or later can therefore hit the line. The n-th line that leaves W1 after the
+core reset, counted from 0, is written to way n mod 4. Cancelled lines count, and
+discarded lines do not.
+
+4 Lookup port
+=============
+
+lk_ready is low in cycle c when rn_valid && !rn_ready held in cycle c-1, or when the
+core domain is in reset in cycle c or c-1. It is high otherwise, and it never
+depends on lk_valid. Each lookup taken gets exactly one response, and responses come
+in the order of the lookups.
+
+Without hold, a lookup accepted in cycle n is answered in cycle n+4 with
+lk_resp_valid high for that one cycle and lk_hit set for a hit. A hit puts its op
+group on the rename port in cycle n+5. Hold is high in a cycle when rn_valid &&
+!rn_ready held in the cycle before. A lookup moves one stage on at the end of each
+cycle after n in which hold is low. Its response is in the cycle after the third
+such cycle, and its op group leaves the select at the end of the fourth. A lookup
+misses when CTRL.enable is 0. The hit rule and the write kill are given in the
+Specification, section 5.2.
+
+5 Rename port
+=============
+
+rn_valid is driven from a register and never depends on rn_ready in the same cycle.
+While rn_valid is high and rn_ready low, every output of the rename port keeps its
+value. rn_ready may depend on rn_valid and on any other port, including progress at
+the fill port, because fill_ready does not depend on the hold. With rn_ready high the port delivers
+one op group per cycle, so the rate is eight ops per cycle at one lookup per cycle
+when every lookup hits a full line.
+
+Op groups come in the order of the hits. A hit is never dropped and never turned
+into a miss by backpressure. rn_set and rn_way name the line that the group came
+from. They are the values that a split report for one of its pairs carries.
+
+6 Split and invalidate ports
+============================
+
+A split report or an invalidate is taken in every cycle in which its valid is high
+and the core domain is out of reset. One of each can be taken per cycle, and both
+may come in the same cycle. What each clears and cancels, and when, is given in the
+Specification, section 6.1, and the outcome at the ports in section 8.
+
+The core must send an invalidate, or write a flush, only after every group fetched
+before it was accepted or dropped at the fill port.
+
+7 Registers
+===========
+
+7.1 Access
+----------
+
+The registers are reached over the AXI4-Lite slave on axi_clk. Write address and
+write data may come in either order or together, and the write is performed once
+both are taken. One write and one read may be outstanding at a time. awready and
+wready stay low from the taking of their part until the write response has been
+taken, and arready stays low from the taking of a read until its data has been
+taken. Reads and writes run independently.
+
+Outside reset and with no access outstanding on its channels, the slave takes a
+write address, write data or read address within 2 axi_clk cycles of its valid. The
+write response follows within 16 axi_clk cycles of taking the later of address and
+data, and the read data within 16 axi_clk cycles of taking the address. Every
+response is OKAY. Unmapped addresses read 0 and ignore writes.
+
+7.2 Register map
+----------------
+
+The registers are listed in the following table.
+
+======  ==========  ======  ==========  ===================================================
+Offset  Name        Access  Reset       Function
+======  ==========  ======  ==========  ===================================================
+0x000   ID          RO      0x4D4F4301  block identifier and version
+0x004   CTRL        RW      0x00000001  enable and flush (table below)
+0x008   FUSE_DIS    RW      0x00000000  fusion rules disabled (table below)
+0x010   LOOKUPS_LO  RW      0x00000000  lookups accepted, bits 31:0
+0x014   LOOKUPS_HI  RW      0x00000000  lookups accepted, bits 63:32
+0x018   HITS_LO     RW      0x00000000  hits answered, bits 31:0
+0x01C   HITS_HI     RW      0x00000000  hits answered, bits 63:32
+0x020   LINES_LO    RW      0x00000000  lines written, bits 31:0
+0x024   LINES_HI    RW      0x00000000  lines written, bits 63:32
+0x028   DISCARDS    RW      0x00000000  blocks and lines discarded, 32 bits
+======  ==========  ======  ==========  ===================================================
+
+The fields of CTRL and FUSE_DIS are given below. Bits not listed read 0 and ignore
+writes.
+
+========  ====  ======  =====  ============================================================
+Register  Bit   Access  Reset  Function
+========  ====  ======  =====  ============================================================
+CTRL      0     RW      1      enable. At 0 every lookup misses and every completed line
+                               is discarded. Valid bits are kept.
+CTRL      1     W1, R   0      flush. Writing 1 starts a flush, and the write response is
+                               returned after it. Reads 1 while a flush is in progress.
+FUSE_DIS  0     RW      0      CB fusion disabled
+FUSE_DIS  1     RW      0      AG fusion disabled
+FUSE_DIS  2     RW      0      WM fusion disabled
+========  ====  ======  =====  ============================================================
+
+A write to CTRL sets the enable bit from bit 0 of the data in the same write, so a
+flush that keeps the cache enabled is written as 0x3. A write of 0 to bit 1 does
+nothing. A new value of CTRL.enable or FUSE_DIS applies to every lookup and group
+accepted after the write response. Lookups and groups accepted between the taking of
+the write and its response may see either value.
+
+7.3 Counters
+------------
+
+The counters live in the core domain and count up by one per event, wrapping at their
+width. The events are listed in the following table.
+
+==========  =====  =======================================================================
+Counter     Width  Event
+==========  =====  =======================================================================
+LOOKUPS     64     a lookup accepted at the port, hit or miss
+HITS        64     a response with lk_hit high
+LINES       64     a line that leaves W1 without a cancel mark, counted even if a later
+                   invalidation cancels it
+DISCARDS    32     each cause of the Specification, section 4.7, once per block or line
+==========  =====  =======================================================================
+
+A read whose address is taken 32 or more clk cycles after the last accepted group and
+lookup, with rn_ready high in between, returns every event. A write to a counter word
+loads that word, byte by byte as the strobes give. The snapshot and the write race are
+given in section 8. The core reset clears the counters, and a read while the core
+domain is in reset returns 0.
+
+8 Collisions and ordering
+=========================
+
+The following table gives the outcome wherever two requests meet on one address or
+resource, or states that the order is free. Cycle s is the cycle in which an event is
+taken at its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Line write to way w and a lookup, any sets, in the lookup's SRAM cycle (n+2
+       without hold)
+     - Way w misses for that lookup, and the other ways compare as usual. The lookup is
+       answered and may hit in another way. Of a stream of lookups to a block cached
+       only in way w, exactly one misses for each line written to way w.
+   * - Two valid copies of a block in ways v < w
+     - Way v supplies the hit, and rn_way is v.
+   * - Split report in s and lookups accepted in s-1 to s+3 on its set
+     - Every one misses, and so does every later lookup until the set is filled again.
+       Lookups accepted in s-2 or earlier see the set before the clear.
+   * - Split report of one copy of a block cached in two ways
+     - Both copies are removed, because every way of the set is cleared.
+   * - Split report or invalidate in s and a fill of a matching block in flight (its
+       first group accepted in s or earlier, its line not yet written)
+     - The line is written but ends invalid. It is counted neither in LINES nor in
+       DISCARDS if the event came before the line left W1.
+   * - Invalidate of line L and a block whose first group is accepted in s+1 or later
+     - The block is a new fetch and is cached as usual.
+   * - Invalidate of line L and lines already cached
+     - Every way of the 32 sets of the Specification, section 6.3, is cleared at the end
+       of s+1. Lookups accepted in s-1 or later miss on them.
+   * - Split report or invalidate and a line write to the same set and way at the same
+       edge
+     - The valid bit ends 0.
+   * - Split report, invalidate and flush in the same cycle
+     - Each clears and cancels what it would alone.
+   * - Flush and fills in flight
+     - After the write response, no line is valid that was written, or whose first group
+       was accepted, before the flush write was taken. Blocks whose first group is
+       accepted between the taking of the write and its response may or may not be
+       cached.
+   * - Flush and a read of CTRL
+     - A read taken while the flush is in progress returns bit 1 set. A read taken after
+       the write response returns it clear.
+   * - AXI write to a counter word and an increment of that counter in the same core
+       cycle
+     - The written value wins and that increment is lost. The write is applied in one
+       core cycle between the taking of the write and its response. Increments before it
+       are overwritten and increments after it count.
+   * - Read of a 64-bit counter over the 32-bit bus
+     - A read of LO returns bits 31:0 and copies bits 63:32 of the same cycle into a
+       snapshot of that counter. A read of HI returns the snapshot taken by the last read
+       of LO, or 0 if there was none since the AXI reset. A write to HI changes the
+       counter, not the snapshot.
+   * - Write address and write data
+     - Either order or together. Nothing is written until both are taken.
+   * - A read and a write of the same register at the same time
+     - The order is free. The read returns the value before or after the write.
+   * - CTRL.enable or FUSE_DIS written while lookups and groups are in flight
+     - As section 7.2 gives. A group that enters pair match after the write uses the new
+       FUSE_DIS, and lines already cached change only through a flush.
+   * - Two lookups of one set in consecutive cycles
+     - Independent. Each is answered as if alone.
+   * - Line write and a lookup of that line
+     - A lookup whose SRAM cycle follows the write cycle sees the new line and its valid
+       bit. A lookup whose SRAM cycle precedes it sees the old line with its old valid bit.
+
+9 Resets
+========
+
+9.1 Entering and leaving reset
+------------------------------
+
+rst_n and axi_rst_n are asynchronous and active low. Each passes a two-stage
+synchronizer on its domain's clock, rst_n on clk and axi_rst_n on axi_clk. Let A1 be
+the first rising edge of the domain's clock at which the reset input is low and A2
+the next. Let R1 be the first rising edge at which it is high again and R2 the next.
+The domain is in reset in every cycle from A2 up to R2. A change of the input inside
+the setup window of an edge may be taken one edge later.
+
+No port accepts a transfer while the logic behind it is in reset. Every ready and
+valid of a domain's ports is low in every cycle in which that domain is in reset.
+These are fill_ready, lk_ready, lk_resp_valid and rn_valid for the core domain, and
+s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid for the AXI
+domain. fill_ready and lk_ready are also low in the first cycle after the core reset,
+because they are driven from registers, and rise in the cycle that starts at R3.
+rn_valid and lk_resp_valid stay low after the reset until a lookup is accepted and
+answered. The AXI slave may take an access from the first axi_clk cycle after its
+reset. A transfer accepted before its domain entered reset may be lost.
+
+9.2 Core reset alone
+--------------------
+
+A core reset clears the valid bits, so every line is invalid after it. It also clears
+the lookup, fill and line-write pipelines, the skid, both hold registers, the victim
+way and the counters. Blocks in flight are dropped without a count. CTRL, FUSE_DIS and
+the counter snapshots are kept.
+
+The AXI side keeps working during a core reset. A counter read returns 0, and a
+counter write is dropped with an OKAY response. A flush written while the core domain
+is in reset completes at once with an OKAY response, since the reset clears every
+valid bit. A flush in progress when the core domain enters reset also completes.
+
+9.3 AXI reset alone
+-------------------
+
+An AXI reset returns the slave, CTRL, FUSE_DIS and the counter snapshots to their
+reset values, so the core sees the cache enabled and every fusion rule enabled from
+the first reset edge on. An access in progress is abandoned and gets no response. A
+counter write abandoned in this way may or may not have been applied. A flush that
+has already started in the core domain finishes there. The core domain keeps running,
+and lookups, fills and counting go on. The agent is reset with axi_rst_n and starts
+new accesses after it.
+
+9.4 Both resets
+---------------
+
+The two resets may be asserted together and released in any order. After a release
+of axi_rst_n before rst_n, register accesses behave as in section 9.2 until the core
+domain leaves reset. During power-up clk must run and axi_phase must alternate while
+both resets are low.
+
+9.5 Minimum lengths
+-------------------
+
+rst_n must be low at 8 consecutive rising edges of clk, and axi_rst_n at 8 consecutive
+rising edges of axi_clk, which is 16 clk cycles. Each domain is then in reset for at
+least 7 of its own cycles, one being lost when the assertion falls in a setup window.
+
+The core reset needs one edge in reset to clear every register that has a reset,
+because every stage's clock gate is open during reset and every stage's valid bit has
+its own synchronous reset. The depth of the pipelines adds nothing, since no stage has
+to be clocked empty. A second edge clears the registers that load from those, such as
+the registered readies. The AXI side samples the core's reset on axi_clk and needs two
+axi_clk edges, at most 4 clk cycles, to finish a flush or drop a counter write at once.
+Seven cycles cover the longest of these.
+
+The AXI reset has a clock in every case, because axi_clk runs from the second clk
+cycle after clk starts. The divider has no reset and only follows axi_phase, so no
+reset stops it. One axi_clk edge in reset clears the slave and the configuration, and a
+second clears its registered outputs. The core part of a flush that started before the
+reset takes at most 4 clk cycles, well within the 14 clk cycles that the AXI domain
+stays in reset, so its completion is never taken as the response of a later access.
+
+10 Test ports
+=============
+
+In the func mode test_mode and scan_en must be 0. In the shift mode test_mode and
+scan_en are 1, clk runs at 10 ns and axi_clk is clk. Eight chains run from scan_in[k]
+to scan_out[k] as the Specification, section 13, gives. The RTL drives scan_out to 0
+at both levels, and the chains exist only after stitching.

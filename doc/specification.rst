@@ -1,0 +1,916 @@
+=========================
+KUNZITE-MOC Specification
+=========================
+
+1 Design
+========
+
+KUNZITE-MOC is the decoded macro-op cache of one core of a wide Arm-architecture
+server processor. It holds 4,096 slots in 4 ways of 128 sets, and each line holds
+the eight 64-bit slots of one block. The decoders send groups of up to eight
+decoded instructions. The fill unit fuses adjacent pairs, marks register moves
+for elimination, records a producer-slot hint for each source, compacts the block
+into slots and writes it as one line. The branch predictor sends one lookup per
+cycle, made of a block start and an exit offset. All four ways are read at once,
+and a hit delivers eight 96-bit rename-ready ops to rename five cycles after the
+lookup was accepted. Split reports from the back end, instruction-cache
+invalidates and a configuration flush remove lines. Configuration, fusion-rule
+disables and event counters are reached over AXI4-Lite.
+
+The block is built in ASAP7 for a core clock of 800 MHz (1250 ps). It is
+implemented as four hardened copies of one way-bank partition under a top level.
+The top is signed off in two revisions that share the RTL and the partition and
+differ only in outline (section 14).
+
+The levels are listed in the following table.
+
+=========================  ===========  =============  ======================
+Level                      RTL module   Sign-off name  Instances
+=========================  ===========  =============  ======================
+Partition (way bank)       moc_bank     moc_bank       u_bank0 to u_bank3
+Top, revision A            kunzite_moc  kunzite_moc_a  1
+Top, revision B            kunzite_moc  kunzite_moc_b  1
+=========================  ===========  =============  ======================
+
+The top contains the units below. Bank number equals way number, so u_bank0
+holds way 0.
+
+=================  ===============  ========================================================
+Module             Place            Function
+=================  ===============  ========================================================
+moc_fill           west strip       fill port, fusion, move elimination, hints, compaction,
+                                    line assembly, victim way, line-write register W1
+moc_lookup         east strip       lookup port, four tag SRAMs, valid bits, hit compare,
+                                    invalidation, lookup response, east hold copy
+moc_bank (x4)      four quadrants   eight slot SRAMs, read and write registers, unpack,
+                                    768-bit output register
+moc_select         centre spine     two-level 4:1 way select, rename output register,
+                                    one-entry skid, south hold copy
+moc_csr            north strip      AXI4-Lite slave, configuration, counters, flush
+moc_clock_reset    north centre     AXI clock divider, test clock mux, reset synchronizers
+=================  ===============  ========================================================
+
+The main figures and their origin are given in the following table.
+
+=========================  ===============  ==============================================
+Figure                     Value            Origin
+=========================  ===============  ==============================================
+Slots                      4,096            4 ways x 128 sets x 8 slots
+Line                       512 bits         8 slots of 64 bits, plus a 64-bit tag word
+Lookup rate                1 per cycle      one lookup accepted in every cycle without hold
+Ops per hit                8                768 bits to rename, 7.95 per cycle required
+Lookup to rename           5 cycles         pipeline LK0 to LK4, limit 6
+SRAMs                      36               32 slot SRAMs in the banks, 4 tag SRAMs
+Valid bits                 512 flops        4 ways x 128 sets
+Cells (estimate)           98,000           4 x 20,000 per bank, 18,000 at the top
+=========================  ===============  ==============================================
+
+2 Sizes
+=======
+
+The size of the cache is set by SETS, the number of sets per way, in the package
+moc_pkg. It is 128 and may be moved between 64 and 256 after the first
+synthesis, which gives 2,048 to 8,192 slots at the same rate. The only 64-bit-wide
+SRAM of the kit is the 128x64 macro (fakeram7_128x64), so SETS also sets the
+macro count, as the following table shows.
+
+=====  =====  ======  =========================  ==========  ======  ==========
+SETS   IDX_W  Slots   Slot SRAMs per bank        Tag SRAMs   Total   Tag bits
+=====  =====  ======  =========================  ==========  ======  ==========
+64     6      2,048   8, half used               4           36      40
+128    7      4,096   8                          4           36      39
+256    8      8,192   16, two per slot           8           72      38
+=====  =====  ======  =========================  ==========  ======  ==========
+
+The cell count therefore depends on the logic rather than on SETS. Every other
+size follows from the package, whose constants are listed below.
+
+=========  =====  ==================================================
+Constant   Value  Meaning
+=========  =====  ==================================================
+SETS       128    sets per way
+IDX_W      7      set index width, log2(SETS)
+WAYS       4      ways, one bank each
+SLOTS      8      slots per line
+INSN_W     72     decoded instruction
+SLOT_W     64     slot
+OP_W       96     rename-ready op
+PC_W       46     word address (byte address bits 47:2)
+LINE_W     42     instruction-cache line address (byte address bits 47:6)
+TAG_W      40     tag field, wide enough for the tag at SETS = 64
+=========  =====  ==================================================
+
+Instructions are 4 bytes, so every address in the block is a word address. A
+block start start[45:0] gives the set start[IDX_W-1:0] and the tag
+start[45:IDX_W], zero-extended to 40 bits. The instruction-cache line of a start
+is start[45:4], and a line of 64 bytes holds 16 instructions.
+
+3 Formats
+=========
+
+3.1 Decoded instruction
+-----------------------
+
+The decoders deliver each instruction in the 72-bit format below.
+
+=======  =====  ==================================================================
+Bits     Field  Meaning
+=======  =====  ==================================================================
+71:68    cls    class (table below)
+67:64    func   operation within the class, the condition code for BCOND
+63:59    rd     destination register
+58:54    rn     first source register
+53:49    rm     second source register
+48       rd_v   rd is written
+47       rn_v   rn is read
+46       rm_v   rm is read
+45:44    hw     halfword position of MOVZ and MOVK
+43:12    imm    32-bit two's complement immediate, branch offsets in instructions
+11:0     side   decoder sideband, not kept by the cache
+=======  =====  ==================================================================
+
+The class codes are listed in the following table.
+
+======  =======  ======  =======
+Code    Class    Code    Class
+======  =======  ======  =======
+0       ALU      7       MOVK
+1       ALUI     8       MOV
+2       CMP      9       LOAD
+3       BCOND    10      STORE
+4       ADRP     11      BR
+5       ADDI     12-15   other
+6       MOVZ
+======  =======  ======  =======
+
+An instruction is cacheable when its immediate fits 26-bit two's complement, that
+is when imm[31:25] are all equal. A block that holds an instruction that is not
+cacheable is discarded (section 4.7).
+
+3.2 Slot
+--------
+
+A slot holds one instruction or one fused pair in 64 bits, laid out as follows.
+
+=======  =======  ============================================================
+Bits     Field    Single instruction (pair = 0)
+=======  =======  ============================================================
+63       pair     0 single, 1 fused pair
+62       elim     move marked for elimination
+61:58    cls      class
+57:54    func     operation
+53:49    rd       destination
+48:44    rn       first source
+43:39    rm       second source
+38       rd_v     rd is written
+37       rn_v     rn is read
+36       rm_v     rm is read
+35:34    hw       halfword position
+33:30    hint_rn  producer slot of rn, {valid, slot[2:0]}
+29:26    hint_rm  producer slot of rm, {valid, slot[2:0]}
+25:0     imm26    imm[25:0]
+=======  =======  ============================================================
+
+A fused pair of instruction a followed by instruction b uses the same layout with
+pair = 1 and elim = 0. Its cls and func are those of a, and the other fields are
+filled as the following table gives.
+
+========  =================================  ==========================  ==========================
+Field     CB (CMP, BCOND)                    AG (ADRP, ADDI)             WM (MOVZ, MOVK)
+========  =================================  ==========================  ==========================
+rd        0                                  a.rd                        a.rd
+rd_v      0                                  1                           1
+rn, rn_v  a.rn, a.rn_v                       0, 0                        0, 0
+rm, rm_v  a.rm, a.rm_v                       0, 0                        0, 0
+hw        0                                  0                           0
+hints     for the sources of a               0                           0
+imm26     {b.func, b.imm[13:0], a.imm[7:0]}  {a.imm[13:0], b.imm[11:0]}  {b.imm[9:0], a.imm[15:0]}
+========  =================================  ==========================  ==========================
+
+Slots that a line does not use are all zero.
+
+3.3 Tag word
+------------
+
+The tag SRAM of way w holds, at the set of the block, the 64-bit word below.
+
+=======  ========  ==========================================================
+Bits     Field     Meaning
+=======  ========  ==========================================================
+63:56    zero      0
+55:16    tag       start[45:IDX_W], zero-extended
+15:12    exit      instruction count of the block minus one
+11:8     count     slots used, 1 to 8
+7:0      pair map  bit k set when slot k is a fused pair
+=======  ========  ==========================================================
+
+3.4 Op
+------
+
+Each bank unpacks every slot of a line, from the slot alone, into the 96-bit op
+below. The op kind is 0 for a single instruction and, for a pair, 1 (CB), 2 (AG)
+or 3 (WM) by the class of a.
+
+=======  ========  ==========================================================
+Bits     Field     Meaning
+=======  ========  ==========================================================
+95:92    cls       class
+91:88    func      operation
+87:86    kind      0 single, 1 CB, 2 AG, 3 WM
+85       elim      move marked for elimination
+84:80    rd        destination
+79:75    rn        first source
+74:70    rm        second source
+69       rd_v      rd is written
+68       rn_v      rn is read
+67       rm_v      rm is read
+66:65    hw        halfword position
+64:61    hint_rn   producer slot of rn
+60:57    hint_rm   producer slot of rm
+56:53    cond      imm26[25:22] for CB, else 0
+52:21    imm_a     first immediate (table below)
+20:9     imm_b     second immediate (table below)
+8:0      zero      0
+=======  ========  ==========================================================
+
+The immediates depend on the kind as follows.
+
+======  ==================================  ==========================
+Kind    imm_a                               imm_b
+======  ==================================  ==========================
+single  sign-extended imm26                 0
+CB      sign-extended imm26[21:8]           {4'b0, imm26[7:0]}
+AG      sign-extended imm26[25:12]          imm26[11:0]
+WM      {6'b0, imm26[25:16], imm26[15:0]}   0
+======  ==================================  ==========================
+
+An all-zero slot unpacks to an all-zero op, so the unused ops of a hit are zero.
+
+4 Fill unit
+===========
+
+4.1 Blocks and groups
+---------------------
+
+A block is the run of instructions from a fetch target to its exit branch, at
+most 16 instructions. The decoders send it over the fill port in groups of one to
+eight instructions, in program order. The group that opens a block carries
+fill_start, and its fill_pc is the block start. The group whose last valid
+instruction is the exit branch carries fill_end. The fill_pc of the other groups
+is not used. The exit offset of a block is its instruction count minus one.
+
+The unit accepts one group in every cycle and never stalls its port (section
+4.8). The port handshake is given in the Interface, section 3.
+
+4.2 Fusion
+----------
+
+Two adjacent instructions of one block, a at position i and b at position i+1,
+are fused into one slot when a rule below matches and the rule is not disabled in
+FUSE_DIS.
+
+====  =====  ======  ===  =========================================================
+Rule  a      b       Bit  Further conditions
+====  =====  ======  ===  =========================================================
+CB    CMP    BCOND   0    b.imm fits 14-bit two's complement, and a.rm_v or
+                          a.imm[31:8] = 0
+AG    ADRP   ADDI    1    b.func = 0, a.rd_v, b.rd_v, b.rn_v, not b.rm_v,
+                          b.rn = a.rd, b.rd = a.rd, a.imm fits 14-bit two's
+                          complement, b.imm[31:12] = 0
+WM    MOVZ   MOVK    2    a.rd_v, b.rd_v, b.rd = a.rd, a.hw = 0, b.hw = 1,
+                          a.imm[31:16] = 0, b.imm[31:10] = 0
+====  =====  ======  ===  =========================================================
+
+Pairs are chosen greedily from the first instruction of the block. The pair
+(i, i+1) is fused when it matches and instruction i is not already the second
+half of a fused pair. Of a run CMP, BCOND, BCOND only the first two fuse, and of
+MOVZ, MOVK, MOVK the same holds. The selection is made on all candidate pairs at
+once by a parallel prefix, not by a serial chain.
+
+The rule holds across group boundaries. When a group without fill_end ends, its
+last instruction is held in the input stage until the next group of the block
+arrives, so that it can pair with that group's first instruction (a straddling
+pair). Pair match therefore sees nine adjacent pairs per group, the held
+instruction and the eight new ones. A disable written to FUSE_DIS applies to the
+pairs matched after the write and reaches cached lines only through a flush.
+
+4.3 Move elimination and hints
+------------------------------
+
+A single slot (not a pair) with cls = MOV, rd_v, rn_v, not rm_v, rd /= 31 and
+rn /= 31 gets elim = 1.
+
+Each register source of a slot carries a producer-slot hint. The sources are rn
+and rm of single slots and of CB slots, each only when its valid bit is set. For
+a source r of slot j the hint is {1, k} for the largest k < j whose slot writes r,
+and 0 when no earlier slot of the line writes r. A slot writes r when it is a
+single instruction with rd_v and rd = r, or an AG or WM pair with rd = r. A CB
+pair writes no register. Hints never point outside the line.
+
+4.4 Compaction and line assembly
+--------------------------------
+
+After selection every single instruction and every fused pair takes one slot, in
+program order. Compaction places each in its slot by a prefix count of the
+surviving elements and an 8:1 select per output slot. Line assembly appends the
+slots of every group of a block to the line, and the tag word is formed when the
+fill_end group has been placed. A block of ten instructions with two fused pairs
+fills all eight slots. An eleventh instruction would then need a ninth slot
+unless it fuses with the tenth.
+
+4.5 Pipeline
+------------
+
+The unit is pipelined for 1250 ps at the slow corner. Its stages are listed in the
+following table. A stage is cut further wherever placed timing asks, because fill
+latency is not a limit. The Interface, section 3, gives the bound that
+verification uses.
+
+=====================  ==========================================================
+Stage                  Work
+=====================  ==========================================================
+Input register         port register of the group, held instruction
+Pair match             rule match on the nine adjacent pairs, FUSE_DIS applied
+Pair selection         greedy selection by parallel prefix, move elimination,
+                       producer-slot hints
+Compaction             prefix count of surviving slots, 8:1 select per slot
+Line assembly          slots of all groups of the block, tag word, discards
+W1                     line-write register in the centre channel, victim way
+=====================  ==========================================================
+
+4.6 Line write
+--------------
+
+W1 is the last register of the fill unit. It holds the set, the way, the tag
+word, the 512-bit line (slot k at bits 64k+63:64k) and a cancel flag, and is
+placed in the centre channel. The victim way is a 2-bit counter that is 0 after
+reset and advances by one with every line that leaves W1, cancelled lines
+included. Discarded lines never reach W1 and do not advance it.
+
+When hold is low, W1 moves into the W2 registers, one in moc_lookup for the tag
+SRAMs and one in each bank for its slot SRAMs. The top drives the wr_valid input
+of bank w with the W1 valid bit and W1 way = w. The SRAMs are written in the
+cycle after W2 loads, if hold is low in that cycle, with
+we = w2_valid && w2_way == w && !hold. The tag and all eight slots of a line are
+written in the same cycle, so a lookup never sees a new tag with old slots. The
+valid bit of the set and way is set at the end of the write cycle, unless the
+line is cancelled or an invalidation clears that set and way at the same edge.
+The valid bit of a cancelled line is cleared at that edge, because the write has
+overwritten the line that was there.
+
+4.7 Discards
+------------
+
+A block or line that cannot be cached is dropped and counted in DISCARDS. The
+causes are listed below.
+
+===============================================  ==============================================
+Cause                                            What is dropped
+===============================================  ==============================================
+Block longer than 16 instructions                the block and its later groups, up to the next
+                                                 fill_start
+Block needing more than 8 slots                  as above
+Instruction that is not cacheable                as above
+fill_start while a block is open                 the unfinished block, held instruction included
+Group without fill_start while no block is open  that group
+Line completed while CTRL.enable is 0            the line
+Line completed while W1 is full and held         the new line (section 4.8)
+===============================================  ==============================================
+
+Each cause counts once. The later groups of a block that is already discarded are
+dropped without a further count. A block that is not discarded stays open until
+its fill_end group, and a block discarded for one of the first three causes stays
+in that state until the next fill_start.
+
+4.8 Hold and the deadlock rule
+------------------------------
+
+W1 and W2 keep their contents while hold is high, and no SRAM is written then,
+because a write would replace the read of a held lookup. The stages before W1
+never hold. When W1 is full and held and a new line completes, the new line is
+discarded and counted. fill_ready therefore never depends on hold.
+
+Without this rule a deadlock is possible. Rename may wait for a block that only
+the fill port can deliver, while the fill port waits for W1, and W1 waits for
+rename to release the hold.
+
+4.9 Cancellation
+----------------
+
+An invalidation event (section 6) marks every block in flight that it matches, in
+every register from the one after the fill port through W2, including the block
+being assembled. A cancelled block still travels and is written, so the victim
+way advances as usual, but its valid bit ends 0. The match of each event is given
+in the following table.
+
+=============================  ===================================================
+Event                          Blocks in flight that it cancels
+=============================  ===================================================
+Split report of set s          blocks whose set start[IDX_W-1:0] is s
+Invalidate of line L           blocks whose start line start[45:4] is L or L-1
+Flush                          every block
+=============================  ===================================================
+
+A block is matched by its start alone. Later groups of a cancelled block join it
+and keep the mark.
+
+5 Lookup pipeline
+=================
+
+5.1 Stages
+----------
+
+A lookup is accepted in cycle n when lk_valid and lk_ready are high at the edge
+that ends n. Each stage below is named by the register that loads at the end of
+the cycle given.
+
+=====  ========  ==============  ==========================================================
+Stage  Loads at  Place           Work in that cycle
+=====  ========  ==============  ==========================================================
+LK0    end n     moc_lookup      port register at the east edge
+LK1    end n+1   each bank,      set index carried to a register at each bank input and
+                 moc_lookup      at each tag SRAM
+LK2    end n+2   SRAMs           address mux (write or read), SRAMs capture the address
+LK3    end n+3   moc_lookup,     SRAM read (218 ps, 240 ps derated), tag, exit and valid
+                 each bank       compare into the hit-way register, unpack into the bank
+                                 output register
+LK4    end n+4   moc_select      both select levels along the spine into the rename output
+                                 register at the south edge
+=====  ========  ==============  ==========================================================
+
+The op group is on the rename port in cycle n+5 and the hit or miss response in
+cycle n+4. The limit is six cycles from the port to rename, so one cycle is
+spare. It can take a repeater stage if the layout needs one. The latency is
+measured by the workload run as the worst case seen.
+
+The response register loads with the hit-way register, so lk_resp_valid and
+lk_hit are one cycle ahead of the ops. The select in LK4 is one-hot in two levels.
+Ways 1 and 3 are the north banks and are selected first in the north half of the
+spine, so only one 768-bit bus runs south to be selected against ways 0 and 2.
+
+5.2 Hit rule
+------------
+
+Way w hits when all of the following hold in the lookup's LK3 cycle:
+
+- the valid bit of the set and way is set,
+- the tag of the tag word equals the tag of lk_start,
+- the exit field equals lk_exit,
+- CTRL.enable is 1,
+- no line was written to way w in the lookup's LK2 cycle, its SRAM cycle (write kill).
+
+Every SRAM has one port, so a write to way w replaces that way's read in the same
+cycle and the read data of way w is the previous read. Any lookup whose LK2 cycle
+carries a write to way w therefore treats way w as a miss, whatever set was
+written. The lookup rate stays one per cycle, and the lookup may still hit in
+another way.
+
+When several ways hit, the lowest way number wins. Two valid copies of one block
+arise when a write kill makes a cached block miss and the refill lands in another
+way. The set, way, slot count and pair map of the winning way travel with the hit
+to the rename port.
+
+5.3 Rename backpressure
+-----------------------
+
+Rename holds the pipeline without a queue. The stall condition is
+rn_valid && !rn_ready, and the hold is high only in the cycle after a stall. Two
+registers load the stall in every cycle. hold_s in moc_select drives the banks'
+rd_hold, the select and W1. hold_e in moc_lookup drives the lookup stages and
+lk_ready. They are equal in every cycle. While hold is high every stage from LK0 to
+LK3, the bank registers, W1 and W2 keep their contents through their clock gates,
+the SRAM chip enables are low and lk_ready is low. An SRAM keeps its read data
+while its chip enable is low, so a held read is still there in the next cycle.
+
+rn_ready arrives 650 ps into the cycle and steers only the rename output register.
+That register keeps its group while rn_valid && !rn_ready. A group that arrives
+from the select in that same cycle, the last one before the hold acts, goes to a
+one-entry skid. The skid drains into the rename output register in the first
+cycle in which the output is accepted or empty. The skid can only fill in a stall
+cycle, which is followed by a held cycle without arrivals, so it is empty in every
+cycle in which hold is low and one entry is enough.
+
+A hit that rename cannot take is never dropped and never answered as a miss. A
+miss answer would let a refill place a second copy of a cached block.
+
+5.4 Timing of the critical stages
+---------------------------------
+
+Each cycle offers 1212 ps after the 38 ps setup uncertainty. The SRAM figures rest on
+its typical-only view with the 10% derate (section 9), so the following table is an
+estimate.
+
+=====  ==========================================  ==========================================
+Stage  Fixed part                                  Left for logic and wire
+=====  ==========================================  ==========================================
+LK2    SRAM address setup 55 ps                    1157 ps from LK1 through the address mux
+LK3    SRAM read 240 ps                            972 ps for the compare and priority in
+                                                   moc_lookup, or the unpack in a bank
+LK4    bank output register to its pin 350 ps      900 ps for two select levels and about
+                                                   170 um of spine (section 10.2)
+=====  ==========================================  ==========================================
+
+6 Invalidation and ordering
+===========================
+
+6.1 Valid bits and events
+-------------------------
+
+The valid bits are flops in moc_lookup, one per set and way. A line write sets
+one (section 4.6). Split reports, instruction-cache invalidates and flushes clear
+them. Every event is registered at its port and presented in the next cycle,
+together, to the valid array and to the fill unit on the bus inv, whose match
+functions are inv_clears_set and inv_cancels_block in moc_pkg. Events of the same
+cycle combine, and each clears and cancels what it would alone.
+
+The following table gives what each event clears and cancels. An event is accepted
+in cycle s, and its clear acts at the edge that ends s+1.
+
+=================  ==========================================  ==============================
+Event              Valid bits cleared at the end of s+1        Fills cancelled in s+1
+=================  ==========================================  ==============================
+Split report       every way of set split_set                  start[IDX_W-1:0] = split_set
+Invalidate of L    every way of each set with                  start[45:4] = L or L-1
+                   index[IDX_W-1:4] = L[IDX_W-5:0] or
+                   L[IDX_W-5:0] - 1 (mod 2^(IDX_W-4))
+Flush              every valid bit                             every block
+=================  ==========================================  ==============================
+
+6.2 Split report
+----------------
+
+A split report names the set and way of a fused pair that the back end split
+because of a fault between its halves. The whole set is cleared, not only the
+named way, because the block can be cached in two ways (section 5.2) and no copy
+may survive. split_way is registered for the record only.
+
+A lookup reads the valid bits in its LK3 cycle. A lookup accepted in s-1 reaches
+LK3 in s+2, after the clear at the end of s+1, so every lookup accepted in s-1 or
+later misses on the set. The requirement that a lookup three cycles after the
+report miss is met with four cycles of margin. A hold only delays a lookup's LK3
+cycle, so it never weakens this.
+
+6.3 Instruction-cache invalidate
+--------------------------------
+
+An invalidate names a 64-byte line L, given as byte address bits 47:6. A block of
+at most 16 instructions that holds bytes of L starts in L or in L-1, and the set
+index bits IDX_W-1:4 of a block are the low bits of its start line. The sets
+cleared are therefore those whose upper index bits equal the low bits of L or of
+L-1, which are 32 of the 128 sets in all four ways. Tags are not compared, so the
+clear is a superset of the lines that can hold bytes of L.
+
+A fill of a block that holds bytes of L may be in flight when the invalidate
+arrives, and is cancelled (section 4.9). A group that the decoders still hold is
+fetched again after the invalidate and may be cached. The core must send an
+invalidate, or write a flush, only after every group fetched before it was
+accepted or dropped at the fill port. A group accepted in the same cycle as the
+invalidate counts as earlier.
+
+6.4 Flush
+---------
+
+A write of 1 to CTRL.flush requests a flush in the core domain. The flush clears
+every valid bit and cancels every block in flight in one cycle, like the events
+above, and the write response is returned only after that clear. A flush is also
+how a FUSE_DIS change reaches lines that are already cached.
+
+6.5 Same-edge races
+-------------------
+
+When a clear and a line write meet on one set and way at the same edge, the valid
+bit ends 0. A cancelled line written at any edge ends invalid. The outcome of every
+race that can be seen at the ports is given in the Interface, section 8. These
+ordering rules are also checked by the Murphi models of the model-checking record.
+
+7 Clocks
+========
+
+7.1 Core and AXI4-Lite clocks
+-----------------------------
+
+The core clock enters at clk with a period of 1250 ps. The AXI4-Lite clock axi_clk
+has a period of 2500 ps and is divided from clk inside moc_clock_reset, so that it
+rises on the same core edges as the 400 MHz clock of the outside AXI4-Lite agent.
+The agent divides the same source and reports its phase on axi_phase, which is
+high in the core cycle that ends on a rising edge of its clock.
+
+axi_phase is registered on clk in the port register p. The divider register d has
+no reset and loads !p in every cycle. axi_clk is d through the test clock mux and
+the clock buffer u_buf, on which the generated clock is defined. The following
+table traces the divider for an agent edge at the end of cycle 1.
+
+=======================  ====  ====  ====  ====  ====
+Cycle                    0     1     2     3     4
+=======================  ====  ====  ====  ====  ====
+axi_phase                0     1     0     1     0
+p (axi_phase of c-1)     1     0     1     0     1
+d (!p of c-1)            1     0     1     0     1
+=======================  ====  ====  ====  ====  ====
+
+d rises at the start of cycles 2 and 4, which are the edges that end cycles 1 and
+3, the agent's edges. Had d loaded p instead, it would rise one core cycle after
+the agent and the AXI4-Lite paths would keep 250 ps of their 1500 ps. d is defined
+from the second clk cycle, and because it has no reset no reset of either domain
+stops axi_clk. axi_phase must alternate in every clk cycle in the func mode.
+
+7.2 Test clock
+--------------
+
+test_mode = 1 selects clk in place of d in the clock mux, so every register runs on
+clk. It is used for scan shift, which runs clk at 10 ns (section 9).
+
+7.3 Clock gating
+----------------
+
+Every stage that holds does so through a clock gate built on the kit's ICG cell,
+with enable = !hold || in_reset and the test enable on scan_en. Each gate is open
+while its domain is in reset, so that synchronous resets act on gated registers.
+The SRAM clock pins hang on the same tree as the registers.
+
+7.4 Insertion delay and skew
+----------------------------
+
+The clock must arrive at every flop and SRAM clock pin within 595 ps of the clk
+port, partitions included, and within 714 ps through the divider, to match the
+decoders and rename. Skew among the registers of each clock is at most 100 ps. The
+limits apply at the slow corner with the 5% late derate, so a nominal delay counts
+1.05 times. The split between the levels is given in the following table.
+
+=========================================  =======  =======  =======
+Path                                       Nominal  Derated  Limit
+=========================================  =======  =======  =======
+Top tree to each partition clock pin       330 ps
+Partition tree to its registers and SRAMs  235 ps
+clk port to a partition register           565 ps   593 ps   595 ps
+clk port to an AXI register through d      680 ps   714 ps   714 ps
+=========================================  =======  =======  =======
+
+The partition has 2 ps of margin after the derate. The divider path has none, so
+680 ps nominal is its ceiling. The figures are checked by the insertion-delay
+script at the slow corner, at each level and flat.
+
+8 Resets
+========
+
+The core reset rst_n and the AXI reset axi_rst_n are asynchronous inputs, active
+low. Each is synchronized into its own domain by a two-stage synchronizer (moc_sync)
+without an asynchronous reset, rst_n on clk and axi_rst_n on axi_clk. The logic uses
+synchronous resets only, because the kit's scan flops have no asynchronous reset.
+The counters and the valid bits are in the core domain, and the AXI4-Lite slave and
+the configuration registers are in the AXI domain.
+
+rst_n must be held low for at least 8 clk cycles and axi_rst_n for at least 8
+axi_clk cycles (16 clk cycles). While a domain is in reset every ready and valid of
+its ports is low. What each reset does alone, and why these lengths are enough, is
+given in the Interface, section 9.
+
+9 Modes and corners
+===================
+
+The two timing modes are listed below. Setup uncertainty is 38 ps and hold
+uncertainty 8 ps in both.
+
+=====  =========  =======  =========  ===========================================
+Mode   test_mode  scan_en  clk        axi_clk
+=====  =========  =======  =========  ===========================================
+func   0          0        1250 ps    2500 ps, generated by the divider
+shift  1          1        10,000 ps  clk through the test clock mux
+=====  =========  =======  =========  ===========================================
+
+Timing is signed off at the kit's corners below, with 5% OCV derates, early and
+late, on cells and nets.
+
+======  =======  ===========  =====================================
+Corner  Supply   Temperature  Use
+======  =======  ===========  =====================================
+SS      0.63 V   100 C        setup and hold, insertion delay
+TT      0.70 V   25 C         power and static IR drop
+FF      0.77 V   0 C          hold
+======  =======  ===========  =====================================
+
+The SRAM has a typical view only, so it carries a 10% derate at every corner, and
+every figure that rests on it (SRAM read and setup times, paths through SRAMs,
+their power) is an estimate. SLVT cells make up at most 35% of the cells at each
+level, and LVT is not limited.
+
+10 Port budgets
+===============
+
+10.1 Top
+--------
+
+The budgets of the top are the external delays at its ports. They count from the
+mean clock arrival at the port registers, and the share left inside is the period
+minus the budget. Every input is driven by a BUFx2_ASAP7_75t_L and every output
+loads 4 fF. The budgets per interface are listed in the following table.
+
+=====================================  =====  ====  =======  ==========  =======
+Ports                                  Side   Dir   Clock    Budget      Inside
+=====================================  =====  ====  =======  ==========  =======
+fill_* inputs                          west   in    clk      550 ps      700 ps
+fill_ready                             west   out   clk      550 ps      700 ps
+lk_valid, lk_start, lk_exit            east   in    clk      625 ps      625 ps
+lk_ready, lk_resp_valid, lk_hit        east   out   clk      600 ps      650 ps
+rn_* outputs                           south  out   clk      500 ps      750 ps
+rn_ready                               south  in    clk      650 ps      600 ps
+split_*, icinv_*, axi_phase            north  in    clk      450 ps      800 ps
+s_axi_* inputs                         north  in    axi_clk  1000 ps     1500 ps
+s_axi_* outputs                        north  out   axi_clk  1000 ps     1500 ps
+clk, rst_n, axi_rst_n                  north  in    none     none
+test_mode, scan_en, scan_in, scan_out  north  both  clk      shift only
+=====================================  =====  ====  =======  ==========  =======
+
+The tightest inside share is that of rn_ready, which must reach the load enable of
+the 768-bit rename output register and its skid, and the east hold register, in
+600 ps. Every other input and output is registered at the port.
+
+10.2 Partition
+--------------
+
+The budgets of moc_bank are not part of the locked limits. They are derived from
+the top's floorplan, so that each path between a top register and a bank register
+is shared in one clock period, as the following table gives.
+
+==============================  =========  ===========  ========================================
+Bank ports                      Budget     Bank share   Path in the top
+==============================  =========  ===========  ========================================
+rd_valid, rd_set, rd_hold       700 ps in  550 ps       LK0 in the east strip or hold_s at the
+                                                        spine, up to about 330 um of repeated
+                                                        wire to the channel edge of a far bank
+wr_valid, wr_set, wr_line       700 ps in  550 ps       W1 in the centre channel, a 512-bit bus
+                                                        along about 290 um of channel to four
+                                                        banks
+op_valid, op_data               900 ps     350 ps       bank pin on the spine, two select levels
+                                out                     and up to about 170 um of spine to the
+                                                        rename output register
+==============================  =========  ===========  ========================================
+
+The bank keeps 550 ps from its pins to its input registers, which sit in the band
+of about 30 um between the channel edge and the SRAM rows. It keeps 350 ps from its
+output register to the pin. The longest of those wires runs from the farthest
+unpack column, about 125 um across the bank. The top takes the larger share because
+its paths cross a bank width and the spine and fan out to four banks. The wire
+lengths are estimates from the outline of section 11, and the split is checked by
+flat timing across the hierarchy.
+
+11 Floorplan
+============
+
+11.1 Top
+--------
+
+The top is arranged around the data flow. Fill enters from the west, lookups from
+the east, and the 768-bit hit result leaves to rename at the south. The four banks
+sit in a two-by-two array around a vertical spine. Each bank's output pins face the
+spine and its input pins face the horizontal centre channel, so the copies are
+placed as the following table gives.
+
+=======  ========  ===========  ==============================
+Bank     Corner    Orientation  Channel and spine edges
+=======  ========  ===========  ==============================
+u_bank0  SW        R0           north edge, east edge
+u_bank1  NW        MX           south edge, east edge
+u_bank2  SE        MY           north edge, west edge
+u_bank3  NE        R180         south edge, west edge
+=======  ========  ===========  ==============================
+
+The regions of the top are listed below.
+
+=====================  =============================================================
+Region                 Contents
+=====================  =============================================================
+West strip             moc_fill, fill port registers
+East strip             moc_lookup with its four tag SRAMs and the valid bits
+Spine                  moc_select, north select level in the north half, south
+                       level and the rename output register at the south end
+Centre channel         placed region of about 20 um with W1 and the repeaters of
+                       the index bus from the east strip
+North strip            moc_csr, moc_clock_reset, split and invalidate port
+                       registers, clock and scan entry
+=====================  =============================================================
+
+About 600 nets run along the centre channel, the 512-bit line and its tag word from
+W1 and the index bus. A plain channel of 12 um offers about 530 usable tracks,
+which would be 113% full. The channel is therefore a placed region of about 20 um,
+which offers about 880 tracks (68%) and holds W1 and the repeaters. Plain channels
+are at most 12 um wide.
+
+The outline below is a first estimate, to be replaced after the first placement. It
+is built from the bank outline and strips of 40 um.
+
+=========  ==============================================  ======
+Direction  Parts (um)                                      Total
+=========  ==============================================  ======
+Width      40 west, 145 bank, 20 spine, 145 bank, 40 east  390 um
+Height     20 north, 75 bank, 20 channel, 75 bank          190 um
+=========  ==============================================  ======
+
+Revision B's top is therefore about 390 x 190 um, twice as wide as deep, and
+revision A adds 10 um at the east (section 14).
+
+11.2 Partition
+--------------
+
+A bank holds about 20,000 cells and eight SRAMs of 16.72 x 21.6 um (2,890 um2). At a
+starting utilization of 52%, with the SRAMs counted, its outline is about 10,900 um2,
+for example 145 x 75 um. This leaves about 2,770 um2 for the cells, or 0.14 um2 a
+cell. These are estimates until the first synthesis and placement.
+
+The eight SRAMs sit in two rows of four along the bank's long outer edge, the south
+edge in R0, so the rows are 43.2 um deep. Each SRAM has its pins on its left edge on
+M4, and that edge faces its own unpack column of about 19 um. Four columns alternate
+with the SRAMs along the edge, which takes 4 x (19 + 16.72) = 143 um. A stack of four
+SRAMs along the 75 um side would need 86.4 um and does not fit. The input registers
+sit in the band between the SRAM rows and the channel edge.
+
+11.3 Pins and layers
+--------------------
+
+The pin sides and layers are given in the following table. Pins on the west and east
+edges use the horizontal layers, and pins on the north and south edges the vertical
+ones.
+
+============  ====================================  =====  ==========
+Level         Ports                                 Side   Layers
+============  ====================================  =====  ==========
+Top           fill_*                                west   M4, M6
+Top           lk_*                                  east   M4, M6
+Top           rn_*                                  south  M5, M7
+Top           s_axi_*, split_*, icinv_*, clocks,    north  M5, M7
+              resets, axi_phase, test_mode, scan_*
+Bank (R0)     op_*                                  east   M4, M6
+Bank (R0)     rd_*, wr_*, clk, rst_n, scan_*        north  M5
+============  ====================================  =====  ==========
+
+The rename pins (791) are centred on the spine at the south edge. A bank has 768
+output pins on its 75 um spine edge, 384 per layer, which is about one pin in every
+0.2 um, four M4 tracks or three M6 tracks.
+
+11.4 Routing layers
+-------------------
+
+Partitions route signals on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7 and carries power on M8 and M9, stepping down to the partitions'
+M6 supply pins through M7.
+
+12 Power grid and IR drop
+=========================
+
+The static IR drop is at most 3% of the supply on each rail, and the drops of the two
+levels add, so the limit is shared as the following table gives. The drop is analysed
+at the typical corner, 0.70 V.
+
+=========  =====  =======  ==============================================
+Level      Share  Drop     Current drawn
+=========  =====  =======  ==============================================
+Top        2.0%   14 mV    own cells, 2 mW per tag SRAM, and each bank's
+                           power at its M6 supply pins
+Partition  1.0%   7 mV     own cells, 2 mW per slot SRAM
+Sum        3.0%   21 mV
+=========  =====  =======  ==============================================
+
+The top's analysis must carry the current of the four banks. Each bank instance is
+given to it as a power figure, the one that the bank's own sign-off run reports with
+its SRAMs, drawn at that instance's M6 supply pins.
+
+The top's grid is fed at given points on M9, not over all its straps. The feeds are a
+regular array of VDD and VSS pairs on a 50 um pitch. The pair sites of revision B, in
+um from the die's south-west corner, are
+
+- x = 20 + 50i for i = 0 to 7 (20 to 370),
+- y = 20 + 50j for j = 0 to 3 (20 to 170).
+
+At each site the VDD feed lies 2.5 um west of the site and the VSS feed 2.5 um east of
+it, each on the M9 strap of its net nearest to that point. This gives 32 pairs.
+Revision A keeps these coordinates, since its extra strip lies at the east, and adds a
+column of four pairs at x = 395 in the strip, for 36 pairs. The array is laid out
+again by the same rule when the outline is fixed.
+
+13 Scan and test
+================
+
+The design is full scan with eight chains at the top and eight in each partition,
+stitched by location. Top chain k runs from scan_in[k] through the top's own segment
+k and then through chain k of u_bank0, u_bank1, u_bank2 and u_bank3 to scan_out[k].
+A lockup latch is placed at each partition boundary. In the RTL, scan_out is 0 at
+both levels and the chains are stitched by the flow. scan_en is the test enable of
+every clock gate, and test_mode = 1 puts every register on clk. Shift runs at 10 ns.
+
+14 Revision B
+=============
+
+In the next stepping the branch predictor to the east grows into a strip 10 um wide
+along the full east edge. That stepping is approved later, so both revisions ship.
+The outline of revision B is the one fixed at RTL freeze. Revision A is that outline
+plus the strip.
+
+The partition is reused unchanged, and the top is placed and routed again from the
+same RTL. North, west and south pins keep their positions. East pins keep their order
+and layer and move with the edge, by exactly 10 um.
+
+15 RTL freeze
+=============
+
+RTL freeze is not declared yet. The outline is fixed at RTL freeze and will be stated
+in this section then, replacing the estimates of section 11.
