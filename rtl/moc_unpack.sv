@@ -17,10 +17,10 @@ module moc_unpack
 
   assign slot_fields = slot_t'(slot);
 
-  // Pair kind
+  // Pair kind, any other pair class unpacks as a wide move
   assign is_cb = slot_fields.pair && (slot_fields.cls == CLS_CMP);
   assign is_ag = slot_fields.pair && (slot_fields.cls == CLS_ADRP);
-  assign is_wm = slot_fields.pair && (slot_fields.cls == CLS_MOVZ);
+  assign is_wm = slot_fields.pair && !is_cb && !is_ag;
 
   always_comb begin
     op_fields = '0;
