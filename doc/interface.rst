@@ -344,7 +344,7 @@ taken at its port.
    * - Read of a 64-bit counter over the 32-bit bus
      - A read of LO returns bits 31:0 and copies bits 63:32 of the same cycle into a
        snapshot of that counter. A read of HI returns the snapshot taken by the last read
-       of LO, or 0 if there was none since the AXI reset. A write to HI changes the
+       of LO, or 0 if there was none since the core reset. A write to HI changes the
        counter, not the snapshot.
    * - Write address and write data
      - Either order or together. Nothing is written until both are taken.
@@ -387,8 +387,8 @@ reset. A transfer accepted before its domain entered reset may be lost.
 
 A core reset clears the valid bits, so every line is invalid after it. It also clears
 the lookup, fill and line-write pipelines, the skid, both hold registers, the victim
-way and the counters. Blocks in flight are dropped without a count. CTRL, FUSE_DIS and
-the counter snapshots are kept.
+way, the counters and their snapshots. Blocks in flight are dropped without a count.
+CTRL and FUSE_DIS are kept.
 
 The AXI side keeps working during a core reset. A counter read returns 0, and a
 counter write is dropped with an OKAY response. A flush written while the core domain
@@ -398,11 +398,11 @@ valid bit. A flush in progress when the core domain enters reset also completes.
 9.3 AXI reset alone
 -------------------
 
-An AXI reset returns the slave, CTRL, FUSE_DIS and the counter snapshots to their
-reset values, so the core sees the cache enabled and every fusion rule enabled from
+An AXI reset returns the slave, CTRL and FUSE_DIS to their reset values, so the core sees the cache enabled and every fusion rule enabled from
 the first reset edge on. An access in progress is abandoned and gets no response. A
 counter write abandoned in this way may or may not have been applied. A flush that
-has already started in the core domain finishes there. The core domain keeps running,
+has already started in the core domain finishes there. The counters and their
+snapshots are kept. The core domain keeps running,
 and lookups, fills and counting go on. The agent is reset with axi_rst_n and starts
 new accesses after it.
 
@@ -425,16 +425,19 @@ The core reset needs one edge in reset to clear every register that has a reset,
 because every stage's clock gate is open during reset and every stage's valid bit has
 its own synchronous reset. The depth of the pipelines adds nothing, since no stage has
 to be clocked empty. A second edge clears the registers that load from those, such as
-the registered readies. The AXI side samples the core's reset on axi_clk and needs two
-axi_clk edges, at most 4 clk cycles, to finish a flush or drop a counter write at once.
-Seven cycles cover the longest of these.
+the registered readies and the discard events. A counter access or flush waiting at
+the core is answered at the first edge in reset, and the AXI side takes the answer at
+its next axi_clk edge, at most 2 clk cycles later. Seven cycles cover the longest of
+these, four clk cycles, with margin.
 
 The AXI reset has a clock in every case, because axi_clk runs from the second clk
 cycle after clk starts. The divider has no reset and only follows axi_phase, so no
 reset stops it. One axi_clk edge in reset clears the slave and the configuration, and a
-second clears its registered outputs. The core part of a flush that started before the
-reset takes at most 4 clk cycles, well within the 14 clk cycles that the AXI domain
-stays in reset, so its completion is never taken as the response of a later access.
+second clears its registered outputs. A flush or counter access that reached the core
+before the reset finishes there, and a new access waits until the core side is idle
+again, so its completion is never taken as the response of a later access. The 7
+axi_clk cycles in reset (14 clk cycles) leave the core part of such an access time to
+finish before the first new access can be taken.
 
 10 Test ports
 =============

@@ -367,8 +367,7 @@ causes are listed below.
 ===============================================  ==============================================
 Cause                                            What is dropped
 ===============================================  ==============================================
-Block longer than 16 instructions                the block and its later groups, up to the next
-                                                 fill_start
+Block longer than 16 instructions                the block and its later groups
 Block needing more than 8 slots                  as above
 Instruction that is not cacheable                as above
 fill_start while a block is open                 the unfinished block, held instruction included
@@ -377,10 +376,10 @@ Line completed while CTRL.enable is 0            the line
 Line completed while W1 is full and held         the new line (section 4.8)
 ===============================================  ==============================================
 
-Each cause counts once. The later groups of a block that is already discarded are
-dropped without a further count. A block that is not discarded stays open until
-its fill_end group, and a block discarded for one of the first three causes stays
-in that state until the next fill_start.
+Each cause counts once. A block discarded for one of the first three causes is
+dropped up to its fill_end group or the next fill_start, whichever comes first, and
+its later groups are dropped without a further count. A group without fill_start
+that arrives after that is counted as a group outside a block.
 
 4.8 Hold and the deadlock rule
 ------------------------------
