@@ -1,0 +1,162 @@
+=========================
+KUNZITE-MOC Design Review
+=========================
+
+The plan was reviewed against the requirements before design work began, and a
+second review then worked concrete cases through the ordering, clocking and power
+rules. The table below keeps each failing case that was shown, its severity, the fix
+or the reason for none, and the run that covers it. Rows 1 to 13 come from the first
+review and rows 14 to 19 from the second. A run marked as later does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering run
+   * - 1
+     - A fill writes set 5 of way 2 in the SRAM cycle of a lookup of set 9. Way 2 reads
+       nothing for set 9, its outputs still hold an older read, and the stale tag can
+       match and deliver the ops of another line.
+     - high
+     - Every lookup whose SRAM cycle carries a write to way w treats way w as a miss,
+       whatever set is written (write kill).
+     - bench run collide, in every way
+   * - 2
+     - The block's divider can rise on the other core edge than the agent's 400 MHz
+       clock. An AXI4-Lite path then keeps 250 ps of its 1500 ps (212 ps after
+       uncertainty), and a handshake can be taken twice.
+     - high
+     - The north input axi_phase, registered on clk, loads the divider in every cycle,
+       and the AXI4-Lite ports are timed against axi_clk.
+     - bench run axi, started in each phase, and sign-off timing of the axi_phase
+       input (later)
+   * - 3
+     - With both resets asserted together the divider waited for a reset from the AXI
+       synchronizer, which has no clock until the divider runs. In four-state
+       simulation axi_clk stays unknown, and the AXI readies stay low when axi_rst_n is
+       released first.
+     - medium
+     - The divider has no reset and only follows axi_phase, so axi_clk runs from the
+       second clk cycle in every case.
+     - bench run reset_crossing, with axi_rst_n released before rst_n and accesses in
+       between, and four-state reset simulation (later)
+   * - 4
+     - From an all-ones start the hold registers close the stage clock gates, so the
+       gated stages miss their synchronous reset and rn_valid rises with garbage after
+       the release.
+     - high
+     - Every stage clock gate is open while its domain is in reset, and lk_ready is low
+       in reset.
+     - bench runs reset_alone and reset_together from a random start, gate-level
+       simulation in sign-off and four-state reset simulation (later)
+   * - 5
+     - A group matched before a flush writes a valid line after it, fused by a rule
+       that software had just disabled.
+     - medium
+     - A flush cancels every fill in flight, its write response waits for the clear,
+       and a fusion disable reaches cached lines only through a flush.
+     - Murphi message model, bench runs fusion and axi
+   * - 6
+     - A fill write in a held cycle either sets a valid bit without its data or replaces
+       the read of the held lookup.
+     - high
+     - Line writes wait while the pipeline is held.
+     - bench run random, with rename backpressure and concurrent fills
+   * - 7
+     - The fused-pair map sat only in the tag SRAM at the top, so a bank could not
+       unpack a fused slot.
+     - medium
+     - Each slot carries its own pair flag, and the map travels with the hit to rename.
+     - bench run fusion, with a pair in every slot position and a straddling pair
+   * - 8
+     - The lookup port had no receiver for lk_ready, and the review proposed dropping
+       it and answering a miss under backpressure.
+     - medium
+     - Not adopted. The requirements give the port's rate and budgets, not its
+       handshake, and a hit answered as a miss lets a refill place a second copy of a
+       cached block. lk_ready is kept under the 600 ps budget.
+     - bench runs workload at full rate and random, where no lookup may be lost
+   * - 9
+     - lk_ready, registered at the east edge from the south hold copy, fell one cycle
+       after the stages held, so a lookup was taken into a held LK0.
+     - medium
+     - The stall is registered at the east edge as well, and that copy drives lk_ready
+       and the east clock gates.
+     - bench run random, and sign-off timing of the rn_ready paths (later)
+   * - 10
+     - With the select split over two register stages a lookup reached rename in n+6,
+       and the spare cycle did not exist.
+     - medium
+     - Both select levels run in one cycle into the rename output register, so the ops
+       are on the port in n+5.
+     - bench run workload with the lookup latency against the goal of 6, and sign-off
+       timing of the select path (later)
+   * - 11
+     - Four slot SRAMs stacked on the 75 um side of a bank need 86.4 um.
+     - high
+     - The eight SRAMs sit in two rows of four along the bank's long outer edge, each
+       pin edge facing its own unpack column.
+     - floorplan check in CI on the placed bank
+   * - 12
+     - About 600 nets run along a 12 um plain centre channel with about 530 usable
+       tracks, which is 113% of its capacity.
+     - medium
+     - The channel is a placed region of about 20 um that holds the line-write register
+       W1 and the index repeaters.
+     - global route overflow of the top (later, first top placement)
+   * - 13
+     - An insertion split of 350 ps in the top and 245 ps in the partition reaches the
+       595 ps limit before the 5% derate, and 625 ps after it.
+     - medium
+     - 330 ps plus 235 ps nominal, 593 ps derated, and 680 ps nominal through the
+       divider.
+     - insertion-delay script at the slow corner, each level and flat (later, after the
+       clock tree)
+   * - 14
+     - A write kill makes a cached block miss, and its refill lands in another way, so
+       the block is cached in two ways. A split report of one way leaves the other copy
+       valid.
+     - high
+     - A split clears all four ways of its set and cancels fills to it. When several
+       ways hit, the lowest way wins.
+     - bench run split, with a block cached in two ways and then split, and the Murphi
+       message model
+   * - 15
+     - Fill writes wait for rename while rename waits for the decoders, whose groups the
+       full fill unit no longer takes (deadlock).
+     - high
+     - Hold is high only after a cycle with rn_valid && !rn_ready. A completed line that
+       meets a held, full W1 is discarded, so fill_ready never depends on the hold.
+     - bench run random, with rn_ready waiting for fill progress
+   * - 16
+     - A divider that loads the registered axi_phase rises one core cycle after the
+       agent's clock.
+     - high
+     - The divider loads the inverse of the registered axi_phase.
+     - bench run axi, with the agent's clock generated apart from axi_phase and checked
+       by the handshake timing
+   * - 17
+     - A group fetched before an invalidate and taken at the fill port after it is
+       cached with stale contents.
+     - high
+     - Specified. The core sends an invalidate or a flush only after every earlier group
+       was accepted or dropped, and the block cancels every accepted fill that the
+       event concerns.
+     - bench run invalidate
+   * - 18
+     - A block abandoned by a redirect is joined to the next block, and the line holds
+       instructions of two paths.
+     - high
+     - fill_start discards the unfinished block and the held instruction.
+     - bench run fusion, with a redirect after each group of a block
+   * - 19
+     - The top's IR-drop analysis leaves out the current of the four banks, so its drop
+       is understated.
+     - medium
+     - The top's sign-off configuration adds each bank's power at that bank's M6 supply
+       pins.
+     - sign-off static IR drop of both tops (later, first routed top)
