@@ -132,7 +132,7 @@ package moc_pkg;
     inv_cancels_block = inv.flush;
     if (inv.split && start[IDX_W-1:0] == inv.split_set) inv_cancels_block = 1'b1;
     if (inv.icinv && start_line == inv.icinv_line) inv_cancels_block = 1'b1;
-    if (inv.icinv && start_line == inv.icinv_line + 1'b1) inv_cancels_block = 1'b1;
+    if (inv.icinv && start_line + 1'b1 == inv.icinv_line) inv_cancels_block = 1'b1;
   endfunction
 
 endpackage
