@@ -443,10 +443,10 @@ module moc_lookup
   // Assertions
   // ==========================================================================
 
-  a_ready_follows_hold : assert property (@(posedge clk) disable iff (!core_rst_n)
-    lk_ready == !hold || $past(!core_rst_n));
+  a_ready_follows_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    (lk_ready == !hold) || ($past(core_rst_n) !== 1'b1));
 
-  a_one_hit_way : assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     $onehot0(hit_onehot));
 
 endmodule

@@ -164,10 +164,10 @@ module moc_select
   // Assertions
   // ==========================================================================
 
-  a_skid_only_in_hold : assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_skid_only_in_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     skid_valid |-> hold);
 
-  a_one_hit_way : assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     hit_valid |-> $onehot(hit_onehot));
 
 endmodule
