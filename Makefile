@@ -25,7 +25,7 @@ synth-bank:     $(BANK)/synth.stamp
 floorplan-bank: $(BANK)/scan_swap.stamp
 place-bank:     $(BANK)/detail_place.stamp $(BANK)/picture.stamp
 cts-bank:       $(BANK)/cts.stamp
-route-bank:     $(BANK)/detail_route.stamp
+route-bank:     $(BANK)/finish.stamp
 views-bank:     $(BANK)/views.stamp
 
 # Placement check and equivalence of the stitched netlist

@@ -43,6 +43,20 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
+# Extraction annotates one corner alone, so each corner reads the written
+# parasitics. The constraints are read again behind them, as at sign-off,
+# since port budgets count from the mean clock arrival of this layout.
+proc annotate_extracted {stage corners} {
+  set_wire_values
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/$stage.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::results/$stage.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+}
+
 # ============================================================================
 # Stage databases
 # ============================================================================
@@ -53,6 +67,7 @@ proc open_stage {stage {corners slow}} {
   read_sdc $::sdc_file
   set_wire_values
   set_dont_use $::dont_use
+  unset_dont_use $::hold_cells
 }
 
 proc save_stage {stage {with_def 0}} {
@@ -79,11 +94,12 @@ proc run_hook {stage} {
 proc report_stage {stage} {
   set report $::results/reports/$stage.txt
   file mkdir [file dirname $report]
-  set worst_setup [sta::worst_slack -max]
-  set total_setup [sta::total_negative_slack -max]
-  set area [expr {[rsz::design_area] * 1e12}]
-  set text [format "%-12s %s\n%-12s %.1f ps\n%-12s %.1f ps\n%-12s %.1f um2\n" \
-    stage $stage wns $worst_setup tns $total_setup cell_area $area]
+  set text [format "%-12s %s\n%-12s %.1f ps\n%-12s %.1f ps\n%-12s %.1f ps\n%-12s %.1f um2\n" \
+    stage     $stage \
+    wns       [sta::worst_slack -max] \
+    tns       [sta::total_negative_slack -max] \
+    hold_wns  [sta::worst_slack -min] \
+    cell_area [expr {[rsz::design_area] * 1e12}]]
   puts -nonewline $text
   set channel [open $report w]
   puts -nonewline $channel $text

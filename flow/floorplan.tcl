@@ -71,13 +71,15 @@ source $platform/openRoad/make_tracks.tcl
 
 # Each SRAM is mirrored so that its pin edge faces east into its own unpack
 # column, and the two rows are turned against each other so that their
-# address and control pins meet in the middle.
+# address and control pins meet in the middle. The turned row stands one
+# and a half M4 pitches higher, so that its pins land on tracks and the two
+# rows keep their M4 spacing.
 foreach name $srams {
   regexp {u_slot([0-9]+)} $name -> slot
   set column [expr {$slot / $sram_rows}]
   set row    [expr {$slot % $sram_rows}]
   set x [expr {round($column * $column_pitch / $site_width) * $site_width}]
-  set y [expr {$row * $sram_height}]
+  set y [expr {$row * ($sram_height + $sram_row_gap)}]
   place_macro -macro_name $name -location [list $x $y] \
     -orientation [lindex $sram_orient $row] -exact
   [$block findInst $name] setPlacementStatus LOCKED

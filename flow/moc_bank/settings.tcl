@@ -10,6 +10,10 @@ set site_name asap7sc7p5t
 set tap_cell  TAPCELL_ASAP7_75t_L
 set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL*}
 
+# The delay cells fall under the small sizes barred above, but hold repair
+# at the SRAM and port inputs needs them
+set hold_cells  {HB*_ASAP7*}
+
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -25,6 +29,7 @@ set sram_pattern   u_slot*/u_ram
 
 # Slot k sits in column k/2, in the south row when k is even
 set sram_orient    {MY R180}
+set sram_row_gap   0.072
 
 set east_layers    {M4 M6}
 set north_layers   {M5}
@@ -68,3 +73,30 @@ set clock_layers   M4-M6
 set place_density  0.60
 set layer_adjustment 0.25
 set setup_margin     0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew    30
+set hold_margin       20
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set post_route_hold_margin 5
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# Rows take the implant of their cells, so every flavour needs its fillers
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
