@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# checks.mk: the project's own layout checks and their failing cases
+# ----------------------------------------------------------------------------
+
+CHECKS_OUT    := $(BUILD)/checks
+CHECK_THREADS := 2
+CHECK_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+SIGNOFF_OUT   := $(BUILD)/signoff
+STRIP_UM      := 10
+BANKS         := u_bank0 u_bank1 u_bank2 u_bank3
+TOPS          := kunzite_moc_a kunzite_moc_b
+
+# Stage whose DEF is held to the floorplan, and the bank's abstract at the top
+FLOORPLAN_STAGE ?= scan_stitch
+BANK_LEF        ?= $(BUILD)/moc_bank/moc_bank.lef
+
+openroad_check = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+sta_check      = sta -no_splash -exit
+
+.PHONY: checks check-floorplan check-cells check-pins check-clock check-flat check-cases
+
+checks: check-floorplan check-cells check-pins check-clock check-flat
+
+# ============================================================================
+# Floorplan and cells
+# ============================================================================
+
+# floorplan_env LEVEL, NAME: placed DEF and settings of one layout
+floorplan_env = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(2)/$(FLOORPLAN_STAGE).def \
+                CHECK_SETTINGS=flow/$(2)/settings.tcl \
+                CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc,$(1)),$(BANK_LEF))'
+
+check-floorplan-bank:
+	@mkdir -p $(CHECKS_OUT)
+	$(call floorplan_env,moc_bank,moc_bank) $(openroad_check) checks/floorplan_check.tcl \
+	  | tee $(CHECKS_OUT)/floorplan_moc_bank.log
+
+check-floorplan-%:
+	@mkdir -p $(CHECKS_OUT)
+	$(call floorplan_env,kunzite_moc,$*) $(openroad_check) checks/floorplan_check.tcl \
+	  | tee $(CHECKS_OUT)/floorplan_$*.log
+
+check-floorplan: check-floorplan-bank $(addprefix check-floorplan-,$(TOPS))
+
+# Final layouts as sign-off writes them
+check-cells-%:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_LAYOUT=$(SIGNOFF_OUT)/$*/layout/final.def \
+	CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc_%,$*),$(BANK_LEF))' \
+	  $(openroad_check) checks/cell_share.tcl | tee $(CHECKS_OUT)/cells_$*.log
+
+check-cells: check-cells-moc_bank $(addprefix check-cells-,$(TOPS))
+
+# ============================================================================
+# Pins of the two revisions
+# ============================================================================
+
+check-pins:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_DEF_A=$(SIGNOFF_OUT)/kunzite_moc_a/layout/final.def \
+	CHECK_DEF_B=$(SIGNOFF_OUT)/kunzite_moc_b/layout/final.def \
+	CHECK_STRIP_UM=$(STRIP_UM) tclsh checks/pin_compare.tcl | tee $(CHECKS_OUT)/pins.log
+
+# ============================================================================
+# Clock tree and flat timing
+# ============================================================================
+
+# level_env NAME, CORNER, MODE: one level alone, or a top flat with its banks
+level_env = CHECK_CORNER=$(2) CHECK_MODE=$(3) \
+  $(if $(filter moc_bank,$(1)), \
+    CHECK_TOP=moc_bank CHECK_SDC=constraints/moc_bank_$(3).sdc \
+    CHECK_NETLISTS=$(SIGNOFF_OUT)/moc_bank/layout/final.v \
+    CHECK_SPEFS='=$(SIGNOFF_OUT)/moc_bank/parasitics/$(2).spef', \
+    CHECK_TOP=kunzite_moc CHECK_SDC=constraints/kunzite_moc_$(3).sdc \
+    CHECK_NETLISTS='$(SIGNOFF_OUT)/moc_bank/layout/final.v $(SIGNOFF_OUT)/$(1)/layout/final.v' \
+    CHECK_SPEFS='=$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef \
+      $(foreach bank,$(BANKS),$(bank)=$(SIGNOFF_OUT)/moc_bank/parasitics/$(2).spef)')
+
+# run_each SCRIPT, NAME, CORNERS: every corner and mode, failing at the end
+define run_each
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; \
+	for corner in $(3); do for mode in func shift; do \
+	  log=$(CHECKS_OUT)/$(basename $(notdir $(1)))_$(2)_$${mode}_$${corner}.log; \
+	  case $$corner in \
+	    SS) libs='$(LIBS_SLOW)' ;; TT) libs='$(LIBS_TYPICAL)' ;; FF) libs='$(LIBS_FAST)' ;; \
+	  esac; \
+	  $(call level_env,$(2),$$corner,$$mode) CHECK_LIBS="$$libs" \
+	    $(sta_check) $(1) > $$log 2>&1 || failed=1; \
+	  grep -h '^MISS\|^FIGURE\|not found\|Error' $$log; \
+	done; done; \
+	exit $$failed
+endef
+
+check-clock-%:
+	$(call run_each,checks/clock_check.tcl,$*,SS TT FF)
+
+check-clock: check-clock-moc_bank $(addprefix check-clock-,$(TOPS))
+
+check-flat-%:
+	$(call run_each,checks/flat_timing.tcl,$*,SS FF)
+
+check-flat: $(addprefix check-flat-,$(TOPS))
+
+# ============================================================================
+# Failing cases
+# ============================================================================
+
+# Each check must stop with a miss (exit 1) on its bad input in tests/cases.
+# expect_miss NAME, COMMAND
+define expect_miss
+	@mkdir -p $(CHECKS_OUT)
+	@log=$(CHECKS_OUT)/case_$(1).log; \
+	( $(2) ) > $$log 2>&1; status=$$?; \
+	grep -h '^MISS\|^FIGURE' $$log; \
+	if [ $$status -eq 1 ]; then echo "case $(1): fails as it must"; \
+	else echo "case $(1): exit $$status, a miss (exit 1) was expected"; exit 1; fi
+endef
+
+CASES := tests/cases
+CASE_LIBS := $(filter %INVBUF_LVT_SS_nldm_220122.lib.gz %SEQ_LVT_SS_nldm_220123.lib,$(LIBS_SLOW))
+
+check-cases:
+	$(call expect_miss,floorplan, \
+	  CHECK_LEVEL=moc_bank CHECK_LAYOUT=$(CASES)/floorplan_bank_bad.def \
+	  CHECK_SETTINGS=$(CASES)/floorplan_bank_bad_settings.tcl CHECK_LEFS='$(CHECK_LEFS)' \
+	  $(openroad_check) checks/floorplan_check.tcl)
+	$(call expect_miss,clock, \
+	  CHECK_TOP=clock_bad CHECK_CORNER=SS CHECK_MODE=func CHECK_LIBS='$(CASE_LIBS)' \
+	  CHECK_NETLISTS=$(CASES)/clock_bad.v CHECK_SDC=$(CASES)/clock_bad.sdc \
+	  CHECK_SPEFS='=$(CASES)/clock_bad.spef' $(sta_check) checks/clock_check.tcl)
+	$(call expect_miss,cells, \
+	  CHECK_LAYOUT=$(CASES)/cell_share_bad.def CHECK_LEFS='$(CHECK_LEFS)' \
+	  $(openroad_check) checks/cell_share.tcl)
+	$(call expect_miss,pins, \
+	  CHECK_DEF_A=$(CASES)/pin_compare_a.def CHECK_DEF_B=$(CASES)/pin_compare_b.def \
+	  CHECK_STRIP_UM=$(STRIP_UM) tclsh checks/pin_compare.tcl)
+	$(call expect_miss,flat, \
+	  CHECK_TOP=flat_bad CHECK_CORNER=SS CHECK_MODE=func CHECK_LIBS='$(CASE_LIBS)' \
+	  CHECK_NETLISTS=$(CASES)/flat_bad.v CHECK_SDC=$(CASES)/flat_bad.sdc \
+	  CHECK_SPEFS='=$(CASES)/flat_bad_top.spef u_block=$(CASES)/flat_bad_block.spef' \
+	  $(sta_check) checks/flat_timing.tcl)

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# clock_check.tcl: insertion delay, skew and clock slew
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] read_levels.tcl]
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+set insertion_limit(clk)     595.0
+set insertion_limit(axi_clk) 714.0
+set skew_limit               100.0
+
+# A slew limit on clock paths binds only where the constraints set one
+set slew_limit ""
+foreach sdc $::env(CHECK_SDC) {
+  set text [read [open $sdc]]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+).*-clock_path} $line -> value]} {
+      set slew_limit $value
+    }
+  }
+}
+
+# ============================================================================
+# Sinks
+# ============================================================================
+
+# Register clock pins, and the clock pins of the SRAMs, which the timer
+# does not count among registers
+set sinks [all_registers -clock_pins -edge_triggered]
+foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_128x64" *] {
+  lappend sinks {*}[get_pins -of_objects $inst -filter "name == clk"]
+}
+if {![llength $sinks]} {
+  puts "clock_check: no clock sinks"
+  exit 2
+}
+
+set misses 0
+proc miss {text} {
+  incr ::misses
+  puts "MISS $text"
+}
+
+set worst_insertion 0.0
+foreach pin $sinks {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    continue
+  }
+  set latency [get_property $pin arrival_max_rise]
+  foreach clock $clocks {
+    set name [get_name $clock]
+    if {![info exists insertion_limit($name)]} {
+      set name clk
+    }
+    lappend latencies($name) $latency
+    if {$latency > $insertion_limit($name)} {
+      incr over($name)
+      if {$over($name) <= 5} {
+        miss [format "%s insertion %.1f ps on %s, limit %.0f" $name $latency [get_full_name $pin] $insertion_limit($name)]
+      }
+    }
+  }
+  set worst_insertion [expr {max($worst_insertion, $latency)}]
+}
+
+set worst_skew 0.0
+foreach name [array names latencies] {
+  set low  [tcl::mathfunc::min {*}$latencies($name)]
+  set high [tcl::mathfunc::max {*}$latencies($name)]
+  set skew [expr {$high - $low}]
+  set worst_skew [expr {max($worst_skew, $skew)}]
+  puts [format "%s: %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" \
+    $name [llength $latencies($name)] $low $high $skew]
+  if {[info exists over($name)] && $over($name) > 5} {
+    miss "[expr {$over($name) - 5}] more $name sinks over the insertion limit"
+  }
+  if {$skew > $skew_limit} {
+    miss [format "%s skew %.1f ps, limit %.0f" $name $skew $skew_limit]
+  }
+}
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# Every pin of the tree: sinks, buffers, gates and muxes on a clock path
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew_limit ne "" && $slew > $slew_limit} {
+    incr slew_over
+    if {$slew_over <= 5} {
+      miss [format "clock slew %.1f ps on %s, limit %s" $slew [get_full_name $pin] $slew_limit]
+    }
+  }
+}
+puts [format "worst clock slew %.1f ps on %s" $worst_slew $worst_pin]
+if {[info exists slew_over] && $slew_over > 5} {
+  miss "[expr {$slew_over - 5}] more clock pins over the slew limit"
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set label ${mode}_$corner
+puts [format "FIGURE clock_insertion_%s_ps %.1f" $label $worst_insertion]
+puts [format "FIGURE clock_skew_%s_ps %.1f" $label $worst_skew]
+puts [format "FIGURE clock_slew_%s_ps %.1f" $label $worst_slew]
+puts "FIGURE clock_misses_$label $misses"
+exit [expr {$misses ? 1 : 0}]

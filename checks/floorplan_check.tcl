@@ -1,0 +1,568 @@
+# ----------------------------------------------------------------------------
+# floorplan_check.tcl: placed layout and settings against the floorplan
+# ----------------------------------------------------------------------------
+
+set level    $::env(CHECK_LEVEL)
+set layout   $::env(CHECK_LAYOUT)
+set settings $::env(CHECK_SETTINGS)
+
+set misses 0
+proc miss {text} {
+  incr ::misses
+  puts "MISS $text"
+}
+
+# ============================================================================
+# Plan
+# ============================================================================
+
+# Pin sides and layers by port pattern, first match wins
+set plan_pins(moc_bank) {
+  {op_*       east  {M4 M6}}
+  {rd_*       north {M5}}
+  {wr_*       north {M5}}
+  {clk        north {M5}}
+  {rst_n      north {M5}}
+  {scan_*     north {M5}}
+}
+set plan_pins(kunzite_moc) {
+  {fill_*     west  {M4 M6}}
+  {lk_*       east  {M4 M6}}
+  {rn_*       south {M5 M7}}
+  {*          north {M5 M7}}
+}
+
+set plan_top_layer(moc_bank)    M6
+set plan_top_layer(kunzite_moc) M7
+
+# Bank copies at the top: corner and orientation
+set plan_banks {
+  {u_bank0 SW R0}
+  {u_bank1 NW MX}
+  {u_bank2 SE MY}
+  {u_bank3 NE R180}
+}
+
+set plan_utilization 0.52
+set plan_utilization_margin 0.03
+set plan_chains 8
+set plan_sram fakeram7_128x64
+set plan_sram_count(moc_bank) 8
+set plan_sram_count(kunzite_moc) 4
+set plan_column_width 19.0
+
+if {![info exists plan_pins($level)]} {
+  puts "floorplan_check: unknown level $level"
+  exit 2
+}
+
+# ============================================================================
+# Layout and settings
+# ============================================================================
+
+if {![file exists $settings]} {
+  puts "floorplan_check: settings $settings not found"
+  exit 2
+}
+namespace eval flow [list source $settings]
+
+if {![file exists $layout]} {
+  puts "floorplan_check: layout $layout not found"
+  exit 2
+}
+if {[string match *.def $layout]} {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc layer_index {name} {
+  scan $name M%d index
+  return $index
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {$cell_area / $core_area}]
+puts [format "utilization %.3f" $utilization]
+
+if {$level eq "moc_bank"} {
+  set low  [expr {$plan_utilization - $plan_utilization_margin}]
+  set high [expr {$plan_utilization + $plan_utilization_margin}]
+  if {![info exists flow::utilization]} {
+    miss "settings give no utilization"
+  } elseif {abs($flow::utilization - $plan_utilization) > 1e-6} {
+    miss "utilization setting $flow::utilization, plan $plan_utilization"
+  }
+  if {$utilization < $low || $utilization > $high} {
+    miss [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
+  }
+}
+
+# ============================================================================
+# SRAMs and keep-outs
+# ============================================================================
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $plan_sram} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != $plan_sram_count($level)} {
+  miss "[llength $srams] SRAMs, plan $plan_sram_count($level)"
+}
+
+foreach name {halo_x halo_y} {
+  if {[info exists flow::$name] && [set flow::$name] > 0} {
+    set $name [set flow::$name]
+  } else {
+    miss "settings give no SRAM keep-out $name"
+    set $name 0
+  }
+}
+set keep_x [expr {round($halo_x * $dbu)}]
+set keep_y [expr {round($halo_y * $dbu)}]
+
+# A keep-out is the SRAM's outline grown by the halo
+set keepouts {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  if {![$sram isPlaced]} {
+    miss "SRAM [$sram getName] is not placed"
+  }
+  lappend keepouts [list $sram \
+    [expr {[$box xMin] - $keep_x}] [expr {[$box yMin] - $keep_y}] \
+    [expr {[$box xMax] + $keep_x}] [expr {[$box yMax] + $keep_y}]]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    miss "SRAM [$sram getName] leaves the core"
+  }
+}
+
+proc overlaps {box keepout} {
+  lassign $keepout sram x0 y0 x1 y1
+  expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
+}
+
+# Rows cut around the SRAMs hold the keep-out at every stage
+set row_origins {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_origins [$box yMin] 1
+  foreach keepout $keepouts {
+    if {[overlaps $box $keepout]} {
+      miss "row [$row getName] runs into the keep-out of [[lindex $keepout 0] getName]"
+      break
+    }
+  }
+}
+
+# Cells are judged once they stand on rows, after legalization
+set legal 1
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![dict exists $row_origins [[$inst getBBox] yMin]]} {
+    set legal 0
+    break
+  }
+}
+if {!$legal} {
+  puts "cells are not legalized yet, keep-outs judged by the rows alone"
+}
+
+set intruders 0
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    if {[overlaps $box $keepout]} {
+      incr intruders
+      if {$intruders <= 5} {
+        miss "cell [$inst getName] inside the keep-out of [[lindex $keepout 0] getName]"
+      }
+      break
+    }
+  }
+}
+if {$intruders > 5} {
+  miss "[expr {$intruders - 5}] more cells inside SRAM keep-outs"
+}
+
+# ============================================================================
+# SRAM orientation
+# ============================================================================
+
+# Side of the instance that holds its signal pins, after orientation
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set west 0
+  set east 0
+  set south 0
+  set north 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set distances [list [expr {$x - $x0}] west [expr {$x1 - $x}] east \
+                        [expr {$y - $y0}] south [expr {$y1 - $y}] north]
+    set nearest [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+    incr $nearest
+  }
+  set counts [list $west west $east east $south south $north north]
+  return [lindex [lsort -integer -decreasing -stride 2 -index 0 $counts] 1]
+}
+
+# Free width from a side of an instance to the next SRAM or the core edge
+proc free_width {inst side} {
+  set box [$inst getBBox]
+  switch $side {
+    west  { set free [expr {[$box xMin] - [$::core xMin]}] }
+    east  { set free [expr {[$::core xMax] - [$box xMax]}] }
+    south { set free [expr {[$box yMin] - [$::core yMin]}] }
+    north { set free [expr {[$::core yMax] - [$box yMax]}] }
+  }
+  foreach other $::srams {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    switch $side {
+      west - east {
+        if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+        if {$side eq "west" && [$obox xMax] <= [$box xMin]} {
+          set free [expr {min($free, [$box xMin] - [$obox xMax])}]
+        }
+        if {$side eq "east" && [$obox xMin] >= [$box xMax]} {
+          set free [expr {min($free, [$obox xMin] - [$box xMax])}]
+        }
+      }
+      south - north {
+        if {[$obox xMax] <= [$box xMin] || [$obox xMin] >= [$box xMax]} continue
+        if {$side eq "south" && [$obox yMax] <= [$box yMin]} {
+          set free [expr {min($free, [$box yMin] - [$obox yMax])}]
+        }
+        if {$side eq "north" && [$obox yMin] >= [$box yMax]} {
+          set free [expr {min($free, [$obox yMin] - [$box yMax])}]
+        }
+      }
+    }
+  }
+  return $free
+}
+
+if {$level eq "moc_bank" && [llength $srams]} {
+  # Two rows of four along the south edge, each pin edge facing a column
+  set rows [lsort -unique [lmap sram $srams { [$sram getBBox] yMin }]]
+  if {[llength $rows] != 2} {
+    miss "SRAMs stand in [llength $rows] rows, plan 2"
+  }
+  set lowest [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] yMin }]]
+  if {[microns [expr {$lowest - [$core yMin]}]] > 2 * $halo_y + 1.0} {
+    miss "SRAM rows are not on the south edge"
+  }
+  set orients(south) {}
+  set orients(north) {}
+  foreach sram $srams {
+    set row [expr {[[$sram getBBox] yMin] == $lowest ? "south" : "north"}]
+    lappend orients($row) [$sram getOrient]
+    set side [pin_side $sram]
+    if {$side ni {west east}} {
+      miss "SRAM [$sram getName] has its pins on the $side side"
+      continue
+    }
+    set column [microns [free_width $sram $side]]
+    if {$column < 0.9 * $plan_column_width} {
+      miss [format "SRAM %s pin edge faces %.1f um, plan a column of %.1f um" \
+        [$sram getName] $column $plan_column_width]
+    }
+  }
+  foreach row {south north} {
+    if {[llength [lsort -unique $orients($row)]] > 1} {
+      miss "SRAMs of the $row row have orientations [lsort -unique $orients($row)]"
+    }
+  }
+  if {[info exists flow::sram_orient]} {
+    lassign $flow::sram_orient south_orient north_orient
+    if {[lsort -unique $orients(south)] ne $south_orient ||
+        [lsort -unique $orients(north)] ne $north_orient} {
+      miss "SRAM orientations differ from the settings $flow::sram_orient"
+    }
+  }
+}
+
+# ============================================================================
+# Bank copies
+# ============================================================================
+
+if {$level eq "kunzite_moc"} {
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach entry $plan_banks {
+    lassign $entry name corner orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      miss "bank copy $name missing"
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found [expr {$y < $middle_y ? "S" : "N"}][expr {$x < $middle_x ? "W" : "E"}]
+    if {$found ne $corner} {
+      miss "bank copy $name in the $found quarter, plan $corner"
+    }
+    if {[$inst getOrient] ne $orient} {
+      miss "bank copy $name is [$inst getOrient], plan $orient"
+    }
+  }
+}
+
+# ============================================================================
+# Pins and routing layers
+# ============================================================================
+
+set top_layer $plan_top_layer($level)
+if {![info exists flow::signal_layers]} {
+  miss "settings give no signal_layers"
+} elseif {[lindex [split $flow::signal_layers -] end] ne $top_layer} {
+  miss "signal_layers $flow::signal_layers, plan up to $top_layer"
+}
+
+proc pin_edge {box} {
+  set die $::die
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+set pin_misses 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set rule {}
+  foreach entry $plan_pins($level) {
+    if {[string match [lindex $entry 0] $name]} {
+      set rule $entry
+      break
+    }
+  }
+  if {$rule eq {}} {
+    incr pin_misses
+    miss "pin $name has no planned side"
+    continue
+  }
+  lassign $rule pattern side layers
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    incr pin_misses
+    miss "pin $name is not placed"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      incr pins
+      set layer [[$box getTechLayer] getName]
+      set edge [pin_edge $box]
+      if {$edge ne $side || $layer ni $layers} {
+        incr pin_misses
+        if {$pin_misses <= 10} {
+          miss "pin $name on $edge $layer, plan $side [join $layers /]"
+        }
+      }
+    }
+  }
+}
+if {$pin_misses > 10} {
+  miss "[expr {$pin_misses - 10}] more pins off their side or layer"
+}
+
+# Wires already routed stay at or below the top layer
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set box [$wire getBBox]
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[layer_index [[$shape getTechLayer] getName]] > [layer_index $top_layer]} {
+      incr high_wires
+      break
+    }
+  }
+}
+if {$high_wires} {
+  miss "$high_wires nets routed above $top_layer"
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Next chain element after a net: a flop's scan input, a lockup latch, a
+# bank copy's scan input or a scan output, through buffers and inverters
+proc chain_next {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match {scan_in*} $pin] && [[$inst getMaster] isBlock]} {
+        lappend found [list block $iterm]
+      } elseif {[regexp {^(DLL|DHL)} $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+set chained 0
+set chains_found 0
+for {set chain 0} {$chain < $plan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    miss "scan_in\[$chain\] missing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ended ""
+  for {set step 0} {$step < 1000000} {incr step} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      set ended "[llength $next] successors after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$chain\]"} {
+        set ended "reaches [$object getName]"
+      } else {
+        set ended ok
+      }
+      break
+    }
+    if {$kind eq "block"} {
+      set inst [$object getInst]
+      set out [$inst findITerm [string map {scan_in scan_out} [[$object getMTerm] getName]]]
+      set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+      continue
+    }
+    if {$kind eq "flop"} {
+      incr length
+    }
+    set net [output_net $object]
+  }
+  if {$ended ne "ok"} {
+    miss "scan chain $chain broken: $ended"
+    continue
+  }
+  if {$length == 0} {
+    miss "scan chain $chain holds no flop"
+    continue
+  }
+  incr chains_found
+  incr chained $length
+  puts "scan chain $chain: $length flops"
+}
+if {![info exists flow::scan_chains] || $flow::scan_chains != $plan_chains} {
+  miss "settings do not give $plan_chains scan chains"
+}
+if {$chained != $scan_flops} {
+  miss "$chained of $scan_flops scan flops on the chains"
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+puts [format "FIGURE utilization_pct %.1f" [expr {100 * $utilization}]]
+puts "FIGURE scan_chains $chains_found"
+puts "FIGURE floorplan_misses $misses"
+exit [expr {$misses ? 1 : 0}]
