@@ -67,7 +67,13 @@ proc open_stage {stage {corners slow}} {
   read_sdc $::sdc_file
   set_wire_values
   set_dont_use $::dont_use
+}
+
+# The delay cells serve hold repair alone
+proc repair_hold {margin} {
   unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }
 
 proc save_stage {stage {with_def 0}} {

@@ -31,7 +31,7 @@ estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency > $results/reports/cts_latency.txt
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -88,5 +88,5 @@ $(BUILD)/%/picture.stamp: $(BUILD)/%/detail_place.stamp flow/picture.tcl FORCE
 # picture DESIGN, STAGE
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
           PICTURE_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)' \
-          PICTURE_PNG=runs/$(1)_$(2).png \
+          PICTURE_PNG=$(CURDIR)/runs/$(1)_$(2).png \
           openroad -no_init -no_splash -exit flow/picture.tcl

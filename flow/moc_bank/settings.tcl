@@ -11,7 +11,7 @@ set tap_cell  TAPCELL_ASAP7_75t_L
 set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL*}
 
 # The delay cells fall under the small sizes barred above, but hold repair
-# at the SRAM and port inputs needs them
+# at the port inputs needs them
 set hold_cells  {HB*_ASAP7*}
 
 # ============================================================================
