@@ -27,6 +27,12 @@ synth = SYNTH_LIBS='$(LIBS_SLOW)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF
 layout = $(call flow_env,$(1)) FLOW_HOOKS=tools/hooks \
          laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(2).tcl
 
+# views DESIGN: one session for each corner, so that each view carries its
+# own corner's delays alone
+views = $(foreach corner,slow typical fast, \
+          $(call flow_env,$(1)) FLOW_CORNER=$(corner) \
+          laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/views.tcl &&) true
+
 # check_place DESIGN, STAGE
 check_place = $(call flow_env,$(1)) FLOW_STAGE=$(2) \
               laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/check_place.tcl
