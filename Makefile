@@ -26,7 +26,7 @@ floorplan-bank: $(BANK)/scan_swap.stamp
 place-bank:     $(BANK)/detail_place.stamp $(BANK)/picture.stamp
 cts-bank:       $(BANK)/cts.stamp
 route-bank:     $(BANK)/finish.stamp
-views-bank:     $(BANK)/views.stamp
+views-bank:     $(BANK)/views.stamp $(BANK)/gds.stamp
 
 # Placement check and equivalence of the stitched netlist
 ci-place-bank: $(BANK)/scan_stitch.stamp

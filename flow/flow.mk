@@ -75,6 +75,21 @@ $(addprefix $(BUILD)/moc_bank/,$(addsuffix .stamp,$(LAYOUT_STAGES))): \
 	$(call run_stage,$@,$(call layout_inputs,moc_bank,$*), \
 	  $(call layout,moc_bank,$*))
 
+$(BUILD)/moc_bank/views.stamp: $(BUILD)/moc_bank/finish.stamp FORCE
+	$(call run_stage,$@,$(BUILD)/moc_bank/finish.odb $(BUILD)/moc_bank/finish.spef \
+	  flow/common.tcl flow/views.tcl flow/moc_bank/settings.tcl $(moc_bank_SDC), \
+	  $(call views,moc_bank))
+
+# The GDS merge runs in the drawing tool, which reads the DEF
+$(BUILD)/moc_bank/gds.stamp: $(BUILD)/moc_bank/finish.stamp flow/gds_merge.py FORCE
+	$(call run_stage,$@,$(BUILD)/moc_bank/finish.def flow/gds_merge.py, \
+	  $(call gds_merge,moc_bank))
+
+# gds_merge DESIGN
+gds_merge = klayout -zz -rd layer_tech=$(LAYER_MAP) -rd def_file=$(BUILD)/$(1)/finish.def \
+            -rd lefs='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)' -rd gds_files='$(CELL_GDS)' \
+            -rd out_file=$(BUILD)/$(1)/$(1).gds -r flow/gds_merge.py
+
 # ============================================================================
 # Pictures
 # ============================================================================

@@ -154,5 +154,5 @@ foreach order $chains {
   incr chain
 }
 
-save_stage scan_stitch
+save_stage scan_stitch 1
 write_verilog -remove_cells $tap_cell $results/scan_stitch.v
