@@ -417,20 +417,17 @@ if {$pin_misses > 10} {
 
 # Wires already routed stay at or below the top layer
 set high_wires 0
+set limit [layer_index $top_layer]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set box [$wire getBBox]
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[layer_index [[$shape getTechLayer] getName]] > [layer_index $top_layer]} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [layer_index [$layer getName]] > $limit} {
       incr high_wires
       break
     }

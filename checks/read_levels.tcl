@@ -55,3 +55,14 @@ foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
 read_parasitics
+
+# A clock gate whose test enable is held at 1 passes no rising edge in the
+# timer, which would leave the registers behind it unclocked in shift. Its
+# test enable is released to 0 here, so the gate is timed as an enabled one.
+suppress_msg 1521
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+foreach pin [get_pins -quiet -of_objects $gates -filter "name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    set_case_analysis 0 $pin
+  }
+}
