@@ -21,10 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Drive, load and derates
 # ------------------------------------------------------------------
 
-# The clock port is left undriven because the top's tree drives it and
-# the bank's timing views must not count a port driver into every arc.
-set data_inputs [get_ports -filter "direction == input" {rst_n rd_* wr_* scan_*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
