@@ -43,46 +43,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Fill, west
-set fill_inputs [get_ports -filter "direction == input" fill_*]
-set_input_delay  {*}$outside -max 550 $fill_inputs
-set_input_delay  {*}$outside -min 0   $fill_inputs
-set_output_delay {*}$outside -max 550 [get_ports fill_ready]
-set_output_delay {*}$outside -min 0   [get_ports fill_ready]
-
-# Lookup, east
-set lookup_inputs  [get_ports -filter "direction == input" lk_*]
-set lookup_outputs [get_ports -filter "direction == output" lk_*]
-set_input_delay  {*}$outside -max 625 $lookup_inputs
-set_input_delay  {*}$outside -min 0   $lookup_inputs
-set_output_delay {*}$outside -max 600 $lookup_outputs
-set_output_delay {*}$outside -min 0   $lookup_outputs
-
-# Rename, south
-set rename_outputs [get_ports -filter "direction == output" rn_*]
-set_input_delay  {*}$outside -max 650 [get_ports rn_ready]
-set_input_delay  {*}$outside -min 0   [get_ports rn_ready]
-set_output_delay {*}$outside -max 500 $rename_outputs
-set_output_delay {*}$outside -min 0   $rename_outputs
-
-# Split report, invalidate and AXI clock phase, north
-set north_inputs [get_ports {split_* icinv_* axi_phase}]
-set_input_delay  {*}$outside -max 450 $north_inputs
-set_input_delay  {*}$outside -min 0   $north_inputs
-
-# AXI4-Lite slave, north, on clk in test mode
-set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
-set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay  {*}$outside -max 1000 $axi_inputs
-set_input_delay  {*}$outside -min 0    $axi_inputs
-set_output_delay {*}$outside -max 1000 $axi_outputs
-set_output_delay {*}$outside -min 0    $axi_outputs
-
-# Scan chain ends, north
-set_input_delay  {*}$outside -max 5000 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0    [get_ports scan_out*]
+# The functional ports are idle while the chains shift. Every data port
+# gets half the shift period each way, so that no path is unconstrained.
+set shift_inputs [get_ports -filter "direction == input" \
+    {fill_* lk_* rn_* split_* icinv_* axi_phase s_axi_* scan_in*}]
+set_input_delay  {*}$outside -max 5000 $shift_inputs
+set_input_delay  {*}$outside -min 0    $shift_inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0    [all_outputs]
 
 # ------------------------------------------------------------------
 # Asynchronous resets
