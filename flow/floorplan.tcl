@@ -60,9 +60,12 @@ if {$die_height < $least_height} {
 puts [format "cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height]
 
+# The rows stop short of the north edge, because the M5 input pins there
+# leave no room for the grid's vias to a rail at the die edge
+set core_height [expr {$die_height - $north_margin_rows * $row_height}]
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 0 $die_width $core_height]
 source $platform/openRoad/make_tracks.tcl
 
 # ============================================================================

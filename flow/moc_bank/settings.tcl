@@ -31,6 +31,9 @@ set sram_pattern   u_slot*/u_ram
 set sram_orient    {MY R180}
 set sram_row_gap   0.072
 
+# Rows kept clear of the north pin edge
+set north_margin_rows 2
+
 set east_layers    {M4 M6}
 set north_layers   {M5}
 set pin_length     0.3
@@ -47,12 +50,12 @@ set rail_width     0.018
 set rail_pitch     0.54
 set m5_width       0.12
 set m5_spacing     0.072
-set m5_pitch       5.4
+set m5_pitch       2.7
 set m5_offset      0.3
 set m6_width       0.288
 set m6_spacing     0.096
-set m6_pitch       10.8
-set m6_offset      2.7
+set m6_pitch       5.4
+set m6_offset      3.6
 
 # ============================================================================
 # Scan
