@@ -30,12 +30,47 @@ foreach sdc $::env(CHECK_SDC) {
 # Register clock pins, and the clock pins of the SRAMs, which the timer
 # does not count among registers
 set sinks [all_registers -clock_pins -edge_triggered]
-foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_128x64" *] {
+foreach inst [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_128x64" *] {
   lappend sinks {*}[get_pins -of_objects $inst -filter "name == clk"]
 }
 if {![llength $sinks]} {
   puts "clock_check: no clock sinks"
   exit 2
+}
+
+# Sinks behind the AXI clock buffer, which is reached through the divider
+# in func and through the test clock mux in shift
+proc clock_fanout {root} {
+  set found {}
+  set seen {}
+  set pins [list $root]
+  while {[llength $pins]} {
+    set pins [lassign $pins pin]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set outputs {}
+      foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          lappend outputs $output
+        }
+      }
+      if {[llength $outputs]} {
+        lappend pins {*}$outputs
+      } else {
+        dict set found $name 1
+      }
+    }
+  }
+  return $found
+}
+
+set axi_sinks {}
+foreach buffer [get_cells -quiet -hierarchical *u_axi_clk_mux*u_buf] {
+  set axi_sinks [clock_fanout [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 
 set misses 0
@@ -46,22 +81,16 @@ proc miss {text} {
 
 set worst_insertion 0.0
 foreach pin $sinks {
-  set clocks [get_property $pin clocks]
-  if {![llength $clocks]} {
+  if {![llength [get_property $pin clocks]]} {
     continue
   }
   set latency [get_property $pin arrival_max_rise]
-  foreach clock $clocks {
-    set name [get_name $clock]
-    if {![info exists insertion_limit($name)]} {
-      set name clk
-    }
-    lappend latencies($name) $latency
-    if {$latency > $insertion_limit($name)} {
-      incr over($name)
-      if {$over($name) <= 5} {
-        miss [format "%s insertion %.1f ps on %s, limit %.0f" $name $latency [get_full_name $pin] $insertion_limit($name)]
-      }
+  set name [expr {[dict exists $axi_sinks [get_full_name $pin]] ? "axi_clk" : "clk"}]
+  lappend latencies($name) $latency
+  if {$latency > $insertion_limit($name)} {
+    incr over($name)
+    if {$over($name) <= 5} {
+      miss [format "%s insertion %.1f ps on %s, limit %.0f" $name $latency [get_full_name $pin] $insertion_limit($name)]
     }
   }
   set worst_insertion [expr {max($worst_insertion, $latency)}]
