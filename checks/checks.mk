@@ -5,14 +5,18 @@
 CHECKS_OUT    := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
-SIGNOFF_OUT   := $(BUILD)/signoff
 STRIP_UM      := 10
 BANKS         := u_bank0 u_bank1 u_bank2 u_bank3
 TOPS          := kunzite_moc_a kunzite_moc_b
 
-# Stage whose DEF is held to the floorplan, and the bank's abstract at the top
+# Stage whose DEF is held to the floorplan, the final stage, and the bank's
+# abstract at the top
 FLOORPLAN_STAGE ?= scan_stitch
+FINAL_STAGE     ?= finish
 BANK_LEF        ?= $(BUILD)/moc_bank/moc_bank.lef
+
+# final_file NAME, SUFFIX: the final layout's DEF, netlist or parasitics
+final_file = $(BUILD)/$(1)/$(FINAL_STAGE).$(2)
 
 openroad_check = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 sta_check      = sta -no_splash -exit
@@ -42,10 +46,9 @@ check-floorplan-%:
 
 check-floorplan: check-floorplan-bank $(addprefix check-floorplan-,$(TOPS))
 
-# Final layouts as sign-off writes them
 check-cells-%:
 	@mkdir -p $(CHECKS_OUT)
-	CHECK_LAYOUT=$(SIGNOFF_OUT)/$*/layout/final.def \
+	CHECK_LAYOUT=$(call final_file,$*,def) \
 	CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc_%,$*),$(BANK_LEF))' \
 	  $(openroad_check) checks/cell_share.tcl | tee $(CHECKS_OUT)/cells_$*.log
 
@@ -57,24 +60,25 @@ check-cells: check-cells-moc_bank $(addprefix check-cells-,$(TOPS))
 
 check-pins:
 	@mkdir -p $(CHECKS_OUT)
-	CHECK_DEF_A=$(SIGNOFF_OUT)/kunzite_moc_a/layout/final.def \
-	CHECK_DEF_B=$(SIGNOFF_OUT)/kunzite_moc_b/layout/final.def \
+	CHECK_DEF_A=$(call final_file,kunzite_moc_a,def) \
+	CHECK_DEF_B=$(call final_file,kunzite_moc_b,def) \
 	CHECK_STRIP_UM=$(STRIP_UM) tclsh checks/pin_compare.tcl | tee $(CHECKS_OUT)/pins.log
 
 # ============================================================================
 # Clock tree and flat timing
 # ============================================================================
 
-# level_env NAME, CORNER, MODE: one level alone, or a top flat with its banks
-level_env = CHECK_CORNER=$(2) CHECK_MODE=$(3) \
+# level_env NAME, MODE: one level alone, or a top flat with its banks. One
+# extraction serves every corner, since the kit has a single set of rules.
+level_env = CHECK_MODE=$(2) \
   $(if $(filter moc_bank,$(1)), \
-    CHECK_TOP=moc_bank CHECK_SDC=constraints/moc_bank_$(3).sdc \
-    CHECK_NETLISTS=$(SIGNOFF_OUT)/moc_bank/layout/final.v \
-    CHECK_SPEFS='=$(SIGNOFF_OUT)/moc_bank/parasitics/$(2).spef', \
-    CHECK_TOP=kunzite_moc CHECK_SDC=constraints/kunzite_moc_$(3).sdc \
-    CHECK_NETLISTS='$(SIGNOFF_OUT)/moc_bank/layout/final.v $(SIGNOFF_OUT)/$(1)/layout/final.v' \
-    CHECK_SPEFS='=$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef \
-      $(foreach bank,$(BANKS),$(bank)=$(SIGNOFF_OUT)/moc_bank/parasitics/$(2).spef)')
+    CHECK_TOP=moc_bank CHECK_SDC=constraints/moc_bank_$(2).sdc \
+    CHECK_NETLISTS=$(call final_file,moc_bank,v) \
+    CHECK_SPEFS='=$(call final_file,moc_bank,spef)', \
+    CHECK_TOP=kunzite_moc CHECK_SDC=constraints/kunzite_moc_$(2).sdc \
+    CHECK_NETLISTS='$(call final_file,moc_bank,v) $(call final_file,$(1),v)' \
+    CHECK_SPEFS='=$(call final_file,$(1),spef) \
+      $(foreach bank,$(BANKS),$(bank)=$(call final_file,moc_bank,spef))')
 
 # run_each SCRIPT, NAME, CORNERS: every corner and mode, failing at the end
 define run_each
@@ -85,9 +89,9 @@ define run_each
 	  case $$corner in \
 	    SS) libs='$(LIBS_SLOW)' ;; TT) libs='$(LIBS_TYPICAL)' ;; FF) libs='$(LIBS_FAST)' ;; \
 	  esac; \
-	  $(call level_env,$(2),$$corner,$$mode) CHECK_LIBS="$$libs" \
+	  $(call level_env,$(2),$$mode) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
 	    $(sta_check) $(1) > $$log 2>&1 || failed=1; \
-	  grep -h '^MISS\|^FIGURE\|not found\|Error' $$log; \
+	  grep -h '^MISS\|^FIGURE\|^Error\|^[a-z_]*\.tcl: ' $$log; \
 	done; done; \
 	exit $$failed
 endef
