@@ -1,0 +1,2425 @@
+// ----------------------------------------------------------------------------
+// kunzite_moc_tb.sv: self-checking testbench of the macro-op cache
+// ----------------------------------------------------------------------------
+
+module kunzite_moc_tb;
+
+  import moc_pkg::*;
+  import moc_ref_pkg::*;
+  import moc_tb_pkg::*;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  localparam int MAX_ERRORS  = 20;
+  localparam int IDLE        = 0;
+  localparam int OPEN        = 1;
+  localparam int DROP        = 2;
+  localparam int RN_READY    = 0;
+  localparam int RN_RANDOM   = 1;
+  localparam int RN_STALL    = 2;
+
+  real    period_ns;
+  real    drive_delay;
+  string  test_name;
+  int     seed;
+  int     errors;
+  longint cycle;
+  longint watchdog_limit;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic                     clk;
+  logic                     agent_clk;
+  logic                     rst_n;
+  logic                     axi_rst_n;
+  logic                     axi_phase;
+  logic                     test_mode;
+  logic                     scan_en;
+  logic [7:0]               scan_in;
+  wire  [7:0]               scan_out;
+
+  logic                     fill_valid;
+  logic                     fill_start;
+  logic                     fill_end;
+  logic [PC_W-1:0]          fill_pc;
+  logic [3:0]               fill_count;
+  logic [SLOTS*INSN_W-1:0]  fill_insn;
+  wire                      fill_ready;
+
+  logic                     lk_valid;
+  logic [PC_W-1:0]          lk_start;
+  logic [3:0]               lk_exit;
+  wire                      lk_ready;
+  wire                      lk_resp_valid;
+  wire                      lk_hit;
+
+  wire                      rn_valid;
+  wire  [SLOTS*OP_W-1:0]    rn_ops;
+  wire  [3:0]               rn_count;
+  wire  [IDX_W-1:0]         rn_set;
+  wire  [1:0]               rn_way;
+  wire  [7:0]               rn_pair;
+  logic                     rn_ready;
+
+  logic                     split_valid;
+  logic [IDX_W-1:0]         split_set;
+  logic [1:0]               split_way;
+  logic                     icinv_valid;
+  logic [LINE_W-1:0]        icinv_line;
+
+  logic                     s_axi_awvalid;
+  logic [11:0]              s_axi_awaddr;
+  wire                      s_axi_awready;
+  logic                     s_axi_wvalid;
+  logic [31:0]              s_axi_wdata;
+  logic [3:0]               s_axi_wstrb;
+  wire                      s_axi_wready;
+  wire                      s_axi_bvalid;
+  wire  [1:0]               s_axi_bresp;
+  logic                     s_axi_bready;
+  logic                     s_axi_arvalid;
+  logic [11:0]              s_axi_araddr;
+  wire                      s_axi_arready;
+  wire                      s_axi_rvalid;
+  wire  [31:0]              s_axi_rdata;
+  wire  [1:0]               s_axi_rresp;
+  logic                     s_axi_rready;
+
+  kunzite_moc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .axi_phase     (axi_phase),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .fill_valid    (fill_valid),
+    .fill_start    (fill_start),
+    .fill_end      (fill_end),
+    .fill_pc       (fill_pc),
+    .fill_count    (fill_count),
+    .fill_insn     (fill_insn),
+    .fill_ready    (fill_ready),
+    .lk_valid      (lk_valid),
+    .lk_start      (lk_start),
+    .lk_exit       (lk_exit),
+    .lk_ready      (lk_ready),
+    .lk_resp_valid (lk_resp_valid),
+    .lk_hit        (lk_hit),
+    .rn_valid      (rn_valid),
+    .rn_ops        (rn_ops),
+    .rn_count      (rn_count),
+    .rn_set        (rn_set),
+    .rn_way        (rn_way),
+    .rn_pair       (rn_pair),
+    .rn_ready      (rn_ready),
+    .split_valid   (split_valid),
+    .split_set     (split_set),
+    .split_way     (split_way),
+    .icinv_valid   (icinv_valid),
+    .icinv_line    (icinv_line),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  moc_tb_random rng;
+
+  function automatic int unsigned rand32();
+    return rng.rand32();
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return rng.rand_range(low, high);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return rng.chance(percent);
+  endfunction
+
+  function automatic int pick_reg();
+    return rng.pick_reg();
+  endfunction
+
+  function automatic insn_t random_single();
+    return rng.random_single();
+  endfunction
+
+  function automatic void random_pair(output insn_t a, output insn_t b, input int near_miss_pct);
+    rng.random_pair(a, b, near_miss_pct);
+  endfunction
+
+  function automatic void random_block(output insn_t insns[$], input int length,
+                                       input int pair_pct, input int near_miss_pct,
+                                       input int uncacheable_pct);
+    rng.random_block(insns, length, pair_pct, near_miss_pct, uncacheable_pct);
+  endfunction
+
+  function automatic logic [PC_W-1:0] random_start(input int set);
+    return rng.random_start(set);
+  endfunction
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Stimulus queues and driver
+  // ==========================================================================
+
+
+  moc_tb_traffic traffic;
+  event   step;
+  bit     fill_taken_flag;
+  bit     lookup_taken_flag;
+  bit     clocks_go;
+  bit     agent_shift;
+  bit     calibrating;
+  longint calibration_fill;
+  longint calibration_lookups[$];
+  bit     calibration_hits[$];
+
+  int fill_idle_pct;
+  int lookup_idle_pct;
+  int rn_mode;
+  int rn_ready_pct;
+  bit split_request;
+  logic [IDX_W-1:0] split_request_set;
+  logic [1:0] split_request_way;
+  bit icinv_request;
+  logic [LINE_W-1:0] icinv_request_line;
+
+  function automatic logic [SLOTS*INSN_W-1:0] noise_insns();
+    logic [SLOTS*INSN_W-1:0] value;
+    for (int k = 0; k < SLOTS * INSN_W / 32; k++) value[32*k +: 32] = rand32();
+    return value;
+  endfunction
+
+  task automatic drive_inputs();
+    // Fill port: a presented group stays until it is taken
+    if (!fill_valid || fill_taken_flag) begin
+      fill_taken_flag = 1'b0;
+      if (traffic.fill_queue.size() > 0 && !chance(fill_idle_pct)) begin
+        group_t group;
+        logic [SLOTS*INSN_W-1:0] noise;
+        group = traffic.fill_queue[0];
+        noise = noise_insns();
+        fill_valid = 1'b1;
+        fill_start = group.start;
+        fill_end   = group.last;
+        fill_pc    = group.pc;
+        fill_count = 4'(group.count);
+        for (int k = 0; k < SLOTS; k++)
+          fill_insn[INSN_W*k +: INSN_W] = (k < group.count) ? group.insn[INSN_W*k +: INSN_W] :
+                                                               noise[INSN_W*k +: INSN_W];
+      end else begin
+        fill_valid = 1'b0;
+        fill_start = 1'(rand32());
+        fill_end   = 1'(rand32());
+        fill_pc    = {14'(rand32()), rand32()};
+        fill_count = 4'(rand32());
+        fill_insn  = noise_insns();
+      end
+    end
+
+    // Lookup port
+    if (!lk_valid || lookup_taken_flag) begin
+      lookup_taken_flag = 1'b0;
+      if (traffic.lookup_queue.size() > 0 && !chance(lookup_idle_pct)) begin
+        lk_valid = 1'b1;
+        lk_start = traffic.lookup_queue[0].start;
+        lk_exit  = traffic.lookup_queue[0].exit_offset;
+      end else begin
+        lk_valid = 1'b0;
+        lk_start = {14'(rand32()), rand32()};
+        lk_exit  = 4'(rand32());
+      end
+    end
+
+    // Rename
+    case (rn_mode)
+      RN_READY:  rn_ready = 1'b1;
+      RN_STALL:  rn_ready = 1'b0;
+      default:   rn_ready = chance(rn_ready_pct);
+    endcase
+
+    // Split report and invalidate, one cycle each
+    split_valid = split_request;
+    split_set   = split_request ? split_request_set : 7'(rand32());
+    split_way   = split_request ? split_request_way : 2'(rand32());
+    split_request = 1'b0;
+    icinv_valid = icinv_request;
+    icinv_line  = icinv_request ? icinv_request_line : {10'(rand32()), rand32()};
+    icinv_request = 1'b0;
+
+    // Agent clock phase: high in the core cycle that ends on its rising edge
+    axi_phase = !agent_clk;
+  endtask
+
+  // ==========================================================================
+  // Reference timing model
+  // ==========================================================================
+
+  typedef struct packed {
+    logic              valid;
+    logic [PC_W-1:0]   start;
+    logic [3:0]        exit_offset;
+    logic [WAYS-1:0]   killed;
+    logic [63:0]       accept;
+  } stage_t;
+
+  typedef struct packed {
+    logic              valid;
+    lookup_result_t    result;
+    logic [63:0]       accept;
+  } group_out_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic                    cancelled;
+    logic [1:0]              way;
+    logic [IDX_W-1:0]        set;
+    logic [PC_W-1:0]         start;
+    logic [63:0]             tag_word;
+    logic [SLOTS*SLOT_W-1:0] line;
+    logic [63:0]             due;
+  } wline_t;
+
+  moc_ref_cache cache;
+
+  bit              model_on;
+  bit              trace;
+  int              fill_latency;
+  bit              core_sync1;
+  bit              core_sync2;
+  bit              hold;
+  stage_t          stage0;
+  stage_t          stage1;
+  stage_t          stage2;
+  group_out_t      stage3;
+  group_out_t      out_reg;
+  group_out_t      skid;
+  bit              resp_valid;
+  bit              resp_hit;
+  inv_t            inv_now;
+  wline_t          pending[$];
+  wline_t          w1;
+  wline_t          w2;
+  int              block_state;
+  insn_t           block[$];
+  logic [PC_W-1:0] block_start;
+  bit              block_cancelled;
+  int              victim;
+  logic [63:0]     count_lookups;
+  logic [63:0]     count_hits;
+  logic [63:0]     count_lines;
+  logic [31:0]     count_discards;
+  bit              cfg_enable;
+  logic [2:0]      cfg_fuse_dis;
+
+  // Expected outputs of the coming cycle
+  bit              exp_ready_low;
+  bit              exp_ready_free;
+  bit              exp_lk_ready;
+  bit              exp_rn_valid;
+  group_out_t      exp_out;
+  bit              exp_resp_valid;
+  bit              exp_resp_hit;
+
+  // Figures and counters of the bench itself
+  bit              measure_on;
+  longint          measure_ops;
+  int              worst_latency;
+  logic [63:0]     last_measured;
+  int              model_hits_seen;
+  int              model_misses_seen;
+  int              model_kills_seen;
+
+  function automatic void model_clear();
+    cache.reset();
+    hold            = 1'b0;
+    stage0          = '0;
+    stage1          = '0;
+    stage2          = '0;
+    stage3          = '0;
+    out_reg         = '0;
+    skid            = '0;
+    resp_valid      = 1'b0;
+    resp_hit        = 1'b0;
+    inv_now         = '0;
+    pending.delete();
+    w1              = '0;
+    w2              = '0;
+    block_state     = IDLE;
+    block.delete();
+    block_cancelled = 1'b0;
+    victim          = 0;
+    count_lookups   = '0;
+    count_hits      = '0;
+    count_lines     = '0;
+    count_discards  = '0;
+  endfunction
+
+  function automatic bit any_uncacheable(input int first);
+    for (int k = first; k < block.size(); k++) begin
+      if (!cacheable(block[k])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Slots that the instructions so far need at least
+  function automatic int prefix_slots();
+    int used;
+    int i;
+    used = 0;
+    i = 0;
+    while (i < block.size()) begin
+      if (i + 1 < block.size() && pair_kind(block[i], block[i + 1], cfg_fuse_dis) != KIND_SINGLE)
+        i += 2;
+      else
+        i += 1;
+      used++;
+    end
+    return used;
+  endfunction
+
+  function automatic void accept_group();
+    int first;
+    insn_t insns[];
+    line_image_t image;
+    block_result_e result;
+    wline_t line;
+
+    if (fill_start) begin
+      if (block_state == OPEN) count_discards++;
+      block_state = OPEN;
+      block.delete();
+      block_start = fill_pc;
+      block_cancelled = 1'b0;
+    end else if (block_state == IDLE) begin
+      count_discards++;
+      return;
+    end else if (block_state == DROP) begin
+      return;
+    end
+
+    first = block.size();
+    for (int k = 0; k < int'(fill_count); k++) block.push_back(fill_insn[INSN_W*k +: INSN_W]);
+    if (block.size() > MAX_INSNS || any_uncacheable(first) || prefix_slots() > SLOTS) begin
+      count_discards++;
+      block_state = DROP;
+      return;
+    end
+    if (!fill_end) return;
+
+    insns = new[block.size()];
+    foreach (insns[k]) insns[k] = block[k];
+    result = build_line(insns, block_start, cfg_fuse_dis, image);
+    block_state = IDLE;
+    if (result != BLOCK_WRITTEN) begin
+      count_discards++;
+      return;
+    end
+    line = '0;
+    line.valid     = 1'b1;
+    line.cancelled = block_cancelled;
+    line.set       = image.set;
+    line.start     = block_start;
+    line.tag_word  = image.tag_word;
+    line.line      = image.line;
+    line.due       = 64'(cycle + fill_latency);
+    pending.push_back(line);
+  endfunction
+
+  // One clock edge: the state at the end of the current cycle from the inputs
+  // and the state during it. Transfers are taken from the design's readies,
+  // which are checked separately.
+  function automatic void model_edge();
+    bit             in_reset;
+    bit             stall;
+    bit             lookup_taken;
+    bit             fill_taken;
+    inv_t           inv;
+    inv_t           inv_next;
+    logic [WAYS-1:0] written;
+    group_out_t     next3;
+    group_out_t     arrival;
+    lookup_result_t result;
+    bit             prev_reset;
+    wline_t         arriving;
+
+    in_reset     = !core_sync2;
+    stall        = out_reg.valid && !rn_ready;
+    lookup_taken = lk_valid && lk_ready;
+    fill_taken   = fill_valid && fill_ready;
+    inv          = inv_now;
+    inv_next     = '0;
+
+    if (in_reset) begin
+      model_clear();
+    end else begin
+      // Write of this edge kills the read of its way
+      written = '0;
+      if (w2.valid && !hold) written[w2.way] = 1'b1;
+
+      // Tag compare in the hit-way register
+      next3 = '0;
+      resp_valid = 1'b0;
+      if (!hold && stage2.valid) begin
+        result = cache.lookup(stage2.start, stage2.exit_offset, cfg_enable, stage2.killed);
+        resp_valid = 1'b1;
+        resp_hit = result.hit;
+        if (result.hit) count_hits++;
+        if (result.hit) model_hits_seen++;
+        else model_misses_seen++;
+        if (stage2.killed != 0) model_kills_seen++;
+        next3.valid  = result.hit;
+        next3.result = result;
+        next3.accept = stage2.accept;
+      end
+
+      // Rename output register and skid
+      arrival = '0;
+      if (!hold && stage3.valid) arrival = stage3;
+      if (out_reg.valid && !rn_ready) begin
+        if (arrival.valid) begin
+          if (skid.valid) fail("model: skid overflow");
+          skid = arrival;
+        end
+      end else if (skid.valid) begin
+        out_reg = skid;
+        skid = arrival;
+      end else begin
+        out_reg = arrival;
+      end
+
+      // Lookup stages
+      if (!hold) begin
+        stage3 = next3;
+        stage2 = stage1;
+        stage2.killed = written;
+        stage1 = stage0;
+        stage0 = '0;
+        if (lookup_taken) begin
+          stage0.valid       = 1'b1;
+          stage0.start       = lk_start;
+          stage0.exit_offset = lk_exit;
+          stage0.accept      = 64'(cycle);
+          count_lookups++;
+        end
+      end
+
+      // Line write and the write registers
+      if (!hold) begin
+        if (w2.valid) begin
+          cache.write(int'(w2.set), int'(w2.way), w2.tag_word, w2.line,
+                      w2.cancelled || cancels_block(inv, w2.start), clears_set(inv, w2.set));
+        end
+        w2 = '0;
+        if (w1.valid) begin
+          w2 = w1;
+          w2.way = 2'(victim);
+          w2.cancelled = w1.cancelled || cancels_block(inv, w1.start);
+          victim = (victim + 1) % WAYS;
+          if (!w2.cancelled) count_lines++;
+          if (trace) $display("trace %0d: line of %h leaves for set %0d way %0d%s", cycle, w2.start,
+                              w2.set, w2.way, w2.cancelled ? " cancelled" : "");
+        end
+        w1 = '0;
+      end else begin
+        if (w2.valid && cancels_block(inv, w2.start)) w2.cancelled = 1'b1;
+        if (w1.valid && cancels_block(inv, w1.start)) w1.cancelled = 1'b1;
+      end
+
+      // Blocks before the line-write register
+      foreach (pending[k]) begin
+        if (cancels_block(inv, pending[k].start)) pending[k].cancelled = 1'b1;
+      end
+      if (block_state == OPEN && cancels_block(inv, block_start)) block_cancelled = 1'b1;
+      if (pending.size() > 0 && pending[0].due == 64'(cycle)) begin
+        arriving = pending.pop_front();
+        if (!cfg_enable) count_discards++;
+        else if (hold && w1.valid) count_discards++;
+        else w1 = arriving;
+      end
+      if (pending.size() > 0 && pending[0].due <= 64'(cycle)) fail("model: two lines due in one cycle");
+
+      // Fill port
+      if (fill_taken) accept_group();
+      if (trace && fill_taken) $display("trace %0d: group at %h start %0b end %0b count %0d", cycle,
+                                         fill_pc, fill_start, fill_end, fill_count);
+
+      // Valid bits cleared at this edge
+      if (inv != 0) cache.invalidate(inv);
+      if (trace && inv != 0) $display("trace %0d: invalidation %h", cycle, inv);
+
+      // Port registers of the north events
+      if (split_valid) begin
+        inv_next.split     = 1'b1;
+        inv_next.split_set = split_set;
+      end
+      if (icinv_valid) begin
+        inv_next.icinv      = 1'b1;
+        inv_next.icinv_line = icinv_line;
+      end
+    end
+
+    inv_now = inv_next;
+    hold = !in_reset && stall;
+
+    // Core reset synchronizer
+    prev_reset = in_reset;
+    core_sync2 = core_sync1;
+    core_sync1 = rst_n;
+    in_reset   = !core_sync2;
+
+    // Outputs of the coming cycle
+    exp_ready_low  = in_reset && prev_reset;
+    exp_ready_free = in_reset != prev_reset;
+    exp_lk_ready   = !hold;
+    exp_rn_valid   = out_reg.valid;
+    exp_out        = out_reg;
+    exp_resp_valid = resp_valid;
+    exp_resp_hit   = resp_hit;
+  endfunction
+
+  function automatic void check_ready(input string name, input logic value, input bit expected);
+    if (value === 1'bx || value === 1'bz) begin
+      fail($sformatf("%s is unknown", name));
+    end else if (exp_ready_low) begin
+      if (value) fail($sformatf("%s is high while the core domain is in reset", name));
+    end else if (!exp_ready_free && value !== expected) begin
+      fail($sformatf("%s is %0b, expected %0b", name, value, expected));
+    end
+  endfunction
+
+  function automatic void check_outputs();
+    op_t got;
+    op_t want;
+    check_ready("fill_ready", fill_ready, 1'b1);
+    check_ready("lk_ready", lk_ready, exp_lk_ready);
+    if (rn_valid !== exp_rn_valid) begin
+      fail($sformatf("rn_valid is %0b, expected %0b", rn_valid, exp_rn_valid));
+    end else if (exp_rn_valid) begin
+      if (rn_set !== exp_out.result.set || rn_way !== exp_out.result.way ||
+          rn_count !== exp_out.result.count || rn_pair !== exp_out.result.pair_map)
+        fail($sformatf("rename group set %0d way %0d count %0d pairs %b, expected %0d %0d %0d %b",
+                       rn_set, rn_way, rn_count, rn_pair, exp_out.result.set,
+                       exp_out.result.way, exp_out.result.count, exp_out.result.pair_map));
+      for (int k = 0; k < SLOTS; k++) begin
+        got = rn_ops[OP_W*k +: OP_W];
+        want = exp_out.result.ops[OP_W*k +: OP_W];
+        if (got !== want)
+          fail($sformatf("op %0d of set %0d way %0d is %h, expected %h", k,
+                         exp_out.result.set, exp_out.result.way, got, want));
+      end
+    end
+    if (lk_resp_valid !== exp_resp_valid) begin
+      fail($sformatf("lk_resp_valid is %0b, expected %0b", lk_resp_valid, exp_resp_valid));
+    end else if (exp_resp_valid && lk_hit !== exp_resp_hit) begin
+      fail($sformatf("lk_hit is %0b, expected %0b", lk_hit, exp_resp_hit));
+    end
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite agent
+  // ==========================================================================
+
+  int          axi_start_phase;
+  bit          axi_sync1;
+  bit          axi_sync2;
+  bit          axi_reset_prev;
+  bit          axi_rst_pin_prev;
+  bit          axi_check_on;
+  bit          axi_write_open;
+  bit          axi_read_open;
+  bit          axi_abort;
+  bit          flush_open;
+  logic [46:0] axi_outputs_prev;
+  bit          bvalid_prev;
+  bit          bready_prev;
+  bit          rvalid_prev;
+  bit          rready_prev;
+  logic        smp_awready;
+  logic        smp_wready;
+  logic        smp_bvalid;
+  logic [1:0]  smp_bresp;
+  logic        smp_arready;
+  logic        smp_rvalid;
+  logic [31:0] smp_rdata;
+  logic [1:0]  smp_rresp;
+
+  // Register file as software sees it
+  logic [31:0] snap_lookups;
+  logic [31:0] snap_hits;
+  logic [31:0] snap_lines;
+
+  function automatic logic [31:0] apply_strobe(input logic [31:0] old, input logic [31:0] data,
+                                               input logic [3:0] strb);
+    logic [31:0] value;
+    value = old;
+    for (int b = 0; b < 4; b++) if (strb[b]) value[8*b +: 8] = data[8*b +: 8];
+    return value;
+  endfunction
+
+  // Effect of a completed write on the model
+  function automatic void csr_model_write(input logic [11:0] addr, input logic [31:0] data,
+                                          input logic [3:0] strb);
+    logic [31:0] value;
+    bit core_up;
+    core_up = core_sync2;
+    case (addr)
+      12'h004: begin
+        value = apply_strobe({31'b0, cfg_enable}, data, strb);
+        cfg_enable = value[0];
+        if (value[1] && core_up) model_flush();
+      end
+      12'h008: begin
+        value = apply_strobe({29'b0, cfg_fuse_dis}, data, strb);
+        cfg_fuse_dis = value[2:0];
+      end
+      12'h010: if (core_up) count_lookups[31:0] = apply_strobe(count_lookups[31:0], data, strb);
+      12'h014: if (core_up) count_lookups[63:32] = apply_strobe(count_lookups[63:32], data, strb);
+      12'h018: if (core_up) count_hits[31:0] = apply_strobe(count_hits[31:0], data, strb);
+      12'h01C: if (core_up) count_hits[63:32] = apply_strobe(count_hits[63:32], data, strb);
+      12'h020: if (core_up) count_lines[31:0] = apply_strobe(count_lines[31:0], data, strb);
+      12'h024: if (core_up) count_lines[63:32] = apply_strobe(count_lines[63:32], data, strb);
+      12'h028: if (core_up) count_discards = apply_strobe(count_discards, data, strb);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] csr_model_read(input logic [11:0] addr);
+    case (addr)
+      12'h000: return 32'h4D4F_4301;
+      12'h004: return {31'b0, cfg_enable};
+      12'h008: return {29'b0, cfg_fuse_dis};
+      12'h010: begin
+        snap_lookups = count_lookups[63:32];
+        return count_lookups[31:0];
+      end
+      12'h014: return snap_lookups;
+      12'h018: begin
+        snap_hits = count_hits[63:32];
+        return count_hits[31:0];
+      end
+      12'h01C: return snap_hits;
+      12'h020: begin
+        snap_lines = count_lines[63:32];
+        return count_lines[31:0];
+      end
+      12'h024: return snap_lines;
+      12'h028: return count_discards;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // A counter that read wrong is taken over, so that one fault is reported once
+  function automatic void csr_model_adopt(input logic [11:0] addr, input logic [31:0] data);
+    case (addr)
+      12'h010: count_lookups[31:0] = data;
+      12'h018: count_hits[31:0] = data;
+      12'h020: count_lines[31:0] = data;
+      12'h028: count_discards = data;
+      default: ;
+    endcase
+  endfunction
+
+  // A flush clears every valid bit and cancels every block in flight
+  function automatic void model_flush();
+    inv_t inv;
+    inv = '0;
+    inv.flush = 1'b1;
+    cache.invalidate(inv);
+    foreach (pending[k]) pending[k].cancelled = 1'b1;
+    if (w1.valid) w1.cancelled = 1'b1;
+    if (w2.valid) w2.cancelled = 1'b1;
+    if (block_state == OPEN) block_cancelled = 1'b1;
+  endfunction
+
+  function automatic void axi_model_reset();
+    cfg_enable   = 1'b1;
+    cfg_fuse_dis = 3'b000;
+    snap_lookups = '0;
+    snap_hits    = '0;
+    snap_lines   = '0;
+  endfunction
+
+  task automatic agent_edge();
+    @(posedge agent_clk);
+  endtask
+
+  task automatic axi_write_body(input logic [11:0] addr, input logic [31:0] data,
+                                input logic [3:0] strb, input int order, output bit ok);
+    bit aw_done;
+    bit w_done;
+    int waited;
+    ok = 1'b0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    agent_edge();
+    #(drive_delay);
+    if (order != 2) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = addr;
+    end
+    if (order != 1) begin
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata  = data;
+      s_axi_wstrb  = strb;
+    end
+    waited = 0;
+    while (!(aw_done && w_done)) begin
+      agent_edge();
+      if (s_axi_awvalid && smp_awready) aw_done = 1'b1;
+      if (s_axi_wvalid && smp_wready) w_done = 1'b1;
+      if (aw_done && w_done) axi_write_open = 1'b1;
+      #(drive_delay);
+      if (aw_done) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr  = 12'(rand32());
+      end
+      if (w_done) begin
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata  = rand32();
+      end
+      if (order == 1 && aw_done && !w_done && !s_axi_wvalid) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strb;
+      end
+      if (order == 2 && w_done && !aw_done && !s_axi_awvalid) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr  = addr;
+      end
+      waited++;
+      if (axi_abort) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        return;
+      end
+      if (waited > 100) begin
+        fail($sformatf("AXI write to %h not accepted", addr));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        return;
+      end
+    end
+
+    // Response, with the agent sometimes late to take it
+    repeat (rand_range(0, 2)) agent_edge();
+    #(drive_delay);
+    s_axi_bready = 1'b1;
+    waited = 0;
+    forever begin
+      agent_edge();
+      if (smp_bvalid && s_axi_bready) break;
+      waited++;
+      if (axi_abort) begin
+        #(drive_delay);
+        s_axi_bready = 1'b0;
+        axi_write_open = 1'b0;
+        return;
+      end
+      if (waited > 200) begin
+        fail($sformatf("AXI write to %h got no response", addr));
+        #(drive_delay);
+        s_axi_bready = 1'b0;
+        axi_write_open = 1'b0;
+        return;
+      end
+    end
+    axi_write_open = 1'b0;
+    if (smp_bresp !== 2'b00) fail($sformatf("AXI write to %h answered %b", addr, smp_bresp));
+    csr_model_write(addr, data, strb);
+    #(drive_delay);
+    s_axi_bready = 1'b0;
+    ok = 1'b1;
+  endtask
+
+  task automatic axi_read_body(input logic [11:0] addr, output logic [31:0] data, output bit ok);
+    int waited;
+    ok = 1'b0;
+    data = '0;
+    agent_edge();
+    #(drive_delay);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = addr;
+    waited = 0;
+    forever begin
+      agent_edge();
+      if (smp_arready) break;
+      waited++;
+      if (axi_abort || waited > 100) begin
+        if (!axi_abort) fail($sformatf("AXI read of %h not accepted", addr));
+        #(drive_delay);
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    axi_read_open = 1'b1;
+    #(drive_delay);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = 12'(rand32());
+    repeat (rand_range(0, 2)) agent_edge();
+    #(drive_delay);
+    s_axi_rready = 1'b1;
+    waited = 0;
+    forever begin
+      agent_edge();
+      if (smp_rvalid && s_axi_rready) break;
+      waited++;
+      if (axi_abort || waited > 200) begin
+        if (!axi_abort) fail($sformatf("AXI read of %h got no data", addr));
+        #(drive_delay);
+        s_axi_rready = 1'b0;
+        axi_read_open = 1'b0;
+        return;
+      end
+    end
+    axi_read_open = 1'b0;
+    data = smp_rdata;
+    if (smp_rresp !== 2'b00) fail($sformatf("AXI read of %h answered %b", addr, smp_rresp));
+    #(drive_delay);
+    s_axi_rready = 1'b0;
+    ok = 1'b1;
+  endtask
+
+  // Accesses run in one agent process. Callers only post a request, which
+  // keeps every call site small.
+  int          axi_request;
+  logic [11:0] axi_request_addr;
+  logic [31:0] axi_request_data;
+  logic [3:0]  axi_request_strb;
+  int          axi_request_order;
+  bit          axi_request_ok;
+
+  initial begin : agent
+    logic [31:0] expected;
+    axi_request = 0;
+    forever begin
+      wait (axi_request != 0);
+      if (axi_request == 1)
+        axi_write_body(axi_request_addr, axi_request_data, axi_request_strb, axi_request_order,
+                       axi_request_ok);
+      else
+        axi_read_body(axi_request_addr, axi_request_data, axi_request_ok);
+      if (axi_request == 3) begin
+        expected = csr_model_read(axi_request_addr);
+        if (axi_request_ok && axi_request_data !== expected) begin
+          fail($sformatf("register %h reads %h, expected %h", axi_request_addr,
+                         axi_request_data, expected));
+          csr_model_adopt(axi_request_addr, axi_request_data);
+        end
+      end
+      axi_request = 0;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data,
+                           input logic [3:0] strb, input int order, output bit ok);
+    wait (axi_request == 0);
+    axi_request_addr  = addr;
+    axi_request_data  = data;
+    axi_request_strb  = strb;
+    axi_request_order = order;
+    axi_request       = 1;
+    wait (axi_request == 0);
+    ok = axi_request_ok;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output bit ok);
+    wait (axi_request == 0);
+    axi_request_addr = addr;
+    axi_request      = 2;
+    wait (axi_request == 0);
+    data = axi_request_data;
+    ok   = axi_request_ok;
+  endtask
+
+  task automatic csr_write(input logic [11:0] addr, input logic [31:0] data);
+    bit ok;
+    axi_write(addr, data, 4'hf, rand_range(0, 2), ok);
+  endtask
+
+  task automatic csr_check(input logic [11:0] addr);
+    wait (axi_request == 0);
+    axi_request_addr = addr;
+    axi_request      = 3;
+    wait (axi_request == 0);
+  endtask
+
+  task automatic check_counters();
+    csr_check(12'h010);
+    csr_check(12'h014);
+    csr_check(12'h018);
+    csr_check(12'h01C);
+    csr_check(12'h020);
+    csr_check(12'h024);
+    csr_check(12'h028);
+  endtask
+
+  // ==========================================================================
+  // Clocks, sampling and checks
+  // ==========================================================================
+
+  initial begin : clock_core
+    clk = 1'b0;
+    wait (clocks_go);
+    #(period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // The agent's 400 MHz clock is made here on its own, and rises on a core
+  // edge chosen by the start phase.
+  initial begin : clock_agent
+    agent_clk = 1'b0;
+    wait (clocks_go);
+    #(period_ns * (1.5 + axi_start_phase));
+    forever begin
+      agent_clk = 1'b1;
+      #(period_ns);
+      // A longer high phase moves the agent clock by one core cycle
+      if (agent_shift) begin
+        agent_shift = 1'b0;
+        #(period_ns);
+      end
+      agent_clk = 1'b0;
+      #(period_ns);
+    end
+  end
+
+  initial begin : driver
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(drive_delay / 2.0);
+      -> step;
+      #(drive_delay / 2.0);
+      drive_inputs();
+    end
+  end
+
+  always @(negedge clk) begin
+    logic [46:0] axi_outputs;
+    bit axi_in_reset;
+    bit axi_low;
+
+    // Core side
+    if (model_on) check_outputs();
+    if (measure_on && rn_valid && rn_ready) measure_ops += longint'(rn_count);
+    if (measure_on && exp_rn_valid && exp_out.accept != last_measured) begin
+      last_measured = exp_out.accept;
+      if (int'(64'(cycle) - exp_out.accept) > worst_latency)
+        worst_latency = int'(64'(cycle) - exp_out.accept);
+    end
+    if (calibrating) calibration_sample();
+    if (fill_valid && fill_ready) begin
+      if (traffic.fill_queue.size() > 0) void'(traffic.fill_queue.pop_front());
+      fill_taken_flag = 1'b1;
+    end
+    if (lk_valid && lk_ready) begin
+      if (traffic.lookup_queue.size() > 0) void'(traffic.lookup_queue.pop_front());
+      lookup_taken_flag = 1'b1;
+    end
+    model_edge();
+
+    // AXI side: the agent's clock rose at the start of this core cycle when it is high now
+    smp_awready = s_axi_awready;
+    smp_wready  = s_axi_wready;
+    smp_bvalid  = s_axi_bvalid;
+    smp_bresp   = s_axi_bresp;
+    smp_arready = s_axi_arready;
+    smp_rvalid  = s_axi_rvalid;
+    smp_rdata   = s_axi_rdata;
+    smp_rresp   = s_axi_rresp;
+    axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                   s_axi_rvalid, s_axi_rdata, s_axi_rresp, 6'b0};
+    if (agent_clk) begin
+      axi_reset_prev = !axi_sync2;
+      axi_sync2 = axi_sync1;
+      axi_sync1 = axi_rst_pin_prev;
+    end
+    axi_in_reset = !axi_sync2;
+    axi_low = axi_in_reset && axi_reset_prev;
+    if (axi_check_on) begin
+      if (!agent_clk && axi_outputs !== axi_outputs_prev)
+        fail("AXI outputs changed on a core edge where the agent clock does not rise");
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("AXI handshake output is unknown");
+      if (axi_low && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail("AXI ready or valid is high while the AXI domain is in reset");
+      if (axi_rst_n && axi_rst_pin_prev && !axi_in_reset && !axi_reset_prev) begin
+        if (s_axi_bvalid && !axi_write_open) fail("bvalid without an open write");
+        if (s_axi_rvalid && !axi_read_open) fail("rvalid without an open read");
+        if (agent_clk && bvalid_prev && !bready_prev && !s_axi_bvalid)
+          fail("bvalid dropped before it was taken");
+        if (agent_clk && rvalid_prev && !rready_prev && !s_axi_rvalid)
+          fail("rvalid dropped before it was taken");
+      end
+    end
+    if (agent_clk) begin
+      bvalid_prev = s_axi_bvalid;
+      bready_prev = s_axi_bready;
+      rvalid_prev = s_axi_rvalid;
+      rready_prev = s_axi_rready;
+    end
+    axi_outputs_prev = axi_outputs;
+    axi_rst_pin_prev = axi_rst_n;
+    if (!axi_sync2 && agent_clk) axi_model_reset();
+  end
+
+  initial begin : watchdog
+    #1;
+    wait (watchdog_limit > 0);
+    wait (cycle > watchdog_limit);
+    $display("ERROR watchdog: run did not finish in %0d cycles", watchdog_limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Fill latency calibration
+  // ==========================================================================
+
+  // The specification leaves the fill unit's depth open, so the bench measures
+  // it once after reset: the first lookup that hits a new block was accepted
+  // in the cycle after its line-write register loaded.
+  function automatic void calibration_sample();
+    if (fill_valid && fill_ready && fill_end) calibration_fill = cycle;
+    if (lk_valid && lk_ready) calibration_lookups.push_back(cycle);
+    if (lk_resp_valid) calibration_hits.push_back(lk_hit === 1'b1);
+  endfunction
+
+  // ==========================================================================
+  // Bench steps
+  // ==========================================================================
+
+  // Bench steps run between the clock edge and the drive of the inputs
+  task automatic next_cycle(input int count = 1);
+    repeat (count) @(step);
+  endtask
+
+  function automatic bit pipeline_empty();
+    return traffic.lookup_queue.size() == 0 && traffic.fill_queue.size() == 0 && !stage0.valid && !stage1.valid &&
+           !stage2.valid && !stage3.valid && !out_reg.valid && !skid.valid && pending.size() == 0 &&
+           !w1.valid && !w2.valid && !resp_valid && !fill_valid && !lk_valid;
+  endfunction
+
+  int quiet_request;
+
+  task automatic wait_quiet(input int extra = 4);
+    wait (quiet_request < 0);
+    quiet_request = extra;
+    wait (quiet_request < 0);
+  endtask
+
+  initial begin : quiet_service
+    quiet_request = -1;
+    forever begin
+      wait (quiet_request >= 0);
+      wait_quiet_body(quiet_request);
+      quiet_request = -1;
+    end
+  end
+
+  task automatic wait_quiet_body(input int extra);
+    int waited;
+    int saved_mode;
+    saved_mode = rn_mode;
+    if (rn_mode == RN_STALL) rn_mode = RN_RANDOM;
+    waited = 0;
+    while (!pipeline_empty()) begin
+      next_cycle();
+      waited++;
+      if (waited > 4000) begin
+        fail("traffic did not drain");
+        break;
+      end
+    end
+    rn_mode = saved_mode;
+    next_cycle(extra);
+  endtask
+
+  task automatic core_reset(input int length);
+    next_cycle();
+    rst_n = 1'b0;
+    next_cycle(length);
+    rst_n = 1'b1;
+    next_cycle(4);
+  endtask
+
+  task automatic split_now(input logic [IDX_W-1:0] set, input logic [1:0] way);
+    split_request = 1'b1;
+    split_request_set = set;
+    split_request_way = way;
+  endtask
+
+  task automatic icinv_now(input logic [LINE_W-1:0] line);
+    icinv_request = 1'b1;
+    icinv_request_line = line;
+  endtask
+
+  // Groups of a block as the decoders would send them
+  function automatic void push_block(input insn_t insns[$], input logic [PC_W-1:0] start,
+                                     input int max_group = 8);
+    traffic.push_block(insns, start, max_group);
+  endfunction
+
+  // One group with explicit flags, for discards and redirects
+  function automatic void push_group(input insn_t insns[$], input logic [PC_W-1:0] pc,
+                                     input bit start, input bit last);
+    traffic.push_group(insns, pc, start, last);
+  endfunction
+
+  function automatic void probe(input logic [PC_W-1:0] start, input int exit_offset);
+    traffic.probe(start, exit_offset);
+  endfunction
+
+  function automatic void remember(input logic [PC_W-1:0] start, input int count);
+    traffic.remember(start, count);
+  endfunction
+
+  // ==========================================================================
+  // Instruction generators
+  // ==========================================================================
+
+  function automatic int block_slots(input insn_t insns[$]);
+    insn_t copy[];
+    line_image_t image;
+    copy = new[insns.size()];
+    foreach (copy[k]) copy[k] = insns[k];
+    if (build_line(copy, '0, cfg_fuse_dis, image) != BLOCK_WRITTEN) return 0;
+    return int'(image.count);
+  endfunction
+
+
+  // Repeatable start addresses, one set each
+  function automatic logic [PC_W-1:0] fixed_start(input int index);
+    return {20'h00001, 19'(index * 40503 + 7), 7'(index * 5 + 1)};
+  endfunction
+
+  // ==========================================================================
+  // Calibration and start of a run
+  // ==========================================================================
+
+  task automatic calibrate();
+    insn_t insns[$];
+    logic [PC_W-1:0] start;
+    int first_hit;
+    start = 46'h0000_0001_2345;
+    insns = {alu(1, 2, 3), alu(4, 5, 6), branch(32'd64)};
+    calibrating = 1'b1;
+    calibration_lookups.delete();
+    calibration_hits.delete();
+    push_block(insns, start);
+    for (int k = 0; k < 40; k++) probe(start, 2);
+    next_cycle(60);
+    calibrating = 1'b0;
+    first_hit = -1;
+    foreach (calibration_hits[k]) begin
+      if (calibration_hits[k] && first_hit < 0) first_hit = k;
+    end
+    if (first_hit < 1 || first_hit >= calibration_lookups.size()) begin
+      fail("calibration: the first block never hit, or hit at once");
+      finish_run();
+    end
+    fill_latency = int'(calibration_lookups[first_hit] - 1 - calibration_fill);
+    $display("fill unit latency to the line-write register: %0d cycles", fill_latency);
+    if (fill_latency < 1 || fill_latency > 40) begin
+      fail("calibration: implausible fill latency");
+      finish_run();
+    end
+  endtask
+
+  task automatic start_run();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    next_cycle(24);
+    axi_rst_n = 1'b1;
+    rst_n = 1'b1;
+    next_cycle(8);
+    axi_check_on = 1'b1;
+    calibrate();
+    wait_quiet();
+    rst_n = 1'b0;
+    next_cycle(4);
+    model_on = 1'b1;
+    next_cycle(6);
+    rst_n = 1'b1;
+    next_cycle(4);
+  endtask
+
+  // ==========================================================================
+  // workload: full lines at one lookup per cycle
+  // ==========================================================================
+
+  task automatic make_full_block(output insn_t insns[$]);
+    do begin
+      random_block(insns, rand_range(8, 14), 35, 0, 0);
+    end while (block_slots(insns) != SLOTS);
+  endtask
+
+  task automatic run_workload();
+    insn_t insns[$];
+    probe_t lines[$];
+    probe_t entry;
+    longint window;
+    real rate;
+    for (int set = 0; set < 16; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        make_full_block(insns);
+        entry.start = random_start(set * 8 + 3);
+        entry.exit_offset = 4'(insns.size() - 1);
+        push_block(insns, entry.start);
+        lines.push_back(entry);
+      end
+    end
+    wait_quiet();
+
+    // Window of lookups at full rate
+    measure_ops = 0;
+    worst_latency = 0;
+    last_measured = '1;
+    window = 2000;
+    for (int k = 0; k < window; k++) traffic.lookup_queue.push_back(lines[rand_range(0, lines.size() - 1)]);
+    next_cycle(5);
+    measure_on = 1'b1;
+    next_cycle(int'(window));
+    measure_on = 1'b0;
+    rate = real'(measure_ops) / real'(window);
+    $display("FIGURE hit_ops_per_cycle %0.3f", rate);
+    $display("FIGURE lookup_latency_cycles %0d", worst_latency);
+    if (rate < 7.95) fail("hit rate under eight ops per cycle");
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic against the scoreboard
+  // ==========================================================================
+
+  task automatic random_fill();
+    insn_t insns[$];
+    logic [PC_W-1:0] start;
+    int set;
+    set = chance(70) ? rand_range(0, 31) : rand_range(0, SETS - 1);
+    start = random_start(set);
+    random_block(insns, chance(10) ? rand_range(9, 18) : rand_range(1, 10), 40, 15, 2);
+    push_block(insns, start, rand_range(1, 8));
+    remember(start, insns.size());
+  endtask
+
+  task automatic random_lookup();
+    probe_t entry;
+    if (traffic.known.size() > 0 && chance(80)) begin
+      // Recent blocks are the likely hits
+      if (chance(60) && traffic.known.size() > 12)
+        entry = traffic.known[rand_range(traffic.known.size() - 12, traffic.known.size() - 1)];
+      else
+        entry = traffic.known[rand_range(0, traffic.known.size() - 1)];
+      if (chance(5)) entry.exit_offset = 4'(rand32());
+      if (chance(5)) entry.start[PC_W-1] = !entry.start[PC_W-1];
+    end else begin
+      entry.start = random_start(rand_range(0, 15));
+      entry.exit_offset = 4'(rand32());
+    end
+    traffic.lookup_queue.push_back(entry);
+  endtask
+
+  task automatic run_random();
+    probe_t entry;
+    insn_t insns[$];
+    rn_mode = RN_RANDOM;
+    rn_ready_pct = 70;
+    fill_idle_pct = 20;
+    lookup_idle_pct = 10;
+    for (int k = 0; k < 20000; k++) begin
+      if (traffic.fill_queue.size() < 3 && chance(30)) random_fill();
+      if (traffic.lookup_queue.size() < 4) random_lookup();
+      if (rand_range(0, 999) < 3)
+        split_now(7'(chance(70) ? rand_range(0, 31) : rand_range(0, SETS - 1)), 2'(rand32()));
+      if (rand_range(0, 999) < 2) begin
+        if (traffic.known.size() > 0 && chance(80))
+          icinv_now(traffic.known[rand_range(0, traffic.known.size() - 1)].start[PC_W-1:4] +
+                    LINE_W'(rand_range(0, 1)));
+        else
+          icinv_now(LINE_W'(rand32()));
+      end
+      if (k % 1000 == 999) begin
+        rn_ready_pct = rand_range(20, 100);
+        fill_idle_pct = rand_range(0, 60);
+        lookup_idle_pct = rand_range(0, 40);
+      end
+      next_cycle();
+    end
+    wait_quiet();
+
+    // Rename waits for a block that only the fill port can deliver
+    for (int round = 0; round < 4; round++) begin
+      if (traffic.known.size() > 0) begin
+        for (int k = 0; k < 6; k++) traffic.lookup_queue.push_back(traffic.known[rand_range(0, traffic.known.size() - 1)]);
+      end
+      rn_mode = RN_STALL;
+      next_cycle(12);
+      random_block(insns, rand_range(3, 12), 40, 0, 0);
+      entry.start = random_start(rand_range(0, 15));
+      push_block(insns, entry.start, 3);
+      remember(entry.start, insns.size());
+      while (traffic.fill_queue.size() > 0) next_cycle();
+      next_cycle(3 * fill_latency + 6);
+      rn_mode = RN_RANDOM;
+      probe(entry.start, insns.size() - 1);
+      wait_quiet();
+    end
+  endtask
+
+  // ==========================================================================
+  // fusion: rules, disables, positions, discards and redirects
+  // ==========================================================================
+
+  task automatic fill_and_probe(input insn_t insns[$], input logic [PC_W-1:0] start,
+                                input int max_group = 8);
+    push_block(insns, start, max_group);
+    wait_quiet(2);
+    probe(start, insns.size() - 1);
+    wait_quiet(2);
+  endtask
+
+  task automatic run_fusion();
+    insn_t insns[$];
+    insn_t a;
+    insn_t b;
+    insn_t first[$];
+    insn_t second[$];
+    logic [PC_W-1:0] start;
+    logic [PC_W-1:0] other;
+    bit ok;
+    rn_mode = RN_READY;
+
+    // Each rule, matching
+    fill_and_probe({cmp_reg(1, 2), bcond(4'd3, 32'hffff_e000), alu(3, 1, 2), branch(32'd8)},
+                   random_start(1));
+    fill_and_probe({cmp_imm(4, 32'd255), bcond(4'd11, 32'd8191), branch(32'd4)}, random_start(2));
+    fill_and_probe({adrp(5, 32'h0000_1fff), addi(5, 5, 32'd4095), load(6, 5, 32'd8)},
+                   random_start(3));
+    fill_and_probe({adrp(7, 32'hffff_e000), addi(7, 7, 32'd0), alu(1, 7, 7)}, random_start(4));
+    fill_and_probe({movz(2, 32'h0000_ffff, 2'd0), movk(2, 32'd1023, 2'd1), mov(3, 2)},
+                   random_start(5));
+
+    // Near misses of every condition
+    for (int k = 0; k < 120; k++) begin
+      random_pair(a, b, 90);
+      fill_and_probe({alu(rand_range(0, 7), 1, 2), a, b, mov(pick_reg(), pick_reg())},
+                     random_start(rand_range(0, SETS - 1)));
+    end
+
+    // Each rule disabled, then all
+    for (int mask = 1; mask < 8; mask++) begin
+      csr_write(12'h008, 32'(mask));
+      next_cycle(8);
+      fill_and_probe({cmp_reg(1, 2), bcond(4'd1, 32'd16), adrp(3, 32'd5), addi(3, 3, 32'd9),
+                      movz(4, 32'd77, 2'd0), movk(4, 32'd5, 2'd1), branch(32'd2)},
+                     random_start(rand_range(0, SETS - 1)));
+    end
+    csr_write(12'h008, 32'hffff_fff8);
+    csr_check(12'h008);
+    next_cycle(8);
+
+    // A cached line keeps its pairs until a flush
+    start = random_start(9);
+    insns = {cmp_reg(1, 2), bcond(4'd1, 32'd16), movz(4, 32'd77, 2'd0), movk(4, 32'd5, 2'd1)};
+    fill_and_probe(insns, start);
+    csr_write(12'h008, 32'h7);
+    next_cycle(8);
+    probe(start, 3);
+    wait_quiet();
+    csr_write(12'h004, 32'h3);
+    next_cycle(8);
+    fill_and_probe(insns, start);
+    csr_write(12'h008, 32'h0);
+    next_cycle(8);
+
+    // Pairs across group boundaries
+    for (int rule = 0; rule < 3; rule++) begin
+      case (rule)
+        0: begin a = cmp_reg(1, 2); b = bcond(4'd2, 32'd40); end
+        1: begin a = adrp(6, 32'd3); b = addi(6, 6, 32'd12); end
+        default: begin a = movz(7, 32'd1, 2'd0); b = movk(7, 32'd2, 2'd1); end
+      endcase
+      for (int split_at = 1; split_at < 8; split_at++) begin
+        insns.delete();
+        for (int k = 0; k < split_at - 1; k++) insns.push_back(random_single());
+        insns.push_back(a);
+        first = insns;
+        second = {b, alu(1, 2, 3), branch(32'd12)};
+        start = random_start(rand_range(0, SETS - 1));
+        push_group(first, start, 1'b1, 1'b0);
+        push_group(second, start + PC_W'(first.size()), 1'b0, 1'b1);
+        wait_quiet(2);
+        probe(start, first.size() + second.size() - 1);
+        wait_quiet(2);
+      end
+    end
+
+    // A fused pair in every slot position
+    for (int position = 0; position < SLOTS; position++) begin
+      insns.delete();
+      for (int k = 0; k < position; k++) insns.push_back(alu(k, k + 1, k + 2));
+      random_pair(a, b, 0);
+      insns.push_back(a);
+      insns.push_back(b);
+      while (insns.size() < SLOTS + 1) insns.push_back(alu(5, 5, 6));
+      fill_and_probe(insns, random_start(rand_range(0, SETS - 1)), rand_range(1, 8));
+    end
+
+    // Sixteen instructions in eight pairs, exit offset 15
+    insns.delete();
+    for (int k = 0; k < SLOTS; k++) begin
+      random_pair(a, b, 0);
+      insns.push_back(a);
+      insns.push_back(b);
+    end
+    fill_and_probe(insns, random_start(11), 4);
+
+    // Move elimination and its exceptions
+    fill_and_probe({mov(1, 2), mov(31, 2), mov(3, 31), mov(4, 5), alu(6, 4, 1), branch(32'd1)},
+                   random_start(12));
+    a = mov(1, 2);
+    a.rm_v = 1'b1;
+    b = mov(3, 4);
+    b.rn_v = 1'b0;
+    insns = {a, b, mov(5, 6), branch(32'd3)};
+    insns[2].rd_v = 1'b0;
+    fill_and_probe(insns, random_start(13));
+
+    // Producer hints
+    fill_and_probe({alu(1, 2, 3), adrp(2, 32'd1), addi(2, 2, 32'd3), alu(3, 1, 2),
+                    movz(1, 32'd9, 2'd0), movk(1, 32'd4, 2'd1), cmp_reg(1, 3),
+                    bcond(4'd0, 32'd6), store(3, 1, 32'd0), branch(32'd2)},
+                   random_start(14));
+    a = alu(4, 4, 4);
+    a.rd_v = 1'b0;
+    fill_and_probe({a, alu(5, 4, 4), alu(4, 5, 4), cmp_reg(4, 5), bcond(4'd2, 32'd2),
+                    alu(6, 4, 5), alu(4, 4, 4), alu(7, 4, 6)},
+                   random_start(15));
+
+    // Discards: too long, too many slots, non-cacheable
+    insns.delete();
+    for (int k = 0; k < 17; k++) insns.push_back(cmp_reg(1, 2));
+    for (int k = 0; k < 8; k += 2) insns[k] = alu(1, 2, 3);
+    fill_and_probe(insns, random_start(16), 8);
+    insns.delete();
+    for (int k = 0; k < 9; k++) insns.push_back(alu(k, 1, 2));
+    fill_and_probe(insns, random_start(17), rand_range(1, 8));
+    for (int position = 0; position < 6; position++) begin
+      insns = {alu(1, 2, 3), alui(1, 2, 32'd5), load(2, 3, 32'd4), store(1, 2, 32'd8),
+               mov(4, 5), branch(32'd6)};
+      insns[position].imm = position % 2 == 0 ? 32'h0200_0000 : 32'hfdff_ffff;
+      fill_and_probe(insns, random_start(18 + position), rand_range(1, 6));
+    end
+    insns = {alu(1, 2, 3), alui(1, 2, 32'h01ff_ffff), alui(1, 2, 32'hfe00_0000), branch(32'd6)};
+    fill_and_probe(insns, random_start(24));
+
+    // A discarded block then its remaining groups, then a good block
+    insns.delete();
+    for (int k = 0; k < 9; k++) insns.push_back(alu(k, 1, 2));
+    start = random_start(25);
+    push_group(insns[0:4], start, 1'b1, 1'b0);
+    push_group(insns[5:8], start + 5, 1'b0, 1'b0);
+    push_group({alu(1, 1, 1)}, start + 9, 1'b0, 1'b1);
+    wait_quiet(2);
+    probe(start, 9);
+    fill_and_probe({alu(2, 3, 4), branch(32'd2)}, random_start(26));
+
+    // A group that follows no open block
+    push_group({alu(1, 2, 3), branch(32'd4)}, random_start(27), 1'b0, 1'b1);
+    wait_quiet(2);
+
+    // A redirect after each group of a block
+    for (int cut = 1; cut <= 3; cut++) begin
+      random_block(insns, 12, 40, 0, 0);
+      start = random_start(28 + cut);
+      other = random_start(28 + cut);
+      for (int g = 0; g < cut; g++) begin
+        first.delete();
+        for (int k = 0; k < 4; k++) first.push_back(insns[4 * g + k]);
+        push_group(first, start + PC_W'(4 * g), g == 0, 1'b0);
+      end
+      second = {alu(1, 2, 3), cmp_reg(1, 2), bcond(4'd1, 32'd3)};
+      push_group(second, other, 1'b1, 1'b1);
+      wait_quiet(2);
+      probe(start, 11);
+      probe(start, 4 * cut - 1);
+      probe(other, 2);
+      wait_quiet(2);
+    end
+
+    // Random blocks, rules sometimes disabled
+    for (int k = 0; k < 150; k++) begin
+      if (k % 50 == 25) begin
+        csr_write(12'h008, 32'(rand_range(0, 7)));
+        next_cycle(8);
+      end
+      random_block(insns, rand_range(1, 16), 50, 30, 4);
+      fill_and_probe(insns, random_start(rand_range(0, SETS - 1)), rand_range(1, 8));
+    end
+    csr_write(12'h008, 32'h0);
+    next_cycle(8);
+
+  endtask
+
+  // ==========================================================================
+  // Small directed helpers
+  // ==========================================================================
+
+  // A block of count plain instructions at start, written and settled
+  task automatic place_block(input logic [PC_W-1:0] start, input int count);
+    insn_t insns[$];
+    for (int k = 0; k < count - 1; k++) insns.push_back(alu(k % 8, 1, 2));
+    insns.push_back(branch(32'(count)));
+    push_block(insns, start);
+    wait_quiet(2);
+  endtask
+
+  // Lines to other sets until the next line leaves for the given way
+  task automatic steer_victim(input int way);
+    int guard;
+    guard = 0;
+    while (victim != way && guard < 8) begin
+      place_block(random_start(100 + guard), 2);
+      guard++;
+    end
+  endtask
+
+  // Every way of every set that holds a block of the given start
+  function automatic int copies(input logic [PC_W-1:0] start, input int exit_offset);
+    int found;
+    found = 0;
+    for (int w = 0; w < WAYS; w++) if (cache.way_hits(w, start, 4'(exit_offset))) found++;
+    return found;
+  endfunction
+
+  // ==========================================================================
+  // split: report against lookups, fills and a block held in two ways
+  // ==========================================================================
+
+  task automatic run_split();
+    logic [PC_W-1:0] start;
+    logic [PC_W-1:0] other;
+    logic [PC_W-1:0] neighbour;
+    int refills;
+    rn_mode = RN_READY;
+
+    // Lookups accepted from s-4 to s+4 around a report in s
+    for (int offset = -4; offset <= 4; offset++) begin
+      start = random_start(40 + offset + 4);
+      neighbour = random_start(41 + offset + 4);
+      place_block(start, 4);
+      place_block(neighbour, 3);
+      for (int k = 0; k < 9; k++) probe(start, 3);
+      probe(neighbour, 2);
+      next_cycle(4 - offset);
+      split_now(start[IDX_W-1:0], 2'(rand32()));
+      wait_quiet(2);
+      probe(start, 3);
+      probe(neighbour, 2);
+      wait_quiet(2);
+      check_counters();
+    end
+
+    // A block in two ways: a write to its way kills a read, the refill
+    // takes the next way, and one report clears both
+    for (int way = 0; way < WAYS; way++) begin
+      start = random_start(50 + way);
+      steer_victim(way);
+      place_block(start, 5);
+      steer_victim(way);
+      other = random_start(60 + way);
+      push_block({alu(1, 2, 3), branch(32'd1)}, other);
+      for (int k = 0; k < 3 * fill_latency + 12; k++) probe(start, 4);
+      wait_quiet(2);
+      refills = 0;
+      while (copies(start, 4) < 2 && refills < 2) begin
+        place_block(start, 5);
+        refills++;
+      end
+      if (copies(start, 4) < 2) fail("split: no block in two ways was made");
+      probe(start, 4);
+      wait_quiet(2);
+      split_now(start[IDX_W-1:0], 2'(way + 1));
+      next_cycle(1);
+      probe(start, 4);
+      wait_quiet(2);
+      check_counters();
+    end
+
+    // Fills in flight to the set: in assembly, before and in the write registers
+    for (int delay = 0; delay < fill_latency + 5; delay++) begin
+      start = random_start(70);
+      other = random_start(71);
+      push_block({alu(1, 2, 3), alu(4, 5, 6), branch(32'd2)}, start, 1);
+      push_block({alu(1, 2, 3), branch(32'd2)}, other, 1);
+      while (traffic.fill_queue.size() > 2) next_cycle();
+      next_cycle(delay);
+      split_now(start[IDX_W-1:0], 2'd0);
+      wait_quiet(2);
+      probe(start, 2);
+      probe(other, 1);
+      wait_quiet(2);
+      check_counters();
+    end
+
+    // A report while rename holds the pipeline and a line waits to be written
+    start = random_start(72);
+    place_block(start, 2);
+    other = random_start(73);
+    probe(start, 1);
+    rn_mode = RN_STALL;
+    next_cycle(10);
+    push_block({alu(1, 2, 3), branch(32'd2)}, other);
+    next_cycle(2 * fill_latency + 6);
+    split_now(other[IDX_W-1:0], 2'd0);
+    next_cycle(6);
+    rn_mode = RN_READY;
+    wait_quiet(2);
+    probe(other, 1);
+    wait_quiet(2);
+  endtask
+
+  // ==========================================================================
+  // invalidate: instruction-cache invalidate against fills and the set range
+  // ==========================================================================
+
+  function automatic logic [PC_W-1:0] start_in_line(input logic [LINE_W-1:0] line, input int word);
+    return {line, 4'(word)};
+  endfunction
+
+  task automatic run_invalidate();
+    logic [LINE_W-1:0] line;
+    logic [PC_W-1:0] start;
+    logic [PC_W-1:0] starts[$];
+    insn_t insns[$];
+    rn_mode = RN_READY;
+
+    // Set range: blocks starting in lines L-2 to L+1, and aliases of them
+    for (int round = 0; round < 6; round++) begin
+      line = {30'(rand32()), 12'(rand32())};
+      if (round == 0) line[2:0] = 3'd0;
+      starts.delete();
+      for (int delta = -2; delta <= 1; delta++) begin
+        starts.push_back(start_in_line(line + LINE_W'(delta), rand_range(0, 15)));
+        start = starts[starts.size() - 1];
+        start[PC_W-1:IDX_W] = start[PC_W-1:IDX_W] + 1'b1;
+        starts.push_back(start);
+      end
+      foreach (starts[k]) place_block(starts[k], 3);
+      icinv_now(line);
+      next_cycle(2);
+      foreach (starts[k]) probe(starts[k], 2);
+      wait_quiet(2);
+    end
+
+    // A block in assembly whose start line is L-1, L, L+1 or L-2
+    for (int delta = -2; delta <= 1; delta++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        line = {30'(rand32()), 12'(rand32())};
+        start = start_in_line(line + LINE_W'(delta), rand_range(0, 15));
+        insns = {alu(1, 2, 3), alu(2, 3, 4), alu(3, 4, 5), branch(32'd9)};
+        push_group(insns[0:1], start, 1'b1, 1'b0);
+        while (traffic.fill_queue.size() > 0) next_cycle();
+        next_cycle(gap);
+        icinv_now(line);
+        next_cycle(1 + gap);
+        push_group(insns[2:3], start + 2, 1'b0, 1'b1);
+        wait_quiet(2);
+        probe(start, 3);
+        wait_quiet(2);
+      end
+    end
+
+    // Invalidate from one to many cycles after the last group
+    for (int delay = 0; delay < fill_latency + 5; delay++) begin
+      line = {30'(rand32()), 12'(rand32())};
+      start = start_in_line(line - LINE_W'(delay % 2), rand_range(0, 15));
+      push_block({alu(1, 2, 3), branch(32'd2)}, start);
+      while (traffic.fill_queue.size() > 0) next_cycle();
+      next_cycle(delay);
+      icinv_now(line);
+      wait_quiet(2);
+      probe(start, 1);
+      wait_quiet(2);
+    end
+
+    // A group sent after the invalidate is a new fetch and is cached
+    line = {30'(rand32()), 12'(rand32())};
+    start = start_in_line(line, 3);
+    icinv_now(line);
+    next_cycle(1);
+    push_block({alu(1, 2, 3), branch(32'd2)}, start);
+    wait_quiet(2);
+    probe(start, 1);
+    wait_quiet(2);
+
+    // An invalidate while rename holds a line in the write registers
+    for (int round = 0; round < 2; round++) begin
+      line = {30'(rand32()), 12'(rand32())};
+      start = random_start(6);
+      place_block(start, 2);
+      probe(start, 1);
+      rn_mode = RN_STALL;
+      next_cycle(10);
+      push_block({alu(1, 2, 3), branch(32'd2)}, start_in_line(line - LINE_W'(round), 8));
+      if (round == 1) push_block({alu(4, 5, 6), branch(32'd2)}, start_in_line(line, 9));
+      next_cycle(3 * fill_latency + 6);
+      icinv_now(line);
+      next_cycle(6);
+      rn_mode = RN_READY;
+      wait_quiet(2);
+      probe(start_in_line(line - LINE_W'(round), 8), 1);
+      probe(start_in_line(line, 9), 1);
+      wait_quiet(2);
+    end
+
+    // Lookups around an invalidate
+    for (int offset = -4; offset <= 4; offset++) begin
+      line = {30'(rand32()), 12'(rand32())};
+      start = start_in_line(line, rand_range(0, 15));
+      place_block(start, 4);
+      for (int k = 0; k < 9; k++) probe(start, 3);
+      next_cycle(4 - offset);
+      icinv_now(line + LINE_W'(offset % 2 == 0 ? 0 : 1));
+      wait_quiet(2);
+    end
+  endtask
+
+  // ==========================================================================
+  // collide: fill and lookup to different sets of one way
+  // ==========================================================================
+
+  task automatic run_collide();
+    logic [PC_W-1:0] start;
+    logic [PC_W-1:0] other;
+    logic [PC_W-1:0] below;
+    int kills_before;
+    rn_mode = RN_READY;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int round = 0; round < 3; round++) begin
+        // Round two keeps a second copy in the next way, which still hits
+        start = random_start(80 + way);
+        steer_victim(way);
+        place_block(start, 6);
+        if (round == 2) place_block(start, 6);
+        steer_victim(way);
+        other = random_start(84 + way + round);
+        below = random_start(90 + way);
+        kills_before = model_kills_seen;
+        push_block({alu(1, 2, 3), alu(3, 4, 5), branch(32'd3)}, other);
+        for (int k = 0; k < 3 * fill_latency + 12; k++) begin
+          probe(start, 5);
+          if (round == 1 && k % 3 == 0) probe(below, 2);
+        end
+        wait_quiet(2);
+        if (model_kills_seen == kills_before) fail("collide: no lookup met the line write");
+        probe(other, 2);
+        probe(start, 5);
+        wait_quiet(2);
+      end
+    end
+
+    // Writes while lookups stream and rename stalls at random
+    rn_mode = RN_RANDOM;
+    rn_ready_pct = 60;
+    for (int k = 0; k < 40; k++) begin
+      place_block(random_start(rand_range(0, 7)), rand_range(1, 6));
+      for (int j = 0; j < 8; j++) probe(traffic.known.size() > 0 ? traffic.known[rand_range(0, traffic.known.size() - 1)].start :
+                                        random_start(1), 0);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // axi: registers, counters and flush
+  // ==========================================================================
+
+  task automatic counters_64bit();
+    logic [31:0] data;
+    bit ok;
+    // Carry from the low word into the snapshot of the high word
+    axi_write(12'h010, 32'hffff_fff0, 4'hf, 0, ok);
+    axi_write(12'h014, 32'h0000_0005, 4'hf, 1, ok);
+    axi_write(12'h018, 32'hffff_fffe, 4'hf, 2, ok);
+    axi_write(12'h01C, 32'h0123_4567, 4'hf, 0, ok);
+    axi_write(12'h020, 32'h8000_0000, 4'hf, 0, ok);
+    axi_write(12'h024, 32'hdead_beef, 4'hf, 0, ok);
+    axi_write(12'h028, 32'hffff_fffd, 4'hf, 0, ok);
+    next_cycle(8);
+    check_counters();
+    for (int k = 0; k < 24; k++) probe(traffic.known.size() > 0 ? traffic.known[0].start : 46'h10, 0);
+    place_block(fixed_start(3), 2);
+    place_block(fixed_start(4), 2);
+    push_group({alu(1, 2, 3)}, fixed_start(5), 1'b0, 1'b1);
+    push_group({alu(1, 2, 3)}, fixed_start(5), 1'b0, 1'b1);
+    push_group({alu(1, 2, 3)}, fixed_start(5), 1'b0, 1'b1);
+    push_group({alu(1, 2, 3)}, fixed_start(5), 1'b0, 1'b1);
+    wait_quiet(8);
+    check_counters();
+
+    // The high word reads the snapshot of the last low read
+    csr_check(12'h010);
+    axi_write(12'h014, 32'h7777_0000, 4'hf, 0, ok);
+    next_cycle(8);
+    csr_check(12'h014);
+    csr_check(12'h010);
+    csr_check(12'h014);
+
+    // Byte strobes
+    axi_write(12'h018, 32'haabb_ccdd, 4'b0101, 0, ok);
+    axi_write(12'h028, 32'h1122_3344, 4'b1000, 2, ok);
+    axi_write(12'h008, 32'h0000_0007, 4'b0000, 1, ok);
+    next_cycle(8);
+    check_counters();
+    csr_check(12'h008);
+
+  endtask
+
+  task automatic run_axi_phase();
+    logic [31:0] data;
+    logic [63:0] written;
+    logic [63:0] after;
+    bit ok;
+    rn_mode = RN_READY;
+
+    // Every register
+    csr_check(12'h000);
+    csr_check(12'h004);
+    csr_check(12'h008);
+    check_counters();
+    axi_write(12'h000, 32'h1234_5678, 4'hf, 0, ok);
+    csr_check(12'h000);
+    for (int addr = 12'h00C; addr < 12'h040; addr += 4) begin
+      if (addr == 12'h00C || addr >= 12'h02C) begin
+        axi_write(12'(addr), 32'hffff_ffff, 4'hf, rand_range(0, 2), ok);
+        csr_check(12'(addr));
+      end
+    end
+    axi_write(12'hffc, 32'hffff_ffff, 4'hf, 0, ok);
+    csr_check(12'hffc);
+    csr_check(12'h800);
+    axi_write(12'h008, 32'h5, 4'hf, 1, ok);
+    csr_check(12'h008);
+    axi_write(12'h008, 32'h2, 4'hf, 2, ok);
+    csr_check(12'h008);
+    axi_write(12'h008, 32'h0, 4'hf, 0, ok);
+    csr_check(12'h008);
+
+    // Enable off: lookups miss and completed lines are dropped
+    place_block(fixed_start(1), 3);
+    axi_write(12'h004, 32'h0, 4'hf, 0, ok);
+    csr_check(12'h004);
+    next_cycle(8);
+    probe(fixed_start(1), 2);
+    place_block(fixed_start(2), 3);
+    probe(fixed_start(2), 2);
+    wait_quiet(4);
+    axi_write(12'h004, 32'h1, 4'hf, 0, ok);
+    next_cycle(8);
+    csr_check(12'h004);
+    probe(fixed_start(1), 2);
+    probe(fixed_start(2), 2);
+    wait_quiet(4);
+
+    counters_64bit();
+
+    // A write against a stream of increments: the written value wins, so the
+    // count ends between the value and the value plus the later lookups
+    for (int k = 0; k < 200; k++) probe(fixed_start(7), 0);
+    next_cycle(20);
+    axi_write(12'h010, 32'h0000_1000, 4'hf, 0, ok);
+    axi_write(12'h014, 32'h0000_0000, 4'hf, 0, ok);
+    wait_quiet(8);
+    axi_read(12'h010, data, ok);
+    written = {32'h0, data};
+    axi_read(12'h014, data, ok);
+    written[63:32] = data;
+    if (written < 64'h1000 || written > 64'h1000 + 200)
+      fail($sformatf("lookup count %h after a write during increments", written));
+    // Take the measured value into the model, then count on
+    count_lookups = written;
+    for (int k = 0; k < 10; k++) probe(fixed_start(7), 0);
+    wait_quiet(8);
+    axi_read(12'h010, data, ok);
+    after = {32'h0, data};
+    if (after[31:0] !== written[31:0] + 32'd10)
+      fail($sformatf("lookup count %h after ten more lookups, expected %h", after[31:0],
+                     written[31:0] + 32'd10));
+    count_lookups = {written[63:32], after[31:0]};
+    snap_lookups = written[63:32];
+
+    // Flush: lines and a held line in the write registers are gone after the response
+    for (int k = 0; k < 6; k++) place_block(fixed_start(k), 2);
+    probe(fixed_start(0), 1);
+    rn_mode = RN_STALL;
+    next_cycle(8);
+    push_block({alu(1, 2, 3), branch(32'd2)}, fixed_start(9));
+    next_cycle(2 * fill_latency + 6);
+    axi_write(12'h004, 32'h3, 4'hf, rand_range(0, 2), ok);
+    rn_mode = RN_READY;
+    for (int k = 0; k < 6; k++) probe(fixed_start(k), 1);
+    probe(fixed_start(9), 1);
+    wait_quiet(4);
+    csr_check(12'h004);
+
+    // Flush with a quiet pipeline, then lookups in the first cycles after
+    for (int k = 0; k < 4; k++) place_block(fixed_start(10 + k), 2);
+    axi_write(12'h004, 32'h3, 4'hf, 0, ok);
+    for (int k = 0; k < 4; k++) probe(fixed_start(10 + k), 1);
+    wait_quiet(4);
+    check_counters();
+  endtask
+
+  task automatic run_axi();
+    run_axi_phase();
+
+    // Again with the agent clock one core cycle later
+    axi_check_on = 1'b0;
+    axi_rst_n = 1'b0;
+    next_cycle(2);
+    wait (agent_clk == 1'b0);
+    @(posedge clk);
+    agent_shift = 1'b1;
+    next_cycle(30);
+    axi_rst_n = 1'b1;
+    next_cycle(8);
+    axi_check_on = 1'b1;
+    run_axi_phase();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic traffic_step();
+    if (traffic.fill_queue.size() < 2 && chance(30)) random_fill();
+    if (traffic.lookup_queue.size() < 3) random_lookup();
+  endtask
+
+  // Drop traffic at once, as a core reset would
+  task automatic clear_traffic();
+    traffic.fill_queue.delete();
+    traffic.lookup_queue.delete();
+  endtask
+
+  task automatic axi_reset(input int length);
+    axi_abort = 1'b1;
+    @(posedge agent_clk);
+    #(drive_delay);
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_write_open = 1'b0;
+    axi_read_open = 1'b0;
+    repeat (length) @(posedge agent_clk);
+    #(drive_delay);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+  endtask
+
+  // First AXI cycle in which the domain is out of reset
+  task automatic wait_axi_up();
+    int guard;
+    guard = 0;
+    while (!(axi_sync2 && !axi_reset_prev) && guard < 40) begin
+      @(posedge agent_clk);
+      guard++;
+    end
+  endtask
+
+  task automatic run_reset_alone();
+    logic [31:0] data;
+    bit ok;
+    rn_mode = RN_RANDOM;
+    rn_ready_pct = 70;
+
+    // Core reset alone at the minimum length, mid-traffic, at several offsets
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 40 + round; k++) begin
+        traffic_step();
+        next_cycle();
+      end
+      rst_n = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        traffic_step();
+        next_cycle();
+      end
+      rst_n = 1'b1;
+      // Traffic in the first cycle after the reset ends
+      for (int k = 0; k < 30; k++) begin
+        traffic_step();
+        next_cycle();
+      end
+      wait_quiet(4);
+      check_counters();
+    end
+
+    // Core held in reset: the AXI side answers
+    rst_n = 1'b0;
+    next_cycle(6);
+    csr_check(12'h000);
+    check_counters();
+    axi_write(12'h010, 32'h55, 4'hf, 0, ok);
+    axi_write(12'h028, 32'h66, 4'hf, 0, ok);
+    check_counters();
+    axi_write(12'h004, 32'h3, 4'hf, 0, ok);
+    if (!ok) fail("flush during a core reset did not complete");
+    csr_check(12'h004);
+    rst_n = 1'b1;
+    next_cycle(6);
+    check_counters();
+
+    // AXI reset alone: the core keeps running, configuration returns to reset
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 6; k++) place_block(fixed_start(k), 2);
+      axi_write(12'h008, 32'h7, 4'hf, 0, ok);
+      next_cycle(4);
+      fork
+        begin
+          for (int k = 0; k < 60; k++) begin
+            probe(fixed_start(k % 6), 1);
+            next_cycle();
+          end
+        end
+        begin
+          next_cycle(round * 3);
+          axi_reset(8);
+        end
+      join
+      // An access in the first AXI cycle out of reset
+      wait_axi_up();
+      csr_check(12'h008);
+      csr_check(12'h004);
+      wait_quiet(4);
+      check_counters();
+      for (int k = 0; k < 6; k++) probe(fixed_start(k), 1);
+      wait_quiet(4);
+    end
+
+    // AXI reset during an access
+    for (int round = 0; round < 4; round++) begin
+      fork
+        begin
+          if (round % 2 == 0) axi_write(12'h028, 32'h1234, 4'hf, round / 2, ok);
+          else axi_read(12'h000, data, ok);
+        end
+        begin
+          repeat (round) @(posedge agent_clk);
+          axi_reset(8);
+        end
+      join
+      wait_axi_up();
+      csr_check(12'h000);
+      // The abandoned write may or may not have landed
+      axi_read(12'h028, data, ok);
+      if (data !== count_discards && data !== 32'h1234)
+        fail($sformatf("DISCARDS reads %h after an abandoned write", data));
+      count_discards = data;
+    end
+  endtask
+
+  task automatic run_reset_together();
+    logic [31:0] data;
+    bit ok;
+    rn_mode = RN_RANDOM;
+    rn_ready_pct = 70;
+
+    // Both at the minimum length, mid-traffic
+    for (int round = 0; round < 4; round++) begin
+      axi_write(12'h008, 32'(round), 4'hf, 0, ok);
+      for (int k = 0; k < 50; k++) begin
+        traffic_step();
+        next_cycle();
+      end
+      fork
+        axi_reset(8);
+        begin
+          rst_n = 1'b0;
+          for (int k = 0; k < 8 + round; k++) begin
+            traffic_step();
+            next_cycle();
+          end
+          rst_n = 1'b1;
+        end
+      join
+      for (int k = 0; k < 30; k++) begin
+        traffic_step();
+        next_cycle();
+      end
+      wait_quiet(4);
+      check_counters();
+      csr_check(12'h008);
+    end
+
+    // AXI reset released first, with accesses before the core leaves reset
+    rst_n = 1'b0;
+    axi_reset(8);
+    wait_axi_up();
+    csr_check(12'h000);
+    axi_write(12'h008, 32'h5, 4'hf, 0, ok);
+    csr_check(12'h008);
+    check_counters();
+    axi_write(12'h004, 32'h3, 4'hf, 0, ok);
+    if (!ok) fail("flush with the core in reset did not complete");
+    csr_write(12'h008, 32'h0);
+    rst_n = 1'b1;
+    // Lookup and fill in the first cycle after the reset ends
+    for (int k = 0; k < 6; k++) begin
+      probe(fixed_start(1), 1);
+    end
+    place_block(fixed_start(1), 2);
+    probe(fixed_start(1), 1);
+    wait_quiet(4);
+    check_counters();
+
+  endtask
+
+  task automatic run_reset_crossing();
+    logic [31:0] data;
+    bit ok;
+    int hits;
+    int predicted;
+    rn_mode = RN_READY;
+
+    // Core reset in each cycle of a flush crossing to the core and back
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int k = 0; k < 4; k++) place_block(fixed_start(k), 2);
+      fork
+        axi_write(12'h004, 32'h3, 4'hf, 0, ok);
+        begin
+          next_cycle(offset);
+          rst_n = 1'b0;
+          next_cycle(8);
+          rst_n = 1'b1;
+        end
+      join
+      if (!ok) fail($sformatf("flush with a core reset after %0d cycles got no response", offset));
+      next_cycle(6);
+      for (int k = 0; k < 4; k++) probe(fixed_start(k), 1);
+      wait_quiet(4);
+      check_counters();
+    end
+
+    // Core reset in each cycle of a counter write
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        axi_write(12'h018, 32'h0000_abcd, 4'hf, 0, ok);
+        begin
+          next_cycle(offset);
+          rst_n = 1'b0;
+          next_cycle(8);
+          rst_n = 1'b1;
+        end
+      join
+      next_cycle(6);
+      axi_read(12'h018, data, ok);
+      if (data !== 32'h0 && data !== 32'h0000_abcd)
+        fail($sformatf("HITS reads %h after a write crossing a core reset", data));
+      count_hits[31:0] = data;
+      csr_check(12'h010);
+    end
+
+    // AXI reset in each cycle of a flush: a flush that reached the core finishes there
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int k = 0; k < 3; k++) place_block(fixed_start(20 + k), 2);
+      fork
+        axi_write(12'h004, 32'h3, 4'hf, 0, ok);
+        begin
+          next_cycle(offset);
+          axi_reset(8);
+        end
+      join
+      next_cycle(10);
+
+      // Either every line is gone or none, never a part. The model follows
+      // what the design did, since the reset may come before the request
+      // reached the core.
+      predicted = 0;
+      for (int k = 0; k < 3; k++) predicted += copies(fixed_start(20 + k), 1) > 0 ? 1 : 0;
+      model_on = 1'b0;
+      calibrating = 1'b1;
+      calibration_hits.delete();
+      for (int k = 0; k < 3; k++) probe(fixed_start(20 + k), 1);
+      wait_quiet(4);
+      calibrating = 1'b0;
+      hits = 0;
+      foreach (calibration_hits[k]) hits += int'(calibration_hits[k]);
+      if (hits != predicted) begin
+        if (hits == 0 && predicted == 3 && !ok) begin
+          model_flush();
+          count_hits -= 64'(predicted);
+        end else begin
+          fail($sformatf("%0d of 3 lines hit after an AXI reset during a flush, model %0d",
+                         hits, predicted));
+        end
+      end
+      model_on = 1'b1;
+      wait_axi_up();
+      csr_check(12'h004);
+      check_counters();
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    period_ns = 1.25;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin end
+    drive_delay = period_ns * 0.2;
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name)) begin end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin end
+    rng = new(seed);
+    traffic = new(rng);
+    axi_start_phase = seed % 2;
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("phase=%d", axi_start_phase)) begin end
+
+    errors          = 0;
+    cycle           = 0;
+    watchdog_limit  = 0;
+    model_on        = 1'b0;
+    measure_on      = 1'b0;
+    calibrating     = 1'b0;
+    fill_latency    = 4;
+    core_sync1      = 1'b0;
+    core_sync2      = 1'b0;
+    axi_sync1       = 1'b0;
+    axi_sync2       = 1'b0;
+    axi_reset_prev  = 1'b1;
+    axi_rst_pin_prev = 1'b0;
+    axi_check_on    = 1'b0;
+    axi_write_open  = 1'b0;
+    axi_read_open   = 1'b0;
+    axi_abort       = 1'b0;
+    agent_shift     = 1'b0;
+    model_hits_seen = 0;
+    model_misses_seen = 0;
+    model_kills_seen = 0;
+    cache = new();
+    model_clear();
+    axi_model_reset();
+    exp_ready_low   = 1'b0;
+    exp_ready_free  = 1'b1;
+
+    rst_n         = 1'b0;
+    axi_rst_n     = 1'b0;
+    axi_phase     = 1'b0;
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = 8'h00;
+    fill_valid    = 1'b0;
+    fill_start    = 1'b0;
+    fill_end      = 1'b0;
+    fill_pc       = '0;
+    fill_count    = '0;
+    fill_insn     = '0;
+    lk_valid      = 1'b0;
+    lk_start      = '0;
+    lk_exit       = '0;
+    rn_ready      = 1'b1;
+    split_valid   = 1'b0;
+    split_set     = '0;
+    split_way     = '0;
+    icinv_valid   = 1'b0;
+    icinv_line    = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr  = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_rready  = 1'b0;
+    split_request = 1'b0;
+    icinv_request = 1'b0;
+    fill_idle_pct = 0;
+    lookup_idle_pct = 0;
+    rn_mode       = RN_READY;
+    rn_ready_pct  = 100;
+
+    fill_taken_flag = 1'b0;
+    lookup_taken_flag = 1'b0;
+    watchdog_limit = 60000;
+    clocks_go = 1'b1;
+    start_run();
+    case (test_name)
+      "workload":       run_workload();
+      "random":         run_random();
+      "fusion":         run_fusion();
+      "split":          run_split();
+      "invalidate":     run_invalidate();
+      "collide":        run_collide();
+      "axi":            run_axi();
+      "reset_alone":    run_reset_alone();
+      "reset_together": run_reset_together();
+      "reset_crossing": run_reset_crossing();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    rn_mode = RN_READY;
+    wait_quiet(8);
+    check_counters();
+    $display("%0d cycles, %0d hits and %0d misses checked, %0d lookups met a line write",
+             cycle, model_hits_seen, model_misses_seen, model_kills_seen);
+    finish_run();
+  end
+
+endmodule
