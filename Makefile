@@ -10,8 +10,10 @@ BUILD       := build
 
 include flow/kit.mk
 include flow/moc_bank/config.mk
+include flow/kunzite_moc/config.mk
 include flow/flow.mk
 include tools/tools.mk
+include checks/checks.mk
 
 # ============================================================================
 # Way bank
@@ -33,10 +35,33 @@ ci-place-bank: $(BANK)/scan_stitch.stamp
 	$(call ci_place,moc_bank,scan_stitch)
 
 # ============================================================================
+# Top, revisions A and B
+# ============================================================================
+
+TOP_A := $(BUILD)/kunzite_moc_a
+TOP_B := $(BUILD)/kunzite_moc_b
+
+.PHONY: synth-top place-top-a place-top-b cts-top-a cts-top-b route-top-a route-top-b \
+        gds-top-a gds-top-b
+
+synth-top:   $(TOP_A)/synth.stamp $(TOP_B)/synth.stamp
+place-top-a: $(TOP_A)/detail_place.stamp $(TOP_A)/picture.stamp
+place-top-b: $(TOP_B)/detail_place.stamp $(TOP_B)/picture.stamp
+cts-top-a:   $(TOP_A)/cts.stamp
+cts-top-b:   $(TOP_B)/cts.stamp
+route-top-a: $(TOP_A)/finish.stamp $(TOP_A)/picture_finish.stamp
+route-top-b: $(TOP_B)/finish.stamp $(TOP_B)/picture_finish.stamp
+gds-top-a:   $(TOP_A)/gds.stamp
+gds-top-b:   $(TOP_B)/gds.stamp
+
+# ============================================================================
 # Housekeeping
 # ============================================================================
 
-.PHONY: clean-bank
+.PHONY: clean-bank clean-top
 
 clean-bank:
 	rm -rf $(BANK)
+
+clean-top:
+	rm -rf $(TOP_A) $(TOP_B)

@@ -49,16 +49,24 @@ define run_stage
 endef
 
 # flow_env DESIGN: what every layout script reads from the environment
+# A design may name its own settings and the views of the macros it holds
 flow_env = FLOW_DESIGN=$(1) FLOW_RESULTS=$(BUILD)/$(1) \
-           FLOW_SETTINGS=flow/$(1)/settings.tcl FLOW_SDC=$($(1)_SDC) \
+           FLOW_SETTINGS=$(call settings_of,$(1)) FLOW_SDC=$($(1)_SDC) \
            FLOW_PLATFORM=$(PLATFORM) \
-           FLOW_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)' \
-           FLOW_LIBS_SLOW='$(LIBS_SLOW)' FLOW_LIBS_FAST='$(LIBS_FAST)' \
-           FLOW_LIBS_TYPICAL='$(LIBS_TYPICAL)'
+           FLOW_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
+           FLOW_LIBS_SLOW='$(strip $(LIBS_SLOW) $($(1)_MACRO_LIBS_SLOW))' \
+           FLOW_LIBS_FAST='$(strip $(LIBS_FAST) $($(1)_MACRO_LIBS_FAST))' \
+           FLOW_LIBS_TYPICAL='$(strip $(LIBS_TYPICAL) $($(1)_MACRO_LIBS_TYPICAL))'
+
+# settings_of DESIGN, script_of DESIGN, STAGE: a design's own files where it
+# names them
+settings_of = $(or $($(1)_SETTINGS),flow/$(1)/settings.tcl)
+script_of   = flow/$(or $($(1)_SCRIPT_$(2)),$(2)).tcl
 
 # layout_inputs DESIGN, STAGE: files whose content a layout stage depends on
-layout_inputs = $(call stage_db,$(1),$(before_$(2))) flow/common.tcl \
-                flow/$(2).tcl flow/$(1)/settings.tcl $($(1)_SDC) $(TOOL_FILES)
+layout_inputs = $(strip $(call stage_db,$(1),$(before_$(2))) flow/common.tcl \
+                $(call script_of,$(1),$(2)) $(call settings_of,$(1)) $($(1)_SDC) \
+                $($(1)_INPUTS) $(TOOL_FILES))
 
 # ============================================================================
 # Way bank stages
@@ -85,10 +93,41 @@ $(BUILD)/moc_bank/gds.stamp: $(BUILD)/moc_bank/finish.stamp flow/gds_merge.py FO
 	$(call run_stage,$@,$(BUILD)/moc_bank/finish.def flow/gds_merge.py, \
 	  $(call gds_merge,moc_bank))
 
-# gds_merge DESIGN
+# gds_merge DESIGN: the layouts of its macros join those of the cells
 gds_merge = klayout -zz -rd layer_tech=$(LAYER_MAP) -rd def_file=$(BUILD)/$(1)/finish.def \
-            -rd lefs='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)' -rd gds_files='$(CELL_GDS)' \
+            -rd lefs='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
+            -rd gds_files='$(strip $(CELL_GDS) $($(1)_MACRO_GDS))' \
             -rd out_file=$(BUILD)/$(1)/$(1).gds -r flow/gds_merge.py
+
+# ============================================================================
+# Top stages
+# ============================================================================
+
+# Each revision of the top runs the same stages in its own folder, on the
+# bank's views as the bank's flow last left them
+TOPS := kunzite_moc_a kunzite_moc_b
+
+define top_stages
+$(BUILD)/$(1)/synth.stamp: $$($(1)_RTL) $$($(1)_SDC) $$(bank_views) FORCE
+	$$(call run_stage,$$@,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) $$(TOOL_FILES), \
+	  $$(call synth,$(1)))
+
+$(addprefix $(BUILD)/$(1)/,$(addsuffix .stamp,$(LAYOUT_STAGES))): \
+  $(BUILD)/$(1)/%.stamp: $(BUILD)/$(1)/$$$$(before_$$$$*).stamp FORCE
+	$$(call run_stage,$$@,$$(call layout_inputs,$(1),$$*), \
+	  $$(call layout,$(1),$$*))
+
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/finish.stamp flow/gds_merge.py FORCE
+	$$(call run_stage,$$@,$(BUILD)/$(1)/finish.def $$($(1)_MACRO_GDS) flow/gds_merge.py, \
+	  $$(call gds_merge,$(1)))
+endef
+
+$(foreach top,$(TOPS),$(eval $(call top_stages,$(top))))
+
+# Missing bank views are made by the bank's own flow; present ones are
+# taken as they are
+$(bank_views):
+	$(MAKE) views-bank
 
 # ============================================================================
 # Pictures
@@ -100,8 +139,12 @@ $(BUILD)/%/picture.stamp: $(BUILD)/%/detail_place.stamp flow/picture.tcl FORCE
 	$(call run_stage,$@,$(BUILD)/$*/detail_place.def flow/picture.tcl, \
 	  $(call picture,$*,detail_place))
 
+$(BUILD)/%/picture_finish.stamp: $(BUILD)/%/finish.stamp flow/picture.tcl FORCE
+	$(call run_stage,$@,$(BUILD)/$*/finish.def flow/picture.tcl, \
+	  $(call picture,$*,finish))
+
 # picture DESIGN, STAGE
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
-          PICTURE_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)' \
+          PICTURE_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
           PICTURE_PNG=$(CURDIR)/runs/$(1)_$(2).png \
           openroad -no_init -no_splash -exit flow/picture.tcl

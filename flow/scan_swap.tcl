@@ -9,8 +9,9 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Each flop is rebuilt under its own name, so that registers keep pairing
-# with the source; the scan input stays open until the chains are stitched
+# Each flop is rebuilt under its own name and in its own region, so that
+# registers keep pairing with the source; the scan input stays open until
+# the chains are stitched
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -22,6 +23,7 @@ foreach inst [$block getInsts] {
   }
   set scan_master [$db findMaster "[dict get $scan_flop_map $kind]_$flavour"]
   set name [$inst getName]
+  set region [$inst getRegion]
   set connections {}
   foreach pin {CLK D QN} {
     lappend connections $pin [[$inst findITerm $pin] getNet]
@@ -32,6 +34,9 @@ foreach inst [$block getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SE] connect $scan_enable
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
   incr swapped
 }
 global_connect

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# top_pdn.tcl: supply grid from M9 down to the rails and the banks
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+open_stage tapcell
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The supply is fed on the M9 straps, which are the top's supply pins. Each
+# VDD strap stands the feed offset west of a feed column, its VSS partner
+# as far east, so every feed lands on a strap of its net.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+  -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset [expr {$feed_edge - $feed_offset - $m8_width / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset [expr {$feed_edge - $feed_offset - $m9_width / 2}] -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ============================================================================
+# Bank and tag SRAM grids
+# ============================================================================
+
+# The banks bring their supply up as M6 straps, which the M7 straps cross
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+save_stage pdn
