@@ -14,10 +14,11 @@ TOOL_FILES := tools/synth.tcl $(wildcard tools/hooks/*.tcl)
 # Synthesis
 # ============================================================================
 
-# synth DESIGN
-synth = SYNTH_LIBS='$(LIBS_SLOW)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)' \
+# synth DESIGN: a design that names its top module and macro views gets them
+synth = SYNTH_LIBS='$(strip $(LIBS_SLOW) $($(1)_MACRO_LIBS_SLOW))' \
+        SYNTH_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
         SYNTH_THREADS=$(SYNTH_THREADS) \
-        gatesyn tools/synth.tcl $(1) $(BUILD)/$(1) $($(1)_SDC) $($(1)_RTL)
+        gatesyn tools/synth.tcl $(or $($(1)_TOP),$(1)) $(BUILD)/$(1) $($(1)_SDC) $($(1)_RTL)
 
 # ============================================================================
 # Layout
@@ -25,7 +26,7 @@ synth = SYNTH_LIBS='$(LIBS_SLOW)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF
 
 # layout DESIGN, STAGE
 layout = $(call flow_env,$(1)) FLOW_HOOKS=tools/hooks \
-         laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(2).tcl
+         laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(call script_of,$(1),$(2))
 
 # views DESIGN: one session for each corner, so that each view carries its
 # own corner's delays alone
