@@ -22,6 +22,7 @@ openroad_check = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 sta_check      = sta -no_splash -exit
 
 .PHONY: checks check-floorplan check-cells check-pins check-clock check-flat check-cases
+.PHONY: check-scan check-cases-scan
 
 checks: check-floorplan check-cells check-pins check-clock check-flat
 
@@ -144,3 +145,41 @@ check-cases:
 	  CHECK_NETLISTS=$(CASES)/flat_bad.v CHECK_SDC=$(CASES)/flat_bad.sdc \
 	  CHECK_SPEFS='=$(CASES)/flat_bad_top.spef u_block=$(CASES)/flat_bad_block.spef' \
 	  $(sta_check) checks/flat_timing.tcl)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# Stages whose netlists shift, and the shift clock of the shift constraints.
+# A top reads the bank's final netlist for its four banks.
+SCAN_STAGES    ?= scan_stitch $(FINAL_STAGE)
+SCAN_PERIOD_PS := 10000
+SCAN_OUT       := $(CHECKS_OUT)/scan
+
+# scan_env NAME, STAGE
+scan_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_LIBS='$(LIBS_SLOW)' \
+  CHECK_NETLISTS="$(strip $(if $(filter moc_bank,$(1)),,$(call final_file,moc_bank,v)) $(BUILD)/$(1)/$(2).v)" \
+  CHECK_OUT=$(SCAN_OUT)/$(1)_$(2) CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS)
+
+check-scan-%:
+	@mkdir -p $(SCAN_OUT)
+	@failed=0; \
+	for stage in $(SCAN_STAGES); do \
+	  log=$(SCAN_OUT)/$*_$$stage.log; \
+	  echo "scan shift: $* $$stage"; \
+	  $(call scan_env,$*,$$stage) python3 checks/scan_shift.py > $$log 2>&1 || failed=1; \
+	  grep -h '^MISS\|^FIGURE\|^scan_shift' $$log; \
+	done; \
+	exit $$failed
+
+check-scan: check-scan-moc_bank $(addprefix check-scan-,$(TOPS))
+
+# ============================================================================
+# Failing case of the scan check
+# ============================================================================
+
+check-cases-scan:
+	$(call expect_miss,scan, \
+	  CHECK_TOP=scan_shift_bad CHECK_NETLISTS=$(CASES)/scan_shift_bad.v CHECK_LIBS='$(LIBS_SLOW)' \
+	  CHECK_OUT=$(SCAN_OUT)/case CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS) \
+	  python3 checks/scan_shift.py)
