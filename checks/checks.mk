@@ -22,7 +22,7 @@ openroad_check = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 sta_check      = sta -no_splash -exit
 
 .PHONY: checks check-floorplan check-cells check-pins check-clock check-flat check-cases
-.PHONY: check-scan check-cases-scan
+.PHONY: check-scan check-reset-x check-cases-scan check-cases-reset-x
 
 checks: check-floorplan check-cells check-pins check-clock check-flat
 
@@ -175,7 +175,29 @@ check-scan-%:
 check-scan: check-scan-moc_bank $(addprefix check-scan-,$(TOPS))
 
 # ============================================================================
-# Failing case of the scan check
+# Reset from an unknown state
+# ============================================================================
+
+RESET_X_OUT := $(CHECKS_OUT)/reset_x
+RESET_X_RTL := $(kunzite_moc_RTL) $(wildcard sim/*.sv)
+
+# The simulator's command line is SIMULATE, from tools/tools.mk
+check-reset-x:
+	@mkdir -p $(RESET_X_OUT)
+	CHECK_FILES='$(RESET_X_RTL)' CHECK_OUT=$(RESET_X_OUT)/rtl SIMULATE='$(SIMULATE)' \
+	  bash checks/reset_x.sh | tee $(RESET_X_OUT)/rtl.log
+
+# A top's synthesized netlist, with the bank's final netlist
+RESET_X_STAGE ?= synth
+
+check-reset-x-%:
+	@mkdir -p $(RESET_X_OUT)
+	CHECK_FILES='rtl/moc_pkg.sv $(call final_file,moc_bank,v) $(BUILD)/$*/$(RESET_X_STAGE).v' \
+	CHECK_LIBS='$(LIBS_SLOW)' CHECK_OUT=$(RESET_X_OUT)/$*_$(RESET_X_STAGE) SIMULATE='$(SIMULATE)' \
+	  bash checks/reset_x.sh | tee $(RESET_X_OUT)/$*_$(RESET_X_STAGE).log
+
+# ============================================================================
+# Failing cases of the scan and reset checks
 # ============================================================================
 
 check-cases-scan:
@@ -183,3 +205,8 @@ check-cases-scan:
 	  CHECK_TOP=scan_shift_bad CHECK_NETLISTS=$(CASES)/scan_shift_bad.v CHECK_LIBS='$(LIBS_SLOW)' \
 	  CHECK_OUT=$(SCAN_OUT)/case CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS) \
 	  python3 checks/scan_shift.py)
+
+check-cases-reset-x:
+	$(call expect_miss,reset_x, \
+	  CHECK_FILES='$(RESET_X_RTL)' CHECK_PATCH=$(CASES)/reset_x_bad_csr.patch \
+	  CHECK_OUT=$(RESET_X_OUT)/case SIMULATE='$(SIMULATE)' bash checks/reset_x.sh)
