@@ -605,7 +605,7 @@ module moc_fill
       ev_fill_discard <= 1'b0;
       discard_owed    <= 3'd0;
     end else begin
-      ev_fill_line    <= write_valid && !hold && !wr_cancel;
+      ev_fill_line    <= write_valid && !hold && !wr_cancel && !inv_cancels_block(inv, write_pc);
       ev_fill_discard <= discard_total != 4'd0;
       if (discard_total == 4'd0) begin
         discard_owed <= 3'd0;
