@@ -151,7 +151,9 @@ check-cases:
 # ============================================================================
 
 # Stages whose netlists shift, and the shift clock of the shift constraints.
-# A top reads the bank's final netlist for its four banks.
+# A top reads the bank's final netlist for its four banks. Verilator runs
+# every chain in two states, and the simulator of tools/tools.mk (SIMULATE)
+# again in four states where it is named.
 SCAN_STAGES    ?= scan_stitch $(FINAL_STAGE)
 SCAN_PERIOD_PS := 10000
 SCAN_OUT       := $(CHECKS_OUT)/scan
@@ -159,7 +161,8 @@ SCAN_OUT       := $(CHECKS_OUT)/scan
 # scan_env NAME, STAGE
 scan_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_LIBS='$(LIBS_SLOW)' \
   CHECK_NETLISTS="$(strip $(if $(filter moc_bank,$(1)),,$(call final_file,moc_bank,v)) $(BUILD)/$(1)/$(2).v)" \
-  CHECK_OUT=$(SCAN_OUT)/$(1)_$(2) CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS)
+  CHECK_OUT=$(SCAN_OUT)/$(1)_$(2) CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS) \
+  SIMULATE='$(SIMULATE)'
 
 check-scan-%:
 	@mkdir -p $(SCAN_OUT)
@@ -204,7 +207,7 @@ check-cases-scan:
 	$(call expect_miss,scan, \
 	  CHECK_TOP=scan_shift_bad CHECK_NETLISTS=$(CASES)/scan_shift_bad.v CHECK_LIBS='$(LIBS_SLOW)' \
 	  CHECK_OUT=$(SCAN_OUT)/case CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS) \
-	  python3 checks/scan_shift.py)
+	  SIMULATE='$(SIMULATE)' python3 checks/scan_shift.py)
 
 check-cases-reset-x:
 	$(call expect_miss,reset_x, \

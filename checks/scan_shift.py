@@ -269,6 +269,26 @@ with open(os.path.join(out, "scan_shift_dut.svh"), "w") as handle:
 # Simulation
 # ============================================================================
 
+def run(command, log, response_path):
+    """Runs a bench and returns its responses by chain"""
+    with open(log, "w") as handle:
+        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+    with open(log) as handle:
+        finished = "SCAN_SHIFT DONE" in handle.read()
+    if status != 0 or not finished:
+        cannot_run(f"the bench did not finish, see {log}")
+    with open(response_path) as handle:
+        rows = [line.strip() for line in handle if line.strip()]
+    if len(rows) != cycles:
+        cannot_run(f"{len(rows)} responses for {cycles} cycles in {response_path}")
+
+    # Bit of chain k in a row written as {scan_out[N-1], ..., scan_out[0]}
+    return [[row[chains - 1 - chain] for row in rows] for chain in range(chains)]
+
+
+plusargs = [f"+stimulus={stimulus_path}", f"+cycles={cycles}", f"+period_ps={period_ps}"]
+
+# Two states, registers start at random values
 objects = os.path.join(out, "obj")
 build = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
@@ -281,29 +301,31 @@ with open(os.path.join(out, "build.log"), "w") as handle:
         cannot_run(f"the bench did not build, see {out}/build.log")
 
 response_path = os.path.join(out, "response.mem")
-run = [os.path.join(objects, "Vscan_shift_tb"), "+verilator+seed+1", "+verilator+rand+reset+2",
-       f"+stimulus={stimulus_path}", f"+response={response_path}", f"+cycles={cycles}",
-       f"+period_ps={period_ps}"]
-with open(os.path.join(out, "run.log"), "w") as handle:
-    status = subprocess.run(run, stdout=handle, stderr=subprocess.STDOUT).returncode
-with open(os.path.join(out, "run.log")) as handle:
-    finished = "SCAN_SHIFT DONE" in handle.read()
-if status != 0 or not finished:
-    cannot_run(f"the bench did not finish, see {out}/run.log")
+responses = {"two_state": run(
+    [os.path.join(objects, "Vscan_shift_tb"), "+verilator+seed+1", "+verilator+rand+reset+2",
+     f"+response={response_path}"] + plusargs,
+    os.path.join(out, "run.log"), response_path)}
 
-with open(response_path) as handle:
-    rows = [line.strip() for line in handle if line.strip()]
-if len(rows) != cycles:
-    cannot_run(f"{len(rows)} responses for {cycles} cycles")
-
-# Bit of chain k in a row written as {scan_out[N-1], ..., scan_out[0]}
-response = [[row[chains - 1 - chain] for row in rows] for chain in range(chains)]
+# Four states from X, where the project's simulator is named
+simulate = os.environ.get("SIMULATE", "").split()
+if simulate:
+    files = os.path.join(out, "files.f")
+    with open(files, "w") as handle:
+        handle.write("\n".join(models + netlists + [BENCH]) + "\n")
+    response_path = os.path.join(out, "response_four_state.mem")
+    responses["four_state"] = run(
+        simulate + ["-f", files, "--top", "scan_shift_tb", "--timescale", "1ps/1ps",
+                    "+incdir+" + out, f"-GCHAINS={chains}", f"+response={response_path}"] + plusargs,
+        os.path.join(out, "run_four_state.log"), response_path)
+else:
+    print("scan_shift: four-state run not made, SIMULATE is not set")
+figure("scan_four_state_runs", int(bool(simulate)))
 
 # ============================================================================
 # Verdict
 # ============================================================================
 
-def mismatches(chain, delay, parity, first=False):
+def mismatches(response, chain, delay, parity, first=False):
     count = 0
     for cycle in range(delay, cycles):
         if response[chain][cycle] != str(stimulus[chain][cycle - delay] ^ parity):
@@ -313,26 +335,30 @@ def mismatches(chain, delay, parity, first=False):
     return count
 
 
-for chain in range(chains):
-    # Shift length seen at the pins, without the netlist's help
-    seen = None
-    for delay in range(1, cycles - 2 * segment):
-        for parity in (0, 1):
-            if mismatches(chain, delay, parity, first=True) == 0:
-                seen = (delay, parity)
+# An unknown bit after the chain has filled counts as a mismatch
+for engine, response in responses.items():
+    suffix = "" if engine == "two_state" else "_" + engine
+    for chain in range(chains):
+        # Shift length seen at the pins, without the netlist's help
+        seen = None
+        for delay in range(1, cycles - 2 * segment):
+            for parity in (0, 1):
+                if mismatches(response, chain, delay, parity, first=True) == 0:
+                    seen = (delay, parity)
+                    break
+            if seen:
                 break
-        if seen:
-            break
-    figure(f"scan_chain{chain}_shift_cycles", seen[0] if seen else -1)
+        figure(f"scan_chain{chain}_shift_cycles{suffix}", seen[0] if seen else -1)
 
-    if lengths[chain] is None:
-        continue
-    wrong = mismatches(chain, lengths[chain], parities[chain])
-    figure(f"scan_chain{chain}_mismatches", wrong)
-    if wrong:
-        miss(f"chain {chain}: {wrong} of {cycles - lengths[chain]} bits differ from the input "
-             f"delayed by {lengths[chain]} cycles" + (" and inverted" if parities[chain] else "")
-             + (f", seen at {seen[0]} cycles" if seen else ", at no delay"))
+        if lengths[chain] is None:
+            continue
+        wrong = mismatches(response, chain, lengths[chain], parities[chain])
+        figure(f"scan_chain{chain}_mismatches{suffix}", wrong)
+        if wrong:
+            miss(f"chain {chain}, {engine.replace('_', ' ')}: {wrong} of {cycles - lengths[chain]} "
+                 f"bits differ from the input delayed by {lengths[chain]} cycles"
+                 + (" and inverted" if parities[chain] else "")
+                 + (f", seen at {seen[0]} cycles" if seen else ", at no delay"))
 
 if traced:
     figure("scan_longest", max(traced))
