@@ -149,7 +149,8 @@ module reset_x_tb;
       if ($isunknown(sample[bit_index])) begin
         unknown++;
         if (wrong[bit_index]++ == 0)
-          $display("MISS %s unknown %s (cycle %0d)", names[bit_index], when, cycle);
+          $display("MISS %s unknown %s (cycle %0d%s)", names[bit_index], when, cycle,
+                   bit_index == OUTPUTS - 1 ? $sformatf(", bits %b", scan_out) : "");
       end else if (sample[bit_index] && (in_reset[bit_index] || RESTS_LOW[bit_index])) begin
         if (wrong[bit_index]++ == 0)
           $display("MISS %s high %s (cycle %0d)", names[bit_index], when, cycle);
