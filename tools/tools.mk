@@ -11,6 +11,13 @@ EQUIV_WALL_S   := 1800
 TOOL_FILES := tools/synth.tcl $(wildcard tools/hooks/*.tcl)
 
 # ============================================================================
+# Simulation
+# ============================================================================
+
+# Four-state runs of the bench, the reset check and the scan check
+SIMULATE := poppy sim --threads 4 --build-threads 4
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 
