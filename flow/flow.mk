@@ -93,9 +93,11 @@ $(BUILD)/moc_bank/gds.stamp: $(BUILD)/moc_bank/finish.stamp flow/gds_merge.py FO
 	$(call run_stage,$@,$(BUILD)/moc_bank/finish.def flow/gds_merge.py, \
 	  $(call gds_merge,moc_bank))
 
-# gds_merge DESIGN: the layouts of its macros join those of the cells
+# gds_merge DESIGN: the layouts of its macros join those of the cells. The
+# drawing tool finds a relative LEF path from the DEF's folder, so the
+# macros' views go by their full path.
 gds_merge = klayout -zz -rd layer_tech=$(LAYER_MAP) -rd def_file=$(BUILD)/$(1)/finish.def \
-            -rd lefs='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
+            -rd lefs='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(abspath $($(1)_MACRO_LEFS)))' \
             -rd gds_files='$(strip $(CELL_GDS) $($(1)_MACRO_GDS))' \
             -rd out_file=$(BUILD)/$(1)/$(1).gds -r flow/gds_merge.py
 

@@ -131,10 +131,10 @@ set tag_lib    [[$block findInst [lindex $tags 0]] getMaster]
 set tag_width  [microns [$tag_lib getWidth]]
 set tag_height [microns [$tag_lib getHeight]]
 
-# Rows from the channel edge to the north banks' origin keep their M4 pins
-# on tracks once mirrored
-set channel      [expr {$channel_rows * $row_height}]
-set strip_height [expr {2 * $bank_height + $channel}]
+# The channel may grow by one common period of the M4 and M6 tracks, so
+# that the turned banks find an origin with every pin on a track
+set channel      [expr {$channel_height + $track_period}]
+set strip_height [round_up [expr {2 * $bank_height + $channel}] $row_height]
 
 set fill_width [expr {$area(fill) / $strip_utilization / $strip_height}]
 set fill_width [round_up [expr {max($fill_width, $least_strip)}] $track_step]
@@ -164,6 +164,9 @@ initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
+if {$m4_half_grid} {
+  make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.036 -y_pitch 0.048
+}
 
 # ============================================================================
 # Bank array
@@ -171,7 +174,47 @@ source $platform/openRoad/make_tracks.tcl
 
 set spine_west [expr {$fill_width + $bank_width}]
 set spine_east [expr {$spine_west + $spine_width}]
-set north_row  [expr {$bank_height + $channel}]
+
+# The north banks are turned about the x axis: their origin is the first
+# one past the channel at which every horizontal pin meets a track
+set bank_pins {}
+foreach mterm [$bank_lib getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lappend bank_pins [list [$block findTrackGrid $layer] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+proc pins_on_tracks {origin} {
+  foreach pin $::bank_pins {
+    lassign $pin grid centre
+    set turned [expr {$origin + [$::bank_lib getHeight] - $centre}]
+    if {[lsearch -integer -sorted [$grid getGridY] $turned] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+set first [expr {round(($bank_height + $channel_height) * $dbu)}]
+set north_origin ""
+for {set origin $first} {$origin <= $first + round($track_period * $dbu)} {incr origin} {
+  if {[pins_on_tracks $origin]} {
+    set north_origin $origin
+    break
+  }
+}
+if {$north_origin eq ""} {
+  error "no origin puts the turned banks' pins on tracks"
+}
+set north_row [microns $north_origin]
+puts [format "north banks at y %.3f, channel %.3f um" $north_row [expr {$north_row - $bank_height}]]
 
 foreach {name corner orient} $bank_places {
   set x [expr {[string index $corner 1] eq "W" ? $fill_width : $spine_east}]
@@ -180,8 +223,6 @@ foreach {name corner orient} $bank_places {
   [$block findInst $name] setPlacementStatus LOCKED
 }
 
-# A mirror about the x axis cannot keep both M4 and M6 on the kit's tracks,
-# whose offsets differ by a quarter pitch; the channel height keeps M4
 proc off_track_pins {inst} {
   set count [dict create]
   foreach iterm [$inst getITerms] {

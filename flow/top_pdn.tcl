@@ -47,8 +47,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Bank and tag SRAM grids
 # ============================================================================
 
-# The banks bring their supply up as M6 straps, which the M7 straps cross
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master
+# The banks bring their supply up as M6 straps, which the M7 straps cross.
+# The cell grid's M5 and M6 straps stop short of a bank by the row halo, so
+# that wires can reach the bank's pins beside a strap's end.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \

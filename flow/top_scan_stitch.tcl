@@ -69,15 +69,38 @@ proc ends_badly {inst} {
   return 0
 }
 
+# Flops on the AXI clock, whose tree runs on behind the divider, come first
+# in each segment: a bit then only ever passes from the later tree to the
+# earlier one, which holds by itself, and the divider's output, a clock,
+# never has to be padded for hold
+set late_flops [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {"axi_clk" in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+    dict set late_flops [file dirname [get_full_name $pin]] 1
+  }
+}
+proc late_first {order} {
+  set late  {}
+  set early {}
+  foreach flop $order {
+    if {[dict exists $::late_flops [plain_name [lindex $flop 0]]]} {
+      lappend late $flop
+    } else {
+      lappend early $flop
+    }
+  }
+  concat $late $early
+}
+
 set segments {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last  [expr {($chain + 1) * $count / $scan_chains - 1}]
   set strip [lrange $flops $first $last]
   set half  [expr {[llength $strip] / 2}]
-  set order [concat \
+  set order [late_first [concat \
     [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
-    [serpentine [lrange $strip $half end] $band 0]]
+    [serpentine [lrange $strip $half end] $band 0]]]
 
   # A segment must not end on the first stage of a synchronizer
   set end [llength $order]

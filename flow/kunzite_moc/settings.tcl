@@ -34,7 +34,7 @@ set tag_gap        1.152
 
 # Strips are sized from the cells of their unit at this utilization
 set strip_utilization  0.40
-set channel_rows       74
+set channel_height     20.0
 set least_north_rows   40
 set least_strip        20.0
 
@@ -45,6 +45,16 @@ set rn_pin_step        0.056
 # Vertical pitches of M3, M5 and M7 in one step, so that the banks keep
 # their pins on tracks
 set track_step         0.576
+
+# A bank turned about the x axis cannot have both its M4 and M6 pins on the
+# kit's tracks, whose offsets differ by a quarter pitch. A second M4 grid
+# half a pitch over the first takes the turned banks' M4 pins, and the
+# router keeps the spacing between wires on the two grids.
+set m4_half_grid       1
+
+# Common period of the M4 and M6 tracks, the most the channel grows by to
+# find that origin
+set track_period       0.192
 
 # Units by register name; W1 alone stands in the centre channel
 set unit_patterns {
