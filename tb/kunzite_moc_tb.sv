@@ -206,17 +206,16 @@ module kunzite_moc_tb;
   // Stimulus queues and driver
   // ==========================================================================
 
-
   moc_tb_traffic traffic;
   event   step;
   bit     fill_taken_flag;
   bit     lookup_taken_flag;
   bit     clocks_go;
   bit     agent_shift;
-  bit     calibrating;
-  longint calibration_fill;
-  longint calibration_lookups[$];
-  bit     calibration_hits[$];
+  bit     sampling;
+  longint sampled_fill;
+  longint sampled_lookups[$];
+  bit     sampled_hits[$];
 
   int fill_idle_pct;
   int lookup_idle_pct;
@@ -784,6 +783,20 @@ module kunzite_moc_tb;
     snap_lines   = '0;
   endfunction
 
+  // Payload of an idle channel is noise, which the slave must not take
+  initial begin : agent_noise
+    forever begin
+      @(posedge agent_clk);
+      #(drive_delay);
+      if (!s_axi_awvalid) s_axi_awaddr = 12'(rand32());
+      if (!s_axi_wvalid) begin
+        s_axi_wdata = rand32();
+        s_axi_wstrb = 4'(rand32());
+      end
+      if (!s_axi_arvalid) s_axi_araddr = 12'(rand32());
+    end
+  end
+
   task automatic agent_edge();
     @(posedge agent_clk);
   endtask
@@ -1057,7 +1070,7 @@ module kunzite_moc_tb;
       if (int'(64'(cycle) - exp_out.accept) > worst_latency)
         worst_latency = int'(64'(cycle) - exp_out.accept);
     end
-    if (calibrating) calibration_sample();
+    if (sampling) port_sample();
     if (fill_valid && fill_ready) begin
       if (traffic.fill_queue.size() > 0) void'(traffic.fill_queue.pop_front());
       fill_taken_flag = 1'b1;
@@ -1123,16 +1136,16 @@ module kunzite_moc_tb;
   end
 
   // ==========================================================================
-  // Fill latency calibration
+  // Fill latency calibration and port sampling
   // ==========================================================================
 
   // The specification leaves the fill unit's depth open, so the bench measures
   // it once after reset: the first lookup that hits a new block was accepted
   // in the cycle after its line-write register loaded.
-  function automatic void calibration_sample();
-    if (fill_valid && fill_ready && fill_end) calibration_fill = cycle;
-    if (lk_valid && lk_ready) calibration_lookups.push_back(cycle);
-    if (lk_resp_valid) calibration_hits.push_back(lk_hit === 1'b1);
+  function automatic void port_sample();
+    if (fill_valid && fill_ready && fill_end) sampled_fill = cycle;
+    if (lk_valid && lk_ready) sampled_lookups.push_back(cycle);
+    if (lk_resp_valid) sampled_hits.push_back(lk_hit === 1'b1);
   endfunction
 
   // ==========================================================================
@@ -1253,26 +1266,28 @@ module kunzite_moc_tb;
     int first_hit;
     start = 46'h0000_0001_2345;
     insns = {alu(1, 2, 3), alu(4, 5, 6), branch(32'd64)};
-    calibrating = 1'b1;
-    calibration_lookups.delete();
-    calibration_hits.delete();
+    sampling = 1'b1;
+    sampled_lookups.delete();
+    sampled_hits.delete();
     push_block(insns, start);
     for (int k = 0; k < 40; k++) probe(start, 2);
     next_cycle(60);
-    calibrating = 1'b0;
+    sampling = 1'b0;
     first_hit = -1;
-    foreach (calibration_hits[k]) begin
-      if (calibration_hits[k] && first_hit < 0) first_hit = k;
+    foreach (sampled_hits[k]) begin
+      if (sampled_hits[k] && first_hit < 0) first_hit = k;
     end
-    if (first_hit < 1 || first_hit >= calibration_lookups.size()) begin
+    if (first_hit < 1 || first_hit >= sampled_lookups.size()) begin
       fail("calibration: the first block never hit, or hit at once");
       finish_run();
+      return;
     end
-    fill_latency = int'(calibration_lookups[first_hit] - 1 - calibration_fill);
+    fill_latency = int'(sampled_lookups[first_hit] - 1 - sampled_fill);
     $display("fill unit latency to the line-write register: %0d cycles", fill_latency);
     if (fill_latency < 1 || fill_latency > 40) begin
       fail("calibration: implausible fill latency");
       finish_run();
+      return;
     end
   endtask
 
@@ -2047,12 +2062,6 @@ module kunzite_moc_tb;
     if (traffic.lookup_queue.size() < 3) random_lookup();
   endtask
 
-  // Drop traffic at once, as a core reset would
-  task automatic clear_traffic();
-    traffic.fill_queue.delete();
-    traffic.lookup_queue.delete();
-  endtask
-
   task automatic axi_reset(input int length);
     axi_abort = 1'b1;
     @(posedge agent_clk);
@@ -2071,14 +2080,15 @@ module kunzite_moc_tb;
     axi_abort = 1'b0;
   endtask
 
-  // First AXI cycle in which the domain is out of reset
+  // Returns on the agent edge before the first AXI cycle out of reset, so
+  // that an access posted now is presented in that first cycle
   task automatic wait_axi_up();
     int guard;
     guard = 0;
-    while (!(axi_sync2 && !axi_reset_prev) && guard < 40) begin
+    do begin
       @(posedge agent_clk);
       guard++;
-    end
+    end while (!(axi_rst_n && !axi_sync1) && guard < 40);
   endtask
 
   task automatic run_reset_alone();
@@ -2291,13 +2301,13 @@ module kunzite_moc_tb;
       predicted = 0;
       for (int k = 0; k < 3; k++) predicted += copies(fixed_start(20 + k), 1) > 0 ? 1 : 0;
       model_on = 1'b0;
-      calibrating = 1'b1;
-      calibration_hits.delete();
+      sampling = 1'b1;
+      sampled_hits.delete();
       for (int k = 0; k < 3; k++) probe(fixed_start(20 + k), 1);
       wait_quiet(4);
-      calibrating = 1'b0;
+      sampling = 1'b0;
       hits = 0;
-      foreach (calibration_hits[k]) hits += int'(calibration_hits[k]);
+      foreach (sampled_hits[k]) hits += int'(sampled_hits[k]);
       if (hits != predicted) begin
         if (hits == 0 && predicted == 3 && !ok) begin
           model_flush();
@@ -2337,7 +2347,7 @@ module kunzite_moc_tb;
     watchdog_limit  = 0;
     model_on        = 1'b0;
     measure_on      = 1'b0;
-    calibrating     = 1'b0;
+    sampling     = 1'b0;
     fill_latency    = 4;
     core_sync1      = 1'b0;
     core_sync2      = 1'b0;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// moc_tb_pkg.sv: decoded instruction builders for the testbench
+// moc_tb_pkg.sv: instruction builders and stimulus for the testbench
 // ----------------------------------------------------------------------------
 
 package moc_tb_pkg;

@@ -98,3 +98,22 @@ bench-sim: $(TB_BUILD)/files.f
 	 done; \
 	 echo "bench-sim: $$passed passed, $$failed failed"; \
 	 test $$failed -eq 0
+
+# ============================================================================
+# A bad design, which every run must fail
+# ============================================================================
+
+TB_BAD := tests/cases/kunzite_moc_never_hits.sv
+
+$(TB_BUILD)/bad/Vkunzite_moc_tb: $(TB_BAD) model/moc_ref_pkg.sv tb/moc_tb_pkg.sv tb/kunzite_moc_tb.sv
+	@mkdir -p $(TB_BUILD)/bad
+	verilator $(TB_VERILATOR_FLAGS) --top-module kunzite_moc_tb --Mdir $(TB_BUILD)/bad \
+	  rtl/moc_pkg.sv $(TB_BAD) model/moc_ref_pkg.sv tb/moc_tb_pkg.sv tb/kunzite_moc_tb.sv \
+	  > $(TB_BUILD)/bad/build.log 2>&1 || (tail -20 $(TB_BUILD)/bad/build.log; false)
+
+.PHONY: bench-bad
+bench-bad: $(TB_BUILD)/bad/Vkunzite_moc_tb
+	@$< +test=workload $(TB_PERIOD) > $(TB_BUILD)/bad/workload.log 2>&1; \
+	 grep -v '^- ' $(TB_BUILD)/bad/workload.log | grep -v '^$$' | tail -1 | grep -qx 'BENCH FAIL' \
+	   && echo "bench-bad: the bench fails a cache that never hits, as it must" \
+	   || (echo "bench-bad: the bench passed a cache that never hits"; false)
