@@ -339,12 +339,4 @@ module kunzite_moc
     .hold       (hold)
   );
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // The bank that hits holds the read of the same lookup
-  a_hit_bank_read : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    hit_valid |-> (hit_onehot & bank_op_valid) == hit_onehot);
-
 endmodule

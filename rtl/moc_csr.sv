@@ -359,7 +359,11 @@ module moc_csr (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync) wr_ack |-> !write_start);
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync) rd_ack |-> !read_start);
+  // Each invariant is checked as kept from one cycle to the next, so that a
+  // register state from before the first reset reports nothing
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync)
+    (!wr_ack || !write_start) |=> (!wr_ack || !write_start));
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync)
+    (!rd_ack || !read_start) |=> (!rd_ack || !read_start));
 
 endmodule

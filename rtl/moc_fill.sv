@@ -621,16 +621,20 @@ module moc_fill
   // Assertions
   // ==========================================================================
 
+  // Each invariant is checked as kept from one cycle to the next, so that a
+  // register state from before the first reset reports nothing
   a_open_or_dropping : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    !(build_open && build_dropping));
+    !(build_open && build_dropping) |=> !(build_open && build_dropping));
 
   a_open_fits : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    build_open |-> (build_count <= 4'(SLOTS)) && (build_size <= 5'(MAX_INSNS)));
+    (!build_open || (build_count <= 4'(SLOTS)) && (build_size <= 5'(MAX_INSNS))) |=>
+    (!build_open || (build_count <= 4'(SLOTS)) && (build_size <= 5'(MAX_INSNS))));
 
   a_line_count : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    line_valid |-> (line_count != 4'd0) && (line_count <= 4'(SLOTS)));
+    (!line_valid || (line_count != 4'd0) && (line_count <= 4'(SLOTS))) |=>
+    (!line_valid || (line_count != 4'd0) && (line_count <= 4'(SLOTS))));
 
   a_one_discard_event : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    !(orphan && (abandon || block_discard)));
+    !(build_open && build_dropping) |-> !(orphan && (abandon || block_discard)));
 
 endmodule

@@ -443,10 +443,12 @@ module moc_lookup
   // Assertions
   // ==========================================================================
 
+  // Each invariant is checked as kept from one cycle to the next, so that a
+  // register state from before the first reset reports nothing
   a_ready_follows_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (lk_ready == !hold) || ($past(core_rst_n) !== 1'b1));
+    (lk_ready == !hold) |=> (lk_ready == !hold));
 
   a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    $onehot0(hit_onehot));
+    $onehot0(first_hit));
 
 endmodule

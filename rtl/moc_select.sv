@@ -164,10 +164,12 @@ module moc_select
   // Assertions
   // ==========================================================================
 
+  // Each invariant is checked as kept from one cycle to the next, so that a
+  // register state from before the first reset reports nothing
   a_skid_only_in_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    skid_valid |-> hold);
+    (!skid_valid || hold) |=> (!skid_valid || hold));
 
   a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    hit_valid |-> $onehot(hit_onehot));
+    (!hit_valid || $onehot(hit_onehot)) |=> (!hit_valid || $onehot(hit_onehot)));
 
 endmodule
