@@ -57,6 +57,37 @@ gds-top-a:   $(TOP_A)/gds.stamp
 gds-top-b:   $(TOP_B)/gds.stamp
 
 # ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_OUT := $(BUILD)/ci
+LEVELS := moc_bank kunzite_moc_a kunzite_moc_b
+
+# signoff_ci LEVEL, GROUPS, NAME, EXTRA: a verdict of FAIL or ERROR stops the build
+signoff_ci = signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3) $(4)
+
+.PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+
+ci: ci-function ci-place-bank check-floorplan-bank ci-early
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(call signoff_ci,$*,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_$*)
+
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+# The partition is judged on its stitched placement, the tops on their netlists
+ci-early-moc_bank: $(BANK)/scan_stitch.stamp
+	signoff run signoff/moc_bank.toml --early $(BANK)/scan_stitch.def --out $(CI_OUT)/early_moc_bank
+
+ci-early-kunzite_moc_a: $(TOP_A)/synth.stamp
+	signoff run signoff/kunzite_moc_a.toml --early $(TOP_A)/synth.v --out $(CI_OUT)/early_kunzite_moc_a
+
+ci-early-kunzite_moc_b: $(TOP_B)/synth.stamp
+	signoff run signoff/kunzite_moc_b.toml --early $(TOP_B)/synth.v --out $(CI_OUT)/early_kunzite_moc_b
+
+# ============================================================================
 # Housekeeping
 # ============================================================================
 
