@@ -88,6 +88,28 @@ ci-early-kunzite_moc_b: $(TOP_B)/synth.stamp
 	signoff run signoff/kunzite_moc_b.toml --early $(TOP_B)/synth.v --out $(CI_OUT)/early_kunzite_moc_b
 
 # ============================================================================
+# Sign-off of every level, then the project's own checks
+# ============================================================================
+
+# Levels are signed off in order, one whole run at a time, since the tops
+# need the partition's pass on the same GDS and RTL
+.PHONY: signoff signoff-build $(addprefix signoff-,$(LEVELS))
+
+signoff-build: views-bank gds-top-a gds-top-b route-top-a route-top-b
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: signoff-build
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+
+# Every level and check runs even after a miss, and the target fails at the end
+signoff: signoff-build
+	@status=0; \
+	 for target in $(addprefix signoff-,$(LEVELS)) checks check-scan check-reset-x \
+	               $(addprefix check-reset-x-,$(TOPS)); do \
+	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
+	 done; \
+	 exit $$status
+
+# ============================================================================
 # Housekeeping
 # ============================================================================
 
