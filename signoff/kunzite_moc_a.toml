@@ -43,7 +43,7 @@ lib  = { slow = "build/moc_bank/moc_bank_slow.lib", typical = "build/moc_bank/mo
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
@@ -58,3 +58,75 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# ------------------------------------------------------------------
+# Scan lockup latches
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the partition boundaries of the scan chains"
+
+# ------------------------------------------------------------------
+# Supply feeds
+# ------------------------------------------------------------------
+
+# VDD and VSS feeds 2.5 um either side of each site of the specification's
+# 50 um array, on the M9 straps. The banks' current is each bank's own
+# sign-off power, drawn at its M6 supply pins.
+[power]
+sources.VDD = [["M9", 17.5, 20.0], ["M9", 17.5, 70.0], ["M9", 17.5, 120.0], ["M9", 67.5, 20.0], ["M9", 67.5, 70.0], ["M9", 67.5, 120.0], ["M9", 117.5, 20.0], ["M9", 117.5, 70.0], ["M9", 117.5, 120.0], ["M9", 167.5, 20.0], ["M9", 167.5, 70.0], ["M9", 167.5, 120.0], ["M9", 217.5, 20.0], ["M9", 217.5, 70.0], ["M9", 217.5, 120.0], ["M9", 267.5, 20.0], ["M9", 267.5, 70.0], ["M9", 267.5, 120.0], ["M9", 317.5, 20.0], ["M9", 317.5, 70.0], ["M9", 317.5, 120.0], ["M9", 367.5, 20.0], ["M9", 367.5, 70.0], ["M9", 367.5, 120.0], ["M9", 392.5, 20.0], ["M9", 392.5, 70.0], ["M9", 392.5, 120.0]]
+sources.VSS = [["M9", 22.5, 20.0], ["M9", 22.5, 70.0], ["M9", 22.5, 120.0], ["M9", 72.5, 20.0], ["M9", 72.5, 70.0], ["M9", 72.5, 120.0], ["M9", 122.5, 20.0], ["M9", 122.5, 70.0], ["M9", 122.5, 120.0], ["M9", 172.5, 20.0], ["M9", 172.5, 70.0], ["M9", 172.5, 120.0], ["M9", 222.5, 20.0], ["M9", 222.5, 70.0], ["M9", 222.5, 120.0], ["M9", 272.5, 20.0], ["M9", 272.5, 70.0], ["M9", 272.5, 120.0], ["M9", 322.5, 20.0], ["M9", 322.5, 70.0], ["M9", 322.5, 120.0], ["M9", 372.5, 20.0], ["M9", 372.5, 70.0], ["M9", 372.5, 120.0], ["M9", 397.5, 20.0], ["M9", 397.5, 70.0], ["M9", 397.5, 120.0]]
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# The twelve sideband bits of each decoded instruction are not kept, as
+# the specification's instruction format states
+[[allow]]
+what   = "unread_input"
+names  = [
+  "fill_insn[0]", "fill_insn[1]", "fill_insn[2]", "fill_insn[3]", "fill_insn[4]", "fill_insn[5]", "fill_insn[6]", "fill_insn[7]",
+  "fill_insn[8]", "fill_insn[9]", "fill_insn[10]", "fill_insn[11]", "fill_insn[72]", "fill_insn[73]", "fill_insn[74]", "fill_insn[75]",
+  "fill_insn[76]", "fill_insn[77]", "fill_insn[78]", "fill_insn[79]", "fill_insn[80]", "fill_insn[81]", "fill_insn[82]", "fill_insn[83]",
+  "fill_insn[144]", "fill_insn[145]", "fill_insn[146]", "fill_insn[147]", "fill_insn[148]", "fill_insn[149]", "fill_insn[150]", "fill_insn[151]",
+  "fill_insn[152]", "fill_insn[153]", "fill_insn[154]", "fill_insn[155]", "fill_insn[216]", "fill_insn[217]", "fill_insn[218]", "fill_insn[219]",
+  "fill_insn[220]", "fill_insn[221]", "fill_insn[222]", "fill_insn[223]", "fill_insn[224]", "fill_insn[225]", "fill_insn[226]", "fill_insn[227]",
+  "fill_insn[288]", "fill_insn[289]", "fill_insn[290]", "fill_insn[291]", "fill_insn[292]", "fill_insn[293]", "fill_insn[294]", "fill_insn[295]",
+  "fill_insn[296]", "fill_insn[297]", "fill_insn[298]", "fill_insn[299]", "fill_insn[360]", "fill_insn[361]", "fill_insn[362]", "fill_insn[363]",
+  "fill_insn[364]", "fill_insn[365]", "fill_insn[366]", "fill_insn[367]", "fill_insn[368]", "fill_insn[369]", "fill_insn[370]", "fill_insn[371]",
+  "fill_insn[432]", "fill_insn[433]", "fill_insn[434]", "fill_insn[435]", "fill_insn[436]", "fill_insn[437]", "fill_insn[438]", "fill_insn[439]",
+  "fill_insn[440]", "fill_insn[441]", "fill_insn[442]", "fill_insn[443]", "fill_insn[504]", "fill_insn[505]", "fill_insn[506]", "fill_insn[507]",
+  "fill_insn[508]", "fill_insn[509]", "fill_insn[510]", "fill_insn[511]", "fill_insn[512]", "fill_insn[513]", "fill_insn[514]", "fill_insn[515]"
+]
+reason = "decoder sideband bits that the cache does not keep"
+
+[[allow]]
+what   = "unread_input"
+names  = ["split_way", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "a split report clears every way of its set, so its way is not needed; registers are word addressed"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with an OKAY response"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_rst_sync.stage"]
+modes  = ["func"]
+reason = "asynchronous core reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_clock_reset.u_axi_rst_sync.stage"]
+modes  = ["func"]
+reason = "asynchronous AXI reset into its two-stage synchronizer"
