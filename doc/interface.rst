@@ -142,8 +142,8 @@ when LK1 is valid and rd_hold is low. The output register loads the unpacked SRA
 outputs in the next cycle without hold. A read presented in cycle c with rd_hold low
 in c, c+1 and c+2 is on op_data in c+3, with op_valid high. Each cycle with rd_hold
 high adds one cycle, and during it every bank register keeps its value. A read that
-met a write in its SRAM cycle leaves op_data undefined, and the top discards it by
-the write kill.
+meets a write in its SRAM cycle is lost. Its op_valid stays low in c+3 and op_data
+keeps the last line read, and the top treats that way as a miss by the write kill.
 
 3 Fill port
 ===========

@@ -160,9 +160,8 @@ module moc_bank_tb;
     op_data_known = rdata_known && !lk2_lost_m;
 
     // SRAM cycle. A write takes it and the SRAMs keep the last read data. A
-    // read that meets the write still reaches op_valid, and only its op_data
-    // is undefined.
-    lk2_valid_m = lk1_valid_m;
+    // read that meets the write is lost, so op_valid stays low for it.
+    lk2_valid_m = lk1_valid_m && !w2_valid_m;
     lk2_lost_m  = lk1_valid_m && w2_valid_m;
     if (w2_valid_m) begin
       mem[w2_set_m]       = w2_line_m;
