@@ -797,6 +797,9 @@ module kunzite_moc_tb;
     end
   end
 
+  realtime write_end_time;
+  realtime read_end_time;
+
   task automatic agent_edge();
     @(posedge agent_clk);
   endtask
@@ -809,8 +812,11 @@ module kunzite_moc_tb;
     ok = 1'b0;
     aw_done = 1'b0;
     w_done = 1'b0;
-    agent_edge();
-    #(drive_delay);
+    // A request posted as the last write ends goes out at once
+    if ($realtime != write_end_time) begin
+      agent_edge();
+      #(drive_delay);
+    end
     if (order != 2) begin
       s_axi_awvalid = 1'b1;
       s_axi_awaddr  = addr;
@@ -859,7 +865,7 @@ module kunzite_moc_tb;
     end
 
     // Response, with the agent sometimes late to take it
-    repeat (rand_range(0, 2)) agent_edge();
+    repeat (rand_range(0, 4)) agent_edge();
     #(drive_delay);
     s_axi_bready = 1'b1;
     waited = 0;
@@ -886,6 +892,7 @@ module kunzite_moc_tb;
     csr_model_write(addr, data, strb);
     #(drive_delay);
     s_axi_bready = 1'b0;
+    write_end_time = $realtime;
     ok = 1'b1;
   endtask
 
@@ -893,8 +900,10 @@ module kunzite_moc_tb;
     int waited;
     ok = 1'b0;
     data = '0;
-    agent_edge();
-    #(drive_delay);
+    if ($realtime != read_end_time) begin
+      agent_edge();
+      #(drive_delay);
+    end
     s_axi_arvalid = 1'b1;
     s_axi_araddr  = addr;
     waited = 0;
@@ -913,7 +922,7 @@ module kunzite_moc_tb;
     #(drive_delay);
     s_axi_arvalid = 1'b0;
     s_axi_araddr  = 12'(rand32());
-    repeat (rand_range(0, 2)) agent_edge();
+    repeat (rand_range(0, 4)) agent_edge();
     #(drive_delay);
     s_axi_rready = 1'b1;
     waited = 0;
@@ -934,59 +943,71 @@ module kunzite_moc_tb;
     if (smp_rresp !== 2'b00) fail($sformatf("AXI read of %h answered %b", addr, smp_rresp));
     #(drive_delay);
     s_axi_rready = 1'b0;
+    read_end_time = $realtime;
     ok = 1'b1;
   endtask
 
-  // Accesses run in one agent process. Callers only post a request, which
-  // keeps every call site small.
-  int          axi_request;
-  logic [11:0] axi_request_addr;
-  logic [31:0] axi_request_data;
-  logic [3:0]  axi_request_strb;
-  int          axi_request_order;
-  bit          axi_request_ok;
+  // Writes and reads run in one agent process each, so that one of each can
+  // be outstanding. Callers only post a request, which keeps every call site
+  // small.
+  int          write_request;
+  logic [11:0] write_request_addr;
+  logic [31:0] write_request_data;
+  logic [3:0]  write_request_strb;
+  int          write_request_order;
+  bit          write_request_ok;
+  int          read_request;
+  logic [11:0] read_request_addr;
+  logic [31:0] read_request_data;
+  bit          read_request_ok;
 
-  initial begin : agent
-    logic [31:0] expected;
-    axi_request = 0;
+  initial begin : write_agent
+    write_request = 0;
     forever begin
-      wait (axi_request != 0);
-      if (axi_request == 1)
-        axi_write_body(axi_request_addr, axi_request_data, axi_request_strb, axi_request_order,
-                       axi_request_ok);
-      else
-        axi_read_body(axi_request_addr, axi_request_data, axi_request_ok);
-      if (axi_request == 3) begin
-        expected = csr_model_read(axi_request_addr);
-        if (axi_request_ok && axi_request_data !== expected) begin
-          fail($sformatf("register %h reads %h, expected %h", axi_request_addr,
-                         axi_request_data, expected));
-          csr_model_adopt(axi_request_addr, axi_request_data);
+      wait (write_request != 0);
+      axi_write_body(write_request_addr, write_request_data, write_request_strb,
+                     write_request_order, write_request_ok);
+      write_request = 0;
+    end
+  end
+
+  initial begin : read_agent
+    logic [31:0] expected;
+    read_request = 0;
+    forever begin
+      wait (read_request != 0);
+      axi_read_body(read_request_addr, read_request_data, read_request_ok);
+      if (read_request == 2) begin
+        expected = csr_model_read(read_request_addr);
+        if (read_request_ok && read_request_data !== expected) begin
+          fail($sformatf("register %h reads %h, expected %h", read_request_addr,
+                         read_request_data, expected));
+          csr_model_adopt(read_request_addr, read_request_data);
         end
       end
-      axi_request = 0;
+      read_request = 0;
     end
   end
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data,
                            input logic [3:0] strb, input int order, output bit ok);
-    wait (axi_request == 0);
-    axi_request_addr  = addr;
-    axi_request_data  = data;
-    axi_request_strb  = strb;
-    axi_request_order = order;
-    axi_request       = 1;
-    wait (axi_request == 0);
-    ok = axi_request_ok;
+    wait (write_request == 0);
+    write_request_addr  = addr;
+    write_request_data  = data;
+    write_request_strb  = strb;
+    write_request_order = order;
+    write_request       = 1;
+    wait (write_request == 0);
+    ok = write_request_ok;
   endtask
 
   task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output bit ok);
-    wait (axi_request == 0);
-    axi_request_addr = addr;
-    axi_request      = 2;
-    wait (axi_request == 0);
-    data = axi_request_data;
-    ok   = axi_request_ok;
+    wait (read_request == 0);
+    read_request_addr = addr;
+    read_request      = 1;
+    wait (read_request == 0);
+    data = read_request_data;
+    ok   = read_request_ok;
   endtask
 
   task automatic csr_write(input logic [11:0] addr, input logic [31:0] data);
@@ -995,10 +1016,10 @@ module kunzite_moc_tb;
   endtask
 
   task automatic csr_check(input logic [11:0] addr);
-    wait (axi_request == 0);
-    axi_request_addr = addr;
-    axi_request      = 3;
-    wait (axi_request == 0);
+    wait (read_request == 0);
+    read_request_addr = addr;
+    read_request      = 2;
+    wait (read_request == 0);
   endtask
 
   task automatic check_counters();
@@ -1203,6 +1224,7 @@ module kunzite_moc_tb;
     rst_n = 1'b0;
     next_cycle(length);
     rst_n = 1'b1;
+    probe_reset_values();
     next_cycle(4);
   endtask
 
@@ -1238,7 +1260,7 @@ module kunzite_moc_tb;
   endfunction
 
   // ==========================================================================
-  // Instruction generators
+  // Block helpers
   // ==========================================================================
 
   function automatic int block_slots(input insn_t insns[$]);
@@ -1249,7 +1271,6 @@ module kunzite_moc_tb;
     if (build_line(copy, '0, cfg_fuse_dis, image) != BLOCK_WRITTEN) return 0;
     return int'(image.count);
   endfunction
-
 
   // Repeatable start addresses, one set each
   function automatic logic [PC_W-1:0] fixed_start(input int index);
@@ -1306,6 +1327,7 @@ module kunzite_moc_tb;
     model_on = 1'b1;
     next_cycle(6);
     rst_n = 1'b1;
+    probe_reset_values();
     next_cycle(4);
   endtask
 
@@ -1640,6 +1662,45 @@ module kunzite_moc_tb;
     wait_quiet(2);
   endtask
 
+  // A write register that left reset full would write a line of zeros
+  function automatic void probe_reset_values();
+    probe('0, 0);
+    probe('0, 15);
+  endfunction
+
+  // An invalidation while rename holds the pipeline, with the rename stall
+  // starting at each cycle of a fill, so that the line waits in assembly,
+  // before the line-write register, in it, or in the SRAM write register
+  task automatic held_invalidation(input int kind);
+    logic [PC_W-1:0] hit_start;
+    logic [PC_W-1:0] start;
+    logic [LINE_W-1:0] line;
+    bit ok;
+    for (int offset = 0; offset < fill_latency + 6; offset++) begin
+      hit_start = random_start(rand_range(0, SETS - 1));
+      place_block(hit_start, 2);
+      line = {30'(rand32()), 12'(rand32())};
+      start = start_in_line(line - LINE_W'(offset % 2), rand_range(0, 15));
+      for (int k = 0; k < 30; k++) probe(hit_start, 1);
+      next_cycle(6);
+      push_block({alu(1, 2, 3), alu(4, 5, 6), branch(32'd2)}, start, offset % 3 == 0 ? 1 : 8);
+      next_cycle(offset);
+      rn_mode = RN_STALL;
+      next_cycle(3);
+      case (kind)
+        0: split_now(start[IDX_W-1:0], 2'(rand32()));
+        1: icinv_now(line);
+        default: axi_write(12'h004, 32'h3, 4'hf, rand_range(0, 2), ok);
+      endcase
+      next_cycle(4);
+      rn_mode = RN_READY;
+      wait_quiet(2);
+      probe(start, 2);
+      probe(hit_start, 1);
+      wait_quiet(2);
+    end
+  endtask
+
   // Lines to other sets until the next line leaves for the given way
   task automatic steer_victim(input int way);
     int guard;
@@ -1743,6 +1804,8 @@ module kunzite_moc_tb;
     wait_quiet(2);
     probe(other, 1);
     wait_quiet(2);
+
+    held_invalidation(0);
   endtask
 
   // ==========================================================================
@@ -1849,6 +1912,8 @@ module kunzite_moc_tb;
       icinv_now(line + LINE_W'(offset % 2 == 0 ? 0 : 1));
       wait_quiet(2);
     end
+
+    held_invalidation(1);
   endtask
 
   // ==========================================================================
@@ -2028,6 +2093,52 @@ module kunzite_moc_tb;
     wait_quiet(4);
     csr_check(12'h004);
 
+    held_invalidation(2);
+
+    // Back to back: a local register right after a counter, both ways
+    for (int k = 0; k < 24; k++) begin
+      csr_check(12'h010 + 12'(4 * rand_range(0, 6)));
+      case (k % 3)
+        0: csr_check(12'h000);
+        1: csr_check(12'h008);
+        default: csr_check(12'h00C);
+      endcase
+    end
+    for (int k = 0; k < 12; k++) begin
+      axi_write(12'h028, rand32(), 4'hf, rand_range(0, 2), ok);
+      axi_write(12'h008, 32'(rand_range(0, 7)), 4'hf, rand_range(0, 2), ok);
+      csr_check(12'h008);
+      csr_check(12'h028);
+    end
+    csr_write(12'h008, 32'h0);
+    next_cycle(8);
+
+    // A read and a write outstanding together, each to another register
+    for (int k = 0; k < 16; k++) begin
+      fork
+        case (k % 4)
+          0: axi_write(12'h028, rand32(), 4'hf, rand_range(0, 2), ok);
+          1: axi_write(12'h008, 32'(rand_range(0, 7)), 4'hf, rand_range(0, 2), ok);
+          2: axi_write(12'h018, rand32(), 4'hf, rand_range(0, 2), ok);
+          default: axi_write(12'h024, rand32(), 4'hf, rand_range(0, 2), ok);
+        endcase
+        begin
+          repeat (rand_range(0, 3)) @(posedge agent_clk);
+          case (k % 4)
+            0: csr_check(12'h010);
+            1: csr_check(12'h020);
+            2: csr_check(12'h000);
+            default: csr_check(12'h028);
+          endcase
+        end
+      join
+    end
+    next_cycle(8);
+    check_counters();
+    csr_check(12'h008);
+    csr_write(12'h008, 32'h0);
+    next_cycle(8);
+
     // Flush with a quiet pipeline, then lookups in the first cycles after
     for (int k = 0; k < 4; k++) place_block(fixed_start(10 + k), 2);
     axi_write(12'h004, 32'h3, 4'hf, 0, ok);
@@ -2109,6 +2220,7 @@ module kunzite_moc_tb;
         next_cycle();
       end
       rst_n = 1'b1;
+      probe_reset_values();
       // Traffic in the first cycle after the reset ends
       for (int k = 0; k < 30; k++) begin
         traffic_step();
@@ -2130,6 +2242,7 @@ module kunzite_moc_tb;
     if (!ok) fail("flush during a core reset did not complete");
     csr_check(12'h004);
     rst_n = 1'b1;
+    probe_reset_values();
     next_cycle(6);
     check_counters();
 
@@ -2204,6 +2317,7 @@ module kunzite_moc_tb;
             next_cycle();
           end
           rst_n = 1'b1;
+          probe_reset_values();
         end
       join
       for (int k = 0; k < 30; k++) begin
@@ -2227,6 +2341,7 @@ module kunzite_moc_tb;
     if (!ok) fail("flush with the core in reset did not complete");
     csr_write(12'h008, 32'h0);
     rst_n = 1'b1;
+    probe_reset_values();
     // Lookup and fill in the first cycle after the reset ends
     for (int k = 0; k < 6; k++) begin
       probe(fixed_start(1), 1);
@@ -2255,6 +2370,7 @@ module kunzite_moc_tb;
           rst_n = 1'b0;
           next_cycle(8);
           rst_n = 1'b1;
+          probe_reset_values();
         end
       join
       if (!ok) fail($sformatf("flush with a core reset after %0d cycles got no response", offset));
@@ -2273,6 +2389,7 @@ module kunzite_moc_tb;
           rst_n = 1'b0;
           next_cycle(8);
           rst_n = 1'b1;
+          probe_reset_values();
         end
       join
       next_cycle(6);
@@ -2360,6 +2477,8 @@ module kunzite_moc_tb;
     axi_read_open   = 1'b0;
     axi_abort       = 1'b0;
     agent_shift     = 1'b0;
+    write_end_time  = -1.0;
+    read_end_time   = -1.0;
     model_hits_seen = 0;
     model_misses_seen = 0;
     model_kills_seen = 0;
