@@ -109,6 +109,8 @@ def kind(cell_type):
         return "latch"
     if base.startswith("DFF"):
         return "register"
+    if base.startswith("AND2"):
+        return "and"
     return "other"
 
 
@@ -175,6 +177,14 @@ def trace(chain):
         elif cell_kind == "latch":
             latches += 1
             bit = pin_bit(cell_name, "D")
+        elif cell_kind == "and":
+            # A gate that passes the chain only while scan_en is high
+            inputs = [pin_bit(cell_name, "A"), pin_bit(cell_name, "B")]
+            enables = [source_port(b) for b in inputs]
+            gated = [i for i, e in enumerate(enables) if isinstance(e, tuple) and e[0] == "scan_en" and e[2] == 0]
+            if len(gated) != 1:
+                return flops, inverted, latches, f"passes through {cells[cell_name]['type']} {cell_name} not gated by scan_en"
+            bit = inputs[1 - gated[0]]
         else:
             return flops, inverted, latches, f"passes through {cells[cell_name]['type']} {cell_name}"
     flops.reverse()

@@ -126,6 +126,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # functional budget.
 set latch_master [$db findMaster $lockup_latch]
 set clock_net    [[$block findBTerm clk] getNet]
+set scan_gate_master [$db findMaster $scan_out_gate]
+set scan_en_net  [[$block findBTerm scan_en] getNet]
 
 # lockup NAME, D, Q, PLACE: a latch between two nets, beside a pin's box
 proc lockup {name d q place} {
@@ -158,19 +160,72 @@ foreach order $segments {
     set previous [[$inst findITerm QN] getNet]
   }
 
+  # Each bank's scan input is gated with scan_en after its latch, so that
+  # in functional mode it reads 0 as in the RTL
   foreach name $banks {
-    set bank  [$block findInst $name]
-    set input [$bank findITerm "scan_in\[$chain\]"]
-    set net   [odb::dbNet_create $block scan_lockup_${name}_${chain}_q]
+    set bank   [$block findInst $name]
+    set input  [$bank findITerm "scan_in\[$chain\]"]
+    set latched [odb::dbNet_create $block scan_lockup_${name}_${chain}_q]
+    set gated  [odb::dbNet_create $block scan_in_gated_${name}_${chain}]
     $input disconnect
-    $input connect $net
-    lockup scan_lockup_${name}_$chain $previous $net [$input getBBox]
-    set previous [[$bank findITerm "scan_out\[$chain\]"] getNet]
+    $input connect $gated
+    lockup scan_lockup_${name}_$chain $previous $latched [$input getBBox]
+    set gate [odb::dbInst_create $block $scan_gate_master scan_in_gate_${name}_$chain]
+    [$gate findITerm A] connect $latched
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm Y] connect $gated
+    set box [$input getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
+
+    set output [$bank findITerm "scan_out\[$chain\]"]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_out_${name}_${chain}]
+      $output connect $previous
+    }
   }
+
+  # The chain ends on data registers that no reset reaches, so the port is
+  # gated with scan_en and reads 0 in functional mode, as in the RTL
+  set constant [$scan_out getNet]
+  $scan_out disconnect
+  if {$constant ne "NULL" && [llength [$constant getITerms]] <= 1} {
+    foreach iterm [$constant getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $constant
+  }
+  set gated [odb::dbNet_create $block [$scan_out getName]]
+  $scan_out connect $gated
+  set gate [odb::dbInst_create $block $scan_gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $gated
+  set port_box [$scan_out getBBox]
+  $gate setLocation [$port_box xMin] [expr {[$port_box yMin] - 2000}]
+  $gate setPlacementStatus PLACED
 
   puts [format "chain %d: %d top flops, from %s to %s, then %s" $chain [llength $order] \
     [plain_name [lindex $order 0 0]] [plain_name [lindex $order end 0]] [join $banks " "]]
   incr chain
+}
+
+# Tie cells whose constant the stitch replaced
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+  }
 }
 
 # Nets that the stitch left without a load or a driver

@@ -257,7 +257,7 @@ module kunzite_moc
     .op_valid (bank_op_valid[0]),
     .op_data  (bank_op_data[0]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in),
+    .scan_in  (8'd0),
     .scan_out (bank_scan_out[0])
   );
 
@@ -273,7 +273,7 @@ module kunzite_moc
     .op_valid (bank_op_valid[1]),
     .op_data  (bank_op_data[1]),
     .scan_en  (scan_en),
-    .scan_in  (bank_scan_out[0]),
+    .scan_in  (8'd0),
     .scan_out (bank_scan_out[1])
   );
 
@@ -289,7 +289,7 @@ module kunzite_moc
     .op_valid (bank_op_valid[2]),
     .op_data  (bank_op_data[2]),
     .scan_en  (scan_en),
-    .scan_in  (bank_scan_out[1]),
+    .scan_in  (8'd0),
     .scan_out (bank_scan_out[2])
   );
 
@@ -305,11 +305,14 @@ module kunzite_moc
     .op_valid (bank_op_valid[3]),
     .op_data  (bank_op_data[3]),
     .scan_en  (scan_en),
-    .scan_in  (bank_scan_out[2]),
+    .scan_in  (8'd0),
     .scan_out (bank_scan_out[3])
   );
 
-  assign scan_out = bank_scan_out[3];
+  // The flow stitches the chains through the banks and gates each bank's
+  // scan input and each scan_out with scan_en, so in functional mode they
+  // read 0 as here
+  assign scan_out = 8'd0;
 
   // ==========================================================================
   // Hit select and rename output

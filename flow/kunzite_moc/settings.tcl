@@ -118,6 +118,7 @@ set m8_m9_cut_pitch  {0.114 0.114}
 set scan_chains    8
 set scan_flop_map  {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_latch   DLLx1_ASAP7_75t_L
+set scan_out_gate  AND2x2_ASAP7_75t_L
 
 # No chain may end on the first stage of a synchronizer
 set scan_no_end    {u_clock_reset/u_core_rst_sync/* u_clock_reset/u_axi_rst_sync/*}
