@@ -43,7 +43,7 @@ lib  = { slow = "build/moc_bank/moc_bank_slow.lib", typical = "build/moc_bank/mo
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
