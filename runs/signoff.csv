@@ -1,0 +1,15 @@
+name,figure,value
+moc_bank,bench_hit_ops_per_cycle,8
+moc_bank,bench_lookup_latency_cycles,5
+moc_bank,cell_area_um2,789.711
+moc_bank,core_area_um2,6442.64
+moc_bank,die_area_um2,6519.8
+moc_bank,excepted_endpoints,0
+moc_bank,exceptions,2
+moc_bank,hold_slack_ns,0.017758
+moc_bank,period_ns,1.25
+moc_bank,power_mw,37.2269
+moc_bank,setup_slack_ns,0.126058
+moc_bank,synth_cells,3047
+moc_bank,timed_endpoints,7774
+moc_bank,wire_length_um,74961.3
