@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst: design, formats, pipelines, floorplan and freeze
+.. ---------------------------------------------------------------------------
+
 =========================
 KUNZITE-MOC Specification
 =========================
@@ -52,38 +56,51 @@ moc_clock_reset    north centre     AXI clock divider, test clock mux, reset syn
 
 The main figures and their origin are given in the following table.
 
-=========================  ===============  ==============================================
-Figure                     Value            Origin
-=========================  ===============  ==============================================
-Slots                      4,096            4 ways x 128 sets x 8 slots
-Line                       512 bits         8 slots of 64 bits, plus a 64-bit tag word
-Lookup rate                1 per cycle      one lookup accepted in every cycle without hold
-Ops per hit                8                768 bits to rename, 7.95 per cycle required
-Lookup to rename           5 cycles         pipeline LK0 to LK4, limit 6
-SRAMs                      36               32 slot SRAMs in the banks, 4 tag SRAMs
-Valid bits                 512 flops        4 ways x 128 sets
-Cells (estimate)           98,000           4 x 20,000 per bank, 18,000 at the top
-=========================  ===============  ==============================================
+=========================  =====================  ==============================================
+Figure                     Value                  Origin
+=========================  =====================  ==============================================
+Slots                      4,096                  4 ways x 128 sets x 8 slots
+Line                       512 bits               8 slots of 64 bits, plus a 64-bit tag word
+Lookup rate                1 per cycle            one lookup accepted in every cycle without hold
+Ops per hit                8                      768 bits to rename, 7.95 per cycle required
+Lookup to rename           5 cycles               pipeline LK0 to LK4, limit 6
+SRAMs                      36                     32 slot SRAMs in the banks, 4 tag SRAMs
+Valid bits                 512 flops              4 ways x 128 sets
+Cells per bank             3,047                  first synthesis, partition sign-off run
+Cells at the top           20,536                 first synthesis with the banks hardened
+                                                  (section 2)
+Outline, revision B        395.820 x 122.310 um   frozen at RTL freeze (section 15)
+=========================  =====================  ==============================================
 
 2 Sizes
 =======
 
 The size of the cache is set by SETS, the number of sets per way, in the package
-moc_pkg. It is 128 and may be moved between 64 and 256 after the first
-synthesis, which gives 2,048 to 8,192 slots at the same rate. The only 64-bit-wide
-SRAM of the kit is the 128x64 macro (fakeram7_128x64), so SETS also sets the
-macro count, as the following table shows.
+moc_pkg. The plan allowed SETS to be moved between 64 and 256 after the first
+synthesis, which gives 2,048 to 8,192 slots at the same rate, to bring the cell
+count near its estimate of 20,000 per partition and 18,000 at the top, about 98,000
+placed. The only 64-bit-wide SRAM of the kit is the 128x64 macro (fakeram7_128x64),
+so SETS sets the macro count and the number of valid bits, as the following table
+shows.
 
-=====  =====  ======  =========================  ==========  ======  ==========
-SETS   IDX_W  Slots   Slot SRAMs per bank        Tag SRAMs   Total   Tag bits
-=====  =====  ======  =========================  ==========  ======  ==========
-64     6      2,048   8, half used               4           36      40
-128    7      4,096   8                          4           36      39
-256    8      8,192   16, two per slot           8           72      38
-=====  =====  ======  =========================  ==========  ======  ==========
+=====  =====  ======  ===================  =========  =====  ==========  ========
+SETS   IDX_W  Slots   Slot SRAMs per bank  Tag SRAMs  Total  Valid bits  Tag bits
+=====  =====  ======  ===================  =========  =====  ==========  ========
+64     6      2,048   8, half used         4          36     256         40
+128    7      4,096   8                    4          36     512         39
+256    8      8,192   16, two per slot     8          72     1,024       38
+=====  =====  ======  ===================  =========  =====  ==========  ========
 
-The cell count therefore depends on the logic rather than on SETS. Every other
-size follows from the package, whose constants are listed below.
+The first synthesis counted 3,047 cells per bank (partition sign-off run) and 20,536
+at the top with the four banks hardened (run record *Top, first layouts of both
+revisions*, section 1). A bank holds its registers, eight SRAMs and little logic, because the
+unpack of a slot into an op is mostly wiring, so its count is far below the
+estimate. SETS stays 128. A move would change the SRAM count, with half-used or
+doubled macros against the 36 planned, and a few hundred valid flops, but not the
+logic. Function is neither padded nor cut to reach a cell count. The placed counts
+of each stage are given in the run records.
+
+Every other size follows from the package, whose constants are listed below.
 
 =========  =====  ==================================================
 Constant   Value  Meaning
@@ -321,22 +338,26 @@ unless it fuses with the tenth.
 4.5 Pipeline
 ------------
 
-The unit is pipelined for 1250 ps at the slow corner. Its stages are listed in the
-following table. A stage is cut further wherever placed timing asks, because fill
-latency is not a limit. The Interface, section 3, gives the bound that
-verification uses.
+The unit is pipelined for 1250 ps at the slow corner in three registers. For a
+group accepted in cycle g they load as the following table gives.
 
-=====================  ==========================================================
-Stage                  Work
-=====================  ==========================================================
-Input register         port register of the group, held instruction
-Pair match             rule match on the nine adjacent pairs, FUSE_DIS applied
-Pair selection         greedy selection by parallel prefix, move elimination,
-                       producer-slot hints
-Compaction             prefix count of surviving slots, 8:1 select per slot
-Line assembly          slots of all groups of the block, tag word, discards
-W1                     line-write register in the centre channel, victim way
-=====================  ==========================================================
+==============  ========  ===================================================================
+Register        Loads at  Work before it
+==============  ========  ===================================================================
+Port register   end g     the group as taken at the fill port
+Group register  end g+1   pair match on the nine adjacent pairs with FUSE_DIS applied, greedy
+                          selection by parallel prefix, slot forming with move elimination,
+                          compaction by prefix count and an 8:1 select per slot
+W1              end g+2   line assembly (the group's slots appended to the line so far,
+                          discards, producer-slot hints, tag word), victim way
+==============  ========  ===================================================================
+
+The held instruction and the carry of a straddling pair load with the group
+register, and the line so far loads with W1. A line therefore reaches W1 two cycles
+after its end group, at the end of g+2. Without hold it moves to W2 at the end of
+g+3 and is written in g+4, well inside the bound that the Interface, section 3,
+gives for verification. Fill latency is not a limit, so a stage can still be cut
+where placed timing asks.
 
 4.6 Line write
 --------------
@@ -384,10 +405,12 @@ that arrives after that is counted as a group outside a block.
 4.8 Hold and the deadlock rule
 ------------------------------
 
-W1 and W2 keep their contents while hold is high, and no SRAM is written then,
-because a write would replace the read of a held lookup. The stages before W1
-never hold. When W1 is full and held and a new line completes, the new line is
-discarded and counted. fill_ready therefore never depends on hold.
+A line in W1 or W2 is kept while hold is high, and no SRAM is written then, because
+a write would replace the read of a held lookup. The clock gate of W1 closes only
+when hold is high and W1 holds a line, so an empty W1 takes a line that completes
+during a hold. The stages before W1 never hold. When W1 is full and held and a new
+line completes, the new line is discarded and counted. fill_ready therefore never
+depends on hold.
 
 Without this rule a deadlock is possible. Rename may wait for a block that only
 the fill port can deliver, while the fill port waits for W1, and W1 waits for
@@ -412,6 +435,12 @@ Flush                          every block
 
 A block is matched by its start alone. Later groups of a cancelled block join it
 and keep the mark.
+
+The marks of W1 and W2 are kept on the free-running clock, W2's in moc_lookup
+(w2_cancel), so a line that waits through a hold, or moves from W1 to W2 in the
+cycle of the event, is marked as well. The Murphi models showed that a line held in
+W2 without a mark escapes the cancellation and is written valid (Invalidation
+Ordering Models, section 5.1).
 
 5 Lookup pipeline
 =================
@@ -459,9 +488,10 @@ Way w hits when all of the following hold in the lookup's LK3 cycle:
 - no line was written to way w in the lookup's LK2 cycle, its SRAM cycle (write kill).
 
 Every SRAM has one port, so a write to way w replaces that way's read in the same
-cycle and the read data of way w is the previous read. Any lookup whose LK2 cycle
-carries a write to way w therefore treats way w as a miss, whatever set was
-written. The lookup rate stays one per cycle, and the lookup may still hit in
+cycle and the read data of way w is the previous read. The bank of way w loses that
+read, and its op_valid stays low for the lookup (Interface, section 2). Any lookup
+whose LK2 cycle carries a write to way w therefore treats way w as a miss, whatever
+set was written. The lookup rate stays one per cycle, and the lookup may still hit in
 another way.
 
 When several ways hit, the lowest way number wins. Two valid copies of one block
@@ -646,8 +676,24 @@ clk port to an AXI register through d      680 ps   714 ps   714 ps
 =========================================  =======  =======  =======
 
 The partition has 2 ps of margin after the derate. The divider path has none, so
-680 ps nominal is its ceiling. The figures are checked by the insertion-delay
-script at the slow corner, at each level and flat.
+680 ps nominal is its ceiling. The figures are checked by the clock check at the
+slow corner, at each level and flat.
+
+The first layouts of the top reach the clock pins at the slow corner as the
+following table gives (run record *Top, first layouts of both revisions*,
+section 2). Each figure is inside its limit.
+
+====================  =================  =================  ======
+Clock pins            Revision A         Revision B         Limit
+====================  =================  =================  ======
+Top registers on clk  309.7 to 352.1 ps  308.3 to 346.3 ps  595 ps
+Bank clock pins       166 to 169 ps      157 to 161 ps
+Tag SRAMs             317 to 320 ps      not recorded       595 ps
+Registers on axi_clk  571.0 to 573.3 ps  599.9 to 603.4 ps  714 ps
+====================  =================  =================  ======
+
+The bank clock pins are reached well inside the 330 ps of the split, and each bank's
+own tree of about 150 to 220 ps (same record) follows them.
 
 8 Resets
 ========
@@ -717,7 +763,8 @@ split_*, icinv_*, axi_phase            north  in    clk      450 ps      800 ps
 s_axi_* inputs                         north  in    axi_clk  1000 ps     1500 ps
 s_axi_* outputs                        north  out   axi_clk  1000 ps     1500 ps
 clk, rst_n, axi_rst_n                  north  in    none     none
-test_mode, scan_en, scan_in, scan_out  north  both  clk      shift only
+test_mode, scan_en                     north  in    none     static
+scan_in, scan_out                      north  both  clk      625 ps      625 ps
 =====================================  =====  ====  =======  ==========  =======
 
 The tightest inside share is that of rn_ready, which must reach the load enable of
@@ -745,12 +792,11 @@ op_valid, op_data               900 ps     350 ps       bank pin on the spine, t
                                                         rename output register
 ==============================  =========  ===========  ========================================
 
-The bank keeps 550 ps from its pins to its input registers, which sit in the band
-of about 30 um between the channel edge and the SRAM rows. It keeps 350 ps from its
-output register to the pin. The longest of those wires runs from the farthest
-unpack column, about 125 um across the bank. The top takes the larger share because
-its paths cross a bank width and the spine and fan out to four banks. The wire
-lengths are estimates from the outline of section 11, and the split is checked by
+The bank keeps 550 ps from its pins to its input registers and 350 ps from its
+output register to the pin, whose longest wire runs from the farthest unpack column
+across the bank. The top takes the larger share because its paths cross a bank
+width and the spine and fan out to four banks. The wire lengths are estimates made
+on the planned outline of 390 x 190 um (section 11.1), and the split is checked by
 flat timing across the hierarchy.
 
 11 Floorplan
@@ -783,8 +829,8 @@ West strip             moc_fill, fill port registers
 East strip             moc_lookup with its four tag SRAMs and the valid bits
 Spine                  moc_select, north select level in the north half, south
                        level and the rename output register at the south end
-Centre channel         placed region of about 20 um with W1 and the repeaters of
-                       the index bus from the east strip
+Centre channel         region of 20 um between the bank rows with W1 and the
+                       repeaters of the channel's buses
 North strip            moc_csr, moc_clock_reset, split and invalidate port
                        registers, clock and scan entry
 =====================  =============================================================
@@ -793,35 +839,64 @@ About 600 nets run along the centre channel, the 512-bit line and its tag word f
 W1 and the index bus. A plain channel of 12 um offers about 530 usable tracks,
 which would be 113% full. The channel is therefore a placed region of about 20 um,
 which offers about 880 tracks (68%) and holds W1 and the repeaters. Plain channels
-are at most 12 um wide.
+are at most 12 um wide. W1 is held in the channel by a placement region during
+global placement. The region is then removed, because the placer closes a region
+that holds cells to every other cell, and the repeaters of the channel's buses need
+its rows. Global routing of both revisions ends without overflow (run record *Top,
+first layouts of both revisions*, section 2).
 
-The outline below is a first estimate, to be replaced after the first placement. It
-is built from the bank outline and strips of 40 um.
+Each strip is sized from the cells of its unit at 40% utilization. A cell belongs to
+the first unit whose registers it feeds, and the fill unit takes the cone of W1. The
+spine is set by the 791 rename pins rather than by its cells. The parts found in the
+first layouts are given in the following table (same record, section 1).
 
-=========  ==============================================  ======
-Direction  Parts (um)                                      Total
-=========  ==============================================  ======
-Width      40 west, 145 bank, 20 spine, 145 bank, 40 east  390 um
-Height     20 north, 75 bank, 20 channel, 75 bank          190 um
-=========  ==============================================  ======
+==============  =====  ==========  =====================================================
+Part            Cells  Area (um2)  Size
+==============  =====  ==========  =====================================================
+West strip      8,191  1,158       26.496 um wide
+Spine           3,931  736         44.352 um wide
+East strip      4,278  564         39.168 um wide, tag SRAMs at revision B's east edge
+North strip     2,151  300         10.800 um deep
+Centre channel  588    171         20.004 um deep, W1 alone
+==============  =====  ==========  =====================================================
 
-Revision B's top is therefore about 390 x 190 um, twice as wide as deep, and
-revision A adds 10 um at the east (section 14).
+The die follows from these parts and the bank of section 11.2, rounded up to the
+placement site in width and to whole rows in height. The height also keeps one
+period of the M4 and M6 tracks (0.192 um), so that the north banks, which are
+turned about the x axis, find an origin with every pin on a track. The outlines are
+given below.
+
+=========  ==========================================================  ==========  ==========
+Direction  Parts (um)                                                  Revision B  Revision A
+=========  ==========================================================  ==========  ==========
+Width      26.496 west, 142.884 bank, 44.352 spine, 142.884 bank,      395.820 um  405.820 um
+           39.168 east, and in revision A the 10 um east strip
+Height     10.800 north, 45.630 bank, 20.004 channel, 45.630 bank      122.310 um  122.310 um
+=========  ==========================================================  ==========  ==========
+
+The die is about 3.2 times as wide as deep. The plan had it about twice as wide as
+deep (390 x 190 um, from strips of 40 um and a bank 75 um deep), so the aspect
+deviates from the plan. The reason is the bank, which at its 52% starting
+utilization is 45.63 um deep where the plan assumed 75 um (section 11.2). Revision
+B's outline is the one frozen at RTL freeze (section 15).
 
 11.2 Partition
 --------------
 
-A bank holds about 20,000 cells and eight SRAMs of 16.72 x 21.6 um (2,890 um2). At a
-starting utilization of 52%, with the SRAMs counted, its outline is about 10,900 um2,
-for example 145 x 75 um. This leaves about 2,770 um2 for the cells, or 0.14 um2 a
-cell. These are estimates until the first synthesis and placement.
+A bank holds eight SRAMs of 16.72 x 21.6 um (2,890 um2) and 3,047 cells (partition
+sign-off run). At a starting utilization of 52%, with the SRAMs counted, its die is
+142.884 x 45.630 um (6,519.8 um2). The width is set by the SRAM columns and the depth
+by the utilization. The plan had estimated about 20,000 cells and 145 x 75 um.
 
-The eight SRAMs sit in two rows of four along the bank's long outer edge, the south
-edge in R0, so the rows are 43.2 um deep. Each SRAM has its pins on its left edge on
-M4, and that edge faces its own unpack column of about 19 um. Four columns alternate
-with the SRAMs along the edge, which takes 4 x (19 + 16.72) = 143 um. A stack of four
-SRAMs along the 75 um side would need 86.4 um and does not fit. The input registers
-sit in the band between the SRAM rows and the channel edge.
+The SRAMs stand in four pairs along the bank's long outer edge, the south edge in
+R0, so the pairs are 43.2 um deep. Each SRAM has its pins on one edge on M4, and each
+pair faces east into its own unpack column of 19 um. The four pairs and their
+columns take 4 x (16.72 + 19) = 142.88 um. The upper SRAM of each pair is turned
+R180 and stands 0.072 um higher, which puts its pins on the M4 tracks (run record
+*Way bank, first layout to fill*, section 2). A stack of four SRAMs along the
+short side would need 86.4 um and does not fit. Rows stop two rows short of the
+north pin edge, which keeps the static drop of the top rail, where the M5 input pins
+meet the grid, within the partition's share.
 
 11.3 Pins and layers
 --------------------
@@ -842,9 +917,14 @@ Bank (R0)     op_*                                  east   M4, M6
 Bank (R0)     rd_*, wr_*, clk, rst_n, scan_*        north  M5
 ============  ====================================  =====  ==========
 
-The rename pins (791) are centred on the spine at the south edge. A bank has 768
-output pins on its 75 um spine edge, 384 per layer, which is about one pin in every
-0.2 um, four M4 tracks or three M6 tracks.
+The pins of each group are spread evenly over their stretch of the edge, each on
+the nearest free track, with the layers taking turns. The fill pins span the west
+edge below the north strip, the lookup pins stand level with the centre channel
+between the tag SRAMs, and the 791 rename pins run across the spine. On the north
+edge the AXI4-Lite pins stand west of the spine, the clock, reset, axi_phase, test
+and scan pins over it, and the split and invalidate pins east of it. A bank has 768
+output pins on its 45.63 um spine edge, 384 per layer, about one pin in every
+0.12 um of each layer.
 
 11.4 Routing layers
 -------------------
@@ -890,11 +970,26 @@ again by the same rule when the outline is fixed.
 ================
 
 The design is full scan with eight chains at the top and eight in each partition,
-stitched by location. Top chain k runs from scan_in[k] through the top's own segment
-k and then through chain k of u_bank0, u_bank1, u_bank2 and u_bank3 to scan_out[k].
-A lockup latch is placed at each partition boundary. In the RTL, scan_out is 0 at
-both levels and the chains are stitched by the flow. scan_en is the test enable of
-every clock gate, and test_mode = 1 puts every register on clk. Shift runs at 10 ns.
+stitched by location after the floorplan. Top chain k runs from scan_in[k] through
+the top's own segment k, which takes its AXI registers first, and then through chain
+k of u_bank0, u_bank1, u_bank2 and u_bank3 to scan_out[k]. A lockup latch
+(DLLx1_ASAP7_75t_L) stands ahead of each bank. None stands between u_bank3 and
+scan_out, because a latch there would launch at mid-cycle into the port's functional
+budget of 625 ps. scan_en is the test enable of every clock gate, and test_mode = 1
+puts every register on clk. Shift runs at 10 ns.
+
+In the RTL, scan_out is 0 at both levels and each bank's scan_in is tied to 0. After
+stitching, the flow gates each bank's scan input and each scan_out with scan_en in
+an AND2 (AND2x2_ASAP7_75t_L), so that in the func mode they read 0 as the RTL ties
+them. The scan check traces every chain in the stitched netlists and shifts a
+pattern through it, and finds the lengths below.
+
+=========  ======  ================  ==========  ==========================
+Level      Chains  Length (flops)    Scan flops  Lockup latches per chain
+=========  ======  ================  ==========  ==========================
+Top        8       1,291 to 1,296    10,339      4
+Partition  8       162 or 163        1,298       0
+=========  ======  ================  ==========  ==========================
 
 14 Revision B
 =============
@@ -911,5 +1006,18 @@ and layer and move with the edge, by exactly 10 um.
 15 RTL freeze
 =============
 
-RTL freeze is not declared yet. The outline is fixed at RTL freeze and will be stated
-in this section then, replacing the estimates of section 11.
+RTL freeze is declared on the design of this revision of the specification, after
+the first layouts of both revisions. The frozen outlines are given in the following
+table.
+
+========================  ==========  ==========  ============
+Level                     Width       Height      Area
+========================  ==========  ==========  ============
+Top, revision B (frozen)  395.820 um  122.310 um  48,412.7 um2
+Top, revision A           405.820 um  122.310 um  49,635.8 um2
+Partition (moc_bank)      142.884 um  45.630 um   6,519.8 um2
+========================  ==========  ==========  ============
+
+Revision A is revision B plus the 10 um east strip (section 14). After freeze the RTL
+changes only for a reason given by a report, a review or a failing test, and the
+reason is recorded in the run records.
