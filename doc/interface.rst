@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst: ports, handshakes, registers, collisions and resets
+.. ---------------------------------------------------------------------------
+
 =====================
 KUNZITE-MOC Interface
 =====================
@@ -106,8 +110,8 @@ axi_phase  1      in   clk 450 ps  high in the clk cycle that ends on a rising e
                                    agent's 400 MHz clock, alternates every cycle
 test_mode  1      in   static      1 runs every register on clk, for scan
 scan_en    1      in   shift       scan enable and clock-gate test enable, 0 in func
-scan_in    8      in   shift       scan chain inputs
-scan_out   8      out  shift       scan chain outputs, 0 in the RTL
+scan_in    8      in   clk 625 ps  scan chain inputs
+scan_out   8      out  clk 625 ps  scan chain outputs, 0 in the func mode
 =========  =====  ===  ==========  =======================================================
 
 2 Ports of moc_bank
@@ -131,8 +135,8 @@ wr_line     512    in   north  700 ps  slot k at bits 64k+63:64k
 op_valid    1      out  east   900 ps  op_data holds a read line
 op_data     768    out  east   900 ps  op k at bits 96k+95:96k, unpacked from slot k
 scan_en     1      in   north  shift   scan enable and clock-gate test enable
-scan_in     8      in   north  shift   scan chain inputs
-scan_out    8      out  north  shift   scan chain outputs, 0 in the RTL
+scan_in     8      in   north  625 ps  scan chain inputs
+scan_out    8      out  north  625 ps  scan chain outputs, 0 in the RTL
 ==========  =====  ===  =====  ======  ====================================================
 
 The bank registers rd_valid and rd_set (LK1) and wr_valid, wr_set and wr_line (W2)
@@ -278,8 +282,9 @@ Counter     Width  Event
 ==========  =====  =======================================================================
 LOOKUPS     64     a lookup accepted at the port, hit or miss
 HITS        64     a response with lk_hit high
-LINES       64     a line that leaves W1 without a cancel mark, counted even if a later
-                   invalidation cancels it
+LINES       64     a line as it moves from W1 to W2, unless it was cancelled before or in
+                   that cycle. A line cancelled later, while it waits in W2, is still
+                   counted. A cancelled line is counted neither here nor in DISCARDS.
 DISCARDS    32     each cause of the Specification, section 4.7, once per block or line
 ==========  =====  =======================================================================
 
@@ -316,8 +321,8 @@ taken at its port.
      - Both copies are removed, because every way of the set is cleared.
    * - Split report or invalidate in s and a fill of a matching block in flight (its
        first group accepted in s or earlier, its line not yet written)
-     - The line is written but ends invalid. It is counted neither in LINES nor in
-       DISCARDS if the event came before the line left W1.
+     - The line is written but ends invalid. It is counted in LINES only if it moved
+       from W1 to W2 at the end of s or earlier, and never in DISCARDS (section 7.3).
    * - Invalidate of line L and a block whose first group is accepted in s+1 or later
      - The block is a new fetch and is cached as usual.
    * - Invalidate of line L and lines already cached
@@ -378,6 +383,10 @@ These are fill_ready, lk_ready, lk_resp_valid and rn_valid for the core domain, 
 s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid for the AXI
 domain. fill_ready and lk_ready are also low in the first cycle after the core reset,
 because they are driven from registers, and rise in the cycle that starts at R3.
+The four-state reset check, on the RTL and on the stitched netlist, sees fill_ready
+and lk_ready rise 3 clk cycles after rst_n rises, and s_axi_awready, s_axi_wready and
+s_axi_arready 3 clk cycles after axi_rst_n rises in its phase of axi_clk. Every
+control output is known and at rest after the release.
 rn_valid and lk_resp_valid stay low after the reset until a lookup is accepted and
 answered. The AXI slave may take an access from the first axi_clk cycle after its
 reset. A transfer accepted before its domain entered reset may be lost.
@@ -445,4 +454,5 @@ finish before the first new access can be taken.
 In the func mode test_mode and scan_en must be 0. In the shift mode test_mode and
 scan_en are 1, clk runs at 10 ns and axi_clk is clk. Eight chains run from scan_in[k]
 to scan_out[k] as the Specification, section 13, gives. The RTL drives scan_out to 0
-at both levels, and the chains exist only after stitching.
+at both levels, and the chains exist only after stitching. In the stitched netlist
+scan_out is gated with scan_en, so it reads 0 in the func mode as well.
