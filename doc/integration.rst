@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst: views, outline, pins, clocks and obligations
+.. ---------------------------------------------------------------------------
+
 =============================
 KUNZITE-MOC Integration Notes
 =============================
@@ -9,9 +13,9 @@ KUNZITE-MOC is the decoded macro-op cache of one core, placed between the decode
 to the west, the branch predictor to the east and rename to the south. It is
 delivered as the top kunzite_moc with four hardened copies of the way-bank partition
 moc_bank inside. The top comes in two revisions built from the same RTL and the same
-partition, which differ only in outline. Revision A has the current outline, and
-revision B cedes a strip 10 um wide along the east edge to the branch predictor. Both
-ship. The ports and their cycle behaviour are given in the Interface, and the design
+partition, which differ only in outline. Revision B has the outline frozen at RTL
+freeze. Revision A is that outline plus a strip 10 um wide along the east edge, which
+the branch predictor takes over in the next stepping. Both ship. The ports and their cycle behaviour are given in the Interface, and the design
 in the Specification.
 
 2 Views
@@ -41,34 +45,36 @@ derate, so they are estimates at every corner.
 3 Outline and pins
 ==================
 
-The outline is not fixed yet. It is fixed at RTL freeze and will be stated in the
-Specification, section 15. Until then the estimates below hold, and they are to be
-replaced after the first placement.
+The outlines are fixed at RTL freeze (Specification, section 15) and are listed
+below.
 
-=========  ================  ==================================================
-Level      Outline           Note
-=========  ================  ==================================================
-moc_bank   145 x 75 um       estimate, eight SRAMs along the long outer edge
-Top, B     390 x 190 um      estimate, about twice as wide as deep
-Top, A     400 x 190 um      revision B plus the east strip
-=========  ================  ==================================================
+=========  ====================  ============  ================================================
+Level      Outline               Area          Note
+=========  ====================  ============  ================================================
+moc_bank   142.884 x 45.630 um   6,519.8 um2   eight SRAMs in four pairs along the south edge
+Top, B     395.820 x 122.310 um  48,412.7 um2  frozen outline, about 3.2 times as wide as deep
+Top, A     405.820 x 122.310 um  49,635.8 um2  revision B plus the 10 um east strip
+=========  ====================  ============  ================================================
 
-The pins of the top are grouped by interface on the sides listed below. West and east
-pins use M4 and M6, and north and south pins M5 and M7.
+The pins of the top are grouped by interface on the sides listed below. Along each
+edge the pins of a group are spread evenly over their stretch, each on a free track,
+and the two layers take turns.
 
-=====  ========================================================================
-Side   Ports
-=====  ========================================================================
-West   fill port, 630 pins
-East   lookup port, 54 pins
-South  rename port, 791 pins centred on the spine
-North  AXI4-Lite, split report, invalidate, clk, rst_n, axi_rst_n, axi_phase,
-       test_mode and scan ports
-=====  ========================================================================
+=====  ======  ====================================================================
+Side   Layers  Ports and place
+=====  ======  ====================================================================
+West   M4, M6  fill port, 630 pins, along the edge below the north strip
+East   M4, M6  lookup port, 54 pins, level with the centre channel
+South  M5, M7  rename port, 791 pins across the spine
+North  M5, M7  AXI4-Lite west of the spine, clk, rst_n, axi_rst_n, axi_phase,
+               test_mode and scan ports over it, split report and invalidate east
+               of it
+=====  ======  ====================================================================
 
 Between the revisions only the east pins move. They keep their order and layer and
-move with the edge by exactly 10 um. North, west and south pins keep their positions,
-and a pin comparison of the two revisions shows this.
+move with the edge by exactly 10 um. North, west and south pins keep their positions.
+A pin comparison of the two first layouts finds every north, west and south pin in
+place and the 54 east pins moved by the strip (run record *Top, first layouts of both revisions*, section 2).
 
 The top routes signals on M1 to M7 and carries power on M8 and M9. Its supply is fed
 on M9 at the VDD and VSS pairs of the Specification, section 12, on a 50 um pitch.
@@ -81,8 +87,9 @@ The sign-off allowance is 2 mW for each of the 36 SRAMs.
 
 clk is the core clock at 800 MHz (1250 ps). The block's tree reaches every register
 and SRAM clock pin within 595 ps of the clk pin, and 714 ps through the AXI clock
-divider, with at most 100 ps of skew, to match the decoders and rename. These are
-targets, checked after the clock tree is built.
+divider, with at most 100 ps of skew, to match the decoders and rename. The insertion
+delays of the first top layouts are inside these limits, as the Specification,
+section 7.4, gives.
 
 The AXI4-Lite agent must run at 400 MHz from the same source as clk. It reports its
 phase on axi_phase, which is high in the clk cycle that ends on a rising edge of its
@@ -108,10 +115,12 @@ Both reset pins are timed only to the first stage of their synchronizers.
 test_mode and scan_en must be 0 in function. For scan shift, test_mode and scan_en are
 1 and clk runs at 10 ns, with every register of the block on clk. The block has eight
 scan chains, from scan_in[k] to scan_out[k], each running through the top's own
-segment and then through chain k of the four banks. Lockup latches sit at every
-partition boundary, so the chains can be joined to the chip's chains on clk. The scan
-ports are timed in the shift mode only. The stitched chains exist in the netlist views,
-not in the RTL, where scan_out is 0.
+segment and then through chain k of the four banks, with a lockup latch ahead of each
+bank. The last bank drives scan_out through a gate without a latch. scan_in and
+scan_out are timed at 625 ps each way in function and at half the shift period in
+shift. The stitched chains exist in the netlist views, not in the RTL, where scan_out
+is 0. In the netlist scan_out is gated with scan_en, so it reads 0 in function as
+well.
 
 7 Obligations of the core
 =========================
@@ -135,7 +144,10 @@ The block relies on the neighbouring units for the rules below.
 8 Status
 ========
 
-The block is not signed off yet. No layout, power, timing or IR-drop figure has been
-measured at the top, and the outlines, pin counts along the edges and insertion-delay
-split are the estimates of the Specification. The results of each run are recorded
-under runs/ as they become available.
+The block is not signed off yet. Both top revisions have been taken once through
+fill to GDS, with setup and hold met on the flow constraints and no routing
+violation (run record *Top, first layouts of both revisions*). Sign-off has not been
+run on either top layout, so the top's power, IR drop, DRC and LVS are not measured.
+The partition's sign-off run has recorded its figures, among them 37.23 mW of power,
+but has not passed yet. The results of each later run are added to the run records as
+they become available.
