@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst: failing cases of the plan and their cover
+.. ---------------------------------------------------------------------------
+
 =========================
 KUNZITE-MOC Design Review
 =========================
@@ -6,7 +10,8 @@ The plan was reviewed against the requirements before design work began, and a
 second review then worked concrete cases through the ordering, clocking and power
 rules. The table below keeps each failing case that was shown, its severity, the fix
 or the reason for none, and the run that covers it. Rows 1 to 13 come from the first
-review and rows 14 to 19 from the second. A run marked as later does not exist yet.
+review and rows 14 to 19 from the second. A covering run that has not passed yet is
+marked so.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +29,8 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - high
      - Every lookup whose SRAM cycle carries a write to way w treats way w as a miss,
        whatever set is written (write kill).
-     - bench run collide, in every way
+     - bench run collide, in every way, the bank's own bench with reads lost to writes,
+       and the Murphi pipeline model
    * - 2
      - The block's divider can rise on the other core edge than the agent's 400 MHz
        clock. An AXI4-Lite path then keeps 250 ps of its 1500 ps (212 ps after
@@ -32,8 +38,8 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - high
      - The north input axi_phase, registered on clk, loads the divider in every cycle,
        and the AXI4-Lite ports are timed against axi_clk.
-     - bench run axi, started in each phase, and sign-off timing of the axi_phase
-       input (later)
+     - bench run axi, started in each phase. Top sign-off timing of the axi_phase input
+       has not passed yet.
    * - 3
      - With both resets asserted together the divider waited for a reset from the AXI
        synchronizer, which has no clock until the divider runs. In four-state
@@ -43,7 +49,7 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - The divider has no reset and only follows axi_phase, so axi_clk runs from the
        second clk cycle in every case.
      - bench run reset_crossing, with axi_rst_n released before rst_n and accesses in
-       between, and four-state reset simulation (later)
+       between, and the four-state reset check on the RTL and the stitched netlist
    * - 4
      - From an all-ones start the hold registers close the stage clock gates, so the
        gated stages miss their synchronous reset and rn_valid rises with garbage after
@@ -51,8 +57,9 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - high
      - Every stage clock gate is open while its domain is in reset, and lk_ready is low
        in reset.
-     - bench runs reset_alone and reset_together from a random start, gate-level
-       simulation in sign-off and four-state reset simulation (later)
+     - bench runs reset_alone and reset_together from a random start, the bank's own
+       bench with reset in flight, and the four-state reset check. Gate-level simulation
+       of the top in sign-off has not passed yet.
    * - 5
      - A group matched before a flush writes a valid line after it, fused by a rule
        that software had just disabled.
@@ -65,7 +72,8 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
        the read of the held lookup.
      - high
      - Line writes wait while the pipeline is held.
-     - bench run random, with rename backpressure and concurrent fills
+     - bench run random, with rename backpressure and concurrent fills, the bank's own
+       bench under hold, and the Murphi pipeline model
    * - 7
      - The fused-pair map sat only in the tag SRAM at the top, so a bank could not
        unpack a fused slot.
@@ -79,22 +87,25 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - Not adopted. The requirements give the port's rate and budgets, not its
        handshake, and a hit answered as a miss lets a refill place a second copy of a
        cached block. lk_ready is kept under the 600 ps budget.
-     - bench runs workload at full rate and random, where no lookup may be lost
+     - bench runs workload at full rate and random, where no lookup may be lost, and the
+       Murphi pipeline model
    * - 9
      - lk_ready, registered at the east edge from the south hold copy, fell one cycle
        after the stages held, so a lookup was taken into a held LK0.
      - medium
      - The stall is registered at the east edge as well, and that copy drives lk_ready
        and the east clock gates.
-     - bench run random, and sign-off timing of the rn_ready paths (later)
+     - bench run random and the Murphi pipeline model. Top sign-off timing of the
+       rn_ready paths has not passed yet.
    * - 10
      - With the select split over two register stages a lookup reached rename in n+6,
        and the spare cycle did not exist.
      - medium
      - Both select levels run in one cycle into the rename output register, so the ops
        are on the port in n+5.
-     - bench run workload with the lookup latency against the goal of 6, and sign-off
-       timing of the select path (later)
+     - bench run workload, which measures 5 cycles to rename against the goal of 6
+       (partition sign-off run). Top sign-off timing of the select path has not passed
+       yet.
    * - 11
      - Four slot SRAMs stacked on the 75 um side of a bank need 86.4 um.
      - high
@@ -107,15 +118,17 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - medium
      - The channel is a placed region of about 20 um that holds the line-write register
        W1 and the index repeaters.
-     - global route overflow of the top (later, first top placement)
+     - global routing of both top revisions, without overflow (run record *Top, first
+       layouts of both revisions*)
    * - 13
      - An insertion split of 350 ps in the top and 245 ps in the partition reaches the
        595 ps limit before the 5% derate, and 625 ps after it.
      - medium
      - 330 ps plus 235 ps nominal, 593 ps derated, and 680 ps nominal through the
        divider.
-     - insertion-delay script at the slow corner, each level and flat (later, after the
-       clock tree)
+     - clock check at the slow corner on each level and flat, passed on the bank. The
+       first top layouts are inside the limits (run record *Top, first layouts of both
+       revisions*, section 2), and the check has not passed on the tops yet.
    * - 14
      - A write kill makes a cached block miss, and its refill lands in another way, so
        the block is cached in two ways. A split report of one way leaves the other copy
@@ -146,7 +159,7 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - Specified. The core sends an invalidate or a flush only after every earlier group
        was accepted or dropped, and the block cancels every accepted fill that the
        event concerns.
-     - bench run invalidate
+     - bench run invalidate and the Murphi message model
    * - 18
      - A block abandoned by a redirect is joined to the next block, and the line holds
        instructions of two paths.
@@ -157,6 +170,7 @@ review and rows 14 to 19 from the second. A run marked as later does not exist y
      - The top's IR-drop analysis leaves out the current of the four banks, so its drop
        is understated.
      - medium
-     - The top's sign-off configuration adds each bank's power at that bank's M6 supply
-       pins.
-     - sign-off static IR drop of both tops (later, first routed top)
+     - None needed. Sign-off counts each bank with the power of its own sign-off run
+       (37.23 mW), drawn at that bank's M6 supply pins, so the case was already
+       handled.
+     - sign-off static IR drop of both tops, not passed yet
