@@ -15,8 +15,8 @@ delivered as the top kunzite_moc with four hardened copies of the way-bank parti
 moc_bank inside. The top comes in two revisions built from the same RTL and the same
 partition, which differ only in outline. Revision B has the outline frozen at RTL
 freeze. Revision A is that outline plus a strip 10 um wide along the east edge, which
-the branch predictor takes over in the next stepping. Both ship. The ports and their cycle behaviour are given in the Interface, and the design
-in the Specification.
+the branch predictor takes over in the next stepping. Both ship. The ports and their
+cycle behaviour are given in the Interface, and the design in the Specification.
 
 2 Views
 =======
@@ -74,7 +74,8 @@ North  M5, M7  AXI4-Lite west of the spine, clk, rst_n, axi_rst_n, axi_phase,
 Between the revisions only the east pins move. They keep their order and layer and
 move with the edge by exactly 10 um. North, west and south pins keep their positions.
 A pin comparison of the two first layouts finds every north, west and south pin in
-place and the 54 east pins moved by the strip (run record *Top, first layouts of both revisions*, section 2).
+place and the 54 east pins moved by the strip (run record *Top, first layouts of
+both revisions*, section 2).
 
 The top routes signals on M1 to M7 and carries power on M8 and M9. Its supply is fed
 on M9 at the VDD and VSS pairs of the Specification, section 12, on a 50 um pitch.
@@ -96,8 +97,9 @@ phase on axi_phase, which is high in the clk cycle that ends on a rising edge of
 clock and alternates in every clk cycle. The block registers axi_phase and divides clk
 from it, so that its own axi_clk rises on the agent's edges. No separate AXI clock pin
 exists. The AXI4-Lite ports are timed against axi_clk, and so against the agent's
-edges, with 1000 ps each way. axi_phase must alternate from power-up on, including during both resets, because
-the divider has no reset and the AXI reset synchronizer runs on its output.
+edges, with 1000 ps each way. axi_phase must alternate from power-up on, including
+during both resets, because the divider has no reset and the AXI reset synchronizer
+runs on its output.
 
 5 Resets
 ========
