@@ -192,9 +192,9 @@ Specification, section 5.2.
 rn_valid is driven from a register and never depends on rn_ready in the same cycle.
 While rn_valid is high and rn_ready low, every output of the rename port keeps its
 value. rn_ready may depend on rn_valid and on any other port, including progress at
-the fill port, because fill_ready does not depend on the hold. With rn_ready high the port delivers
-one op group per cycle, so the rate is eight ops per cycle at one lookup per cycle
-when every lookup hits a full line.
+the fill port, because fill_ready does not depend on the hold. With rn_ready high the
+port delivers one op group per cycle, so the rate is eight ops per cycle at one lookup
+per cycle when every lookup hits a full line.
 
 Op groups come in the order of the hits. A hit is never dropped and never turned
 into a miss by backpressure. rn_set and rn_way name the line that the group came
@@ -407,13 +407,13 @@ valid bit. A flush in progress when the core domain enters reset also completes.
 9.3 AXI reset alone
 -------------------
 
-An AXI reset returns the slave, CTRL and FUSE_DIS to their reset values, so the core sees the cache enabled and every fusion rule enabled from
-the first reset edge on. An access in progress is abandoned and gets no response. A
-counter write abandoned in this way may or may not have been applied. A flush that
-has already started in the core domain finishes there. The counters and their
-snapshots are kept. The core domain keeps running,
-and lookups, fills and counting go on. The agent is reset with axi_rst_n and starts
-new accesses after it.
+An AXI reset returns the slave, CTRL and FUSE_DIS to their reset values, so the core
+sees the cache enabled and every fusion rule enabled from the first reset edge on. An
+access in progress is abandoned and gets no response. A counter write abandoned in
+this way may or may not have been applied. A flush that has already started in the
+core domain finishes there. The counters and their snapshots are kept. The core
+domain keeps running, and lookups, fills and counting go on. The agent is reset with
+axi_rst_n and starts new accesses after it.
 
 9.4 Both resets
 ---------------
