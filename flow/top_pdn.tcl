@@ -18,9 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# The supply is fed on the M9 straps, which are the top's supply pins. Each
-# VDD strap stands the feed offset west of a feed column, its VSS partner
-# as far east, so every feed lands on a strap of its net.
+# The supply is fed on the M9 straps, which are the top's supply pins. M8 and
+# M9 are as wide as the deck allows and close to a plane, since the feeds
+# stand 50 um apart and the banks draw most of the current.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -32,9 +32,9 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
-  -pitch $m8_pitch -offset [expr {$feed_edge - $feed_offset - $m8_width / 2}] -starts_with POWER
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
-  -pitch $m9_pitch -offset [expr {$feed_edge - $feed_offset - $m9_width / 2}] -starts_with POWER
+  -pitch $m9_pitch -offset [expr {fmod($feed_edge - $feed_offset, $m9_pitch)}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

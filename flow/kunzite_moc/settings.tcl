@@ -94,15 +94,17 @@ set m7_width       0.544
 set m7_spacing     0.64
 set m7_pitch       10.8
 set m7_offset      1.0
-set m8_width       1.6
-set m8_spacing     3.4
-set m8_pitch       25.0
-set m9_width       1.6
-set m9_spacing     3.4
-set m9_pitch       25.0
+set m8_width       2.0
+set m8_spacing     1.0
+set m8_pitch       6.0
+set m8_offset      2.0
+set m9_width       2.0
+set m9_spacing     1.125
+set m9_pitch       6.25
 
 # Feed pairs on a 50 um array from 20 um inside the south-west corner, VDD
-# 2.5 um west and VSS 2.5 um east of each site, so the M9 pairs stand there
+# 2.5 um west and VSS 2.5 um east of each site. The M9 pitch divides the
+# array pitch, so a VDD strap stands under every VDD feed.
 set feed_pitch     50.0
 set feed_edge      20.0
 set feed_offset    2.5
