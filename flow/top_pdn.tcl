@@ -50,9 +50,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # The banks bring their supply up as M6 straps, which the M7 straps cross.
 # The cell grid's M5 and M6 straps stop short of a bank by the row halo, so
 # that wires can reach the bank's pins beside a strap's end.
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master \
-  -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+#
+# The drop analysis draws a bank's current at the middle and the ends of its
+# M6 supply pins, so each bank gets its own M7 pairs with a VDD and a VSS
+# strap beside each pin end and astride the pin's middle. The pitch follows
+# from the pin length.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach {name corner orient} $bank_places {
+  set bank [$block findInst $name]
+  set pin_west Inf
+  set pin_east -Inf
+  foreach shape [[$bank findITerm VDD] getGeometries] {
+    lassign $shape layer box
+    if {[$layer getName] eq "M6" && [$box dx] > [$box dy]} {
+      set pin_west [expr {min($pin_west, double([$box xMin]) / $dbu)}]
+      set pin_east [expr {max($pin_east, double([$box xMax]) / $dbu)}]
+    }
+  }
+  set pair_step [expr {($m7_width + $m7_pair_space) / 2}]
+  set bank_pitch [expr {(($pin_east - $pin_west) / 2 - 2 * $pair_step) / $m7_bank_steps}]
+  set bank_left [expr {double([[$bank getBBox] xMin]) / $dbu}]
+
+  define_pdn_grid -name bank_$name -voltage_domains CORE -macro -instances $name \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+  add_pdn_stripe -grid bank_$name -layer M7 -width $m7_width -spacing $m7_pair_space \
+    -pitch $bank_pitch -offset [expr {$pin_west + $pair_step - $bank_left}] -starts_with POWER
+  add_pdn_connect -grid bank_$name -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid bank_$name -layers {M7 M8}
+}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
   -halo [list $halo_x $halo_y $halo_x $halo_y]

@@ -94,6 +94,8 @@ set m7_width       0.544
 set m7_spacing     0.64
 set m7_pitch       10.8
 set m7_offset      1.0
+set m7_pair_space  0.072
+set m7_bank_steps  16
 set m8_width       2.0
 set m8_spacing     1.0
 set m8_pitch       6.0
