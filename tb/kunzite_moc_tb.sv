@@ -438,14 +438,16 @@ module kunzite_moc_tb;
       count_discards++;
       return;
     end else if (block_state == DROP) begin
+      if (fill_end) block_state = IDLE;
       return;
     end
 
     first = block.size();
     for (int k = 0; k < int'(fill_count); k++) block.push_back(fill_insn[INSN_W*k +: INSN_W]);
     if (block.size() > MAX_INSNS || any_uncacheable(first) || prefix_slots() > SLOTS) begin
+      // Later groups are dropped uncounted up to fill_end or the next fill_start
       count_discards++;
-      block_state = DROP;
+      block_state = fill_end ? IDLE : DROP;
       return;
     end
     if (!fill_end) return;
@@ -1612,9 +1614,22 @@ module kunzite_moc_tb;
     probe(start, 9);
     fill_and_probe({alu(2, 3, 4), branch(32'd2)}, random_start(26));
 
-    // A group that follows no open block
+    // A group that follows no open block, then ones after a discarded block
+    // that ended, or that did not end, and so is still dropping
     push_group({alu(1, 2, 3), branch(32'd4)}, random_start(27), 1'b0, 1'b1);
     wait_quiet(2);
+    for (int ended = 0; ended < 2; ended++) begin
+      insns.delete();
+      for (int k = 0; k < 9; k++) insns.push_back(alu(k, 1, 2));
+      start = random_start(28);
+      push_group(insns[0:4], start, 1'b1, 1'b0);
+      push_group(insns[5:8], start + 5, 1'b0, ended == 1);
+      push_group({alu(1, 2, 3)}, start + 9, 1'b0, 1'b0);
+      push_group({alu(1, 2, 3), branch(32'd4)}, start + 10, 1'b0, 1'b1);
+      push_group({alu(4, 5, 6)}, start + 12, 1'b0, 1'b1);
+      wait_quiet(2);
+      check_counters();
+    end
 
     // A redirect after each group of a block
     for (int cut = 1; cut <= 3; cut++) begin
