@@ -1262,7 +1262,7 @@ module kunzite_moc_tb;
   endfunction
 
   // ==========================================================================
-  // Block helpers
+  // Block size
   // ==========================================================================
 
   function automatic int block_slots(input insn_t insns[$]);
@@ -1665,7 +1665,7 @@ module kunzite_moc_tb;
   endtask
 
   // ==========================================================================
-  // Small directed helpers
+  // Directed building blocks
   // ==========================================================================
 
   // A block of count plain instructions at start, written and settled
