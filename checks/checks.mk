@@ -32,7 +32,7 @@ checks: check-floorplan check-cells check-pins check-clock check-flat
 
 # floorplan_env LEVEL, NAME: placed DEF and settings of one layout
 floorplan_env = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(2)/$(FLOORPLAN_STAGE).def \
-                CHECK_SETTINGS=flow/$(2)/settings.tcl \
+                CHECK_SETTINGS=$(if $(filter kunzite_moc,$(1)),flow/kunzite_moc/settings_$(subst kunzite_moc_,,$(2)).tcl,flow/$(2)/settings.tcl) \
                 CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc,$(1)),$(BANK_LEF))'
 
 check-floorplan-bank:
