@@ -36,6 +36,25 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
   -pitch $m9_pitch -offset [expr {fmod($feed_edge - $feed_offset, $m9_pitch)}] -starts_with POWER
 
+# The drop analysis draws a tag SRAM's current at the middle of its M4 supply
+# pins. All tag SRAMs stand in one column, so a wide M5 pair and an M7 pair
+# run astride that line over the whole height.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[string match $tag_pattern [string map {\\ {}} [$inst getName]]]} {
+    set tag $inst
+    break
+  }
+}
+set core_area  [$block getCoreArea]
+set core_span  [expr {double([$core_area dx]) / $dbu}]
+set tag_middle [expr {double([[$tag getBBox] xCenter] - [$core_area xMin]) / $dbu}]
+add_pdn_stripe -grid core -layer M5 -width $m5_tag_width -spacing $m5_spacing -pitch $core_span \
+  -offset [expr {$tag_middle - ($m5_tag_width + $m5_spacing) / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_pair_space -pitch $core_span \
+  -offset [expr {$tag_middle - ($m7_width + $m7_pair_space) / 2}] -starts_with POWER
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -55,8 +74,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # M6 supply pins, so each bank gets its own M7 pairs with a VDD and a VSS
 # strap beside each pin end and astride the pin's middle. The pitch follows
 # from the pin length.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 foreach {name corner orient} $bank_places {
   set bank [$block findInst $name]
   set pin_west Inf
@@ -80,7 +97,8 @@ foreach {name corner orient} $bank_places {
   add_pdn_connect -grid bank_$name -layers {M7 M8}
 }
 
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
+# The tag SRAMs bring their supply up as M4 straps, which the M5 straps cross
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [[$tag getMaster] getName] \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 

@@ -86,6 +86,7 @@ set m5_width       0.12
 set m5_spacing     0.072
 set m5_pitch       5.4
 set m5_offset      0.3
+set m5_tag_width   0.6
 set m6_width       0.288
 set m6_spacing     0.096
 set m6_pitch       10.8
