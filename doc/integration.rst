@@ -78,9 +78,11 @@ place and the 54 east pins moved by the strip (run record *Top, first layouts of
 both revisions*, section 2).
 
 The top routes signals on M1 to M7 and carries power on M8 and M9. Its supply is fed
-on M9 at the VDD and VSS pairs of the Specification, section 12, on a 50 um pitch.
-The block's static IR drop is 3% at most, 2.0% in the top and 1.0% in the partition,
-counted from those feed points. The power figures of the block are not measured yet.
+on M9 by bump pads of 16 um, a VDD and a VSS pad at each site of a 50 um array
+(Specification, section 12.1), 24 pairs in revision B and 27 in revision A. Each pad
+must contact the M9 strap of its net along 16 um. The block's static IR drop is 3% at
+most, 2.0% in the top and 1.0% in the partition, counted from those pads. The power
+figures of the block are not measured yet.
 The sign-off allowance is 2 mW for each of the 36 SRAMs.
 
 4 Clocks

@@ -953,18 +953,72 @@ The top's analysis must carry the current of the four banks. Each bank instance 
 given to it as a power figure, the one that the bank's own sign-off run reports with
 its SRAMs, drawn at that instance's M6 supply pins.
 
-The top's grid is fed at given points on M9, not over all its straps. The feeds are a
-regular array of VDD and VSS pairs on a 50 um pitch. The pair sites of revision B, in
-um from the die's south-west corner, are
+12.1 Feeds
+----------
+
+The top's grid is fed at bumps on M9, not over all its straps. The bumps form a
+regular array of VDD and VSS pairs on a 50 um pitch. The pair sites of revision B,
+in um from the die's south-west corner, are
 
 - x = 20 + 50i for i = 0 to 7 (20 to 370),
-- y = 20 + 50j for j = 0 to 3 (20 to 170).
+- y = 20 + 50j for j = 0 to 2 (20, 70 and 120).
 
-At each site the VDD feed lies 2.5 um west of the site and the VSS feed 2.5 um east of
-it, each on the M9 strap of its net nearest to that point. This gives 32 pairs.
-Revision A keeps these coordinates, since its extra strip lies at the east, and adds a
-column of four pairs at x = 395 in the strip, for 36 pairs. The array is laid out
-again by the same rule when the outline is fixed.
+At each site the VDD bump lies 2.5 um west of the site and the VSS bump 2.5 um east
+of it. This gives 24 pairs. Revision A keeps these coordinates, since its extra
+strip lies at the east, and adds a column of three pairs at x = 395 over its tag
+SRAMs, for 27 pairs. The array is laid out again by the same rule when the outline
+is fixed.
+
+A bump is a pad of 16 um. It contacts the M9 strap of its net nearest to its centre
+along 16 um of that strap, centred on the site's y, and the part of a pad that
+overhangs the die contacts nothing. The analysis gives each pad as points 2 um
+apart along the strap, from y - 7 to y + 7 um, each a square of the strap's width.
+The row at y = 120 keeps the five points that lie inside the die. With the M9
+straps of section 12.2 the pads land on the straps in the following table.
+
+=====  =====================  ================================
+Net    Strap (x, um)          Revision A adds
+=====  =====================  ================================
+VDD    17.5 + 50i             392.5
+VSS    20.625 + 50i           395.625
+=====  =====================  ================================
+
+12.2 Top grid
+-------------
+
+At the workload the top draws 180 mW, of which the four banks take 149 mW, each
+53 mA over 143 by 46 um, so the current density under a bank is about 5.7 W/mm2.
+The feeds stand 50 um apart, so M8 and M9 are laid close to a plane at the deck's
+greatest width of 2 um. M9 pairs repeat every 6.25 um, one eighth of the feed
+pitch, so that a VDD strap lies under every VDD bump. M8 pairs repeat every 6 um
+with the 1 um spacing that wires of that width need. Each net then has a third of
+both layers. The grid is given in the following table.
+
+=======  ===========  ==========  ==========  ==============================================
+Layer    Over         Width (um)  Pitch (um)  Position (um)
+=======  ===========  ==========  ==========  ==============================================
+M9       all          2.0         6.25        VDD at x = 5.0 + 6.25k, VSS 3.125 east
+M8       all          2.0         6.0         VDD at y = 2.0 + 6k, VSS 3.0 north
+M7       cells        0.544       10.8        VSS at x = 1.0 + 10.8k, VDD 1.184 east
+M7       banks        0.544       4.415       first pair 0.308 inside the west end of the
+                                              bank's M6 pins, VSS 0.616 east of VDD
+M7       tag column   0.544       one pair    VDD and VSS 0.308 either side of the middle
+M6       cells        0.288       10.8
+M5       cells        0.12        5.4
+M5       tag column   0.6         one pair    VDD and VSS 0.336 either side of the middle
+M1, M2   rows         0.018       0.54        rails
+=======  ===========  ==========  ==========  ==============================================
+
+The analysis draws a bank's current at the middle and at the stub end of each of
+its M6 supply pins, and a tag SRAM's current at the middle of each of its M4 supply
+pins. A bank pin is 0.288 um wide and brings about 5 mA to its middle, which costs
+about 1.3 mV for each um between that point and the nearest via. Each bank therefore
+has its own M7 pairs, with a VDD and a VSS strap 0.308 um either side of the middle
+of its pins and beside each pin end. The pitch between them is (71.256 - 0.616)/16 =
+4.415 um for a pin of 142.512 um. The four tag SRAMs stand in one column, and a VDD
+and a VSS strap on M5 and on M7 run over the whole height astride the middle of
+their M4 pins. M6 connects to M7 with a cut pitch of 0.078 um and M8 to M9 with
+0.114 um, which keep the via spacing of the deck.
 
 13 Scan and test
 ================
