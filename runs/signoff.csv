@@ -8,7 +8,7 @@ moc_bank,excepted_endpoints,0
 moc_bank,exceptions,2
 moc_bank,hold_slack_ns,0.017758
 moc_bank,period_ns,1.25
-moc_bank,power_mw,37.2269
+moc_bank,power_mw,37.2231
 moc_bank,setup_slack_ns,0.126058
 moc_bank,synth_cells,3047
 moc_bank,timed_endpoints,7774
