@@ -48,8 +48,16 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
 # ------------------------------------------------------------------
-# Port budgets while shifting
+# Scan ports in functional mode, and every port while shifting
 # ------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift only; in functional
+# mode they are held to half the period, as at the partition
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
 
 # The specification budgets the ports in func only; while shifting every
 # port is held to half the 10 ns shift period
