@@ -1734,6 +1734,33 @@ module kunzite_moc_tb;
     return found;
   endfunction
 
+  // Block of a given set with a tag of its own for each way
+  function automatic logic [PC_W-1:0] sweep_start(input int set, input int way);
+    return {21'h0A5C3, 16'(way * 4099 + set * 37), 2'(way), 7'(set)};
+  endfunction
+
+  // Four blocks to each set in a row, so that every way of every set holds
+  // a line. The model must agree before the line is used as a reference.
+  task automatic fill_every_way();
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++)
+        push_group({alu(way, 1, 2), branch(32'(set))}, sweep_start(set, way), 1'b1, 1'b1);
+    end
+    wait_quiet(2);
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (copies(sweep_start(set, way), 1) != 1)
+          fail($sformatf("sweep: block %0d of set %0d is not held exactly once", way, set));
+      end
+    end
+  endtask
+
+  task automatic probe_every_way();
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) probe(sweep_start(set, way), 1);
+    end
+  endtask
+
   // ==========================================================================
   // split: report against lookups, fills and a block held in two ways
   // ==========================================================================
@@ -1821,6 +1848,26 @@ module kunzite_moc_tb;
     wait_quiet(2);
 
     held_invalidation(0);
+
+    // Every set split in turn, with every way full. The set that differs in
+    // index bit 6 keeps its lines until its own turn.
+    fill_every_way();
+    for (int set = 0; set < SETS; set++) begin
+      split_now(7'(set), 2'(set));
+      next_cycle(1);
+      for (int way = 0; way < WAYS; way++) begin
+        probe(sweep_start(set, way), 1);
+        probe(sweep_start(set ^ 64, way), 1);
+      end
+      while (traffic.lookup_queue.size() > 0) next_cycle();
+    end
+    wait_quiet(2);
+
+    // New lines in each way bring back none of the cleared ones
+    for (int way = 0; way < WAYS; way++) place_block(random_start(way * 37 + 5), 3);
+    probe_every_way();
+    wait_quiet(2);
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1887,6 +1934,25 @@ module kunzite_moc_tb;
       wait_quiet(2);
     end
 
+    // An invalidate in the cycle its block's group is taken, at the first
+    // group or at a later one
+    for (int round = 0; round < 4; round++) begin
+      line = {30'(rand32()), 12'(rand32())};
+      start = start_in_line(line - LINE_W'(round % 2), rand_range(0, 15));
+      insns = {alu(1, 2, 3), alu(2, 3, 4), branch(32'd2)};
+      if (round < 2) begin
+        push_group(insns, start, 1'b1, 1'b1);
+      end else begin
+        push_group(insns[0:0], start, 1'b1, 1'b0);
+        while (traffic.fill_queue.size() > 0) next_cycle();
+        push_group(insns[1:2], start + 1, 1'b0, 1'b1);
+      end
+      icinv_now(line);
+      wait_quiet(2);
+      probe(start, 2);
+      wait_quiet(2);
+    end
+
     // A group sent after the invalidate is a new fetch and is cached
     line = {30'(rand32()), 12'(rand32())};
     start = start_in_line(line, 3);
@@ -1929,6 +1995,27 @@ module kunzite_moc_tb;
     end
 
     held_invalidation(1);
+
+    // Every way full, then one invalidate for each value of the line's low
+    // bits, rising and then falling, so that each group of sixteen sets is
+    // first cleared as line L in one pass and as line L-1 in the other
+    for (int pass = 0; pass < 2; pass++) begin
+      fill_every_way();
+      for (int step = 0; step < 8; step++) begin
+        int group;
+        group = pass == 0 ? step : 7 - step;
+        line = {30'(rand32()), 9'(rand32()), 3'(group)};
+        icinv_now(line);
+        next_cycle(1);
+        for (int set = 0; set < SETS; set++) begin
+          if (3'(set >> 4) - 3'(group) + 3'd1 <= 3'd2) begin
+            for (int way = 0; way < WAYS; way++) probe(sweep_start(set, way), 1);
+          end
+        end
+        while (traffic.lookup_queue.size() > 0) next_cycle();
+      end
+      wait_quiet(2);
+    end
   endtask
 
   // ==========================================================================
@@ -2019,6 +2106,170 @@ module kunzite_moc_tb;
     check_counters();
     csr_check(12'h008);
 
+  endtask
+
+  // A second address or data offered while the first write waits for its
+  // other part is not taken until the first write has completed
+  task automatic axi_second_part(input logic [11:0] first_addr, input logic [31:0] first_data,
+                                 input logic [11:0] second_addr, input logic [31:0] second_data,
+                                 input bit data_first);
+    bit ok;
+    int waited;
+    wait (write_request == 0);
+    agent_edge();
+    #(drive_delay);
+
+    // First part
+    if (data_first) begin
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata  = first_data;
+      s_axi_wstrb  = 4'hf;
+    end else begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = first_addr;
+    end
+    waited = 0;
+    do begin
+      agent_edge();
+      waited++;
+    end while (!(data_first ? smp_wready : smp_awready) && waited < 10);
+    if (waited >= 10) fail("AXI first part of a split write not taken");
+
+    // The same channel again, held for a while
+    #(drive_delay);
+    if (data_first) s_axi_wdata = second_data;
+    else s_axi_awaddr = second_addr;
+    for (int k = 0; k < 6; k++) begin
+      agent_edge();
+      if (data_first ? smp_wready : smp_awready) begin
+        if (data_first) fail("AXI data taken while an earlier write waits for its address");
+        else fail("AXI address taken while an earlier write waits for its data");
+        break;
+      end
+    end
+    #(drive_delay);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+
+    // Other part, then the response
+    agent_edge();
+    #(drive_delay);
+    if (data_first) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = first_addr;
+    end else begin
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata  = first_data;
+      s_axi_wstrb  = 4'hf;
+    end
+    waited = 0;
+    do begin
+      agent_edge();
+      waited++;
+    end while (!(data_first ? smp_awready : smp_wready) && waited < 10);
+    axi_write_open = 1'b1;
+    #(drive_delay);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b1;
+    waited = 0;
+    do begin
+      agent_edge();
+      waited++;
+    end while (!smp_bvalid && waited < 40);
+    if (waited >= 40) fail("AXI split write got no response");
+    axi_write_open = 1'b0;
+    csr_model_write(first_addr, first_data, 4'hf);
+    #(drive_delay);
+    s_axi_bready = 1'b0;
+    write_end_time = $realtime;
+
+    // The second write through the agent, then both read back
+    axi_write(second_addr, second_data, 4'hf, rand_range(0, 2), ok);
+    csr_check(first_addr);
+    csr_check(second_addr);
+  endtask
+
+  // Accesses back to back at the tightest timing, with bready and rready
+  // high and each request offered in the cycle after the last response
+  task automatic axi_tight_writes(input logic [11:0] addrs[$], input logic [31:0] values[$]);
+    int waited;
+    bit aw_done;
+    bit w_done;
+    wait (write_request == 0);
+    agent_edge();
+    #(drive_delay);
+    s_axi_bready = 1'b1;
+    foreach (addrs[k]) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr  = addrs[k];
+      s_axi_wvalid  = 1'b1;
+      s_axi_wdata   = values[k];
+      s_axi_wstrb   = 4'hf;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      waited = 0;
+      while (!(aw_done && w_done) && waited < 20) begin
+        agent_edge();
+        waited++;
+        if (smp_awready) aw_done = 1'b1;
+        if (smp_wready) w_done = 1'b1;
+        #(drive_delay);
+        if (aw_done) s_axi_awvalid = 1'b0;
+        if (w_done) s_axi_wvalid = 1'b0;
+      end
+      axi_write_open = 1'b1;
+      waited = 0;
+      do begin
+        if (waited > 0) #(drive_delay);
+        agent_edge();
+        waited++;
+      end while (!smp_bvalid && waited < 40);
+      if (waited >= 40 || !(aw_done && w_done)) fail($sformatf("AXI tight write to %h stalled", addrs[k]));
+      axi_write_open = 1'b0;
+      csr_model_write(addrs[k], values[k], 4'hf);
+      #(drive_delay);
+    end
+    s_axi_bready = 1'b0;
+    write_end_time = $realtime;
+  endtask
+
+  task automatic axi_tight_reads(input logic [11:0] addrs[$]);
+    int waited;
+    logic [31:0] expected;
+    wait (read_request == 0);
+    agent_edge();
+    #(drive_delay);
+    s_axi_rready = 1'b1;
+    foreach (addrs[k]) begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr  = addrs[k];
+      waited = 0;
+      do begin
+        agent_edge();
+        waited++;
+      end while (!smp_arready && waited < 20);
+      axi_read_open = 1'b1;
+      #(drive_delay);
+      s_axi_arvalid = 1'b0;
+      waited = 0;
+      do begin
+        if (waited > 0) #(drive_delay);
+        agent_edge();
+        waited++;
+      end while (!smp_rvalid && waited < 40);
+      axi_read_open = 1'b0;
+      expected = csr_model_read(addrs[k]);
+      if (waited >= 40) fail($sformatf("AXI tight read of %h stalled", addrs[k]));
+      else if (smp_rdata !== expected) begin
+        fail($sformatf("register %h reads %h back to back, expected %h", addrs[k], smp_rdata,
+                       expected));
+        csr_model_adopt(addrs[k], smp_rdata);
+      end
+      #(drive_delay);
+    end
+    s_axi_rready = 1'b0;
+    read_end_time = $realtime;
   endtask
 
   task automatic run_axi_phase();
@@ -2128,6 +2379,29 @@ module kunzite_moc_tb;
     csr_write(12'h008, 32'h0);
     next_cycle(8);
 
+    // Back to back at the tightest timing, writes then reads, then both at once
+    axi_tight_writes({12'h028, 12'h008, 12'h010, 12'h014, 12'h018, 12'h008, 12'h020, 12'h028,
+                      12'h01C, 12'h024},
+                     {rand32(), 32'(rand_range(0, 7)), rand32(), rand32(), rand32(),
+                      32'(rand_range(0, 7)), rand32(), rand32(), rand32(), rand32()});
+    axi_tight_reads({12'h010, 12'h014, 12'h018, 12'h01C, 12'h008, 12'h020, 12'h024, 12'h028,
+                     12'h000, 12'h010, 12'h00C, 12'h028});
+    fork
+      axi_tight_writes({12'h028, 12'h008, 12'h020, 12'h028, 12'h008, 12'h020},
+                       {rand32(), 32'(rand_range(0, 7)), rand32(), rand32(), 32'(rand_range(0, 7)),
+                        rand32()});
+      axi_tight_reads({12'h000, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h010, 12'h014});
+    join
+    axi_tight_reads({12'h028, 12'h008, 12'h020});
+
+    // A second address or data offered while a write waits for its other part
+    axi_second_part(12'h028, rand32(), 12'h008, 32'h5, 1'b0);
+    axi_second_part(12'h008, 32'h3, 12'h018, rand32(), 1'b1);
+    axi_second_part(12'h020, rand32(), 12'h028, rand32(), 1'b0);
+    axi_second_part(12'h018, rand32(), 12'h008, 32'h0, 1'b1);
+    check_counters();
+    next_cycle(8);
+
     // A read and a write outstanding together, each to another register
     for (int k = 0; k < 16; k++) begin
       fork
@@ -2219,6 +2493,7 @@ module kunzite_moc_tb;
 
   task automatic run_reset_alone();
     logic [31:0] data;
+    logic [PC_W-1:0] start;
     bit ok;
     rn_mode = RN_RANDOM;
     rn_ready_pct = 70;
@@ -2242,6 +2517,27 @@ module kunzite_moc_tb;
         next_cycle();
       end
       wait_quiet(4);
+      check_counters();
+    end
+
+    // Every line is gone after a core reset, and the write registers leave
+    // it empty. A block offered through the reset is looked up in the first
+    // cycle after it, before its own line can have been written.
+    for (int round = 0; round < 2; round++) begin
+      fill_every_way();
+      start = sweep_start(round * 64 + 17, 0);
+      start[PC_W-1] = 1'b1;
+      rst_n = 1'b0;
+      next_cycle(4);
+      push_group({alu(1, 2, 3), alu(2, 3, 4), branch(32'd5)}, start, 1'b1, 1'b1);
+      probe(start, 2);
+      probe_reset_values();
+      next_cycle(5);
+      rst_n = 1'b1;
+      probe_every_way();
+      wait_quiet(2);
+      probe(start, 2);
+      wait_quiet(2);
       check_counters();
     end
 
