@@ -219,10 +219,12 @@ before it was accepted or dropped at the fill port.
 
 The registers are reached over the AXI4-Lite slave on axi_clk. Write address and
 write data may come in either order or together, and the write is performed once
-both are taken. One write and one read may be outstanding at a time. awready and
-wready stay low from the taking of their part until the write response has been
-taken, and arready stays low from the taking of a read until its data has been
-taken. Reads and writes run independently.
+both are taken. awready and wready stay low from the taking of their part until the
+write has been performed, and rise in the cycle in which bvalid rises. A second
+address and data can then be taken while the first response waits, but the second
+write is performed only after that response has been taken. arready likewise stays
+low from the taking of a read until its data is on the bus, and rises with rvalid.
+Reads and writes run independently.
 
 Outside reset and with no access outstanding on its channels, the slave takes a
 write address, write data or read address within 2 axi_clk cycles of its valid. The
