@@ -1,4 +1,19 @@
 name,figure,value
+kunzite_moc_a,bench_hit_ops_per_cycle,8
+kunzite_moc_a,bench_lookup_latency_cycles,5
+kunzite_moc_a,cell_area_um2,4166.34
+kunzite_moc_a,core_area_um2,49634.6
+kunzite_moc_a,die_area_um2,49635.8
+kunzite_moc_a,excepted_endpoints,8
+kunzite_moc_a,exceptions,8
+kunzite_moc_a,hold_slack_ns,0.018642
+kunzite_moc_a,max_delays_ns,1.25
+kunzite_moc_a,period_ns,1.25
+kunzite_moc_a,power_mw,179.955
+kunzite_moc_a,setup_slack_ns,0.066459
+kunzite_moc_a,synth_cells,20540
+kunzite_moc_a,timed_endpoints,27130
+kunzite_moc_a,wire_length_um,571506
 moc_bank,bench_hit_ops_per_cycle,8
 moc_bank,bench_lookup_latency_cycles,5
 moc_bank,cell_area_um2,789.711
