@@ -14,6 +14,21 @@ kunzite_moc_a,setup_slack_ns,0.066459
 kunzite_moc_a,synth_cells,20540
 kunzite_moc_a,timed_endpoints,27130
 kunzite_moc_a,wire_length_um,571506
+kunzite_moc_b,bench_hit_ops_per_cycle,8
+kunzite_moc_b,bench_lookup_latency_cycles,5
+kunzite_moc_b,cell_area_um2,4202.06
+kunzite_moc_b,core_area_um2,48412.7
+kunzite_moc_b,die_area_um2,48412.7
+kunzite_moc_b,excepted_endpoints,8
+kunzite_moc_b,exceptions,8
+kunzite_moc_b,hold_slack_ns,0.017856
+kunzite_moc_b,max_delays_ns,1.25
+kunzite_moc_b,period_ns,1.25
+kunzite_moc_b,power_mw,179.899
+kunzite_moc_b,setup_slack_ns,0.080601
+kunzite_moc_b,synth_cells,20540
+kunzite_moc_b,timed_endpoints,27130
+kunzite_moc_b,wire_length_um,570940
 moc_bank,bench_hit_ops_per_cycle,8
 moc_bank,bench_lookup_latency_cycles,5
 moc_bank,cell_area_um2,789.711
