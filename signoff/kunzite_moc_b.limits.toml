@@ -97,3 +97,10 @@ min    = 7.95
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max    = 6
+
+# Outline about twice as wide as deep
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.8
+max    = 2.2

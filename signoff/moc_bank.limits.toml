@@ -33,3 +33,12 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Outline at 52% starting utilization of the frozen netlist (6,520 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 6650
