@@ -14,6 +14,8 @@ include flow/kunzite_moc/config.mk
 include flow/flow.mk
 include tools/tools.mk
 include checks/checks.mk
+include checks/handoff.mk
+include flow/views.mk
 include model/model.mk
 include tb/tb.mk
 
