@@ -130,6 +130,10 @@ check-cases:
 	  CHECK_LEVEL=moc_bank CHECK_LAYOUT=$(CASES)/floorplan_bank_bad.def \
 	  CHECK_SETTINGS=$(CASES)/floorplan_bank_bad_settings.tcl CHECK_LEFS='$(CHECK_LEFS)' \
 	  $(openroad_check) checks/floorplan_check.tcl)
+	$(call expect_miss,floorplan_top, \
+	  CHECK_LEVEL=kunzite_moc CHECK_LAYOUT=$(CASES)/floorplan_top_bad.def \
+	  CHECK_SETTINGS=flow/kunzite_moc/settings_b.tcl CHECK_LEFS='$(CHECK_LEFS)' \
+	  $(openroad_check) checks/floorplan_check.tcl)
 	$(call expect_miss,clock, \
 	  CHECK_TOP=clock_bad CHECK_CORNER=SS CHECK_MODE=func CHECK_LIBS='$(CASE_LIBS)' \
 	  CHECK_NETLISTS=$(CASES)/clock_bad.v CHECK_SDC=$(CASES)/clock_bad.sdc \

@@ -49,7 +49,12 @@ set plan_chains 8
 set plan_sram fakeram7_128x64
 set plan_sram_count(moc_bank) 8
 set plan_sram_count(kunzite_moc) 4
-set plan_column_width 19.0
+set plan_column_width 9.0
+
+# Outline and channels
+set plan_aspect(kunzite_moc) {1.8 2.2}
+set plan_die_area(moc_bank)  6650
+set plan_channel_width       12.0
 
 if {![info exists plan_pins($level)]} {
   puts "floorplan_check: unknown level $level"
@@ -325,6 +330,132 @@ if {$level eq "moc_bank" && [llength $srams]} {
 }
 
 # ============================================================================
+# Outline
+# ============================================================================
+
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+puts [format "die %.3f x %.3f um, aspect %.3f, area %.1f um2" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
+if {[info exists plan_aspect($level)]} {
+  lassign $plan_aspect($level) low high
+  set aspect [expr {$die_width / $die_height}]
+  if {$aspect < $low || $aspect > $high} {
+    miss [format "aspect %.3f outside %.1f to %.1f" $aspect $low $high]
+  }
+}
+if {[info exists plan_die_area($level)]} {
+  if {$die_width * $die_height > $plan_die_area($level)} {
+    miss [format "die area %.1f um2 over %.0f" [expr {$die_width * $die_height}] $plan_die_area($level)]
+  }
+}
+
+# ============================================================================
+# Channels between macros
+# ============================================================================
+
+# A channel is the gap between two macros that face each other with no
+# third one between them. One that holds only wires, repeaters, taps and
+# fill is plain and may be at most plan_channel_width wide; a wider one must
+# hold logic, registers among it, so that it is a placed region.
+set macros [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+
+proc is_repeater {master} {
+  set name [$master getName]
+  expr {[$master getType] ne "CORE" || [regexp {^(BUF|INV|HB|TAPCELL|DECAP|FILLER)} $name]}
+}
+
+proc gap_contents {x0 y0 x1 y1} {
+  set registers 0
+  set logic_area 0.0
+  foreach inst $::cells_by_centre {
+    lassign $inst x y master area
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {![is_repeater $master]} {
+        set logic_area [expr {$logic_area + $area}]
+        if {[$master findMTerm CLK] ne "NULL"} {
+          incr registers
+        }
+      }
+    }
+  }
+  list $registers $logic_area
+}
+
+set cells_by_centre {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend cells_by_centre [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $master \
+    [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]]
+}
+
+proc blocked {x0 y0 x1 y1 skip} {
+  foreach other $::macros {
+    if {$other in $skip} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set channels 0
+set widest_plain 0.0
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    if {$first eq $second} {
+      continue
+    }
+    set b [$second getBBox]
+    set region {}
+    if {[$b xMin] >= [$a xMax]} {
+      set y0 [expr {max([$a yMin], [$b yMin])}]
+      set y1 [expr {min([$a yMax], [$b yMax])}]
+      if {$y1 > $y0} {
+        set region [list [$a xMax] $y0 [$b xMin] $y1]
+      }
+    } elseif {[$b yMin] >= [$a yMax]} {
+      set x0 [expr {max([$a xMin], [$b xMin])}]
+      set x1 [expr {min([$a xMax], [$b xMax])}]
+      if {$x1 > $x0} {
+        set region [list $x0 [$a yMax] $x1 [$b yMin]]
+      }
+    }
+    if {$region eq {} || [blocked {*}$region [list $first $second]]} {
+      continue
+    }
+    lassign $region x0 y0 x1 y1
+    set width [microns [expr {[$b xMin] >= [$a xMax] ? $x1 - $x0 : $y1 - $y0}]]
+    lassign [gap_contents {*}$region] registers logic_area
+    set area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    set kind [expr {$registers > 0 ? "placed" : "plain"}]
+    incr channels
+    puts [format "channel %s to %s: %.3f um wide, %s, %d registers, logic %.1f%%" \
+      [$first getName] [$second getName] $width $kind $registers \
+      [expr {$area > 0 ? 100 * $logic_area / $area : 0}]]
+    if {$kind eq "plain"} {
+      set widest_plain [expr {max($widest_plain, $width)}]
+      if {$width > $plan_channel_width + 1e-6} {
+        miss [format "plain channel %.3f um wide between %s and %s, plan at most %.0f um" \
+          $width [$first getName] [$second getName] $plan_channel_width]
+      }
+    }
+  }
+}
+puts [format "FIGURE widest_plain_channel_um %.3f" $widest_plain]
+
+# ============================================================================
 # Bank copies
 # ============================================================================
 
@@ -471,7 +602,7 @@ proc chain_next {net} {
         lappend found [list block $iterm]
       } elseif {[regexp {^(DLL|DHL)} $master] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|AND2)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} {
             lappend nets [$out getNet]

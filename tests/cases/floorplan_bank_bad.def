@@ -7,13 +7,13 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN moc_bank ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 60048 50220 ) ;
+DIEAREA ( 0 0 ) ( 150012 50220 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 1112 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 270 FS DO 1112 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 0 49950 FS DO 1112 BY 1 STEP 54 0 ;
 COMPONENTS 3 ;
     - u_slot0/u_ram fakeram7_128x64 + FIXED ( 1080 540 ) N ;
-    - u_slot1/u_ram fakeram7_128x64 + FIXED ( 19440 540 ) N ;
+    - u_slot1/u_ram fakeram7_128x64 + FIXED ( 32800 540 ) N ;
     - scan_buffer BUFx2_ASAP7_75t_L + PLACED ( 18360 270 ) FS ;
 END COMPONENTS
 PINS 4 ;
