@@ -47,22 +47,23 @@ set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# The width follows from the columns, the height from the utilization
+# The width follows from the columns, the core's height from the
+# utilization, and the die adds the rows kept clear of the north pins
 set column_pitch [expr {$sram_width + $column_width}]
 set die_width    [expr {ceil($sram_columns * $column_pitch / $site_width) * $site_width}]
-set die_height   [expr {($cell_area + $macro_area) / $utilization / $die_width}]
-set die_height   [expr {ceil($die_height / $row_height) * $row_height}]
+set core_height  [expr {($cell_area + $macro_area) / $utilization / $die_width}]
+set core_height  [expr {ceil($core_height / $row_height) * $row_height}]
 set least_height [expr {$sram_rows * $sram_height + 2 * $halo_y + $row_height}]
-if {$die_height < $least_height} {
-  set die_height [expr {ceil($least_height / $row_height) * $row_height}]
+if {$core_height < $least_height} {
+  set core_height [expr {ceil($least_height / $row_height) * $row_height}]
 }
+set die_height   [expr {$core_height + $north_margin_rows * $row_height}]
 
 puts [format "cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height]
 
 # The rows stop short of the north edge, because the M5 input pins there
 # leave no room for the grid's vias to a rail at the die edge
-set core_height [expr {$die_height - $north_margin_rows * $row_height}]
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $core_height]

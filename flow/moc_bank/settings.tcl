@@ -22,7 +22,7 @@ set hold_cells  {HB*_ASAP7*}
 set utilization    0.52
 
 # Unpack column beside the pin edge of each SRAM pair
-set column_width   19.0
+set column_width   9.0
 set sram_columns   4
 set sram_rows      2
 set sram_pattern   u_slot*/u_ram
