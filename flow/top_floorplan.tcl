@@ -137,7 +137,7 @@ set channel      [expr {$channel_height + $track_period}]
 set strip_height [round_up [expr {2 * $bank_height + $channel}] $row_height]
 
 set fill_width [expr {$area(fill) / $strip_utilization / $strip_height}]
-set fill_width [round_up [expr {max($fill_width, $least_strip)}] $track_step]
+set fill_width [round_up [expr {max($fill_width, $least_fill_strip)}] $track_step]
 
 set lookup_width [expr {$area(lookup) / $strip_utilization / $strip_height}]
 set lookup_width [expr {max($lookup_width, $least_strip) + $tag_width + 2 * $halo_x}]
@@ -145,7 +145,7 @@ set lookup_width [round_up $lookup_width $track_step]
 
 set rename_pins  [llength [get_ports rn_*]]
 set spine_width  [expr {$area(spine) / $strip_utilization / (2 * $bank_height)}]
-set spine_width  [expr {max($spine_width, $rename_pins * $rn_pin_step)}]
+set spine_width  [expr {max($spine_width, $rename_pins * $rn_pin_step + 2 * $rn_pin_margin, $least_spine)}]
 set spine_width  [round_up $spine_width $track_step]
 
 set core_width   [expr {$fill_width + 2 * $bank_width + $spine_width + $lookup_width}]
@@ -318,9 +318,12 @@ proc strap_keepout {layer} {
   return $boxes
 }
 
-proc track_free {layer track} {
+proc track_free {layer track edge} {
   if {[info exists ::taken([$layer getName],$track)]} {
     return 0
+  }
+  if {[list $edge [$layer getName]] in $::strap_free_edges} {
+    return 1
   }
   foreach {low high} $::keepout([$layer getName]) {
     if {$track > $low && $track < $high} {
@@ -334,8 +337,12 @@ foreach layer_name {M4 M5 M6 M7} {
   set keepout($layer_name) [strap_keepout [$tech findLayer $layer_name]]
 }
 
+proc by_distance {want a b} {
+  expr {abs($a - $want) - abs($b - $want)}
+}
+
 # Spreads pins evenly over a stretch of one edge, each on the nearest free
-# track of its layer; the layers take turns
+# track of its layer within the stretch; the layers take turns
 proc place_pin_row {pins edge layers from to} {
   global block tech dbu pin_length die_width die_height
   set step [expr {($to - $from) / [llength $pins]}]
@@ -349,16 +356,18 @@ proc place_pin_row {pins edge layers from to} {
       set tracks [$grid getGridX]
     }
     set want  [expr {round(($from + ($index + 0.5) * $step) * $dbu)}]
-    set first [expr {max(0, [lsearch -integer -sorted -bisect $tracks $want])}]
+    set low   [expr {round($from * $dbu)}]
+    set high  [expr {round($to * $dbu)}]
     set track ""
-    foreach candidate [lrange $tracks $first end] {
-      if {[track_free $layer $candidate]} {
+    foreach candidate [lsort -integer -command [list by_distance $want] \
+                         [lmap t $tracks {expr {$t >= $low && $t <= $high ? $t : [continue]}}]] {
+      if {[track_free $layer $candidate $edge]} {
         set track $candidate
         break
       }
     }
     if {$track eq ""} {
-      error "no free [$layer getName] track for $pin on the $edge edge"
+      error "no free [$layer getName] track for $pin within its stretch of the $edge edge"
     }
     set ::taken([$layer getName],$track) 1
     set along [expr {double($track) / $dbu}]
@@ -392,7 +401,8 @@ place_pin_row $east east $east_layers [expr {$bank_height + 0.5}] [expr {$north_
 # South: rename port across the spine
 set south [concat [port_names {rn_valid rn_ready}] [port_names rn_count*] \
   [port_names rn_set*] [port_names rn_way*] [port_names rn_pair*] [port_names rn_ops*]]
-place_pin_row $south south $south_layers [expr {$spine_west + 0.3}] [expr {$spine_east - 0.3}]
+place_pin_row $south south $south_layers [expr {$spine_west + $rn_pin_margin}] \
+  [expr {$spine_east - $rn_pin_margin}]
 
 # North: registers west of the spine, clocks, resets and scan over it,
 # split report and invalidate towards the lookup strip

@@ -34,7 +34,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
-  -pitch $m9_pitch -offset [expr {fmod($feed_edge - $feed_offset, $m9_pitch)}] -starts_with POWER
+  -pitch $m9_pitch -offset [expr {fmod($feed_edge_x - $feed_offset, $m9_pitch)}] -starts_with POWER
 
 # The drop analysis draws a tag SRAM's current at the middle of its M4 supply
 # pins. All tag SRAMs stand in one column, so a wide M5 pair and an M7 pair
@@ -103,5 +103,26 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [[$tag getMaster]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# ============================================================================
+# Rename pin edge
+# ============================================================================
+
+# The rename pins take M7 tracks without a keep-out, which holds only while
+# the straps across the spine end short of the south edge, at the first M8
+# strap
+set spine_west [[[$block findInst u_bank0] getBBox] xMax]
+set spine_east [[[$block findInst u_bank2] getBBox] xMin]
+set gap [expr {round($m7_south_gap * $dbu)}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box yMin] < $gap &&
+          [$box xMax] > $spine_west && [$box xMin] < $spine_east} {
+        error "M7 strap of $net_name at x [expr {double([$box xMin]) / $dbu}] reaches the rename pins"
+      }
+    }
+  }
+}
 
 save_stage pdn

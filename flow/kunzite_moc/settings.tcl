@@ -38,9 +38,29 @@ set channel_height     20.0
 set least_north_rows   40
 set least_strip        20.0
 
+# The fill strip also carries W1's 600 inputs to the mouth of the centre
+# channel, which overflowed by one track at a strip of 20 um
+set least_fill_strip   24.0
+
+# The north banks' 1,536 op wires cross into the south half of the spine,
+# where the south level mixes them with the south banks' ops. At 43 usable
+# vertical tracks per um they fill 85% of a spine of 44 um and overflowed
+# under the channel; 50 um brings that to 75%.
+set least_spine        50.0
+
 # The rename pins take two tracks of M5 and of M7 each, and need that much
 # of the spine
 set rn_pin_step        0.056
+
+# Rename pins keep clear of the banks' halos at the spine's corners, where
+# the first replanned layout overflowed
+set rn_pin_margin      1.4
+
+# The rename pins need the M7 tracks that a keep-out would take. The cell
+# grid's M7 straps end at the first M8 strap, 1 um above the south edge, so
+# the pins there need none; the grid stage checks that gap.
+set strap_free_edges   {{south M7}}
+set m7_south_gap       0.8
 
 # Vertical pitches of M3, M5 and M7 in one step, so that the banks keep
 # their pins on tracks
@@ -96,7 +116,7 @@ set m7_spacing     0.64
 set m7_pitch       10.8
 set m7_offset      1.0
 set m7_pair_space  0.072
-set m7_bank_steps  16
+set m7_bank_steps  12
 set m8_width       2.0
 set m8_spacing     1.0
 set m8_pitch       6.0
@@ -105,11 +125,15 @@ set m9_width       2.0
 set m9_spacing     1.125
 set m9_pitch       6.25
 
-# Feed pairs on a 50 um array from 20 um inside the south-west corner, VDD
-# 2.5 um west and VSS 2.5 um east of each site. The M9 pitch divides the
-# array pitch, so a VDD strap stands under every VDD feed.
+# Feed pairs on a 50 um array, from 45 um east and 20 um north of the
+# south-west corner, VDD 2.5 um west and VSS 2.5 um east of each site. The
+# M9 pitch divides the array pitch, so a VDD strap stands under every VDD
+# feed. The array starts 45 um in, so that its last column stands within
+# 20 um of the tag SRAMs, whose drop reached 2.2% with the last column
+# 43 um away.
 set feed_pitch     50.0
-set feed_edge      20.0
+set feed_edge_x    45.0
+set feed_edge_y    20.0
 set feed_offset    2.5
 
 # Cut pitches that keep the V6 and V8 spacing of the deck
