@@ -82,65 +82,48 @@ reason = "lockup latches at the partition boundaries of the scan chains"
 
 # Each pad of the specification's feed array is given as points 2 um apart
 # along 16 um of the M9 strap of its net. The banks' current is each bank's
-# own sign-off power, drawn at its M6 supply pins.
+# own sign-off power, drawn at its M6 supply pins. The sources below are
+# generated from the outline by flow/feed_sources.py.
 [power]
 sources.VDD = [
-  ["M9", 17.5, 13], ["M9", 17.5, 15], ["M9", 17.5, 17], ["M9", 17.5, 19], ["M9", 17.5, 21], ["M9", 17.5, 23], ["M9", 17.5, 25], ["M9", 17.5, 27],
-  ["M9", 17.5, 63], ["M9", 17.5, 65], ["M9", 17.5, 67], ["M9", 17.5, 69], ["M9", 17.5, 71], ["M9", 17.5, 73], ["M9", 17.5, 75], ["M9", 17.5, 77],
-  ["M9", 17.5, 113], ["M9", 17.5, 115], ["M9", 17.5, 117], ["M9", 17.5, 119], ["M9", 17.5, 121],
-  ["M9", 67.5, 13], ["M9", 67.5, 15], ["M9", 67.5, 17], ["M9", 67.5, 19], ["M9", 67.5, 21], ["M9", 67.5, 23], ["M9", 67.5, 25], ["M9", 67.5, 27],
-  ["M9", 67.5, 63], ["M9", 67.5, 65], ["M9", 67.5, 67], ["M9", 67.5, 69], ["M9", 67.5, 71], ["M9", 67.5, 73], ["M9", 67.5, 75], ["M9", 67.5, 77],
-  ["M9", 67.5, 113], ["M9", 67.5, 115], ["M9", 67.5, 117], ["M9", 67.5, 119], ["M9", 67.5, 121],
-  ["M9", 117.5, 13], ["M9", 117.5, 15], ["M9", 117.5, 17], ["M9", 117.5, 19], ["M9", 117.5, 21], ["M9", 117.5, 23], ["M9", 117.5, 25], ["M9", 117.5, 27],
-  ["M9", 117.5, 63], ["M9", 117.5, 65], ["M9", 117.5, 67], ["M9", 117.5, 69], ["M9", 117.5, 71], ["M9", 117.5, 73], ["M9", 117.5, 75], ["M9", 117.5, 77],
-  ["M9", 117.5, 113], ["M9", 117.5, 115], ["M9", 117.5, 117], ["M9", 117.5, 119], ["M9", 117.5, 121],
-  ["M9", 167.5, 13], ["M9", 167.5, 15], ["M9", 167.5, 17], ["M9", 167.5, 19], ["M9", 167.5, 21], ["M9", 167.5, 23], ["M9", 167.5, 25], ["M9", 167.5, 27],
-  ["M9", 167.5, 63], ["M9", 167.5, 65], ["M9", 167.5, 67], ["M9", 167.5, 69], ["M9", 167.5, 71], ["M9", 167.5, 73], ["M9", 167.5, 75], ["M9", 167.5, 77],
-  ["M9", 167.5, 113], ["M9", 167.5, 115], ["M9", 167.5, 117], ["M9", 167.5, 119], ["M9", 167.5, 121],
-  ["M9", 217.5, 13], ["M9", 217.5, 15], ["M9", 217.5, 17], ["M9", 217.5, 19], ["M9", 217.5, 21], ["M9", 217.5, 23], ["M9", 217.5, 25], ["M9", 217.5, 27],
-  ["M9", 217.5, 63], ["M9", 217.5, 65], ["M9", 217.5, 67], ["M9", 217.5, 69], ["M9", 217.5, 71], ["M9", 217.5, 73], ["M9", 217.5, 75], ["M9", 217.5, 77],
-  ["M9", 217.5, 113], ["M9", 217.5, 115], ["M9", 217.5, 117], ["M9", 217.5, 119], ["M9", 217.5, 121],
-  ["M9", 267.5, 13], ["M9", 267.5, 15], ["M9", 267.5, 17], ["M9", 267.5, 19], ["M9", 267.5, 21], ["M9", 267.5, 23], ["M9", 267.5, 25], ["M9", 267.5, 27],
-  ["M9", 267.5, 63], ["M9", 267.5, 65], ["M9", 267.5, 67], ["M9", 267.5, 69], ["M9", 267.5, 71], ["M9", 267.5, 73], ["M9", 267.5, 75], ["M9", 267.5, 77],
-  ["M9", 267.5, 113], ["M9", 267.5, 115], ["M9", 267.5, 117], ["M9", 267.5, 119], ["M9", 267.5, 121],
-  ["M9", 317.5, 13], ["M9", 317.5, 15], ["M9", 317.5, 17], ["M9", 317.5, 19], ["M9", 317.5, 21], ["M9", 317.5, 23], ["M9", 317.5, 25], ["M9", 317.5, 27],
-  ["M9", 317.5, 63], ["M9", 317.5, 65], ["M9", 317.5, 67], ["M9", 317.5, 69], ["M9", 317.5, 71], ["M9", 317.5, 73], ["M9", 317.5, 75], ["M9", 317.5, 77],
-  ["M9", 317.5, 113], ["M9", 317.5, 115], ["M9", 317.5, 117], ["M9", 317.5, 119], ["M9", 317.5, 121],
-  ["M9", 367.5, 13], ["M9", 367.5, 15], ["M9", 367.5, 17], ["M9", 367.5, 19], ["M9", 367.5, 21], ["M9", 367.5, 23], ["M9", 367.5, 25], ["M9", 367.5, 27],
-  ["M9", 367.5, 63], ["M9", 367.5, 65], ["M9", 367.5, 67], ["M9", 367.5, 69], ["M9", 367.5, 71], ["M9", 367.5, 73], ["M9", 367.5, 75], ["M9", 367.5, 77],
-  ["M9", 367.5, 113], ["M9", 367.5, 115], ["M9", 367.5, 117], ["M9", 367.5, 119], ["M9", 367.5, 121],
-  ["M9", 392.5, 13], ["M9", 392.5, 15], ["M9", 392.5, 17], ["M9", 392.5, 19], ["M9", 392.5, 21], ["M9", 392.5, 23], ["M9", 392.5, 25], ["M9", 392.5, 27],
-  ["M9", 392.5, 63], ["M9", 392.5, 65], ["M9", 392.5, 67], ["M9", 392.5, 69], ["M9", 392.5, 71], ["M9", 392.5, 73], ["M9", 392.5, 75], ["M9", 392.5, 77],
-  ["M9", 392.5, 113], ["M9", 392.5, 115], ["M9", 392.5, 117], ["M9", 392.5, 119], ["M9", 392.5, 121],
+  ["M9", 42.5, 13], ["M9", 42.5, 15], ["M9", 42.5, 17], ["M9", 42.5, 19], ["M9", 42.5, 21], ["M9", 42.5, 23], ["M9", 42.5, 25], ["M9", 42.5, 27],
+  ["M9", 42.5, 63], ["M9", 42.5, 65], ["M9", 42.5, 67], ["M9", 42.5, 69], ["M9", 42.5, 71], ["M9", 42.5, 73], ["M9", 42.5, 75], ["M9", 42.5, 77],
+  ["M9", 42.5, 113], ["M9", 42.5, 115], ["M9", 42.5, 117], ["M9", 42.5, 119], ["M9", 42.5, 121], ["M9", 42.5, 123], ["M9", 42.5, 125], ["M9", 42.5, 127],
+  ["M9", 92.5, 13], ["M9", 92.5, 15], ["M9", 92.5, 17], ["M9", 92.5, 19], ["M9", 92.5, 21], ["M9", 92.5, 23], ["M9", 92.5, 25], ["M9", 92.5, 27],
+  ["M9", 92.5, 63], ["M9", 92.5, 65], ["M9", 92.5, 67], ["M9", 92.5, 69], ["M9", 92.5, 71], ["M9", 92.5, 73], ["M9", 92.5, 75], ["M9", 92.5, 77],
+  ["M9", 92.5, 113], ["M9", 92.5, 115], ["M9", 92.5, 117], ["M9", 92.5, 119], ["M9", 92.5, 121], ["M9", 92.5, 123], ["M9", 92.5, 125], ["M9", 92.5, 127],
+  ["M9", 142.5, 13], ["M9", 142.5, 15], ["M9", 142.5, 17], ["M9", 142.5, 19], ["M9", 142.5, 21], ["M9", 142.5, 23], ["M9", 142.5, 25], ["M9", 142.5, 27],
+  ["M9", 142.5, 63], ["M9", 142.5, 65], ["M9", 142.5, 67], ["M9", 142.5, 69], ["M9", 142.5, 71], ["M9", 142.5, 73], ["M9", 142.5, 75], ["M9", 142.5, 77],
+  ["M9", 142.5, 113], ["M9", 142.5, 115], ["M9", 142.5, 117], ["M9", 142.5, 119], ["M9", 142.5, 121], ["M9", 142.5, 123], ["M9", 142.5, 125], ["M9", 142.5, 127],
+  ["M9", 192.5, 13], ["M9", 192.5, 15], ["M9", 192.5, 17], ["M9", 192.5, 19], ["M9", 192.5, 21], ["M9", 192.5, 23], ["M9", 192.5, 25], ["M9", 192.5, 27],
+  ["M9", 192.5, 63], ["M9", 192.5, 65], ["M9", 192.5, 67], ["M9", 192.5, 69], ["M9", 192.5, 71], ["M9", 192.5, 73], ["M9", 192.5, 75], ["M9", 192.5, 77],
+  ["M9", 192.5, 113], ["M9", 192.5, 115], ["M9", 192.5, 117], ["M9", 192.5, 119], ["M9", 192.5, 121], ["M9", 192.5, 123], ["M9", 192.5, 125], ["M9", 192.5, 127],
+  ["M9", 242.5, 13], ["M9", 242.5, 15], ["M9", 242.5, 17], ["M9", 242.5, 19], ["M9", 242.5, 21], ["M9", 242.5, 23], ["M9", 242.5, 25], ["M9", 242.5, 27],
+  ["M9", 242.5, 63], ["M9", 242.5, 65], ["M9", 242.5, 67], ["M9", 242.5, 69], ["M9", 242.5, 71], ["M9", 242.5, 73], ["M9", 242.5, 75], ["M9", 242.5, 77],
+  ["M9", 242.5, 113], ["M9", 242.5, 115], ["M9", 242.5, 117], ["M9", 242.5, 119], ["M9", 242.5, 121], ["M9", 242.5, 123], ["M9", 242.5, 125], ["M9", 242.5, 127],
+  ["M9", 292.5, 13], ["M9", 292.5, 15], ["M9", 292.5, 17], ["M9", 292.5, 19], ["M9", 292.5, 21], ["M9", 292.5, 23], ["M9", 292.5, 25], ["M9", 292.5, 27],
+  ["M9", 292.5, 63], ["M9", 292.5, 65], ["M9", 292.5, 67], ["M9", 292.5, 69], ["M9", 292.5, 71], ["M9", 292.5, 73], ["M9", 292.5, 75], ["M9", 292.5, 77],
+  ["M9", 292.5, 113], ["M9", 292.5, 115], ["M9", 292.5, 117], ["M9", 292.5, 119], ["M9", 292.5, 121], ["M9", 292.5, 123], ["M9", 292.5, 125], ["M9", 292.5, 127],
 ]
 sources.VSS = [
-  ["M9", 20.625, 13], ["M9", 20.625, 15], ["M9", 20.625, 17], ["M9", 20.625, 19], ["M9", 20.625, 21], ["M9", 20.625, 23], ["M9", 20.625, 25], ["M9", 20.625, 27],
-  ["M9", 20.625, 63], ["M9", 20.625, 65], ["M9", 20.625, 67], ["M9", 20.625, 69], ["M9", 20.625, 71], ["M9", 20.625, 73], ["M9", 20.625, 75], ["M9", 20.625, 77],
-  ["M9", 20.625, 113], ["M9", 20.625, 115], ["M9", 20.625, 117], ["M9", 20.625, 119], ["M9", 20.625, 121],
-  ["M9", 70.625, 13], ["M9", 70.625, 15], ["M9", 70.625, 17], ["M9", 70.625, 19], ["M9", 70.625, 21], ["M9", 70.625, 23], ["M9", 70.625, 25], ["M9", 70.625, 27],
-  ["M9", 70.625, 63], ["M9", 70.625, 65], ["M9", 70.625, 67], ["M9", 70.625, 69], ["M9", 70.625, 71], ["M9", 70.625, 73], ["M9", 70.625, 75], ["M9", 70.625, 77],
-  ["M9", 70.625, 113], ["M9", 70.625, 115], ["M9", 70.625, 117], ["M9", 70.625, 119], ["M9", 70.625, 121],
-  ["M9", 120.625, 13], ["M9", 120.625, 15], ["M9", 120.625, 17], ["M9", 120.625, 19], ["M9", 120.625, 21], ["M9", 120.625, 23], ["M9", 120.625, 25], ["M9", 120.625, 27],
-  ["M9", 120.625, 63], ["M9", 120.625, 65], ["M9", 120.625, 67], ["M9", 120.625, 69], ["M9", 120.625, 71], ["M9", 120.625, 73], ["M9", 120.625, 75], ["M9", 120.625, 77],
-  ["M9", 120.625, 113], ["M9", 120.625, 115], ["M9", 120.625, 117], ["M9", 120.625, 119], ["M9", 120.625, 121],
-  ["M9", 170.625, 13], ["M9", 170.625, 15], ["M9", 170.625, 17], ["M9", 170.625, 19], ["M9", 170.625, 21], ["M9", 170.625, 23], ["M9", 170.625, 25], ["M9", 170.625, 27],
-  ["M9", 170.625, 63], ["M9", 170.625, 65], ["M9", 170.625, 67], ["M9", 170.625, 69], ["M9", 170.625, 71], ["M9", 170.625, 73], ["M9", 170.625, 75], ["M9", 170.625, 77],
-  ["M9", 170.625, 113], ["M9", 170.625, 115], ["M9", 170.625, 117], ["M9", 170.625, 119], ["M9", 170.625, 121],
-  ["M9", 220.625, 13], ["M9", 220.625, 15], ["M9", 220.625, 17], ["M9", 220.625, 19], ["M9", 220.625, 21], ["M9", 220.625, 23], ["M9", 220.625, 25], ["M9", 220.625, 27],
-  ["M9", 220.625, 63], ["M9", 220.625, 65], ["M9", 220.625, 67], ["M9", 220.625, 69], ["M9", 220.625, 71], ["M9", 220.625, 73], ["M9", 220.625, 75], ["M9", 220.625, 77],
-  ["M9", 220.625, 113], ["M9", 220.625, 115], ["M9", 220.625, 117], ["M9", 220.625, 119], ["M9", 220.625, 121],
-  ["M9", 270.625, 13], ["M9", 270.625, 15], ["M9", 270.625, 17], ["M9", 270.625, 19], ["M9", 270.625, 21], ["M9", 270.625, 23], ["M9", 270.625, 25], ["M9", 270.625, 27],
-  ["M9", 270.625, 63], ["M9", 270.625, 65], ["M9", 270.625, 67], ["M9", 270.625, 69], ["M9", 270.625, 71], ["M9", 270.625, 73], ["M9", 270.625, 75], ["M9", 270.625, 77],
-  ["M9", 270.625, 113], ["M9", 270.625, 115], ["M9", 270.625, 117], ["M9", 270.625, 119], ["M9", 270.625, 121],
-  ["M9", 320.625, 13], ["M9", 320.625, 15], ["M9", 320.625, 17], ["M9", 320.625, 19], ["M9", 320.625, 21], ["M9", 320.625, 23], ["M9", 320.625, 25], ["M9", 320.625, 27],
-  ["M9", 320.625, 63], ["M9", 320.625, 65], ["M9", 320.625, 67], ["M9", 320.625, 69], ["M9", 320.625, 71], ["M9", 320.625, 73], ["M9", 320.625, 75], ["M9", 320.625, 77],
-  ["M9", 320.625, 113], ["M9", 320.625, 115], ["M9", 320.625, 117], ["M9", 320.625, 119], ["M9", 320.625, 121],
-  ["M9", 370.625, 13], ["M9", 370.625, 15], ["M9", 370.625, 17], ["M9", 370.625, 19], ["M9", 370.625, 21], ["M9", 370.625, 23], ["M9", 370.625, 25], ["M9", 370.625, 27],
-  ["M9", 370.625, 63], ["M9", 370.625, 65], ["M9", 370.625, 67], ["M9", 370.625, 69], ["M9", 370.625, 71], ["M9", 370.625, 73], ["M9", 370.625, 75], ["M9", 370.625, 77],
-  ["M9", 370.625, 113], ["M9", 370.625, 115], ["M9", 370.625, 117], ["M9", 370.625, 119], ["M9", 370.625, 121],
-  ["M9", 395.625, 13], ["M9", 395.625, 15], ["M9", 395.625, 17], ["M9", 395.625, 19], ["M9", 395.625, 21], ["M9", 395.625, 23], ["M9", 395.625, 25], ["M9", 395.625, 27],
-  ["M9", 395.625, 63], ["M9", 395.625, 65], ["M9", 395.625, 67], ["M9", 395.625, 69], ["M9", 395.625, 71], ["M9", 395.625, 73], ["M9", 395.625, 75], ["M9", 395.625, 77],
-  ["M9", 395.625, 113], ["M9", 395.625, 115], ["M9", 395.625, 117], ["M9", 395.625, 119], ["M9", 395.625, 121],
+  ["M9", 45.625, 13], ["M9", 45.625, 15], ["M9", 45.625, 17], ["M9", 45.625, 19], ["M9", 45.625, 21], ["M9", 45.625, 23], ["M9", 45.625, 25], ["M9", 45.625, 27],
+  ["M9", 45.625, 63], ["M9", 45.625, 65], ["M9", 45.625, 67], ["M9", 45.625, 69], ["M9", 45.625, 71], ["M9", 45.625, 73], ["M9", 45.625, 75], ["M9", 45.625, 77],
+  ["M9", 45.625, 113], ["M9", 45.625, 115], ["M9", 45.625, 117], ["M9", 45.625, 119], ["M9", 45.625, 121], ["M9", 45.625, 123], ["M9", 45.625, 125], ["M9", 45.625, 127],
+  ["M9", 95.625, 13], ["M9", 95.625, 15], ["M9", 95.625, 17], ["M9", 95.625, 19], ["M9", 95.625, 21], ["M9", 95.625, 23], ["M9", 95.625, 25], ["M9", 95.625, 27],
+  ["M9", 95.625, 63], ["M9", 95.625, 65], ["M9", 95.625, 67], ["M9", 95.625, 69], ["M9", 95.625, 71], ["M9", 95.625, 73], ["M9", 95.625, 75], ["M9", 95.625, 77],
+  ["M9", 95.625, 113], ["M9", 95.625, 115], ["M9", 95.625, 117], ["M9", 95.625, 119], ["M9", 95.625, 121], ["M9", 95.625, 123], ["M9", 95.625, 125], ["M9", 95.625, 127],
+  ["M9", 145.625, 13], ["M9", 145.625, 15], ["M9", 145.625, 17], ["M9", 145.625, 19], ["M9", 145.625, 21], ["M9", 145.625, 23], ["M9", 145.625, 25], ["M9", 145.625, 27],
+  ["M9", 145.625, 63], ["M9", 145.625, 65], ["M9", 145.625, 67], ["M9", 145.625, 69], ["M9", 145.625, 71], ["M9", 145.625, 73], ["M9", 145.625, 75], ["M9", 145.625, 77],
+  ["M9", 145.625, 113], ["M9", 145.625, 115], ["M9", 145.625, 117], ["M9", 145.625, 119], ["M9", 145.625, 121], ["M9", 145.625, 123], ["M9", 145.625, 125], ["M9", 145.625, 127],
+  ["M9", 195.625, 13], ["M9", 195.625, 15], ["M9", 195.625, 17], ["M9", 195.625, 19], ["M9", 195.625, 21], ["M9", 195.625, 23], ["M9", 195.625, 25], ["M9", 195.625, 27],
+  ["M9", 195.625, 63], ["M9", 195.625, 65], ["M9", 195.625, 67], ["M9", 195.625, 69], ["M9", 195.625, 71], ["M9", 195.625, 73], ["M9", 195.625, 75], ["M9", 195.625, 77],
+  ["M9", 195.625, 113], ["M9", 195.625, 115], ["M9", 195.625, 117], ["M9", 195.625, 119], ["M9", 195.625, 121], ["M9", 195.625, 123], ["M9", 195.625, 125], ["M9", 195.625, 127],
+  ["M9", 245.625, 13], ["M9", 245.625, 15], ["M9", 245.625, 17], ["M9", 245.625, 19], ["M9", 245.625, 21], ["M9", 245.625, 23], ["M9", 245.625, 25], ["M9", 245.625, 27],
+  ["M9", 245.625, 63], ["M9", 245.625, 65], ["M9", 245.625, 67], ["M9", 245.625, 69], ["M9", 245.625, 71], ["M9", 245.625, 73], ["M9", 245.625, 75], ["M9", 245.625, 77],
+  ["M9", 245.625, 113], ["M9", 245.625, 115], ["M9", 245.625, 117], ["M9", 245.625, 119], ["M9", 245.625, 121], ["M9", 245.625, 123], ["M9", 245.625, 125], ["M9", 245.625, 127],
+  ["M9", 295.625, 13], ["M9", 295.625, 15], ["M9", 295.625, 17], ["M9", 295.625, 19], ["M9", 295.625, 21], ["M9", 295.625, 23], ["M9", 295.625, 25], ["M9", 295.625, 27],
+  ["M9", 295.625, 63], ["M9", 295.625, 65], ["M9", 295.625, 67], ["M9", 295.625, 69], ["M9", 295.625, 71], ["M9", 295.625, 73], ["M9", 295.625, 75], ["M9", 295.625, 77],
+  ["M9", 295.625, 113], ["M9", 295.625, 115], ["M9", 295.625, 117], ["M9", 295.625, 119], ["M9", 295.625, 121], ["M9", 295.625, 123], ["M9", 295.625, 125], ["M9", 295.625, 127],
 ]
 
 # ------------------------------------------------------------------
