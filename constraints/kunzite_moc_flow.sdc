@@ -87,6 +87,12 @@ set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 625 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
+# scan_en reaches scan_out only through the AND2 that gates each chain end.
+# The enable is static in both sign-off modes, held by case analysis, so
+# this port-to-port path never switches within a cycle; its two 625 ps
+# budgets would only hold every repair on the chain ends.
+set_false_path -setup -from [get_ports scan_en] -to [get_ports scan_out*]
+
 # ------------------------------------------------------------------
 # Ports on axi_clk
 # ------------------------------------------------------------------
