@@ -35,10 +35,11 @@ synth = SYNTH_LIBS='$(strip $(LIBS_SLOW) $($(1)_MACRO_LIBS_SLOW))' \
 layout = $(call flow_env,$(1)) FLOW_HOOKS=tools/hooks \
          laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(call script_of,$(1),$(2))
 
-# views DESIGN: one session for each corner, so that each view carries its
-# own corner's delays alone
+# views DESIGN[, ENV]: one session for each corner, so that each view carries
+# its own corner's delays alone. A top's hand-off views add ENV, which names
+# the layout's folder and their own.
 views = $(foreach corner,slow typical fast, \
-          $(call flow_env,$(1)) FLOW_CORNER=$(corner) \
+          $(call flow_env,$(1)) FLOW_CORNER=$(corner)$(if $(2), $(2)) \
           laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/views.tcl &&) true
 
 # check_place DESIGN, STAGE
