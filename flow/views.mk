@@ -49,3 +49,57 @@ endef
 
 $(foreach top,$(TOPS),$(eval $(call top_views,$(top))))
 
+# ============================================================================
+# Timing models against the routed tops
+# ============================================================================
+
+LIBERTY_OUT := $(CHECKS_OUT)/liberty
+
+view_libs_slow    := $(LIBS_SLOW)
+view_libs_typical := $(LIBS_TYPICAL)
+view_libs_fast    := $(LIBS_FAST)
+
+# liberty_env NAME, CORNER: a routed top with the bank's models, and the
+# top's own model, at one corner
+liberty_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_CORNER=$(2) \
+  CHECK_LIBS='$(view_libs_$(2))' CHECK_MACRO_LIBS='$(bank_view_$(2))' \
+  CHECK_NETLIST=$(VIEWS_SRC)/$(1)/finish.v CHECK_SPEF=$(VIEWS_SRC)/$(1)/finish.spef \
+  CHECK_SDC=$($(1)_SDC) CHECK_MODEL=$(VIEWS_OUT)/$(1)/views/$(1)_$(2).lib \
+  CHECK_OUT=$(LIBERTY_OUT)/$(1)_$(2)
+
+# liberty_run ENV: the layout's side, then the model's, of one corner
+liberty_run = $(1) CHECK_SIDE=layout $(sta_check) checks/liberty_check.tcl && \
+              $(1) CHECK_SIDE=model $(sta_check) checks/liberty_check.tcl
+
+.PHONY: check-liberty check-cases-liberty $(addprefix check-liberty-,$(TOPS))
+
+check-liberty: $(addprefix check-liberty-,$(TOPS))
+
+# Every corner runs after a miss, and the target fails at the end
+$(addprefix check-liberty-,$(TOPS)): check-liberty-%:
+	@mkdir -p $(LIBERTY_OUT)
+	@failed=0; \
+	$(foreach corner,$(VIEW_CORNERS), \
+	  log=$(LIBERTY_OUT)/$*_$(corner).log; \
+	  echo "timing model: $* $(corner)"; \
+	  ( $(call liberty_run,$(call liberty_env,$*,$(corner))) ) > $$log 2>&1 || failed=1; \
+	  grep -h '^MISS\|^FIGURE\|^corner \|^$(corner) \|^liberty_check' $$log;) \
+	cat $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_OUT)/$*_$(corner).log) \
+	  | awk '/^FIGURE liberty_[a-z]*_worst_ps/ { if ($$3 > worst) worst = $$3 } \
+	         END { printf "FIGURE liberty_worst_$*_ps %.1f\n", worst }'; \
+	exit $$failed
+
+# Failing cases: a model that misstates two inputs of a small block, and a
+# corner without a model
+check-cases-liberty:
+	$(call expect_miss,liberty, \
+	  $(call liberty_run,$(call liberty_case_env,slow)))
+	$(call expect_miss,liberty_corner, \
+	  $(call liberty_run,$(call liberty_case_env,fast)))
+
+# liberty_case_env CORNER: the small block, read with slow cells at both
+# corners, since only the model's name follows the corner
+liberty_case_env = CHECK_TOP=liberty_bad CHECK_CORNER=$(1) CHECK_LIBS='$(CASE_LIBS)' \
+  CHECK_MACRO_LIBS= CHECK_NETLIST=$(CASES)/liberty_bad.v CHECK_SPEF=$(CASES)/liberty_bad.spef \
+  CHECK_SDC=$(CASES)/liberty_bad.sdc CHECK_MODEL=$(CASES)/liberty_bad_$(1).lib \
+  CHECK_OUT=$(LIBERTY_OUT)/case_$(1)
