@@ -139,9 +139,13 @@ set strip_height [round_up [expr {2 * $bank_height + $channel}] $row_height]
 set fill_width [expr {$area(fill) / $strip_utilization / $strip_height}]
 set fill_width [round_up [expr {max($fill_width, $least_fill_strip)}] $track_step]
 
-set lookup_width [expr {$area(lookup) / $strip_utilization / $strip_height}]
-set lookup_width [expr {max($lookup_width, $least_strip) + $tag_width + 2 * $halo_x}]
-set lookup_width [round_up $lookup_width $track_step]
+# The tag column stands a plain channel away from the east banks. The lookup
+# logic takes that channel and the room between the two tag stacks, level
+# with the centre channel.
+set lookup_width [round_up [expr {$tag_width + $tag_channel}] $track_step]
+if {$lookup_width - $tag_width > $plain_channel} {
+  error "the channel beside the tag SRAMs is wider than $plain_channel um"
+}
 
 set rename_pins  [llength [get_ports rn_*]]
 set spine_width  [expr {$area(spine) / $strip_utilization / (2 * $bank_height)}]

@@ -36,10 +36,15 @@ set tag_gap        1.152
 set strip_utilization  0.40
 set channel_height     20.0
 set least_north_rows   40
-set least_strip        20.0
+
+# A channel between macros that holds no logic is at most 12 um wide. The
+# tag SRAMs stand 11.5 um from the east banks, since the lookup logic also
+# fills the room between the tag stacks and need not fill that channel.
+set plain_channel      12.0
+set tag_channel        11.5
 
 # The fill strip also carries W1's 600 inputs to the mouth of the centre
-# channel, which overflowed by one track at a strip of 20 um
+# channel. The one layout with a strip of 20 um overflowed there.
 set least_fill_strip   24.0
 
 # The north banks' 1,536 op wires cross into the south half of the spine,
@@ -48,11 +53,10 @@ set least_fill_strip   24.0
 # under the channel; 50 um brings that to 75%.
 set least_spine        50.0
 
-# The rename pins take two tracks of M5 and of M7 each, and need that much
-# of the spine
+# Spine width taken by each rename pin, M5 and M7 by turns
 set rn_pin_step        0.056
 
-# Rename pins keep clear of the banks' halos at the spine's corners, where
+# Rename pins keep clear of the banks' edges at the spine's corners, where
 # the first replanned layout overflowed
 set rn_pin_margin      1.4
 
