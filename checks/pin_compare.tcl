@@ -2,8 +2,16 @@
 # pin_compare.tcl: top pins of revision A against revision B
 # ----------------------------------------------------------------------------
 
-set def_a $::env(CHECK_DEF_A)
-set def_b $::env(CHECK_DEF_B)
+# Either the two DEFs or the two pin order files
+if {[info exists ::env(CHECK_PINS_A)]} {
+  set reader read_pin_order
+  set path_a $::env(CHECK_PINS_A)
+  set path_b $::env(CHECK_PINS_B)
+} else {
+  set reader read_pins
+  set path_a $::env(CHECK_DEF_A)
+  set path_b $::env(CHECK_DEF_B)
+}
 set strip_um $::env(CHECK_STRIP_UM)
 
 # ============================================================================
@@ -94,6 +102,63 @@ proc read_pins {path} {
   return [list $units [list $x0 $y0 $x1 $y1] $pins]
 }
 
+# ============================================================================
+# Pin order files
+# ============================================================================
+
+# As read_pins, with {name {side order ...}} as written, a pair a shape
+proc read_pin_order {path} {
+  if {![file exists $path]} {
+    puts "pin_compare: $path not found"
+    exit 2
+  }
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  set units ""
+  set die ""
+  set pins {}
+  set written {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} {
+      continue
+    }
+    if {[lindex $words 0] eq "units" && [llength $words] == 2 && [string is integer -strict [lindex $words 1]]} {
+      set units [lindex $words 1]
+      continue
+    }
+    set numbers [lrange $words 1 end]
+    if {$units ne "" && [lindex $words 0] eq "die" && [llength $words] == 5
+        && [string is list $numbers] && [::tcl::mathop::& {*}[lmap value $numbers { string is double -strict $value }]]} {
+      set die [lmap value $numbers { expr {round($value * $units)} }]
+      continue
+    }
+    lassign $words name side order layer x y width height
+    if {$units eq "" || [llength $words] != 8 || $side ni {north east south west}
+        || ![string is integer -strict $order]
+        || ![::tcl::mathop::& {*}[lmap value [list $x $y $width $height] { string is double -strict $value }]]} {
+      puts "pin_compare: $path line $number cannot be read: $line"
+      exit 2
+    }
+    dict lappend pins $name [list $layer \
+      [expr {round(($x - $width / 2.0) * $units)}] [expr {round(($y - $height / 2.0) * $units)}] \
+      [expr {round(($x + $width / 2.0) * $units)}] [expr {round(($y + $height / 2.0) * $units)}]]
+    dict lappend written $name $side $order
+  }
+  if {$units eq "" || $die eq ""} {
+    puts "pin_compare: $path has no units or die line"
+    exit 2
+  }
+  dict for {name boxes} $pins {
+    dict set pins $name [lsort $boxes]
+  }
+  return [list $units $die $pins $written]
+}
+
 proc side {die box} {
   lassign $die dx0 dy0 dx1 dy1
   lassign $box layer x0 y0 x1 y1
@@ -104,8 +169,8 @@ proc side {die box} {
   return inside
 }
 
-lassign [read_pins $def_a] units_a die_a pins_a
-lassign [read_pins $def_b] units_b die_b pins_b
+lassign [$reader $path_a] units_a die_a pins_a written_a
+lassign [$reader $path_b] units_b die_b pins_b written_b
 
 set misses 0
 proc miss {text} {
@@ -120,7 +185,7 @@ proc miss {text} {
 # ============================================================================
 
 if {$units_a != $units_b} {
-  puts "pin_compare: the DEFs use $units_a and $units_b units a micron"
+  puts "pin_compare: the files use $units_a and $units_b units a micron"
   exit 2
 }
 set strip [expr {round($strip_um * $units_a)}]
@@ -199,6 +264,50 @@ set order_a [lmap pin [lsort -integer -index 1 [lsort -index 0 $east_a]] { linde
 set order_b [lmap pin [lsort -integer -index 1 [lsort -index 0 $east_b]] { lindex $pin 0 }]
 if {$order_a ne $order_b} {
   miss "east pins are in another order"
+}
+
+# ============================================================================
+# Order as written
+# ============================================================================
+
+# Each file's sides and order must match its own positions, and a pin keeps
+# its side and number from one revision to the other
+proc written_order {written pins die} {
+  set rows {}
+  dict for {name boxes} $pins {
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set along [expr {[side $die $box] in {north south} ? $x0 + $x1 : $y0 + $y1}]
+      lappend rows [list [side $die $box] $along $name]
+    }
+  }
+  set found {}
+  set counts {}
+  foreach row [lsort -index 1 -integer [lsort -index 2 $rows]] {
+    lassign $row side along name
+    dict incr counts $side
+    dict lappend found $name $side [dict get $counts $side]
+  }
+  return $found
+}
+
+foreach revision {a b} {
+  set written [set written_$revision]
+  if {![llength $written]} {
+    continue
+  }
+  set found [written_order $written [set pins_$revision] [set die_$revision]]
+  dict for {name places} $written {
+    if {[lsort -stride 2 $places] ne [lsort -stride 2 [dict get $found $name]]} {
+      miss "pin $name is written as [join $places] in [string toupper $revision] but lies at [join [dict get $found $name]]"
+    }
+  }
+}
+foreach name $names_a {
+  if {[dict exists $written_a $name] && [dict exists $written_b $name]
+      && [dict get $written_a $name] ne [dict get $written_b $name]} {
+    miss "pin $name is [join [dict get $written_a $name]] in A and [join [dict get $written_b $name]] in B"
+  }
 }
 
 if {$misses > 20} {
