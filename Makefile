@@ -70,7 +70,8 @@ signoff_ci = signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3) $(4)
 
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
-ci: ci-function ci-place-bank check-floorplan-bank ci-early
+ci: ci-function ci-place-bank check-floorplan-bank ci-early check-cases check-cases-liberty \
+    check-cases-handoff
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -105,8 +106,9 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: signoff-build
 # Every level and check runs even after a miss, and the target fails at the end
 signoff: signoff-build
 	@status=0; \
-	 for target in $(addprefix signoff-,$(LEVELS)) checks check-scan check-reset-x \
-	               $(addprefix check-reset-x-,$(TOPS)); do \
+	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
+	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
+	               check-pin-orders; do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
 	 done; \
 	 exit $$status

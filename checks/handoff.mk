@@ -14,6 +14,10 @@ HANDOFF_BANK     = $(HANDOFF_LAYOUTS)/moc_bank
 # handoff_dir NAME, handoff_final NAME, SUFFIX
 handoff_dir   = $(HANDOFF_OUT)/$(1)/views
 handoff_final = $(HANDOFF_LAYOUTS)/$(1)/$(FINAL_STAGE).$(2)
+
+# handoff_spef NAME, CORNER: the parasitics that sign-off extracted at a
+# corner (SS or FF), which are also the hand-off views
+handoff_spef  = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 handoff_sdcs  = $(foreach mode,$(HANDOFF_MODES),$(call handoff_dir,$(1))/$(1)_$(mode).sdc)
 
 handoff_openroad = openroad -no_init -no_splash -threads 4 -exit
@@ -32,7 +36,8 @@ handoff_env = HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) \
   HANDOFF_SDC=constraints/$($(1)_TOP)_$(2).sdc \
   HANDOFF_LEFS='$(CHECK_LEFS) $(HANDOFF_BANK)/moc_bank.lef' \
   HANDOFF_LIBS='$(if $(filter slow,$(3)),$(LIBS_SLOW),$(LIBS_FAST)) $(HANDOFF_BANK)/moc_bank_$(3).lib' \
-  HANDOFF_DEF=$(call handoff_final,$(1),def) HANDOFF_SPEF=$(call handoff_final,$(1),spef) \
+  HANDOFF_DEF=$(call handoff_final,$(1),def) \
+  HANDOFF_SPEF=$(call handoff_spef,$(1),$(if $(filter slow,$(3)),SS,FF)) \
   HANDOFF_ARRIVALS=$(call handoff_dir,$(1))/$(1)_$(2)_fast.arrivals \
   HANDOFF_OUT=$(call handoff_dir,$(1))/$(1)_$(2).sdc
 
@@ -46,7 +51,8 @@ endef
 
 define handoff_sdc_rule
 $(call handoff_dir,$(1))/$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/$($(1)_TOP)_$(2).sdc \
-    $(call handoff_final,$(1),def) $(call handoff_final,$(1),spef) $(HANDOFF_BANK)/moc_bank.lef \
+    $(call handoff_final,$(1),def) $(call handoff_spef,$(1),SS) $(call handoff_spef,$(1),FF) \
+    $(HANDOFF_BANK)/moc_bank.lef \
     $(HANDOFF_BANK)/moc_bank_slow.lib $(HANDOFF_BANK)/moc_bank_fast.lib
 	@mkdir -p $$(dir $$@)
 	$(call handoff_session,$(1),$(2),fast)
@@ -64,15 +70,13 @@ handoff-sdc: $(addprefix handoff-sdc-,$(TOPS))
 # Check of the hand-off constraints
 # ============================================================================
 
-# The flow's parasitics take the via resistance of the technology file and
-# sign-off extracts its own with other via values, so the same constraints
-# give slightly different slack on each. On the first signed-off layouts
-# the worst slack moved by up to 9.4 ps in setup and 2.8 ps in hold, so
-# the tolerance is 1% of the clock period in setup and 5 ps in hold. The
-# constraints themselves are held to the source constraints on the same
-# parasitics, where only the rounding of the delays to 0.001 ps remains.
-HANDOFF_SETUP_TOLERANCE_PS  := 12.5
-HANDOFF_HOLD_TOLERANCE_PS   := 5
+# The constraints are read with sign-off's own parasitics, so only the
+# rounding of the written delays to 0.001 ps can part their slack from
+# sign-off's. The flow's parasitics, with the via resistance of the
+# technology file, moved the worst slack by up to 9.4 ps in setup and
+# 2.8 ps in hold, and are not used here.
+HANDOFF_SETUP_TOLERANCE_PS  := 0.5
+HANDOFF_HOLD_TOLERANCE_PS   := 0.5
 HANDOFF_SOURCE_TOLERANCE_PS := 0.01
 
 # handoff_check_env NAME, MODE: CHECK_CORNER and CHECK_LIBS come with each run
@@ -81,7 +85,6 @@ handoff_check_env = CHECK_TOP=$($(1)_TOP) CHECK_MODE=$(2) \
   CHECK_SOURCE_SDC=constraints/$($(1)_TOP)_$(2).sdc \
   CHECK_REPORT=$(HANDOFF_SIGNOFF)/$(1)/report.json \
   CHECK_NETLISTS=$(call handoff_final,$(1),v) \
-  CHECK_SPEFS='=$(call handoff_final,$(1),spef)' \
   CHECK_SETUP_TOLERANCE_PS=$(HANDOFF_SETUP_TOLERANCE_PS) \
   CHECK_HOLD_TOLERANCE_PS=$(HANDOFF_HOLD_TOLERANCE_PS) \
   CHECK_SOURCE_TOLERANCE_PS=$(HANDOFF_SOURCE_TOLERANCE_PS)
@@ -90,6 +93,7 @@ handoff_check_env = CHECK_TOP=$($(1)_TOP) CHECK_MODE=$(2) \
 # Its lines are printed at once, so that parallel runs do not mix them.
 handoff_check = ( log=$(call handoff_dir,$(1))/$(1)_$(2)_check_$(3).log; \
   $(call handoff_check_env,$(1),$(2)) CHECK_CORNER=$(3) \
+  CHECK_SPEFS='=$(call handoff_spef,$(1),$(3))' \
   CHECK_LIBS='$(if $(filter SS,$(3)),$(LIBS_SLOW) $(HANDOFF_BANK)/moc_bank_slow.lib,$(LIBS_FAST) $(HANDOFF_BANK)/moc_bank_fast.lib)' \
   $(handoff_sta) checks/handoff_sdc_check.tcl > $$log 2>&1; status=$$?; \
   printf 'hand-off constraints: $(1) $(2) $(3)\n%s\n' \

@@ -69,7 +69,7 @@ Valid bits                 512 flops              4 ways x 128 sets
 Cells per bank             3,047                  first synthesis, partition sign-off run
 Cells at the top           20,536                 first synthesis with the banks hardened
                                                   (section 2)
-Outline, revision B        395.820 x 122.310 um   frozen at RTL freeze (section 15)
+Outline, revision B        308.394 x 158.490 um   frozen at RTL freeze (section 15)
 =========================  =====================  ==============================================
 
 2 Sizes
@@ -536,7 +536,7 @@ LK2    SRAM address setup 55 ps                    1157 ps from LK1 through the 
 LK3    SRAM read 240 ps                            972 ps for the compare and priority in
                                                    moc_lookup, or the unpack in a bank
 LK4    bank output register to its pin 350 ps      900 ps for two select levels and about
-                                                   170 um of spine (section 10.2)
+                                                   150 um of spine (section 10.2)
 =====  ==========================================  ==========================================
 
 6 Invalidation and ordering
@@ -782,22 +782,22 @@ is shared in one clock period, as the following table gives.
 Bank ports                      Budget     Bank share   Path in the top
 ==============================  =========  ===========  ========================================
 rd_valid, rd_set, rd_hold       700 ps in  550 ps       LK0 in the east strip or hold_s at the
-                                                        spine, up to about 330 um of repeated
+                                                        spine, up to about 230 um of repeated
                                                         wire to the channel edge of a far bank
 wr_valid, wr_set, wr_line       700 ps in  550 ps       W1 in the centre channel, a 512-bit bus
-                                                        along about 290 um of channel to four
+                                                        along about 256 um of channel to four
                                                         banks
 op_valid, op_data               900 ps     350 ps       bank pin on the spine, two select levels
-                                out                     and up to about 170 um of spine to the
+                                out                     and up to about 150 um of spine to the
                                                         rename output register
 ==============================  =========  ===========  ========================================
 
 The bank keeps 550 ps from its pins to its input registers and 350 ps from its
 output register to the pin, whose longest wire runs from the farthest unpack column
-across the bank. The top takes the larger share because its paths cross a bank
-width and the spine and fan out to four banks. The wire lengths are estimates made
-on the planned outline of 390 x 190 um (section 11.1), and the split is checked by
-flat timing across the hierarchy.
+across the bank, about 100 um. The top takes the larger share because its paths cross
+a bank width and the spine and fan out to four banks. The wire lengths are taken from
+the outline of section 11.1, and the split is checked by flat timing across the
+hierarchy.
 
 11 Floorplan
 ============
@@ -835,70 +835,140 @@ North strip            moc_csr, moc_clock_reset, split and invalidate port
                        registers, clock and scan entry
 =====================  =============================================================
 
-About 600 nets run along the centre channel, the 512-bit line and its tag word from
-W1 and the index bus. A plain channel of 12 um offers about 530 usable tracks,
-which would be 113% full. The channel is therefore a placed region of about 20 um,
-which offers about 880 tracks (68%) and holds W1 and the repeaters. Plain channels
-are at most 12 um wide. W1 is held in the channel by a placement region during
-global placement. The region is then removed, because the placer closes a region
-that holds cells to every other cell, and the repeaters of the channel's buses need
-its rows. Global routing of both revisions ends without overflow (run record *Top,
-first layouts of both revisions*, section 2).
-
-Each strip is sized from the cells of its unit at 40% utilization. A cell belongs to
-the first unit whose registers it feeds, and the fill unit takes the cone of W1. The
-spine is set by the 791 rename pins rather than by its cells. The parts found in the
-first layouts are given in the following table (same record, section 1).
+A strip is sized from the cells of its unit at 40% utilization where its cells set
+it. A cell belongs to the first unit whose registers it feeds, and the fill unit
+takes the cone of W1. The west strip, the spine and the north strip are set by their
+wiring rather than by their cells, and the east strip by the tag SRAMs and the plain
+channel beside them, as the table notes. Section 11.2 gives the track counts behind
+them. The parts are given in the following table (run record
+*Top, replanned outline*, section 1).
 
 ==============  =====  ==========  =====================================================
 Part            Cells  Area (um2)  Size
 ==============  =====  ==========  =====================================================
-West strip      8,191  1,158       26.496 um wide
-Spine           3,931  736         44.352 um wide
-East strip      4,278  564         39.168 um wide, tag SRAMs at revision B's east edge
-North strip     2,151  300         10.800 um deep
-Centre channel  588    171         20.004 um deep, W1 alone
+West strip      8,212  1,159       24.192 um wide: 19.7 um at 40%, raised to 24 um
+                                   for W1's inputs at the channel's mouth
+Spine           3,932  736         50.112 um wide: 791 pins at 0.056 um and 1.4 um
+                                   at each corner need 47.1 um, the wires crossing
+                                   into the south half need 50 um
+East strip      4,289  564         28.224 um wide: a tag SRAM of 16.72 um and a
+                                   plain channel of 11.5 um to the banks; the
+                                   logic also fills the 39.5 um between the tag
+                                   stacks
+North strip     2,153  300         10.800 um deep (40 rows)
+Centre channel  588    171         20.192 um deep, W1 alone
 ==============  =====  ==========  =====================================================
 
-The die follows from these parts and the bank of section 11.2, rounded up to the
-placement site in width and to whole rows in height. The height also keeps one
-period of the M4 and M6 tracks (0.192 um), so that the north banks, which are
-turned about the x axis, find an origin with every pin on a track. The outlines are
-given below.
+The die follows from these parts and the bank of section 11.3, rounded up to the
+placement site in width and to whole rows in height. The channel may grow by one
+period of the M4 and M6 tracks (0.192 um), so that the north banks, which are turned
+about the x axis, find an origin with every pin on a track. The outlines are given
+below.
 
 =========  ==========================================================  ==========  ==========
 Direction  Parts (um)                                                  Revision B  Revision A
 =========  ==========================================================  ==========  ==========
-Width      26.496 west, 142.884 bank, 44.352 spine, 142.884 bank,      395.820 um  405.820 um
-           39.168 east, and in revision A the 10 um east strip
-Height     10.800 north, 45.630 bank, 20.004 channel, 45.630 bank      122.310 um  122.310 um
+Width      24.192 west, 102.924 bank, 50.112 spine, 102.924 bank,      308.394 um  318.394 um
+           28.224 east, rounded up to the site, and in revision A
+           the 10 um east strip
+Height     10.800 north, 63.720 bank, 20.192 channel, 63.720 bank,     158.490 um  158.490 um
+           rounded up to rows
+Area                                                                   48,877.4    50,462.3
+                                                                       um2         um2
+Aspect     width over height                                           1.95        2.01
 =========  ==========================================================  ==========  ==========
 
-The die is about 3.2 times as wide as deep. The plan had it about twice as wide as
-deep (390 x 190 um, from strips of 40 um and a bank 75 um deep), so the aspect
-deviates from the plan. The reason is the bank, which at its 52% starting
-utilization is 45.63 um deep where the plan assumed 75 um (section 11.2). Revision
-B's outline is the one frozen at RTL freeze (section 15).
+Both revisions are about twice as wide as deep, within the range of 1.8 to 2.2. The
+first frozen outline (395.82 x 122.31 um) was 3.2 times as wide as deep, because the
+bank then stood 45.63 um deep along a width of 142.88 um. Its shape now comes from
+section 11.3, and the strips were derived again from the same parts.
 
-11.2 Partition
+11.2 Channels
+-------------
+
+A plain channel holds only wires, repeaters, taps and fill, and is at most 12 um
+wide. A gap between macros that is wider holds logic with registers and is a placed
+region. The gaps of the floorplan are listed in the following table.
+
+=================================  ==========  ======  ===================================
+Gap                                Width (um)  Kind    Contents
+=================================  ==========  ======  ===================================
+SRAM rows of a bank                0.072       plain   none
+Unpack columns of a bank           9.0         plain   unpack logic and op registers of
+                                               or      two slots, where the placer puts
+                                               placed  them
+Spine, between west and east       50.112      placed  select levels, rename register
+banks
+Centre channel, between the bank   20.112      placed  W1 and the index repeaters
+rows
+East bank to tag SRAM column       11.522      plain   lookup logic where the placer
+                                               or      puts it
+                                               placed
+Tag SRAMs of one stack             1.152       plain   none
+Between the two tag SRAM stacks    39.504      placed  lookup port registers, level with
+                                                       the centre channel
+=================================  ==========  ======  ===================================
+
+About 600 nets run along the centre channel, the 512-bit line and its tag word from
+W1 and the index bus. Between the bank rows the channel offers 558 M2, 419 M4 and
+314 M6 tracks over its 20.11 um. The router, after the M6 straps of the cell grid,
+the rows' own M2 use and its layer adjustment of 0.25, counts 713 to 736 of them at
+the channel's mouth, where the buses from the west strip turn into it, and routes
+848 to 865 nets across that cut (about 118%, first replanned layout). Global routing
+therefore reports gcell edges there over the adjusted capacity, all with free tracks,
+and detailed routing closes them without a violation in both revisions. A plain
+channel of 12 um would offer about 60% of these tracks, so the channel is a placed
+region. W1 is held in it by a placement region during global placement. The region
+is then removed, because the placer closes a region that holds cells to every other
+cell, and the repeaters of the channel's buses need its rows. The channel runs 256 um
+between the west strip and the east banks. The one replanned layout with a west
+strip of 20 um ended global routing with overflow at the mouth, so the strip is
+24 um wide, although that layout also had the narrower spine and the share of the
+strip's width in the fix is not shown.
+
+The select levels are one layer of AND-OR logic for each bit, and synthesis merges
+the north level into the south one, so both north banks' ops, 1,536 wires, run into
+the south half of the spine, where the rename output register stands. Across its
+50.112 um the spine offers 1,392 M3, 1,044 M5 and 783 M7 tracks, of which the router
+counts about 43 per um as usable after the power straps and its layer adjustment.
+The first replanned layout, with a spine of 44.352 um, had about 1,640 nets crossing
+into the south half against 1,919 tracks (85%) and overflowed in a few gcells under
+the channel and at the spine's south corners. At 50.112 um the same nets take about
+76% of 2,168 tracks, and the rename pins keep 1.4 um from the banks' edges at the
+corners. Each bank's 768 op pins and op_valid enter from its 63.72 um spine edge on M4 and M6 by turns, 385 a layer, which is one pin in every
+0.165 um of each layer, where M4 offers 1,327 tracks and M6 995.
+
+11.3 Partition
 --------------
 
-A bank holds eight SRAMs of 16.72 x 21.6 um (2,890 um2) and 3,047 cells (partition
-sign-off run). At a starting utilization of 52%, with the SRAMs counted, its die is
-142.884 x 45.630 um (6,519.8 um2). The width is set by the SRAM columns and the depth
-by the utilization. The plan had estimated about 20,000 cells and 145 x 75 um.
+A bank holds eight SRAMs of 16.72 x 21.6 um (2,889 um2) and 3,047 cells (483 um2 at
+synthesis). At a starting utilization of 52%, with the SRAMs counted, its core needs
+6,484 um2. Its die is 102.924 x 63.720 um (6,558.3 um2), which is 1.62 times as wide
+as deep.
 
 The SRAMs stand in four pairs along the bank's long outer edge, the south edge in
-R0, so the pairs are 43.2 um deep. Each SRAM has its pins on one edge on M4, and each
-pair faces east into its own unpack column of 19 um. The four pairs and their
-columns take 4 x (16.72 + 19) = 142.88 um. The upper SRAM of each pair is turned
-R180 and stands 0.072 um higher, which puts its pins on the M4 tracks (run record
-*Way bank, first layout to fill*, section 2). A stack of four SRAMs along the
-short side would need 86.4 um and does not fit. Rows stop two rows short of the
-north pin edge, which keeps the static drop of the top rail, where the M5 input pins
-meet the grid, within the partition's share.
+R0, so the pairs are 43.272 um deep. Each SRAM has its pins on one edge on M4, and each
+pair faces east into its own unpack column of 9 um. The four pairs and their columns
+take 4 x (16.72 + 9) = 102.88 um, rounded up to the site (102.924 um). The core's
+depth follows from the area at 52% over that width, rounded up to rows (63.180 um),
+and the die adds the two rows kept clear of the north pins (63.720 um). The SRAM rows
+leave a band of 20.4 um along the north pin edge. The band holds the input registers
+of the read and write ports (LK1 and W2), the write data on its way to the SRAM
+inputs, and the clock gates. The op registers sit in the unpack columns and at the
+spine edge.
 
-11.3 Pins and layers
+The columns were narrowed from the 19 um of the first frozen outline to 9 um. The
+unpack logic is mostly wiring (section 4.4), and in the first replanned layout 697 of the
+768 op registers stand in the last column beside the spine edge, 63 in the band and 8
+in the other columns (run record *Top, replanned outline*, section 1). Each SRAM pair has 276 M4 pins on its 43.27 um pin edge,
+and a column of 9 um gives about 160 free M5 and 250 M3 tracks for the vertical wires
+of the write data, addresses and controls. A stack of four SRAMs along the
+short side would need 86.4 um and does not fit. The upper SRAM of each pair is turned
+R180 and stands 0.072 um higher, which puts its pins on the M4 tracks. Rows stop two
+rows short of the north pin edge, which keeps the static drop of the top rail, where
+the M5 input pins meet the grid, within the partition's share.
+
+11.4 Pins and layers
 --------------------
 
 The pin sides and layers are given in the following table. Pins on the west and east
@@ -922,11 +992,10 @@ the nearest free track, with the layers taking turns. The fill pins span the wes
 edge below the north strip, the lookup pins stand level with the centre channel
 between the tag SRAMs, and the 791 rename pins run across the spine. On the north
 edge the AXI4-Lite pins stand west of the spine, the clock, reset, axi_phase, test
-and scan pins over it, and the split and invalidate pins east of it. A bank has 768
-output pins on its 45.63 um spine edge, 384 per layer, about one pin in every
-0.12 um of each layer.
+and scan pins over it, and the split and invalidate pins east of it. A bank's 548
+north pins stand on its 102.924 um north edge on M5, which offers 2,144 tracks.
 
-11.4 Routing layers
+11.5 Routing layers
 -------------------
 
 Partitions route signals on M1 to M6 and have their supply pins on M6. The top routes
@@ -960,34 +1029,35 @@ The top's grid is fed at bumps on M9, not over all its straps. The bumps form a
 regular array of VDD and VSS pairs on a 50 um pitch. The pair sites of revision B,
 in um from the die's south-west corner, are
 
-- x = 20 + 50i for i = 0 to 7 (20 to 370),
+- x = 20 + 50i for i = 0 to 5 (20 to 270),
 - y = 20 + 50j for j = 0 to 2 (20, 70 and 120).
 
 At each site the VDD bump lies 2.5 um west of the site and the VSS bump 2.5 um east
-of it. This gives 24 pairs. Revision A keeps these coordinates, since its extra
-strip lies at the east, and adds a column of three pairs at x = 395 over its tag
-SRAMs, for 27 pairs. The array is laid out again by the same rule when the outline
-is fixed.
+of it. A site is used where both bumps lie inside the die, which gives 18 pairs.
+Revision A keeps these coordinates, since its extra strip lies at the east, and its
+wider die takes the next column at x = 320, for 21 pairs. The sources of the analysis
+are generated from the outline by the same rule (flow/feed_sources.py).
 
 A bump is a pad of 16 um. It contacts the M9 strap of its net nearest to its centre
 along 16 um of that strap, centred on the site's y, and the part of a pad that
 overhangs the die contacts nothing. The analysis gives each pad as points 2 um
 apart along the strap, from y - 7 to y + 7 um, each a square of the strap's width.
-The row at y = 120 keeps the five points that lie inside the die. With the M9
-straps of section 12.2 the pads land on the straps in the following table.
+All three rows lie inside the die. With the M9 straps of section 12.2 the pads land
+on the straps in the following table.
 
 =====  =====================  ================================
 Net    Strap (x, um)          Revision A adds
 =====  =====================  ================================
-VDD    17.5 + 50i             392.5
-VSS    20.625 + 50i           395.625
+VDD    17.5 + 50i             317.5
+VSS    20.625 + 50i           320.625
 =====  =====================  ================================
 
 12.2 Top grid
 -------------
 
-At the workload the top draws 180 mW, of which the four banks take 149 mW, each
-53 mA over 143 by 46 um, so the current density under a bank is about 5.7 W/mm2.
+At the workload the top draws about 180 mW, of which the four banks take 148 mW,
+each 53 mA over 103 by 63 um, so the current density under a bank is about
+5.7 W/mm2.
 The feeds stand 50 um apart, so M8 and M9 are laid close to a plane at the deck's
 greatest width of 2 um. M9 pairs repeat every 6.25 um, one eighth of the feed
 pitch, so that a VDD strap lies under every VDD bump. M8 pairs repeat every 6 um
@@ -1000,7 +1070,7 @@ Layer    Over         Width (um)  Pitch (um)  Position (um)
 M9       all          2.0         6.25        VDD at x = 5.0 + 6.25k, VSS 3.125 east
 M8       all          2.0         6.0         VDD at y = 2.0 + 6k, VSS 3.0 north
 M7       cells        0.544       10.8        VSS at x = 1.0 + 10.8k, VDD 1.184 east
-M7       banks        0.544       4.415       first pair 0.308 inside the west end of the
+M7       banks        0.544       4.222       first pair 0.308 inside the west end of the
                                               bank's M6 pins, VSS 0.616 east of VDD
 M7       tag column   0.544       one pair    VDD and VSS 0.308 either side of the middle
 M6       cells        0.288       10.8
@@ -1014,8 +1084,8 @@ its M6 supply pins, and a tag SRAM's current at the middle of each of its M4 sup
 pins. A bank pin is 0.288 um wide and brings about 5 mA to its middle, which costs
 about 1.3 mV for each um between that point and the nearest via. Each bank therefore
 has its own M7 pairs, with a VDD and a VSS strap 0.308 um either side of the middle
-of its pins and beside each pin end. The pitch between them is (71.256 - 0.616)/16 =
-4.415 um for a pin of 142.512 um. The four tag SRAMs stand in one column, and a VDD
+of its pins and beside each pin end. The pitch between them is (51.276 - 0.616)/12 =
+4.222 um for a pin of 102.552 um. The four tag SRAMs stand in one column, and a VDD
 and a VSS strap on M5 and on M7 run over the whole height astride the middle of
 their M4 pins. M6 connects to M7 with a cut pitch of 0.078 um and M8 to M9 with
 0.114 um, which keep the via spacing of the deck.
@@ -1060,17 +1130,20 @@ and layer and move with the edge, by exactly 10 um.
 15 RTL freeze
 =============
 
-RTL freeze is declared on the design of this revision of the specification, after
-the first layouts of both revisions. The frozen outlines are given in the following
-table.
+RTL freeze is declared on the design of this revision of the specification. The RTL
+is the one frozen after the first layouts of both revisions, and only the outline
+was frozen again. The first frozen outline (revision B 395.820 x 122.310 um, the
+partition 142.884 x 45.630 um) was 3.2 times as wide as deep and missed the aspect
+target of about 2:1. It was replaced before any hand-off by the outlines of sections
+11.1 and 11.3, which are given in the following table.
 
-========================  ==========  ==========  ============
-Level                     Width       Height      Area
-========================  ==========  ==========  ============
-Top, revision B (frozen)  395.820 um  122.310 um  48,412.7 um2
-Top, revision A           405.820 um  122.310 um  49,635.8 um2
-Partition (moc_bank)      142.884 um  45.630 um   6,519.8 um2
-========================  ==========  ==========  ============
+========================  ==========  ==========  ============  ======
+Level                     Width       Height      Area          Aspect
+========================  ==========  ==========  ============  ======
+Top, revision B (frozen)  308.394 um  158.490 um  48,877.4 um2  1.95
+Top, revision A           318.394 um  158.490 um  50,462.3 um2  2.01
+Partition (moc_bank)      102.924 um  63.720 um   6,558.3 um2   1.62
+========================  ==========  ==========  ============  ======
 
 Revision A is revision B plus the 10 um east strip (section 14). After freeze the RTL
 changes only for a reason given by a report, a review or a failing test, and the

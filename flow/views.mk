@@ -8,6 +8,9 @@
 VIEWS_SRC    ?= $(BUILD)
 VIEWS_OUT    ?= $(BUILD)
 VIEW_CORNERS := slow typical fast
+corner_slow    := SS
+corner_typical := TT
+corner_fast    := FF
 
 # The chip's grid meets the top's on its M9 straps
 SUPPLY_LAYER := M9
@@ -30,12 +33,13 @@ view_layout = $(if $(filter $(BUILD),$(VIEWS_SRC)),$(BUILD)/$(1)/finish.stamp $(
 link_view = ( ln -fL $(1) $(2) 2>/dev/null || cp -L $(1) $(2) )
 
 # Abstract and timing models come from the router, one session a corner.
-# The GDS and netlist are the final layout's own. ASAP7 has a single set of
-# extraction rules, so the one extraction of the flow is the parasitics of
-# every corner, and each corner's SPEF is a link to it.
+# The GDS and netlist are the final layout's own. The parasitics of each
+# corner are those that sign-off extracted for it, so a top's views follow
+# its sign-off run.
 define top_views
 $(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(bank_views) FORCE
 	$$(call run_stage,$$@,$(addprefix $(VIEWS_SRC)/$(1)/,finish.odb finish.spef finish.v $(1).gds) \
+	  $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
 	  flow/common.tcl flow/views.tcl $$(call settings_of,$(1)) $$($(1)_SDC) $$($(1)_INPUTS), \
 	  rm -rf $(VIEWS_OUT)/$(1)/views && \
 	  $$(call views,$(1),FLOW_RESULTS=$(VIEWS_SRC)/$(1) FLOW_VIEWS=$(VIEWS_OUT)/$(1)/views \
@@ -43,7 +47,7 @@ $(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(bank_views) FORCE
 	  $$(call link_view,$(VIEWS_SRC)/$(1)/$(1).gds,$(VIEWS_OUT)/$(1)/views/$(1).gds) && \
 	  $$(call link_view,$(VIEWS_SRC)/$(1)/finish.v,$(VIEWS_OUT)/$(1)/views/$(1).v) && \
 	  $$(foreach corner,$(VIEW_CORNERS), \
-	    $$(call link_view,$(VIEWS_SRC)/$(1)/finish.spef,$(VIEWS_OUT)/$(1)/views/$(1)_$$(corner).spef) &&) \
+	    $$(call link_view,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$$(corner_$$(corner)).spef,$(VIEWS_OUT)/$(1)/views/$(1)_$$(corner).spef) &&) \
 	  true)
 endef
 
