@@ -10,8 +10,10 @@ The plan was reviewed against the requirements before design work began, and a
 second review then worked concrete cases through the ordering, clocking and power
 rules. The table below keeps each failing case that was shown, its severity, the fix
 or the reason for none, and the run that covers it. Rows 1 to 13 come from the first
-review and rows 14 to 19 from the second. A covering run that has not passed yet is
-marked so.
+review and rows 14 to 19 from the second. Rows 20 to 28 come from a third review of
+the replanned outline (Specification, sections 10 to 12 and 15), which worked area,
+pin, track, timing and IR cases on the first replanned layouts before the layouts
+that were signed off. A covering run that has not passed yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +176,85 @@ marked so.
        (37.23 mW), drawn at that bank's M6 supply pins, so the case was already
        handled.
      - sign-off static IR drop of both tops, not passed yet
+   * - 20
+     - Across the spine the cell grid's M7 straps keep rename pins out of 28% of the M7
+       tracks at the south edge, and the last strap pair covers the end of the pins'
+       stretch. 22 rename pins on M7 are pushed past the spine, 16 into u_bank2's halo
+       and 6 over the bank, where the router is left with shorts on rn_ops[764] and
+       rn_ops[766].
+     - high
+     - The keep-out assumed that the straps reach the edge, but the grid ends them at
+       the first M8 strap, 1 um above it. The rename pins now take M7 tracks without
+       a keep-out, and the grid stage stops if a strap across the spine comes within
+       0.8 um of the edge. Each pin takes the nearest free track within its stretch,
+       and the floorplan stage stops if there is none.
+     - floorplan check of both revisions, the router's DRC report and sign-off drc and
+       routing of both tops
+   * - 21
+     - With feed sites at 20 + 50i, revision B's last column stands 43.5 um from the tag
+       SRAMs' supply straps (20 um in the first frozen outline). Sign-off's static drop
+       on the first replanned layout of revision B is 2.12% on VDD and 2.22% on VSS at
+       u_tag0, against 2.0%.
+     - high
+     - The feed array starts 45 um from the west edge (sites 45 + 50i), which brings
+       the last column within 18.5 um of the tag SRAMs in both revisions. The M9 grid
+       is unchanged, since 42.5 um is on its 6.25 um pitch.
+     - sign-off ir of both tops
+   * - 22
+     - The centre channel's budget counts 880 usable tracks for about 600 nets (68%).
+       The router's adjusted capacity at the channel's mouth is 713 to 736 tracks and
+       its use there 848 to 865 (118%), so global routing reports gcell edges over the
+       adjusted capacity, all with free tracks.
+     - medium
+     - The budget is restated with the router's figures. The channel keeps its 20 um,
+       because detailed routing closes the mouth without a violation in both
+       revisions. Widening the west strip from 20 to 24 um does not change the
+       capacity across the mouth. It was kept, since the one run with 20 um ended
+       global routing with overflow there, but that run also had the narrower spine,
+       so the strip's share in the fix is not shown.
+     - global and detailed routing of both tops
+   * - 23
+     - The bank's die was sized at 52% and the two rows kept clear of the north pins
+       were then taken from it. The core of 6,447 um2 is less than the 6,484 um2 that
+       52% of the netlist needs, so the starting utilization is 52.3%.
+     - medium
+     - The core is sized at 52% and the die adds the two clear rows, which gives
+       102.924 x 63.720 um (6,558.3 um2), within the 6,650 um2 goal.
+     - floorplan check and sign-off goals of the partition
+   * - 24
+     - The clock figures of section 7.4 come from the first frozen outline, and no
+       clock check had run on the replanned tops.
+     - low
+     - The table is replaced by the clock check's figures on the signed-off layouts.
+     - clock check of every level
+   * - 25
+     - The wire lengths behind the port budgets are understated. The index path from
+       LK0 to a west bank's pins is 240 to 260 um, not about 230, and the bank-to-rename
+       path up to 193 um, not 150 or 170.
+     - low
+     - Sections 5.4 and 10.2 quote the placed lengths. The budgets hold, since 260 um
+       costs about 80 to 130 ps of the 700 ps share.
+     - sign-off slack and flat timing of both tops
+   * - 26
+     - The flow constraints time scan_en through the AND2 of each chain end to scan_out,
+       with 625 ps at each end, which cannot be met. Every run reads about -157 ps,
+       repair stalls on those eight ends, and the real worst slack is hidden.
+     - low
+     - The flow constraints declare that port-to-port path false for setup, with the
+       reason that scan_en is static in both sign-off modes.
+     - flow reports of both tops
+   * - 27
+     - The rename hold register and the clock gates of the rename register and skid
+       are placed in the east strip, about 220 um from rn_ready, where the 600 ps
+       budget of rn_ready assumed the spine.
+     - low
+     - None in the floorplan, since the paths meet timing. Section 10.1 states where
+       the gates stand and that the budget covers that wire.
+     - sign-off slack of both tops
+   * - 28
+     - Text errors: section 1 still gives the first frozen outline, the bank has 548
+       north pins and not 577, a track count mixes M4 and M5, and the channel is 20.04
+       um deep between the banks.
+     - low
+     - Corrected.
+     - none needed

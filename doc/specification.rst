@@ -536,7 +536,7 @@ LK2    SRAM address setup 55 ps                    1157 ps from LK1 through the 
 LK3    SRAM read 240 ps                            972 ps for the compare and priority in
                                                    moc_lookup, or the unpack in a bank
 LK4    bank output register to its pin 350 ps      900 ps for two select levels and about
-                                                   150 um of spine (section 10.2)
+                                                   195 um of spine (section 10.2)
 =====  ==========================================  ==========================================
 
 6 Invalidation and ordering
@@ -769,7 +769,10 @@ scan_in, scan_out                      north  both  clk      625 ps      625 ps
 
 The tightest inside share is that of rn_ready, which must reach the load enable of
 the 768-bit rename output register and its skid, and the east hold register, in
-600 ps. Every other input and output is registered at the port.
+600 ps. In the layouts the clock gates of the rename register and skid stand in the
+spine about 45 um from the rename pins, and the hold register beside the lookup strip,
+which takes most of its loads, about 230 um from the rn_ready pin. The 600 ps cover
+that wire. Every other input and output is registered at the port.
 
 10.2 Partition
 --------------
@@ -782,22 +785,22 @@ is shared in one clock period, as the following table gives.
 Bank ports                      Budget     Bank share   Path in the top
 ==============================  =========  ===========  ========================================
 rd_valid, rd_set, rd_hold       700 ps in  550 ps       LK0 in the east strip or hold_s at the
-                                                        spine, up to about 230 um of repeated
+                                                        spine, up to about 250 um of repeated
                                                         wire to the channel edge of a far bank
 wr_valid, wr_set, wr_line       700 ps in  550 ps       W1 in the centre channel, a 512-bit bus
                                                         along about 256 um of channel to four
                                                         banks
 op_valid, op_data               900 ps     350 ps       bank pin on the spine, two select levels
-                                out                     and up to about 150 um of spine to the
+                                out                     and up to about 195 um of spine to the
                                                         rename output register
 ==============================  =========  ===========  ========================================
 
 The bank keeps 550 ps from its pins to its input registers and 350 ps from its
 output register to the pin, whose longest wire runs from the farthest unpack column
 across the bank, about 100 um. The top takes the larger share because its paths cross
-a bank width and the spine and fan out to four banks. The wire lengths are taken from
-the outline of section 11.1, and the split is checked by flat timing across the
-hierarchy.
+a bank width and the spine and fan out to four banks. The wire lengths are Manhattan distances between the placed
+registers and pins of the first replanned layouts, and the split is checked by flat
+timing across the hierarchy.
 
 11 Floorplan
 ============
