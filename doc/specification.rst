@@ -679,21 +679,20 @@ The partition has 2 ps of margin after the derate. The divider path has none, so
 680 ps nominal is its ceiling. The figures are checked by the clock check at the
 slow corner, at each level and flat.
 
-The first layouts of the top reach the clock pins at the slow corner as the
-following table gives (run record *Top, first layouts of both revisions*,
-section 2). Each figure is inside its limit.
+The signed-off layouts reach the clock pins at the slow corner as the following
+table gives (clock check of the final layouts, run record *Top, replanned outline*,
+section 3). The clk sinks include every register and SRAM of the four banks, timed
+flat. Each figure is inside its limit.
 
 ====================  =================  =================  ======
-Clock pins            Revision A         Revision B         Limit
+Clock sinks, SS       Revision A         Revision B         Limit
 ====================  =================  =================  ======
-Top registers on clk  309.7 to 352.1 ps  308.3 to 346.3 ps  595 ps
-Bank clock pins       166 to 169 ps      157 to 161 ps
-Tag SRAMs             317 to 320 ps      not recorded       595 ps
-Registers on axi_clk  571.0 to 573.3 ps  599.9 to 603.4 ps  714 ps
+10,309 on clk         306.0 to 336.6 ps  296.4 to 324.0 ps  595 ps
+102 on axi_clk        560.0 to 562.9 ps  544.6 to 548.9 ps  714 ps
+Skew on clk           30.6 ps            27.6 ps            100 ps
 ====================  =================  =================  ======
 
-The bank clock pins are reached well inside the 330 ps of the split, and each bank's
-own tree of about 150 to 220 ps (same record) follows them.
+The partition alone reaches its 1,314 sinks in 164.2 to 179.1 ps at SS.
 
 8 Resets
 ========

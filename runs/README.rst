@@ -25,9 +25,17 @@ top A, drop at 16.5%        fa097df  sign-off      -         -      -      0    
 top A, grid rebuilt         8f60964  fill          +59.7     0      +18.4  0         0     49,636 die  kunzite_moc_ir.rst
 top A, signed off           b4ca6a0  sign-off      +66.5     0      +18.6  0         0     49,636 die  README (targets table)
 top B, signed off           f58ccbe  sign-off      +80.6     0      +17.9  0         0     48,413 die  README (targets table)
+replan, layout 1            -        global route  -         -      -      19        -     -           kunzite_moc_replan.rst
+replan, layout 2, B         -        fill          +33.4     0      +14.6  0         3     50,270 die  kunzite_moc_replan.rst
+replan, layout 3, B         3b99235  sign-off      +50.4     0      +17.1  0         0     50,615 die  kunzite_moc_replan.rst
+bank, replanned             ef2ad14  sign-off      +119.3    0      +13.4  0         0     6,558 die   kunzite_moc_replan.rst
+top A, replanned            ef2ad14  sign-off      +96.1     0      +17.5  0         0     50,462 die  kunzite_moc_replan.rst
+top B, replanned            ef2ad14  sign-off      +52.3     0      +3.9   0         0     48,877 die  kunzite_moc_replan.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
-The signed-off runs at the top also give the static drop (1.42% in both
-revisions against 2.0%), the bank's drop (0.31% against 1.0%) and the sign-off
-figures kept in signoff.csv, which the sign-off command's record check compares
-with each later run.
+The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
+the replanned ones 1.77% (A) and 1.74% (B) against 2.0%, and the bank 0.31% against
+1.0%. The replanned runs' figures are kept in signoff.csv, which the sign-off
+command's record check compares with each later run. Overflow for layout 1 is the
+count of congested gcells in revision A. Layouts 1 and 2 were built from working
+copies between commits, and carry no commit.
