@@ -98,7 +98,11 @@ ci-early-kunzite_moc_b: $(TOP_B)/synth.stamp
 # need the partition's pass on the same GDS and RTL
 .PHONY: signoff signoff-build $(addprefix signoff-,$(LEVELS))
 
-signoff-build: views-bank gds-top-a gds-top-b route-top-a route-top-b
+# The bank's views come first, so that the tops never start the bank's flow
+# a second time beside it
+signoff-build:
+	$(MAKE) views-bank
+	$(MAKE) gds-top-a gds-top-b route-top-a route-top-b
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: signoff-build
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
