@@ -21,26 +21,51 @@ cycle behaviour are given in the Interface, and the design in the Specification.
 2 Views
 =======
 
-Every view is rebuilt by make from a clean checkout of the repository with the
-installed tools. The following table lists the hand-off views of each level.
+Every view is rebuilt by ``make views`` from a clean checkout of the repository with
+the installed tools, after ``make signoff`` has built and signed off the layouts. The
+views of a top revision NAME (kunzite_moc_a or kunzite_moc_b) are written to
+``build/NAME/views``, and those of the partition to ``build/moc_bank``, as the
+following table gives.
 
-=====================  ===============================================================
-View                   Contents
-=====================  ===============================================================
-GDS                    layout of moc_bank and of each top revision, partitions merged
-LEF                    abstract of moc_bank and of each top revision, pins and
-                       blockages up to M6 for the partition and M9 for the top
-Liberty                timing model of each level at SS, TT and FF, written from an SDC
-                       without driving cells
-Netlist                final Verilog netlist of each level
-SPEF                   parasitics of each level at each corner
-SDC                    constraints of each level in the func and shift modes
-Pin order              pin list of each top revision with side, layer, order and
-                       position
-=====================  ===============================================================
+===========  =========================================  ================================================
+View         Top revision (build/NAME/views)            Partition (build/moc_bank)
+===========  =========================================  ================================================
+GDS          NAME.gds, banks and SRAMs merged            moc_bank.gds
+LEF          NAME.lef                                    moc_bank.lef
+Liberty      NAME_slow.lib, NAME_typical.lib,            moc_bank_slow.lib, moc_bank_typical.lib,
+             NAME_fast.lib                               moc_bank_fast.lib
+Netlist      NAME.v, the bank as a module reference      finish.v
+SPEF         NAME_slow.spef, NAME_typical.spef,          finish.spef
+             NAME_fast.spef
+SDC          NAME_func.sdc, NAME_shift.sdc               constraints/moc_bank_func.sdc and _shift.sdc
+Pin order    NAME_pins.txt                               none
+===========  =========================================  ================================================
 
-The timing figures of every view rest on the kit's typical-only SRAM model with a 10%
-derate, so they are estimates at every corner.
+The top's LEF gives the outline, every signal pin with its layer and shape,
+obstructions over the die on M1 to M8, and the supply pins VDD and VSS as the M9
+straps of the grid (section 6). The Liberty models carry the port arcs and the setup
+and hold checks of the routed design at each corner, each written in a session of
+its own, from constraints without driving cells. The SPEF files are the parasitics
+that sign-off extracted at each corner. The hand-off constraints are plain SDC with
+numeric port delays, readable without the sign-off installation. Their maximum
+delays count from the mean clock arrival at the port registers at the slow corner,
+and their minimum delays from that at the fast corner, so that they give the slack of
+sign-off. The pin order file lists every pin with its side, its order along the
+side, its layer, its centre and its size.
+
+The views are checked as follows (Layout checks, section 1). The Liberty model,
+timed in place of the routed top with the same budgets, agrees with the routed
+design at every port within 25 ps (2% of the period) at each corner. The hand-off
+constraints give the worst setup and hold slack of sign-off per mode within 0.5 ps
+and leave no endpoint unconstrained. The pin order files of the two revisions are
+compared as their DEFs are.
+
+The SRAMs have a typical-only timing view, derated by 10% at every corner, so every
+timing figure that rests on them is an estimate. Each Liberty file states this in its
+header. A parent that times the top's model must apply the global 5% early and late
+derates to it, since its delay arcs are not derated while its checks are, must bound
+the asynchronous resets itself (section 5), and must time the s_axi ports over two
+clk cycles for setup and one for hold, since axi_clk is generated inside the top.
 
 3 Outline and pins
 ==================
@@ -48,51 +73,62 @@ derate, so they are estimates at every corner.
 The outlines are fixed at RTL freeze (Specification, section 15) and are listed
 below.
 
-=========  ====================  ============  ================================================
-Level      Outline               Area          Note
-=========  ====================  ============  ================================================
-moc_bank   142.884 x 45.630 um   6,519.8 um2   eight SRAMs in four pairs along the south edge
-Top, B     395.820 x 122.310 um  48,412.7 um2  frozen outline, about 3.2 times as wide as deep
-Top, A     405.820 x 122.310 um  49,635.8 um2  revision B plus the 10 um east strip
-=========  ====================  ============  ================================================
+=========  ====================  ============  ======  ===============================================
+Level      Outline               Area          Aspect  Note
+=========  ====================  ============  ======  ===============================================
+moc_bank   102.924 x 63.720 um   6,558.3 um2   1.62    eight SRAMs in four pairs along the south edge
+Top, B     308.394 x 158.490 um  48,877.4 um2  1.95    frozen outline
+Top, A     318.394 x 158.490 um  50,462.3 um2  2.01    revision B plus the 10 um east strip
+=========  ====================  ============  ======  ===============================================
+
+A first frozen outline, 395.820 x 122.310 um for revision B, missed the target of
+about twice as wide as deep. It was replaced before any hand-off, and no view of it
+was released.
 
 The pins of the top are grouped by interface on the sides listed below. Along each
 edge the pins of a group are spread evenly over their stretch, each on a free track,
 and the two layers take turns.
 
-=====  ======  ====================================================================
-Side   Layers  Ports and place
-=====  ======  ====================================================================
-West   M4, M6  fill port, 630 pins, along the edge below the north strip
-East   M4, M6  lookup port, 54 pins, level with the centre channel
-South  M5, M7  rename port, 791 pins across the spine
-North  M5, M7  AXI4-Lite west of the spine, clk, rst_n, axi_rst_n, axi_phase,
-               test_mode and scan ports over it, split report and invalidate east
-               of it
-=====  ======  ====================================================================
+=====  ======  =====  ======================================================================
+Side   Layers  Pins   Ports and place
+=====  ======  =====  ======================================================================
+West   M4, M6  630    fill port, along the edge below the north strip
+East   M4, M6  54     lookup port, level with the centre channel
+South  M5, M7  791    rename port, across the spine, x 128.6 to 175.8 um
+North  M5, M7  181    AXI4-Lite west of the spine, clk, rst_n, axi_rst_n, axi_phase,
+                      test_mode and scan ports over it, split report and invalidate east
+                      of it
+=====  ======  =====  ======================================================================
 
 Between the revisions only the east pins move. They keep their order and layer and
 move with the edge by exactly 10 um. North, west and south pins keep their positions.
-A pin comparison of the two first layouts finds every north, west and south pin in
-place and the 54 east pins moved by the strip (run record *Top, first layouts of
-both revisions*, section 2).
+The pin comparison of the signed-off layouts, on the DEFs and on the pin order files,
+finds every north, west and south pin in place and the 54 east pins moved by the
+strip (run record *Top, replanned outline*).
 
-The top routes signals on M1 to M7 and carries power on M8 and M9. Its supply is fed
-on M9 by bump pads of 16 um, a VDD and a VSS pad at each site of a 50 um array
-(Specification, section 12.1), 24 pairs in revision B and 27 in revision A. Each pad
-must contact the M9 strap of its net along 16 um. The block's static IR drop is 3% at
-most, 2.0% in the top and 1.0% in the partition, counted from those pads. The power
-figures of the block are not measured yet.
-The sign-off allowance is 2 mW for each of the 36 SRAMs.
+The top routes signals on M1 to M7 and carries power on M8 and M9.
 
 4 Clocks
 ========
 
 clk is the core clock at 800 MHz (1250 ps). The block's tree reaches every register
 and SRAM clock pin within 595 ps of the clk pin, and 714 ps through the AXI clock
-divider, with at most 100 ps of skew, to match the decoders and rename. The insertion
-delays of the first top layouts are inside these limits, as the Specification,
-section 7.4, gives.
+divider, with at most 100 ps of skew, to match the decoders and rename. The mean
+arrival at the registers of each clock, which the core balances against, is given
+in the following table with the latest arrival at the slow corner (sign-off runs and
+clock check of the final layouts). The arrivals count the banks' registers, timed
+flat.
+
+=========  ========  ==========  ==========  ==========  ==========
+Clock      Corner    Mean, A     Mean, B     Latest, A   Latest, B
+=========  ========  ==========  ==========  ==========  ==========
+clk        SS        299.2 ps    293.2 ps    336.6 ps    324.0 ps
+clk        TT        224.1 ps    220.7 ps
+clk        FF        181.9 ps    179.4 ps
+axi_clk    SS        522.1 ps    508.7 ps    562.9 ps    548.9 ps
+axi_clk    TT        376.5 ps    370.0 ps
+axi_clk    FF        294.7 ps    291.4 ps
+=========  ========  ==========  ==========  ==========  ==========
 
 The AXI4-Lite agent must run at 400 MHz from the same source as clk. It reports its
 phase on axi_phase, which is high in the clk cycle that ends on a rising edge of its
@@ -111,22 +147,51 @@ and active low, and each is synchronized inside the block. rst_n must be low for
 least 8 clk cycles and axi_rst_n for at least 8 axi_clk cycles (16 clk cycles), with
 clk running. They may be asserted together and released in any order, and either may
 be asserted alone. What each reset does alone is given in the Interface, section 9.
-Both reset pins are timed only to the first stage of their synchronizers.
+Both reset pins reach only the first stage of their synchronizers, within one clk
+cycle (1250 ps) of the pin without clock latency, and have no hold check.
 
-6 Test
+6 Power
+=======
+
+The block has one supply, VDD at 0.70 V typical, and ground VSS. The top's supply pins
+are its M9 straps, 2 um wide on a 6.25 um pitch, VDD at x = 5.0 + 6.25k um and VSS
+3.125 um east of each. The chip's grid joins them through bump pads of 16 um, a VDD
+and a VSS pad at each site of a 50 um array at x = 45 + 50i and y = 20 + 50j um from
+the die's south-west corner, with VDD 2.5 um west and VSS 2.5 um east of the site
+(Specification, section 12.1). Each revision has 18 pairs. Each pad must contact the
+M9 strap of its net along 16 um.
+
+The static drop is analysed at the typical corner with those pads as the only
+sources, and with each bank's own sign-off power drawn at its M6 supply pins, as the
+following table gives (sign-off runs of the final layouts).
+
+================================  ==========  ==========  ==========
+Figure                            moc_bank    Revision A  Revision B
+================================  ==========  ==========  ==========
+Power at the workload, TT         37.1 mW     179.5 mW    179.7 mW
+Current per rail (VDD and VSS)    53 mA       256 mA      257 mA
+Static drop, worst rail           0.31%       1.77%       1.74%
+Limit                             1.0%        2.0%        2.0%
+================================  ==========  ==========  ==========
+
+The drops of the two levels add, so the block uses at most 2.1% of the 3% allowed
+from the pads.
+
+7 Test
 ======
 
 test_mode and scan_en must be 0 in function. For scan shift, test_mode and scan_en are
-1 and clk runs at 10 ns, with every register of the block on clk. The block has eight
-scan chains, from scan_in[k] to scan_out[k], each running through the top's own
-segment and then through chain k of the four banks, with a lockup latch ahead of each
-bank. The last bank drives scan_out through a gate without a latch. scan_in and
-scan_out are timed at 625 ps each way in function and at half the shift period in
-shift. The stitched chains exist in the netlist views, not in the RTL, where scan_out
-is 0. In the netlist scan_out is gated with scan_en, so it reads 0 in function as
-well.
+1 and clk runs at 10 ns (100 MHz), with every register of the block on clk. The block
+has eight scan chains, from scan_in[k] to scan_out[k], each of 1,291 to 1,296 flops:
+the top's own segment of 643 or 644 flops and then chain k of u_bank0, u_bank1,
+u_bank2 and u_bank3, of 162 or 163 flops each. A lockup latch (DLLx1_ASAP7_75t_L)
+stands ahead of each bank, four in each chain. The last bank drives scan_out through a
+gate without a latch. scan_in and scan_out are timed at 625 ps each way in function
+and at half the shift period in shift. The stitched chains exist in the netlist views,
+not in the RTL, where scan_out is 0. In the netlist scan_out is gated with scan_en, so
+it reads 0 in function as well.
 
-7 Obligations of the core
+8 Obligations of the core
 =========================
 
 The block relies on the neighbouring units for the rules below.
@@ -144,14 +209,37 @@ The block relies on the neighbouring units for the rules below.
   branch predictor keeps it until then if it is still wanted.
 - axi_phase alternates in every clk cycle and matches the AXI4-Lite agent's clock.
 - test_mode and scan_en are 0 in function.
+- The clock reaches the clk pin balanced to the mean arrivals of section 4, and the
+  port budgets of the Specification, section 10.1, are met outside.
+- The supply pads of section 6 are placed as given, or the drop is analysed again.
 
-8 Status
+9 Status
 ========
 
-The block is not signed off yet. Both top revisions have been taken once through
-fill to GDS, with setup and hold met on the flow constraints and no routing
-violation (run record *Top, first layouts of both revisions*). Sign-off has not been
-run on either top layout, so the top's power, IR drop, DRC and LVS are not measured.
-The partition's sign-off run has recorded its figures, among them 37.23 mW of power,
-but has not passed yet. The results of each later run are added to the run records as
-they become available.
+Every level gives SIGNOFF PASS in one ``make signoff`` started from a clean checkout
+of commit d46fdb8 with an empty build folder, in 53 minutes of wall time, and every
+check of the project passes in that run: floorplan, clock, cell share, flat timing,
+pin comparison on the DEFs and on the pin order files, scan shift through every
+chain, four-state reset, the timing models against the routed tops, and the hand-off
+constraints against sign-off. The figures of the sections above come from the
+sign-off runs and checks of the same layouts.
+
+The following items stay open.
+
+- The frozen outlines are stated in the Specification, section 15, but are not yet
+  goals of the locked sign-off limits.
+- The supply feeds are modelled as the pads of section 6. The package's bump map is
+  not laid out, and the drop must be analysed again if the pads move.
+- Revision B meets hold at FF by 3.9 ps, on the split_set[5] input.
+- Every timing figure rests on the SRAM's typical-only view with a 10% derate, and
+  the SRAMs' layouts are abstracts, so their GDS is taken from their LEF pins.
+
+10 Release 1.0
+==============
+
+Release 1.0 ships revisions A and B of kunzite_moc with the moc_bank partition,
+from the RTL frozen in the Specification, section 15, and the layouts of commit
+d46fdb8. Later commits of the release change documents only. The release bars of
+the sign-off command give @REL@. The known limitations are those of section 9, and a
+parent that uses the timing models must apply the derates, reset bounds and AXI
+cycles of section 2.

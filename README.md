@@ -8,54 +8,71 @@ and a hit delivers eight 96-bit rename-ready ops to rename five cycles after the
 ASAP7 at 800 MHz, with four hardened copies of the way-bank partition `moc_bank` under the top `kunzite_moc`,
 which ships as revision A and as revision B with a 10 um strip ceded at the east edge.
 
-<img src="runs/kunzite_moc_a_finish.png" width="640" alt="Revision A, routed">
+<img src="runs/kunzite_moc_b_finish.png" width="560" alt="Revision B, routed">
 
-The picture is revision A after routing: fill strip west, four banks around the spine, lookup and tag SRAMs east.
+The picture is revision B after routing: fill strip west, four banks around the spine and the centre channel,
+lookup logic and tag SRAMs east, rename pins south.
 
 ## Targets and results
 
-Every figure below comes from the sign-off runs and the project's own checks at commit 73cb252, in which all
-three levels gave SIGNOFF PASS. Figures that rest on the SRAM's typical-only timing view are estimates, as the
-sign-off reports note.
+Every figure below comes from one `make signoff` started from a clean checkout of commit d46fdb8 with an empty
+build folder, which took 53 minutes (3,177 s) of wall time on 15 cores and gave SIGNOFF PASS at all three levels,
+with every check of the project passing. Figures that rest on the SRAM's typical-only timing view (every timing and power figure) are estimates, as
+the sign-off reports and the Liberty views note.
 
 | Target | Specification | moc_bank | kunzite_moc_a | kunzite_moc_b |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 38 ps | >= 0 at 1250 ps | +126.1 ps | +66.5 ps | +80.6 ps |
-| Hold slack, FF, 8 ps | >= 0 | +17.8 ps | +18.6 ps | +17.9 ps |
-| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | - | +62.6 / +18.4 ps | +71.2 / +15.0 ps |
-| Insertion delay to flops and SRAMs, SS | <= 595 ps (714 via divider) | 182.7 ps | 327.8 ps (562.6 axi_clk) | 341.8 ps (608.3 axi_clk) |
-| Clock skew, SS | <= 100 ps | 21.9 ps | 30.0 ps | 34.7 ps |
-| Static IR drop | 1.0% bank, 2.0% top | 0.31% | 1.42% | 1.42% |
-| SLVT share of cells | <= 35% | 0.0% | 2.3% | 2.4% |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 38 ps | >= 0 at 1250 ps | +119.3 ps | +96.1 ps | +52.3 ps |
+| Hold slack, FF, 8 ps | >= 0 | +13.4 ps | +17.5 ps | +3.9 ps |
+| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | - | +87.9 / +18.8 ps | +45.1 / +8.6 ps |
+| Insertion delay to flops and SRAMs, SS | <= 595 ps (714 via divider) | 179.1 ps | 336.6 ps (562.9 axi_clk) | 324.0 ps (548.9 axi_clk) |
+| Clock skew, SS | <= 100 ps | 14.9 ps | 30.6 ps | 27.6 ps |
+| Static IR drop | 1.0% bank, 2.0% top | 0.31% | 1.77% | 1.74% |
+| SLVT share of cells | <= 35% | 0.0% | 3.4% | 2.8% |
 | Sustained hit rate | >= 7.95 ops/cycle | 8.000 | 8.000 | 8.000 |
 | Lookup to rename | <= 6 cycles | 5 | 5 | 5 |
 | Router violations, routing layers | 0, M1-M6 / M1-M7 | 0 | 0 | 0 |
-| Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,047 (5,735) | 20,540 (30,919) | 20,540 (31,745) |
-| Die | 52% start (bank), about 2:1 (top) | 142.884 x 45.630 um | 405.82 x 122.31 um | 395.82 x 122.31 um |
-| Power at the workload, TT | - | 37.2 mW | 180.0 mW | 179.9 mW |
+| Die | 52% start (bank), 1.8 to 2.2 wide over deep (top) | 102.924 x 63.720 um | 318.394 x 158.490 um (2.01) | 308.394 x 158.490 um (1.95) |
+| Widest plain channel | <= 12 um | 9.038 um | 1.152 um | 11.522 um |
+| Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,047 (5,904) | 20,548 (30,730) | 20,548 (30,371) |
+| Power at the workload, TT | - | 37.1 mW | 179.5 mW | 179.7 mW |
 | Pins, revision A against B | only east pins move | - | 54 east pins moved by 10 um, none else | |
-| Scan chains | 8, full scan | 8 (162-163 flops) | 8 (1291-1296 flops) | 8 |
+| Scan chains | 8, full scan | 8 (162-163 flops) | 8 (1,291-1,296 flops) | 8 |
+| Timing model against the routed top | within 25 ps | - | 18.2 ps at SS (13.3 TT, 9.8 FF) | 16.7 ps at SS (11.8 TT, 8.9 FF) |
+| Hand-off SDC against sign-off | same worst slack | - | equal to 0.001 ps, both modes | equal to 0.001 ps, both modes |
 
-Two figures depart from the plan. The design holds about 54,000 placed cells with its four banks, not about
-98,000, because the bank's unpack is mostly wiring (3,047 cells against 20,000 estimated); `SETS` stays 128, since
-64 or 256 changes the SRAM count rather than the logic (Specification, section 2). The top is 3.2 times as wide as
-deep, not about twice, because a bank at 52% starting utilization is 45.63 um deep where the plan took 75 um
-(Specification, section 11).
+The design holds about 55,000 placed cells with its four banks, not about 98,000, because the bank's unpack is
+mostly wiring (3,047 cells against 20,000 estimated); `SETS` stays 128, since 64 or 256 changes the SRAM count
+rather than the logic (Specification, section 2). The first frozen outline, 3.2 times as wide as deep, missed the
+aspect target; it was replaced before any hand-off by the outlines above (Specification, sections 11 and 15; run
+record runs/kunzite_moc_replan.rst).
+
+## Views
+
+`make views` writes the hand-off views after `make signoff`: for each top revision NAME under `build/NAME/views`
+the merged GDS, the LEF abstract, Liberty at slow, typical and fast, the final netlist, sign-off's SPEF at each
+corner, self-contained SDC for the func and shift modes, and the pin order file; for the partition its GDS, LEF,
+Liberty per corner, netlist and SPEF under `build/moc_bank`. The Integration Notes (doc/integration.rst) describe
+them, with the clocks, resets, test, power and the obligations of the core.
 
 ## Status
 
-Closed: specification, interface and design review; Murphi models of the invalidation ordering; reference model
-and self-checking testbench (twelve runs, 30 of 30 and 20 of 20 mutants caught, 99% line and branch coverage);
-RTL freeze with the frozen outlines (Specification, section 15); both levels placed, clocked, routed and written
-to GDS, LEF and Liberty; SIGNOFF PASS at `moc_bank`, `kunzite_moc_a` and `kunzite_moc_b`; the project's own
-checks (floorplan, clock, cell share, flat timing, pin comparison, scan shift through every chain, four-state
-reset) pass on the final layouts.
+Closed: specification, interface and design review (28 cases, the last nine from a review of the replanned
+outline); Murphi models of the invalidation ordering; reference model and self-checking testbench (twelve runs,
+30 of 30 and 20 of 20 mutants caught, 99% line and branch coverage); RTL freeze with the replanned outlines;
+both levels placed, clocked, routed and written to GDS and every hand-off view; SIGNOFF PASS at `moc_bank`,
+`kunzite_moc_a` and `kunzite_moc_b`; the project's own checks pass on the final layouts (floorplan with aspect and
+channels, clock, cell share, flat timing, pin comparison on DEFs and pin order files, scan shift through every
+chain, four-state reset, timing models and hand-off constraints).
 
-Open: the tops' own abstract (LEF) and timing views (Liberty) are not built yet; the partition's are, and the tops
-are delivered as GDS, DEF, netlist, SPEF and SDC. The CI run from a clean clone took 4 minutes 46 seconds. The frozen outline is stated in the specification but is not yet part of the locked sign-off limits. The
-feeds are modelled as 16 um pads along the M9 straps, and the package's bump map still has to be laid out
-(runs/kunzite_moc_ir.rst). No ECO has been asked for.
+Open: the frozen outlines are stated in the specification but are not part of the locked sign-off limits, which
+only the lock's owner can change. The feeds are modelled as 16 um pads along the M9 straps at the sites of
+section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
+port input. The hold margin and every timing figure rest on the SRAM's typical-only view with a 10% derate. The
+fill strip's share in clearing the channel mouth was not isolated (design review, case 22). No ECO was asked for.
+
+@RELEASE@
 
 ## Using the repository
 
@@ -64,12 +81,12 @@ their versions and which one runs each step are listed in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at every level, the partition's flow through placement with the floorplan check and the equivalence proof, and the early sign-off runs |
-| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then runs the project's own checks |
-| `make views-bank`, `make gds-top-a`, `make gds-top-b` | the hand-off views under build/: the partition's GDS, LEF and Liberty per corner; each top's GDS, DEF, netlist and SPEF |
+| `make ci` | the test command: bench, coverage and mutants at every level, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case |
+| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks |
+| `make views` | the hand-off views of every level, after sign-off |
 | `make bench`, `make bench-sim` | the testbench in Verilator and in the simulator |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
-| `make checks check-scan check-reset-x` | the project's own checks |
+| `make checks check-scan check-reset-x check-liberty check-handoff-sdc check-pin-orders` | the project's own checks |
 
 Stages rerun only when the content of their inputs changes. `build/` is a working folder and is never committed.
 Constraints are in constraints/ (by level and mode), layout scripts in flow/, sign-off configurations in signoff/,
