@@ -10,8 +10,8 @@ The plan was reviewed against the requirements before design work began, and a
 second review then worked concrete cases through the ordering, clocking and power
 rules. The table below keeps each failing case that was shown, its severity, the fix
 or the reason for none, and the run that covers it. Rows 1 to 13 come from the first
-review and rows 14 to 19 from the second. Rows 20 to 28 come from a third review of
-the replanned outline (Specification, sections 10 to 12 and 15), which worked area,
+review and rows 14 to 19 from the second. Row 29 was found when the release bars were run. Rows 20 to 28 come from a third
+review of the replanned outline (Specification, sections 10 to 12 and 15), which worked area,
 pin, track, timing and IR cases on the first replanned layouts before the layouts
 that were signed off. A covering run that has not passed yet is marked so.
 
@@ -258,3 +258,17 @@ that were signed off. A covering run that has not passed yet is marked so.
      - low
      - Corrected.
      - none needed
+   * - 29
+     - The top never reads a bank's op_valid, since the write kill is decided in the
+       lookup unit. Faults in the bank's valid pipeline (LK1, LK2 and op_valid) change
+       only that unread output, so the top-level testbench, which is the partition's
+       main bench, cannot see them. At the release bars, where the partition's own
+       bench does not count, 13 of 20 control mutants are caught against 14 needed.
+       A checker of op_valid in the top-level testbench catches all seven survivors
+       but reads inside the design, which the sign-off design check forbids.
+     - medium
+     - Open. Either the top uses each bank's op_valid (a change of the frozen RTL), or
+       the partition's own bench, which catches every survivor, becomes its main
+       bench, at the cost of taking the bank's power from that bench's activity
+       instead of the top's workload.
+     - sign-off mutants of moc_bank with the release bars, failing

@@ -233,6 +233,8 @@ The following items stay open.
 - Revision B meets hold at FF by 3.9 ps, on the split_set[5] input.
 - Every timing figure rests on the SRAM's typical-only view with a 10% derate, and
   the SRAMs' layouts are abstracts, so their GDS is taken from their LEF pins.
+- The top never reads a bank's op_valid, so the partition's valid pipeline is seen
+  only by the partition's own bench, and the release bars fail on it (section 10).
 
 10 Release 1.0
 ==============
@@ -240,6 +242,8 @@ The following items stay open.
 Release 1.0 ships revisions A and B of kunzite_moc with the moc_bank partition,
 from the RTL frozen in the Specification, section 15, and the layouts of commit
 d46fdb8. Later commits of the release change documents only. The release bars of
-the sign-off command give @REL@. The known limitations are those of section 9, and a
-parent that uses the timing models must apply the derates, reset bounds and AXI
-cycles of section 2.
+the sign-off command fail at the partition, where 13 of 20 control mutants are caught
+against 14 needed, and at both top revisions only because the partition's release
+report fails (Design Review, case 29). The known limitations are those of section 9
+and this one, and a parent that uses the timing models must apply the derates, reset
+bounds and AXI cycles of section 2.

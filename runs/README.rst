@@ -31,6 +31,8 @@ replan, layout 3, B         3b99235  sign-off      +50.4     0      +17.1  0    
 bank, replanned             ef2ad14  sign-off      +119.3    0      +13.4  0         0     6,558 die   kunzite_moc_replan.rst
 top A, replanned            ef2ad14  sign-off      +96.1     0      +17.5  0         0     50,462 die  kunzite_moc_replan.rst
 top B, replanned            ef2ad14  sign-off      +52.3     0      +3.9   0         0     48,877 die  kunzite_moc_replan.rst
+clean make signoff, 3       d46fdb8  sign-off      as above  0      same   0         0     same        release_1_0.rst
+release bars, 3 levels      d46fdb8  release       as above  0      same   0         0     same        release_1_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,

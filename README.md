@@ -58,8 +58,8 @@ them, with the clocks, resets, test, power and the obligations of the core.
 
 ## Status
 
-Closed: specification, interface and design review (28 cases, the last nine from a review of the replanned
-outline); Murphi models of the invalidation ordering; reference model and self-checking testbench (twelve runs,
+Closed: specification, interface and design review (29 cases, nine from a review of the replanned outline and
+one, still open, from the release bars); Murphi models of the invalidation ordering; reference model and self-checking testbench (twelve runs,
 30 of 30 and 20 of 20 mutants caught, 99% line and branch coverage); RTL freeze with the replanned outlines;
 both levels placed, clocked, routed and written to GDS and every hand-off view; SIGNOFF PASS at `moc_bank`,
 `kunzite_moc_a` and `kunzite_moc_b`; the project's own checks pass on the final layouts (floorplan with aspect and
@@ -70,9 +70,24 @@ Open: the frozen outlines are stated in the specification but are not part of th
 only the lock's owner can change. The feeds are modelled as 16 um pads along the M9 straps at the sites of
 section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
 port input. The hold margin and every timing figure rest on the SRAM's typical-only view with a 10% derate. The
-fill strip's share in clearing the channel mouth was not isolated (design review, case 22). No ECO was asked for.
+fill strip's share in clearing the channel mouth was not isolated (design review, case 22). The release bars fail
+on the partition's control mutants (below). No ECO was asked for.
 
-@RELEASE@
+## Release 1.0
+
+Release 1.0 ships revisions A and B of `kunzite_moc` with the `moc_bank` partition, from the layouts of commit
+d46fdb8; later commits change documents only. The release bars of the sign-off command (`signoff run --release`)
+were run on the clean checkout's layouts and do not pass yet:
+
+| Level | Release verdict | What failed |
+|---|---|---|
+| moc_bank | SIGNOFF FAIL | mutants: 13 of 20 control mutants caught (14 needed), all survivors in the bank's valid pipeline, whose op_valid the top never reads; the partition's own bench, which catches them, does not count at a release |
+| kunzite_moc_a | SIGNOFF FAIL | levels: the partition's release report fails; the other 29 checks pass |
+| kunzite_moc_b | SIGNOFF FAIL | levels: as for revision A; the other 29 checks pass |
+
+The choice between using the banks' op_valid at the top and making the partition's own bench its main bench is
+open (design review, case 29; run record runs/release_1_0.rst). The other known limitations are the open items of
+the status above.
 
 ## Using the repository
 
