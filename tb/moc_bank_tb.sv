@@ -27,6 +27,10 @@ module moc_bank_tb;
   int     errors;
   longint cycle;
 
+  // As in the top, the write line changes only with a write and the scan
+  // inputs stay low, so that the workload's activity is the top's
+  bit     quiet_inputs;
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -200,9 +204,9 @@ module moc_bank_tb;
   // Output checks
   // ==========================================================================
 
+  // scan_out is 0 in the RTL but carries the chains in the stitched netlist,
+  // on which the workload also runs, so it is not judged here
   function automatic void check_outputs();
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out %02h, expected 0", scan_out));
     if (!checking) return;
 
     if (op_valid !== op_valid_m)
@@ -264,8 +268,8 @@ module moc_bank_tb;
     rd_set   = IDX_W'(read ? read_set : $urandom);
     wr_valid = write;
     wr_set   = IDX_W'(write ? write_set : $urandom);
-    wr_line  = random_line();
-    scan_in  = 8'($urandom);
+    wr_line  = (quiet_inputs && !write) ? wr_line : random_line();
+    scan_in  = quiet_inputs ? 8'h00 : 8'($urandom);
 
     held_last = !reset && hold && checking;
     count_scenarios();
@@ -428,6 +432,23 @@ module moc_bank_tb;
     idle(4);
   endtask
 
+  // Traffic of the top's workload: a read in every cycle, as each lookup
+  // reads all four ways, a line write now and then, rare holds and resets
+  task automatic run_workload();
+    write_all_sets();
+    quiet_inputs = 1'b1;
+    for (int index = 0; index < 4000; index++) begin
+      if ($urandom_range(999) < 1) begin
+        reset_cycles($urandom_range(1, 4));
+        write_all_sets();
+      end else begin
+        step(0, $urandom_range(99) < 2, 1'b1, $urandom_range(SETS - 1),
+             $urandom_range(99) < 4, $urandom_range(SETS - 1));
+      end
+    end
+    idle(4);
+  endtask
+
   // ==========================================================================
   // Clock and watchdog
   // ==========================================================================
@@ -471,6 +492,7 @@ module moc_bank_tb;
 
     errors           = 0;
     cycle            = 0;
+    quiet_inputs     = 1'b0;
     reads_seen       = 0;
     data_checked     = 0;
     lost_reads       = 0;
@@ -501,6 +523,7 @@ module moc_bank_tb;
       "directed": run_directed();
       "random":   run_random(0);
       "hold":     run_random(40);
+      "workload": run_workload();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
