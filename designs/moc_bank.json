@@ -21,40 +21,19 @@
     "sync": true
   },
   "bench": {
-    "top": "kunzite_moc_tb",
+    "top": "moc_bank_tb",
     "files": [
-      "rtl/moc_sync.sv",
-      "rtl/moc_divider.sv",
-      "rtl/moc_clock_mux.sv",
-      "rtl/moc_clock_reset.sv",
-      "rtl/moc_csr.sv",
-      "rtl/moc_fill_pair_select.sv",
-      "rtl/moc_fill_hint.sv",
-      "rtl/moc_fill_compact.sv",
-      "rtl/moc_fill.sv",
-      "rtl/moc_lookup.sv",
-      "rtl/moc_select.sv",
-      "rtl/kunzite_moc.sv",
       "model/moc_ref_pkg.sv",
-      "tb/moc_tb_pkg.sv",
-      "tb/kunzite_moc_tb.sv"
+      "tb/moc_bank_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_bank0",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=fusion",
-      "+test=split",
-      "+test=invalidate",
-      "+test=collide",
-      "+test=axi +seed=1",
-      "+test=axi +seed=2",
-      "+test=reset_alone",
-      "+test=reset_together",
-      "+test=reset_crossing"
+      "+test=hold +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,12 +75,3 @@ output_ns = [0.0, 5.0]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
-
-# ------------------------------------------------------------------
-# The bank's own bench, which sees op_valid
-# ------------------------------------------------------------------
-
-[[extra_bench]]
-top      = "moc_bank_tb"
-files    = ["model/moc_ref_pkg.sv", "tb/moc_bank_tb.sv"]
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=hold +seed=3"]
