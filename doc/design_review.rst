@@ -10,7 +10,7 @@ The plan was reviewed against the requirements before design work began, and a
 second review then worked concrete cases through the ordering, clocking and power
 rules. The table below keeps each failing case that was shown, its severity, the fix
 or the reason for none, and the run that covers it. Rows 1 to 13 come from the first
-review and rows 14 to 19 from the second. Row 29 was found when the release bars were run. Rows 20 to 28 come from a third
+review and rows 14 to 19 from the second. Row 29 was found when the release bars were first run. Rows 20 to 28 come from a third
 review of the replanned outline (Specification, sections 10 to 12 and 15), which worked area,
 pin, track, timing and IR cases on the first replanned layouts before the layouts
 that were signed off. A covering run that has not passed yet is marked so.
@@ -267,8 +267,9 @@ that were signed off. A covering run that has not passed yet is marked so.
        A checker of op_valid in the top-level testbench catches all seven survivors
        but reads inside the design, which the sign-off design check forbids.
      - medium
-     - Open. Either the top uses each bank's op_valid (a change of the frozen RTL), or
-       the partition's own bench, which catches every survivor, becomes its main
-       bench, at the cost of taking the bank's power from that bench's activity
-       instead of the top's workload.
-     - sign-off mutants of moc_bank with the release bars, failing
+     - The partition's own bench, which drives the bank at its ports and checks
+       op_valid in every cycle, is its main bench. A workload run with the top's
+       traffic (a read in every cycle, occasional line writes, rare holds) gives the
+       bank's power, 37.6 mW against 37.1 mW from the top's workload. With it alone
+       20 of 20 control mutants are caught.
+     - sign-off mutants of moc_bank with the release bars

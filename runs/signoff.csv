@@ -10,7 +10,7 @@ kunzite_moc_a,exceptions,8
 kunzite_moc_a,hold_slack_ns,0.017547
 kunzite_moc_a,max_delays_ns,1.25
 kunzite_moc_a,period_ns,1.25
-kunzite_moc_a,power_mw,179.499
+kunzite_moc_a,power_mw,181.279
 kunzite_moc_a,setup_slack_ns,0.096052
 kunzite_moc_a,synth_cells,20548
 kunzite_moc_a,timed_endpoints,27130
@@ -26,13 +26,11 @@ kunzite_moc_b,exceptions,8
 kunzite_moc_b,hold_slack_ns,0.003891
 kunzite_moc_b,max_delays_ns,1.25
 kunzite_moc_b,period_ns,1.25
-kunzite_moc_b,power_mw,179.696
+kunzite_moc_b,power_mw,181.476
 kunzite_moc_b,setup_slack_ns,0.052283
 kunzite_moc_b,synth_cells,20548
 kunzite_moc_b,timed_endpoints,27130
 kunzite_moc_b,wire_length_um,575965
-moc_bank,bench_hit_ops_per_cycle,8
-moc_bank,bench_lookup_latency_cycles,5
 moc_bank,cell_area_um2,800.836
 moc_bank,core_area_um2,6502.74
 moc_bank,die_area_um2,6558.32
@@ -40,7 +38,7 @@ moc_bank,excepted_endpoints,0
 moc_bank,exceptions,2
 moc_bank,hold_slack_ns,0.013361
 moc_bank,period_ns,1.25
-moc_bank,power_mw,37.1186
+moc_bank,power_mw,37.5635
 moc_bank,setup_slack_ns,0.11928
 moc_bank,synth_cells,3047
 moc_bank,timed_endpoints,7774
