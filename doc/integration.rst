@@ -168,9 +168,9 @@ following table gives (sign-off runs of the final layouts).
 ================================  ==========  ==========  ==========
 Figure                            moc_bank    Revision A  Revision B
 ================================  ==========  ==========  ==========
-Power at the workload, TT         37.1 mW     179.5 mW    179.7 mW
-Current per rail (VDD and VSS)    53 mA       256 mA      257 mA
-Static drop, worst rail           0.31%       1.77%       1.74%
+Power at the workload, TT         37.6 mW     181.3 mW    181.5 mW
+Current per rail (VDD and VSS)    54 mA       259 mA      259 mA
+Static drop, worst rail           0.31%       1.78%       1.75%
 Limit                             1.0%        2.0%        2.0%
 ================================  ==========  ==========  ==========
 
@@ -217,7 +217,7 @@ The block relies on the neighbouring units for the rules below.
 ========
 
 Every level gives SIGNOFF PASS in one ``make signoff`` started from a clean checkout
-of commit d46fdb8 with an empty build folder, in 53 minutes of wall time, and every
+of commit 9bf48f2 with an empty build folder, in 49 minutes of wall time, and every
 check of the project passes in that run: floorplan, clock, cell share, flat timing,
 pin comparison on the DEFs and on the pin order files, scan shift through every
 chain, four-state reset, the timing models against the routed tops, and the hand-off
@@ -233,17 +233,17 @@ The following items stay open.
 - Revision B meets hold at FF by 3.9 ps, on the split_set[5] input.
 - Every timing figure rests on the SRAM's typical-only view with a 10% derate, and
   the SRAMs' layouts are abstracts, so their GDS is taken from their LEF pins.
-- The top never reads a bank's op_valid, so the partition's valid pipeline is seen
-  only by the partition's own bench, and the release bars fail on it (section 10).
+- The top never reads a bank's op_valid, so the partition's valid pipeline is tested
+  by the partition's own testbench alone.
 
 10 Release 1.0
 ==============
 
 Release 1.0 ships revisions A and B of kunzite_moc with the moc_bank partition,
 from the RTL frozen in the Specification, section 15, and the layouts of commit
-d46fdb8. Later commits of the release change documents only. The release bars of
-the sign-off command fail at the partition, where 13 of 20 control mutants are caught
-against 14 needed, and at both top revisions only because the partition's release
-report fails (Design Review, case 29). The known limitations are those of section 9
-and this one, and a parent that uses the timing models must apply the derates, reset
-bounds and AXI cycles of section 2.
+9bf48f2. Later commits of the release change documents only. The release bars of
+the sign-off command, run on the layouts of the clean-checkout run, give SIGNOFF
+PASS at every level (run record *Release 1.0, sign-off records*). The known
+limitations are those of section 9, and a parent that uses the timing models must
+apply the derates, reset bounds and AXI cycles of section 2.
+

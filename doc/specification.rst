@@ -1057,8 +1057,8 @@ VSS    20.625 + 50i           320.625
 12.2 Top grid
 -------------
 
-At the workload the top draws about 180 mW, of which the four banks take 148 mW,
-each 53 mA over 103 by 63 um, so the current density under a bank is about
+At the workload the top draws about 181 mW, of which the four banks take 150 mW,
+each 54 mA over 103 by 64 um, so the current density under a bank is about
 5.7 W/mm2.
 The feeds stand 50 um apart, so M8 and M9 are laid close to a plane at the deck's
 greatest width of 2 um. M9 pairs repeat every 6.25 um, one eighth of the feed

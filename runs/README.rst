@@ -33,10 +33,12 @@ top A, replanned            ef2ad14  sign-off      +96.1     0      +17.5  0    
 top B, replanned            ef2ad14  sign-off      +52.3     0      +3.9   0         0     48,877 die  kunzite_moc_replan.rst
 clean make signoff, 3       d46fdb8  sign-off      as above  0      same   0         0     same        release_1_0.rst
 release bars, 3 levels      d46fdb8  release       as above  0      same   0         0     same        release_1_0.rst
+clean make signoff, 3       9bf48f2  sign-off      as above  0      same   0         0     same        release_1_0.rst
+release bars, 3 levels      9bf48f2  release       as above  0      same   0         0     same        release_1_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
-the replanned ones 1.77% (A) and 1.74% (B) against 2.0%, and the bank 0.31% against
+the replanned ones 1.78% (A) and 1.75% (B) against 2.0%, and the bank 0.31% against
 1.0%. The replanned runs' figures are kept in signoff.csv, which the sign-off
 command's record check compares with each later run. Overflow for layout 1 is the
 count of congested gcells in revision A. Layouts 1 and 2 were built from working

@@ -92,7 +92,9 @@ the fill strip in removing the overflow at the channel's mouth is not shown.
 =====================
 
 The final layouts of layout 4 were signed off one level at a time, with the
-figures written to runs/signoff.csv. The following table sets them against the
+figures written to runs/signoff.csv. The powers and drops below are those of the
+later runs in which the partition's own testbench is its main bench (Design Review,
+case 29), which raised the bank's power from 37.1 to 37.6 mW. The following table sets them against the
 signed-off figures of the first frozen outline (commit 73cb252).
 
 .. list-table::
@@ -118,10 +120,10 @@ signed-off figures of the first frozen outline (commit 73cb252).
      - +13.4, +17.5, +3.9 ps
    * - Static drop (bank, A, B)
      - 0.31%, 1.42%, 1.42%
-     - 0.31%, 1.77%, 1.74%
+     - 0.31%, 1.78%, 1.75%
    * - Power at the workload, TT (bank, A, B)
      - 37.2, 180.0, 179.9 mW
-     - 37.1, 179.5, 179.7 mW
+     - 37.6, 181.3, 181.5 mW
    * - Wire length (A, B)
      - 571,506, 570,940 um
      - 583,499, 575,965 um

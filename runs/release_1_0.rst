@@ -10,19 +10,18 @@ Release 1.0, sign-off records
 1. Clean-checkout sign-off
 ==========================
 
-``make -j2 signoff`` ran once from a fresh clone of commit d46fdb8 with an empty
-build folder. It built every level to GDS, signed off moc_bank, kunzite_moc_a and
+``make -j2 signoff`` ran from a fresh clone of commit 9bf48f2 with an empty build
+folder. It built every level to GDS, signed off moc_bank, kunzite_moc_a and
 kunzite_moc_b in that order, wrote the views and ran every check of the project.
-It ended with exit 0 after 3,177 s of wall time. The verdict lines were::
+It ended with exit 0 after 2,914 s of wall time. The verdict lines were::
 
     SIGNOFF PASS moc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS kunzite_moc_a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS kunzite_moc_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Each level passed its record check, so its figures lie within 2% of
-runs/signoff.csv, and every figure of the three reports equals that of the runs
-recorded there. The project's checks printed no miss. Their main figures were as
-follows.
+Each level passed its record check, and every figure of the three reports equals
+that of the runs recorded in runs/signoff.csv. The project's checks printed no miss.
+Their main figures were as follows.
 
 =========================================  ==================  ==================
 Check                                      Revision A          Revision B
@@ -38,33 +37,40 @@ Pins moved, A against B                    54 east, by 10 um
 =========================================  ==================  ==================
 
 The partition's floorplan check gave a widest plain channel of 9.038 um and a
-utilization of 54.2% at the stitched placement.
+utilization of 54.2% at the stitched placement. CI (``.ci/run``, with an empty
+home folder) passed on a fresh clone of the same commit in 331 s.
 
 2. Release bars
 ===============
 
-``signoff run --release`` then ran on the same layouts for each level in turn. The
-partition failed one check, and both tops failed only on the partition's release
-report::
+``signoff run --release`` then ran on the same layouts for each level in turn, with
+the verdicts below::
+
+    SIGNOFF PASS moc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kunzite_moc_a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kunzite_moc_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+3. First release attempt
+========================
+
+The same sequence at commit d46fdb8 passed every ordinary sign-off run and check,
+but the release bars failed at the partition::
 
     FAIL  mutants      1 of 2 items passed, 123 s
             fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
     SIGNOFF FAIL moc_bank (not signed off): 28 passed; failed: mutants
 
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail moc_bank: build/signoff/release_moc_bank/report.json says FAIL
-    SIGNOFF FAIL kunzite_moc_a (not signed off): 29 passed; failed: levels
-    SIGNOFF FAIL kunzite_moc_b (not signed off): 29 passed; failed: levels
+Both tops then failed only their levels check on the partition's release report.
+At a release only a design's main bench counts. The partition's main bench was then
+the top-level testbench, observing u_bank0, and the seven surviving control mutants
+sat in the bank's valid pipeline (lk2_valid and op_valid), whose output the top never
+reads. A checker of each bank's op_valid in the top-level testbench caught all seven
+in a scratch copy, but the sign-off design check refused it, since it reads inside
+the design, so it was not committed.
 
-At a release only a design's main bench counts. The partition's main bench is the
-top-level testbench, which observes u_bank0, and all seven surviving control mutants
-sit in the bank's valid pipeline (lk2_valid and op_valid), whose output the top never
-reads. The partition's own bench catches all of them, and so do the ordinary sign-off
-runs, where it counts.
-
-A checker of each bank's op_valid, written from the Interface, section 2, was added
-to the top-level testbench in a scratch copy. With it the main bench caught 20 of 20
-control mutants and every run still passed, but the sign-off design check failed with
-"20 places where the bench reaches inside the design", so the checker was not
-committed. The fix needs a decision on the design or on the partition's main bench
-(Design Review, case 29), and the release bars stay open until then.
+The partition's own testbench, which drives the bank at its ports and checks op_valid
+in every cycle, became its main bench, with a workload run that carries the top's
+traffic (Design Review, case 29). With it alone every mutant of the draw is caught,
+20 of 20 in control logic. Its workload gives the bank 37.56 mW against 37.12 mW
+from the top's workload, and the tops 181.3 and 181.5 mW against 179.5 and 179.7 mW.
+Every other figure stayed the same.

@@ -15,9 +15,9 @@ lookup logic and tag SRAMs east, rename pins south.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` started from a clean checkout of commit d46fdb8 with an empty
-build folder, which took 53 minutes (3,177 s) of wall time on 15 cores and gave SIGNOFF PASS at all three levels,
-with every check of the project passing. Figures that rest on the SRAM's typical-only timing view (every timing and power figure) are estimates, as
+Every figure below comes from one `make signoff` started from a clean checkout of commit 9bf48f2 with an empty
+build folder, which took 49 minutes (2,914 s) of wall time on 15 cores and gave SIGNOFF PASS at all three levels,
+with every check of the project passing (runs/release_1_0.rst). Figures that rest on the SRAM's typical-only timing view (every timing and power figure) are estimates, as
 the sign-off reports and the Liberty views note.
 
 | Target | Specification | moc_bank | kunzite_moc_a | kunzite_moc_b |
@@ -28,15 +28,15 @@ the sign-off reports and the Liberty views note.
 | Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | - | +87.9 / +18.8 ps | +45.1 / +8.6 ps |
 | Insertion delay to flops and SRAMs, SS | <= 595 ps (714 via divider) | 179.1 ps | 336.6 ps (562.9 axi_clk) | 324.0 ps (548.9 axi_clk) |
 | Clock skew, SS | <= 100 ps | 14.9 ps | 30.6 ps | 27.6 ps |
-| Static IR drop | 1.0% bank, 2.0% top | 0.31% | 1.77% | 1.74% |
+| Static IR drop | 1.0% bank, 2.0% top | 0.31% | 1.78% | 1.75% |
 | SLVT share of cells | <= 35% | 0.0% | 3.4% | 2.8% |
-| Sustained hit rate | >= 7.95 ops/cycle | 8.000 | 8.000 | 8.000 |
-| Lookup to rename | <= 6 cycles | 5 | 5 | 5 |
+| Sustained hit rate | >= 7.95 ops/cycle | - (measured at the top) | 8.000 | 8.000 |
+| Lookup to rename | <= 6 cycles | - (measured at the top) | 5 | 5 |
 | Router violations, routing layers | 0, M1-M6 / M1-M7 | 0 | 0 | 0 |
 | Die | 52% start (bank), 1.8 to 2.2 wide over deep (top) | 102.924 x 63.720 um | 318.394 x 158.490 um (2.01) | 308.394 x 158.490 um (1.95) |
 | Widest plain channel | <= 12 um | 9.038 um | 1.152 um | 11.522 um |
 | Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,047 (5,904) | 20,548 (30,730) | 20,548 (30,371) |
-| Power at the workload, TT | - | 37.1 mW | 179.5 mW | 179.7 mW |
+| Power at the workload, TT | - | 37.6 mW | 181.3 mW | 181.5 mW |
 | Pins, revision A against B | only east pins move | - | 54 east pins moved by 10 um, none else | |
 | Scan chains | 8, full scan | 8 (162-163 flops) | 8 (1,291-1,296 flops) | 8 |
 | Timing model against the routed top | within 25 ps | - | 18.2 ps at SS (13.3 TT, 9.8 FF) | 16.7 ps at SS (11.8 TT, 8.9 FF) |
@@ -59,7 +59,7 @@ them, with the clocks, resets, test, power and the obligations of the core.
 ## Status
 
 Closed: specification, interface and design review (29 cases, nine from a review of the replanned outline and
-one, still open, from the release bars); Murphi models of the invalidation ordering; reference model and self-checking testbench (twelve runs,
+one from the release bars); Murphi models of the invalidation ordering; reference model and self-checking testbench (twelve runs,
 30 of 30 and 20 of 20 mutants caught, 99% line and branch coverage); RTL freeze with the replanned outlines;
 both levels placed, clocked, routed and written to GDS and every hand-off view; SIGNOFF PASS at `moc_bank`,
 `kunzite_moc_a` and `kunzite_moc_b`; the project's own checks pass on the final layouts (floorplan with aspect and
@@ -70,24 +70,23 @@ Open: the frozen outlines are stated in the specification but are not part of th
 only the lock's owner can change. The feeds are modelled as 16 um pads along the M9 straps at the sites of
 section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
 port input. The hold margin and every timing figure rest on the SRAM's typical-only view with a 10% derate. The
-fill strip's share in clearing the channel mouth was not isolated (design review, case 22). The release bars fail
-on the partition's control mutants (below). No ECO was asked for.
+fill strip's share in clearing the channel mouth was not isolated (design review, case 22). No ECO was asked for.
 
 ## Release 1.0
 
 Release 1.0 ships revisions A and B of `kunzite_moc` with the `moc_bank` partition, from the layouts of commit
-d46fdb8; later commits change documents only. The release bars of the sign-off command (`signoff run --release`)
-were run on the clean checkout's layouts and do not pass yet:
+9bf48f2; later commits change documents only. The release bars of the sign-off command (`signoff run --release`),
+run on the clean checkout's layouts, gave these verdicts:
 
-| Level | Release verdict | What failed |
-|---|---|---|
-| moc_bank | SIGNOFF FAIL | mutants: 13 of 20 control mutants caught (14 needed), all survivors in the bank's valid pipeline, whose op_valid the top never reads; the partition's own bench, which catches them, does not count at a release |
-| kunzite_moc_a | SIGNOFF FAIL | levels: the partition's release report fails; the other 29 checks pass |
-| kunzite_moc_b | SIGNOFF FAIL | levels: as for revision A; the other 29 checks pass |
+| Level | Release verdict |
+|---|---|
+| moc_bank | SIGNOFF PASS |
+| kunzite_moc_a | SIGNOFF PASS |
+| kunzite_moc_b | SIGNOFF PASS |
 
-The choice between using the banks' op_valid at the top and making the partition's own bench its main bench is
-open (design review, case 29; run record runs/release_1_0.rst). The other known limitations are the open items of
-the status above.
+A first attempt at commit d46fdb8 failed at the partition, whose valid pipeline the top never reads, so the top's
+testbench could not catch faults in it (13 of 20 control mutants); the partition's own testbench is now its main
+bench (design review, case 29). The known limitations are the open items of the status above.
 
 ## Using the repository
 
