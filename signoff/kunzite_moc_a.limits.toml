@@ -104,3 +104,19 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"
 min    = 1.8
 max    = 2.2
+
+# Outline frozen at RTL freeze, revision A (revision B and the 10 um east strip), 318.394 x 158.490 um
+[[goal]]
+figure = "die_width_um"
+min    = 318.389
+max    = 318.399
+
+[[goal]]
+figure = "die_height_um"
+min    = 158.485
+max    = 158.495
+
+[[goal]]
+figure = "die_area_um2"
+min    = 50437
+max    = 50487

@@ -104,3 +104,19 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"
 min    = 1.8
 max    = 2.2
+
+# Outline frozen at RTL freeze, revision B, 308.394 x 158.490 um
+[[goal]]
+figure = "die_width_um"
+min    = 308.389
+max    = 308.399
+
+[[goal]]
+figure = "die_height_um"
+min    = 158.485
+max    = 158.495
+
+[[goal]]
+figure = "die_area_um2"
+min    = 48853
+max    = 48902

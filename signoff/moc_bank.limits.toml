@@ -42,3 +42,14 @@ uncertainty_ns = [0.008, 0.038]
 [[goal]]
 figure = "die_area_um2"
 max    = 6650
+
+# Outline frozen at RTL freeze, 102.924 x 63.720 um
+[[goal]]
+figure = "die_width_um"
+min    = 102.919
+max    = 102.929
+
+[[goal]]
+figure = "die_height_um"
+min    = 63.715
+max    = 63.725
