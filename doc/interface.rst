@@ -242,7 +242,7 @@ Offset  Name        Access  Reset       Function
 ======  ==========  ======  ==========  ===================================================
 0x000   ID          RO      0x4D4F4301  block identifier and version
 0x004   CTRL        RW      0x00000001  enable and flush (table below)
-0x008   FUSE_DIS    RW      0x00000000  fusion rules disabled (table below)
+0x008   FUSE_DIS    RW      0x00000000  fusion rules and move elimination disabled
 0x010   LOOKUPS_LO  RW      0x00000000  lookups accepted, bits 31:0
 0x014   LOOKUPS_HI  RW      0x00000000  lookups accepted, bits 63:32
 0x018   HITS_LO     RW      0x00000000  hits answered, bits 31:0
@@ -265,13 +265,19 @@ CTRL      1     W1, R   0      flush. Writing 1 starts a flush, and the write re
 FUSE_DIS  0     RW      0      CB fusion disabled
 FUSE_DIS  1     RW      0      AG fusion disabled
 FUSE_DIS  2     RW      0      WM fusion disabled
+FUSE_DIS  3     RW      0      move elimination disabled. At 1 every slot is formed with
+                               elim = 0 (Specification, section 4.3).
 ========  ====  ======  =====  ============================================================
 
 A write to CTRL sets the enable bit from bit 0 of the data in the same write, so a
 flush that keeps the cache enabled is written as 0x3. A write of 0 to bit 1 does
 nothing. A new value of CTRL.enable or FUSE_DIS applies to every lookup and group
 accepted after the write response. Lookups and groups accepted between the taking of
-the write and its response may see either value.
+the write and its response may see either value. FUSE_DIS bit 3 acts on the slots of
+a group as the fusion bits act on its pairs. The held last instruction of a group
+without fill_end forms its slot with the next group of the block, and follows that
+group. Lines already cached keep their elim marks until they are replaced or cleared,
+so software that turns move elimination off writes bit 3 and then CTRL = 0x3.
 
 7.3 Counters
 ------------
@@ -360,6 +366,17 @@ taken at its port.
    * - CTRL.enable or FUSE_DIS written while lookups and groups are in flight
      - As section 7.2 gives. A group that enters pair match after the write uses the new
        FUSE_DIS, and lines already cached change only through a flush.
+   * - FUSE_DIS written while a block is in fusion, with groups accepted before the
+       taking of the write and after its response
+     - Each group follows its own value. Pairs and single slots formed with a group
+       accepted before the taking follow the old value, those formed with a group
+       accepted after the response follow the new one. The held last instruction of a
+       group, and a pair that straddles two groups, are formed with the later group and
+       follow it. One line can therefore hold slots formed under both values.
+   * - FUSE_DIS bit 3 written to 1, then a flush (CTRL = 0x3) written at once behind it
+     - The flush is performed only after the FUSE_DIS response has been taken (section
+       7.1). After the flush response no valid line holds a slot with elim = 1, and every
+       line written later has elim = 0 in every slot while bit 3 stays 1.
    * - Two lookups of one set in consecutive cycles
      - Independent. Each is answered as if alone.
    * - Line write and a lookup of that line
@@ -399,7 +416,8 @@ reset. A transfer accepted before its domain entered reset may be lost.
 A core reset clears the valid bits, so every line is invalid after it. It also clears
 the lookup, fill and line-write pipelines, the skid, both hold registers, the victim
 way, the counters and their snapshots. Blocks in flight are dropped without a count.
-CTRL and FUSE_DIS are kept.
+CTRL and FUSE_DIS are kept, all four bits of FUSE_DIS included, so move elimination
+stays disabled through a core reset.
 
 The AXI side keeps working during a core reset. A counter read returns 0, and a
 counter write is dropped with an OKAY response. A flush written while the core domain
@@ -410,7 +428,8 @@ valid bit. A flush in progress when the core domain enters reset also completes.
 -------------------
 
 An AXI reset returns the slave, CTRL and FUSE_DIS to their reset values, so the core
-sees the cache enabled and every fusion rule enabled from the first reset edge on. An
+sees the cache enabled and every fusion rule and move elimination enabled from the
+first reset edge on. An
 access in progress is abandoned and gets no response. A counter write abandoned in
 this way may or may not have been applied. A flush that has already started in the
 core domain finishes there. The counters and their snapshots are kept. The core

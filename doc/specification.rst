@@ -315,7 +315,15 @@ pairs matched after the write and reaches cached lines only through a flush.
 ------------------------------
 
 A single slot (not a pair) with cls = MOV, rd_v, rn_v, not rm_v, rd /= 31 and
-rn /= 31 gets elim = 1.
+rn /= 31 gets elim = 1, unless FUSE_DIS bit 3 is set. With bit 3 set every slot is
+formed with elim = 0, while fusion, hints and the cache work as before.
+
+Bit 3 is applied where the slot is formed, in the same stage and cycle as the
+fusion disables, so a slot follows the FUSE_DIS value that its group sees at pair
+match. The last instruction of a group without fill_end forms its slot with the
+next group of the block (section 4.2), and so takes that group's value, as the
+second half of a straddling pair does. Lines already cached keep their marks until
+they are replaced, invalidated or flushed.
 
 Each register source of a slot carries a producer-slot hint. The sources are rn
 and rm of single slots and of CB slots, each only when its valid bit is set. For
@@ -1150,3 +1158,19 @@ Partition (moc_bank)      102.924 um  63.720 um   6,558.3 um2   1.62
 Revision A is revision B plus the 10 um east strip (section 14). After freeze the RTL
 changes only for a reason given by a report, a review or a failing test, and the
 reason is recorded in the run records.
+
+16 Release 1.1: move-elimination disable
+========================================
+
+Release 1.1 adds FUSE_DIS bit 3, which turns move elimination off while fusion and
+the cache keep running (section 4.3, Interface, sections 7.2 and 8). It is made as a
+functional ECO on the routed layouts of release 1.0 of both revisions. The frozen
+RTL, testbench and layout scripts stay as they are, so that release 1.0 still
+rebuilds exactly. The change to the RTL, the reference model and the testbench is a
+patch that the build applies to a copy, and the layout change is a script on each
+revision's routed database. The partition moc_bank does not change.
+
+The ECO adds the new register bit as a scan flop on the AXI clock, the gates of its
+write, its read-back and the clearing of the eight elim bits of the group register.
+No existing cell moves or is removed, and only the nets whose pins change are routed
+again. Ports, pins, pin order and outline are those of release 1.0.
