@@ -16,8 +16,11 @@ include tools/tools.mk
 include checks/checks.mk
 include checks/handoff.mk
 include flow/views.mk
+include checks/eco.mk
 include model/model.mk
 include tb/tb.mk
+include eco/eco.mk
+include flow/eco.mk
 
 # ============================================================================
 # Way bank
@@ -71,7 +74,7 @@ signoff_ci = signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3) $(4)
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 ci: ci-function ci-place-bank check-floorplan-bank ci-early check-cases check-cases-liberty \
-    check-cases-handoff
+    check-cases-handoff ci-eco check-cases-eco
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -90,6 +93,15 @@ ci-early-kunzite_moc_a: $(TOP_A)/synth.stamp
 ci-early-kunzite_moc_b: $(TOP_B)/synth.stamp
 	signoff run signoff/kunzite_moc_b.toml --early $(TOP_B)/synth.v --out $(CI_OUT)/early_kunzite_moc_b
 
+# Release 1.1: the patched RTL and bench, with coverage and mutants, and the
+# early check on the patched netlist. Both revisions share the RTL, so
+# revision B stands for both.
+.PHONY: ci-eco
+
+ci-eco: eco-source eco-synth
+	$(call signoff_ci,kunzite_moc_b_eco,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_eco)
+	signoff run signoff/kunzite_moc_b_eco.toml --early $(ECO_SYNTH)/synth.v --out $(CI_OUT)/early_eco
+
 # ============================================================================
 # Sign-off of every level, then the project's own checks
 # ============================================================================
@@ -103,8 +115,10 @@ ci-early-kunzite_moc_b: $(TOP_B)/synth.stamp
 signoff-build:
 	$(MAKE) views-bank
 	$(MAKE) gds-top-a gds-top-b route-top-a route-top-b
+	$(MAKE) eco-source eco-synth
+	$(MAKE) eco-a eco-b
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: signoff-build
+$(addprefix signoff-,$(LEVELS) $(ECO_TOPS)): signoff-%: signoff-build
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
 # Every level and check runs even after a miss, and the target fails at the end
@@ -112,7 +126,7 @@ signoff: signoff-build
 	@status=0; \
 	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
 	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
-	               check-pin-orders; do \
+	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco; do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
 	 done; \
 	 exit $$status

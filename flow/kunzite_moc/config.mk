@@ -48,3 +48,6 @@ endef
 
 $(eval $(call top_revision,kunzite_moc_a,a))
 $(eval $(call top_revision,kunzite_moc_b,b))
+
+# Release 1.1 layouts of both revisions, made by the ECO of flow/eco.mk
+ECO_TOPS := kunzite_moc_a_eco kunzite_moc_b_eco
