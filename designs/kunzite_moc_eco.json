@@ -52,16 +52,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=fusion",
+      "+test=fusion +then=move_elim",
       "+test=split",
       "+test=invalidate",
       "+test=collide",
       "+test=axi +seed=1",
-      "+test=axi +seed=2",
+      "+test=axi +seed=2 +then=move_elim",
       "+test=reset_alone",
       "+test=reset_together",
-      "+test=reset_crossing",
-      "+test=move_elim"
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/specification.rst",
