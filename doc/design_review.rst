@@ -10,10 +10,15 @@ The plan was reviewed against the requirements before design work began, and a
 second review then worked concrete cases through the ordering, clocking and power
 rules. The table below keeps each failing case that was shown, its severity, the fix
 or the reason for none, and the run that covers it. Rows 1 to 13 come from the first
-review and rows 14 to 19 from the second. Row 29 was found when the release bars were first run. Rows 20 to 28 come from a third
-review of the replanned outline (Specification, sections 10 to 12 and 15), which worked area,
+review and rows 14 to 19 from the second. Rows 20 to 28 come from a third review of
+the replanned outline (Specification, sections 10 to 12 and 15), which worked area,
 pin, track, timing and IR cases on the first replanned layouts before the layouts
-that were signed off. A covering run that has not passed yet is marked so.
+that were signed off. Row 29 was found when the release bars were first run. Rows 30
+to 37 come from a fresh review of the release 1.1 change (FUSE_DIS bit 3), which
+worked a block straddling the write, a straddling pair, each reset alone and a flush
+behind the bit through the revised Specification and Interface before the patch was
+written. Row 38 was found while the testbench of the change was written from the
+documents. The test move_elim runs after the fusion run and after the second axi run. A covering run that has not passed yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +278,82 @@ that were signed off. A covering run that has not passed yet is marked so.
        bank's power, 37.6 mW against 37.1 mW from the top's workload. With it alone
        20 of 20 control mutants are caught.
      - sign-off mutants of moc_bank with the release bars
+   * - 30
+     - The Interface named no edge from which an AXI reset returns FUSE_DIS to 0 in the
+       core. A group accepted in the four clk cycles from A1 to A3 could carry
+       either elim value, and a verifier could not tell which.
+     - medium
+     - Interface, section 9.3 gives A3, the axi_clk edge that ends the first cycle in
+       reset. Sampling cycles before A1 see the old value, after A3 the reset value,
+       in between either.
+     - bench test move_elim (AXI reset alone with bit 3 set)
+   * - 31
+     - The window of a FUSE_DIS write was stated four ways (after the write, after the
+       response, before the taking), and a group accepted at the edge that takes the
+       write fell in none of them, so a strict testbench could fail a correct
+       design.
+     - medium
+     - Interface, section 7.2 defines the edges T and B once. A group samples FUSE_DIS in
+       its pair match cycle; before T it sees the old value, after B the new one, in
+       between either. Section 8 and the Specification, section 4.2 refer to it.
+     - bench test move_elim (18 writes of bit 3 at random points of a stream of groups)
+   * - 32
+     - A group's last instruction that is the second half of a pair fused within its group
+       (CMP, BCOND at positions 6 and 7) is also held for the next group, and the
+       held-instruction rule gave it the next group's FUSE_DIS, so pair map and slot
+       count had two readings under a fusion-bit write.
+     - medium
+     - Specification, section 4.2: such a pair is matched and formed with its own group.
+       The held copy is marked as taken and forms no slot. No design change, since
+       the group register already works so.
+     - bench test move_elim (a pair at the end of its group)
+   * - 33
+     - CTRL.enable is sampled in a lookup's LK3 cycle, which a hold delays without limit,
+       and when a line enters W1, so a lookup or line from before the taking of a
+       CTRL write could see the new enable outside the stated window.
+     - medium
+     - Interface, section 7.2 states the sampling cycle of each and applies the window of T
+       and B to it.
+     - none yet: no run writes CTRL.enable under a hold, and the testbench switches
+       the enable at the response (open)
+   * - 34
+     - The change assigns every slot to the group accepted at the fill port, while the
+       Specification forms the held last instruction with the next group, so one MOV
+       could have two expected elim values.
+     - low
+     - Specification, section 16: a slot belongs to the group with which it is formed. The
+       held instruction follows the next group, as the second half of a straddling
+       pair does for the fusion bits.
+     - bench test move_elim (block straddling the write, held MOV)
+   * - 35
+     - The flush row promised elim = 0 for every line written later, but a cancelled line
+       that waited in W1 through the flush is still written, with its marks, at the
+       bank's write port.
+     - low
+     - The row speaks of lines that become valid later, and says that a cancelled line can
+       still be written with marks and ends invalid.
+     - bench test move_elim (flush behind the bit)
+   * - 36
+     - Pair match was said to see nine adjacent pairs of nine instructions, which form
+       eight.
+     - low
+     - Corrected in the Specification, sections 4.2 and 4.5.
+     - none needed
+   * - 37
+     - Section 15 froze the RTL on this revision of the specification, which now holds bit
+       3, and the scan and clock sink counts of sections 7.4 and 13 did not count
+       the new flop.
+     - low
+     - Section 15 names release 1.0. Sections 7.4 and 13 mark their figures as release 1.0,
+       and section 16 gives the new flop's chain and the counts of release 1.1.
+     - scan shift check of the ECO layouts
+   * - 38
+     - The flush row promised no valid line with elim = 1 after the flush response, but the
+       documents did not say that the flush's clear comes after the FUSE_DIS
+       response, so a block begun between the taking of the flush and that response
+       might have kept its old marks.
+     - low
+     - The row states that the flush is performed, and clears, only after the FUSE_DIS
+       response was taken, so every block begun before that response is cleared or
+       cancelled. No design change.
+     - bench test move_elim (flush offered while the FUSE_DIS response waits)

@@ -271,13 +271,24 @@ FUSE_DIS  3     RW      0      move elimination disabled. At 1 every slot is for
 
 A write to CTRL sets the enable bit from bit 0 of the data in the same write, so a
 flush that keeps the cache enabled is written as 0x3. A write of 0 to bit 1 does
-nothing. A new value of CTRL.enable or FUSE_DIS applies to every lookup and group
-accepted after the write response. Lookups and groups accepted between the taking of
-the write and its response may see either value. FUSE_DIS bit 3 acts on the slots of
-a group as the fusion bits act on its pairs. The held last instruction of a group
-without fill_end forms its slot with the next group of the block, and follows that
-group. Lines already cached keep their elim marks until they are replaced or cleared,
-so software that turns move elimination off writes bit 3 and then CTRL = 0x3.
+nothing.
+
+The window of a write to CTRL or FUSE_DIS is bounded by two axi_clk edges. T is the
+edge at which the later of write address and write data is taken, and B the edge at
+which the write response is taken. A group samples FUSE_DIS once, in its pair match
+cycle, and every slot formed with it sees that one value. A lookup samples
+CTRL.enable in its LK3 cycle, and a line in the cycle in which it enters W1. A group,
+lookup or line whose sampling cycle starts before T sees the old value, one whose
+sampling cycle starts after B sees the new value, and any other may see either. A
+group accepted before T therefore forms its slots with the old FUSE_DIS, and a group
+accepted after B with the new one.
+
+FUSE_DIS bit 3 acts on the slots of a group as the fusion bits act on its pairs. The
+held last instruction of a group without fill_end forms its slot with the next group
+of the block, and follows that group. A pair with both halves in one group is formed
+with that group. Lines already cached keep their elim marks until they are replaced
+or cleared, so software that turns move elimination off writes bit 3 and then
+CTRL = 0x3.
 
 7.3 Counters
 ------------
@@ -364,19 +375,23 @@ taken at its port.
    * - A read and a write of the same register at the same time
      - The order is free. The read returns the value before or after the write.
    * - CTRL.enable or FUSE_DIS written while lookups and groups are in flight
-     - As section 7.2 gives. A group that enters pair match after the write uses the new
-       FUSE_DIS, and lines already cached change only through a flush.
+     - As section 7.2 gives, with the edges T and B defined there. Lines already cached
+       change only through a flush.
    * - FUSE_DIS written while a block is in fusion, with groups accepted before the
        taking of the write and after its response
      - Each group follows its own value. Pairs and single slots formed with a group
-       accepted before the taking follow the old value, those formed with a group
-       accepted after the response follow the new one. The held last instruction of a
-       group, and a pair that straddles two groups, are formed with the later group and
-       follow it. One line can therefore hold slots formed under both values.
+       accepted before T follow the old value, those formed with a group accepted
+       after B follow the new one. The held last instruction of a group, and a pair
+       that straddles two groups, are formed with the later group and follow it. A pair
+       with both halves in one group is formed with that group. One line can therefore
+       hold slots formed under both values.
    * - FUSE_DIS bit 3 written to 1, then a flush (CTRL = 0x3) written at once behind it
      - The flush is performed only after the FUSE_DIS response has been taken (section
-       7.1). After the flush response no valid line holds a slot with elim = 1, and every
-       line written later has elim = 0 in every slot while bit 3 stays 1.
+       7.1), and its clear therefore catches every block whose first group was accepted
+       before that response. After the flush response no valid line holds a slot with elim = 1, and every
+       line that becomes valid later has elim = 0 in every slot while bit 3 stays 1. A
+       cancelled line that waited in W1 through the flush can still be written with
+       marks, and ends invalid.
    * - Two lookups of one set in consecutive cycles
      - Independent. Each is answered as if alone.
    * - Line write and a lookup of that line
@@ -428,8 +443,12 @@ valid bit. A flush in progress when the core domain enters reset also completes.
 -------------------
 
 An AXI reset returns the slave, CTRL and FUSE_DIS to their reset values, so the core
-sees the cache enabled and every fusion rule and move elimination enabled from the
-first reset edge on. An
+sees the cache enabled and every fusion rule and move elimination enabled again. The
+registers take their reset values at A3, the axi_clk edge that ends the first cycle
+in reset. A group or lookup whose sampling cycle (section 7.2) starts before A1 sees
+the old values, one whose sampling cycle starts after A3 sees the reset values, and
+any other may see either. Lines cached while bit 3 was 1 keep elim = 0 until they are
+replaced or cleared. An
 access in progress is abandoned and gets no response. A counter write abandoned in
 this way may or may not have been applied. A flush that has already started in the
 core domain finishes there. The counters and their snapshots are kept. The core

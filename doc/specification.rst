@@ -307,9 +307,12 @@ once by a parallel prefix, not by a serial chain.
 The rule holds across group boundaries. When a group without fill_end ends, its
 last instruction is held in the input stage until the next group of the block
 arrives, so that it can pair with that group's first instruction (a straddling
-pair). Pair match therefore sees nine adjacent pairs per group, the held
-instruction and the eight new ones. A disable written to FUSE_DIS applies to the
-pairs matched after the write and reaches cached lines only through a flush.
+pair). Pair match therefore sees the eight adjacent pairs of the held
+instruction and the eight new ones. A group's last instruction that is the second
+half of a pair fused within the group is matched and formed with that group. It
+still stands as position 0 of the next window, where it is marked as taken and
+forms no slot. A FUSE_DIS write applies to groups as the Interface, section 7.2
+gives, and reaches cached lines only through a flush.
 
 4.3 Move elimination and hints
 ------------------------------
@@ -353,7 +356,7 @@ group accepted in cycle g they load as the following table gives.
 Register        Loads at  Work before it
 ==============  ========  ===================================================================
 Port register   end g     the group as taken at the fill port
-Group register  end g+1   pair match on the nine adjacent pairs with FUSE_DIS applied, greedy
+Group register  end g+1   pair match on the eight adjacent pairs with FUSE_DIS applied, greedy
                           selection by parallel prefix, slot forming with move elimination,
                           compaction by prefix count and an 8:1 select per slot
 W1              end g+2   line assembly (the group's slots appended to the line so far,
@@ -687,7 +690,7 @@ The partition has 2 ps of margin after the derate. The divider path has none, so
 680 ps nominal is its ceiling. The figures are checked by the clock check at the
 slow corner, at each level and flat.
 
-The signed-off layouts reach the clock pins at the slow corner as the following
+The signed-off layouts of release 1.0 reach the clock pins at the slow corner as the following
 table gives (clock check of the final layouts, run record *Top, replanned outline*,
 section 3). The clk sinks include every register and SRAM of the four banks, timed
 flat. Each figure is inside its limit.
@@ -1116,7 +1119,8 @@ In the RTL, scan_out is 0 at both levels and each bank's scan_in is tied to 0. A
 stitching, the flow gates each bank's scan input and each scan_out with scan_en in
 an AND2 (AND2x2_ASAP7_75t_L), so that in the func mode they read 0 as the RTL ties
 them. The scan check traces every chain in the stitched netlists and shifts a
-pattern through it, and finds the lengths below.
+pattern through it, and finds the lengths below in release 1.0. Release 1.1 adds
+one scan flop to one chain of the top (section 16).
 
 =========  ======  ================  ==========  ==========================
 Level      Chains  Length (flops)    Scan flops  Lockup latches per chain
@@ -1140,7 +1144,7 @@ and layer and move with the edge, by exactly 10 um.
 15 RTL freeze
 =============
 
-RTL freeze is declared on the design of this revision of the specification. The RTL
+RTL freeze is declared on the design of release 1.0. The RTL
 is the one frozen after the first layouts of both revisions, and only the outline
 was frozen again. The first frozen outline (revision B 395.820 x 122.310 um, the
 partition 142.884 x 45.630 um) was 3.2 times as wide as deep and missed the aspect
@@ -1174,3 +1178,11 @@ The ECO adds the new register bit as a scan flop on the AXI clock, the gates of 
 write, its read-back and the clearing of the eight elim bits of the group register.
 No existing cell moves or is removed, and only the nets whose pins change are routed
 again. Ports, pins, pin order and outline are those of release 1.0.
+
+A slot belongs to the group with which it is formed. The held last instruction of a
+group without fill_end therefore counts with the next group of its block, for bit 3
+as for the fusion bits, and one line can hold slots formed under both values.
+
+The new flop (u_csr/fuse_dis_q[3]) stands beside bit 2 on the same leaf of the
+axi_clk tree and follows bit 2 in its scan chain, so that chain grows by one flop and
+the top has 10,340 scan flops and 103 sinks on axi_clk.
