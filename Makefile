@@ -13,14 +13,14 @@ include flow/moc_bank/config.mk
 include flow/kunzite_moc/config.mk
 include flow/flow.mk
 include tools/tools.mk
+include eco/eco.mk
+include flow/eco.mk
 include checks/checks.mk
 include checks/handoff.mk
 include flow/views.mk
 include checks/eco.mk
 include model/model.mk
 include tb/tb.mk
-include eco/eco.mk
-include flow/eco.mk
 
 # ============================================================================
 # Way bank
