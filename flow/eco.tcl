@@ -14,6 +14,18 @@ file mkdir $results/reports
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# Worst hold of release 1.0 at each corner on its own parasitics, which no
+# new path may fall below
+set ::clock_tree_built 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $start/finish.spef
+}
+read_sdc $sdc_file
+foreach corner {slow fast} {
+  set release_hold($corner) [sta::worst_slack -min -corner $corner]
+  puts [format "ECO release worst hold %s %.1f ps" $corner $release_hold($corner)]
+}
 set added {}
 set nets_changed {}
 
@@ -56,8 +68,8 @@ proc is_register {inst} {
 }
 
 proc touch {net} {
-  if {[lsearch -exact $::nets_changed [$net getName]] < 0} {
-    lappend ::nets_changed [$net getName]
+  if {[lsearch -exact $::nets_changed $net] < 0} {
+    lappend ::nets_changed $net
   }
 }
 
@@ -313,23 +325,95 @@ for {set slot 0} {$slot < $eco_slots} {incr slot} {
 }
 
 # ============================================================================
-# Placement of the new cells
+# Placement and routing of the new cells
 # ============================================================================
 
 # Only the new cells move: every other cell is locked while they are
-# legalized, and given back its own status after
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# legalized, and given back its own status after. Then the nets that
+# changed are routed again.
+proc place_and_route {round} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::eco_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  global_route -end_incremental -allow_congestion
+  detailed_route \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $::signal_layers -] 1] \
+    -output_drc $::results/reports/eco_${round}_drc.rpt \
+    -verbose 1
+  check_antennas -report_file $::results/reports/eco_${round}_antennas.rpt
+  save_stage eco_$round
+  annotate_extracted eco_$round {slow fast}
+  report_stage eco_$round
+}
+
+place_and_route route
+
+# ============================================================================
+# Hold of the new paths
+# ============================================================================
+
+# No register input on a changed net may hold less than the worst path of
+# release 1.0, so that the level keeps its hold slack. Each such input gets
+# a delay cell beside it, and its nets are routed again.
+set hold_inputs {}
+foreach net $nets_changed {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || ![is_register $inst] || $pin_name eq "CLK"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    foreach corner {slow fast} {
+      set path [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {$slack < $release_hold($corner) - $eco_hold_tolerance} {
+        puts [format "ECO hold %s/%s %s %.1f ps" [$inst getName] $pin_name $corner $slack]
+        if {[lsearch -exact $hold_inputs [list $inst $pin_name]] < 0} {
+          lappend hold_inputs [list $inst $pin_name]
+        }
+      }
+    }
   }
 }
-detailed_placement -max_displacement $eco_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+if {[llength $hold_inputs] > 0} {
+  global_route -start_incremental -allow_congestion
+  unset_dont_use $hold_cells
+  set count 0
+  foreach input $hold_inputs {
+    lassign $input inst pin_name
+    lassign [$inst getLocation] x y
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins "[$inst getName]/$pin_name"] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_${count}_y
+    foreach cell [$block getInsts] {
+      if {[string match eco_hold_$count* [$cell getName]]} {
+        lappend added $cell
+        touch [pin_net $cell A]
+        touch [pin_net $cell Y]
+      }
+    }
+    incr count
+  }
+  set_dont_use $hold_cells
+  place_and_route hold
 }
-check_placement -verbose
 
 puts "ECO cells added: [llength $added] (estimate $eco_cells_estimate)"
 foreach inst $added {
@@ -338,27 +422,6 @@ foreach inst $added {
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 puts "ECO nets changed: [llength $nets_changed]"
-
-# ============================================================================
-# Routing of the changed nets
-# ============================================================================
-
-global_route -end_incremental -allow_congestion
-detailed_route \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer    [lindex [split $signal_layers -] 1] \
-  -output_drc $results/reports/eco_drc.rpt \
-  -verbose 1
-check_antennas -report_file $results/reports/eco_antennas.rpt
-save_stage eco_route
-
-# ============================================================================
-# Timing of the change
-# ============================================================================
-
-set ::clock_tree_built 1
-annotate_extracted eco_route {slow fast}
-report_stage eco_route
 run_hook eco
 
 # ============================================================================

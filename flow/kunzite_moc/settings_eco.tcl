@@ -47,6 +47,14 @@ set eco_clear_cell     AND2x4_ASAP7_75t_SL
 # New cells take free sites within this distance of their load, in um
 set eco_max_displacement 10
 
+# A rewired register input whose hold falls below release 1.0's worst gets
+# this delay cell
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+
+# Rerouting moves an unchanged path's hold by a few tenths of a ps, which
+# needs no cell, in ps
+set eco_hold_tolerance 0.5
+
 # Cells the ECO is expected to add: the flop, three of its next state, one
-# of the read-back and eight elim gates
+# of the read-back and eight elim gates, and at times a delay cell
 set eco_cells_estimate 13
