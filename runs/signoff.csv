@@ -15,6 +15,22 @@ kunzite_moc_a,setup_slack_ns,0.096052
 kunzite_moc_a,synth_cells,20548
 kunzite_moc_a,timed_endpoints,27130
 kunzite_moc_a,wire_length_um,583499
+kunzite_moc_a_eco,bench_hit_ops_per_cycle,8
+kunzite_moc_a_eco,bench_lookup_latency_cycles,5
+kunzite_moc_a_eco,cell_area_um2,4127.93
+kunzite_moc_a_eco,core_area_um2,50460.7
+kunzite_moc_a_eco,die_area_um2,50462.3
+kunzite_moc_a_eco,die_aspect,2.00892
+kunzite_moc_a_eco,excepted_endpoints,8
+kunzite_moc_a_eco,exceptions,8
+kunzite_moc_a_eco,hold_slack_ns,0.017548
+kunzite_moc_a_eco,max_delays_ns,1.25
+kunzite_moc_a_eco,period_ns,1.25
+kunzite_moc_a_eco,power_mw,181.28
+kunzite_moc_a_eco,setup_slack_ns,0.094483
+kunzite_moc_a_eco,synth_cells,20516
+kunzite_moc_a_eco,timed_endpoints,27134
+kunzite_moc_a_eco,wire_length_um,583716
 kunzite_moc_b,bench_hit_ops_per_cycle,8
 kunzite_moc_b,bench_lookup_latency_cycles,5
 kunzite_moc_b,cell_area_um2,4110
@@ -31,6 +47,22 @@ kunzite_moc_b,setup_slack_ns,0.052283
 kunzite_moc_b,synth_cells,20548
 kunzite_moc_b,timed_endpoints,27130
 kunzite_moc_b,wire_length_um,575965
+kunzite_moc_b_eco,bench_hit_ops_per_cycle,8
+kunzite_moc_b_eco,bench_lookup_latency_cycles,5
+kunzite_moc_b_eco,cell_area_um2,4112
+kunzite_moc_b_eco,core_area_um2,48877.4
+kunzite_moc_b_eco,die_area_um2,48877.4
+kunzite_moc_b_eco,die_aspect,1.94583
+kunzite_moc_b_eco,excepted_endpoints,8
+kunzite_moc_b_eco,exceptions,8
+kunzite_moc_b_eco,hold_slack_ns,0.003891
+kunzite_moc_b_eco,max_delays_ns,1.25
+kunzite_moc_b_eco,period_ns,1.25
+kunzite_moc_b_eco,power_mw,181.477
+kunzite_moc_b_eco,setup_slack_ns,0.049149
+kunzite_moc_b_eco,synth_cells,20516
+kunzite_moc_b_eco,timed_endpoints,27134
+kunzite_moc_b_eco,wire_length_um,576175
 moc_bank,cell_area_um2,800.836
 moc_bank,core_area_um2,6502.74
 moc_bank,die_area_um2,6558.32
