@@ -573,7 +573,9 @@ if {$high_wires} {
 # ============================================================================
 
 # Next chain element after a net: a flop's scan input, a lockup latch, a
-# bank copy's scan input or a scan output, through buffers and inverters
+# bank copy's scan input or a scan output, through buffers and inverters.
+# Repair after the tree drives some flop outputs with clock inverters
+# (CKINVDC), which a final layout's chains pass through.
 proc chain_next {net} {
   set found {}
   set seen {}
@@ -602,7 +604,7 @@ proc chain_next {net} {
         lappend found [list block $iterm]
       } elseif {[regexp {^(DLL|DHL)} $master] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB|AND2)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB|AND2)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} {
             lappend nets [$out getNet]
