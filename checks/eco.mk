@@ -2,9 +2,6 @@
 # eco.mk: the project's own checks on the release 1.1 layouts
 # ----------------------------------------------------------------------------
 
-# release_of NAME: the release 1.0 layout that an ECO layout started from
-release_of = $(patsubst %_eco,%,$(1))
-
 .PHONY: views-eco check-eco check-eco-pins check-cases-eco
 .PHONY: $(addprefix check-eco-,$(ECO_TOPS))
 
@@ -37,7 +34,7 @@ check-eco-pins: $(foreach top,$(ECO_TOPS),$(call handoff_dir,$(top))/$(top)_pins
 	@mkdir -p $(CHECKS_OUT)
 	@failed=0; \
 	for top in $(ECO_TOPS); do \
-	  echo "pins: $$top against $(call release_of,$$top)"; \
+	  echo "pins: $$top against $${top%_eco}"; \
 	  CHECK_DEF_A=$(BUILD)/$$top/$(FINAL_STAGE).def \
 	  CHECK_DEF_B=$(BUILD)/$${top%_eco}/$(FINAL_STAGE).def \
 	  CHECK_STRIP_UM=0 tclsh checks/pin_compare.tcl > $(CHECKS_OUT)/pins_$$top.log 2>&1 || failed=1; \
