@@ -25,7 +25,8 @@ Every view is rebuilt by ``make views`` from a clean checkout of the repository 
 the installed tools, after ``make signoff`` has built and signed off the layouts. The
 views of a top revision NAME (kunzite_moc_a or kunzite_moc_b) are written to
 ``build/NAME/views``, and those of the partition to ``build/moc_bank``, as the
-following table gives.
+following table gives. The views of release 1.1 are written by ``make views-eco``
+in the same form, with NAME kunzite_moc_a_eco or kunzite_moc_b_eco (section 11).
 
 ===========  =========================================  ================================================
 View         Top revision (build/NAME/views)            Partition (build/moc_bank)
@@ -222,12 +223,13 @@ check of the project passes in that run: floorplan, clock, cell share, flat timi
 pin comparison on the DEFs and on the pin order files, scan shift through every
 chain, four-state reset, the timing models against the routed tops, and the hand-off
 constraints against sign-off. The figures of the sections above come from the
-sign-off runs and checks of the same layouts.
+sign-off runs and checks of the same layouts. One ``make signoff`` from a clean
+checkout of commit 45df2a0 rebuilt release 1.0 with the same verdicts and figures,
+signed off both release 1.1 layouts (section 11), and passed every check of the
+project on all of them, in 73 minutes.
 
 The following items stay open.
 
-- The frozen outlines are stated in the Specification, section 15, but are not yet
-  goals of the locked sign-off limits.
 - The supply feeds are modelled as the pads of section 6. The package's bump map is
   not laid out, and the drop must be analysed again if the pads move.
 - Revision B meets hold at FF by 3.9 ps, on the split_set[5] input.
@@ -235,6 +237,8 @@ The following items stay open.
   the SRAMs' layouts are abstracts, so their GDS is taken from their LEF pins.
 - The top never reads a bank's op_valid, so the partition's valid pipeline is tested
   by the partition's own testbench alone.
+- No run writes CTRL.enable under a hold, so the sampling window of the enable
+  (Interface, section 7.2) is not tested at its edges.
 
 10 Release 1.0
 ==============
@@ -247,3 +251,44 @@ PASS at every level (run record *Release 1.0, sign-off records*). The known
 limitations are those of section 9, and a parent that uses the timing models must
 apply the derates, reset bounds and AXI cycles of section 2.
 
+11 Release 1.1
+==============
+
+Release 1.1 adds one register bit. FUSE_DIS bit 3 (offset 0x008, RW, reset 0, read
+back) disables move elimination. While it is set, every slot is formed with elim = 0,
+and fusion, the producer hints and the cache work as before. A write applies to the
+groups of the window of the Interface, section 7.2, and a slot follows the group with
+which it is formed, so the held last instruction of a group follows the next group
+of its block. Lines already cached keep their marks until they are replaced,
+invalidated or flushed, so software that disables move elimination writes bit 3 and
+then CTRL = 0x3. A core reset keeps the bit, and an AXI reset clears it.
+
+The change was made as an ECO on the routed layouts of release 1.0 of both
+revisions. It adds 13 cells to revision B and 14 to revision A (the flop, its next
+state, its read-back, eight gates that clear the elim inputs of the group register,
+and in revision A one hold cell on the new scan link), and moves or removes none.
+The new flop u_csr/fuse_dis_q[3] is on axi_clk and in scan chain 3, which grows from
+1,295 to 1,296 flops. The partition moc_bank and its views are unchanged.
+
+The views of release 1.1 differ from those of release 1.0 as the following table
+gives.
+
+===========  ====================================================================
+View         Release 1.1 against release 1.0
+===========  ====================================================================
+GDS          new cells and the rerouted nets
+LEF          unchanged but for the name of the layout
+Liberty      new figures, the same ports and arcs
+Netlist      new cells and connections
+SPEF         new parasitics
+SDC          the same constraints, port delays moved with the mean clock arrival
+             at the port registers, by 1.6 ps at most
+Pin order    unchanged, and the pin comparison finds no pin moved
+===========  ====================================================================
+
+Both ECO layouts give SIGNOFF PASS with their own configurations, which hold them to
+the locked limits, to the start database of release 1.0 (ports, pins, pin order,
+outline, placement and the clock tree but for the new flop), and to at most 5 ps of
+setup or hold lost in any mode and corner. Every check of the project passes on them
+as on release 1.0, and the release bars of the sign-off command pass on both (run
+record *Release 1.1, move-elimination disable by ECO*).

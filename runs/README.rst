@@ -35,11 +35,21 @@ clean make signoff, 3       d46fdb8  sign-off      as above  0      same   0    
 release bars, 3 levels      d46fdb8  release       as above  0      same   0         0     same        release_1_0.rst
 clean make signoff, 3       9bf48f2  sign-off      as above  0      same   0         0     same        release_1_0.rst
 release bars, 3 levels      9bf48f2  release       as above  0      same   0         0     same        release_1_0.rst
+ECO B, AND2x2 RVT gates     -        sign-off      +40.7     0      +3.9   0         0     48,877 die  release_1_1.rst
+ECO B, AND2x4 SLVT gates    -        sign-off      +49.1     0      +3.9   0         0     48,877 die  release_1_1.rst
+ECO A, no hold cell         -        sign-off      +94.5     0      +16.0  0         0     50,462 die  release_1_1.rst
+ECO A, hold cell            5b5302a  sign-off      +94.5     0      +17.5  0         0     50,462 die  release_1_1.rst
+clean make signoff, 5       ad56c6f  sign-off      as above  0      same   0         0     same        release_1_1.rst
+clean make signoff, 5       45df2a0  sign-off      as above  0      same   0         0     same        release_1_1.rst
+release bars, 2 ECO tops    45df2a0  release       as above  0      same   0         0     same        release_1_1.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
 the replanned ones 1.78% (A) and 1.75% (B) against 2.0%, and the bank 0.31% against
 1.0%. The replanned runs' figures are kept in signoff.csv, which the sign-off
 command's record check compares with each later run. Overflow for layout 1 is the
-count of congested gcells in revision A. Layouts 1 and 2 were built from working
-copies between commits, and carry no commit.
+count of congested gcells in revision A. Layouts 1 and 2 and three ECO runs were
+built from working copies between commits, and carry no commit. The clean run of
+ad56c6f signed off all five levels but missed the floorplan check of revision A's
+ECO layout, whose chain tracer stopped at a clock inverter; that of 45df2a0 passed
+every check.

@@ -15,7 +15,7 @@ lookup logic and tag SRAMs east, rename pins south.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` started from a clean checkout of commit 9bf48f2 with an empty
+The table below gives release 1.0. Every figure in it comes from one `make signoff` started from a clean checkout of commit 9bf48f2 with an empty
 build folder, which took 49 minutes (2,914 s) of wall time on 15 cores and gave SIGNOFF PASS at all three levels,
 with every check of the project passing (runs/release_1_0.rst). Figures that rest on the SRAM's typical-only timing view (every timing and power figure) are estimates, as
 the sign-off reports and the Liberty views note.
@@ -48,9 +48,31 @@ rather than the logic (Specification, section 2). The first frozen outline, 3.2 
 aspect target; it was replaced before any hand-off by the outlines above (Specification, sections 11 and 15; run
 record runs/kunzite_moc_replan.rst).
 
+Release 1.1 (FUSE_DIS bit 3, section "Release 1.1" below) changes only the two tops, by an ECO on the routed
+databases of release 1.0. The following figures come from one `make signoff` started from a clean checkout of
+commit 45df2a0 with an empty build folder, which rebuilt release 1.0 with the figures above and then the ECO layouts
+(runs/release_1_1.rst). Release 1.0's figure is given in parentheses where the ECO moved it.
+
+| Target | Specification or ECO goal | kunzite_moc_a_eco | kunzite_moc_b_eco |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| Setup slack, SS, func | >= 0, at most 5 ps below release 1.0 | +94.5 ps (+96.1) | +49.3 ps (+52.3) |
+| Hold slack, FF, func / shift | >= 0, at most 5 ps below release 1.0 | +18.6 / +17.5 ps | +3.9 / +4.0 ps (+3.9 / +4.9) |
+| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | +87.9 / +18.8 ps | +44.2 / +8.7 ps (+45.1 / +8.6) |
+| Insertion delay, latest axi_clk sink, SS | <= 714 ps | 563.3 ps (562.9) | 549.4 ps (548.9) |
+| Static IR drop, power at the workload | 2.0% | 1.78%, 181.3 mW | 1.75%, 181.5 mW |
+| SLVT share of cells | <= 35% | 3.5% (3.4%) | 2.9% (2.8%) |
+| Cells added, moved, removed | at most 26 (estimate 13), 0, 0 | 14, 0, 0 | 13, 0, 0 |
+| Nets rerouted | recorded | 36 | 33 |
+| New bit to the cleared elim inputs, setup SS | >= 0 | +657.1 ps | +669.7 ps |
+| Pins | none moved against release 1.0 | none moved | none moved |
+| Scan chains | 8, full scan | 8 (1,291-1,296 flops) | 8 (1,291-1,296 flops) |
+| Timing model, hand-off SDC | within 25 ps, same slack | 18.2 ps, equal to 0.001 ps | 16.7 ps, equal to 0.001 ps |
+
 ## Views
 
-`make views` writes the hand-off views after `make signoff`: for each top revision NAME under `build/NAME/views`
+`make views` writes the hand-off views after `make signoff`, and `make views-eco` those of the release 1.1 layouts
+under `build/NAME_eco/views`: for each top revision NAME under `build/NAME/views`
 the merged GDS, the LEF abstract, Liberty at slow, typical and fast, the final netlist, sign-off's SPEF at each
 corner, self-contained SDC for the func and shift modes, and the pin order file; for the partition its GDS, LEF,
 Liberty per corner, netlist and SPEF under `build/moc_bank`. The Integration Notes (doc/integration.rst) describe
@@ -66,11 +88,19 @@ both levels placed, clocked, routed and written to GDS and every hand-off view; 
 channels, clock, cell share, flat timing, pin comparison on DEFs and pin order files, scan shift through every
 chain, four-state reset, timing models and hand-off constraints).
 
-Open: the frozen outlines are stated in the specification but are not part of the locked sign-off limits, which
-only the lock's owner can change. The feeds are modelled as 16 um pads along the M9 straps at the sites of
+Closed for release 1.1: the frozen outlines are goals of the locked limits; the change is specified and reviewed
+(design review cases 30 to 38), patched into a copy of the RTL, reference model and testbench (the move_elim test,
+all twelve runs passing, 30 of 30 and 20 of 20 mutants caught, 99% line and branch coverage), added to both routed
+tops by a scripted ECO, signed off with its own configurations, and passed at the release bars; the project's own
+checks pass on the ECO layouts as well.
+
+Open: the feeds are modelled as 16 um pads along the M9 straps at the sites of
 section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
 port input. The hold margin and every timing figure rest on the SRAM's typical-only view with a 10% derate. The
-fill strip's share in clearing the channel mouth was not isolated (design review, case 22). No ECO was asked for.
+fill strip's share in clearing the channel mouth was not isolated (design review, case 22). No run writes
+CTRL.enable under a hold (design review, case 33), and the testbench stops rather than judge a fusion-bit write
+whose window covers a block. The change as first stated gave every slot to the group accepted at the port; the
+specification forms the held last instruction with the next group of its block (design review, case 34).
 
 ## Release 1.0
 
@@ -88,6 +118,29 @@ A first attempt at commit d46fdb8 failed at the partition, whose valid pipeline 
 testbench could not catch faults in it (13 of 20 control mutants); the partition's own testbench is now its main
 bench (design review, case 29). The known limitations are the open items of the status above.
 
+## Release 1.1
+
+Release 1.1 adds FUSE_DIS bit 3, move elimination disabled (RW, reset 0, reads back; Interface, sections 7.2 and
+8). While it is set every slot is formed with elim = 0, and fusion, hints and the cache work as before. Lines
+already cached keep their marks, so software writes the bit and then CTRL = 0x3. The partition `moc_bank` and its
+views are those of release 1.0.
+
+The tops are the ECO layouts `kunzite_moc_a_eco` and `kunzite_moc_b_eco`, made from the routed databases of
+release 1.0 by `flow/eco.tcl` (commit 45df2a0; later commits change documents and one heading printed by the
+pin check). The frozen RTL, testbench and scripts are unchanged, and the
+change to the RTL, reference model and testbench is the patch set in `eco/move_elim_disable`, which make applies
+to a copy. The release bars of the sign-off command on both ECO configurations gave these verdicts:
+
+| Level | Release verdict |
+|---|---|
+| kunzite_moc_a_eco | SIGNOFF PASS |
+| kunzite_moc_b_eco | SIGNOFF PASS |
+
+Of the views, the GDS, netlist, SPEF and Liberty of each top change, and the hand-off SDC changes only in the
+numbers of its port delays, which follow the mean clock arrival at the port registers (1.6 ps at most, in
+revision A's func mode). The LEF abstract and the pin order files equal those of release 1.0 but for the layout's
+name, and the pin comparison finds no pin moved.
+
 ## Using the repository
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS counts as signed off. The other tools,
@@ -96,7 +149,9 @@ their versions and which one runs each step are listed in tools/README.rst.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at every level, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case |
-| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks |
+| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks; then applies the release 1.1 ECO to both tops, signs off both ECO configurations, writes their views and runs the same checks on them |
+| `make eco-a`, `make eco-b` | the release 1.1 ECO on a top's routed release 1.0 database (`make eco-source` applies the patches, `make eco-synth` synthesizes the patched RTL) |
+| `make views-eco`, `make check-eco` | the views of the ECO layouts and the project's checks on them, with the pin comparisons against release 1.0 |
 | `make views` | the hand-off views of every level, after sign-off |
 | `make bench`, `make bench-sim` | the testbench in Verilator and in the simulator |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
