@@ -161,6 +161,10 @@ Pins moved against release 1.0             none                none
 Pins moved, A against B                    54 east, by 10 um
 =========================================  ==================  ==================
 
+CI (``.ci/run`` with an empty HOME) passed from a fresh clone of commit 27194b3 in
+412 s, with the patched bench's coverage and mutants and the failing case of the new
+pin comparison.
+
 5. Release bars
 ===============
 
