@@ -242,7 +242,7 @@ Offset  Name        Access  Reset       Function
 ======  ==========  ======  ==========  ===================================================
 0x000   ID          RO      0x4D4F4301  block identifier and version
 0x004   CTRL        RW      0x00000001  enable and flush (table below)
-0x008   FUSE_DIS    RW      0x00000000  fusion rules and move elimination disabled
+0x008   FUSE_DIS    RW      0x00000000  fusion rules, move elimination and hints disabled
 0x010   LOOKUPS_LO  RW      0x00000000  lookups accepted, bits 31:0
 0x014   LOOKUPS_HI  RW      0x00000000  lookups accepted, bits 63:32
 0x018   HITS_LO     RW      0x00000000  hits answered, bits 31:0
@@ -267,6 +267,9 @@ FUSE_DIS  1     RW      0      AG fusion disabled
 FUSE_DIS  2     RW      0      WM fusion disabled
 FUSE_DIS  3     RW      0      move elimination disabled. At 1 every slot is formed with
                                elim = 0 (Specification, section 4.3).
+FUSE_DIS  4     RW      0      rename hints disabled. At 1 every line is written with
+                               hint_rn = 0 and hint_rm = 0 in every slot (Specification,
+                               section 4.3).
 ========  ====  ======  =====  ============================================================
 
 A write to CTRL sets the enable bit from bit 0 of the data in the same write, so a
@@ -275,19 +278,29 @@ nothing.
 
 The window of a write to CTRL or FUSE_DIS is bounded by two axi_clk edges. T is the
 edge at which the later of write address and write data is taken, and B the edge at
-which the write response is taken. A group samples FUSE_DIS once, in its pair match
-cycle, and every slot formed with it sees that one value. A lookup samples
-CTRL.enable in its LK3 cycle, and a line in the cycle in which it enters W1. A group,
-lookup or line whose sampling cycle starts before T sees the old value, one whose
-sampling cycle starts after B sees the new value, and any other may see either. A
-group accepted before T therefore forms its slots with the old FUSE_DIS, and a group
-accepted after B with the new one.
+which the write response is taken. A group samples FUSE_DIS bits 0 to 3 once, in its
+pair match cycle, and every slot formed with it sees that one value. A lookup samples
+CTRL.enable in its LK3 cycle. A line samples CTRL.enable and FUSE_DIS bit 4 in the
+cycle in which it enters W1, and every slot of the line sees that one value of bit 4.
+A group, lookup or line whose sampling cycle starts before T sees the old value, one
+whose sampling cycle starts after B sees the new value, and any other may see either.
+A group accepted before T therefore forms its slots with the old bits 0 to 3, and a
+group accepted after B with the new ones.
 
 FUSE_DIS bit 3 acts on the slots of a group as the fusion bits act on its pairs. The
 held last instruction of a group without fill_end forms its slot with the next group
 of the block, and follows that group. A pair with both halves in one group is formed
 with that group. Lines already cached keep their elim marks until they are replaced
 or cleared, so software that turns move elimination off writes bit 3 and then
+CTRL = 0x3.
+
+FUSE_DIS bit 4 acts on whole lines. A line enters W1 two cycles after its last group
+is accepted (Specification, section 4.5), so every slot of a group accepted after B is
+in a line with the new value of bit 4, and a line that entered W1 before T keeps the
+old one. A block whose groups straddle the write may see either value, but all the
+slots of its line follow the same one, with every hint as the Specification, section
+4.3, gives or every hint 0. Lines already cached keep their hints until they are
+replaced or cleared, so software that turns the hints off writes bit 4 and then
 CTRL = 0x3.
 
 7.3 Counters
@@ -385,6 +398,12 @@ taken at its port.
        that straddles two groups, are formed with the later group and follow it. A pair
        with both halves in one group is formed with that group. One line can therefore
        hold slots formed under both values.
+   * - FUSE_DIS bit 4 written while a block is in fusion, with a group whose pair match
+       falls before T and whose line enters W1 after B
+     - The group's pairs and elim marks follow the old bits 0 to 3, as the row above
+       gives, while the hints of its line follow the new bit 4, because the line samples
+       bit 4 as it enters W1. All the slots of the line follow that one value, those
+       of groups accepted before T included.
    * - FUSE_DIS bit 3 written to 1, then a flush (CTRL = 0x3) written at once behind it
      - The flush is performed only after the FUSE_DIS response has been taken (section
        7.1), and its clear therefore catches every block whose first group was accepted
@@ -392,6 +411,14 @@ taken at its port.
        line that becomes valid later has elim = 0 in every slot while bit 3 stays 1. A
        cancelled line that waited in W1 through the flush can still be written with
        marks, and ends invalid.
+   * - FUSE_DIS bit 4 written to 1, then a flush (CTRL = 0x3) written at once behind it
+     - The flush is performed only after the FUSE_DIS response has been taken, as for
+       bit 3. A line that entered W1 before that response belongs to a block whose
+       first group was accepted before it, so the flush's clear catches it. After the
+       flush response no valid line holds a hint other than 0, and every line that
+       becomes valid later has every hint 0 while bit 4 stays 1. A cancelled line that
+       waited in W1 through the flush can still be written with hints, and ends
+       invalid.
    * - Two lookups of one set in consecutive cycles
      - Independent. Each is answered as if alone.
    * - Line write and a lookup of that line
@@ -431,8 +458,8 @@ reset. A transfer accepted before its domain entered reset may be lost.
 A core reset clears the valid bits, so every line is invalid after it. It also clears
 the lookup, fill and line-write pipelines, the skid, both hold registers, the victim
 way, the counters and their snapshots. Blocks in flight are dropped without a count.
-CTRL and FUSE_DIS are kept, all four bits of FUSE_DIS included, so move elimination
-stays disabled through a core reset.
+CTRL and FUSE_DIS are kept, all five bits of FUSE_DIS included, so move elimination
+and the hints stay disabled through a core reset.
 
 The AXI side keeps working during a core reset. A counter read returns 0, and a
 counter write is dropped with an OKAY response. A flush written while the core domain
@@ -443,17 +470,17 @@ valid bit. A flush in progress when the core domain enters reset also completes.
 -------------------
 
 An AXI reset returns the slave, CTRL and FUSE_DIS to their reset values, so the core
-sees the cache enabled and every fusion rule and move elimination enabled again. The
-registers take their reset values at A3, the axi_clk edge that ends the first cycle
-in reset. A group or lookup whose sampling cycle (section 7.2) starts before A1 sees
-the old values, one whose sampling cycle starts after A3 sees the reset values, and
-any other may see either. Lines cached while bit 3 was 1 keep elim = 0 until they are
-replaced or cleared. An
-access in progress is abandoned and gets no response. A counter write abandoned in
-this way may or may not have been applied. A flush that has already started in the
-core domain finishes there. The counters and their snapshots are kept. The core
-domain keeps running, and lookups, fills and counting go on. The agent is reset with
-axi_rst_n and starts new accesses after it.
+sees the cache enabled and every fusion rule, move elimination and the hints enabled
+again. The registers take their reset values at A3, the axi_clk edge that ends the
+first cycle in reset. A group, lookup or line whose sampling cycle (section 7.2)
+starts before A1 sees the old values, one whose sampling cycle starts after A3 sees
+the reset values, and any other may see either. Lines cached while bit 3 was 1 keep
+elim = 0, and lines cached while bit 4 was 1 keep every hint 0, until they are
+replaced or cleared. An access in progress is abandoned and gets no response. A
+counter write abandoned in this way may or may not have been applied. A flush that
+has already started in the core domain finishes there. The counters and their
+snapshots are kept. The core domain keeps running, and lookups, fills and counting go
+on. The agent is reset with axi_rst_n and starts new accesses after it.
 
 9.4 Both resets
 ---------------

@@ -335,6 +335,13 @@ and 0 when no earlier slot of the line writes r. A slot writes r when it is a
 single instruction with rd_v and rd = r, or an AG or WM pair with rd = r. A CB
 pair writes no register. Hints never point outside the line.
 
+With FUSE_DIS bit 4 set, every hint of a line (hint_rn and hint_rm of every slot) is
+0, while fusion, move elimination and the cache work as before. The hints are formed
+over the whole line in line assembly (section 4.5), so bit 4 is sampled once per line,
+in the cycle in which the line enters W1, and every slot of the line follows that one
+value. This differs from bits 0 to 3, which a group samples at pair match. Lines
+already cached keep their hints until they are replaced, invalidated or flushed.
+
 4.4 Compaction and line assembly
 --------------------------------
 
@@ -1186,3 +1193,27 @@ as for the fusion bits, and one line can hold slots formed under both values.
 The new flop (u_csr/fuse_dis_q[3]) stands beside bit 2 on the same leaf of the
 axi_clk tree and follows bit 2 in its scan chain, so that chain grows by one flop and
 the top has 10,340 scan flops and 103 sinks on axi_clk.
+
+17 Release 1.2: rename-hints disable
+====================================
+
+Release 1.2 adds FUSE_DIS bit 4, which lets rename ignore the producer-slot hints.
+While the bit is set every line is written with all its hints 0, and fusion, move
+elimination and the cache keep running (section 4.3, Interface, sections 7.2 and 8).
+It is made as a metal-only ECO on spare cells of the top, which are placed in
+release 1.2's spare base (section 18). The frozen RTL, testbench and layout scripts
+stay as they are, and so does release 1.1's patch set. The change to the RTL, the
+reference model and the testbench is a second patch set, which the build applies
+after release 1.1's to the same copy. The partition moc_bank does not change.
+
+Bit 4 is sampled by each line as it enters W1, not by each group at pair match as
+bits 0 to 3 are, because that is far cheaper. The hints are formed over the whole
+line in that cycle, so the bit clears them all with one gate per producer slot, on
+the term that tells the hint search whether the slot writes a register. A value per
+group would need a flag kept with every slot of the line so far. Slot 7 is never a
+producer, which leaves seven gates, and the stored rd_v of each slot is not gated. A
+block whose groups straddle a write may see either value, but every slot of its line
+follows the same one.
+
+The new flop (u_csr/fuse_dis_q[4]) stands on the leaf of the axi_clk tree that holds
+bits 2 and 3.
