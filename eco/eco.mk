@@ -1,14 +1,27 @@
 # ----------------------------------------------------------------------------
-# eco.mk: patched copy of the sources for release 1.1
+# eco.mk: patched copies of the sources for releases 1.1 and 1.2
 # ----------------------------------------------------------------------------
 
-# The frozen sources stay as they are. Each change of release 1.1 is a patch
-# against them, applied in the order below to a copy in the build folder.
+# The frozen sources stay as they are. Each change of a release is a set of
+# patches, applied in the order below to a copy in the build folder. Release
+# 1.2's set goes on top of release 1.1's in a copy of its own.
+ECO_FROZEN := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+
+# eco_patches NAME: the patches of one release that exist, in order
+eco_patches = $(wildcard $(addprefix eco/$(1)/,model.patch rtl.patch tb.patch))
+
+# eco_copy FOLDER, PATCHES: a fresh copy of the frozen sources, patched
+eco_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl model tb $(1)/ && \
+           for patch in $(2); do patch -p1 -s -d $(1) < $$patch || exit 1; done
+
+# ============================================================================
+# Release 1.1, move elimination disable
+# ============================================================================
+
 ECO_NAME    := move_elim_disable
 ECO_DIR     := eco/$(ECO_NAME)
 ECO_SRC     := $(BUILD)/eco/src
-ECO_PATCHES := $(wildcard $(addprefix $(ECO_DIR)/,model.patch rtl.patch tb.patch))
-ECO_FROZEN  := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+ECO_PATCHES := $(call eco_patches,$(ECO_NAME))
 
 .PHONY: eco-source
 
@@ -17,5 +30,21 @@ eco-source: $(ECO_SRC).stamp
 # The copy is made again whenever a frozen source or a patch changes
 $(ECO_SRC).stamp: $(ECO_FROZEN) $(ECO_PATCHES) eco/eco.mk FORCE
 	$(call run_stage,$@,$(ECO_FROZEN) $(ECO_PATCHES) eco/eco.mk, \
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
-	  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done)
+	  $(call eco_copy,$(ECO_SRC),$(ECO_PATCHES)))
+
+# ============================================================================
+# Release 1.2, rename hints disable
+# ============================================================================
+
+ECO2_NAME    := rename_hints_disable
+ECO2_DIR     := eco/$(ECO2_NAME)
+ECO2_SRC     := $(BUILD)/eco2/src
+ECO2_PATCHES := $(ECO_PATCHES) $(call eco_patches,$(ECO2_NAME))
+
+.PHONY: eco2-source
+
+eco2-source: $(ECO2_SRC).stamp
+
+$(ECO2_SRC).stamp: $(ECO_FROZEN) $(ECO2_PATCHES) eco/eco.mk FORCE
+	$(call run_stage,$@,$(ECO_FROZEN) $(ECO2_PATCHES) eco/eco.mk, \
+	  $(call eco_copy,$(ECO2_SRC),$(ECO2_PATCHES)))
