@@ -15,6 +15,7 @@ include flow/flow.mk
 include tools/tools.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/spare.mk
 include checks/checks.mk
 include checks/handoff.mk
 include flow/views.mk
