@@ -51,3 +51,8 @@ $(eval $(call top_revision,kunzite_moc_b,b))
 
 # Release 1.1 layouts of both revisions, made by the ECO of flow/eco.mk
 ECO_TOPS := kunzite_moc_a_eco kunzite_moc_b_eco
+
+# Release 1.2 layouts: the spare bases of flow/spare.mk, and the metal-only
+# ECO on each
+SPARE_TOPS := kunzite_moc_a_spare kunzite_moc_b_spare
+METAL_TOPS := kunzite_moc_a_metal kunzite_moc_b_metal

@@ -57,3 +57,12 @@ set spare_grid {
 
 # A cluster's cells take free sites within this distance of its point, in um
 set spare_max_displacement 6
+
+# ============================================================================
+# Plan figures
+# ============================================================================
+
+# Clusters each region must hold, and the farthest that any register of the
+# top may stand from a complete cluster, in um
+set spare_plan_clusters {west 12 spine 12 channel 6 east 8 north 12}
+set spare_plan_distance 20.0
