@@ -1217,3 +1217,107 @@ follows the same one.
 
 The new flop (u_csr/fuse_dis_q[4]) stands on the leaf of the axi_clk tree that holds
 bits 2 and 3.
+
+18 Spare cells
+==============
+
+From release 1.2 the base layers of both revisions of the top hold spare cells, so
+that a late change can be made in the metal and via layers alone. The spares stand
+in clusters spread over every standard-cell region. A change rewires the spares
+that it needs: their inputs leave the tie net, their outputs drive the new logic,
+and a spare flop joins a leaf of its clock tree and a scan chain. No cell is added,
+moved or resized, and the fill stays. The partition moc_bank holds no spares in this
+release, so a fix inside a way bank still needs a new bank base.
+
+18.1 Cluster mix
+----------------
+
+The mix of a cluster follows from what this block's late changes need. Release
+1.1's change used a scan flop, the next-state gates of a register bit with a write
+enable (an AO32 and two inverters), an AO31 term of the read data, eight AND2 gates
+at the group register and one delay cell for hold. The usual gating, inversion and
+selection fixes are added to these. The kit has no two-input mux cell, so an AO22
+with a spare inverter on the select serves for selection. The cells of one cluster
+are listed in the following table.
+
+=========  ===============  ======  =====  =====================================================
+Role       Cell             Vt      Count  Reason
+=========  ===============  ======  =====  =====================================================
+flop       SDFHx2           RVT     1      a register bit with scan, as the top's flops; x2
+                                           drives a read-back term, a scan link and a few gates
+ao32       AO32x2           RVT     1      next state of a bit with write enable
+ao31       AO31x2           RVT     1      read-back term of a register bit into the read data
+and2       AND2x4           SLVT    4      gates at a register input on paths near the period;
+                                           release 1.1 lost 35 ps at slot 7 with AND2x2 RVT, and
+                                           two clusters give the eight gates of a slot register
+delay      HB1xp67          RVT     1      hold delay for a new short path, as a scan link
+inv        INVx2            RVT     2      the true output of a flop (SDFH has QN only) and a
+                                           data inversion
+nand2      NAND2x1          RVT     2      gating of the inverted polarity
+nor2       NOR2x1           RVT     2      gating with an active-high disable
+aoi21      AOI21x1          RVT     1      AND-OR fix in one stage
+oai21      OAI21x1          RVT     1      OR-AND fix in one stage
+aoi22      AOI22x1          RVT     1      two-term AND-OR fix
+select     AO22x2           RVT     1      two-input selection with an inverter
+buf        BUFx4            RVT     1      drive of a long new wire
+tie        TIELOx1          RVT     1      holds every input of the cluster low
+=========  ===============  ======  =====  =====================================================
+
+A cluster holds 19 spares and a tie cell, 9.342 um of row or 2.52 um2. RVT keeps the
+leakage of idle cells low and matches the top's flops for hold. Only the AND2 gates
+are SLVT, because they go on the paths that are already near the period.
+
+Every input of a cluster, the flop's clock, scan enable, scan input and data
+included, is held low by the cluster's tie cell, so the flop never toggles. The
+outputs are open. Spares and tie cells are marked dont_touch, so that no repair
+resizes or removes them.
+
+18.2 Places
+-----------
+
+Each region gets a grid of clusters, denser where its logic is. A grid point that
+falls on a macro gets no cluster. The grids and the clusters that they give are
+listed in the following table.
+
+==============  ==================================  ===========  ===========  =========
+Region          Grid                                Revision A   Revision B   Registers
+==============  ==================================  ===========  ===========  =========
+West strip      2 columns, 6 rows                   12           12           1,466
+Spine           2 columns, 6 rows                   12           12           1,900
+Centre channel  4 columns in each half              8            8            577
+East strip      channel beside the banks, tag       14           10           934
+                column, and in revision A the
+                10 um strip, 6 rows each
+North strip     12 columns                          12           12           311
+Total                                               58           54
+==============  ==================================  ===========  ===========  =========
+
+The registers are those of release 1.1's revision A layout. The west strip, which
+holds the fill unit and most of the logic per area, gets one cluster for every
+300 um2, and the spine one for every 620 um2. Half a pitch each way in the spine
+(12.5 um and 12.3 um) sets the greatest distance from a register of the top to the
+nearest complete cluster at 25 um of Manhattan distance. The floorplan check
+measures it on the placed database of each spare base (Release 1.2 run record).
+
+18.3 Placement and cost
+-----------------------
+
+The clusters are placed into free sites of release 1.1's routed layout. The fill
+around them is removed and placed again, no other cell moves, and only the tie
+nets are routed. Revision A gets 1,160 cells and revision B 1,080, which add 146 um2
+and 136 um2 of cell area and stay within the top's cell count. The tie nets add no
+load to any timed path.
+
+18.4 Use
+--------
+
+A metal-only change takes the spares nearest to the logic that it changes. The used
+cells are no longer tied, and the touched nets are routed again, while the supply
+layers M8 and M9 and their vias stay as they are. Every metal and via layer that the
+router changes is a mask to be made again, and the run record lists them.
+
+Release 1.1's change, mapped onto the spares as a rehearsal of the mix, takes the
+flop, the AO32, both inverters, the AO31 and the delay cell of the north cluster
+next to FUSE_DIS bit 2, and the eight AND2 gates of the two west-strip clusters
+next to the group register. It fits into three clusters, with every cell of its
+own type. Release 1.2's change (section 17) is made in this way.
