@@ -192,7 +192,7 @@ except = ["spare_*_flop"]
 reason = "spare flops of the clusters, clock held low, join no clock tree"
 
 # The spare base moves and removes nothing, and adds at most twice the
-# plan's 1,000 cells: 50 clusters of 19 spares and a tie cell
+# plan's 1,080 cells: 54 clusters of 19 spares and a tie cell
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -203,7 +203,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 2000
+max    = 2160
 
 [[goal]]
 figure = "nets_rerouted"

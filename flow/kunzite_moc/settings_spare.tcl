@@ -45,13 +45,13 @@ set spare_tie_cell TIELOx1_ASAP7_75t_R
 # width, and the number of rows over its height. A grid point inside a
 # macro gets no cluster. The centre channel is split by the spine into a
 # west and an east part, and the east strip's columns stand in the plain
-# channel beside the banks and over the tag SRAM column.
+# channel beside the banks, over the tag SRAM column and east of it.
 set spare_grid {
   west          {0.25 0.75}                                 6
   spine         {0.25 0.75}                                 6
   channel_west  {0.125 0.375 0.625 0.875}                   1
-  channel_east  {0.25 0.75}                                 1
-  east          {0.15 0.6}                                  6
+  channel_east  {0.125 0.375 0.625 0.875}                   1
+  east          {0.15 0.6 0.9}                              6
   north         {0.042 0.125 0.208 0.292 0.375 0.458 0.542 0.625 0.708 0.792 0.875 0.958} 1
 }
 
@@ -63,6 +63,10 @@ set spare_max_displacement 6
 # ============================================================================
 
 # Clusters each region must hold, and the farthest that any register of the
-# top may stand from a complete cluster, in um
-set spare_plan_clusters {west 12 spine 12 channel 6 east 8 north 12}
-set spare_plan_distance 20.0
+# top may stand from a complete cluster, in um of Manhattan distance. Half a
+# cluster pitch each way in the spine (12.5 and 12.3 um) sets the distance.
+# The east strip of revision A holds a third column of clusters, beside the
+# tag SRAMs, where revision B has none.
+set spare_plan_clusters [dict create west 12 spine 12 channel 8 \
+  east [expr {$revision eq "a" ? 14 : 10}] north 12]
+set spare_plan_distance 25.0
