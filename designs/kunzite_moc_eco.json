@@ -53,9 +53,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=fusion +then=move_elim",
-      "+test=split",
+      "+test=split +then=fuse_window",
       "+test=invalidate",
-      "+test=collide",
+      "+test=collide +then=enable_hold",
       "+test=axi +seed=1",
       "+test=axi +seed=2 +then=move_elim",
       "+test=reset_alone",

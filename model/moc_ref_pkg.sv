@@ -11,6 +11,9 @@ package moc_ref_pkg;
   // --------------------------------------------------------------------------
 
   localparam int MAX_INSNS = 16;
+  localparam int FUSE_W    = 3;
+
+  typedef logic [FUSE_W-1:0] fuse_t;
 
   typedef enum int {
     BLOCK_WRITTEN     = 0,
@@ -149,14 +152,18 @@ package moc_ref_pkg;
   // --------------------------------------------------------------------------
 
   // The pair choice is made over the whole block, so a pair that straddles two
-  // groups comes out exactly as one inside a group.
+  // groups comes out exactly as one inside a group. fuse_dis[k] is the value
+  // that the group of instruction k saw at pair match. The pair (i, i+1) is
+  // matched with the group of i+1, and a slot follows the group it is formed
+  // with: that of i+1, or its own at the end of the block.
   function automatic block_result_e build_line(input insn_t insns[], input logic [PC_W-1:0] start,
-                                               input logic [2:0] fuse_dis,
+                                               input fuse_t fuse_dis[],
                                                output line_image_t image);
     slot_t slots[SLOTS];
     int    used;
     int    i;
     int    count;
+    int    forming;
     logic [1:0] kind;
 
     image = '0;
@@ -172,8 +179,9 @@ package moc_ref_pkg;
     used = 0;
     i = 0;
     while (i < count) begin
+      forming = (i + 1 < count) ? i + 1 : i;
       kind = KIND_SINGLE;
-      if (i + 1 < count) kind = pair_kind(insns[i], insns[i + 1], fuse_dis);
+      if (i + 1 < count) kind = pair_kind(insns[i], insns[i + 1], fuse_dis[forming][2:0]);
       if (used == SLOTS) return BLOCK_TOO_MANY;
       if (kind != KIND_SINGLE) begin
         slots[used] = pair_slot(kind, insns[i], insns[i + 1]);
@@ -305,6 +313,7 @@ package moc_ref_pkg;
     logic [IDX_W-1:0]        set;
     logic [3:0]              count;
     logic [7:0]              pair_map;
+    int                      reading;
     logic [SLOTS*OP_W-1:0]   ops;
   } lookup_result_t;
 
@@ -313,6 +322,7 @@ package moc_ref_pkg;
     bit                      valid    [SETS][WAYS];
     logic [63:0]             tag_word [SETS][WAYS];
     logic [SLOTS*SLOT_W-1:0] line     [SETS][WAYS];
+    int                      reading  [SETS][WAYS];
 
     function new();
       reset();
@@ -325,12 +335,15 @@ package moc_ref_pkg;
     endfunction
 
     // A write replaces the stored line and tag. The valid bit ends set only for
-    // a write that was not cancelled and not cleared at the same edge.
+    // a write that was not cancelled and not cleared at the same edge. A line
+    // that a register write in flight leaves open keeps the number of its list
+    // of readings, and 0 otherwise.
     function void write(input int set, input int way, input logic [63:0] word,
                         input logic [SLOTS*SLOT_W-1:0] data, input bit cancelled,
-                        input bit cleared);
+                        input bit cleared, input int line_reading);
       tag_word[set][way] = word;
       line[set][way]     = data;
+      reading[set][way]  = line_reading;
       valid[set][way]    = !cancelled && !cleared;
     endfunction
 
@@ -367,6 +380,7 @@ package moc_ref_pkg;
           result.way      = 2'(w);
           result.count    = word.count;
           result.pair_map = word.pair_map;
+          result.reading  = reading[set][w];
           result.ops      = unpack_line(line[set][w]);
           return result;
         end

@@ -23,6 +23,7 @@ module kunzite_moc_tb;
   real    period_ns;
   real    drive_delay;
   string  test_name;
+  string  then_name;
   int     seed;
   int     errors;
   longint cycle;
@@ -303,12 +304,20 @@ module kunzite_moc_tb;
     logic [PC_W-1:0]   start;
     logic [3:0]        exit_offset;
     logic [WAYS-1:0]   killed;
+    logic [WAYS-1:0]   killed_alt;
     logic [63:0]       accept;
   } stage_t;
 
+  // either_miss: the lookup sampled CTRL.enable inside a write window.
+  // alt_result: the answer if the line in doubt was discarded.
   typedef struct packed {
     logic              valid;
     lookup_result_t    result;
+    logic              either_miss;
+    logic              alt_on;
+    lookup_result_t    alt_result;
+    logic [PC_W-1:0]   start;
+    logic [63:0]       sampled;
     logic [63:0]       accept;
   } group_out_t;
 
@@ -320,8 +329,33 @@ module kunzite_moc_tb;
     logic [PC_W-1:0]         start;
     logic [63:0]             tag_word;
     logic [SLOTS*SLOT_W-1:0] line;
+    int                      reading;
+    logic                    doubt;
     logic [63:0]             due;
   } wline_t;
+
+  // A write of CTRL or FUSE_DIS, or an AXI reset, with the cycles that its
+  // edges T and B end (A1 and A3 for a reset). answered is -1 until then.
+  localparam int FIELD_ENABLE = 0;
+  localparam int FIELD_FUSE   = 1;
+
+  typedef struct {
+    int         field;
+    longint     taken;
+    longint     answered;
+    bit         reset;
+    logic [7:0] value;
+  } cfg_change_t;
+
+  typedef struct {
+    int         field;
+    logic [7:0] value;
+  } cfg_post_t;
+
+  // A line that entered the line-write register inside a CTRL.enable window
+  localparam int DOUBT_W1      = 1;
+  localparam int DOUBT_W2      = 2;
+  localparam int DOUBT_WRITTEN = 3;
 
   moc_ref_cache cache;
 
@@ -341,10 +375,12 @@ module kunzite_moc_tb;
   bit              resp_hit;
   inv_t            inv_now;
   wline_t          pending[$];
+  moc_tb_block     pending_blocks[$];
   wline_t          w1;
   wline_t          w2;
   int              block_state;
   insn_t           block[$];
+  longint          block_accept[$];
   logic [PC_W-1:0] block_start;
   bit              block_cancelled;
   int              victim;
@@ -353,7 +389,35 @@ module kunzite_moc_tb;
   logic [63:0]     count_lines;
   logic [31:0]     count_discards;
   bit              cfg_enable;
-  logic [2:0]      cfg_fuse_dis;
+  fuse_t           cfg_fuse_dis;
+
+  // Register values as the core may see them
+  cfg_change_t     cfg_changes[$];
+  logic [7:0]      cfg_base[2];
+  cfg_post_t       cfg_taken_posts[$];
+  int              cfg_answer_posts[$];
+  bit              ctrl_written;
+  fuse_t           fuse_written;
+  longint          cfg_last_answered;
+
+  // Readings of lines that a FUSE_DIS write in flight leaves open
+  moc_tb_readings  line_readings[int];
+  int              last_reading;
+  moc_tb_block     recheck_block;
+  bit              recheck_whole;
+  block_result_e   recheck_result;
+
+  // The line in doubt, and the way it replaced as the design would hold it
+  // had it been discarded
+  bit              doubt_on;
+  int              doubt_state;
+  int              doubt_set;
+  int              doubt_way;
+  bit              doubt_counted;
+  bit              doubt_old_valid;
+  logic [63:0]     doubt_old_word;
+  logic [SLOTS*SLOT_W-1:0] doubt_old_line;
+  int              doubt_old_reading;
 
   // Expected outputs of the coming cycle
   bit              exp_ready_low;
@@ -372,6 +436,15 @@ module kunzite_moc_tb;
   int              model_hits_seen;
   int              model_misses_seen;
   int              model_kills_seen;
+  int              enable_lookups_open;
+  int              enable_lookups_across;
+  int              enable_lines_open;
+  int              enable_lines_held;
+  int              doubts_kept;
+  int              doubts_dropped;
+  int              lines_read_open;
+  int              hits_read_open;
+  int              hits_narrowed;
 
   function automatic void model_clear();
     cache.reset();
@@ -386,10 +459,14 @@ module kunzite_moc_tb;
     resp_hit        = 1'b0;
     inv_now         = '0;
     pending.delete();
+    pending_blocks.delete();
+    recheck_block   = null;
+    doubt_on        = 1'b0;
     w1              = '0;
     w2              = '0;
     block_state     = IDLE;
     block.delete();
+    block_accept.delete();
     block_cancelled = 1'b0;
     victim          = 0;
     count_lookups   = '0;
@@ -405,33 +482,159 @@ module kunzite_moc_tb;
     return 1'b0;
   endfunction
 
-  // Slots that the instructions so far need at least
-  function automatic int prefix_slots();
-    int used;
-    int i;
-    used = 0;
-    i = 0;
-    while (i < block.size()) begin
-      if (i + 1 < block.size() && pair_kind(block[i], block[i + 1], cfg_fuse_dis) != KIND_SINGLE)
-        i += 2;
-      else
-        i += 1;
-      used++;
+  // ==========================================================================
+  // Register values as the core sees them
+  // ==========================================================================
+
+  function automatic bit value_listed(input logic [7:0] values[$], input logic [7:0] value);
+    foreach (values[k]) if (values[k] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Values that a request sampling in the given cycle may see: the last one
+  // answered before the cycle starts, then each one still open at its start
+  function automatic void field_values(input int field, input longint sample,
+                                       output logic [7:0] values[$]);
+    logic [7:0] open[$];
+    logic [7:0] settled;
+    settled = cfg_base[field];
+    foreach (cfg_changes[k]) begin
+      if (cfg_changes[k].field != field || cfg_changes[k].taken + 1 > sample) continue;
+      if (cfg_changes[k].answered >= 0 && cfg_changes[k].answered + 2 <= sample) begin
+        settled = cfg_changes[k].value;
+        open.delete();
+      end else begin
+        open.push_back(cfg_changes[k].value);
+      end
     end
-    return used;
+    values = {settled};
+    foreach (open[k]) if (!value_listed(values, open[k])) values.push_back(open[k]);
+  endfunction
+
+  // CTRL.enable for a sampling cycle, 2 where either value may be seen
+  function automatic int enable_at(input longint sample);
+    logic [7:0] values[$];
+    field_values(FIELD_ENABLE, sample, values);
+    foreach (values[k]) if (values[k][0] != values[0][0]) return 2;
+    return int'(values[0][0]);
+  endfunction
+
+  function automatic void cfg_open(input int field, input longint edge_cycle,
+                                   input logic [7:0] value, input bit reset);
+    cfg_changes.push_back('{field: field, taken: edge_cycle, answered: -1, reset: reset,
+                            value: value});
+    if (trace) $display("trace %0d: field %0d value %h taken at the end of cycle %0d", cycle,
+                        field, value, edge_cycle);
+  endfunction
+
+  // Writes are performed and answered in order. An AXI reset closes its own
+  // entries together with every write that it abandoned.
+  function automatic void cfg_close(input int field, input longint edge_cycle, input bit reset);
+    foreach (cfg_changes[k]) begin
+      if (cfg_changes[k].answered >= 0) continue;
+      if (reset) begin
+        cfg_changes[k].answered = edge_cycle;
+      end else if (cfg_changes[k].field == field && !cfg_changes[k].reset) begin
+        cfg_changes[k].answered = edge_cycle;
+        cfg_last_answered = edge_cycle;
+        if (trace) $display("trace %0d: field %0d value %h answered at the end of cycle %0d", cycle,
+                            field, cfg_changes[k].value, edge_cycle);
+        return;
+      end
+    end
+    if (!reset) fail("bench: a register write was answered that was never taken");
+  endfunction
+
+  function automatic void cfg_prune();
+    while (cfg_changes.size() > 0 && cfg_changes[0].answered >= 0 &&
+           cfg_changes[0].answered + 5000 < cycle) begin
+      cfg_base[cfg_changes[0].field] = cfg_changes[0].value;
+      void'(cfg_changes.pop_front());
+    end
+  endfunction
+
+  // ==========================================================================
+  // Blocks and their readings
+  // ==========================================================================
+
+  // Every line that a block can form, with one FUSE_DIS value for each group
+  // out of those that its pair match cycle (the cycle after it was taken) may
+  // see. With whole clear only the slots of the instructions so far count.
+  // Returns 0 when the readings disagree on whether the block is kept, or are
+  // too many to follow.
+  function automatic bit block_readings(input moc_tb_block formed, input bit whole,
+                                        output block_result_e result,
+                                        output line_image_t images[$]);
+    longint        groups[$];
+    int            group_of[];
+    logic [7:0]    options[MAX_INSNS][$];
+    int            choice[MAX_INSNS];
+    insn_t         insns[];
+    fuse_t         values[];
+    line_image_t   image;
+    block_result_e outcome;
+    int            total;
+    bit            listed;
+
+    insns    = new[formed.insns.size()];
+    values   = new[formed.insns.size()];
+    group_of = new[formed.insns.size()];
+    foreach (insns[k]) begin
+      insns[k] = formed.insns[k];
+      if (groups.size() == 0 || groups[groups.size() - 1] != formed.accept[k])
+        groups.push_back(formed.accept[k]);
+      group_of[k] = groups.size() - 1;
+    end
+    total = 1;
+    foreach (groups[j]) begin
+      field_values(FIELD_FUSE, groups[j] + 1, options[j]);
+      choice[j] = 0;
+      total *= options[j].size();
+      if (total > 4096) return 1'b0;
+    end
+
+    images.delete();
+    result = BLOCK_WRITTEN;
+    for (int n = 0; n < total; n++) begin
+      foreach (values[k]) values[k] = fuse_t'(options[group_of[k]][choice[group_of[k]]]);
+      outcome = build_line(insns, formed.start, values, image);
+      if (n == 0) result = outcome;
+      else if (outcome != result) return 1'b0;
+      if (whole && outcome == BLOCK_WRITTEN) begin
+        listed = 1'b0;
+        foreach (images[k]) if (images[k] == image) listed = 1'b1;
+        if (!listed) images.push_back(image);
+      end
+      for (int j = 0; j < groups.size(); j++) begin
+        choice[j]++;
+        if (choice[j] < options[j].size()) break;
+        choice[j] = 0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic moc_tb_block open_block();
+    moc_tb_block formed;
+    formed = new();
+    formed.insns  = block;
+    formed.accept = block_accept;
+    formed.start  = block_start;
+    return formed;
   endfunction
 
   function automatic void accept_group();
     int first;
-    insn_t insns[];
-    line_image_t image;
+    line_image_t images[$];
     block_result_e result;
     wline_t line;
+    moc_tb_block formed;
 
     if (fill_start) begin
       if (block_state == OPEN) count_discards++;
       block_state = OPEN;
       block.delete();
+      block_accept.delete();
       block_start = fill_pc;
       block_cancelled = 1'b0;
     end else if (block_state == IDLE) begin
@@ -443,32 +646,140 @@ module kunzite_moc_tb;
     end
 
     first = block.size();
-    for (int k = 0; k < int'(fill_count); k++) block.push_back(fill_insn[INSN_W*k +: INSN_W]);
-    if (block.size() > MAX_INSNS || any_uncacheable(first) || prefix_slots() > SLOTS) begin
+    for (int k = 0; k < int'(fill_count); k++) begin
+      block.push_back(fill_insn[INSN_W*k +: INSN_W]);
+      block_accept.push_back(cycle);
+    end
+    if (block.size() > MAX_INSNS || any_uncacheable(first)) begin
       // Later groups are dropped uncounted up to fill_end or the next fill_start
+      count_discards++;
+      block_state = fill_end ? IDLE : DROP;
+      return;
+    end
+
+    // A write taken at the edge that takes this group is known one cycle
+    // later, when the slot count is judged again
+    formed = open_block();
+    if (!block_readings(formed, fill_end, result, images))
+      fail($sformatf("bench: whether block %h is kept depends on a FUSE_DIS write in flight",
+                     block_start));
+    recheck_block  = formed;
+    recheck_whole  = fill_end;
+    recheck_result = result;
+    if (result != BLOCK_WRITTEN) begin
       count_discards++;
       block_state = fill_end ? IDLE : DROP;
       return;
     end
     if (!fill_end) return;
 
-    insns = new[block.size()];
-    foreach (insns[k]) insns[k] = block[k];
-    result = build_line(insns, block_start, cfg_fuse_dis, image);
     block_state = IDLE;
-    if (result != BLOCK_WRITTEN) begin
-      count_discards++;
-      return;
-    end
     line = '0;
     line.valid     = 1'b1;
     line.cancelled = block_cancelled;
-    line.set       = image.set;
+    line.set       = block_start[IDX_W-1:0];
     line.start     = block_start;
-    line.tag_word  = image.tag_word;
-    line.line      = image.line;
     line.due       = 64'(cycle + fill_latency);
     pending.push_back(line);
+    pending_blocks.push_back(formed);
+  endfunction
+
+  function automatic void recheck_group();
+    line_image_t images[$];
+    block_result_e result;
+    if (recheck_block == null) return;
+    if (!block_readings(recheck_block, recheck_whole, result, images) || result != recheck_result)
+      fail($sformatf("bench: whether block %h is kept depends on a FUSE_DIS write in flight",
+                     recheck_block.start));
+    recheck_block = null;
+  endfunction
+
+  // The line is formed as it reaches the line-write register, when every
+  // write that its groups may have seen is known
+  function automatic void form_line(inout wline_t line, input moc_tb_block formed);
+    line_image_t   images[$];
+    block_result_e result;
+    if (!block_readings(formed, 1'b1, result, images) || result != BLOCK_WRITTEN) begin
+      fail($sformatf("bench: the line of block %h depends on a FUSE_DIS write in flight",
+                     formed.start));
+      return;
+    end
+    line.tag_word = images[0].tag_word;
+    line.line     = images[0].line;
+    line.reading  = 0;
+    if (images.size() > 1) begin
+      last_reading++;
+      line_readings[last_reading] = new();
+      line_readings[last_reading].images = images;
+      line.reading = last_reading;
+      lines_read_open++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // A line in doubt
+  // ==========================================================================
+
+  // The lookup as it would go had the line in doubt been discarded
+  function automatic lookup_result_t doubt_lookup(input stage_t entry, input bit enable);
+    lookup_result_t result;
+    bit             saved_valid;
+    logic [63:0]    saved_word;
+    logic [SLOTS*SLOT_W-1:0] saved_line;
+    int             saved_reading;
+    if (doubt_state == DOUBT_WRITTEN) begin
+      saved_valid   = cache.valid[doubt_set][doubt_way];
+      saved_word    = cache.tag_word[doubt_set][doubt_way];
+      saved_line    = cache.line[doubt_set][doubt_way];
+      saved_reading = cache.reading[doubt_set][doubt_way];
+      cache.valid[doubt_set][doubt_way]    = doubt_old_valid;
+      cache.tag_word[doubt_set][doubt_way] = doubt_old_word;
+      cache.line[doubt_set][doubt_way]     = doubt_old_line;
+      cache.reading[doubt_set][doubt_way]  = doubt_old_reading;
+    end
+    result = cache.lookup(entry.start, entry.exit_offset, enable, entry.killed_alt);
+    if (doubt_state == DOUBT_WRITTEN) begin
+      cache.valid[doubt_set][doubt_way]    = saved_valid;
+      cache.tag_word[doubt_set][doubt_way] = saved_word;
+      cache.line[doubt_set][doubt_way]     = saved_line;
+      cache.reading[doubt_set][doubt_way]  = saved_reading;
+    end
+    return result;
+  endfunction
+
+  // The design showed whether it kept the line in doubt, and the model follows
+  function automatic void doubt_settle(input bit kept);
+    if (!kept) begin
+      count_discards++;
+      if (doubt_state >= DOUBT_W2) begin
+        victim = (victim + WAYS - 1) % WAYS;
+        if (doubt_counted) count_lines--;
+      end
+      case (doubt_state)
+        DOUBT_W1: w1 = '0;
+        DOUBT_W2: w2 = '0;
+        default: begin
+          cache.valid[doubt_set][doubt_way]    = doubt_old_valid;
+          cache.tag_word[doubt_set][doubt_way] = doubt_old_word;
+          cache.line[doubt_set][doubt_way]     = doubt_old_line;
+          cache.reading[doubt_set][doubt_way]  = doubt_old_reading;
+        end
+      endcase
+      stage2.killed = stage2.killed_alt;
+      if (stage3.alt_on) begin
+        count_hits += 64'(stage3.alt_result.hit) - 64'(stage3.result.hit);
+        stage3.result = stage3.alt_result;
+        stage3.valid  = stage3.alt_result.hit;
+      end
+      doubts_dropped++;
+    end else begin
+      doubts_kept++;
+    end
+    stage2.killed_alt = stage2.killed;
+    stage3.alt_on = 1'b0;
+    w1.doubt = 1'b0;
+    w2.doubt = 1'b0;
+    doubt_on = 1'b0;
   endfunction
 
   // One clock edge: the state at the end of the current cycle from the inputs
@@ -487,6 +798,8 @@ module kunzite_moc_tb;
     lookup_result_t result;
     bit             prev_reset;
     wline_t         arriving;
+    lookup_result_t alt;
+    int             enable;
 
     in_reset     = !core_sync2;
     stall        = out_reg.valid && !rn_ready;
@@ -498,6 +811,8 @@ module kunzite_moc_tb;
     if (in_reset) begin
       model_clear();
     end else begin
+      recheck_group();
+
       // Write of this edge kills the read of its way
       written = '0;
       if (w2.valid && !hold) written[w2.way] = 1'b1;
@@ -506,16 +821,35 @@ module kunzite_moc_tb;
       next3 = '0;
       resp_valid = 1'b0;
       if (!hold && stage2.valid) begin
-        result = cache.lookup(stage2.start, stage2.exit_offset, cfg_enable, stage2.killed);
+        enable = enable_at(cycle);
+        result = cache.lookup(stage2.start, stage2.exit_offset, enable != 0, stage2.killed);
+        if (doubt_on && (doubt_state == DOUBT_WRITTEN || stage2.killed != stage2.killed_alt)) begin
+          alt = doubt_lookup(stage2, enable != 0);
+          if (alt != result) begin
+            if (alt.hit && result.hit)
+              fail($sformatf("bench: a lookup of %h cannot tell whether a line was kept",
+                             stage2.start));
+            next3.alt_on     = 1'b1;
+            next3.alt_result = alt;
+          end
+        end
+        next3.either_miss = enable == 2;
+        if (enable == 2 && (result.hit || next3.alt_result.hit)) enable_lookups_open++;
+        if (enable != 2 && enable_at(64'(stage2.accept) + 1) == 1 - enable) enable_lookups_across++;
+        if (trace) $display("trace %0d: lookup of %h taken in %0d reaches LK3, enable %0d, hit %0b, hit %0b without the line in doubt",
+                            cycle, stage2.start, stage2.accept, enable, result.hit,
+                            next3.alt_on ? next3.alt_result.hit : result.hit);
         resp_valid = 1'b1;
         resp_hit = result.hit;
         if (result.hit) count_hits++;
         if (result.hit) model_hits_seen++;
         else model_misses_seen++;
         if (stage2.killed != 0) model_kills_seen++;
-        next3.valid  = result.hit;
-        next3.result = result;
-        next3.accept = stage2.accept;
+        next3.valid   = result.hit;
+        next3.result  = result;
+        next3.start   = stage2.start;
+        next3.sampled = 64'(cycle);
+        next3.accept  = stage2.accept;
       end
 
       // Rename output register and skid
@@ -538,6 +872,8 @@ module kunzite_moc_tb;
         stage3 = next3;
         stage2 = stage1;
         stage2.killed = written;
+        stage2.killed_alt = written;
+        if (doubt_on && w2.valid && w2.doubt) stage2.killed_alt[w2.way] = 1'b0;
         stage1 = stage0;
         stage0 = '0;
         if (lookup_taken) begin
@@ -552,16 +888,32 @@ module kunzite_moc_tb;
       // Line write and the write registers
       if (!hold) begin
         if (w2.valid) begin
+          if (w2.doubt && doubt_on) begin
+            doubt_state       = DOUBT_WRITTEN;
+            doubt_old_valid   = cache.valid[w2.set][w2.way];
+            doubt_old_word    = cache.tag_word[w2.set][w2.way];
+            doubt_old_line    = cache.line[w2.set][w2.way];
+            doubt_old_reading = cache.reading[w2.set][w2.way];
+          end
           cache.write(int'(w2.set), int'(w2.way), w2.tag_word, w2.line,
-                      w2.cancelled || cancels_block(inv, w2.start), clears_set(inv, w2.set));
+                      w2.cancelled || cancels_block(inv, w2.start), clears_set(inv, w2.set),
+                      w2.reading);
         end
         w2 = '0;
         if (w1.valid) begin
+          if (doubt_on && !w1.doubt)
+            fail("bench: a line leaves for a way that depends on a line in doubt");
+          if (!w1.doubt && enable_at(cycle) == 0) enable_lines_held++;
           w2 = w1;
           w2.way = 2'(victim);
           w2.cancelled = w1.cancelled || cancels_block(inv, w1.start);
           victim = (victim + 1) % WAYS;
           if (!w2.cancelled) count_lines++;
+          if (w1.doubt && doubt_on) begin
+            doubt_state   = DOUBT_W2;
+            doubt_way     = int'(w2.way);
+            doubt_counted = !w2.cancelled;
+          end
           if (trace) $display("trace %0d: line of %h leaves for set %0d way %0d%s", cycle, w2.start,
                               w2.set, w2.way, w2.cancelled ? " cancelled" : "");
         end
@@ -578,9 +930,26 @@ module kunzite_moc_tb;
       if (block_state == OPEN && cancels_block(inv, block_start)) block_cancelled = 1'b1;
       if (pending.size() > 0 && pending[0].due == 64'(cycle)) begin
         arriving = pending.pop_front();
-        if (!cfg_enable) count_discards++;
-        else if (hold && w1.valid) count_discards++;
-        else w1 = arriving;
+        form_line(arriving, pending_blocks.pop_front());
+        enable = enable_at(cycle);
+        if (enable == 0) begin
+          count_discards++;
+        end else if (hold && w1.valid) begin
+          if (w1.doubt && doubt_on) fail("bench: a line meets a held line in doubt");
+          count_discards++;
+        end else begin
+          if (trace) $display("trace %0d: line of %h enters the line-write register, enable %0d",
+                              cycle, arriving.start, enable);
+          if (enable == 2) begin
+            if (doubt_on) fail("bench: two lines in doubt at once");
+            enable_lines_open++;
+            arriving.doubt = 1'b1;
+            doubt_on       = 1'b1;
+            doubt_state    = DOUBT_W1;
+            doubt_set      = int'(arriving.set);
+          end
+          w1 = arriving;
+        end
       end
       if (pending.size() > 0 && pending[0].due <= 64'(cycle)) fail("model: two lines due in one cycle");
 
@@ -591,6 +960,8 @@ module kunzite_moc_tb;
 
       // Valid bits cleared at this edge
       if (inv != 0) cache.invalidate(inv);
+      if (inv != 0 && doubt_on && doubt_state == DOUBT_WRITTEN && clears_set(inv, IDX_W'(doubt_set)))
+        doubt_old_valid = 1'b0;
       if (trace && inv != 0) $display("trace %0d: invalidation %h", cycle, inv);
 
       // Port registers of the north events
@@ -633,31 +1004,101 @@ module kunzite_moc_tb;
     end
   endfunction
 
+  function automatic lookup_result_t reading_result(input lookup_result_t base,
+                                                    input line_image_t image);
+    lookup_result_t result;
+    result          = base;
+    result.count    = image.count;
+    result.pair_map = image.pair_map;
+    result.ops      = unpack_line(image.line);
+    return result;
+  endfunction
+
+  function automatic bit rename_fits(input lookup_result_t want);
+    return rn_set === want.set && rn_way === want.way && rn_count === want.count &&
+           rn_pair === want.pair_map && rn_ops === want.ops;
+  endfunction
+
+  // A line with several readings is judged against each, and keeps those
+  // that fit what the design delivered
+  function automatic lookup_result_t narrow_reading(input lookup_result_t want);
+    moc_tb_readings known;
+    moc_tb_readings fitting;
+    if (want.reading == 0 || !line_readings.exists(want.reading)) return want;
+    known = line_readings[want.reading];
+    fitting = new();
+    foreach (known.images[k]) begin
+      if (rename_fits(reading_result(want, known.images[k]))) fitting.images.push_back(known.images[k]);
+    end
+    if (fitting.images.size() == 0) return want;
+    hits_read_open++;
+    if (fitting.images.size() < known.images.size()) hits_narrowed++;
+    line_readings[want.reading] = fitting;
+    return reading_result(want, fitting.images[0]);
+  endfunction
+
+  // A response that a CTRL.enable window or a line in doubt leaves open is
+  // taken as the design gave it, when it is one of the answers allowed
+  function automatic void follow_response();
+    bit got;
+    bit kept_fits;
+    bit dropped_fits;
+    if (lk_hit !== 1'b0 && lk_hit !== 1'b1) begin
+      fail("lk_hit is unknown");
+      return;
+    end
+    got = lk_hit;
+    kept_fits = stage3.result.hit == got || (!got && stage3.either_miss);
+    dropped_fits = stage3.alt_on && (stage3.alt_result.hit == got || (!got && stage3.either_miss));
+    if (!kept_fits && !dropped_fits) begin
+      if (stage3.either_miss)
+        fail($sformatf("lk_hit is %0b, expected %0b (lookup of %h taken in %0d, CTRL.enable sampled inside a write window in %0d)",
+                       lk_hit, exp_resp_hit, stage3.start, stage3.accept, stage3.sampled));
+      else
+        fail($sformatf("lk_hit is %0b, expected %0b (lookup of %h taken in %0d, CTRL.enable sampled outside every write window in %0d)",
+                       lk_hit, exp_resp_hit, stage3.start, stage3.accept, stage3.sampled));
+      return;
+    end
+    if (stage3.alt_on && kept_fits != dropped_fits) begin
+      if (trace && kept_fits) $display("trace %0d: the line in doubt was kept", cycle);
+      if (trace && !kept_fits) $display("trace %0d: the line in doubt was discarded", cycle);
+      doubt_settle(kept_fits);
+    end
+    if (!got && stage3.valid) begin
+      stage3.valid = 1'b0;
+      count_hits--;
+      model_hits_seen--;
+      model_misses_seen++;
+    end
+  endfunction
+
   function automatic void check_outputs();
     op_t got;
     op_t want;
+    lookup_result_t expected;
     check_ready("fill_ready", fill_ready, 1'b1);
     check_ready("lk_ready", lk_ready, exp_lk_ready);
     if (rn_valid !== exp_rn_valid) begin
       fail($sformatf("rn_valid is %0b, expected %0b", rn_valid, exp_rn_valid));
     end else if (exp_rn_valid) begin
-      if (rn_set !== exp_out.result.set || rn_way !== exp_out.result.way ||
-          rn_count !== exp_out.result.count || rn_pair !== exp_out.result.pair_map)
+      expected = narrow_reading(exp_out.result);
+      if (rn_set !== expected.set || rn_way !== expected.way ||
+          rn_count !== expected.count || rn_pair !== expected.pair_map)
         fail($sformatf("rename group set %0d way %0d count %0d pairs %b, expected %0d %0d %0d %b",
-                       rn_set, rn_way, rn_count, rn_pair, exp_out.result.set,
-                       exp_out.result.way, exp_out.result.count, exp_out.result.pair_map));
+                       rn_set, rn_way, rn_count, rn_pair, expected.set,
+                       expected.way, expected.count, expected.pair_map));
       for (int k = 0; k < SLOTS; k++) begin
         got = rn_ops[OP_W*k +: OP_W];
-        want = exp_out.result.ops[OP_W*k +: OP_W];
+        want = expected.ops[OP_W*k +: OP_W];
         if (got !== want)
           fail($sformatf("op %0d of set %0d way %0d is %h, expected %h", k,
-                         exp_out.result.set, exp_out.result.way, got, want));
+                         expected.set, expected.way, got, want));
       end
     end
     if (lk_resp_valid !== exp_resp_valid) begin
       fail($sformatf("lk_resp_valid is %0b, expected %0b", lk_resp_valid, exp_resp_valid));
-    end else if (exp_resp_valid && lk_hit !== exp_resp_hit) begin
-      fail($sformatf("lk_hit is %0b, expected %0b", lk_hit, exp_resp_hit));
+    end else if (exp_resp_valid) begin
+      follow_response();
     end
   endfunction
 
@@ -713,10 +1154,12 @@ module kunzite_moc_tb;
         value = apply_strobe({31'b0, cfg_enable}, data, strb);
         cfg_enable = value[0];
         if (value[1] && core_up) model_flush();
+        cfg_answer_posts.push_back(FIELD_ENABLE);
       end
       12'h008: begin
-        value = apply_strobe({29'b0, cfg_fuse_dis}, data, strb);
-        cfg_fuse_dis = value[2:0];
+        value = apply_strobe(32'(cfg_fuse_dis), data, strb);
+        cfg_fuse_dis = value[FUSE_W-1:0];
+        cfg_answer_posts.push_back(FIELD_FUSE);
       end
       12'h010: if (core_up) count_lookups[31:0] = apply_strobe(count_lookups[31:0], data, strb);
       12'h014: if (core_up) count_lookups[63:32] = apply_strobe(count_lookups[63:32], data, strb);
@@ -729,11 +1172,31 @@ module kunzite_moc_tb;
     endcase
   endfunction
 
+  // A write of CTRL or FUSE_DIS taken now, stamped at the next falling edge
+  // with the cycle that the taking edge ended
+  function automatic void csr_model_taken(input logic [11:0] addr, input logic [31:0] data,
+                                          input logic [3:0] strb);
+    logic [31:0] value;
+    case (addr)
+      12'h004: begin
+        value = apply_strobe({31'b0, ctrl_written}, data, strb);
+        ctrl_written = value[0];
+        cfg_taken_posts.push_back('{field: FIELD_ENABLE, value: 8'(value[0])});
+      end
+      12'h008: begin
+        value = apply_strobe(32'(fuse_written), data, strb);
+        fuse_written = value[FUSE_W-1:0];
+        cfg_taken_posts.push_back('{field: FIELD_FUSE, value: 8'(fuse_written)});
+      end
+      default: ;
+    endcase
+  endfunction
+
   function automatic logic [31:0] csr_model_read(input logic [11:0] addr);
     case (addr)
       12'h000: return 32'h4D4F_4301;
       12'h004: return {31'b0, cfg_enable};
-      12'h008: return {29'b0, cfg_fuse_dis};
+      12'h008: return 32'(cfg_fuse_dis);
       12'h010: begin
         snap_lookups = count_lookups[63:32];
         return count_lookups[31:0];
@@ -775,11 +1238,14 @@ module kunzite_moc_tb;
     if (w1.valid) w1.cancelled = 1'b1;
     if (w2.valid) w2.cancelled = 1'b1;
     if (block_state == OPEN) block_cancelled = 1'b1;
+    if (doubt_on && doubt_state == DOUBT_WRITTEN) doubt_old_valid = 1'b0;
   endfunction
 
   function automatic void axi_model_reset();
     cfg_enable   = 1'b1;
-    cfg_fuse_dis = 3'b000;
+    cfg_fuse_dis = '0;
+    ctrl_written = 1'b1;
+    fuse_written = '0;
     snap_lookups = '0;
     snap_hits    = '0;
     snap_lines   = '0;
@@ -833,7 +1299,10 @@ module kunzite_moc_tb;
       agent_edge();
       if (s_axi_awvalid && smp_awready) aw_done = 1'b1;
       if (s_axi_wvalid && smp_wready) w_done = 1'b1;
-      if (aw_done && w_done) axi_write_open = 1'b1;
+      if (aw_done && w_done) begin
+        axi_write_open = 1'b1;
+        csr_model_taken(addr, data, strb);
+      end
       #(drive_delay);
       if (aw_done) begin
         s_axi_awvalid = 1'b0;
@@ -1084,6 +1553,16 @@ module kunzite_moc_tb;
     logic [46:0] axi_outputs;
     bit axi_in_reset;
     bit axi_low;
+    bit axi_sync1_prev;
+
+    // Register writes taken or answered at the edge that started this cycle
+    while (cfg_answer_posts.size() > 0) cfg_close(cfg_answer_posts.pop_front(), cycle - 1, 1'b0);
+    while (cfg_taken_posts.size() > 0) begin
+      cfg_post_t post;
+      post = cfg_taken_posts.pop_front();
+      cfg_open(post.field, cycle - 1, post.value, 1'b0);
+    end
+    cfg_prune();
 
     // Core side
     if (model_on) check_outputs();
@@ -1115,10 +1594,19 @@ module kunzite_moc_tb;
     smp_rresp   = s_axi_rresp;
     axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                    s_axi_rvalid, s_axi_rdata, s_axi_rresp, 6'b0};
+    axi_sync1_prev = axi_sync1;
     if (agent_clk) begin
       axi_reset_prev = !axi_sync2;
       axi_sync2 = axi_sync1;
       axi_sync1 = axi_rst_pin_prev;
+
+      // Requests from the first edge that sees the reset low up to the first
+      // edge in reset may see the old or the reset values
+      if (axi_sync1_prev && !axi_sync1) begin
+        cfg_open(FIELD_ENABLE, cycle - 1, 8'h01, 1'b1);
+        cfg_open(FIELD_FUSE, cycle - 1, 8'h00, 1'b1);
+      end
+      if (axi_reset_prev) cfg_close(FIELD_ENABLE, cycle - 1, 1'b1);
     end
     axi_in_reset = !axi_sync2;
     axi_low = axi_in_reset && axi_reset_prev;
@@ -1267,10 +1755,15 @@ module kunzite_moc_tb;
 
   function automatic int block_slots(input insn_t insns[$]);
     insn_t copy[];
+    fuse_t values[];
     line_image_t image;
     copy = new[insns.size()];
-    foreach (copy[k]) copy[k] = insns[k];
-    if (build_line(copy, '0, cfg_fuse_dis, image) != BLOCK_WRITTEN) return 0;
+    values = new[insns.size()];
+    foreach (copy[k]) begin
+      copy[k] = insns[k];
+      values[k] = cfg_fuse_dis;
+    end
+    if (build_line(copy, '0, values, image) != BLOCK_WRITTEN) return 0;
     return int'(image.count);
   endfunction
 
@@ -2168,6 +2661,7 @@ module kunzite_moc_tb;
       waited++;
     end while (!(data_first ? smp_awready : smp_wready) && waited < 10);
     axi_write_open = 1'b1;
+    csr_model_taken(first_addr, first_data, 4'hf);
     #(drive_delay);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
@@ -2219,6 +2713,7 @@ module kunzite_moc_tb;
         if (w_done) s_axi_wvalid = 1'b0;
       end
       axi_write_open = 1'b1;
+      csr_model_taken(addrs[k], values[k], 4'hf);
       waited = 0;
       do begin
         if (waited > 0) #(drive_delay);
@@ -2753,8 +3248,167 @@ module kunzite_moc_tb;
   endtask
 
   // ==========================================================================
+  // enable_hold: CTRL.enable written while rename holds the pipeline
+  // ==========================================================================
+
+  // A hit waits at rename with rn_ready low, so that the lookups behind it
+  // wait in LK0 to LK3 and a completed line waits in the line-write register.
+  // CTRL.enable is then written, to 0 or to 0 and back to 1, and the hold is
+  // released and a second line completed at offsets from the last request.
+  task automatic enable_round(input bit back_on, input int release_at, input int line_at,
+                              input int stream, output int span);
+    logic [PC_W-1:0] cached;
+    logic [PC_W-1:0] held;
+    logic [PC_W-1:0] late;
+    longint requested;
+    cached = random_start(rand_range(0, SETS - 1));
+    held   = random_start(rand_range(0, SETS - 1));
+    late   = random_start(rand_range(0, SETS - 1));
+    place_block(cached, 3);
+
+    rn_mode = RN_STALL;
+    for (int k = 0; k < 6; k++) probe(cached, 2);
+    next_cycle(7);
+    push_block({alu(1, 2, 3), alu(2, 3, 4), branch(32'd2)}, held);
+    next_cycle(rand_range(0, 8));
+    if (back_on) begin
+      csr_write(12'h004, 32'h0);
+      next_cycle(rand_range(0, 3));
+    end
+
+    requested = cycle;
+    fork
+      csr_write(12'h004, back_on ? 32'h1 : 32'h0);
+      begin
+        next_cycle(release_at);
+        rn_mode = RN_READY;
+        for (int k = 0; k < stream; k++) probe(cached, 2);
+      end
+      // A second line is sent only once the held one is judged, because the
+      // model follows one line in doubt at a time
+      begin
+        next_cycle(line_at);
+        while (traffic.fill_queue.size() > 0 || pending.size() > 0) next_cycle();
+        if (!doubt_on) push_block({alu(4, 5, 6), branch(32'd1)}, late);
+      end
+    join
+    span = int'(cfg_last_answered - requested);
+    wait_quiet(2);
+    if (!back_on) begin
+      csr_write(12'h004, 32'h1);
+      next_cycle(8);
+    end
+
+    // Lookups that show which lines the design kept
+    probe(cached, 2);
+    probe(held, 2);
+    probe(late, 1);
+    wait_quiet(2);
+    check_counters();
+  endtask
+
+  task automatic run_enable_hold();
+    int span;
+    int limit;
+    rn_mode = RN_READY;
+    enable_round(1'b0, 40, 60, 0, span);
+    limit = span + 6;
+    for (int round = 0; round < 48; round++) begin
+      enable_round(round % 2 == 1, rand_range(0, limit), rand_range(0, limit),
+                   round % 3 == 0 ? 0 : rand_range(4, 24), span);
+      if (span + 6 > limit) limit = span + 6;
+    end
+    $display("enable_hold: %0d lookups and %0d lines sampled inside a window, %0d lookups and %0d lines judged after waiting across one",
+             enable_lookups_open, enable_lines_open, enable_lookups_across, enable_lines_held);
+    $display("enable_hold: %0d lines in doubt kept and %0d discarded", doubts_kept, doubts_dropped);
+    if (enable_lookups_open == 0 || enable_lines_open == 0 || enable_lookups_across == 0 ||
+        enable_lines_held == 0 || doubts_kept + doubts_dropped == 0)
+      fail("enable_hold: a case of the window was never met");
+  endtask
+
+  // ==========================================================================
+  // fuse_window: fusion bits written while blocks stream in
+  // ==========================================================================
+
+  // Blocks of up to eight instructions in groups of one to three, rich in
+  // pairs, so that no reading can need a ninth slot
+  task automatic pair_stream(input int blocks, input int first_set, inout probe_t sent[$]);
+    insn_t insns[$];
+    insn_t a;
+    insn_t b;
+    probe_t entry;
+    for (int n = 0; n < blocks; n++) begin
+      insns.delete();
+      while (insns.size() < rand_range(2, 7)) begin
+        if (chance(60)) begin
+          random_pair(a, b, 0);
+          insns.push_back(a);
+          insns.push_back(b);
+        end else begin
+          insns.push_back(chance(30) ? mov(pick_reg(), pick_reg()) : random_single());
+        end
+      end
+      if (insns.size() > 7) void'(insns.pop_back());
+      insns.push_back(branch(32'(n)));
+      entry.start = random_start((first_set + n) % SETS);
+      entry.exit_offset = 4'(insns.size() - 1);
+      push_block(insns, entry.start, 3);
+      sent.push_back(entry);
+    end
+  endtask
+
+  task automatic run_fuse_window();
+    probe_t sent[$];
+    int lines;
+    int hits;
+    rn_mode = RN_READY;
+    lines = lines_read_open;
+    hits = hits_read_open;
+    for (int round = 0; round < 8; round++) begin
+      sent.delete();
+      pair_stream(40, 16 * round, sent);
+      for (int k = 0; k < 8; k++) begin
+        next_cycle(rand_range(1, 12));
+        csr_write(12'h008, 32'(rand_range(0, 7)));
+      end
+      wait_quiet(2);
+      foreach (sent[k]) probe(sent[k].start, sent[k].exit_offset);
+      foreach (sent[k]) probe(sent[k].start, sent[k].exit_offset);
+      wait_quiet(2);
+      check_counters();
+    end
+    csr_write(12'h008, 32'h0);
+    next_cycle(8);
+    $display("fuse_window: %0d lines formed with several readings, %0d hits on them, %0d narrowed",
+             lines_read_open - lines, hits_read_open - hits, hits_narrowed);
+    if (lines_read_open == lines || hits_read_open == hits || hits_narrowed == 0)
+      fail("fuse_window: no line was formed inside a write window and hit");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":       run_workload();
+      "random":         run_random();
+      "fusion":         run_fusion();
+      "split":          run_split();
+      "invalidate":     run_invalidate();
+      "collide":        run_collide();
+      "axi":            run_axi();
+      "reset_alone":    run_reset_alone();
+      "reset_together": run_reset_together();
+      "reset_crossing": run_reset_crossing();
+      "enable_hold":    run_enable_hold();
+      "fuse_window":    run_fuse_window();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+    rn_mode = RN_READY;
+    wait_quiet(8);
+    check_counters();
+  endtask
 
   initial begin : main
     period_ns = 1.25;
@@ -2793,6 +3447,19 @@ module kunzite_moc_tb;
     model_hits_seen = 0;
     model_misses_seen = 0;
     model_kills_seen = 0;
+    enable_lookups_open = 0;
+    enable_lookups_across = 0;
+    enable_lines_open = 0;
+    enable_lines_held = 0;
+    doubts_kept     = 0;
+    doubts_dropped  = 0;
+    lines_read_open = 0;
+    hits_read_open  = 0;
+    hits_narrowed   = 0;
+    last_reading    = 0;
+    cfg_base[FIELD_ENABLE] = 8'h01;
+    cfg_base[FIELD_FUSE]   = 8'h00;
+    cfg_last_answered = 0;
     cache = new();
     model_clear();
     axi_model_reset();
@@ -2841,22 +3508,15 @@ module kunzite_moc_tb;
     watchdog_limit = 60000;
     clocks_go = 1'b1;
     start_run();
-    case (test_name)
-      "workload":       run_workload();
-      "random":         run_random();
-      "fusion":         run_fusion();
-      "split":          run_split();
-      "invalidate":     run_invalidate();
-      "collide":        run_collide();
-      "axi":            run_axi();
-      "reset_alone":    run_reset_alone();
-      "reset_together": run_reset_together();
-      "reset_crossing": run_reset_crossing();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
-    rn_mode = RN_READY;
-    wait_quiet(8);
-    check_counters();
+    run_test(test_name);
+
+    // A second test after both resets, so that the sign-off list of runs
+    // keeps its length
+    if ($value$plusargs("then=%s", then_name)) begin
+      watchdog_limit = cycle + 60000;
+      start_run();
+      run_test(then_name);
+    end
     $display("%0d cycles, %0d hits and %0d misses checked, %0d lookups met a line write",
              cycle, model_hits_seen, model_misses_seen, model_kills_seen);
     finish_run();

@@ -5,6 +5,7 @@
 package moc_tb_pkg;
 
   import moc_pkg::*;
+  import moc_ref_pkg::*;
 
   // --------------------------------------------------------------------------
   // Single instructions
@@ -263,6 +264,20 @@ package moc_tb_pkg;
     logic [PC_W-1:0] start;
     logic [3:0]      exit_offset;
   } probe_t;
+
+  // A block with the cycle in which each instruction was taken, so that its
+  // line can be formed once every register write around it is known
+  class moc_tb_block;
+    insn_t           insns[$];
+    longint          accept[$];
+    logic [PC_W-1:0] start;
+  endclass
+
+  // Every line that a block can form under the register values its groups
+  // may see, narrowed as hits show which one the design formed
+  class moc_tb_readings;
+    line_image_t images[$];
+  endclass
 
   class moc_tb_traffic;
 

@@ -21,9 +21,9 @@ TB_ARGS_workload       := +test=workload
 TB_ARGS_random         := +test=random +seed=1
 TB_ARGS_random2        := +test=random +seed=2
 TB_ARGS_fusion         := +test=fusion
-TB_ARGS_split          := +test=split
+TB_ARGS_split          := +test=split +then=fuse_window
 TB_ARGS_invalidate     := +test=invalidate
-TB_ARGS_collide        := +test=collide
+TB_ARGS_collide        := +test=collide +then=enable_hold
 TB_ARGS_axi            := +test=axi +seed=1
 TB_ARGS_axi2           := +test=axi +seed=2
 TB_ARGS_reset_alone    := +test=reset_alone

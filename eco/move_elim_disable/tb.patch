@@ -1,15 +1,7 @@
 diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
 --- a/tb/kunzite_moc_tb.sv
 +++ b/tb/kunzite_moc_tb.sv
-@@ -23,6 +23,7 @@
-   real    period_ns;
-   real    drive_delay;
-   string  test_name;
-+  string  then_name;
-   int     seed;
-   int     errors;
-   longint cycle;
-@@ -218,6 +219,7 @@
+@@ -219,6 +219,7 @@
    bit     sampled_hits[$];
  
    int fill_idle_pct;
@@ -17,7 +9,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
    int lookup_idle_pct;
    int rn_mode;
    int rn_ready_pct;
-@@ -237,7 +239,8 @@
+@@ -238,7 +239,8 @@
      // Fill port: a presented group stays until it is taken
      if (!fill_valid || fill_taken_flag) begin
        fill_taken_flag = 1'b0;
@@ -27,59 +19,10 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
          group_t group;
          logic [SLOTS*INSN_W-1:0] noise;
          group = traffic.fill_queue[0];
-@@ -320,9 +323,19 @@
-     logic [PC_W-1:0]         start;
-     logic [63:0]             tag_word;
-     logic [SLOTS*SLOT_W-1:0] line;
-+    logic [7:0]              elim_either;
-     logic [63:0]             due;
-   } wline_t;
- 
-+  // A FUSE_DIS write, or an AXI reset, with the edges that took and answered
-+  // it. answered is -1 while the response is still to come.
-+  typedef struct {
-+    longint     taken;
-+    longint     answered;
-+    bit         reset;
-+    logic [3:0] value;
-+  } fuse_change_t;
-+
-   moc_ref_cache cache;
- 
-   bit              model_on;
-@@ -341,10 +354,12 @@
-   bit              resp_hit;
-   inv_t            inv_now;
-   wline_t          pending[$];
-+  moc_tb_block     pending_blocks[$];
-   wline_t          w1;
-   wline_t          w2;
-   int              block_state;
-   insn_t           block[$];
-+  longint          block_accept[$];
-   logic [PC_W-1:0] block_start;
-   bit              block_cancelled;
-   int              victim;
-@@ -353,7 +368,14 @@
-   logic [63:0]     count_lines;
-   logic [31:0]     count_discards;
-   bit              cfg_enable;
--  logic [2:0]      cfg_fuse_dis;
-+  logic [3:0]      cfg_fuse_dis;
-+
-+  // FUSE_DIS as the fill unit may see it
-+  fuse_change_t    fuse_changes[$];
-+  logic [3:0]      fuse_base;
-+  logic [3:0]      fuse_written;
-+  logic [3:0]      fuse_taken_posts[$];
-+  int              fuse_answer_posts;
- 
-   // Expected outputs of the coming cycle
-   bit              exp_ready_low;
-@@ -372,6 +394,14 @@
-   int              model_hits_seen;
-   int              model_misses_seen;
-   int              model_kills_seen;
+@@ -445,6 +447,14 @@
+   int              lines_read_open;
+   int              hits_read_open;
+   int              hits_narrowed;
 +  int              marks_kept_seen;
 +  int              marks_cleared_seen;
 +  int              marks_either_seen;
@@ -91,230 +34,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
  
    function automatic void model_clear();
      cache.reset();
-@@ -386,10 +416,12 @@
-     resp_hit        = 1'b0;
-     inv_now         = '0;
-     pending.delete();
-+    pending_blocks.delete();
-     w1              = '0;
-     w2              = '0;
-     block_state     = IDLE;
-     block.delete();
-+    block_accept.delete();
-     block_cancelled = 1'b0;
-     victim          = 0;
-     count_lookups   = '0;
-@@ -405,6 +437,111 @@
-     return 1'b0;
-   endfunction
- 
-+  // ==========================================================================
-+  // FUSE_DIS as the fill unit sees it
-+  // ==========================================================================
-+
-+  // Values that a group accepted in the given cycle may see at pair match:
-+  // settled is the last one answered before that cycle, and every write taken
-+  // at or before it and not yet answered adds its own value, latest the last.
-+  function automatic void fuse_window(input longint accept, output logic [3:0] settled,
-+                                      output logic [3:0] latest, output logic [15:0] seen);
-+    settled = fuse_base;
-+    seen = '0;
-+    for (int k = 0; k < fuse_changes.size(); k++) begin
-+      if (fuse_changes[k].taken > accept) break;
-+      if (fuse_changes[k].answered >= 0 && fuse_changes[k].answered < accept) begin
-+        settled = fuse_changes[k].value;
-+        seen = '0;
-+      end else begin
-+        seen[fuse_changes[k].value] = 1'b1;
-+      end
-+    end
-+    latest = settled;
-+    for (int k = 0; k < fuse_changes.size(); k++) begin
-+      if (fuse_changes[k].taken > accept) break;
-+      if (!(fuse_changes[k].answered >= 0 && fuse_changes[k].answered < accept))
-+        latest = fuse_changes[k].value;
-+    end
-+    seen[settled] = 1'b1;
-+  endfunction
-+
-+  function automatic logic [3:0] fuse_settled(input longint accept);
-+    logic [3:0]  settled;
-+    logic [3:0]  latest;
-+    logic [15:0] seen;
-+    fuse_window(accept, settled, latest, seen);
-+    return settled;
-+  endfunction
-+
-+  // The line of a completed block, formed once with elim as free and once as
-+  // strict as the open writes allow, with the old and the new fusion bits.
-+  // Returns 0 when the two differ in more than the elim marks.
-+  function automatic bit form_block(input moc_tb_block formed, output block_result_e result,
-+                                    output line_image_t image);
-+    insn_t         insns[];
-+    logic [3:0]    loose[];
-+    logic [3:0]    strict[];
-+    logic [3:0]    settled;
-+    logic [3:0]    latest;
-+    logic [15:0]   seen;
-+    logic [3:0]    value;
-+    line_image_t   early;
-+    line_image_t   late;
-+    block_result_e late_result;
-+    bit            known;
-+
-+    known = 1'b1;
-+    insns  = new[formed.insns.size()];
-+    loose  = new[formed.insns.size()];
-+    strict = new[formed.insns.size()];
-+    foreach (insns[k]) begin
-+      insns[k] = formed.insns[k];
-+      fuse_window(formed.accept[k], settled, latest, seen);
-+      loose[k]  = {1'b1, settled[2:0]};
-+      strict[k] = {1'b0, latest[2:0]};
-+      for (int v = 0; v < 16; v++) begin
-+        value = 4'(v);
-+        if (!seen[v]) continue;
-+        if (!value[3]) loose[k][3] = 1'b0;
-+        if (value[3]) strict[k][3] = 1'b1;
-+        if (value[2:0] != settled[2:0] && value[2:0] != latest[2:0]) known = 1'b0;
-+      end
-+    end
-+    image = '0;
-+    result = build_line(insns, formed.start, loose, early);
-+    late_result = build_line(insns, formed.start, strict, late);
-+    if (result != late_result) return 1'b0;
-+    if (result != BLOCK_WRITTEN) return known;
-+    return merge_either(early, late, image) && known;
-+  endfunction
-+
-+  // Writes are taken and answered in order, and an AXI reset closes every
-+  // write still open together with its own entry
-+  function automatic void fuse_close(input longint edge_cycle, input bit reset);
-+    for (int k = 0; k < fuse_changes.size(); k++) begin
-+      if (fuse_changes[k].answered < 0 && (reset || !fuse_changes[k].reset)) begin
-+        fuse_changes[k].answered = edge_cycle;
-+        if (!reset) return;
-+      end
-+    end
-+    if (!reset) fuse_changes.push_back('{taken: edge_cycle, answered: edge_cycle, reset: 1'b0,
-+                                         value: cfg_fuse_dis});
-+  endfunction
-+
-+  function automatic void fuse_open(input longint edge_cycle, input logic [3:0] value,
-+                                    input bit reset);
-+    fuse_changes.push_back('{taken: edge_cycle, answered: -1, reset: reset, value: value});
-+  endfunction
-+
-+  function automatic void fuse_prune();
-+    while (fuse_changes.size() > 0 && fuse_changes[0].answered >= 0 &&
-+           fuse_changes[0].answered + 5000 < cycle) begin
-+      fuse_base = fuse_changes[0].value;
-+      void'(fuse_changes.pop_front());
-+    end
-+  endfunction
-+
-   // Slots that the instructions so far need at least
-   function automatic int prefix_slots();
-     int used;
-@@ -412,7 +549,8 @@
-     used = 0;
-     i = 0;
-     while (i < block.size()) begin
--      if (i + 1 < block.size() && pair_kind(block[i], block[i + 1], cfg_fuse_dis) != KIND_SINGLE)
-+      if (i + 1 < block.size() &&
-+          pair_kind(block[i], block[i + 1], 3'(fuse_settled(block_accept[i + 1]))) != KIND_SINGLE)
-         i += 2;
-       else
-         i += 1;
-@@ -423,15 +561,16 @@
- 
-   function automatic void accept_group();
-     int first;
--    insn_t insns[];
-     line_image_t image;
-     block_result_e result;
-     wline_t line;
-+    moc_tb_block formed;
- 
-     if (fill_start) begin
-       if (block_state == OPEN) count_discards++;
-       block_state = OPEN;
-       block.delete();
-+      block_accept.delete();
-       block_start = fill_pc;
-       block_cancelled = 1'b0;
-     end else if (block_state == IDLE) begin
-@@ -443,7 +582,10 @@
-     end
- 
-     first = block.size();
--    for (int k = 0; k < int'(fill_count); k++) block.push_back(fill_insn[INSN_W*k +: INSN_W]);
-+    for (int k = 0; k < int'(fill_count); k++) begin
-+      block.push_back(fill_insn[INSN_W*k +: INSN_W]);
-+      block_accept.push_back(cycle);
-+    end
-     if (block.size() > MAX_INSNS || any_uncacheable(first) || prefix_slots() > SLOTS) begin
-       // Later groups are dropped uncounted up to fill_end or the next fill_start
-       count_discards++;
-@@ -452,9 +594,13 @@
-     end
-     if (!fill_end) return;
- 
--    insns = new[block.size()];
--    foreach (insns[k]) insns[k] = block[k];
--    result = build_line(insns, block_start, cfg_fuse_dis, image);
-+    formed = new();
-+    formed.insns  = block;
-+    formed.accept = block_accept;
-+    formed.start  = block_start;
-+    if (!form_block(formed, result, image))
-+      fail($sformatf("bench: the pairs of block %h depend on a FUSE_DIS write in flight",
-+                     block_start));
-     block_state = IDLE;
-     if (result != BLOCK_WRITTEN) begin
-       count_discards++;
-@@ -469,6 +615,22 @@
-     line.line      = image.line;
-     line.due       = 64'(cycle + fill_latency);
-     pending.push_back(line);
-+    pending_blocks.push_back(formed);
-+  endfunction
-+
-+  // A line is formed again as it reaches the line-write register, when every
-+  // write taken up to its last group is known
-+  function automatic void reform_line(inout wline_t line, input moc_tb_block formed);
-+    line_image_t   image;
-+    block_result_e result;
-+    if (!form_block(formed, result, image) || result != BLOCK_WRITTEN) begin
-+      fail($sformatf("bench: the line of block %h depends on a FUSE_DIS write in flight",
-+                     formed.start));
-+      return;
-+    end
-+    line.tag_word    = image.tag_word;
-+    line.line        = image.line;
-+    line.elim_either = image.elim_either;
-   endfunction
- 
-   // One clock edge: the state at the end of the current cycle from the inputs
-@@ -553,7 +715,8 @@
-       if (!hold) begin
-         if (w2.valid) begin
-           cache.write(int'(w2.set), int'(w2.way), w2.tag_word, w2.line,
--                      w2.cancelled || cancels_block(inv, w2.start), clears_set(inv, w2.set));
-+                      w2.cancelled || cancels_block(inv, w2.start), clears_set(inv, w2.set),
-+                      w2.elim_either);
-         end
-         w2 = '0;
-         if (w1.valid) begin
-@@ -578,6 +741,7 @@
-       if (block_state == OPEN && cancels_block(inv, block_start)) block_cancelled = 1'b1;
-       if (pending.size() > 0 && pending[0].due == 64'(cycle)) begin
-         arriving = pending.pop_front();
-+        reform_line(arriving, pending_blocks.pop_front());
-         if (!cfg_enable) count_discards++;
-         else if (hold && w1.valid) count_discards++;
-         else w1 = arriving;
-@@ -633,6 +797,11 @@
+@@ -1004,6 +1014,28 @@
      end
    endfunction
  
@@ -323,95 +43,59 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
 +           op.rd != 5'd31 && op.rn != 5'd31;
 +  endfunction
 +
-   function automatic void check_outputs();
-     op_t got;
-     op_t want;
-@@ -649,6 +818,14 @@
-       for (int k = 0; k < SLOTS; k++) begin
-         got = rn_ops[OP_W*k +: OP_W];
-         want = exp_out.result.ops[OP_W*k +: OP_W];
-+        if (exp_out.result.elim_either[k]) begin
-+          got.elim  = 1'b0;
-+          want.elim = 1'b0;
-+          if (rn_ready) marks_either_seen++;
-+        end else if (rn_ready && marks_move(want)) begin
-+          if (want.elim) marks_kept_seen++;
-+          else marks_cleared_seen++;
-+        end
-         if (got !== want)
-           fail($sformatf("op %0d of set %0d way %0d is %h, expected %h", k,
-                          exp_out.result.set, exp_out.result.way, got, want));
-@@ -715,8 +892,9 @@
-         if (value[1] && core_up) model_flush();
-       end
-       12'h008: begin
--        value = apply_strobe({29'b0, cfg_fuse_dis}, data, strb);
--        cfg_fuse_dis = value[2:0];
-+        value = apply_strobe({28'b0, cfg_fuse_dis}, data, strb);
-+        cfg_fuse_dis = value[3:0];
-+        fuse_answer_posts++;
-       end
-       12'h010: if (core_up) count_lookups[31:0] = apply_strobe(count_lookups[31:0], data, strb);
-       12'h014: if (core_up) count_lookups[63:32] = apply_strobe(count_lookups[63:32], data, strb);
-@@ -729,11 +907,21 @@
-     endcase
-   endfunction
- 
-+  // A FUSE_DIS write taken now; the edge is stamped at the next falling clock edge
-+  function automatic void csr_model_taken(input logic [11:0] addr, input logic [31:0] data,
-+                                          input logic [3:0] strb);
-+    logic [31:0] value;
-+    if (addr != 12'h008) return;
-+    value = apply_strobe({28'b0, fuse_written}, data, strb);
-+    fuse_written = value[3:0];
-+    fuse_taken_posts.push_back(fuse_written);
++  // Slots whose elim the readings of a line leave open
++  function automatic logic [7:0] marks_open(input lookup_result_t want);
++    logic [7:0] open;
++    slot_t first;
++    slot_t other;
++    open = '0;
++    if (want.reading == 0 || !line_readings.exists(want.reading)) return open;
++    foreach (line_readings[want.reading].images[n]) begin
++      for (int k = 0; k < SLOTS; k++) begin
++        first = line_readings[want.reading].images[0].line[SLOT_W*k +: SLOT_W];
++        other = line_readings[want.reading].images[n].line[SLOT_W*k +: SLOT_W];
++        if (first.elim != other.elim) open[k] = 1'b1;
++      end
++    end
++    return open;
 +  endfunction
 +
-   function automatic logic [31:0] csr_model_read(input logic [11:0] addr);
-     case (addr)
-       12'h000: return 32'h4D4F_4301;
-       12'h004: return {31'b0, cfg_enable};
--      12'h008: return {29'b0, cfg_fuse_dis};
-+      12'h008: return {28'b0, cfg_fuse_dis};
-       12'h010: begin
-         snap_lookups = count_lookups[63:32];
-         return count_lookups[31:0];
-@@ -779,7 +967,8 @@
- 
-   function automatic void axi_model_reset();
-     cfg_enable   = 1'b1;
--    cfg_fuse_dis = 3'b000;
-+    cfg_fuse_dis = 4'b0000;
-+    fuse_written = 4'b0000;
-     snap_lookups = '0;
-     snap_hits    = '0;
-     snap_lines   = '0;
-@@ -833,7 +1022,10 @@
-       agent_edge();
-       if (s_axi_awvalid && smp_awready) aw_done = 1'b1;
-       if (s_axi_wvalid && smp_wready) w_done = 1'b1;
--      if (aw_done && w_done) axi_write_open = 1'b1;
-+      if (aw_done && w_done) begin
-+        axi_write_open = 1'b1;
-+        csr_model_taken(addr, data, strb);
-+      end
-       #(drive_delay);
-       if (aw_done) begin
-         s_axi_awvalid = 1'b0;
-@@ -1084,9 +1276,32 @@
-     logic [46:0] axi_outputs;
+   function automatic lookup_result_t reading_result(input lookup_result_t base,
+                                                     input line_image_t image);
+     lookup_result_t result;
+@@ -1076,11 +1108,13 @@
+     op_t got;
+     op_t want;
+     lookup_result_t expected;
++    logic [7:0] open;
+     check_ready("fill_ready", fill_ready, 1'b1);
+     check_ready("lk_ready", lk_ready, exp_lk_ready);
+     if (rn_valid !== exp_rn_valid) begin
+       fail($sformatf("rn_valid is %0b, expected %0b", rn_valid, exp_rn_valid));
+     end else if (exp_rn_valid) begin
++      open = marks_open(exp_out.result);
+       expected = narrow_reading(exp_out.result);
+       if (rn_set !== expected.set || rn_way !== expected.way ||
+           rn_count !== expected.count || rn_pair !== expected.pair_map)
+@@ -1090,6 +1124,9 @@
+       for (int k = 0; k < SLOTS; k++) begin
+         got = rn_ops[OP_W*k +: OP_W];
+         want = expected.ops[OP_W*k +: OP_W];
++        if (rn_ready && open[k]) marks_either_seen++;
++        else if (rn_ready && marks_move(want) && want.elim) marks_kept_seen++;
++        else if (rn_ready && marks_move(want)) marks_cleared_seen++;
+         if (got !== want)
+           fail($sformatf("op %0d of set %0d way %0d is %h, expected %h", k,
+                          expected.set, expected.way, got, want));
+@@ -1554,6 +1591,7 @@
      bit axi_in_reset;
      bit axi_low;
-+    bit axi_sync1_prev;
+     bit axi_sync1_prev;
 +    op_t op;
-+
-+    // FUSE_DIS writes taken or answered at the edge that started this cycle
-+    while (fuse_answer_posts > 0) begin
-+      fuse_close(cycle - 1, 1'b0);
-+      fuse_answer_posts--;
-+    end
-+    while (fuse_taken_posts.size() > 0) fuse_open(cycle - 1, fuse_taken_posts.pop_front(), 1'b0);
-+    fuse_prune();
+ 
+     // Register writes taken or answered at the edge that started this cycle
+     while (cfg_answer_posts.size() > 0) cfg_close(cfg_answer_posts.pop_front(), cycle - 1, 1'b0);
+@@ -1566,6 +1604,19 @@
  
      // Core side
      if (model_on) check_outputs();
@@ -431,42 +115,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
      if (measure_on && rn_valid && rn_ready) measure_ops += longint'(rn_count);
      if (measure_on && exp_rn_valid && exp_out.accept != last_measured) begin
        last_measured = exp_out.accept;
-@@ -1115,10 +1330,16 @@
-     smp_rresp   = s_axi_rresp;
-     axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
-                    s_axi_rvalid, s_axi_rdata, s_axi_rresp, 6'b0};
-+    axi_sync1_prev = axi_sync1;
-     if (agent_clk) begin
-       axi_reset_prev = !axi_sync2;
-       axi_sync2 = axi_sync1;
-       axi_sync1 = axi_rst_pin_prev;
-+
-+      // Groups from the first edge that sees the reset low up to the first
-+      // edge in reset may see either FUSE_DIS
-+      if (axi_sync1_prev && !axi_sync1) fuse_open(cycle - 1, 4'b0000, 1'b1);
-+      if (axi_reset_prev) fuse_close(cycle - 1, 1'b1);
-     end
-     axi_in_reset = !axi_sync2;
-     axi_low = axi_in_reset && axi_reset_prev;
-@@ -1267,10 +1488,15 @@
- 
-   function automatic int block_slots(input insn_t insns[$]);
-     insn_t copy[];
-+    logic [3:0] values[];
-     line_image_t image;
-     copy = new[insns.size()];
--    foreach (copy[k]) copy[k] = insns[k];
--    if (build_line(copy, '0, cfg_fuse_dis, image) != BLOCK_WRITTEN) return 0;
-+    values = new[insns.size()];
-+    foreach (copy[k]) begin
-+      copy[k] = insns[k];
-+      values[k] = cfg_fuse_dis;
-+    end
-+    if (build_line(copy, '0, values, image) != BLOCK_WRITTEN) return 0;
-     return int'(image.count);
-   endfunction
- 
-@@ -1496,12 +1722,12 @@
+@@ -1989,12 +2040,12 @@
                       random_start(rand_range(0, SETS - 1)));
      end
  
@@ -482,7 +131,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
                       random_start(rand_range(0, SETS - 1)));
      end
      csr_write(12'h008, 32'hffff_fff8);
-@@ -1653,7 +1879,7 @@
+@@ -2146,7 +2197,7 @@
      // Random blocks, rules sometimes disabled
      for (int k = 0; k < 150; k++) begin
        if (k % 50 == 25) begin
@@ -491,23 +140,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
          next_cycle(8);
        end
        random_block(insns, rand_range(1, 16), 50, 30, 4);
-@@ -2168,6 +2394,7 @@
-       waited++;
-     end while (!(data_first ? smp_awready : smp_wready) && waited < 10);
-     axi_write_open = 1'b1;
-+    csr_model_taken(first_addr, first_data, 4'hf);
-     #(drive_delay);
-     s_axi_awvalid = 1'b0;
-     s_axi_wvalid  = 1'b0;
-@@ -2219,6 +2446,7 @@
-         if (w_done) s_axi_wvalid = 1'b0;
-       end
-       axi_write_open = 1'b1;
-+      csr_model_taken(addrs[k], values[k], 4'hf);
-       waited = 0;
-       do begin
-         if (waited > 0) #(drive_delay);
-@@ -2372,7 +2600,7 @@
+@@ -2867,7 +2918,7 @@
      end
      for (int k = 0; k < 12; k++) begin
        axi_write(12'h028, rand32(), 4'hf, rand_range(0, 2), ok);
@@ -516,7 +149,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        csr_check(12'h008);
        csr_check(12'h028);
      end
-@@ -2382,14 +2610,14 @@
+@@ -2877,14 +2928,14 @@
      // Back to back at the tightest timing, writes then reads, then both at once
      axi_tight_writes({12'h028, 12'h008, 12'h010, 12'h014, 12'h018, 12'h008, 12'h020, 12'h028,
                        12'h01C, 12'h024},
@@ -535,7 +168,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        axi_tight_reads({12'h000, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h010, 12'h014});
      join
      axi_tight_reads({12'h028, 12'h008, 12'h020});
-@@ -2407,7 +2635,7 @@
+@@ -2902,7 +2953,7 @@
        fork
          case (k % 4)
            0: axi_write(12'h028, rand32(), 4'hf, rand_range(0, 2), ok);
@@ -544,7 +177,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
            2: axi_write(12'h018, rand32(), 4'hf, rand_range(0, 2), ok);
            default: axi_write(12'h024, rand32(), 4'hf, rand_range(0, 2), ok);
          endcase
-@@ -2560,7 +2788,7 @@
+@@ -3055,7 +3106,7 @@
      // AXI reset alone: the core keeps running, configuration returns to reset
      for (int round = 0; round < 4; round++) begin
        for (int k = 0; k < 6; k++) place_block(fixed_start(k), 2);
@@ -553,7 +186,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        next_cycle(4);
        fork
          begin
-@@ -2614,7 +2842,7 @@
+@@ -3109,7 +3160,7 @@
  
      // Both at the minimum length, mid-traffic
      for (int round = 0; round < 4; round++) begin
@@ -562,7 +195,16 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        for (int k = 0; k < 50; k++) begin
          traffic_step();
          next_cycle();
-@@ -2753,6 +2981,397 @@
+@@ -3369,7 +3420,7 @@
+       pair_stream(40, 16 * round, sent);
+       for (int k = 0; k < 8; k++) begin
+         next_cycle(rand_range(1, 12));
+-        csr_write(12'h008, 32'(rand_range(0, 7)));
++        csr_write(12'h008, 32'(rand_range(0, 15)));
+       end
+       wait_quiet(2);
+       foreach (sent[k]) probe(sent[k].start, sent[k].exit_offset);
+@@ -3386,6 +3437,397 @@
    endtask
  
    // ==========================================================================
@@ -960,10 +602,18 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
    // Main
    // ==========================================================================
  
-@@ -2793,6 +3412,15 @@
-     model_hits_seen = 0;
-     model_misses_seen = 0;
-     model_kills_seen = 0;
+@@ -3403,6 +3845,7 @@
+       "reset_crossing": run_reset_crossing();
+       "enable_hold":    run_enable_hold();
+       "fuse_window":    run_fuse_window();
++      "move_elim":      run_move_elim();
+       default:          fail($sformatf("unknown test %s", name));
+     endcase
+     rn_mode = RN_READY;
+@@ -3456,6 +3899,13 @@
+     lines_read_open = 0;
+     hits_read_open  = 0;
+     hits_narrowed   = 0;
 +    marks_kept_seen = 0;
 +    marks_cleared_seen = 0;
 +    marks_either_seen = 0;
@@ -971,52 +621,6 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
 +    marks_banned_groups = 0;
 +    capture_on      = 1'b0;
 +    block_starts_held = 1'b0;
-+    fuse_base       = 4'b0000;
-+    fuse_answer_posts = 0;
-     cache = new();
-     model_clear();
-     axi_model_reset();
-@@ -2852,11 +3480,25 @@
-       "reset_alone":    run_reset_alone();
-       "reset_together": run_reset_together();
-       "reset_crossing": run_reset_crossing();
-+      "move_elim":      run_move_elim();
-       default:          fail($sformatf("unknown test %s", test_name));
-     endcase
-     rn_mode = RN_READY;
-     wait_quiet(8);
-     check_counters();
-+
-+    // A second test after both resets, so that the sign-off list of runs
-+    // keeps its length
-+    if ($value$plusargs("then=%s", then_name)) begin
-+      start_run();
-+      case (then_name)
-+        "move_elim":    run_move_elim();
-+        default:        fail($sformatf("unknown test %s", then_name));
-+      endcase
-+      rn_mode = RN_READY;
-+      wait_quiet(8);
-+      check_counters();
-+    end
-     $display("%0d cycles, %0d hits and %0d misses checked, %0d lookups met a line write",
-              cycle, model_hits_seen, model_misses_seen, model_kills_seen);
-     finish_run();
-diff -u a/tb/moc_tb_pkg.sv b/tb/moc_tb_pkg.sv
---- a/tb/moc_tb_pkg.sv
-+++ b/tb/moc_tb_pkg.sv
-@@ -264,6 +264,14 @@
-     logic [3:0]      exit_offset;
-   } probe_t;
- 
-+  // A completed block with the cycle in which each instruction was taken, so
-+  // that its line is formed once every FUSE_DIS write around it is known
-+  class moc_tb_block;
-+    insn_t           insns[$];
-+    longint          accept[$];
-+    logic [PC_W-1:0] start;
-+  endclass
-+
-   class moc_tb_traffic;
- 
-     group_t       fill_queue[$];
+     last_reading    = 0;
+     cfg_base[FIELD_ENABLE] = 8'h01;
+     cfg_base[FIELD_FUSE]   = 8'h00;
