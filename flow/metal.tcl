@@ -143,8 +143,9 @@ if {[dict size $clusters] == 0} {
   error "METAL: the layout holds no spare cluster"
 }
 
-# The nearest unused spare of a family, taken off its tie net
-proc take {family_name x y} {
+# The unused spare of a family nearest to a list of points (the sum of its
+# Manhattan distances to them), taken off its tie net
+proc take {family_name points} {
   set best ""
   set best_distance 1e9
   foreach inst [$::block getInsts] {
@@ -159,7 +160,10 @@ proc take {family_name x y} {
       continue
     }
     lassign [location $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    set distance 0.0
+    foreach {x y} $points {
+      set distance [expr {$distance + abs($sx - $x) + abs($sy - $y)}]
+    }
     if {$distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -219,7 +223,7 @@ proc copy_net {net} {
     set twin [dict get $::registers [plain [$inst getName]]]
     set result [pin_net $twin [[$driver getMTerm] getName]]
   } else {
-    set twin [take [family [[$inst getMaster] getName]] {*}$::flop_place]
+    set twin [take [family [[$inst getMaster] getName]] $::flop_place]
     set result [new_net "metal_net$key"]
     connect $twin [[$driver getMTerm] getName] $result
     foreach iterm [inputs_of $inst] {
@@ -248,7 +252,7 @@ global_route -start_incremental -allow_congestion
 # scan enable
 set sibling [instance $metal_sibling]
 set flop_place [location $sibling]
-set flop [take SDFH {*}$flop_place]
+set flop [take SDFH $flop_place]
 set flop_qn [new_net "metal_fuse_dis_4_n"]
 connect $flop QN  $flop_qn
 connect $flop CLK [pin_net $sibling CLK]
@@ -372,7 +376,7 @@ foreach iterm [$read_net getITerms] {
     lappend read_loads $iterm
   }
 }
-set read_gate [take AO31 {*}[location [[driver_of $read_net] getInst]]]
+set read_gate [take AO31 [location [[driver_of $read_net] getInst]]]
 set read_out [new_net "metal_read_fuse_dis_4_y"]
 foreach iterm $read_loads {
   connect [$iterm getInst] [[$iterm getMTerm] getName] $read_out
@@ -455,6 +459,7 @@ proc hint_loads {net polarity} {
 
 set hint_only {}
 set clear_gates {}
+set requests {}
 for {set slot 0} {$slot < $metal_producer_slots} {incr slot} {
   set bit [expr {$slot * $metal_slot_width + $metal_rd_v_bit}]
   set register [instance [escaped [format $metal_line_register $bit]]]
@@ -472,21 +477,20 @@ for {set slot 0} {$slot < $metal_producer_slots} {incr slot} {
   set true_nets [list [list $net $polarity]]
   set loads [hint_loads $net $polarity]
 
-  # rd_v itself, true, as the gates' input
-  set rd_v ""
+  # rd_v of each polarity nearest the root, as the gates' input
+  set sources {}
   foreach pair $true_nets {
-    if {[lindex $pair 1] == 0} {
-      set rd_v [lindex $pair 0]
-      break
+    lassign $pair source source_polarity
+    if {![dict exists $sources $source_polarity]} {
+      dict set sources $source_polarity $source
     }
   }
-  if {$rd_v eq ""} {
-    error "METAL: slot $slot has no true rd_v net"
-  }
 
-  # One gate for each polarity: AND2 gives rd_v and not bit 4, NAND2 its
-  # inverse, both from the flop's inverted output
-  foreach polarity {0 1} family {AND2 NAND2} suffix {{} _n} {
+  # One gate for each polarity. The true loads get rd_v AND the inverted
+  # bit from an AND2. The inverted loads get their own net OR the bit from
+  # the select cell (AO22 with its inputs paired), so that they stay one
+  # stage behind the root.
+  foreach polarity {0 1} family {AND2 AO22} suffix {{} _n} {
     set moved {}
     set sum_x 0.0
     set sum_y 0.0
@@ -502,18 +506,45 @@ for {set slot 0} {$slot < $metal_producer_slots} {incr slot} {
     if {[llength $moved] == 0} {
       continue
     }
-    set count [llength $moved]
-    set gate [take $family [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    set gate_out [new_net "metal_hint_clear_${slot}$suffix"]
-    foreach iterm $moved {
-      connect [$iterm getInst] [[$iterm getMTerm] getName] $gate_out
+    if {![dict exists $sources $polarity]} {
+      error "METAL: slot $slot has no rd_v net of polarity $polarity"
     }
-    connect $gate A $rd_v
-    connect $gate B $flop_qn
-    connect $gate Y $gate_out
-    lappend clear_gates $gate
-    puts "METAL hints slot $slot: [$gate getName] [[$gate getMaster] getName] from [$rd_v getName], $count loads"
+    set source [dict get $sources $polarity]
+    set driver_place [location [[driver_of $source] getInst]]
+    set count [llength $moved]
+    set load_pins {}
+    foreach iterm $moved {
+      lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set path [lindex [find_timing_paths -through $load_pins -path_delay max -corner slow] 0]
+    set slack [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+    lappend requests [list $slack $slot $family $suffix $source $moved \
+      [concat $driver_place [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
   }
+}
+
+# The gate of the slot with the least slack takes the spare nearest to its
+# driver and loads first
+foreach request [lsort -real -index 0 $requests] {
+  lassign $request slack slot family suffix source moved points
+  set gate [take $family $points]
+  set gate_out [new_net "metal_hint_clear_${slot}$suffix"]
+  foreach iterm $moved {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $gate_out
+  }
+  if {$family eq "AND2"} {
+    connect $gate A $source
+    connect $gate B $flop_qn
+  } else {
+    connect $gate A1 $source
+    connect $gate A2 $source
+    connect $gate B1 $flop_q
+    connect $gate B2 $flop_q
+  }
+  connect $gate Y $gate_out
+  lappend clear_gates $gate
+  puts [format "METAL hints slot %d: %s %s from %s, %d loads, %.1f ps before" $slot [$gate getName] \
+    [[$gate getMaster] getName] [$source getName] [llength $moved] $slack]
 }
 
 # ============================================================================
@@ -578,7 +609,7 @@ if {[llength $hold_inputs] > 0} {
   set count 0
   foreach input $hold_inputs {
     lassign $input inst pin_name
-    set delay [take HB1 {*}[location $inst]]
+    set delay [take HB1 [location $inst]]
     set net [pin_net $inst $pin_name]
     set delayed [new_net "metal_hold_${count}_y"]
     connect $inst $pin_name $delayed
