@@ -569,6 +569,328 @@ if {$high_wires} {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# A spare is unused while its output is open, and then every input must be
+# on its cluster's tie net. A used spare drives logic and keeps no input on
+# a tie net. A cluster is complete when its tie cell and one cell of every
+# role of the mix are placed, none used and all tied.
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drives_load {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set spare_layout [expr {$level eq "kunzite_moc" && [info exists flow::spare_mix]}]
+set unused_spares {}
+set unused_flops {}
+set used_flops {}
+
+if {$spare_layout} {
+  foreach name {spare_tie_cell spare_plan_clusters spare_plan_distance} {
+    if {![info exists flow::$name]} {
+      miss "settings give spare_mix but no $name"
+    }
+  }
+  set roles [dict create]
+  foreach {role master} $flow::spare_mix {
+    dict set roles $role $master
+  }
+  dict set roles tie [expr {[info exists flow::spare_tie_cell] ? $flow::spare_tie_cell : "TIELO*"}]
+  set plan_clusters [expr {[info exists flow::spare_plan_clusters] ? $flow::spare_plan_clusters : {}}]
+
+  # Regions from the bank array: strips west and east of it, the spine
+  # between its columns, the channel between its rows (both halves) and the
+  # strip north of it
+  set bank_x {}
+  set bank_y {}
+  foreach entry $plan_banks {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend bank_x [$box xMin] [$box xMax]
+      lappend bank_y [$box yMin] [$box yMax]
+    }
+  }
+  set bank_x [lsort -integer -unique $bank_x]
+  set bank_y [lsort -integer -unique $bank_y]
+  set regions {}
+  if {[llength $bank_x] != 4 || [llength $bank_y] != 4} {
+    miss "the bank copies form no two-by-two array, so the spare regions are unknown"
+  } else {
+    lassign $bank_x west_x0 west_x1 east_x0 east_x1
+    lassign $bank_y south_y0 south_y1 north_y0 north_y1
+    set regions [list \
+      west    [list [$core xMin] [$core yMin] $west_x0 $north_y1] \
+      spine   [list $west_x1 [$core yMin] $east_x0 $north_y1] \
+      channel [list $west_x0 $south_y1 $west_x1 $north_y0] \
+      channel [list $east_x0 $south_y1 $east_x1 $north_y0] \
+      east    [list $east_x1 [$core yMin] [$core xMax] $north_y1] \
+      north   [list [$core xMin] $north_y1 [$core xMax] [$core yMax]]]
+  }
+
+  proc region_of {x y} {
+    foreach {name box} $::regions {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return $name
+      }
+    }
+    return ""
+  }
+
+  # Cells by cluster and role
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set cluster ""
+    dict for {role master} $roles {
+      set prefix [string range $name 0 end-[string length "_$role"]]
+      if {[string match "*_$role" $name] && [regexp {^spare_[a-z_]+_[0-9]+$} $prefix]} {
+        set cluster $prefix
+        break
+      }
+    }
+    if {$cluster eq ""} {
+      miss "spare cell $name fits no role of the mix"
+      continue
+    }
+    if {[dict exists $clusters $cluster $role]} {
+      miss "$cluster holds two cells of role $role"
+      continue
+    }
+    set expected [dict get $roles $role]
+    if {![string match $expected [[$inst getMaster] getName]]} {
+      miss "spare $name is [[$inst getMaster] getName], the mix gives $expected"
+    }
+    dict set clusters $cluster $role $inst
+  }
+
+  # Ties and use of every cluster
+  foreach {region box} $regions {
+    set placed($region) 0
+    set complete($region) 0
+    set used_clusters($region) 0
+  }
+  set complete_points {}
+  set used_cells 0
+  dict for {cluster cells} $clusters {
+    set whole 1
+    set tied 1
+    set used 0
+    set tie_net NULL
+    if {![dict exists $cells tie]} {
+      miss "$cluster has no tie cell"
+      set whole 0
+    } else {
+      set tie [dict get $cells tie]
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie_net [$iterm getNet]
+        }
+      }
+      if {![tie_driven $tie_net]} {
+        miss "tie cell [$tie getName] drives no net"
+        set tie_net NULL
+        set tied 0
+      }
+    }
+
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {role inst} $cells {
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+
+    foreach role [dict keys $roles] {
+      if {$role eq "tie"} {
+        continue
+      }
+      if {![dict exists $cells $role]} {
+        miss "$cluster has no cell of role $role"
+        set whole 0
+        continue
+      }
+      set inst [dict get $cells $role]
+      set name [$inst getName]
+      if {[drives_load $inst]} {
+        set used 1
+        incr used_cells
+        if {$role eq "flop"} {
+          lappend used_flops $name
+        }
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set net [$iterm getNet]
+          set pin [[$iterm getMTerm] getName]
+          if {$net eq "NULL"} {
+            miss "used spare $name has input $pin open"
+          } elseif {[tie_driven $net]} {
+            miss "used spare $name keeps input $pin on tie net [$net getName]"
+          }
+        }
+        continue
+      }
+      dict set unused_spares $name 1
+      if {$role eq "flop"} {
+        lappend unused_flops $name
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$tie_net eq "NULL" || $net ne $tie_net} {
+          set tied 0
+          miss "unused spare $name has input [[$iterm getMTerm] getName] on\
+            [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on its tie net"
+        }
+      }
+    }
+    if {[dict exists $cells tie]} {
+      dict set unused_spares [[dict get $cells tie] getName] 1
+    }
+
+    # Place by the centre of the cluster's cells
+    set count [dict size $cells]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set region [region_of $x $y]
+    regexp {^spare_([a-z_]+)_[0-9]+$} $cluster -> named
+    regsub {^channel_(west|east)$} $named channel named
+    if {$region eq ""} {
+      miss [format "%s at (%.1f, %.1f) um lies in no spare region" $cluster [microns $x] [microns $y]]
+      continue
+    }
+    if {$region ne $named} {
+      miss "$cluster is named for the $named region but lies in the $region region"
+    }
+    if {$whole} {
+      incr placed($region)
+    }
+    if {$used} {
+      incr used_clusters($region)
+    } elseif {$whole && $tied} {
+      incr complete($region)
+      lappend complete_points $x $y
+    }
+  }
+
+  # Clusters against the plan. A metal ECO uses some spares, so each region
+  # is held to its planned count in placed clusters, and to the plan less
+  # its clusters with a used spare in complete ones.
+  set total_placed 0
+  set total_complete 0
+  foreach {region planned} $plan_clusters {
+    if {![info exists placed($region)]} {
+      miss "spare plan names region $region, which the floorplan lacks"
+      continue
+    }
+    incr total_placed $placed($region)
+    incr total_complete $complete($region)
+    set expected [expr {$planned - $used_clusters($region)}]
+    puts [format "spare region %-7s %2d placed, %2d complete, %d used, plan %d" \
+      $region $placed($region) $complete($region) $used_clusters($region) $planned]
+    puts "FIGURE spare_clusters_placed_$region $placed($region)"
+    puts "FIGURE spare_clusters_complete_$region $complete($region)"
+    if {$placed($region) < $planned} {
+      miss "region $region holds $placed($region) spare clusters, plan $planned"
+    }
+    if {$complete($region) < $expected} {
+      miss "region $region holds $complete($region) complete spare clusters,\
+        plan $planned less $used_clusters($region) used"
+    }
+  }
+  puts "FIGURE spare_clusters_placed $total_placed"
+  puts "FIGURE spare_clusters_complete $total_complete"
+  puts "FIGURE spare_cells_used $used_cells"
+  puts "FIGURE spare_flops_unused [llength $unused_flops]"
+
+  # Manhattan distance from every register of the top to the nearest
+  # complete cluster, since wires run in x and y. Clock gates are not
+  # registers, and unused spares are none either.
+  set farthest 0
+  set farthest_name ""
+  set registers 0
+  set beyond 0
+  set limit [expr {[info exists flow::spare_plan_distance] ? $flow::spare_plan_distance * $dbu : 1e18}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    if {[dict exists $unused_spares [$inst getName]]} {
+      continue
+    }
+    incr registers
+    lassign [centre $inst] x y
+    set nearest ""
+    foreach {cx cy} $complete_points {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+    if {$nearest ne "" && $nearest > $limit} {
+      incr beyond
+    }
+  }
+  set farthest [microns $farthest]
+  if {![llength $complete_points]} {
+    miss "no complete spare cluster"
+  } elseif {[info exists flow::spare_plan_distance]} {
+    puts [format "farthest of %d registers from a complete cluster: %s, %.1f um" \
+      $registers $farthest_name $farthest]
+    if {$farthest > $flow::spare_plan_distance} {
+      miss [format "register %s stands %.1f um from the nearest complete spare cluster, plan %.1f um,\
+        %d registers beyond it" $farthest_name $farthest $flow::spare_plan_distance $beyond]
+    }
+  }
+  puts [format "FIGURE spare_register_distance_um %.1f" $farthest]
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -625,15 +947,25 @@ proc output_net {inst} {
   return NULL
 }
 
+# A flop whose clock is tied low is an unused spare, on no chain and not
+# counted among the scan flops
 set scan_flops 0
+set tied_clock {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-    incr scan_flops
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
   }
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [tie_driven [$clock getNet]]} {
+    lappend tied_clock [$inst getName]
+    continue
+  }
+  incr scan_flops
 }
 
 set chained 0
 set chains_found 0
+set on_chain {}
 for {set chain 0} {$chain < $plan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL"} {
@@ -666,6 +998,7 @@ for {set chain 0} {$chain < $plan_chains} {incr chain} {
     }
     if {$kind eq "flop"} {
       incr length
+      dict set on_chain [$object getName] 1
     }
     set net [output_net $object]
   }
@@ -680,12 +1013,36 @@ for {set chain 0} {$chain < $plan_chains} {incr chain} {
   incr chains_found
   incr chained $length
   puts "scan chain $chain: $length flops"
+  puts "FIGURE scan_chain${chain}_length $length"
 }
 if {![info exists flow::scan_chains] || $flow::scan_chains != $plan_chains} {
   miss "settings do not give $plan_chains scan chains"
 }
 if {$chained != $scan_flops} {
   miss "$chained of $scan_flops scan flops on the chains"
+}
+
+# Spare flops: those with a tied clock must be exactly the unused spares,
+# and a used spare flop must be on a chain
+puts "spare flops off the chains, clock tied low: [llength $tied_clock]"
+puts "FIGURE scan_spare_flops [llength $tied_clock]"
+if {[llength $tied_clock] != [llength $unused_flops]} {
+  miss "[llength $tied_clock] flops have their clock tied low, [llength $unused_flops] spare flops are unused"
+}
+foreach name $tied_clock {
+  if {$name ni $unused_flops} {
+    miss "flop $name has its clock tied low but is no unused spare"
+  }
+}
+foreach name $unused_flops {
+  if {$name ni $tied_clock} {
+    miss "unused spare flop $name has no tied clock"
+  }
+}
+foreach name $used_flops {
+  if {![dict exists $on_chain $name]} {
+    miss "used spare flop $name is on no scan chain"
+  }
 }
 
 # ============================================================================
