@@ -193,10 +193,10 @@ def trace(chain):
 
 lengths = []
 parities = []
-chained = set()
+chained = {}
 for chain in range(chains):
     flops, inverted, latches, fault = trace(chain)
-    chained.update(flops)
+    chained.update((flop, (chain, index)) for index, flop in enumerate(flops))
     if fault:
         miss(f"chain {chain} {fault} after {len(flops)} flops from scan_out[{chain}]")
         lengths.append(None)
@@ -218,7 +218,66 @@ for chain in range(chains):
     if flops:
         print(f"chain {chain}: from {flops[0]} to {flops[-1]}")
 
-scan_flops = sorted(name for name, cell in cells.items() if kind(cell["type"]) == "flop")
+# ============================================================================
+# Spare flops
+# ============================================================================
+
+# A flop whose clock is tied low is an unused spare and on no chain. The
+# spares are named spare_<region>_<NN>_<role>, with the cluster's tie cell
+# as role tie, and an unused one has every input on that cell's output.
+SPARE = re.compile(r"^(spare_[a-z_]+_[0-9]+)_([a-z0-9_]+)$")
+
+
+def tie_driven(bit):
+    if not isinstance(bit, int):
+        return bit in ("0", "1")
+    driver = drivers.get(bit)
+    return driver is not None and driver[0] == "cell" and cells[driver[1]]["type"].startswith("TIE")
+
+
+all_flops = sorted(name for name, cell in cells.items() if kind(cell["type"]) == "flop")
+tied_clock = [name for name in all_flops
+              if "CLK" in cells[name]["connections"] and tie_driven(pin_bit(name, "CLK"))]
+
+cluster_ties = {}
+for name, cell in cells.items():
+    match = SPARE.match(name)
+    if match and match.group(2) == "tie":
+        outputs = [bits[0] for pin, bits in cell["connections"].items()
+                   if cell.get("port_directions", {}).get(pin) == "output"]
+        cluster_ties[match.group(1)] = outputs[0] if outputs else None
+
+unused_spares = []
+used_spares = []
+for name in all_flops:
+    match = SPARE.match(name)
+    if not match:
+        continue
+    tie = cluster_ties.get(match.group(1))
+    directions = cells[name].get("port_directions", {})
+    inputs = [bits[0] for pin, bits in cells[name]["connections"].items() if directions.get(pin) == "input"]
+    if tie is not None and inputs and all(bit == tie for bit in inputs):
+        unused_spares.append(name)
+    else:
+        used_spares.append(name)
+
+figure("scan_spare_flops", len(tied_clock))
+figure("scan_spare_flops_unused", len(unused_spares))
+figure("scan_spare_flops_used", len(used_spares))
+if len(tied_clock) != len(unused_spares):
+    miss(f"{len(tied_clock)} flops have their clock tied low, {len(unused_spares)} spare flops are unused")
+for name in sorted(set(tied_clock) - set(unused_spares))[:5]:
+    miss(f"flop {name} has its clock tied low but is no unused spare")
+for name in sorted(set(unused_spares) - set(tied_clock))[:5]:
+    miss(f"unused spare flop {name} has no tied clock")
+for name in used_spares:
+    if name not in chained:
+        miss(f"used spare flop {name} is on no chain")
+    else:
+        chain, index = chained[name]
+        print(f"scan_shift: used spare flop {name} is flop {index + 1} of chain {chain}")
+
+scan_flops = [name for name in all_flops if name not in tied_clock]
 figure("scan_flops", len(scan_flops))
 unchained = [name for name in scan_flops if name not in chained]
 figure("scan_flops_unchained", len(unchained))
