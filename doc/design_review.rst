@@ -18,7 +18,11 @@ to 37 come from a fresh review of the release 1.1 change (FUSE_DIS bit 3), which
 worked a block straddling the write, a straddling pair, each reset alone and a flush
 behind the bit through the revised Specification and Interface before the patch was
 written. Row 38 was found while the testbench of the change was written from the
-documents. The test move_elim runs after the fusion run and after the second axi run. A covering run that has not passed yet is marked so.
+documents. Rows 39 to 48 come from a review of the release 1.2 change (FUSE_DIS
+bit 4) and of the spare cells, which worked straddling blocks, the edges of a write,
+each reset alone, a flush behind the bit and the cluster counts and distances through
+the Specification and the Interface. The test move_elim runs after the fusion run and
+after the second axi run. A covering run that has not passed yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +361,110 @@ documents. The test move_elim runs after the fusion run and after the second axi
        response was taken, so every block begun before that response is cleared or
        cancelled. No design change.
      - bench test move_elim (flush offered while the FUSE_DIS response waits)
+   * - 39
+     - Each line samples bit 4 as it enters W1, while the change asked for the window of
+       bits 0 to 3. A block straddling a write of 1 has every hint 0 in the slots of its
+       groups accepted before T, and a single-group block accepted at the clk edge just
+       before T may already have every hint 0.
+     - medium
+     - No design change. The per-line sampling stays, because it takes one gate per
+       producer slot where a value per group needs a flag with every slot of the line
+       so far. Interface, section 7.2 and the Specification, sections 4.3 and 17 state
+       that a straddling block follows its last group's line, that a last group
+       accepted at the clk edge just before T may see the new value, and that the
+       window of bit 4 runs one clk cycle earlier than that of bits 0 to 3.
+     - bench test hints_off (writes of bit 4 at random points of a stream of groups,
+       straddling blocks), not passed yet
+   * - 40
+     - The east strip's 14 clusters in revision A and 10 in revision B could not be
+       derived, since the Specification gave neither the places of its columns nor
+       those of the tag SRAMs. Read as one column beside the banks and one over the tag
+       SRAMs, the grid gives 8 in revision B.
+     - low
+     - The counts stand. Specification, section 18.2 gives the columns at 15%, 60% and
+       90% of the strip's width, the six rows and the edges of the four tag SRAMs,
+       which leave two free points in a column over them. Revision A has 6 + 2 + 6 = 14
+       and revision B 6 + 2 + 2 = 10.
+     - floorplan check of the spare bases (clusters per region)
+   * - 41
+     - The 25 um bound to the nearest cluster was derived from the spine alone. Read
+       with standard-cell rows below the south tag stack, a register at the south-east
+       corner of revision B stands 34.8 um from the nearest cluster.
+     - low
+     - The south tag stack starts at the die's south edge, so no rows lie below it and
+       the bound holds. Specification, section 18.2 gives the distance of each region
+       (west 18.4, spine 24.8, channel 23.0, north 18.3 or 18.7 um) and the east
+       strip's points, and the floorplan check measures the bound on the placed
+       database.
+     - floorplan check of the spare bases (spare_register_distance_um)
+   * - 42
+     - Release 1.2 gave no scan chain or place in it for bit 4 and no axi_clk sink
+       count, so the chain lengths after it could not be derived. The idle spare flops
+       are on no chain, and a check that counts every scan flop off a chain fails on
+       them.
+     - medium
+     - Specification, section 17: bit 4 follows bit 3 in chain 3, which grows from
+       1,296 to 1,297 flops in both revisions, and the top has 10,341 chained scan
+       flops and 104 sinks on axi_clk. Section 18.1: an unused spare flop is no
+       functional register, stands on no chain and no clock, and is counted apart.
+       Section 13 points to section 17.
+     - floorplan and scan shift checks of the metal-ECO layouts. The floorplan check of
+       these layouts has not passed yet.
+   * - 43
+     - A last group accepted at the clk edge just before B puts its line's sampling cycle
+       at B, so the line may see either value of bit 4, while the bit 4 row of
+       Interface, section 8 required the new one for a line entering W1 after B.
+     - low
+     - The row speaks of a line whose sampling cycle (g+2 of the last group) starts
+       after B. The flush row adds that a line whose sampling cycle starts at or before
+       B belongs to a block whose first group was accepted before B, so the flush's
+       clear catches it.
+     - bench test hints_off, not passed yet
+   * - 44
+     - A line sampled just before T can wait in W1 or W2 and be written after bit 4 has
+       changed to 1, still with its hints, against three statements that every line
+       written or cached while the bit is 1 has every hint 0. The bit 3 sentence of the
+       AXI reset had the same flaw.
+     - low
+     - The FUSE_DIS table and the Specification, section 17 speak of every line that
+       enters W1 while the bit is 1. Interface, section 9.3 speaks of lines that
+       entered W1 while bit 4 was 1 and of lines whose slots were all formed while bit
+       3 was 1.
+     - bench test hints_off, not passed yet
+   * - 45
+     - A split report or a replacement removes a cached line with hints after a write
+       of bit 4 without a flush, while two statements said that cached lines change
+       only through a flush.
+     - low
+     - Interface, section 8 and the Specification, section 4.2: lines already cached
+       keep the values they were written with until they are replaced or cleared, and
+       a flush is the way to clear them all.
+     - none needed (wording)
+   * - 46
+     - An AXI reset asserted inside the setup window of edge a is taken by the
+       synchronizer only at the next edge, so FUSE_DIS returns to 0 one axi_clk edge
+       after the A3 that the old definition of A1 gives, and a line sampled in between
+       still has every hint 0.
+     - low
+     - Interface, section 9.1 defines A1 and R1 as the edge at which the first
+       synchronizer stage takes the new level. A change inside the setup window moves
+       it one edge later.
+     - bench tests reset_alone and reset_crossing (resets from a random start)
+   * - 47
+     - The grid of each region was said to be denser where its logic is, but the north
+       strip, with the least logic per area, has the most clusters per area. The spares
+       were said to stay within the top's cell count, which no limit stated.
+     - low
+     - Specification, sections 18.2 and 18.3 state the rule used (a pitch of at most
+       about 25 um each way, one row in a strip shallower than a pitch, at least one
+       cluster per 300 um2 in the west strip). The top's cells grow from 30,744 by
+       1,160 in revision A and from 30,384 by 1,080 in revision B, against the limit of
+       36,000 placed cells.
+     - none needed (wording)
+   * - 48
+     - A change that adds a register bit uses both inverters of its cluster, which
+       leaves none for the select of the AO22 that serves for selection.
+     - low
+     - Specification, section 18.1: a NOR2 with one input left on the tie net serves
+       as the select's inverter, since the tie is low.
+     - none needed (wording)

@@ -267,9 +267,9 @@ FUSE_DIS  1     RW      0      AG fusion disabled
 FUSE_DIS  2     RW      0      WM fusion disabled
 FUSE_DIS  3     RW      0      move elimination disabled. At 1 every slot is formed with
                                elim = 0 (Specification, section 4.3).
-FUSE_DIS  4     RW      0      rename hints disabled. At 1 every line is written with
-                               hint_rn = 0 and hint_rm = 0 in every slot (Specification,
-                               section 4.3).
+FUSE_DIS  4     RW      0      rename hints disabled. Every line that enters W1 while the
+                               bit is 1 has hint_rn = 0 and hint_rm = 0 in every slot
+                               (Specification, section 4.3).
 ========  ====  ======  =====  ============================================================
 
 A write to CTRL sets the enable bit from bit 0 of the data in the same write, so a
@@ -294,14 +294,19 @@ with that group. Lines already cached keep their elim marks until they are repla
 or cleared, so software that turns move elimination off writes bit 3 and then
 CTRL = 0x3.
 
-FUSE_DIS bit 4 acts on whole lines. A line enters W1 two cycles after its last group
-is accepted (Specification, section 4.5), so every slot of a group accepted after B is
-in a line with the new value of bit 4, and a line that entered W1 before T keeps the
-old one. A block whose groups straddle the write may see either value, but all the
-slots of its line follow the same one, with every hint as the Specification, section
-4.3, gives or every hint 0. Lines already cached keep their hints until they are
-replaced or cleared, so software that turns the hints off writes bit 4 and then
-CTRL = 0x3.
+FUSE_DIS bit 4 acts on whole lines. When the last group of a block is accepted in
+cycle g, its line is sampled in cycle g+2 and enters W1 at the end of it
+(Specification, section 4.5). All the slots of the line follow the one value seen in
+that cycle, with every hint as the Specification, section 4.3, gives or every hint 0.
+Every slot of a group accepted after B is therefore in a line with the new value.
+
+A block whose groups straddle the write follows its last group's line, so a group
+accepted before T can still end with the new value. Counted in accepted groups, the
+window of bit 4 is one clk cycle earlier than that of bits 0 to 3. A last group
+accepted at the clk edge just before T may already see the new value, and one
+accepted at B sees it, while the bits 0 to 3 of that group may still be either.
+Lines already cached keep their hints until they are replaced or cleared, so software
+that turns the hints off writes bit 4 and then CTRL = 0x3.
 
 7.3 Counters
 ------------
@@ -389,7 +394,8 @@ taken at its port.
      - The order is free. The read returns the value before or after the write.
    * - CTRL.enable or FUSE_DIS written while lookups and groups are in flight
      - As section 7.2 gives, with the edges T and B defined there. Lines already cached
-       change only through a flush.
+       keep the values they were written with until they are replaced or cleared, and a
+       flush is the way to clear them all.
    * - FUSE_DIS written while a block is in fusion, with groups accepted before the
        taking of the write and after its response
      - Each group follows its own value. Pairs and single slots formed with a group
@@ -399,11 +405,12 @@ taken at its port.
        with both halves in one group is formed with that group. One line can therefore
        hold slots formed under both values.
    * - FUSE_DIS bit 4 written while a block is in fusion, with a group whose pair match
-       falls before T and whose line enters W1 after B
+       falls before T and whose line's sampling cycle (g+2 of the last group) starts
+       after B
      - The group's pairs and elim marks follow the old bits 0 to 3, as the row above
        gives, while the hints of its line follow the new bit 4, because the line samples
-       bit 4 as it enters W1. All the slots of the line follow that one value, those
-       of groups accepted before T included.
+       bit 4 in that cycle. All the slots of the line follow that one value, those of
+       groups accepted before T included.
    * - FUSE_DIS bit 3 written to 1, then a flush (CTRL = 0x3) written at once behind it
      - The flush is performed only after the FUSE_DIS response has been taken (section
        7.1), and its clear therefore catches every block whose first group was accepted
@@ -413,8 +420,8 @@ taken at its port.
        marks, and ends invalid.
    * - FUSE_DIS bit 4 written to 1, then a flush (CTRL = 0x3) written at once behind it
      - The flush is performed only after the FUSE_DIS response has been taken, as for
-       bit 3. A line that entered W1 before that response belongs to a block whose
-       first group was accepted before it, so the flush's clear catches it. After the
+       bit 3. A line whose sampling cycle starts at or before B belongs to a block whose
+       first group was accepted before B, so the flush's clear catches it. After the
        flush response no valid line holds a hint other than 0, and every line that
        becomes valid later has every hint 0 while bit 4 stays 1. A cancelled line that
        waited in W1 through the flush can still be written with hints, and ends
@@ -433,10 +440,12 @@ taken at its port.
 
 rst_n and axi_rst_n are asynchronous and active low. Each passes a two-stage
 synchronizer on its domain's clock, rst_n on clk and axi_rst_n on axi_clk. Let A1 be
-the first rising edge of the domain's clock at which the reset input is low and A2
-the next. Let R1 be the first rising edge at which it is high again and R2 the next.
-The domain is in reset in every cycle from A2 up to R2. A change of the input inside
-the setup window of an edge may be taken one edge later.
+the rising edge of the domain's clock at which the first synchronizer stage takes the
+low level of the reset input, and A2 the next. Let R1 be the edge at which that stage
+takes the high level again, and R2 the next. The domain is in reset in every cycle
+from A2 up to R2. A change of the input inside the setup window of an edge may be
+taken only at the next edge, which moves A1 or R1 one edge later, and a testbench
+must allow for both.
 
 No port accepts a transfer while the logic behind it is in reset. Every ready and
 valid of a domain's ports is low in every cycle in which that domain is in reset.
@@ -474,13 +483,14 @@ sees the cache enabled and every fusion rule, move elimination and the hints ena
 again. The registers take their reset values at A3, the axi_clk edge that ends the
 first cycle in reset. A group, lookup or line whose sampling cycle (section 7.2)
 starts before A1 sees the old values, one whose sampling cycle starts after A3 sees
-the reset values, and any other may see either. Lines cached while bit 3 was 1 keep
-elim = 0, and lines cached while bit 4 was 1 keep every hint 0, until they are
-replaced or cleared. An access in progress is abandoned and gets no response. A
-counter write abandoned in this way may or may not have been applied. A flush that
-has already started in the core domain finishes there. The counters and their
-snapshots are kept. The core domain keeps running, and lookups, fills and counting go
-on. The agent is reset with axi_rst_n and starts new accesses after it.
+the reset values, and any other may see either. Lines whose slots were all formed
+while bit 3 was 1 keep elim = 0, and lines that entered W1 while bit 4 was 1 keep
+every hint 0, until they are replaced or cleared. An access in progress is abandoned
+and gets no response. A counter write abandoned in this way may or may not have been
+applied. A flush that has already started in the core domain finishes there. The
+counters and their snapshots are kept. The core domain keeps running, and lookups,
+fills and counting go on. The agent is reset with axi_rst_n and starts new accesses
+after it.
 
 9.4 Both resets
 ---------------

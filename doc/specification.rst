@@ -312,7 +312,8 @@ instruction and the eight new ones. A group's last instruction that is the secon
 half of a pair fused within the group is matched and formed with that group. It
 still stands as position 0 of the next window, where it is marked as taken and
 forms no slot. A FUSE_DIS write applies to groups as the Interface, section 7.2
-gives, and reaches cached lines only through a flush.
+gives. Lines already cached keep the values they were written with until they are
+replaced or cleared, and a flush is the way to clear them all.
 
 4.3 Move elimination and hints
 ------------------------------
@@ -338,9 +339,13 @@ pair writes no register. Hints never point outside the line.
 With FUSE_DIS bit 4 set, every hint of a line (hint_rn and hint_rm of every slot) is
 0, while fusion, move elimination and the cache work as before. The hints are formed
 over the whole line in line assembly (section 4.5), so bit 4 is sampled once per line,
-in the cycle in which the line enters W1, and every slot of the line follows that one
-value. This differs from bits 0 to 3, which a group samples at pair match. Lines
-already cached keep their hints until they are replaced, invalidated or flushed.
+in the cycle in which the line enters W1 (g+2 of the block's last group), and every
+slot of the line follows that one value. This differs from bits 0 to 3, which a group
+samples at pair match. A block whose groups straddle a write therefore follows its
+last group's line, and a last group accepted at the clk edge just before T may already
+see the new value. Counted in accepted groups, the window of bit 4 runs one clk cycle
+earlier than that of bits 0 to 3 (Interface, section 7.2). Lines already cached keep
+their hints until they are replaced, invalidated or flushed.
 
 4.4 Compaction and line assembly
 --------------------------------
@@ -1127,7 +1132,8 @@ stitching, the flow gates each bank's scan input and each scan_out with scan_en 
 an AND2 (AND2x2_ASAP7_75t_L), so that in the func mode they read 0 as the RTL ties
 them. The scan check traces every chain in the stitched netlists and shifts a
 pattern through it, and finds the lengths below in release 1.0. Release 1.1 adds
-one scan flop to one chain of the top (section 16).
+one scan flop to one chain of the top (section 16), and release 1.2 one more to the
+same chain (section 17, which gives the counts after it).
 
 =========  ======  ================  ==========  ==========================
 Level      Chains  Length (flops)    Scan flops  Lockup latches per chain
@@ -1198,7 +1204,7 @@ the top has 10,340 scan flops and 103 sinks on axi_clk.
 ====================================
 
 Release 1.2 adds FUSE_DIS bit 4, which lets rename ignore the producer-slot hints.
-While the bit is set every line is written with all its hints 0, and fusion, move
+Every line that enters W1 while the bit is 1 has all its hints 0, and fusion, move
 elimination and the cache keep running (section 4.3, Interface, sections 7.2 and 8).
 It is made as a metal-only ECO on spare cells of the top, which are placed in
 release 1.2's spare base (section 18). The frozen RTL, testbench and layout scripts
@@ -1211,12 +1217,22 @@ bits 0 to 3 are, because that is far cheaper. The hints are formed over the whol
 line in that cycle, so the bit clears them all with one gate per producer slot, on
 the term that tells the hint search whether the slot writes a register. A value per
 group would need a flag kept with every slot of the line so far. Slot 7 is never a
-producer, which leaves seven gates, and the stored rd_v of each slot is not gated. A
-block whose groups straddle a write may see either value, but every slot of its line
-follows the same one.
+producer, which leaves seven gates, and the stored rd_v of each slot is not gated.
+
+The bit therefore does not follow the window of bits 0 to 3 group by group, with T
+and B the edges of a write as the Interface, section 7.2, gives them. A block whose
+groups straddle a write follows its last group's line, and every slot of that line
+has the same value, so a group accepted before T can end in a line with the new
+value. A last group accepted at the clk edge just before T may already see the new
+value, because its line samples the bit two cycles later. Counted in accepted groups,
+the window of bit 4 runs one clk cycle earlier than that of bits 0 to 3. The
+guarantee that software relies on holds, since every slot of a group accepted after B
+is in a line with the new value.
 
 The new flop (u_csr/fuse_dis_q[4]) stands on the leaf of the axi_clk tree that holds
-bits 2 and 3.
+bits 2 and 3, and follows bit 3 in its scan chain (chain 3). That chain grows from
+1,296 to 1,297 flops in both revisions, and the top then has 10,341 chained scan
+flops and 104 sinks on axi_clk.
 
 18 Spare cells
 ==============
@@ -1237,8 +1253,9 @@ The mix of a cluster follows from what this block's late changes need. Release
 enable (an AO32 and two inverters), an AO31 term of the read data, eight AND2 gates
 at the group register and one delay cell for hold. The usual gating, inversion and
 selection fixes are added to these. The kit has no two-input mux cell, so an AO22
-with a spare inverter on the select serves for selection. The cells of one cluster
-are listed in the following table.
+serves for selection. Its select is inverted by a NOR2 with one input left on the tie
+net, which works because the tie is low. A change that uses both inverters therefore
+still has a selection. The cells of one cluster are listed in the following table.
 
 =========  ===============  ======  =====  =====================================================
 Role       Cell             Vt      Count  Reason
@@ -1254,11 +1271,12 @@ delay      HB1xp67          RVT     1      hold delay for a new short path, as a
 inv        INVx2            RVT     2      the true output of a flop (SDFH has QN only) and a
                                            data inversion
 nand2      NAND2x1          RVT     2      gating of the inverted polarity
-nor2       NOR2x1           RVT     2      gating with an active-high disable
+nor2       NOR2x1           RVT     2      gating with an active-high disable, or the
+                                           inverter of a selection
 aoi21      AOI21x1          RVT     1      AND-OR fix in one stage
 oai21      OAI21x1          RVT     1      OR-AND fix in one stage
 aoi22      AOI22x1          RVT     1      two-term AND-OR fix
-select     AO22x2           RVT     1      two-input selection with an inverter
+select     AO22x2           RVT     1      two-input selection with a NOR2 on the select
 buf        BUFx4            RVT     1      drive of a long new wire
 tie        TIELOx1          RVT     1      holds every input of the cluster low
 =========  ===============  ======  =====  =====================================================
@@ -1272,12 +1290,19 @@ included, is held low by the cluster's tie cell, so the flop never toggles. The
 outputs are open. Spares and tie cells are marked dont_touch, so that no repair
 resizes or removes them.
 
+A spare flop that no change uses is not a functional register. It stands on no scan
+chain and no clock, and the floorplan and scan checks count it apart from the scan
+flops. The spare base holds 58 of them in revision A and 54 in revision B, and 57
+and 53 remain after release 1.2.
+
 18.2 Places
 -----------
 
-Each region gets a grid of clusters, denser where its logic is. A grid point that
-falls on a macro gets no cluster. The grids and the clusters that they give are
-listed in the following table.
+Each region gets a grid of clusters with a pitch of at most about 25 um each way, and
+a single row where a strip is shallower than a pitch. The west strip, which has the most
+cells per area, gets at least one cluster for every 300 um2. A grid point that falls
+on a macro gets no cluster. The grids and the clusters that they give are listed in
+the following table.
 
 ==============  ==================================  ===========  ===========  =========
 Region          Grid                                Revision A   Revision B   Registers
@@ -1285,19 +1310,35 @@ Region          Grid                                Revision A   Revision B   Re
 West strip      2 columns, 6 rows                   12           12           1,466
 Spine           2 columns, 6 rows                   12           12           1,900
 Centre channel  4 columns in each half              8            8            577
-East strip      channel beside the banks, tag       14           10           934
-                column, and in revision A the
-                10 um strip, 6 rows each
+East strip      3 columns, 6 rows                   14           10           934
 North strip     12 columns                          12           12           311
 Total                                               58           54
 ==============  ==================================  ===========  ===========  =========
 
-The registers are those of release 1.1's revision A layout. The west strip, which
-holds the fill unit and most of the logic per area, gets one cluster for every
-300 um2, and the spine one for every 620 um2. Half a pitch each way in the spine
-(12.5 um and 12.3 um) sets the greatest distance from a register of the top to the
-nearest complete cluster at 25 um of Manhattan distance. The floorplan check
-measures it on the placed database of each spare base (Release 1.2 run record).
+The registers are those of release 1.1's revision A layout. The west strip's 12
+clusters give one for every 298 um2, and the spine's one for every 617 um2.
+
+The east strip runs from the east banks' edge to the core's east edge, and its
+columns stand at 15%, 60% and 90% of that width. This puts them at 285.9, 303.1 and
+314.6 um in revision A and at 284.4, 297.1 and 305.6 um in revision B. Its six rows
+stand at 12.3, 36.9, 61.5, 86.1, 110.7 and 135.2 um, over the 147.552 um below the
+north strip. In both revisions the tag column holds two stacks of two SRAMs. The
+south stack starts at the die's south edge, with u_tag0 from 0 to 21.6 um and u_tag2
+from 22.752 to 44.352 um, and the north stack holds u_tag1 from 83.856 to 105.456 um
+and u_tag3 from 106.608 to 128.208 um. A column over the tag SRAMs therefore has
+only two free points, at 61.5 um between the stacks and at 135.2 um above u_tag3.
+The column beside the banks gives 6 clusters in both revisions. In revision A the
+second column stands over the tag SRAMs and gives 2, and the third stands in the
+10 um strip and gives 6, which makes 14. In revision B the second and third columns
+both stand over the tag SRAMs and give 2 each, which makes 10.
+
+The greatest distance from a register to the nearest complete cluster is set in
+each region by half a pitch each way. It is 18.4 um in the west strip, 24.8 um in
+the spine, 23.0 um in the centre channel and 18.3 um in the north strip (18.7 um in
+revision A), all of Manhattan distance. In the east strip the points stand as given
+above, and no rows lie below the south tag stack, because it starts at the die's
+south edge. The bound for the top is 25 um, and the floorplan check measures it on
+the placed database of each spare base (Release 1.2 run record).
 
 18.3 Placement and cost
 -----------------------
@@ -1305,8 +1346,9 @@ measures it on the placed database of each spare base (Release 1.2 run record).
 The clusters are placed into free sites of release 1.1's routed layout. The fill
 around them is removed and placed again, no other cell moves, and only the tie
 nets are routed. Revision A gets 1,160 cells and revision B 1,080, which add 146 um2
-and 136 um2 of cell area and stay within the top's cell count. The tie nets add no
-load to any timed path.
+and 136 um2 of cell area. The top's placed cells, as sign-off counts them against the
+limit of 36,000, go from 30,744 to 31,904 in revision A and from 30,384 to 31,464 in
+revision B. The tie nets add no load to any timed path.
 
 18.4 Use
 --------
