@@ -20,6 +20,8 @@ include checks/checks.mk
 include checks/handoff.mk
 include flow/views.mk
 include checks/eco.mk
+include checks/masks.mk
+include checks/spare.mk
 include model/model.mk
 include tb/tb.mk
 
@@ -75,7 +77,7 @@ signoff_ci = signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3) $(4)
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 ci: ci-function ci-place-bank check-floorplan-bank ci-early check-cases check-cases-liberty \
-    check-cases-handoff ci-eco check-cases-eco
+    check-cases-handoff ci-eco check-cases-eco check-cases-spare
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -118,8 +120,11 @@ signoff-build:
 	$(MAKE) gds-top-a gds-top-b route-top-a route-top-b
 	$(MAKE) eco-source eco-synth
 	$(MAKE) eco-a eco-b
+	$(MAKE) spare-a spare-b
+	$(MAKE) eco2-source eco2-synth
+	$(MAKE) metal-a metal-b
 
-$(addprefix signoff-,$(LEVELS) $(ECO_TOPS)): signoff-%: signoff-build
+$(addprefix signoff-,$(LEVELS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): signoff-%: signoff-build
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
 # Every level and check runs even after a miss, and the target fails at the end
@@ -127,7 +132,8 @@ signoff: signoff-build
 	@status=0; \
 	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
 	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
-	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco; do \
+	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco \
+	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare; do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
 	 done; \
 	 exit $$status

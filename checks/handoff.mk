@@ -24,7 +24,8 @@ handoff_openroad = openroad -no_init -no_splash -threads 4 -exit
 handoff_sta      = sta -no_splash -threads 4 -exit
 
 .PHONY: handoff-sdc pin-orders check-handoff-sdc check-pin-orders check-cases-handoff
-.PHONY: $(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS)) $(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS))
+.PHONY: $(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS))
+.PHONY: $(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS))
 
 # ============================================================================
 # Hand-off constraints
@@ -59,10 +60,10 @@ $(call handoff_dir,$(1))/$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/$($(1)_
 	$(call handoff_session,$(1),$(2),slow)
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS),$(foreach mode,$(HANDOFF_MODES), \
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS),$(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_sdc_rule,$(top),$(mode)))))
 
-$(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
 
 handoff-sdc: $(addprefix handoff-sdc-,$(TOPS))
 
@@ -102,7 +103,7 @@ handoff_check = ( log=$(call handoff_dir,$(1))/$(1)_$(2)_check_$(3).log; \
 
 # Setup is judged at SS and hold at FF, each mode in a session of its own.
 # Every session runs, and the target fails at the end.
-$(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
 	@failed=0; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
 	  $(call handoff_check,$*,$(mode),$(corner)) || failed=1;)) \
@@ -120,7 +121,7 @@ $(call handoff_dir,$(1))/$(1)_pins.txt: flow/pin_order.py $(call handoff_final,$
 	python3 flow/pin_order.py $(call handoff_final,$(1),def) $$@
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS),$(eval $(call pin_order_rule,$(top))))
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS),$(eval $(call pin_order_rule,$(top))))
 
 pin_orders = $(foreach top,$(TOPS),$(call handoff_dir,$(top))/$(top)_pins.txt)
 

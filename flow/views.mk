@@ -51,7 +51,7 @@ $(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(bank_views) FORCE
 	  true)
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS),$(eval $(call top_views,$(top))))
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS),$(eval $(call top_views,$(top))))
 
 # ============================================================================
 # Timing models against the routed tops
@@ -75,12 +75,12 @@ liberty_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_CORNER=$(2) \
 liberty_run = $(1) CHECK_SIDE=layout $(sta_check) checks/liberty_check.tcl && \
               $(1) CHECK_SIDE=model $(sta_check) checks/liberty_check.tcl
 
-.PHONY: check-liberty check-cases-liberty $(addprefix check-liberty-,$(TOPS) $(ECO_TOPS))
+.PHONY: check-liberty check-cases-liberty $(addprefix check-liberty-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS))
 
 check-liberty: $(addprefix check-liberty-,$(TOPS))
 
 # Every corner runs after a miss, and the target fails at the end
-$(addprefix check-liberty-,$(TOPS) $(ECO_TOPS)): check-liberty-%:
+$(addprefix check-liberty-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): check-liberty-%:
 	@mkdir -p $(LIBERTY_OUT)
 	@failed=0; \
 	$(foreach corner,$(VIEW_CORNERS), \
