@@ -31,6 +31,22 @@ kunzite_moc_a_eco,setup_slack_ns,0.094483
 kunzite_moc_a_eco,synth_cells,20516
 kunzite_moc_a_eco,timed_endpoints,27134
 kunzite_moc_a_eco,wire_length_um,583716
+kunzite_moc_a_spare,bench_hit_ops_per_cycle,8
+kunzite_moc_a_spare,bench_lookup_latency_cycles,5
+kunzite_moc_a_spare,cell_area_um2,4274.23
+kunzite_moc_a_spare,core_area_um2,50460.7
+kunzite_moc_a_spare,die_area_um2,50462.3
+kunzite_moc_a_spare,die_aspect,2.00892
+kunzite_moc_a_spare,excepted_endpoints,8
+kunzite_moc_a_spare,exceptions,8
+kunzite_moc_a_spare,hold_slack_ns,0.017548
+kunzite_moc_a_spare,max_delays_ns,1.25
+kunzite_moc_a_spare,period_ns,1.25
+kunzite_moc_a_spare,power_mw,181.286
+kunzite_moc_a_spare,setup_slack_ns,0.094473
+kunzite_moc_a_spare,synth_cells,20516
+kunzite_moc_a_spare,timed_endpoints,27134
+kunzite_moc_a_spare,wire_length_um,584307
 kunzite_moc_b,bench_hit_ops_per_cycle,8
 kunzite_moc_b,bench_lookup_latency_cycles,5
 kunzite_moc_b,cell_area_um2,4110
@@ -63,6 +79,22 @@ kunzite_moc_b_eco,setup_slack_ns,0.049149
 kunzite_moc_b_eco,synth_cells,20516
 kunzite_moc_b_eco,timed_endpoints,27134
 kunzite_moc_b_eco,wire_length_um,576175
+kunzite_moc_b_spare,bench_hit_ops_per_cycle,8
+kunzite_moc_b_spare,bench_lookup_latency_cycles,5
+kunzite_moc_b_spare,cell_area_um2,4248.2
+kunzite_moc_b_spare,core_area_um2,48877.4
+kunzite_moc_b_spare,die_area_um2,48877.4
+kunzite_moc_b_spare,die_aspect,1.94583
+kunzite_moc_b_spare,excepted_endpoints,8
+kunzite_moc_b_spare,exceptions,8
+kunzite_moc_b_spare,hold_slack_ns,0.003891
+kunzite_moc_b_spare,max_delays_ns,1.25
+kunzite_moc_b_spare,period_ns,1.25
+kunzite_moc_b_spare,power_mw,181.483
+kunzite_moc_b_spare,setup_slack_ns,0.049252
+kunzite_moc_b_spare,synth_cells,20516
+kunzite_moc_b_spare,timed_endpoints,27134
+kunzite_moc_b_spare,wire_length_um,576721
 moc_bank,cell_area_um2,800.836
 moc_bank,core_area_um2,6502.74
 moc_bank,die_area_um2,6558.32
