@@ -77,7 +77,7 @@ signoff_ci = signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3) $(4)
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 ci: ci-function ci-place-bank check-floorplan-bank ci-early check-cases check-cases-liberty \
-    check-cases-handoff ci-eco check-cases-eco check-cases-spare
+    check-cases-handoff ci-eco check-cases-eco ci-eco2 check-cases-spare check-cases-masks
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -104,6 +104,14 @@ ci-early-kunzite_moc_b: $(TOP_B)/synth.stamp
 ci-eco: eco-source eco-synth
 	$(call signoff_ci,kunzite_moc_b_eco,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_eco)
 	signoff run signoff/kunzite_moc_b_eco.toml --early $(ECO_SYNTH)/synth.v --out $(CI_OUT)/early_eco
+
+# Release 1.2: both releases' patches, the patched bench with coverage and
+# mutants, and the early check on the patched netlist
+.PHONY: ci-eco2
+
+ci-eco2: eco2-source eco2-synth
+	$(call signoff_ci,kunzite_moc_b_metal,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_eco2)
+	signoff run signoff/kunzite_moc_b_metal.toml --early $(ECO2_SYNTH)/synth.v --out $(CI_OUT)/early_eco2
 
 # ============================================================================
 # Sign-off of every level, then the project's own checks
@@ -133,7 +141,7 @@ signoff: signoff-build
 	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
 	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
 	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco \
-	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare; do \
+	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare check-masks; do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
 	 done; \
 	 exit $$status
