@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 package require json
+source [file join [file dirname [info script]] setup_items.tcl]
 
 set top        $::env(CHECK_TOP)
 set corner     $::env(CHECK_CORNER)
@@ -259,11 +260,15 @@ foreach clock [all_clocks] {
   }
 }
 
-with_output_to_variable setup_text { check_setup -verbose }
-if {[string trim $setup_text] ne ""} {
+# Items of unused spares are accepted, every other one is a miss
+lassign [setup_items] accepted foreign setup_text
+if {[llength $foreign]} {
   puts $setup_text
-  miss "check_setup is not clean"
+  foreach entry $foreign {
+    miss "check_setup: $entry"
+  }
 }
+puts "FIGURE handoff_spare_items_${mode}_$corner $accepted"
 
 report_checks -path_delay $side -group_path_count 3 -format end
 report_checks -path_delay $side -fields {slew cap fanout}
