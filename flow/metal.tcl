@@ -26,6 +26,8 @@ foreach corner {slow fast} {
   set base_hold($corner) [sta::worst_slack -min -corner $corner]
   puts [format "METAL base worst hold %s %.1f ps" $corner $base_hold($corner)]
 }
+set base_setup [sta::worst_slack -max -corner slow]
+puts [format "METAL base worst setup slow %.1f ps" $base_setup]
 set used {}
 set nets_changed {}
 
@@ -619,6 +621,14 @@ if {[llength $hold_inputs] > 0} {
     incr count
   }
   route_changed hold
+}
+
+# Setup has no spare repair here: a change that costs the worst path more
+# than the goal allows stops the stage
+set setup [sta::worst_slack -max -corner slow]
+puts [format "METAL worst setup slow %.1f ps (base %.1f ps)" $setup $base_setup]
+if {$setup < $base_setup - $metal_setup_tolerance} {
+  error [format "METAL: worst setup %.1f ps is more than %.1f ps below the base" $setup $metal_setup_tolerance]
 }
 
 puts "METAL spares used: [llength $used]"

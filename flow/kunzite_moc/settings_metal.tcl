@@ -44,3 +44,6 @@ set metal_producer_slots 7
 # Rerouting moves an unchanged path's hold by a few tenths of a ps, which
 # needs no cell, in ps
 set metal_hold_tolerance 0.5
+
+# The worst setup path may lose no more than the sign-off goal allows, in ps
+set metal_setup_tolerance 5.0
