@@ -706,6 +706,7 @@ if {$spare_layout} {
     set used_clusters($region) 0
   }
   set complete_points {}
+  set placed_points {}
   set used_cells 0
   dict for {cluster cells} $clusters {
     set whole 1
@@ -804,6 +805,7 @@ if {$spare_layout} {
     }
     if {$whole} {
       incr placed($region)
+      lappend placed_points $x $y
     }
     if {$used} {
       incr used_clusters($region)
@@ -844,13 +846,15 @@ if {$spare_layout} {
   puts "FIGURE spare_flops_unused [llength $unused_flops]"
 
   # Manhattan distance from every register of the top to the nearest
-  # complete cluster, since wires run in x and y. Clock gates are not
-  # registers, and unused spares are none either.
-  set farthest 0
-  set farthest_name ""
+  # cluster, since wires run in x and y. Clock gates are not registers, and
+  # unused spares are none either. The plan's bound holds for the clusters
+  # as placed. Once a change has used spares, the distance to the nearest
+  # complete cluster is what the next change has, and is reported.
   set registers 0
-  set beyond 0
-  set limit [expr {[info exists flow::spare_plan_distance] ? $flow::spare_plan_distance * $dbu : 1e18}]
+  set farthest(placed) 0
+  set farthest(complete) 0
+  set farthest_name(placed) ""
+  set farthest_name(complete) ""
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
@@ -861,33 +865,43 @@ if {$spare_layout} {
     }
     incr registers
     lassign [centre $inst] x y
-    set nearest ""
-    foreach {cx cy} $complete_points {
-      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
+    foreach kind {placed complete} {
+      set nearest ""
+      foreach {cx cy} [set ${kind}_points] {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest ne "" && $nearest > $farthest($kind)} {
+        set farthest($kind) $nearest
+        set farthest_name($kind) [$inst getName]
       }
     }
-    if {$nearest ne "" && $nearest > $farthest} {
-      set farthest $nearest
-      set farthest_name [$inst getName]
-    }
-    if {$nearest ne "" && $nearest > $limit} {
-      incr beyond
-    }
   }
-  set farthest [microns $farthest]
-  if {![llength $complete_points]} {
+  foreach kind {placed complete} {
+    set farthest($kind) [microns $farthest($kind)]
+  }
+  if {![llength $placed_points]} {
+    miss "no spare cluster"
+  } elseif {![llength $complete_points]} {
     miss "no complete spare cluster"
   } elseif {[info exists flow::spare_plan_distance]} {
+    puts [format "farthest of %d registers from a cluster: %s, %.1f um" \
+      $registers $farthest_name(placed) $farthest(placed)]
     puts [format "farthest of %d registers from a complete cluster: %s, %.1f um" \
-      $registers $farthest_name $farthest]
-    if {$farthest > $flow::spare_plan_distance} {
-      miss [format "register %s stands %.1f um from the nearest complete spare cluster, plan %.1f um,\
-        %d registers beyond it" $farthest_name $farthest $flow::spare_plan_distance $beyond]
+      $registers $farthest_name(complete) $farthest(complete)]
+    if {$farthest(placed) > $flow::spare_plan_distance} {
+      miss [format "register %s stands %.1f um from the nearest spare cluster, plan %.1f um" \
+        $farthest_name(placed) $farthest(placed) $flow::spare_plan_distance]
+    }
+    if {$used_cells == 0 && $farthest(complete) > $flow::spare_plan_distance} {
+      miss [format "register %s stands %.1f um from the nearest complete spare cluster, plan %.1f um" \
+        $farthest_name(complete) $farthest(complete) $flow::spare_plan_distance]
     }
   }
-  puts [format "FIGURE spare_register_distance_um %.1f" $farthest]
+  puts [format "FIGURE spare_register_distance_um %.1f" $farthest(placed)]
+  puts [format "FIGURE spare_register_distance_complete_um %.1f" $farthest(complete)]
 }
 
 # ============================================================================
