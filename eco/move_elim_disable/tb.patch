@@ -19,7 +19,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
          group_t group;
          logic [SLOTS*INSN_W-1:0] noise;
          group = traffic.fill_queue[0];
-@@ -445,6 +447,14 @@
+@@ -446,6 +448,14 @@
    int              lines_read_open;
    int              hits_read_open;
    int              hits_narrowed;
@@ -34,7 +34,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
  
    function automatic void model_clear();
      cache.reset();
-@@ -1004,6 +1014,28 @@
+@@ -1007,6 +1017,28 @@
      end
    endfunction
  
@@ -63,7 +63,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
    function automatic lookup_result_t reading_result(input lookup_result_t base,
                                                      input line_image_t image);
      lookup_result_t result;
-@@ -1076,11 +1108,13 @@
+@@ -1079,11 +1111,13 @@
      op_t got;
      op_t want;
      lookup_result_t expected;
@@ -77,7 +77,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        expected = narrow_reading(exp_out.result);
        if (rn_set !== expected.set || rn_way !== expected.way ||
            rn_count !== expected.count || rn_pair !== expected.pair_map)
-@@ -1090,6 +1124,9 @@
+@@ -1093,6 +1127,9 @@
        for (int k = 0; k < SLOTS; k++) begin
          got = rn_ops[OP_W*k +: OP_W];
          want = expected.ops[OP_W*k +: OP_W];
@@ -87,7 +87,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
          if (got !== want)
            fail($sformatf("op %0d of set %0d way %0d is %h, expected %h", k,
                           expected.set, expected.way, got, want));
-@@ -1554,6 +1591,7 @@
+@@ -1568,6 +1605,7 @@
      bit axi_in_reset;
      bit axi_low;
      bit axi_sync1_prev;
@@ -95,7 +95,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
  
      // Register writes taken or answered at the edge that started this cycle
      while (cfg_answer_posts.size() > 0) cfg_close(cfg_answer_posts.pop_front(), cycle - 1, 1'b0);
-@@ -1566,6 +1604,19 @@
+@@ -1580,6 +1618,19 @@
  
      // Core side
      if (model_on) check_outputs();
@@ -115,7 +115,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
      if (measure_on && rn_valid && rn_ready) measure_ops += longint'(rn_count);
      if (measure_on && exp_rn_valid && exp_out.accept != last_measured) begin
        last_measured = exp_out.accept;
-@@ -1989,12 +2040,12 @@
+@@ -2003,12 +2054,12 @@
                       random_start(rand_range(0, SETS - 1)));
      end
  
@@ -131,7 +131,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
                       random_start(rand_range(0, SETS - 1)));
      end
      csr_write(12'h008, 32'hffff_fff8);
-@@ -2146,7 +2197,7 @@
+@@ -2160,7 +2211,7 @@
      // Random blocks, rules sometimes disabled
      for (int k = 0; k < 150; k++) begin
        if (k % 50 == 25) begin
@@ -140,7 +140,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
          next_cycle(8);
        end
        random_block(insns, rand_range(1, 16), 50, 30, 4);
-@@ -2867,7 +2918,7 @@
+@@ -2881,7 +2932,7 @@
      end
      for (int k = 0; k < 12; k++) begin
        axi_write(12'h028, rand32(), 4'hf, rand_range(0, 2), ok);
@@ -149,7 +149,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        csr_check(12'h008);
        csr_check(12'h028);
      end
-@@ -2877,14 +2928,14 @@
+@@ -2891,14 +2942,14 @@
      // Back to back at the tightest timing, writes then reads, then both at once
      axi_tight_writes({12'h028, 12'h008, 12'h010, 12'h014, 12'h018, 12'h008, 12'h020, 12'h028,
                        12'h01C, 12'h024},
@@ -168,7 +168,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        axi_tight_reads({12'h000, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h010, 12'h014});
      join
      axi_tight_reads({12'h028, 12'h008, 12'h020});
-@@ -2902,7 +2953,7 @@
+@@ -2916,7 +2967,7 @@
        fork
          case (k % 4)
            0: axi_write(12'h028, rand32(), 4'hf, rand_range(0, 2), ok);
@@ -177,7 +177,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
            2: axi_write(12'h018, rand32(), 4'hf, rand_range(0, 2), ok);
            default: axi_write(12'h024, rand32(), 4'hf, rand_range(0, 2), ok);
          endcase
-@@ -3055,7 +3106,7 @@
+@@ -3069,7 +3120,7 @@
      // AXI reset alone: the core keeps running, configuration returns to reset
      for (int round = 0; round < 4; round++) begin
        for (int k = 0; k < 6; k++) place_block(fixed_start(k), 2);
@@ -186,7 +186,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        next_cycle(4);
        fork
          begin
-@@ -3109,7 +3160,7 @@
+@@ -3123,7 +3174,7 @@
  
      // Both at the minimum length, mid-traffic
      for (int round = 0; round < 4; round++) begin
@@ -195,7 +195,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        for (int k = 0; k < 50; k++) begin
          traffic_step();
          next_cycle();
-@@ -3369,7 +3420,7 @@
+@@ -3383,7 +3434,7 @@
        pair_stream(40, 16 * round, sent);
        for (int k = 0; k < 8; k++) begin
          next_cycle(rand_range(1, 12));
@@ -204,7 +204,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        end
        wait_quiet(2);
        foreach (sent[k]) probe(sent[k].start, sent[k].exit_offset);
-@@ -3386,6 +3437,397 @@
+@@ -3400,6 +3451,397 @@
    endtask
  
    // ==========================================================================
@@ -217,7 +217,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
 +    bit ok;
 +    axi_read(addr, data, ok);
 +    if (!ok || data !== value)
-+      fail($sformatf("move_elim: %s reads %h, expected %h", what, data, value));
++      fail($sformatf("%s reads %h, expected %h", what, data, value));
 +  endtask
 +
 +  // One lookup on a quiet pipeline, and the elim bit and pair map it delivers
@@ -602,7 +602,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
    // Main
    // ==========================================================================
  
-@@ -3403,6 +3845,7 @@
+@@ -3417,6 +3859,7 @@
        "reset_crossing": run_reset_crossing();
        "enable_hold":    run_enable_hold();
        "fuse_window":    run_fuse_window();
@@ -610,7 +610,7 @@ diff -u a/tb/kunzite_moc_tb.sv b/tb/kunzite_moc_tb.sv
        default:          fail($sformatf("unknown test %s", name));
      endcase
      rn_mode = RN_READY;
-@@ -3456,6 +3899,13 @@
+@@ -3470,6 +3913,13 @@
      lines_read_open = 0;
      hits_read_open  = 0;
      hits_narrowed   = 0;
