@@ -53,13 +53,13 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=fusion +then=move_elim",
-      "+test=split",
-      "+test=invalidate",
-      "+test=collide",
+      "+test=split +then=fuse_window",
+      "+test=invalidate +then=hints_off",
+      "+test=collide +then=enable_hold",
       "+test=axi +seed=1",
       "+test=axi +seed=2 +then=move_elim",
       "+test=reset_alone",
-      "+test=reset_together",
+      "+test=reset_together +then=hints_off",
       "+test=reset_crossing"
     ]
   },
