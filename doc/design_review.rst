@@ -21,8 +21,12 @@ written. Row 38 was found while the testbench of the change was written from the
 documents. Rows 39 to 48 come from a review of the release 1.2 change (FUSE_DIS
 bit 4) and of the spare cells, which worked straddling blocks, the edges of a write,
 each reset alone, a flush behind the bit and the cluster counts and distances through
-the Specification and the Interface. The test move_elim runs after the fusion run and
-after the second axi run. A covering run that has not passed yet is marked so.
+the Specification and the Interface. Rows 49 to 52 were found while the testbench
+tests enable_hold, fuse_window and hints_off were written from the documents, and row
+53 when the floorplan check ran on the metal-ECO layouts. The test move_elim runs
+after the fusion run and after the second axi run, enable_hold after collide,
+fuse_window after split, and hints_off after invalidate and after reset_together. A
+covering run that has not passed yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +322,8 @@ after the second axi run. A covering run that has not passed yet is marked so.
      - medium
      - Interface, section 7.2 states the sampling cycle of each and applies the window of T
        and B to it.
-     - none yet: no run writes CTRL.enable under a hold, and the testbench switches
-       the enable at the response (open)
+     - bench test enable_hold (CTRL.enable written while a hold keeps lookups in LK0 to
+       LK3 and a line in W1)
    * - 34
      - The change assigns every slot to the group accepted at the fill port, while the
        Specification forms the held last instruction with the next group, so one MOV
@@ -374,7 +378,7 @@ after the second axi run. A covering run that has not passed yet is marked so.
        accepted at the clk edge just before T may see the new value, and that the
        window of bit 4 runs one clk cycle earlier than that of bits 0 to 3.
      - bench test hints_off (writes of bit 4 at random points of a stream of groups,
-       straddling blocks), not passed yet
+       straddling blocks)
    * - 40
      - The east strip's 14 clusters in revision A and 10 in revision B could not be
        derived, since the Specification gave neither the places of its columns nor
@@ -408,8 +412,7 @@ after the second axi run. A covering run that has not passed yet is marked so.
        flops and 104 sinks on axi_clk. Section 18.1: an unused spare flop is no
        functional register, stands on no chain and no clock, and is counted apart.
        Section 13 points to section 17.
-     - floorplan and scan shift checks of the metal-ECO layouts. The floorplan check of
-       these layouts has not passed yet.
+     - floorplan and scan shift checks of the metal-ECO layouts
    * - 43
      - A last group accepted at the clk edge just before B puts its line's sampling cycle
        at B, so the line may see either value of bit 4, while the bit 4 row of
@@ -419,7 +422,7 @@ after the second axi run. A covering run that has not passed yet is marked so.
        after B. The flush row adds that a line whose sampling cycle starts at or before
        B belongs to a block whose first group was accepted before B, so the flush's
        clear catches it.
-     - bench test hints_off, not passed yet
+     - bench test hints_off
    * - 44
      - A line sampled just before T can wait in W1 or W2 and be written after bit 4 has
        changed to 1, still with its hints, against three statements that every line
@@ -430,7 +433,7 @@ after the second axi run. A covering run that has not passed yet is marked so.
        enters W1 while the bit is 1. Interface, section 9.3 speaks of lines that
        entered W1 while bit 4 was 1 and of lines whose slots were all formed while bit
        3 was 1.
-     - bench test hints_off, not passed yet
+     - bench test hints_off
    * - 45
      - A split report or a replacement removes a cached line with hints after a write
        of bit 4 without a flush, while two statements said that cached lines change
@@ -468,3 +471,49 @@ after the second axi run. A covering run that has not passed yet is marked so.
      - Specification, section 18.1: a NOR2 with one input left on the tie net serves
        as the select's inverter, since the tie is low.
      - none needed (wording)
+   * - 49
+     - A lookup samples CTRL.enable in its LK3 cycle, which a hold delays, but that
+       cycle was not stated exactly under a hold, so a testbench could not place a held
+       lookup against the window of a write.
+     - low
+     - Interface, section 7.2 gives the LK3 cycle as the cycle at whose end the lookup
+       moves from LK2 into LK3 with hold low, and states that a hold delays it by one
+       cycle for each held cycle.
+     - bench test enable_hold
+   * - 50
+     - A line samples CTRL.enable "in the cycle in which it enters W1", which can be read
+       as g+2 of its last group or as g+3, its first cycle in W1.
+     - low
+     - Interface, section 7.2 gives cycle g+2 of the last group, the cycle at whose end
+       the line loads W1, for CTRL.enable as for bit 4. A line that then waits in W1 or
+       W2 keeps what it sampled.
+     - bench test enable_hold
+   * - 51
+     - A flush cancels the fills in flight in some core cycle between the taking of its
+       write and its response, and LINES does not count a line cancelled before or in
+       the cycle in which it leaves W1. A line that leaves W1 while a flush is in
+       flight may therefore be counted or not, and no collision row said so. The
+       testbench counted it always and failed a correct design on 17 of 40 seeds.
+     - low
+     - A collision row in Interface, section 8 states that LINES may or may not count
+       such a line. The testbench accepts a LINES reading short by at most the number of
+       lines that left W1 while a flush was in flight.
+     - bench test hints_off (flush behind the bit)
+   * - 52
+     - Interface, section 7.2 said that a group accepted before T forms its slots with
+       the old FUSE_DIS, which does not hold for its held last instruction or a pair
+       that straddles into the next group. Only the next paragraph corrected it.
+     - low
+     - The sentence names the exception. The held last instruction, alone or as the
+       first half of a straddling pair, is formed with the next group and follows it.
+     - bench test fuse_window
+   * - 53
+     - The spare plan bounded the distance from every register to the nearest complete
+       cluster by 25 um, which cannot hold after a metal change, because the change uses
+       spares. The metal ECOs of release 1.2 leave registers of the west strip 31.4 um
+       (revision A) and 34.7 um (revision B) from a complete cluster.
+     - low
+     - Specification, section 18.2 holds the bound to placed clusters (24.6 and 23.9 um
+       after the metal ECOs) and reports the distance to a complete cluster after each
+       change as what the next change has.
+     - floorplan check of the metal-ECO layouts

@@ -278,27 +278,41 @@ nothing.
 
 The window of a write to CTRL or FUSE_DIS is bounded by two axi_clk edges. T is the
 edge at which the later of write address and write data is taken, and B the edge at
-which the write response is taken. A group samples FUSE_DIS bits 0 to 3 once, in its
-pair match cycle, and every slot formed with it sees that one value. A lookup samples
-CTRL.enable in its LK3 cycle. A line samples CTRL.enable and FUSE_DIS bit 4 in the
-cycle in which it enters W1, and every slot of the line sees that one value of bit 4.
-A group, lookup or line whose sampling cycle starts before T sees the old value, one
-whose sampling cycle starts after B sees the new value, and any other may see either.
-A group accepted before T therefore forms its slots with the old bits 0 to 3, and a
-group accepted after B with the new ones.
+which the write response is taken. Each group, lookup and line samples the bits that
+act on it once, in the cycle that the following table gives.
 
-FUSE_DIS bit 3 acts on the slots of a group as the fusion bits act on its pairs. The
-held last instruction of a group without fill_end forms its slot with the next group
-of the block, and follows that group. A pair with both halves in one group is formed
-with that group. Lines already cached keep their elim marks until they are replaced
-or cleared, so software that turns move elimination off writes bit 3 and then
-CTRL = 0x3.
+======  ===============================  ==================================================
+Sample  Bits                             Sampling cycle
+======  ===============================  ==================================================
+Group   FUSE_DIS bits 0 to 3             its pair match cycle, g+1 for a group accepted in
+                                         cycle g
+Lookup  CTRL.enable                      its LK3 cycle, the cycle at whose end it moves
+                                         from LK2 into LK3 with hold low (n+3 without hold)
+Line    CTRL.enable and FUSE_DIS bit 4   cycle g+2 of the block's last group, the cycle at
+                                         whose end the line loads W1
+======  ===============================  ==================================================
 
-FUSE_DIS bit 4 acts on whole lines. When the last group of a block is accepted in
-cycle g, its line is sampled in cycle g+2 and enters W1 at the end of it
-(Specification, section 4.5). All the slots of the line follow the one value seen in
-that cycle, with every hint as the Specification, section 4.3, gives or every hint 0.
-Every slot of a group accepted after B is therefore in a line with the new value.
+A hold delays a lookup's LK3 cycle by one cycle for each held cycle, however long the
+hold lasts. It never moves a line's sampling cycle, because the stages before W1 never
+hold, and a line that then waits in W1 or W2 keeps what it sampled. A group, lookup
+or line whose sampling cycle starts before T sees the old value, one whose sampling
+cycle starts after B sees the new value, and any other may see either. Every slot
+formed with a group sees that group's one value of bits 0 to 3, and every slot of a
+line its one value of bit 4. A group accepted before T therefore forms its slots with
+the old bits 0 to 3 and a group accepted after B with the new ones. The exception is
+the held last instruction of a group without fill_end, alone or as the first half of
+a pair that straddles into the next group, which is formed with the next group and
+follows it.
+
+FUSE_DIS bit 3 acts on the slots of a group as the fusion bits act on its pairs, so
+the slot of a held last instruction follows the next group as well. A pair with both
+halves in one group is formed with that group. Lines already cached keep their elim
+marks until they are replaced or cleared, so software that turns move elimination off
+writes bit 3 and then CTRL = 0x3.
+
+FUSE_DIS bit 4 acts on whole lines. A line has every hint as the Specification,
+section 4.3, gives, or every hint 0. Every slot of a group accepted after B is in a
+line with the new value, because the block's last group is accepted no earlier.
 
 A block whose groups straddle the write follows its last group's line, so a group
 accepted before T can still end with the new value. Counted in accepted groups, the
@@ -375,6 +389,14 @@ taken at its port.
        was accepted, before the flush write was taken. Blocks whose first group is
        accepted between the taking of the write and its response may or may not be
        cached.
+   * - Flush and a line that moves from W1 to W2 between the taking of the flush write
+       and its response
+     - The line may or may not be counted in LINES. The flush cancels every fill in
+       flight in one core cycle somewhere in that window, and a line is counted only if
+       it moved before that cycle or was not in flight in it (section 7.3). A LINES
+       reading can therefore fall short of a count that takes every such line, by at
+       most the number of lines that moved in the window. None of them is counted in
+       DISCARDS.
    * - Flush and a read of CTRL
      - A read taken while the flush is in progress returns bit 1 set. A read taken after
        the write response returns it clear.

@@ -1182,10 +1182,16 @@ reason is recorded in the run records.
 Release 1.1 adds FUSE_DIS bit 3, which turns move elimination off while fusion and
 the cache keep running (section 4.3, Interface, sections 7.2 and 8). It is made as a
 functional ECO on the routed layouts of release 1.0 of both revisions. The frozen
-RTL, testbench and layout scripts stay as they are, so that release 1.0 still
-rebuilds exactly. The change to the RTL, the reference model and the testbench is a
-patch that the build applies to a copy, and the layout change is a script on each
-revision's routed database. The partition moc_bank does not change.
+RTL and layout scripts stay as they are, so that release 1.0 still rebuilds exactly.
+The change to the RTL, the reference model and the testbench is a patch that the
+build applies to a copy, and the layout change is a script on each revision's routed
+database. The partition moc_bank does not change.
+
+The testbench of release 1.0 later gained two tests, with the reference model that
+they need. enable_hold writes CTRL.enable while a hold keeps lookups in LK0 to LK3
+and a completed line in W1, and fuse_window writes the fusion bits at random points
+of a stream of blocks. Both pass on the frozen RTL. Release 1.1's patches were
+brought up to date so that they still apply.
 
 The ECO adds the new register bit as a scan flop on the AXI clock, the gates of its
 write, its read-back and the clearing of the eight elim bits of the group register.
@@ -1207,10 +1213,11 @@ Release 1.2 adds FUSE_DIS bit 4, which lets rename ignore the producer-slot hint
 Every line that enters W1 while the bit is 1 has all its hints 0, and fusion, move
 elimination and the cache keep running (section 4.3, Interface, sections 7.2 and 8).
 It is made as a metal-only ECO on spare cells of the top, which are placed in
-release 1.2's spare base (section 18). The frozen RTL, testbench and layout scripts
-stay as they are, and so does release 1.1's patch set. The change to the RTL, the
-reference model and the testbench is a second patch set, which the build applies
-after release 1.1's to the same copy. The partition moc_bank does not change.
+release 1.2's spare base (section 18). The frozen RTL and layout scripts stay as
+they are, so that releases 1.0 and 1.1 still rebuild exactly. The change to the RTL,
+the reference model and the testbench is a second patch set, which the build applies
+after release 1.1's to a copy of its own, so release 1.2 rebuilds release 1.1 exactly
+before its own change. The partition moc_bank does not change.
 
 Bit 4 is sampled by each line as it enters W1, not by each group at pair match as
 bits 0 to 3 are, because that is far cheaper. The hints are formed over the whole
@@ -1232,7 +1239,8 @@ is in a line with the new value.
 The new flop (u_csr/fuse_dis_q[4]) stands on the leaf of the axi_clk tree that holds
 bits 2 and 3, and follows bit 3 in its scan chain (chain 3). That chain grows from
 1,296 to 1,297 flops in both revisions, and the top then has 10,341 chained scan
-flops and 104 sinks on axi_clk.
+flops and 104 sinks on axi_clk. In the layouts of both revisions the bit is the spare
+flop spare_north_04_flop.
 
 18 Spare cells
 ==============
@@ -1332,13 +1340,34 @@ second column stands over the tag SRAMs and gives 2, and the third stands in the
 10 um strip and gives 6, which makes 14. In revision B the second and third columns
 both stand over the tag SRAMs and give 2 each, which makes 10.
 
-The greatest distance from a register to the nearest complete cluster is set in
-each region by half a pitch each way. It is 18.4 um in the west strip, 24.8 um in
-the spine, 23.0 um in the centre channel and 18.3 um in the north strip (18.7 um in
-revision A), all of Manhattan distance. In the east strip the points stand as given
-above, and no rows lie below the south tag stack, because it starts at the die's
-south edge. The bound for the top is 25 um, and the floorplan check measures it on
-the placed database of each spare base (Release 1.2 run record).
+The greatest distance from a register to the nearest cluster is set in each region
+by half a pitch each way. It is 18.4 um in the west strip, 24.8 um in the spine,
+23.0 um in the centre channel and 18.3 um in the north strip (18.7 um in revision
+A), all of Manhattan distance. In the east strip the points stand as given above,
+and no rows lie below the south tag stack, because it starts at the die's south
+edge. The bound for the top is 25 um from every register to the nearest placed
+cluster.
+
+A cluster is complete while none of its spares is used. In a spare base every
+cluster is complete, so the bound holds to the nearest complete cluster as well.
+After a metal change it cannot, because the change takes the spares nearest to its
+logic. The floorplan check therefore holds the bound to placed clusters on every
+spare layout, and to complete clusters only on a layout in which no spare is used
+yet. After each change it reports the distance to the nearest complete cluster,
+which is what the next change has. The measured distances are given in the following table (Release
+1.2 run record).
+
+=======================================  ==========  ==========
+Layout and nearest cluster               Revision A  Revision B
+=======================================  ==========  ==========
+Spare base, placed and complete          24.6 um     23.9 um
+Release 1.2 metal ECO, placed            24.6 um     23.9 um
+Release 1.2 metal ECO, complete          31.4 um     34.7 um
+=======================================  ==========  ==========
+
+The greater distances after release 1.2 are in the west strip, where the hint gates
+took spares of three clusters in revision A and four in revision B. The next change
+in the west strip has to live with them.
 
 18.3 Placement and cost
 -----------------------
