@@ -31,6 +31,22 @@ kunzite_moc_a_eco,setup_slack_ns,0.094483
 kunzite_moc_a_eco,synth_cells,20516
 kunzite_moc_a_eco,timed_endpoints,27134
 kunzite_moc_a_eco,wire_length_um,583716
+kunzite_moc_a_metal,bench_hit_ops_per_cycle,8
+kunzite_moc_a_metal,bench_lookup_latency_cycles,5
+kunzite_moc_a_metal,cell_area_um2,4274.23
+kunzite_moc_a_metal,core_area_um2,50460.7
+kunzite_moc_a_metal,die_area_um2,50462.3
+kunzite_moc_a_metal,die_aspect,2.00892
+kunzite_moc_a_metal,excepted_endpoints,8
+kunzite_moc_a_metal,exceptions,8
+kunzite_moc_a_metal,hold_slack_ns,0.017546
+kunzite_moc_a_metal,max_delays_ns,1.25
+kunzite_moc_a_metal,period_ns,1.25
+kunzite_moc_a_metal,power_mw,181.288
+kunzite_moc_a_metal,setup_slack_ns,0.094473
+kunzite_moc_a_metal,synth_cells,20633
+kunzite_moc_a_metal,timed_endpoints,27138
+kunzite_moc_a_metal,wire_length_um,584800
 kunzite_moc_a_spare,bench_hit_ops_per_cycle,8
 kunzite_moc_a_spare,bench_lookup_latency_cycles,5
 kunzite_moc_a_spare,cell_area_um2,4274.23
@@ -79,6 +95,22 @@ kunzite_moc_b_eco,setup_slack_ns,0.049149
 kunzite_moc_b_eco,synth_cells,20516
 kunzite_moc_b_eco,timed_endpoints,27134
 kunzite_moc_b_eco,wire_length_um,576175
+kunzite_moc_b_metal,bench_hit_ops_per_cycle,8
+kunzite_moc_b_metal,bench_lookup_latency_cycles,5
+kunzite_moc_b_metal,cell_area_um2,4248.2
+kunzite_moc_b_metal,core_area_um2,48877.4
+kunzite_moc_b_metal,die_area_um2,48877.4
+kunzite_moc_b_metal,die_aspect,1.94583
+kunzite_moc_b_metal,excepted_endpoints,8
+kunzite_moc_b_metal,exceptions,8
+kunzite_moc_b_metal,hold_slack_ns,0.003891
+kunzite_moc_b_metal,max_delays_ns,1.25
+kunzite_moc_b_metal,period_ns,1.25
+kunzite_moc_b_metal,power_mw,181.484
+kunzite_moc_b_metal,setup_slack_ns,0.049754
+kunzite_moc_b_metal,synth_cells,20633
+kunzite_moc_b_metal,timed_endpoints,27138
+kunzite_moc_b_metal,wire_length_um,577309
 kunzite_moc_b_spare,bench_hit_ops_per_cycle,8
 kunzite_moc_b_spare,bench_lookup_latency_cycles,5
 kunzite_moc_b_spare,cell_area_um2,4248.2
