@@ -226,7 +226,12 @@ constraints against sign-off. The figures of the sections above come from the
 sign-off runs and checks of the same layouts. One ``make signoff`` from a clean
 checkout of commit 45df2a0 rebuilt release 1.0 with the same verdicts and figures,
 signed off both release 1.1 layouts (section 11), and passed every check of the
-project on all of them, in 73 minutes.
+project on all of them, in 73 minutes. One ``make signoff`` from a clean checkout of commit 1afc037
+rebuilt releases 1.0 and 1.1 with the same verdicts, and signed off both spare bases
+and both metal ECOs of release 1.2 (section 12), nine levels in all, in 2 hours and
+27 minutes; its checks of the release 1.2 layouts were finished in the same checkout
+after the machine's disk had filled (run record *Release 1.2, spare base and
+rename-hints disable*).
 
 The following items stay open.
 
@@ -237,8 +242,10 @@ The following items stay open.
   the SRAMs' layouts are abstracts, so their GDS is taken from their LEF pins.
 - The top never reads a bank's op_valid, so the partition's valid pipeline is tested
   by the partition's own testbench alone.
-- No run writes CTRL.enable under a hold, so the sampling window of the enable
-  (Interface, section 7.2) is not tested at its edges.
+- The spares of release 1.2 stand in the top alone. A fix inside moc_bank needs a
+  new bank base, and with it new masks of every layer of the partition.
+- Bit 4 of FUSE_DIS is sampled once per line, so a block whose groups straddle a
+  write follows its last group, unlike bits 0 to 3 (section 12).
 
 10 Release 1.0
 ==============
@@ -292,3 +299,54 @@ outline, placement and the clock tree but for the new flop), and to at most 5 ps
 setup or hold lost in any mode and corner. Every check of the project passes on them
 as on release 1.0, and the release bars of the sign-off command pass on both (run
 record *Release 1.1, move-elimination disable by ECO*).
+
+12 Release 1.2
+==============
+
+Release 1.2 adds one register bit. FUSE_DIS bit 4 (offset 0x008, RW, reset 0, read
+back) disables the rename hints. While it is set, every line that enters W1 is
+written with hint_rn and hint_rm 0 in every slot, and fusion, move elimination and
+the cache work as before. Unlike bits 0 to 3, which each group samples at pair
+match, bit 4 is sampled once per line as it enters W1, so a block whose groups
+straddle the write follows its last group, and counted in accepted groups its window
+starts one clk cycle before that of the other bits (Interface, section 7.2). Lines
+already cached keep their hints until they are replaced or cleared, so software
+that disables the hints writes bit 4 and then CTRL = 0x3. A core reset keeps the
+bit, and an AXI reset clears it.
+
+The base layers of both revisions now hold spare cells in clusters of 19 spares and
+a tie cell: 58 clusters in revision A and 54 in revision B, over the west strip, the
+spine, the centre channel, the east strip and the north strip, with every register
+of the top within 25 um of a cluster (Specification, section 18). The spare base
+was made from the routed layouts of release 1.1 without moving any cell. Bit 4 was
+then made in the metal and via layers alone, from 13 spares in each revision: a
+spare flop (spare_north_04_flop) on the axi_clk leaf of bits 2 and 3, in scan chain
+3 behind bit 3 (1,296 to 1,297 flops), its next state, its read-back, and eight
+gates that clear the writer term of the hint search. No cell was added, moved or
+resized, the fill is unchanged, and M8, V8 and M9 are unchanged, so their masks are
+reused. The layers M1 to M7 and V1 to V6 change (run record *Release 1.2, spare base
+and rename-hints disable*). The partition moc_bank and its views are those of
+release 1.0.
+
+The views of release 1.2 differ from those of release 1.1 as the following table
+gives.
+
+===========  ====================================================================
+View         Release 1.2 against release 1.1
+===========  ====================================================================
+GDS          spare clusters and their tie nets, and the rewired spares
+LEF          unchanged but for the name of the layout
+Liberty      new figures, the same ports and arcs
+Netlist      spare cells, and the connections of the used ones
+SPEF         new parasitics
+SDC          the same constraints, port delays moved with the mean clock arrival
+             at the port registers
+Pin order    unchanged, and the pin comparison finds no pin moved
+===========  ====================================================================
+
+The spare bases and the metal ECOs give SIGNOFF PASS with their own configurations,
+which hold them to the locked limits, to their start databases (release 1.1 for the
+spare bases, the spare base for the metal ECOs), and to at most 5 ps of setup or hold
+lost in any mode and corner. The metal ECOs are further held to no cell added,
+removed, moved or resized, to unchanged base layers, and to unchanged M8, V8 and M9.
+Every check of the project passes on the four layouts.

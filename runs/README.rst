@@ -42,6 +42,14 @@ ECO A, hold cell            5b5302a  sign-off      +94.5     0      +17.5  0    
 clean make signoff, 5       ad56c6f  sign-off      as above  0      same   0         0     same        release_1_1.rst
 clean make signoff, 5       45df2a0  sign-off      as above  0      same   0         0     same        release_1_1.rst
 release bars, 2 ECO tops    45df2a0  release       as above  0      same   0         0     same        release_1_1.rst
+spare A, first grid         0a1476d  fill          +25.0     0      +13.4  0         0     50,462 die  release_1_2.rst
+spare A, signed off         4b9a333  sign-off      +94.5     0      +17.5  0         0     50,462 die  release_1_2.rst
+spare B, signed off         4b9a333  sign-off      +49.3     0      +3.9   0         0     48,877 die  release_1_2.rst
+metal A, first gate choice  -        fill          +24.9     0      +13.5  0         0     50,462 die  release_1_2.rst
+metal A, signed off         bd4a469  sign-off      +94.5     0      +17.5  0         0     50,462 die  release_1_2.rst
+metal B, signed off         bd4a469  sign-off      +49.8     0      +3.9   0         0     48,877 die  release_1_2.rst
+clean make signoff, 9       1afc037  sign-off      as above  0      same   0         0     same        release_1_2.rst
+release bars, 4 new levels  1afc037  release       as above  0      same   0         0     same        release_1_2.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
@@ -52,4 +60,6 @@ count of congested gcells in revision A. Layouts 1 and 2 and three ECO runs were
 built from working copies between commits, and carry no commit. The clean run of
 ad56c6f signed off all five levels but missed the floorplan check of revision A's
 ECO layout, whose chain tracer stopped at a clock inverter; that of 45df2a0 passed
-every check.
+every check. The first metal gate choice of release 1.2 was built from a working
+copy. The clean run of 1afc037 signed off all nine levels, and its checks of the
+metal layouts were finished in the same checkout after the disk had filled.

@@ -69,10 +69,34 @@ commit 45df2a0 with an empty build folder, which rebuilt release 1.0 with the fi
 | Scan chains | 8, full scan | 8 (1,291-1,296 flops) | 8 (1,291-1,296 flops) |
 | Timing model, hand-off SDC | within 25 ps, same slack | 18.2 ps, equal to 0.001 ps | 16.7 ps, equal to 0.001 ps |
 
+Release 1.2 (FUSE_DIS bit 4 on spare cells, section "Release 1.2" below) changes only the two tops again: spare
+clusters are placed into the routed layouts of release 1.1, and the bit is made on them in the metal and via layers
+alone. The following figures come from one `make signoff` started from a clean checkout of commit 1afc037 with
+an empty build folder, which rebuilt releases 1.0 and 1.1 with the figures above and then the spare bases and the
+metal ECOs (runs/release_1_2.rst). Release 1.1's figure is given in parentheses where release 1.2 moved it.
+
+| Target | Specification or goal | spare A | metal A | spare B | metal B |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Setup slack, SS, func | >= 0, at most 5 ps below the start | +94.5 ps | +94.5 ps | +49.3 ps | +49.8 ps |
+| Hold slack, FF, func / shift | >= 0, at most 5 ps below the start | +18.6 / +17.5 ps | +18.6 / +17.5 ps | +3.9 / +4.0 ps | +3.9 / +4.0 ps |
+| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | +87.9 / +18.8 ps | +87.9 / +18.8 ps | +44.2 / +8.7 ps | +41.8 / +8.7 ps |
+| Insertion delay, latest axi_clk sink, SS | <= 714 ps | 563.3 ps | 564.1 ps | 549.4 ps | 551.5 ps |
+| Static IR drop, power at the workload | 2.0% | 1.78%, 181.29 mW | 1.78%, 181.29 mW | 1.75%, 181.48 mW | 1.75%, 181.48 mW |
+| SLVT share of cells | <= 35% | 4.1% (3.5%) | 4.1% | 3.5% (2.9%) | 3.5% |
+| Placed cells | <= 36,000 | 31,904 (30,744) | 31,904 | 31,464 (30,384) | 31,464 |
+| Cells added, removed, moved, resized | spare base: at most twice the plan; metal: 0 | 1,160, 0, 0, 0 | 0, 0, 0, 0 | 1,080, 0, 0, 0 | 0, 0, 0, 0 |
+| Nets rerouted | recorded | 229 | 39 | 117 | 39 |
+| Spare clusters placed (complete), farthest register from a cluster | plan 58 / 54, <= 25 um | 58 (58), 24.6 um | 58 (54), 24.6 um | 54 (54), 23.9 um | 54 (49), 23.9 um |
+| Masks changed | metal only, M8, V8, M9 kept | - | M1-M7, V1-V6 | - | M1-M7, V1-V6 |
+| Pins | none moved against the start | none moved | none moved | none moved | none moved |
+| Scan chains | 8, full scan | 8 (1,291-1,296 flops) | 8 (1,291-1,297 flops) | 8 (1,291-1,296 flops) | 8 (1,291-1,297 flops) |
+
 ## Views
 
-`make views` writes the hand-off views after `make signoff`, and `make views-eco` those of the release 1.1 layouts
-under `build/NAME_eco/views`: for each top revision NAME under `build/NAME/views`
+`make views` writes the hand-off views after `make signoff`, `make views-eco` those of the release 1.1 layouts
+under `build/NAME_eco/views` and `make views-spare` those of the release 1.2 layouts under `build/NAME_spare/views` and
+`build/NAME_metal/views`: for each top revision NAME under `build/NAME/views`
 the merged GDS, the LEF abstract, Liberty at slow, typical and fast, the final netlist, sign-off's SPEF at each
 corner, self-contained SDC for the func and shift modes, and the pin order file; for the partition its GDS, LEF,
 Liberty per corner, netlist and SPEF under `build/moc_bank`. The Integration Notes (doc/integration.rst) describe
@@ -94,13 +118,23 @@ all twelve runs passing, 30 of 30 and 20 of 20 mutants caught, 99% line and bran
 tops by a scripted ECO, signed off with its own configurations, and passed at the release bars; the project's own
 checks pass on the ECO layouts as well.
 
+Closed for release 1.2: design review case 33 has its run (the enable_hold test) and the testbench judges a
+fusion-bit write whose window covers a block (the fuse_window test), both in release 1.0's testbench with release
+1.1's patches brought up to date; the spare-cell plan (Specification, section 18); bit 4 specified, reviewed (design
+review cases 39 to 53) and patched into a copy after release 1.1's patches (the hints_off test, all twelve runs
+passing, 30 of 30 and 20 of 20 mutants caught); both spare bases and both metal-only ECOs signed off with their own
+configurations and passed at the release bars; the project's own checks pass on the four new layouts.
+
 Open: the feeds are modelled as 16 um pads along the M9 straps at the sites of
 section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
 port input. The hold margin and every timing figure rest on the SRAM's typical-only view with a 10% derate. The
-fill strip's share in clearing the channel mouth was not isolated (design review, case 22). No run writes
-CTRL.enable under a hold (design review, case 33), and the testbench stops rather than judge a fusion-bit write
-whose window covers a block. The change as first stated gave every slot to the group accepted at the port; the
-specification forms the held last instruction with the next group of its block (design review, case 34).
+fill strip's share in clearing the channel mouth was not isolated (design review, case 22). The change as first
+stated gave every slot to the group accepted at the port; the specification forms the held last instruction with
+the next group of its block (design review, case 34). Bit 4 is sampled once per line as it enters W1, not per group
+as the change asked, because per-group sampling would need a flag kept with every slot of the line so far (design
+review, case 39). The partition has no spare cells, so a fix inside `moc_bank` needs a new bank base. After release
+1.2 the west strip's nearest complete spare cluster is up to 31.4 um (A) and 34.7 um (B) from a register, since the
+hint gates used spares of three and four clusters there.
 
 ## Release 1.0
 
@@ -149,9 +183,12 @@ their versions and which one runs each step are listed in tools/README.rst.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at every level, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case |
-| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks; then applies the release 1.1 ECO to both tops, signs off both ECO configurations, writes their views and runs the same checks on them |
+| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks; then applies the release 1.1 ECO to both tops, signs off both ECO configurations, writes their views and runs the same checks on them; then builds both spare bases and both metal ECOs of release 1.2, signs them off and runs the same checks and the mask check |
 | `make eco-a`, `make eco-b` | the release 1.1 ECO on a top's routed release 1.0 database (`make eco-source` applies the patches, `make eco-synth` synthesizes the patched RTL) |
 | `make views-eco`, `make check-eco` | the views of the ECO layouts and the project's checks on them, with the pin comparisons against release 1.0 |
+| `make spare-a`, `make spare-b` | the release 1.2 spare base on a top's release 1.1 layout |
+| `make metal-a`, `make metal-b` | the release 1.2 metal-only ECO on a spare base (`make eco2-source` applies both releases' patches, `make eco2-synth` synthesizes the patched RTL) |
+| `make views-spare`, `make check-spare`, `make check-masks` | the views of the release 1.2 layouts, the project's checks on them with the pin comparisons, and the masks that the metal ECO changes |
 | `make views` | the hand-off views of every level, after sign-off |
 | `make bench`, `make bench-sim` | the testbench in Verilator and in the simulator |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
@@ -160,3 +197,32 @@ their versions and which one runs each step are listed in tools/README.rst.
 Stages rerun only when the content of their inputs changes. `build/` is a working folder and is never committed.
 Constraints are in constraints/ (by level and mode), layout scripts in flow/, sign-off configurations in signoff/,
 run records and pictures in runs/, documents in doc/.
+
+## Release 1.2
+
+Release 1.2 adds FUSE_DIS bit 4, rename hints disabled (RW, reset 0, reads back; Interface, sections 7.2 and 8).
+While it is set, every line that enters W1 is written with all hints 0, and fusion, move elimination and the cache
+work as before. The bit is sampled once per line, as the line enters W1, so a block whose groups straddle the write
+follows its last group. Lines already cached keep their hints, so software writes the bit and then CTRL = 0x3. The
+partition `moc_bank` and its views are those of release 1.0.
+
+The base layers of both tops now hold spare cells: 58 clusters in revision A and 54 in revision B, each of 19
+spares and a tie cell, placed into the routed layouts of release 1.1 by `flow/spare.tcl` without moving any cell
+(`kunzite_moc_a_spare`, `kunzite_moc_b_spare`; Specification, section 18). The tops of release 1.2 are the metal
+ECOs `kunzite_moc_a_metal` and `kunzite_moc_b_metal`, made on the spare bases by `flow/metal.tcl` from 13 spares
+each, with no cell added, removed, moved or resized and the fill unchanged. The masks of M1 to M7 and V1 to V6
+change, and those of M8, V8 and M9 and of the base layers are reused. The frozen RTL and layout scripts are
+unchanged, so releases 1.0 and 1.1 rebuild exactly; the change to the RTL, reference model and testbench is the
+patch set in `eco/rename_hints_disable`, which make applies after release 1.1's to a copy. The figures above come
+from commit 1afc037. The release bars of the sign-off command gave these verdicts:
+
+| Level | Release verdict |
+|---|---|
+| kunzite_moc_a_spare | SIGNOFF PASS |
+| kunzite_moc_b_spare | SIGNOFF PASS |
+| kunzite_moc_a_metal | SIGNOFF PASS |
+| kunzite_moc_b_metal | SIGNOFF PASS |
+
+Of the views, the GDS, netlist, SPEF and Liberty of each top change; the LEF abstract and the pin order files equal
+those of release 1.1 but for the layout's name, the hand-off SDC changes only in the numbers of its port delays, and
+the pin comparisons find no pin moved.
