@@ -78,11 +78,11 @@ endef
 # equiv DESIGN, STAGE
 equiv_dir = $(BUILD)/$(1)/equiv_$(2)
 equiv = rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in && \
-        gatesyn ref --top $(1) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
+        gatesyn ref --top $(or $($(1)_TOP),$(1)) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
           --threads $(EQUIV_THREADS) -o $(equiv_dir)/in/ref.v $($(1)_RTL) && \
         cp $(BUILD)/$(1)/$(2)_equiv.v $(equiv_dir)/in/net.v && \
         cp -r $(BUILD)/$(1)/synth_stages $(equiv_dir)/in/stages && \
-        sed -e 's|@TOP@|$(1)|' -e 's|@CLOCKS@|$($(1)_CLOCKS)|' \
+        sed -e 's|@TOP@|$(or $($(1)_TOP),$(1))|' -e 's|@CLOCKS@|$($(1)_CLOCKS)|' \
             -e 's|@LIBS@|$(subst $() ,$(comma) ,$(LIBS_SLOW))|' \
             -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
             tools/equiv_job.yaml > $(equiv_dir)/job.yaml && \
