@@ -48,3 +48,22 @@ eco2-source: $(ECO2_SRC).stamp
 $(ECO2_SRC).stamp: $(ECO_FROZEN) $(ECO2_PATCHES) eco/eco.mk FORCE
 	$(call run_stage,$@,$(ECO_FROZEN) $(ECO2_PATCHES) eco/eco.mk, \
 	  $(call eco_copy,$(ECO2_SRC),$(ECO2_PATCHES)))
+
+# ============================================================================
+# Release 2.0, power recovery on a new base
+# ============================================================================
+
+# Release 2.0 is a new base, not an ECO, but it keeps the same arrangement so
+# that releases 1.0 to 1.2 still build from unchanged sources.
+R2_NAME    := power_recovery
+R2_DIR     := eco/$(R2_NAME)
+R2_SRC     := $(BUILD)/r2/src
+R2_PATCHES := $(ECO2_PATCHES) $(call eco_patches,$(R2_NAME))
+
+.PHONY: r2-source
+
+r2-source: $(R2_SRC).stamp
+
+$(R2_SRC).stamp: $(ECO_FROZEN) $(R2_PATCHES) eco/eco.mk FORCE
+	$(call run_stage,$@,$(ECO_FROZEN) $(R2_PATCHES) eco/eco.mk, \
+	  $(call eco_copy,$(R2_SRC),$(R2_PATCHES)))
