@@ -1392,3 +1392,163 @@ flop, the AO32, both inverters, the AO31 and the delay cell of the north cluster
 next to FUSE_DIS bit 2, and the eight AND2 gates of the two west-strip clusters
 next to the group register. It fits into three clusters, with every cell of its
 own type. Release 1.2's change (section 17) is made in this way.
+
+19 Release 2.0: power recovery
+==============================
+
+Release 2.0 is a new base of the partition and both tops, built from synthesis. At
+the top's ports it does exactly what release 1.2 does, cycle for cycle, in the same
+outlines and pin places, and it draws at least a tenth less power at the workload.
+From this release the partition also holds spare cells (section 19.5). The change is
+a third patch set, applied after those of releases 1.1 and 1.2 to a copy of its own,
+so that releases 1.0 to 1.2 still rebuild exactly from the same checkout.
+
+19.1 Where the power goes
+-------------------------
+
+Sign-off counts each bank copy at its own run's power and adds 2 mW for each of the
+36 SRAMs. The following table splits release 1.2's figures of revision A at the
+workload (TT), from sign-off's power reports of the metal layout and of the bank.
+
+=====================================  ========  =============================================
+Part                                   mW        What switches in the workload
+=====================================  ========  =============================================
+SRAM allowance, 36 x 2 mW              72.0      constant
+Slot SRAMs, clock pin (Liberty), x32   74.6      every clock edge, read or not
+Tag SRAMs, clock pin (Liberty), x4     9.2       every clock edge, read or not
+Bank cells, x4                         11.7      op_data registers (4.1), clock tree (2.4),
+                                                 W2 line registers (2.1), output buffers
+Fill                                   3.2       2,246 registers clocked every cycle, idle
+Select                                 2.0       rename register and skid, every cycle
+Top clock network                      2.4       buffers and gates of clk and axi_clk
+Other top cells                        6.2       lookup, CSR, repair and port buffers
+Total                                  181.3
+=====================================  ========  =============================================
+
+The SRAM's view charges 1.35 pJ on each edge of its clock pin, whatever its chip
+enable, which is 2.15 mW at 800 MHz. Every SRAM is clocked in every cycle in release
+1.2, so 84 mW of the 109 mW above the allowance is SRAM clock. The cells of both
+levels together draw 26 mW, and leakage is 0.54 mW at the top, so Vt is a timing
+tool here, not a power one. A tenth of 181.3 mW is 18.1 mW, more than two thirds of
+all the cell power, so the target can only be met at the SRAM clocks.
+
+19.2 Measures
+-------------
+
+The measures below were chosen. Savings are estimates from the breakdown above,
+for revision A at the workload. The run record gives the measured figures.
+
+==========================================  =======  ============================================
+Measure                                     Saving   Cost
+==========================================  =======  ============================================
+Each SRAM clocked only in a cycle that      1.4      a clock gate in the SRAM wrapper, 36 in
+reads or writes it                                   all, on the SRAM's clock pin
+Tags read one cycle ahead, so that a bank   54       LK1 holds the tag read, LK2 the compare and
+reads its slots only for a matching tag              the new bank port rd_match; 52 flops for
+                                                     the compare result (section 19.3)
+Bank op_data loaded only after a read       3.0      a clock gate per bank
+Bank W2 line loaded only with a write       1.8      a clock gate per bank
+Skid loaded only in the first stall cycle   0.9      rn_ready also steers the skid's clock gate
+Valid bits clocked only on a change         0.5      a clock gate on the 512 valid flops
+==========================================  =======  ============================================
+
+The estimate is about 61 mW, which leaves the target met with room for error in the
+estimate. The following were weighed and not taken.
+
+- Holding the unpack registers of the three banks that miss, with the hit way from
+  LK3. It needs the compare's result at the banks' clock gates within the SRAM's own
+  read cycle and saves the registers only (about 3 mW). The tag read ahead gives
+  the banks the match a whole cycle earlier and saves the slot reads as well.
+- Keeping the select's 800-bit inputs still without a hit. Every lookup of the
+  workload hits, so it saves nothing there. The banks that were not read keep
+  their outputs still anyway.
+- Load enables in the fill unit (about 2.5 mW). Its six stages hold 2,246
+  registers, and their enables would each need to be shown cycle-exact. They are
+  not needed for the target.
+- Sequential tag and slot reads, or way prediction. Both cost a cycle, on every
+  lookup or on a wrong guess, and change what rename sees.
+- Fewer or smaller clock tree buffers, clock gates placed by hand, and sizing on
+  slack. Together they reach at most 1 mW of the 5 mW of clock and buffer power.
+
+19.3 Tag read ahead
+-------------------
+
+Each tag SRAM captures the lookup's set from the LK0 register at the end of LK1,
+one cycle before the slot SRAMs. The lookup's tag, exit offset and set go to LK1
+registers beside the compare. In LK2 each way compares its tag word with them,
+and the result is sent to its bank as rd_match in the same cycle, so that a bank's
+slot SRAMs capture the set only for a matching way. A match leaves out the valid bit
+and CTRL.enable, which the lookup reads in LK3 as before, so a bank reads whenever
+the lookup can hit there. The match, slot count and pair map of every way are
+registered at the end of LK2, and LK3 forms the hit of section 5.2 from them.
+
+=====  ========  ==============  ==========================================================
+Stage  Loads at  Place           Work in that cycle (release 2.0)
+=====  ========  ==============  ==========================================================
+LK0    end n     moc_lookup      port register at the east edge
+LK1    end n+1   moc_lookup,     tag SRAMs capture the set from LK0; set index at each bank
+                 each bank       input
+LK2    end n+2   moc_lookup,     tag read, tag and exit compare, rd_match to each bank; the
+                 SRAMs           slot SRAMs of a matching way capture the set
+LK3    end n+3   moc_lookup,     valid bits, CTRL.enable and the registered match into the
+                 each bank       hit-way register; slot read and unpack in a matching bank
+LK4    end n+4   moc_select      both select levels into the rename output register
+=====  ========  ==============  ==========================================================
+
+A line's tag is written from W1, one cycle ahead of its slots, which are written
+from W2 as before, and the valid bit changes with the slots. A lookup therefore
+reads the tag and the slots of a way on the same side of every write, and never
+pairs a new tag with old slots. A lookup whose tag cycle carries a tag write to way
+w has its tag read replaced, so way w gives no match. That lookup's slot cycle is
+exactly the slot cycle of the same line, so this is the write kill of section 5.2,
+moved one cycle ahead with both reads. Holds stop both cycles alike, since W1 and
+every LK stage keep their contents while hold is high and no SRAM is enabled.
+
+A tag write whose slots never follow, because a core reset or a cancel stops the
+line in W2, leaves a tag with old slots behind. Reset clears every valid bit, and a
+cancelled line writes its slots with the valid bit clear, as in release 1.2, so the
+stale pair is never read as a hit.
+
+rd_match leaves the tag SRAM, the compare and about 200 um of wire to the farthest
+bank in one cycle. The bank's budget for it is 850 ps, against 700 ps for its other
+inputs (section 10.2), and inside the bank it drives the clock gates of the eight
+slot SRAMs.
+
+19.4 Load enables
+-----------------
+
+The bank's op_data register loads only at the end of a cycle that read the slots,
+so a bank that was not read keeps its ops, and the select's inputs from it stay
+still. op_valid still loads in every cycle without hold. W2's line and set load
+only with a write to the bank's way. The skid of moc_select loads only in a cycle
+of stall without hold, the only cycle in which it can fill, and its contents are
+read only while it is full, so the rename port does not change. The valid bits are
+clocked only in reset, with a split, invalidate or flush event, or with a slot
+write. Every new clock gate has its test enable on scan_en, so the chains shift as
+before.
+
+19.5 Spare cells of the partition
+---------------------------------
+
+From release 2.0 each bank holds twelve spare clusters, placed with the other
+cells ahead of legal placement. A bank fix gates, inverts or selects a control or
+field term, or adds a pipeline or hold stage, so a cluster holds the top's mix
+(section 18.1) without its wide gates: a scan flop (SDFHx2), an AO22 for selection,
+two AND2, an OR2, two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a BUFx4 and a
+delay cell, all RVT, with a TIELO cell for the inputs. That is 14 cells and 168 in
+all. Two clusters stand in each unpack column, one beside each SRAM row, and four
+along the band of input registers north of the SRAMs. Half an SRAM's height
+(10.8 um) and half a column (4.5 um) bound the distance from a register in a
+column to its cluster, and an eighth of the width (12.9 um) and half the band's
+depth (9.5 um) in the band, so no register stands more than 25 um from a cluster.
+
+The top's clusters (section 18) are placed in the same way, ahead of legal
+placement, on the same grid.
+
+19.6 Targets
+------------
+
+Power at the workload (TT) must be at most 163.1 mW in revision A and 163.3 mW in
+revision B, a tenth under release 1.2's 181.288 and 181.484 mW. Setup slack at SS
+must keep at least half of release 1.2's at each level: +59.6 ps in the bank, +47.2
+ps in revision A and +24.9 ps in revision B. The bank's power is recorded as well.
