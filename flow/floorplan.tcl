@@ -7,7 +7,7 @@ source flow/common.tcl
 read_lefs
 read_libraries slow
 read_verilog $results/synth.v
-link_design $design
+link_design [expr {[info exists top_module] ? $top_module : $design}]
 read_sdc $sdc_file
 
 set block [ord::get_db_block]
@@ -58,6 +58,12 @@ if {$core_height < $least_height} {
   set core_height [expr {ceil($least_height / $row_height) * $row_height}]
 }
 set die_height   [expr {$core_height + $north_margin_rows * $row_height}]
+
+# A later base keeps the frozen outline, whatever its cells add up to
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+  set core_height [expr {$die_height - $north_margin_rows * $row_height}]
+}
 
 puts [format "cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_width $die_height]
@@ -171,6 +177,32 @@ for {set row 0} {$row < $sram_rows} {incr row} {
   }
 }
 place_pin_row $east east $east_layers 0.3 [expr {$die_height - 0.3}]
+
+# A port added in a later release takes the free north track nearest to a
+# kept pin of its interface, so that every kept pin stays where it was
+if {[info exists added_pins]} {
+  foreach {pin beside} $added_pins {
+    set kept [lindex [[$block findBTerm $beside] getBPins] 0]
+    set box [lindex [$kept getBoxes] 0]
+    set layer [$box getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest {}
+    foreach candidate [$grid getGridX] {
+      if {[info exists ::taken([$layer getName],$candidate)]} {
+        continue
+      }
+      if {$nearest eq {} || abs($candidate - $x) < abs($nearest - $x)} {
+        set nearest $candidate
+      }
+    }
+    set ::taken([$layer getName],$nearest) 1
+    set width [expr {double([$layer getWidth]) / $dbu}]
+    place_pin -pin_name $pin -layer [$layer getName] \
+      -location [list [expr {double($nearest) / $dbu}] $die_height] \
+      -pin_size [list $width $pin_length] -force_to_die_boundary
+  }
+}
 
 # Every port must have a place
 set unplaced 0
