@@ -13,7 +13,11 @@ TOPS          := kunzite_moc_a kunzite_moc_b
 # abstract at the top
 FLOORPLAN_STAGE ?= scan_stitch
 FINAL_STAGE     ?= finish
-BANK_LEF        ?= $(BUILD)/moc_bank/moc_bank.lef
+
+# bank_of NAME: the partition that a top of that release holds, or the
+# bank itself; bank_lef NAME: that partition's abstract
+bank_of  = $(if $(filter %_r2,$(1)),moc_bank_r2,moc_bank)
+bank_lef = $(BUILD)/$(call bank_of,$(1))/$(call bank_of,$(1)).lef
 
 # final_file NAME, SUFFIX: the final layout's DEF, netlist or parasitics
 final_file = $(BUILD)/$(1)/$(FINAL_STAGE).$(2)
@@ -32,13 +36,18 @@ checks: check-floorplan check-cells check-pins check-clock check-flat
 
 # floorplan_env LEVEL, NAME: placed DEF and settings of one layout
 floorplan_env = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(2)/$(FLOORPLAN_STAGE).def \
-                CHECK_SETTINGS=$(if $(filter kunzite_moc,$(1)),flow/kunzite_moc/settings_$(subst kunzite_moc_,,$(2)).tcl,flow/$(2)/settings.tcl) \
-                CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc,$(1)),$(BANK_LEF))'
+                CHECK_SETTINGS=$(or $($(2)_SETTINGS),flow/$(2)/settings.tcl) \
+                CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc,$(1)),$(call bank_lef,$(2)))'
 
 check-floorplan-bank:
 	@mkdir -p $(CHECKS_OUT)
 	$(call floorplan_env,moc_bank,moc_bank) $(openroad_check) checks/floorplan_check.tcl \
 	  | tee $(CHECKS_OUT)/floorplan_moc_bank.log
+
+check-floorplan-bank-r2:
+	@mkdir -p $(CHECKS_OUT)
+	$(call floorplan_env,moc_bank,moc_bank_r2) $(openroad_check) checks/floorplan_check.tcl \
+	  | tee $(CHECKS_OUT)/floorplan_moc_bank_r2.log
 
 check-floorplan-%:
 	@mkdir -p $(CHECKS_OUT)
@@ -50,7 +59,7 @@ check-floorplan: check-floorplan-bank $(addprefix check-floorplan-,$(TOPS))
 check-cells-%:
 	@mkdir -p $(CHECKS_OUT)
 	CHECK_LAYOUT=$(call final_file,$*,def) \
-	CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc_%,$*),$(BANK_LEF))' \
+	CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc_%,$*),$(call bank_lef,$*))' \
 	  $(openroad_check) checks/cell_share.tcl | tee $(CHECKS_OUT)/cells_$*.log
 
 check-cells: check-cells-moc_bank $(addprefix check-cells-,$(TOPS))
@@ -72,14 +81,14 @@ check-pins:
 # level_env NAME, MODE: one level alone, or a top flat with its banks. One
 # extraction serves every corner, since the kit has a single set of rules.
 level_env = CHECK_MODE=$(2) \
-  $(if $(filter moc_bank,$(1)), \
-    CHECK_TOP=moc_bank CHECK_SDC=constraints/moc_bank_$(2).sdc \
-    CHECK_NETLISTS=$(call final_file,moc_bank,v) \
-    CHECK_SPEFS='=$(call final_file,moc_bank,spef)', \
+  $(if $(filter moc_bank%,$(1)), \
+    CHECK_TOP=moc_bank CHECK_SDC=constraints/$(1)_$(2).sdc \
+    CHECK_NETLISTS=$(call final_file,$(1),v) \
+    CHECK_SPEFS='=$(call final_file,$(1),spef)', \
     CHECK_TOP=kunzite_moc CHECK_SDC=constraints/kunzite_moc_$(2).sdc \
-    CHECK_NETLISTS='$(call final_file,moc_bank,v) $(call final_file,$(1),v)' \
+    CHECK_NETLISTS='$(call final_file,$(call bank_of,$(1)),v) $(call final_file,$(1),v)' \
     CHECK_SPEFS='=$(call final_file,$(1),spef) \
-      $(foreach bank,$(BANKS),$(bank)=$(call final_file,moc_bank,spef))')
+      $(foreach bank,$(BANKS),$(bank)=$(call final_file,$(call bank_of,$(1)),spef))')
 
 # run_each SCRIPT, NAME, CORNERS: every corner and mode, failing at the end
 define run_each
@@ -164,7 +173,7 @@ SCAN_OUT       := $(CHECKS_OUT)/scan
 
 # scan_env NAME, STAGE
 scan_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_LIBS='$(LIBS_SLOW)' \
-  CHECK_NETLISTS="$(strip $(if $(filter moc_bank,$(1)),,$(call final_file,moc_bank,v)) $(BUILD)/$(1)/$(2).v)" \
+  CHECK_NETLISTS="$(strip $(if $(filter moc_bank%,$(1)),,$(call final_file,$(call bank_of,$(1)),v)) $(BUILD)/$(1)/$(2).v)" \
   CHECK_OUT=$(SCAN_OUT)/$(1)_$(2) CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS) \
   SIMULATE='$(SIMULATE)'
 
@@ -199,7 +208,7 @@ RESET_X_STAGE ?= synth
 
 check-reset-x-%:
 	@mkdir -p $(RESET_X_OUT)
-	CHECK_FILES='rtl/moc_pkg.sv $(call final_file,moc_bank,v) $(BUILD)/$*/$(RESET_X_STAGE).v' \
+	CHECK_FILES='rtl/moc_pkg.sv $(call final_file,$(call bank_of,$*),v) $(BUILD)/$*/$(RESET_X_STAGE).v' \
 	CHECK_LIBS='$(LIBS_SLOW)' CHECK_OUT=$(RESET_X_OUT)/$*_$(RESET_X_STAGE) SIMULATE='$(SIMULATE)' \
 	  bash checks/reset_x.sh | tee $(RESET_X_OUT)/$*_$(RESET_X_STAGE).log
 

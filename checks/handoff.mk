@@ -9,7 +9,9 @@ HANDOFF_LAYOUTS ?= $(BUILD)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_OUT     ?= $(BUILD)
 HANDOFF_MODES   := func shift
-HANDOFF_BANK     = $(HANDOFF_LAYOUTS)/moc_bank
+
+# handoff_bank NAME: the views of the partition in that top, without suffix
+handoff_bank = $(HANDOFF_LAYOUTS)/$(call bank_of,$(1))/$(call bank_of,$(1))
 
 # handoff_dir NAME, handoff_final NAME, SUFFIX
 handoff_dir   = $(HANDOFF_OUT)/$(1)/views
@@ -24,8 +26,8 @@ handoff_openroad = openroad -no_init -no_splash -threads 4 -exit
 handoff_sta      = sta -no_splash -threads 4 -exit
 
 .PHONY: handoff-sdc pin-orders check-handoff-sdc check-pin-orders check-cases-handoff
-.PHONY: $(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS))
-.PHONY: $(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS))
+.PHONY: $(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS))
+.PHONY: $(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS))
 
 # ============================================================================
 # Hand-off constraints
@@ -35,8 +37,8 @@ handoff_sta      = sta -no_splash -threads 4 -exit
 # session leaves its arrivals to the slow one, which writes the file.
 handoff_env = HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) \
   HANDOFF_SDC=constraints/$($(1)_TOP)_$(2).sdc \
-  HANDOFF_LEFS='$(CHECK_LEFS) $(HANDOFF_BANK)/moc_bank.lef' \
-  HANDOFF_LIBS='$(if $(filter slow,$(3)),$(LIBS_SLOW),$(LIBS_FAST)) $(HANDOFF_BANK)/moc_bank_$(3).lib' \
+  HANDOFF_LEFS='$(CHECK_LEFS) $(call handoff_bank,$(1)).lef' \
+  HANDOFF_LIBS='$(if $(filter slow,$(3)),$(LIBS_SLOW),$(LIBS_FAST)) $(call handoff_bank,$(1))_$(3).lib' \
   HANDOFF_DEF=$(call handoff_final,$(1),def) \
   HANDOFF_SPEF=$(call handoff_spef,$(1),$(if $(filter slow,$(3)),SS,FF)) \
   HANDOFF_ARRIVALS=$(call handoff_dir,$(1))/$(1)_$(2)_fast.arrivals \
@@ -53,17 +55,17 @@ endef
 define handoff_sdc_rule
 $(call handoff_dir,$(1))/$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/$($(1)_TOP)_$(2).sdc \
     $(call handoff_final,$(1),def) $(call handoff_spef,$(1),SS) $(call handoff_spef,$(1),FF) \
-    $(HANDOFF_BANK)/moc_bank.lef \
-    $(HANDOFF_BANK)/moc_bank_slow.lib $(HANDOFF_BANK)/moc_bank_fast.lib
+    $(call handoff_bank,$(1)).lef \
+    $(call handoff_bank,$(1))_slow.lib $(call handoff_bank,$(1))_fast.lib
 	@mkdir -p $$(dir $$@)
 	$(call handoff_session,$(1),$(2),fast)
 	$(call handoff_session,$(1),$(2),slow)
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS),$(foreach mode,$(HANDOFF_MODES), \
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS),$(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_sdc_rule,$(top),$(mode)))))
 
-$(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
 
 handoff-sdc: $(addprefix handoff-sdc-,$(TOPS))
 
@@ -95,7 +97,7 @@ handoff_check_env = CHECK_TOP=$($(1)_TOP) CHECK_MODE=$(2) \
 handoff_check = ( log=$(call handoff_dir,$(1))/$(1)_$(2)_check_$(3).log; \
   $(call handoff_check_env,$(1),$(2)) CHECK_CORNER=$(3) \
   CHECK_SPEFS='=$(call handoff_spef,$(1),$(3))' \
-  CHECK_LIBS='$(if $(filter SS,$(3)),$(LIBS_SLOW) $(HANDOFF_BANK)/moc_bank_slow.lib,$(LIBS_FAST) $(HANDOFF_BANK)/moc_bank_fast.lib)' \
+  CHECK_LIBS='$(if $(filter SS,$(3)),$(LIBS_SLOW) $(call handoff_bank,$(1))_slow.lib,$(LIBS_FAST) $(call handoff_bank,$(1))_fast.lib)' \
   $(handoff_sta) checks/handoff_sdc_check.tcl > $$log 2>&1; status=$$?; \
   printf 'hand-off constraints: $(1) $(2) $(3)\n%s\n' \
     "$$(grep -h '^MISS\|^FIGURE\|^Error\|^handoff_sdc_check' $$log)"; \
@@ -103,7 +105,7 @@ handoff_check = ( log=$(call handoff_dir,$(1))/$(1)_$(2)_check_$(3).log; \
 
 # Setup is judged at SS and hold at FF, each mode in a session of its own.
 # Every session runs, and the target fails at the end.
-$(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
 	@failed=0; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
 	  $(call handoff_check,$*,$(mode),$(corner)) || failed=1;)) \
@@ -121,7 +123,7 @@ $(call handoff_dir,$(1))/$(1)_pins.txt: flow/pin_order.py $(call handoff_final,$
 	python3 flow/pin_order.py $(call handoff_final,$(1),def) $$@
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS),$(eval $(call pin_order_rule,$(top))))
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS),$(eval $(call pin_order_rule,$(top))))
 
 pin_orders = $(foreach top,$(TOPS),$(call handoff_dir,$(top))/$(top)_pins.txt)
 
