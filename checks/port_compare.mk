@@ -40,17 +40,36 @@ port_json = $(shell python3 -c 'import json, sys; design = json.load(open(sys.ar
 port_files = $(call port_json,$(1),design["files"]) $(wildcard sim/*.sv) \
              $(call port_json,$(1),design["bench"]["files"])
 
-# port_build FOLDER, FILES
+# port_build FOLDER, FILES: the binary is touched, since the compiler leaves
+# it as it was when the sources changed only in date
 define port_build
 	@mkdir -p $(1)
 	verilator $(TB_VERILATOR_FLAGS) --prefix Vkunzite_moc_tb --Mdir $(1)/obj \
 	  $(2) checks/port_trace.sv > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; false)
+	@touch $(1)/obj/Vkunzite_moc_tb
 endef
 
-$(PORT_REFERENCE): $(ECO2_SRC).stamp designs/kunzite_moc_eco2.json checks/port_trace.sv $(wildcard sim/*.sv)
+# port_sources FOLDER, FILES: hashes of every source of a build, rewritten
+# only when one of them changes
+define port_sources
+	@mkdir -p $(1)
+	@sha256sum $(2) checks/port_trace.sv > $(1)/sources.want
+	@if cmp -s $(1)/sources.want $(1)/sources.sha256; then rm -f $(1)/sources.want; \
+	 else mv $(1)/sources.want $(1)/sources.sha256; fi
+endef
+
+# A release's sources can be made again while its bench compiles, so the
+# builds follow the hashes of their sources rather than the source stamps
+$(PORT_OUT)/eco2/sources.sha256: $(ECO2_SRC).stamp FORCE
+	$(call port_sources,$(PORT_OUT)/eco2,$(call port_files,designs/kunzite_moc_eco2.json))
+
+$(PORT_OUT)/r2/sources.sha256: $(R2_SRC).stamp FORCE
+	$(call port_sources,$(PORT_OUT)/r2,$(call port_files,designs/kunzite_moc_r2.json))
+
+$(PORT_REFERENCE): $(PORT_OUT)/eco2/sources.sha256
 	$(call port_build,$(PORT_OUT)/eco2,$(call port_files,designs/kunzite_moc_eco2.json))
 
-$(PORT_CANDIDATE): $(R2_SRC).stamp designs/kunzite_moc_r2.json checks/port_trace.sv $(wildcard sim/*.sv)
+$(PORT_CANDIDATE): $(PORT_OUT)/r2/sources.sha256
 	$(call port_build,$(PORT_OUT)/r2,$(call port_files,designs/kunzite_moc_r2.json))
 
 # ============================================================================
@@ -62,8 +81,11 @@ port_check = CHECK_REFERENCE=$(1) CHECK_CANDIDATE=$(2) CHECK_LABELS='1.2 2.0' \
              CHECK_RUNS=$(3) CHECK_COMMON='+verilator+seed+1 $(TB_PERIOD)' CHECK_OUT=$(4) \
              CHECK_JOBS=4 python3 checks/port_compare.py
 
-# Both builds must run the same bench, model and package
+# Both builds must still match their sources and run the same bench, model
+# and package
 check-r2-ports: eco2-source r2-source $(PORT_REFERENCE) $(PORT_CANDIDATE)
+	@sha256sum -c --quiet $(PORT_OUT)/eco2/sources.sha256 $(PORT_OUT)/r2/sources.sha256 \
+	   || { echo "MISS port_compare sources changed while the benches were built"; exit 1; }
 	@for file in model/moc_ref_pkg.sv tb/moc_tb_pkg.sv tb/kunzite_moc_tb.sv; do \
 	   cmp -s $(ECO2_SRC)/$$file $(R2_SRC)/$$file \
 	     || { echo "MISS port_compare $$file differs between the releases"; exit 1; }; \
