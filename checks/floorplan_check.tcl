@@ -114,19 +114,6 @@ foreach inst [$block getInsts] {
 set utilization [expr {$cell_area / $core_area}]
 puts [format "utilization %.3f" $utilization]
 
-if {$level eq "moc_bank"} {
-  set low  [expr {$plan_utilization - $plan_utilization_margin}]
-  set high [expr {$plan_utilization + $plan_utilization_margin}]
-  if {![info exists flow::utilization]} {
-    miss "settings give no utilization"
-  } elseif {abs($flow::utilization - $plan_utilization) > 1e-6} {
-    miss "utilization setting $flow::utilization, plan $plan_utilization"
-  }
-  if {$utilization < $low || $utilization > $high} {
-    miss [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
-  }
-}
-
 # ============================================================================
 # SRAMs and keep-outs
 # ============================================================================
@@ -197,6 +184,24 @@ foreach inst [$block getInsts] {
 }
 if {!$legal} {
   puts "cells are not legalized yet, keep-outs judged by the rows alone"
+}
+
+# Port buffers, repair, the clock tree and hold repair add cells from legal
+# placement on, so a legalized layout is held to the lower bound alone
+if {$level eq "moc_bank"} {
+  set low  [expr {$plan_utilization - $plan_utilization_margin}]
+  set high [expr {$plan_utilization + $plan_utilization_margin}]
+  if {![info exists flow::utilization]} {
+    miss "settings give no utilization"
+  } elseif {abs($flow::utilization - $plan_utilization) > 1e-6} {
+    miss "utilization setting $flow::utilization, plan $plan_utilization"
+  }
+  if {$utilization < $low || (!$legal && $utilization > $high)} {
+    miss [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
+  } elseif {$legal && $utilization > $high} {
+    puts [format "utilization %.3f after legal placement, over the floorplan's %.2f to %.2f" \
+      $utilization $low $high]
+  }
 }
 
 set intruders 0
@@ -611,7 +616,7 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set spare_layout [expr {$level eq "kunzite_moc" && [info exists flow::spare_mix]}]
+set spare_layout [info exists flow::spare_mix]
 set unused_spares {}
 set unused_flops {}
 set used_flops {}
@@ -629,34 +634,56 @@ if {$spare_layout} {
   dict set roles tie [expr {[info exists flow::spare_tie_cell] ? $flow::spare_tie_cell : "TIELO*"}]
   set plan_clusters [expr {[info exists flow::spare_plan_clusters] ? $flow::spare_plan_clusters : {}}]
 
-  # Regions from the bank array: strips west and east of it, the spine
-  # between its columns, the channel between its rows (both halves) and the
-  # strip north of it
-  set bank_x {}
-  set bank_y {}
-  foreach entry $plan_banks {
-    set inst [$block findInst [lindex $entry 0]]
-    if {$inst ne "NULL"} {
-      set box [$inst getBBox]
-      lappend bank_x [$box xMin] [$box xMax]
-      lappend bank_y [$box yMin] [$box yMax]
-    }
-  }
-  set bank_x [lsort -integer -unique $bank_x]
-  set bank_y [lsort -integer -unique $bank_y]
+  # Regions. At the top these are the strips west and east of the bank
+  # array, the spine between its columns, the channel between its rows
+  # (both halves) and the strip north of it. In the bank they are the unpack
+  # column east of each SRAM pair, as deep as the SRAM rows, and the band
+  # north of the SRAMs.
   set regions {}
-  if {[llength $bank_x] != 4 || [llength $bank_y] != 4} {
-    miss "the bank copies form no two-by-two array, so the spare regions are unknown"
+  if {$level eq "kunzite_moc"} {
+    set bank_x {}
+    set bank_y {}
+    foreach entry $plan_banks {
+      set inst [$block findInst [lindex $entry 0]]
+      if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        lappend bank_x [$box xMin] [$box xMax]
+        lappend bank_y [$box yMin] [$box yMax]
+      }
+    }
+    set bank_x [lsort -integer -unique $bank_x]
+    set bank_y [lsort -integer -unique $bank_y]
+    if {[llength $bank_x] != 4 || [llength $bank_y] != 4} {
+      miss "the bank copies form no two-by-two array, so the spare regions are unknown"
+    } else {
+      lassign $bank_x west_x0 west_x1 east_x0 east_x1
+      lassign $bank_y south_y0 south_y1 north_y0 north_y1
+      set regions [list \
+        west    [list [$core xMin] [$core yMin] $west_x0 $north_y1] \
+        spine   [list $west_x1 [$core yMin] $east_x0 $north_y1] \
+        channel [list $west_x0 $south_y1 $west_x1 $north_y0] \
+        channel [list $east_x0 $south_y1 $east_x1 $north_y0] \
+        east    [list $east_x1 [$core yMin] [$core xMax] $north_y1] \
+        north   [list [$core xMin] $north_y1 [$core xMax] [$core yMax]]]
+    }
+  } elseif {![llength $srams]} {
+    miss "the bank holds no SRAMs, so the spare regions are unknown"
   } else {
-    lassign $bank_x west_x0 west_x1 east_x0 east_x1
-    lassign $bank_y south_y0 south_y1 north_y0 north_y1
-    set regions [list \
-      west    [list [$core xMin] [$core yMin] $west_x0 $north_y1] \
-      spine   [list $west_x1 [$core yMin] $east_x0 $north_y1] \
-      channel [list $west_x0 $south_y1 $west_x1 $north_y0] \
-      channel [list $east_x0 $south_y1 $east_x1 $north_y0] \
-      east    [list $east_x1 [$core yMin] [$core xMax] $north_y1] \
-      north   [list [$core xMin] $north_y1 [$core xMax] [$core yMax]]]
+    set sram_y0 [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] yMin }]]
+    set sram_y1 [tcl::mathfunc::max {*}[lmap sram $srams { [$sram getBBox] yMax }]]
+    foreach x0 [lsort -integer -unique [lmap sram $srams { [$sram getBBox] xMax }]] {
+      set x1 [$core xMax]
+      foreach sram $srams {
+        set left [[$sram getBBox] xMin]
+        if {$left >= $x0 && $left < $x1} {
+          set x1 $left
+        }
+      }
+      if {$x1 > $x0} {
+        lappend regions column [list $x0 $sram_y0 $x1 $sram_y1]
+      }
+    }
+    lappend regions north [list [$core xMin] $sram_y1 [$core xMax] [$core yMax]]
   }
 
   proc region_of {x y} {
@@ -845,7 +872,7 @@ if {$spare_layout} {
   puts "FIGURE spare_cells_used $used_cells"
   puts "FIGURE spare_flops_unused [llength $unused_flops]"
 
-  # Manhattan distance from every register of the top to the nearest
+  # Manhattan distance from every register of the layout to the nearest
   # cluster, since wires run in x and y. Clock gates are not registers, and
   # unused spares are none either. The plan's bound holds for the clusters
   # as placed. Once a change has used spares, the distance to the nearest
