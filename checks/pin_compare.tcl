@@ -14,6 +14,9 @@ if {[info exists ::env(CHECK_PINS_A)]} {
 }
 set strip_um $::env(CHECK_STRIP_UM)
 
+# Pins that the second layout adds to the first, which must hold them alone
+set added [expr {[info exists ::env(CHECK_ADDED_PINS)] ? $::env(CHECK_ADDED_PINS) : {}}]
+
 # ============================================================================
 # DEF pins
 # ============================================================================
@@ -207,18 +210,35 @@ foreach name $names_a {
   }
 }
 foreach name $names_b {
-  if {![dict exists $pins_a $name]} {
+  if {![dict exists $pins_a $name] && $name ni $added} {
     miss "pin $name only in revision B"
+  }
+}
+foreach name $added {
+  if {[dict exists $pins_a $name]} {
+    miss "pin $name is listed as added but revision A has it"
+  } elseif {![dict exists $pins_b $name]} {
+    miss "pin $name is listed as added but revision B lacks it"
+  } elseif {"unplaced" in [dict get $pins_b $name]} {
+    miss "added pin $name is not placed"
+  } else {
+    foreach box [dict get $pins_b $name] {
+      lassign $box layer x0 y0 x1 y1
+      puts [format "added pin %s on the %s side, %s at (%.3f, %.3f) um" $name [side $die_b $box] \
+        $layer [expr {($x0 + $x1) / 2.0 / $units_b}] [expr {($y0 + $y1) / 2.0 / $units_b}]]
+    }
   }
 }
 
 set east_a {}
 set east_b {}
 set moved 0
+set compared 0
 foreach name $names_a {
   if {![dict exists $pins_b $name]} {
     continue
   }
+  incr compared
   set shapes_a [dict get $pins_a $name]
   set shapes_b [dict get $pins_b $name]
   if {"unplaced" in $shapes_a || "unplaced" in $shapes_b} {
@@ -314,6 +334,8 @@ if {$misses > 20} {
   puts "MISS [expr {$misses - 20}] more"
 }
 puts "[llength $names_a] pins in A, [llength $names_b] in B, [llength $east_a] on the east edge"
+puts "FIGURE pins_compared $compared"
+puts "FIGURE pins_added [llength $added]"
 puts "FIGURE pins_moved $moved"
 puts "FIGURE pin_compare_misses $misses"
 exit [expr {$misses ? 1 : 0}]

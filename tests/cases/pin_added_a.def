@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# pin_added_a.def: the first layout's pins
+# ----------------------------------------------------------------------------
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN moc_bank ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 102924 63720 ) ;
+PINS 4 ;
+    - rd_hold + NET rd_hold + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -150 ) ( 12 150 )
+        + FIXED ( 50022 63570 ) N ;
+    - rd_valid + NET rd_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -150 ) ( 12 150 )
+        + FIXED ( 49482 63570 ) N ;
+    - op_valid + NET op_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -150 -12 ) ( 150 12 )
+        + FIXED ( 102774 31860 ) N ;
+    - op_data[0] + NET op_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M6 ( -150 -12 ) ( 150 12 )
+        + FIXED ( 102774 32076 ) N ;
+END PINS
+END DESIGN
