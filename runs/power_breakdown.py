@@ -430,6 +430,27 @@ def summarize(run):
     run["srams"] = srams
 
 
+# A whole run of a top adds each bank copy at the bank's own power to its
+# total and to its macro group, while its other parts and groups stay the
+# top's own. The copies are taken off both before the top's own part is
+# summed. A run that left the
+# banks out has nothing to take off.
+def own_part(top, bank):
+    copies = sum(1 for row in top["rows"].values() if row["cell"] == bank["top"])
+    listed = sum(row["total"] for row in top["rows"].values())
+    allowance = sum(ALLOWANCE_MW.get(row["cell"], 0.0) for row in top["rows"].values())
+    power = top["figures"].get("power_mw", 0.0)
+    inside = copies * bank["figures"].get("power_mw", 0.0)
+    if close(listed + allowance, power, power):
+        return
+    if not close(listed + allowance + inside, power, power):
+        miss(f"{top['name']}: the report's {power:.4f} mW is neither the top's own "
+             f"{listed + allowance:.4f} mW nor that with {copies} bank copies")
+        return
+    top["figures"]["power_mw"] = power - inside
+    top["figures"]["macro_power_mw"] = top["figures"].get("macro_power_mw", 0.0) - inside
+
+
 # ============================================================================
 # Contributors
 # ============================================================================
@@ -665,6 +686,8 @@ def main():
         if len(misses) > before:
             stop()
         assign_units(run)
+        if run is not bank:
+            own_part(run, bank)
         summarize(run)
     stop()
 
