@@ -25,8 +25,12 @@ the Specification and the Interface. Rows 49 to 52 were found while the testbenc
 tests enable_hold, fuse_window and hints_off were written from the documents, and row
 53 when the floorplan check ran on the metal-ECO layouts. The test move_elim runs
 after the fusion run and after the second axi run, enable_hold after collide,
-fuse_window after split, and hints_off after invalidate and after reset_together. A
-covering run that has not passed yet is marked so.
+fuse_window after split, and hints_off after invalidate and after reset_together.
+Rows 54 to 63 come from a fresh review of the release 2.0 power recovery
+(Specification, section 19), which worked a hit in each way, the kinds of miss, a
+lookup after a split report, an invalidate in flight, fills against lookups, holds,
+scan shift and each reset alone through the Specification and the Interface, cycle
+by cycle against release 1.2. A covering run that has not passed yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +521,79 @@ covering run that has not passed yet is marked so.
        after the metal ECOs) and reports the distance to a complete cluster after each
        change as what the next change has.
      - floorplan check of the metal-ECO layouts
+   * - 54
+     - A lookup whose tag cycle carries a tag write to its way finds the tag SRAM's
+       previous read, which can equal its own tag. Read as "gives no match" alone,
+       section 19.3 let such a lookup hit with another lookup's ops where release 1.2
+       misses.
+     - high
+     - Section 19.3 forces the match of that way to 0 by a kill bit that LK1 registers
+       from the tag write and keeps through held cycles, so that the lookup's slot cycle,
+       the slot write's, kills it exactly as in release 1.2.
+     - port comparison with release 1.2 over the twelve bench runs; release 2.0 pipeline
+       model and its break without the kill
+   * - 55
+     - The slot SRAMs' saving rests on the bank's own power run, whose activity the plan
+       did not state. Read on every lookup, the top would report about 177 mW.
+     - high
+     - Section 19.6 states that the bank's workload run reads in every cycle with
+       rd_match in one read in four, as each lookup of the top's workload matches one way
+       of four, and that the four copies are charged alike.
+     - bank testbench workload run; sign-off power of moc_bank_r2 and both tops
+   * - 56
+     - Section 19.4 read literally gated the skid's full flag with its data, so the flag
+       could not clear and a group would reach rename twice.
+     - medium
+     - The gate covers the skid's data only. The full flag stays on the free-running
+       clock, and the data gate also opens in reset.
+     - port comparison with release 1.2; bench runs random and random2 with backpressure
+   * - 57
+     - The budget of rd_match rested on about 200 um of wire, which the floorplan gives
+       only at the spine end of a bank's edge. With the pin at the middle of the edge the
+       way-0 net is about 270 um.
+     - medium
+     - Section 19.3 places the pin beside rd_hold at the middle of the north edge and
+       gives the longest net. The budget stays 850 ps, and flat timing and sign-off time
+       the whole path.
+     - sign-off slack of kunzite_moc_a_r2 and kunzite_moc_b_r2; flat timing check
+   * - 58
+     - The SRAM clock power of section 19.1 did not follow from the charge per edge that
+       it stated (2.15 mW against the 2.33 mW of the table).
+     - low
+     - Section 19.1 gives both figures: 2.15 mW from the clock pin and 2.33 mW with the
+       other pins and the outputs, as the reports show.
+     - power breakdown of the release 1.2 sign-off runs
+   * - 59
+     - Section 19.3 named a cancel as a way for a tag to lose its slots, while section
+       4.9 writes a cancelled line.
+     - low
+     - Only a core reset leaves a tag without its slots. A cancelled line writes its
+       slots with the valid bit clear.
+     - bench runs reset_alone and invalidate
+   * - 60
+     - The spare distance in the bank's band used 9.5 um for half its depth, where
+       section 11.3 gives a band of 20.4 um.
+     - low
+     - Section 19.5 uses 10.2 um, so the bound in the band is 23.1 um.
+     - floorplan check of moc_bank_r2
+   * - 61
+     - The bank's spare mix was described as the top's without its wide gates, which it
+       is not.
+     - low
+     - Section 19.5 describes the bank's own mix and the reason for each cell.
+     - none needed
+   * - 62
+     - The bank's op_data before its first read, and through a core reset, was undefined
+       for a verifier of the bank alone.
+     - low
+     - The Interface, section 2 states that op_data has no reset, is unknown until the
+       first read and keeps its value through a core reset.
+     - bank testbench
+   * - 63
+     - Two reasons for measures not taken contradicted the design: the chosen tag read
+       ahead is itself a tag read before the slots, and the fill unit's stage count was
+       wrong.
+     - low
+     - Section 19.2 rejects a slot read that adds a stage after LK2, and counts the fill
+       unit's registers as section 4.5 has them.
+     - none needed

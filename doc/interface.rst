@@ -129,7 +129,7 @@ rst_n       1      in   north  700 ps  synchronous reset, active low, the top's 
 rd_valid    1      in   north  700 ps  read of set rd_set, from LK0
 rd_set      7      in   north  700 ps  set to read
 rd_hold     1      in   north  700 ps  hold, from hold_s
-rd_match    1      in   north  850 ps  tag of this way matched, in the SRAM cycle (release 2.0)
+rd_match    1      in   north  750 ps  tag of this way matched, in the SRAM cycle (release 2.0)
 wr_valid    1      in   north  700 ps  line write to this way, from W1
 wr_set      7      in   north  700 ps  set to write
 wr_line     512    in   north  700 ps  slot k at bits 64k+63:64k
@@ -155,8 +155,9 @@ the read's SRAM cycle, the first cycle without hold after LK1 was loaded (c+1 ab
 later by the held cycles). rd_match is not looked at in any other cycle. A read
 without the match, like a read lost to a write, leaves op_valid low in c+3, and
 op_data loads only after a read, so it keeps the last line read through every cycle
-without one. W2's line and set load only with wr_valid. Writes and held cycles behave
-as before at the ports.
+without one. op_data has no reset, so it is unknown until the first read after power
+up, and it keeps its value through a core reset. W2's line and set load only with
+wr_valid. Writes and held cycles behave as before at the ports.
 
 3 Fill port
 ===========

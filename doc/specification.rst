@@ -1425,9 +1425,11 @@ Other top cells                        6.2       lookup, CSR, repair and port bu
 Total                                  181.3
 =====================================  ========  =============================================
 
-The SRAM's view charges 1.35 pJ on each edge of its clock pin, whatever its chip
-enable, which is 2.15 mW at 800 MHz. Every SRAM is clocked in every cycle in release
-1.2, so 84 mW of the 109 mW above the allowance is SRAM clock. The cells of both
+The SRAM's view charges 1.345 pJ on each edge of its clock pin, whatever its chip
+enable, which is 2.15 mW at 800 MHz. With the energy of its other pins and its output
+switching, a slot SRAM draws 2.33 mW and a tag SRAM 2.29 mW in the reports. Every SRAM
+is clocked in every cycle in release 1.2, so 84 mW of the 109 mW above the allowance is
+SRAM power that follows the clock. The cells of both
 levels together draw 26 mW, and leakage is 0.54 mW at the top, so Vt is a timing
 tool here, not a power one. A tenth of 181.3 mW is 18.1 mW, more than two thirds of
 all the cell power, so the target can only be met at the SRAM clocks.
@@ -1444,8 +1446,8 @@ Measure                                     Saving   Cost
 Each SRAM clocked only in a cycle that      1.4      a clock gate in the SRAM wrapper, 36 in
 reads or writes it                                   all, on the SRAM's clock pin
 Tags read one cycle ahead, so that a bank   54       LK1 holds the tag read, LK2 the compare and
-reads its slots only for a matching tag              the new bank port rd_match; 52 flops for
-                                                     the compare result (section 19.3)
+reads its slots only for a matching tag              the new bank port rd_match (750 ps budget);
+                                                     52 flops for the compare result (19.3)
 Bank op_data loaded only after a read       3.0      a clock gate per bank
 Bank W2 line loaded only with a write       1.8      a clock gate per bank
 Skid loaded only in the first stall cycle   0.9      rn_ready also steers the skid's clock gate
@@ -1462,11 +1464,12 @@ estimate. The following were weighed and not taken.
 - Keeping the select's 800-bit inputs still without a hit. Every lookup of the
   workload hits, so it saves nothing there. The banks that were not read keep
   their outputs still anyway.
-- Load enables in the fill unit (about 2.5 mW). Its six stages hold 2,246
-  registers, and their enables would each need to be shown cycle-exact. They are
-  not needed for the target.
-- Sequential tag and slot reads, or way prediction. Both cost a cycle, on every
-  lookup or on a wrong guess, and change what rename sees.
+- Load enables in the fill unit (about 2.5 mW). Its pipeline (section 4.5) holds
+  2,246 registers, mostly in the group register and W1, and each enable would need
+  to be shown cycle-exact. They are not needed for the target.
+- A slot read after a tag read that adds a stage after LK2, or way prediction. Both
+  cost a cycle, on every lookup or on a wrong guess, and change what rename sees. The
+  tag read ahead of section 19.3 uses the LK1 cycle instead.
 - Fewer or smaller clock tree buffers, clock gates placed by hand, and sizing on
   slack. Together they reach at most 1 mW of the 5 mW of clock and buffer power.
 
@@ -1499,20 +1502,27 @@ A line's tag is written from W1, one cycle ahead of its slots, which are written
 from W2 as before, and the valid bit changes with the slots. A lookup therefore
 reads the tag and the slots of a way on the same side of every write, and never
 pairs a new tag with old slots. A lookup whose tag cycle carries a tag write to way
-w has its tag read replaced, so way w gives no match. That lookup's slot cycle is
-exactly the slot cycle of the same line, so this is the write kill of section 5.2,
-moved one cycle ahead with both reads. Holds stop both cycles alike, since W1 and
-every LK stage keep their contents while hold is high and no SRAM is enabled.
+w finds the tag SRAM's previous read on its output, which may equal its own tag.
+Its match of way w is therefore forced to 0 by a kill bit that LK1 registers from
+the tag write and keeps through held cycles. That lookup's slot cycle is exactly the
+slot cycle of the same line, so this is the write kill of section 5.2, moved one
+cycle ahead with both reads, and LK3 needs no kill term of its own. Holds stop both
+cycles alike, since W1 and every LK stage keep their contents while hold is high
+and no SRAM is enabled.
 
-A tag write whose slots never follow, because a core reset or a cancel stops the
-line in W2, leaves a tag with old slots behind. Reset clears every valid bit, and a
-cancelled line writes its slots with the valid bit clear, as in release 1.2, so the
-stale pair is never read as a hit.
+A tag write whose slots never follow, because a core reset clears the line in W2,
+leaves a tag with old slots behind. The reset clears every valid bit, so the pair is
+never read as a hit. A cancelled line writes its slots as usual, with its valid bit
+clear (section 4.9).
 
-rd_match leaves the tag SRAM, the compare and about 200 um of wire to the farthest
-bank in one cycle. The bank's budget for it is 850 ps, against 700 ps for its other
-inputs (section 10.2), and inside the bank it drives the clock gates of the eight
-slot SRAMs.
+rd_match leaves the tag SRAM, the compare and the wire to its bank in one cycle. Its
+pin stands on the free M5 track beside rd_hold, at the middle of the bank's north
+edge, so the way-0 net runs about 270 um from its tag SRAM and the others less. It
+reaches the bank about 670 ps after the bank's mean register clock in the first
+layouts, so the bank's budget for it is 750 ps, against 700 ps for its other inputs
+(section 10.2). Inside the bank it drives the chip enables and clock gates of the
+eight slot SRAMs. Flat timing
+and sign-off time the whole path, the clock-gating checks of those gates included.
 
 19.4 Load enables
 -----------------
@@ -1520,35 +1530,48 @@ slot SRAMs.
 The bank's op_data register loads only at the end of a cycle that read the slots,
 so a bank that was not read keeps its ops, and the select's inputs from it stay
 still. op_valid still loads in every cycle without hold. W2's line and set load
-only with a write to the bank's way. The skid of moc_select loads only in a cycle
-of stall without hold, the only cycle in which it can fill, and its contents are
-read only while it is full, so the rename port does not change. The valid bits are
-clocked only in reset, with a split, invalidate or flush event, or with a slot
-write. Every new clock gate has its test enable on scan_en, so the chains shift as
-before.
+only with a write to the bank's way. The skid's data of moc_select loads only in
+reset and in a cycle of stall without hold, the only cycle in which it can fill.
+Its full flag stays on the free-running clock and loads in every cycle, and the data
+are read only while the flag is set, so the rename port does not change. The valid
+bits are clocked only in reset, with a split, invalidate or flush event, or with a
+slot write. The registers behind the other new gates have no reset, so those gates
+need not open in reset. Every new clock gate has its test enable on scan_en, so the
+chains shift as before.
 
 19.5 Spare cells of the partition
 ---------------------------------
 
-From release 2.0 each bank holds twelve spare clusters, placed with the other
-cells ahead of legal placement. A bank fix gates, inverts or selects a control or
-field term, or adds a pipeline or hold stage, so a cluster holds the top's mix
-(section 18.1) without its wide gates: a scan flop (SDFHx2), an AO22 for selection,
-two AND2, an OR2, two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a BUFx4 and a
-delay cell, all RVT, with a TIELO cell for the inputs. That is 14 cells and 168 in
-all. Two clusters stand in each unpack column, one beside each SRAM row, and four
-along the band of input registers north of the SRAMs. Half an SRAM's height
-(10.8 um) and half a column (4.5 um) bound the distance from a register in a
-column to its cluster, and an eighth of the width (12.9 um) and half the band's
-depth (9.5 um) in the band, so no register stands more than 25 um from a cluster.
+From release 2.0 each bank holds twelve spare clusters, placed in the placement
+stage, once the logic is legal, into free sites near their grid points. A bank fix
+gates a control term (ce, we, a valid or an enable), inverts one, selects between two
+field values, or adds a pipeline or hold stage. The bank has no wide next-state
+logic or hint search, so its mix is its own and smaller than the top's (section
+18.1): a scan flop (SDFHx2), an AO22 for selection, two AND2 and an OR2 for gating and
+merging terms, two inverters (one of them for the AO22's select), a NAND2, a NOR2,
+an AOI21, an OAI21, a BUFx4 and a delay cell, all RVT, with a TIELO cell for the
+inputs. The bank's paths are short, so neither SLVT nor the x4 gates of the top's
+late group register are needed. That is 14 cells a cluster and 168 in all. Two
+clusters stand in each unpack column, one beside each SRAM row, and four along the
+band of input registers north of the SRAMs. Half an SRAM's height (10.8 um) and half
+a column (4.5 um) bound the distance from a register in a column to its cluster, and
+an eighth of the width (12.9 um) and half the band's depth (10.2 um of 20.4 um) in
+the band, so no register stands more than 23.1 um from a cluster, within the top's
+bound of 25 um.
 
-The top's clusters (section 18) are placed in the same way, ahead of legal
-placement, on the same grid.
+The top's clusters (section 18) are placed in the same way and on the same grid.
 
 19.6 Targets
 ------------
 
 Power at the workload (TT) must be at most 163.1 mW in revision A and 163.3 mW in
-revision B, a tenth under release 1.2's 181.288 and 181.484 mW. Setup slack at SS
+revision B, a tenth under release 1.2's 181.288 and 181.484 mW. Sign-off counts each
+bank copy at its own run's power, whose activity comes from the bank testbench's
+workload run. That run stands for a bank in the top's workload: a read in every
+cycle, with rd_match high in one read in four, since the top's workload fills 16
+sets of every way with distinct blocks and looks them up at random, so that each
+lookup matches exactly one way. A write in 4% and a hold in 2% of cycles are kept.
+The four copies are charged alike, which is right for the workload, whose lookups
+spread evenly over the ways. Setup slack at SS
 must keep at least half of release 1.2's at each level: +59.6 ps in the bank, +47.2
 ps in revision A and +24.9 ps in revision B. The bank's power is recorded as well.
