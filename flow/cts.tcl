@@ -25,6 +25,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # ============================================================================
 
 # Port budgets count from the mean arrival once the tree is built
+# Spare flops are free while the tree is built, since the builder stops on
+# a register that it may not touch, and are held at their size from here on
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
