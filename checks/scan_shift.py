@@ -223,9 +223,10 @@ for chain in range(chains):
 # ============================================================================
 
 # A flop whose clock is tied low is an unused spare and on no chain. The
-# spares are named spare_<region>_<NN>_<role>, with the cluster's tie cell
-# as role tie, and an unused one has every input on that cell's output.
-SPARE = re.compile(r"^(spare_[a-z_]+_[0-9]+)_([a-z0-9_]+)$")
+# spares are named spare_<region>_<NN>_<role>, inside a bank copy behind its
+# instance path, with the cluster's tie cell as role tie, and an unused one
+# has every input on that cell's output.
+SPARE = re.compile(r"^((?:.*[./])?spare_[a-z_]+_[0-9]+)_([a-z0-9_]+)$")
 
 
 def tie_driven(bit):

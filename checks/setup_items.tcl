@@ -6,7 +6,7 @@
 # (spare_<region>_<NN>_tie) and the output open
 proc unused_spares {} {
   set found {}
-  foreach tie [get_cells -quiet spare_*_tie] {
+  foreach tie [get_cells -hierarchical -quiet spare_*_tie] {
     set cluster [string range [get_full_name $tie] 0 end-4]
     set tie_net [get_nets -quiet -of_objects [get_pins -of_objects $tie -filter "direction == output"]]
     if {$tie_net in {"" NULL}} {
