@@ -16,14 +16,17 @@ include tools/tools.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/spare.mk
+include flow/r2.mk
 include checks/checks.mk
 include checks/handoff.mk
 include flow/views.mk
 include checks/eco.mk
 include checks/masks.mk
 include checks/spare.mk
+include checks/r2.mk
 include model/model.mk
 include tb/tb.mk
+include checks/port_compare.mk
 
 # ============================================================================
 # Way bank
@@ -76,8 +79,22 @@ signoff_ci = signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3) $(4)
 
 .PHONY: ci ci-function ci-early $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
-ci: ci-function ci-place-bank check-floorplan-bank ci-early check-cases check-cases-liberty \
-    check-cases-handoff ci-eco check-cases-eco ci-eco2 check-cases-spare check-cases-masks
+CI_MAIN := ci-function ci-place-bank check-floorplan-bank ci-early check-cases check-cases-liberty \
+           check-cases-handoff ci-eco check-cases-eco ci-eco2 check-cases-spare check-cases-masks
+CI_R2   := ci-function-r2 ci-place-bank-r2 ci-floorplan-bank-r2 ci-early-r2 check-cases-r2
+
+# Releases 1.0 to 1.2 and release 2.0 share no build folder, so the two
+# lists run side by side, each in its own order
+.PHONY: ci-main ci-r2
+
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-main ci-r2
+
+ci-main:
+	$(MAKE) -j1 $(CI_MAIN)
+
+ci-r2:
+	$(MAKE) -j1 $(CI_R2)
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -113,17 +130,35 @@ ci-eco2: eco2-source eco2-synth
 	$(call signoff_ci,kunzite_moc_b_metal,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_eco2)
 	signoff run signoff/kunzite_moc_b_metal.toml --early $(ECO2_SYNTH)/synth.v --out $(CI_OUT)/early_eco2
 
+# Release 2.0: the locked top bench on the new RTL and the bank's own bench,
+# each with coverage and mutants; the bank's flow through global placement
+# with its equivalence proof, its floorplan once the spares are placed, and
+# the early checks of every new level
+.PHONY: ci-function-r2 ci-floorplan-bank-r2 ci-early-r2
+
+ci-function-r2: r2-source
+	$(call signoff_ci,moc_bank_r2,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_bank_r2)
+	$(call signoff_ci,kunzite_moc_b_r2,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_r2)
+
+ci-floorplan-bank-r2: $(BANK_R2)/detail_place.stamp
+	$(MAKE) FLOORPLAN_STAGE=detail_place check-floorplan-bank-r2
+
+ci-early-r2: $(BANK_R2)/scan_stitch.stamp $(BUILD)/kunzite_moc_a_r2/synth.stamp $(BUILD)/kunzite_moc_b_r2/synth.stamp
+	signoff run signoff/moc_bank_r2.toml --early $(BANK_R2)/scan_stitch.def --out $(CI_OUT)/early_moc_bank_r2
+	signoff run signoff/kunzite_moc_a_r2.toml --early $(BUILD)/kunzite_moc_a_r2/synth.v --out $(CI_OUT)/early_kunzite_moc_a_r2
+	signoff run signoff/kunzite_moc_b_r2.toml --early $(BUILD)/kunzite_moc_b_r2/synth.v --out $(CI_OUT)/early_kunzite_moc_b_r2
+
 # ============================================================================
 # Sign-off of every level, then the project's own checks
 # ============================================================================
 
 # Levels are signed off in order, one whole run at a time, since the tops
 # need the partition's pass on the same GDS and RTL
-.PHONY: signoff signoff-build $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-build signoff-build-r2 signoff-ports $(addprefix signoff-,$(LEVELS) $(R2_LEVELS))
 
 # The bank's views come first, so that the tops never start the bank's flow
 # a second time beside it
-signoff-build:
+signoff-build: eco2-source
 	$(MAKE) views-bank
 	$(MAKE) gds-top-a gds-top-b route-top-a route-top-b
 	$(MAKE) eco-source eco-synth
@@ -132,18 +167,40 @@ signoff-build:
 	$(MAKE) eco2-source eco2-synth
 	$(MAKE) metal-a metal-b
 
+# Release 2.0 builds from its own sources and bank, beside the releases
+# before it
+signoff-build-r2: r2-source
+	$(MAKE) views-bank-r2
+	$(MAKE) r2-a r2-b
+
 $(addprefix signoff-,$(LEVELS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): signoff-%: signoff-build
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
+# Release 2.0's levels are judged at the release bars, which add to a whole
+# run only that nothing may stand open
+$(addprefix signoff-,$(R2_LEVELS)): signoff-%: signoff-build-r2
+	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*
+
+# The port comparison of release 2.0 with release 1.2 needs only the
+# sources, so it runs beside the builds, and its verdict is read at the end
+signoff-ports: eco2-source r2-source
+	@mkdir -p $(CHECKS_OUT)
+	@$(MAKE) --no-print-directory check-r2-ports check-cases-port-compare \
+	   > $(CHECKS_OUT)/signoff_ports.log 2>&1; \
+	 echo $$? > $(CHECKS_OUT)/signoff_ports.status
+
 # Every level and check runs even after a miss, and the target fails at the end
-signoff: signoff-build
+signoff: signoff-build signoff-build-r2 signoff-ports
 	@status=0; \
 	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
 	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
 	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco \
-	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare check-masks; do \
+	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare check-masks \
+	               $(addprefix signoff-,$(R2_LEVELS)) views-r2 check-r2; do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
 	 done; \
+	 grep -h '^MISS\|^FIGURE\|^case ' $(CHECKS_OUT)/signoff_ports.log; \
+	 test "$$(cat $(CHECKS_OUT)/signoff_ports.status)" = 0 || { echo "MISS check-r2-ports"; status=1; }; \
 	 exit $$status
 
 # ============================================================================
