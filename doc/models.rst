@@ -10,25 +10,29 @@ KUNZITE-MOC Invalidation Ordering Models
 =========
 
 The ordering between line writes, lookups and the three invalidation events
-(split report, instruction-cache invalidate, flush) is checked in two Murphi
-models before the valid-bit and line-write RTL is written. Both are checked
+(split report, instruction-cache invalidate, flush) is checked in Murphi models
+before the valid-bit and line-write RTL is written. They are checked
 explicitly by Rumur at two sets and two ways. The message model takes each
 transfer as one atomic step, and the pipeline model steps the fill and lookup
-pipelines one clock cycle per rule.
+pipelines one clock cycle per rule. The release 2.0 pipeline model steps them
+in the same way, with the tags read and written one cycle ahead of the slots
+(section 6).
 
-The two models and their sizes are listed below.
+The models and their sizes are listed below.
 
-==================  =====================================================  ============================
-Model               Holds                                                  Size
-==================  =====================================================  ============================
-``moc_messages.m``  valid lines, fills (assembly, fill pipeline, W1, W2),  2 sets, 2 ways, 2 fills in
-                    the invalidation bus, flush request and done,          flight, 3 blocks (two share
-                    lookups                                                set 0), 6 lines
-``moc_pipeline.m``  LK0 to LK3, SRAM read data, hit-way and response       2 sets, 2 ways, one block per
-                    registers, rename output register and skid, hold,      set, lookups and splits to
-                    valid bits, block in assembly, W1, W2, split port      set 0, fills to both sets
-                    register
-==================  =====================================================  ============================
+=====================  =====================================================  ============================
+Model                  Holds                                                  Size
+=====================  =====================================================  ============================
+``moc_messages.m``     valid lines, fills (assembly, fill pipeline, W1, W2),  2 sets, 2 ways, 2 fills in
+                       the invalidation bus, flush request and done,          flight, 3 blocks (two share
+                       lookups                                                set 0), 6 lines
+``moc_pipeline.m``     LK0 to LK3, SRAM read data, hit-way and response       2 sets, 2 ways, one block per
+                       registers, rename output register and skid, hold,      set, lookups and splits to
+                       valid bits, block in assembly, W1, W2, split port      set 0, fills to both sets
+                       register
+``moc_pipeline_r2.m``  as the pipeline model, with tag and slot SRAMs apart,  2 sets, 2 ways, 2 blocks in
+                       tag read data, match register and core reset           set 0, lookups of block 0
+=====================  =====================================================  ============================
 
 Every field of an empty register is undefined, so idle contents do not
 multiply the states. In the pipeline model the contents of an invalid line are
@@ -141,32 +145,38 @@ The models leave out the following:
 4. Results
 ==========
 
-Both models were checked with Rumur 2025.02.02, the generated C compiled with
-``cc -O2 -mcx16`` and run on 4 threads. The results are listed below.
+The models were checked with Rumur 2025.02.02, the generated C compiled with
+``cc -O2 -mcx16`` and run on 4 threads. The results of one run of ``make
+model`` are listed below.
 
-==================  =========  ===========  ======  ===============
-Model               States     Rules fired  Time    Result
-==================  =========  ===========  ======  ===============
-``moc_messages.m``  722,930    5,493,788    14 s    no error found
-``moc_pipeline.m``  918,032    35,479,424   57 s    no error found
-==================  =========  ===========  ======  ===============
+=====================  =========  ===========  ======  ===============
+Model                  States     Rules fired  Time    Result
+=====================  =========  ===========  ======  ===============
+``moc_messages.m``     722,930    5,493,788    15 s    no error found
+``moc_pipeline.m``     918,032    35,479,424   57 s    no error found
+``moc_pipeline_r2.m``  1,508,312  45,146,240   111 s   no error found
+=====================  =========  ===========  ======  ===============
 
 Each model has a switch for every rule that the checks depend on. Turning a
 switch off must end in an error, and ``make model`` runs those cases after the
-two models. The broken runs are listed below (states at the first error vary
-with the threads).
+models. The broken runs of the same run are listed below (states at the first
+error vary with the threads).
 
 ======================================  ===========================================  ========
 Run                                     First error                                  States
 ======================================  ===========================================  ========
-messages, split clears one way only     copy of a split block survives               11,843
-messages, icinv cancels L and L + 1     cancelled fill becomes valid                 950
-messages, W2 not marked                 cancelled fill becomes valid                 1,092
-pipeline, W2 not marked                 cancelled fill becomes valid                 94,044
-pipeline, no write kill                 lookup after a split hits the split line     132,136
-pipeline, write enable ignores hold     line write in a held cycle                   41,136
-pipeline, select loads while held       lookup lost or duplicated                    25,230
-pipeline, response register held        response repeated                            21,464
+messages, split clears one way only     copy of a split block survives               24,267
+messages, icinv cancels L and L + 1     cancelled fill becomes valid                 1,462
+messages, W2 not marked                 cancelled fill becomes valid                 1,564
+pipeline, W2 not marked                 cancelled fill becomes valid                 181,524
+pipeline, no write kill                 lookup after a split hits the split line     62,000
+pipeline, write enable ignores hold     line write in a held cycle                   62,128
+pipeline, select loads while held       lookup lost or duplicated                    23,350
+pipeline, response register held        response repeated                            47,840
+release 2.0, tag written from W2        slot read of a matching way lost to a write  7,534
+release 2.0, no tag kill                slot read of a matching way lost to a write  6,433
+release 2.0, reset keeps valid bits     hit pairs a tag with slots of another line   19,577
+release 2.0, write enables ignore hold  line write in a held cycle                   433,245
 ======================================  ===========================================  ========
 
 With the invalidation-wins rule turned off alone the pipeline model still
@@ -246,10 +256,126 @@ and overflows the skid). The response register loads in every cycle and holds
 Testbench case: random rn_ready with back-to-back hits, checking one response
 and one rename group per accepted lookup.
 
-6. Running
+6. Release 2.0 pipeline model
+=============================
+
+``moc_pipeline_r2.m`` is the pipeline model brought to release 2.0
+(Specification, section 19.3). Each way has a tag SRAM and a slot SRAM. The
+tag SRAMs capture the lookup's set from LK0 one cycle before the slot SRAMs,
+the compare in LK2 registers a match for every way and lets only a matching
+way read its slots, and LK3 forms the hit from the registered match and the
+valid bits. A line's tag is written from W1 and its slots from W2, and the
+valid bit changes with the slots. The timing that differs from section 1.2 is
+given below.
+
+==============================  ==================================================
+Event                           Edge
+==============================  ==================================================
+tag SRAM address capture        end of n + 1 (ce low while held)
+kill bit of way w               loads with LK1 from a tag write of way w at the
+                                capture edge (any set), kept through held cycles
+match register                  end of n + 2, from the tag read data
+slot SRAM address capture       end of n + 2, matching ways only (a read lost to
+                                a write leaves the previous read data)
+hit-way register                end of n + 3, registered match and valid bits as
+                                seen in that cycle
+tag write                       cycle in which W1 moves to W2,
+                                we = w1_valid && w1_way == w && !hold
+slot write and valid bit        cycle after W2 loads, as in release 1.2
+core reset                      every register and valid bit cleared at one edge,
+                                SRAM contents kept
+==============================  ==================================================
+
+Two points of the specification are modelled here that the release 1.2 model
+leaves out. An empty W1 takes a line that completes during a hold
+(Specification, section 4.8), where the release 1.2 model discards it. A core
+reset is a rule of its own, which may or may not still write the SRAMs from W1
+and W2 in its first cycle, so a tag written from W1 can be left without its
+slots.
+
+Two blocks share set 0, so that a tag compare can fail. Lookups ask for block
+0, and a line of set 0 holds block 0 or block 1, chosen when the block ends
+because nothing sees it earlier. A line's contents are named by its block, so a
+tag paired with slots of another line shows as slots of block 1 behind a tag
+of block 0. Two lines of one block are not told apart, which is enough because
+either block can be chosen for every line.
+
+Release 1.2's rule is computed beside the new one. It reads the whole line at
+the slot read edge, is killed by a slot write at that edge and compares the
+block of the line read. Both rules read the same slot array at the same edge,
+so where both hit they deliver the same slots. The properties that the model
+adds to those of section 2 are listed below.
+
+=========================================================  ======================
+Property                                                   Checked
+=========================================================  ======================
+a hit delivers the slots of the line whose tag it matched  every hitting way
+every way hits exactly when release 1.2's rule hits        every way of a lookup
+no slot read of a matching way is lost to a write          slot read edge
+no tag or slot write lands in a held cycle                 every cycle
+=========================================================  ======================
+
+The ways are a scalarset, since every rule treats them alike. rn_ready is low
+only while the rename output register is full, and no lookup is offered while
+hold is high, because neither changes anything otherwise. While the tag kill,
+the tag write from W1 and the held write enable are in force, the model drops
+the slots of an invalid line, the tag of an invalid line with no line for its
+place in W2, the read data of ways that did not match and the split marks of
+block 1. A hit on dropped read data stops the run at the read of an undefined
+value, and the broken runs keep all of it.
+
+The model leaves out the exit offset, CTRL.enable, the slot count and pair map
+(which travel with the tag and follow its line), the lowest-way priority (every
+hitting way is checked), the wire timing of rd_match and the load enables of
+the Specification, section 19.4. Instruction-cache invalidate and flush are
+left out for the reason given in section 3.
+
+6.1 Counterexamples
+-------------------
+
+The broken runs of section 4 end as follows. The first error depends on the
+threads, and the other error seen in repeated runs is given as well.
+
+* Tag written from W2. A lookup reads the tag of line X one cycle before line
+  Y, of the same way, writes its tag and slots at one edge. The tag matches,
+  and the slot read falls on Y's slot write and is lost. In other runs the
+  lookup whose tag read falls on that edge misses, where release 1.2 hits it.
+* No tag kill. A lookup whose tag read falls on the tag write of line Y keeps
+  the previous lookup's tag read data, which matches, and its slot read falls
+  on Y's slot write. The slots it keeps can be those of a line that a split
+  removed, and the lookup then hits them under Y's valid bit.
+* Reset keeps the valid bits. Way 1 holds a valid line of block 1, and a line
+  of block 0 for way 1 is in W1 when reset comes. The first reset cycle writes
+  its tag and the slots never follow, so a lookup after the reset matches the
+  new tag and hits the slots of block 1. In the mirrored trace the lookup
+  misses where release 1.2 still hits the old line.
+* Write enables ignore hold. A tag or slot write lands in a held cycle.
+
+With the invalidation-wins rule turned off alone the model still passes, as
+the release 1.2 model does (section 4).
+
+6.2 Results for the specification
+---------------------------------
+
+No slot read of a matching way meets a slot write, so the write kill of the
+Specification, section 5.2, at the slot read edge never acts in release 2.0.
+The model has none, and every hit equals release 1.2's.
+
+An empty W1 that takes a line during a hold does not disturb the timing,
+because its tag is written only with hold low, in the cycle in which it moves
+to W2, and the lookup stages wait through the same held cycles.
+
+With the slot write of a cancelled line left out, the model reaches the same
+1,508,312 states. Every event that cancels a line clears its set no later than
+the edge of the line's slot write, so the valid bit ends 0 either way. The
+model follows the Specification, section 4.9, in which a cancelled line is
+still written.
+
+7. Running
 ==========
 
-``make model`` runs both models and then the broken runs, each under a limit of
-five minutes, and fails if a model finds an error, a broken run finds none, or
-Rumur is missing. It is not part of CI. Generated C and logs are written to
-``build/model``.
+``make model`` runs the three models and then the broken runs, each under a
+limit of five minutes, and fails if a model finds an error, a broken run finds
+none, or Rumur is missing. It is not part of CI. Generated C and logs are
+written to ``build/model``. The run of section 4 took 4 min 7 s for the three
+models and twelve broken runs.

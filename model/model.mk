@@ -7,7 +7,7 @@ MODEL_BUILD := build/model
 MODEL_CC    := cc -std=c11 -O2 -mcx16
 MODEL_LIMIT := 300
 
-MODELS := moc_messages moc_pipeline
+MODELS := moc_messages moc_pipeline moc_pipeline_r2
 
 # Each entry turns one rule off, and its run must end in an error
 MODEL_BREAKS := moc_messages:SPLIT_CLEARS_SET \
@@ -17,7 +17,11 @@ MODEL_BREAKS := moc_messages:SPLIT_CLEARS_SET \
                 moc_pipeline:WRITE_KILL \
                 moc_pipeline:HOLD_STOPS_WE \
                 moc_pipeline:SELECT_HOLD \
-                moc_pipeline:RESP_PULSE
+                moc_pipeline:RESP_PULSE \
+                moc_pipeline_r2:TAG_W1 \
+                moc_pipeline_r2:TAG_KILL \
+                moc_pipeline_r2:RESET_CLEARS \
+                moc_pipeline_r2:HOLD_STOPS_WE
 
 .PHONY: model model-pass model-break clean-model
 
