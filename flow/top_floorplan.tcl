@@ -418,6 +418,33 @@ place_pin_row $north_west north $north_layers $fill_width [expr {$spine_west - 1
 place_pin_row $north_middle north $north_layers $spine_west $spine_east
 place_pin_row $north_east north $north_layers [expr {$spine_east + 1.0}] $lookup_west
 
+# The ground rail of the spine's bottom row has no strap over it, because
+# the rename pins take M5 and M7 there, so a base that asks for it leaves
+# that stretch of the row out
+if {[info exists spine_bottom_row_free] && $spine_bottom_row_free} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != 0} {
+      continue
+    }
+    set site      [$row getSite]
+    set name      [$row getName]
+    set orient    [$row getOrient]
+    set step      [$row getSpacing]
+    set row_x0    [$box xMin]
+    set row_x1    [$box xMax]
+    set cut_x0    [expr {round($spine_west * $dbu) / $step * $step}]
+    set cut_x1    [expr {(round($spine_east * $dbu) + $step - 1) / $step * $step}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $row_x0 0 $orient HORIZONTAL \
+      [expr {($cut_x0 - $row_x0) / $step}] $step
+    odb::dbRow_create $block ${name}_east $site $cut_x1 0 $orient HORIZONTAL \
+      [expr {($row_x1 - $cut_x1) / $step}] $step
+    puts [format "bottom row left out from %.3f to %.3f um" \
+      [expr {double($cut_x0) / $dbu}] [expr {double($cut_x1) / $dbu}]]
+  }
+}
+
 # Every port must have a place
 set unplaced 0
 foreach bterm [$block getBTerms] {

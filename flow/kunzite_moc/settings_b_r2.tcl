@@ -6,6 +6,14 @@ source [file join [file dirname [info script]] settings_b.tcl]
 source [file join [file dirname [info script]] settings_spare.tcl]
 
 # ============================================================================
+# Floorplan
+# ============================================================================
+
+# The spine's bottom row draws its ground along 50 um of bare M1 rail, and
+# the hold buffers of the rename outputs that stood there dropped 3.8%
+set spine_bottom_row_free 1
+
+# ============================================================================
 # Placement
 # ============================================================================
 
