@@ -536,7 +536,7 @@ by cycle against release 1.2. A covering run that has not passed yet is marked s
      - The slot SRAMs' saving rests on the bank's own power run, whose activity the plan
        did not state. Read on every lookup, the top would report about 177 mW.
      - high
-     - Section 19.6 states that the bank's workload run reads in every cycle with
+     - Section 19.7 states that the bank's workload run reads in every cycle with
        rd_match in one read in four, as each lookup of the top's workload matches one way
        of four, and that the four copies are charged alike.
      - bank testbench workload run; sign-off power of moc_bank_r2 and both tops

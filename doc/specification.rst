@@ -1507,12 +1507,16 @@ Its match of way w is therefore forced to 0 by a kill bit that LK1 registers fro
 the tag write and keeps through held cycles. That lookup's slot cycle is exactly the
 slot cycle of the same line, so this is the write kill of section 5.2, moved one
 cycle ahead with both reads, and LK3 needs no kill term of its own. Holds stop both
-cycles alike, since W1 and every LK stage keep their contents while hold is high
-and no SRAM is enabled.
+cycles alike, since every LK stage and a full W1 keep their contents while hold is
+high, and no SRAM is read or written. An empty W1 may take a line during a hold
+(section 4.8), and that line's tag is written only in the first cycle without hold.
+Section 4.6's write of the tag and the slots in one cycle thus becomes, from release
+2.0, the tag one cycle ahead of its slots.
 
 A tag write whose slots never follow, because a core reset clears the line in W2,
-leaves a tag with old slots behind. The reset clears every valid bit, so the pair is
-never read as a hit. A cancelled line writes its slots as usual, with its valid bit
+leaves a tag with old slots behind. The first cycle of a core reset may still write
+from W1 and W2. Either way the reset clears every valid bit, so the pair is never
+read as a hit. A cancelled line writes its slots as usual, with its valid bit
 clear (section 4.9).
 
 rd_match leaves the tag SRAM, the compare and the wire to its bank in one cycle. Its
@@ -1561,7 +1565,18 @@ bound of 25 um.
 
 The top's clusters (section 18) are placed in the same way and on the same grid.
 
-19.6 Targets
+19.6 Bottom row of the spine
+----------------------------
+
+The rename pins take the M5 and M7 tracks along the spine's south edge, and the M7
+straps stop 1 um short of it, so the ground rail of the bottom row there is fed
+only at the ends of its 50 um of M1. One release 2.0 layout of revision A put
+82 hold buffers of the rename outputs into that row and dropped 3.8%
+on VSS at its middle, against 2.0%. From release 2.0 that stretch of the bottom row
+is left out of the rows, so it holds no cells, and the buffers stand one row up,
+where the rail is strapped.
+
+19.7 Targets
 ------------
 
 Power at the workload (TT) must be at most 163.1 mW in revision A and 163.3 mW in
