@@ -49,20 +49,20 @@ kunzite_moc_a_metal,timed_endpoints,27138
 kunzite_moc_a_metal,wire_length_um,584800
 kunzite_moc_a_r2,bench_hit_ops_per_cycle,8
 kunzite_moc_a_r2,bench_lookup_latency_cycles,5
-kunzite_moc_a_r2,cell_area_um2,4178.32
+kunzite_moc_a_r2,cell_area_um2,4226.98
 kunzite_moc_a_r2,core_area_um2,50460.7
 kunzite_moc_a_r2,die_area_um2,50462.3
 kunzite_moc_a_r2,die_aspect,2.00892
 kunzite_moc_a_r2,excepted_endpoints,8
 kunzite_moc_a_r2,exceptions,8
-kunzite_moc_a_r2,hold_slack_ns,0.016571
+kunzite_moc_a_r2,hold_slack_ns,0.007708
 kunzite_moc_a_r2,max_delays_ns,1.25
 kunzite_moc_a_r2,period_ns,1.25
-kunzite_moc_a_r2,power_mw,128.476
-kunzite_moc_a_r2,setup_slack_ns,0.124329
-kunzite_moc_a_r2,synth_cells,20180
+kunzite_moc_a_r2,power_mw,128.485
+kunzite_moc_a_r2,setup_slack_ns,0.099606
+kunzite_moc_a_r2,synth_cells,20150
 kunzite_moc_a_r2,timed_endpoints,26992
-kunzite_moc_a_r2,wire_length_um,580623
+kunzite_moc_a_r2,wire_length_um,577923
 kunzite_moc_a_spare,bench_hit_ops_per_cycle,8
 kunzite_moc_a_spare,bench_lookup_latency_cycles,5
 kunzite_moc_a_spare,cell_area_um2,4274.23
@@ -129,20 +129,20 @@ kunzite_moc_b_metal,timed_endpoints,27138
 kunzite_moc_b_metal,wire_length_um,577309
 kunzite_moc_b_r2,bench_hit_ops_per_cycle,8
 kunzite_moc_b_r2,bench_lookup_latency_cycles,5
-kunzite_moc_b_r2,cell_area_um2,4241.51
+kunzite_moc_b_r2,cell_area_um2,4304.19
 kunzite_moc_b_r2,core_area_um2,48877.4
 kunzite_moc_b_r2,die_area_um2,48877.4
 kunzite_moc_b_r2,die_aspect,1.94583
 kunzite_moc_b_r2,excepted_endpoints,8
 kunzite_moc_b_r2,exceptions,8
-kunzite_moc_b_r2,hold_slack_ns,0.007482
+kunzite_moc_b_r2,hold_slack_ns,0.004794
 kunzite_moc_b_r2,max_delays_ns,1.25
 kunzite_moc_b_r2,period_ns,1.25
-kunzite_moc_b_r2,power_mw,128.444
-kunzite_moc_b_r2,setup_slack_ns,0.123987
-kunzite_moc_b_r2,synth_cells,20180
+kunzite_moc_b_r2,power_mw,128.716
+kunzite_moc_b_r2,setup_slack_ns,0.068443
+kunzite_moc_b_r2,synth_cells,20150
 kunzite_moc_b_r2,timed_endpoints,26992
-kunzite_moc_b_r2,wire_length_um,575010
+kunzite_moc_b_r2,wire_length_um,580820
 kunzite_moc_b_spare,bench_hit_ops_per_cycle,8
 kunzite_moc_b_spare,bench_lookup_latency_cycles,5
 kunzite_moc_b_spare,cell_area_um2,4248.2
@@ -171,15 +171,15 @@ moc_bank,setup_slack_ns,0.11928
 moc_bank,synth_cells,3047
 moc_bank,timed_endpoints,7774
 moc_bank,wire_length_um,72502.4
-moc_bank_r2,cell_area_um2,820.679
+moc_bank_r2,cell_area_um2,820.504
 moc_bank_r2,core_area_um2,6502.74
 moc_bank_r2,die_area_um2,6558.32
 moc_bank_r2,excepted_endpoints,0
 moc_bank_r2,exceptions,2
-moc_bank_r2,hold_slack_ns,0.012354
+moc_bank_r2,hold_slack_ns,0.012649
 moc_bank_r2,period_ns,1.25
-moc_bank_r2,power_mw,25.2716
-moc_bank_r2,setup_slack_ns,0.123757
+moc_bank_r2,power_mw,25.2707
+moc_bank_r2,setup_slack_ns,0.083143
 moc_bank_r2,synth_cells,3060
 moc_bank_r2,timed_endpoints,7794
-moc_bank_r2,wire_length_um,71891.8
+moc_bank_r2,wire_length_um,71825.4
