@@ -350,3 +350,48 @@ spare bases, the spare base for the metal ECOs), and to at most 5 ps of setup or
 lost in any mode and corner. The metal ECOs are further held to no cell added,
 removed, moved or resized, to unchanged base layers, and to unchanged M8, V8 and M9.
 Every check of the project passes on the four layouts.
+
+13 Release 2.0
+==============
+
+Release 2.0 is a new base of the partition and both tops, built from synthesis, for
+lower power. At the top's ports it behaves exactly as release 1.2 does, cycle for
+cycle, with the same outlines, pins, pin order, clocks, resets, budgets and register
+map, so a parent that integrates release 1.2 takes release 2.0 without change. It
+draws 128.49 mW in revision A and 128.72 mW in revision B at the workload (TT),
+against 181.29 and 181.48 mW, because each SRAM is now clocked only when it is read
+or written and a bank reads its slots only for a lookup whose tag matched its way
+(Specification, section 19). The current per rail falls from 259 mA to 184 mA, and
+the static drop from 1.78% to 1.53% (A) and from 1.75% to 1.39% (B), against 2.0%.
+Revision B's north inputs meet hold at FF by +23.7 ps, where release 1.2 had +3.9 ps,
+and revision A's by +7.9 ps (icinv_line[32]).
+
+The partition holds twelve spare clusters from this release (section 19.5 of the
+Specification), and the tops keep the clusters of release 1.2, now placed with the
+placement. A fix inside moc_bank can therefore be made in its metal layers.
+
+The views of release 2.0 differ from those of release 1.2 as the following table
+gives.
+
+===========  ====================================================================
+View         Release 2.0 against release 1.2
+===========  ====================================================================
+GDS          a new base of every layer, banks included
+LEF          the tops' unchanged but for the name of the layout; the bank's
+             with the new input rd_match beside rd_hold, every other pin kept
+Liberty      new figures; the tops' ports and arcs unchanged, the bank's with
+             the arcs of rd_match
+Netlist      new, with the spare cells of both levels
+SPEF         new parasitics
+SDC          the same constraints, port delays moved with the mean clock arrival
+             at the port registers
+Pin order    unchanged, and the pin comparison finds no pin moved
+===========  ====================================================================
+
+The bank's rd_match is an internal port of the top and needs nothing from the
+parent. The three levels give SIGNOFF PASS with their own configurations
+(moc_bank_r2, kunzite_moc_a_r2, kunzite_moc_b_r2), which hold them to the locked
+limits, to the outlines and pins of release 1.2 (the bank: of release 1.0, with
+rd_match added), to the power targets and to at least half of release 1.2's setup
+slack.
+

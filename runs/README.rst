@@ -50,6 +50,14 @@ metal A, signed off         bd4a469  sign-off      +94.5     0      +17.5  0    
 metal B, signed off         bd4a469  sign-off      +49.8     0      +3.9   0         0     48,877 die  release_1_2.rst
 clean make signoff, 9       1afc037  sign-off      as above  0      same   0         0     same        release_1_2.rst
 release bars, 4 new levels  1afc037  release       as above  0      same   0         0     same        release_1_2.rst
+bank 2.0, first base        039dad4  sign-off      +123.8    0      +12.4  0         0     6,558 die   release_2_0.rst
+top A 2.0, clusters first   -        sign-off      +35.2     0      +18.5  0         0     50,462 die  release_2_0.rst
+top A 2.0, first base       039dad4  sign-off      +124.3    0      +16.6  0         0     50,462 die  release_2_0.rst
+top B 2.0, first base       039dad4  sign-off      +124.0    0      +7.5   0         0     48,877 die  release_2_0.rst
+top A 2.0, drop 3.8%        -        sign-off      +97.8     0      +17.9  0         0     50,462 die  release_2_0.rst
+bank 2.0, signed off        fb31727  sign-off      +83.1     0      +12.6  0         0     6,558 die   release_2_0.rst
+top A 2.0, signed off       fb31727  sign-off      +99.6     0      +7.7   0         0     50,462 die  release_2_0.rst
+top B 2.0, signed off       fb31727  sign-off      +68.4     0      +4.8   0         0     48,877 die  release_2_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,

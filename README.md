@@ -92,11 +92,32 @@ metal ECOs (runs/release_1_2.rst). Release 1.1's figure is given in parentheses 
 | Pins | none moved against the start | none moved | none moved | none moved | none moved |
 | Scan chains | 8, full scan | 8 (1,291-1,296 flops) | 8 (1,291-1,297 flops) | 8 (1,291-1,296 flops) | 8 (1,291-1,297 flops) |
 
+Release 2.0 (power recovery, section "Release 2.0" below) is a new base of the partition and both tops, built
+from synthesis on release 1.2's function with the power change. The following figures come from the sign-off runs
+of commit fb31727 (records at a92c1cf, runs/release_2_0.rst), whose clean-checkout run is given in that record.
+Release 1.2's figure (the bank's: release 1.0's) is given in parentheses.
+
+| Target | Specification or goal | moc_bank_r2 | kunzite_moc_a_r2 | kunzite_moc_b_r2 |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
+| Power at the workload, TT | A <= 163.1 mW, B <= 163.3 mW | 25.27 mW (37.56) | 128.49 mW (181.29) | 128.72 mW (181.48) |
+| Setup slack, SS, func | >= half of the earlier release's | +83.1 ps (+119.3) | +99.6 ps (+94.5) | +68.4 ps (+49.8) |
+| Hold slack, FF, worst mode | >= 0 | +12.6 ps (+13.4) | +7.7 ps (+17.5) | +4.8 ps (+3.9) |
+| Hold slack, FF, north inputs | >= 0 | - | +7.9 ps | +23.7 ps (+3.9) |
+| Static IR drop | 1.0% bank, 2.0% top | 0.21% (0.31%) | 1.53% (1.78%) | 1.39% (1.75%) |
+| Insertion delay, SS, latest sink | <= 595 ps (714 via divider) | 158.5 ps | 545.7 ps (axi_clk) | 600.6 ps (axi_clk) |
+| Clock skew, SS | <= 100 ps | 13.5 ps | 36.1 ps | 31.5 ps |
+| Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,060 (6,113) | 20,150 (30,683) | 20,150 (31,679) |
+| Spare clusters | bank 12, tops 58 / 54 | 12 | 58 | 54 |
+| Ports at the top, cycle for cycle | as release 1.2 | - | 132,124 cycles over 16 bench runs, none differing | |
+| Sustained hit rate, lookup to rename | >= 7.95 ops/cycle, <= 6 cycles | - | 8.000, 5 | 8.000, 5 |
+
 ## Views
 
 `make views` writes the hand-off views after `make signoff`, `make views-eco` those of the release 1.1 layouts
-under `build/NAME_eco/views` and `make views-spare` those of the release 1.2 layouts under `build/NAME_spare/views` and
-`build/NAME_metal/views`: for each top revision NAME under `build/NAME/views`
+under `build/NAME_eco/views`, `make views-spare` those of the release 1.2 layouts under `build/NAME_spare/views` and
+`build/NAME_metal/views`, and `make views-r2` those of release 2.0 under `build/NAME_r2/views` (the bank's under
+`build/moc_bank_r2`): for each top revision NAME under `build/NAME/views`
 the merged GDS, the LEF abstract, Liberty at slow, typical and fast, the final netlist, sign-off's SPEF at each
 corner, self-contained SDC for the func and shift modes, and the pin order file; for the partition its GDS, LEF,
 Liberty per corner, netlist and SPEF under `build/moc_bank`. The Integration Notes (doc/integration.rst) describe
@@ -125,6 +146,14 @@ review cases 39 to 53) and patched into a copy after release 1.1's patches (the 
 passing, 30 of 30 and 20 of 20 mutants caught); both spare bases and both metal-only ECOs signed off with their own
 configurations and passed at the release bars; the project's own checks pass on the four new layouts.
 
+Closed for release 2.0: the power breakdown of release 1.2 and the plan (Specification, section 19); a fresh review
+of the plan (design review cases 54 to 63); the release 2.0 pipeline model (`make model`); the change as a third
+patch set, with the locked top testbench passing its twelve runs on it unchanged, the port comparison with release
+1.2 finding no difference, and the partition's testbench extended for `rd_match` (100% lines and branches, 28 of 30
+and 20 of 20 mutants); the bank and both tops from synthesis with spare clusters at both levels, signed off with
+their own configurations, power 29% under release 1.2's and setup above half of it; the project's own checks on the
+new layouts with their failing cases.
+
 Open: the feeds are modelled as 16 um pads along the M9 straps at the sites of
 section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
 port input. The hold margin and every timing figure rest on the SRAM's typical-only view with a 10% derate. The
@@ -132,9 +161,12 @@ fill strip's share in clearing the channel mouth was not isolated (design review
 stated gave every slot to the group accepted at the port; the specification forms the held last instruction with
 the next group of its block (design review, case 34). Bit 4 is sampled once per line as it enters W1, not per group
 as the change asked, because per-group sampling would need a flag kept with every slot of the line so far (design
-review, case 39). The partition has no spare cells, so a fix inside `moc_bank` needs a new bank base. After release
-1.2 the west strip's nearest complete spare cluster is up to 31.4 um (A) and 34.7 um (B) from a register, since the
-hint gates used spares of three and four clusters there.
+review, case 39). Up to release 1.2 the partition has no spare cells, so a fix inside release 1.2's `moc_bank` needs a new bank
+base; release 2.0's bank holds twelve clusters. After release 1.2 the west strip's nearest complete spare cluster is
+up to 31.4 um (A) and 34.7 um (B) from a register, since the hint gates used spares of three and four clusters
+there. Two mutants of release 2.0's partition survive its testbench: each holds one slot SRAM's clock-gate enable at 1,
+which adds clock edges and power but changes no port, so no test at the bank's ports can see them. Release 2.0's
+revision B meets hold in shift by 4.8 ps, and its revision A meets hold at FF by 7.7 ps.
 
 ## Release 1.0
 
@@ -183,12 +215,14 @@ their versions and which one runs each step are listed in tools/README.rst.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at every level, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case |
-| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks; then applies the release 1.1 ECO to both tops, signs off both ECO configurations, writes their views and runs the same checks on them; then builds both spare bases and both metal ECOs of release 1.2, signs them off and runs the same checks and the mask check |
+| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks; then applies the release 1.1 ECO to both tops, signs off both ECO configurations, writes their views and runs the same checks on them; then builds both spare bases and both metal ECOs of release 1.2, signs them off and runs the same checks and the mask check; then signs off the three release 2.0 levels at the release bars (built beside the others), writes their views and runs their checks, and reads the port comparison with release 1.2, which runs beside the builds |
 | `make eco-a`, `make eco-b` | the release 1.1 ECO on a top's routed release 1.0 database (`make eco-source` applies the patches, `make eco-synth` synthesizes the patched RTL) |
 | `make views-eco`, `make check-eco` | the views of the ECO layouts and the project's checks on them, with the pin comparisons against release 1.0 |
 | `make spare-a`, `make spare-b` | the release 1.2 spare base on a top's release 1.1 layout |
 | `make metal-a`, `make metal-b` | the release 1.2 metal-only ECO on a spare base (`make eco2-source` applies both releases' patches, `make eco2-synth` synthesizes the patched RTL) |
 | `make views-spare`, `make check-spare`, `make check-masks` | the views of the release 1.2 layouts, the project's checks on them with the pin comparisons, and the masks that the metal ECO changes |
+| `make r2-source`, `make views-bank-r2`, `make r2-a`, `make r2-b` | release 2.0: the patched sources, the new bank base to its views, and each top from synthesis to GDS |
+| `make views-r2`, `make check-r2`, `make check-r2-ports` | the views of the release 2.0 layouts, the project's checks on them with the pin comparisons, and the port comparison with release 1.2 |
 | `make views` | the hand-off views of every level, after sign-off |
 | `make bench`, `make bench-sim` | the testbench in Verilator and in the simulator |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
@@ -226,3 +260,24 @@ from commit 1afc037. The release bars of the sign-off command gave these verdict
 Of the views, the GDS, netlist, SPEF and Liberty of each top change; the LEF abstract and the pin order files equal
 those of release 1.1 but for the layout's name, the hand-off SDC changes only in the numbers of its port delays, and
 the pin comparisons find no pin moved.
+
+## Release 2.0
+
+Release 2.0 is a power recovery on a new base of the partition and both tops, built from synthesis. At the top's ports
+it does exactly what release 1.2 does, cycle for cycle, in the same outlines, pins and pin order, and it draws 29% less
+power at the workload: 128.49 mW in revision A and 128.72 mW in revision B, against 181.29 and 181.48 mW. Almost all of
+the power was the SRAMs' clock energy, which their view charges on every edge. Each SRAM is now clocked only when it is
+read or written, and the tags are read one cycle ahead, so that a bank reads its slots only for a lookup whose tag
+matched its way (new bank input `rd_match`; Specification, section 19; Interface, section 2). Load enables on the
+bank's op_data and W2 registers, the select's skid and the valid bits save the rest.
+
+The partition now holds spare cells: twelve clusters of 13 spares and a tie cell, two in each unpack column and four
+north of the SRAMs. The tops hold release 1.2's 58 and 54 clusters, placed with the placement. The sources of
+releases 1.0 to 1.2 are unchanged, so they rebuild exactly; the change to the RTL and the partition's testbench is the
+patch set in `eco/power_recovery`, which make applies after releases 1.1's and 1.2's to `build/r2/src`. The locked top
+testbench runs on it unchanged, and the port comparison with release 1.2 finds no difference in 132,124 cycles.
+The sign-off configurations are `moc_bank_r2`, `kunzite_moc_a_r2` and `kunzite_moc_b_r2`.
+
+Every view of release 2.0 is new: the bank's LEF gains the pin `rd_match` beside `rd_hold`, with every other pin
+where it was, and its Liberty, GDS, netlist and SPEF are new; the tops' LEF and pin order files equal those of release
+1.2 but for the layout's name, and their GDS, netlist, SPEF and Liberty are new.
