@@ -163,6 +163,16 @@ drops of 1.53% (A) and 1.39% (B), setup of +99.6 and +68.4 ps, and 128.485 and
 ``build/r2/src`` and one stopped. ``make signoff`` makes the sources once, ahead of
 both builds.
 
+The project's own checks (``make check-r2``) passed on the same layouts: floorplan
+with the spare clusters (farthest register 21.5 um in the bank, 24.2 um in A and
+24.6 um in B), cells (SLVT 0.0%, 4.0%, 4.7%), clock, flat timing across the
+hierarchy (setup +91.1 and +62.7 ps at SS, hold +13.6 and +18.6 ps at FF in func,
++10.8 and +5.3 ps in shift), scan shift through every chain, the four-state reset,
+the timing models (worst 16.4 and 9.5 ps against 25 ps), the hand-off constraints (the
+sign-off slack to 0.001 ps in both modes),
+and the pin comparisons (the bank's 1,317 pins kept and rd_match added; none of the
+tops' 1,656 pins moved against release 1.2, and A against B only on the east edge).
+
 5. Function
 ===========
 

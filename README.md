@@ -94,7 +94,8 @@ metal ECOs (runs/release_1_2.rst). Release 1.1's figure is given in parentheses 
 
 Release 2.0 (power recovery, section "Release 2.0" below) is a new base of the partition and both tops, built
 from synthesis on release 1.2's function with the power change. The following figures come from the sign-off runs
-of commit fb31727 (records at a92c1cf, runs/release_2_0.rst), whose clean-checkout run is given in that record.
+of commit fb31727 (records at a92c1cf) and the project's checks of the same layouts (runs/release_2_0.rst), whose
+clean-checkout run is given in that record.
 Release 1.2's figure (the bank's: release 1.0's) is given in parentheses.
 
 | Target | Specification or goal | moc_bank_r2 | kunzite_moc_a_r2 | kunzite_moc_b_r2 |
@@ -108,7 +109,11 @@ Release 1.2's figure (the bank's: release 1.0's) is given in parentheses.
 | Insertion delay, SS, latest sink | <= 595 ps (714 via divider) | 158.5 ps | 545.7 ps (axi_clk) | 600.6 ps (axi_clk) |
 | Clock skew, SS | <= 100 ps | 13.5 ps | 36.1 ps | 31.5 ps |
 | Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,060 (6,113) | 20,150 (30,683) | 20,150 (31,679) |
-| Spare clusters | bank 12, tops 58 / 54 | 12 | 58 | 54 |
+| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | - | +91.1 / +13.6 ps | +62.7 / +18.6 ps |
+| SLVT share of cells | <= 35% | 0.0% | 4.0% | 4.7% |
+| Spare clusters, farthest register from one | bank 12, tops 58 / 54, <= 25 um | 12, 21.5 um | 58, 24.2 um | 54, 24.6 um |
+| Timing model against the routed top | within 25 ps | - | 16.4 ps | 9.5 ps |
+| Pins | bank: rd_match added, others kept; tops: none moved against release 1.2, A against B east only | 1,317 kept, 1 added | none of 1,656 moved | none moved; east only against A |
 | Ports at the top, cycle for cycle | as release 1.2 | - | 132,124 cycles over 16 bench runs, none differing | |
 | Sustained hit rate, lookup to rename | >= 7.95 ops/cycle, <= 6 cycles | - | 8.000, 5 | 8.000, 5 |
 
