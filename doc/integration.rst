@@ -231,19 +231,27 @@ rebuilt releases 1.0 and 1.1 with the same verdicts, and signed off both spare b
 and both metal ECOs of release 1.2 (section 12), nine levels in all, in 2 hours and
 27 minutes; its checks of the release 1.2 layouts were finished in the same checkout
 after the machine's disk had filled (run record *Release 1.2, spare base and
-rename-hints disable*).
+rename-hints disable*). One ``make signoff`` from a clean checkout of commit fb31727
+rebuilt releases 1.0 to 1.2 with the same verdicts, and signed off the three levels of
+release 2.0 (section 13) at the release bars, twelve configurations in all, with every
+check of the project passing, in 3 hours and 35 minutes (run record *Release 2.0,
+power recovery on a new base*).
 
 The following items stay open.
 
 - The supply feeds are modelled as the pads of section 6. The package's bump map is
   not laid out, and the drop must be analysed again if the pads move.
-- Revision B meets hold at FF by 3.9 ps, on the split_set[5] input.
+- Up to release 1.2, revision B meets hold at FF by 3.9 ps, on the split_set[5]
+  input. Release 2.0 meets it by 23.7 ps there, and its revision B meets hold in
+  shift by 4.8 ps and its revision A at FF by 7.7 ps.
 - Every timing figure rests on the SRAM's typical-only view with a 10% derate, and
   the SRAMs' layouts are abstracts, so their GDS is taken from their LEF pins.
 - The top never reads a bank's op_valid, so the partition's valid pipeline is tested
   by the partition's own testbench alone.
-- The spares of release 1.2 stand in the top alone. A fix inside moc_bank needs a
-  new bank base, and with it new masks of every layer of the partition.
+- The spares of release 1.2 stand in the top alone, so a fix inside release 1.2's
+  moc_bank needs a new bank base. Release 2.0's bank holds spares of its own.
+- Release 2.0's power rests on the bank's own workload run, with rd_match in one
+  read in four, standing for each of the four copies.
 - Bit 4 of FUSE_DIS is sampled once per line, so a block whose groups straddle a
   write follows its last group, unlike bits 0 to 3 (section 12).
 

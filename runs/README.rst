@@ -58,6 +58,7 @@ top A 2.0, drop 3.8%        -        sign-off      +97.8     0      +17.9  0    
 bank 2.0, signed off        fb31727  sign-off      +83.1     0      +12.6  0         0     6,558 die   release_2_0.rst
 top A 2.0, signed off       fb31727  sign-off      +99.6     0      +7.7   0         0     50,462 die  release_2_0.rst
 top B 2.0, signed off       fb31727  sign-off      +68.4     0      +4.8   0         0     48,877 die  release_2_0.rst
+clean make signoff, 12      fb31727  release       as above  0      same   0         0     same        release_2_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
@@ -70,4 +71,5 @@ ad56c6f signed off all five levels but missed the floorplan check of revision A'
 ECO layout, whose chain tracer stopped at a clock inverter; that of 45df2a0 passed
 every check. The first metal gate choice of release 1.2 was built from a working
 copy. The clean run of 1afc037 signed off all nine levels, and its checks of the
-metal layouts were finished in the same checkout after the disk had filled.
+metal layouts were finished in the same checkout after the disk had filled. The clean run of fb31727
+signed off all twelve configurations, those of release 2.0 at the release bars.

@@ -187,7 +187,22 @@ passes its five runs with 100% of lines and branches. Of its mutants 28 of 30 an
 at 1, which adds idle clock edges and changes only power, so no port of the bank
 shows them.
 
-6. Not checked
+6. Clean checkout and release bars
+==================================
+
+One ``make -j4 signoff`` started from a clean checkout of commit fb31727 with an
+empty build folder exited 0 after 12,907 s (3 h 35 min). It rebuilt releases 1.0,
+1.1 and 1.2 and gave SIGNOFF PASS at their nine levels, with every figure within the
+record, and built release 2.0 beside them. Its three levels gave SIGNOFF PASS at the
+release bars (``signoff run --release``) with the figures of section 3: 25.271,
+128.485 and 128.716 mW, setup +83.1, +99.6 and +68.4 ps, hold +12.6, +7.7 and
++4.8 ps. Every check of the project passed on every layout, release 2.0's as in
+section 3, and the port comparison found no difference in 132,124 cycles while its
+failing case failed as it must. The layouts of the working build and of the clean
+checkout are identical (the same netlists and stage reports). CI (``make ci``) from
+a fresh clone of commit 01e3f2b with an empty home folder exited 0 in 867 s.
+
+7. Not checked
 ==============
 
 The power figures rest on the SRAM's Liberty energy and the constant allowance, on

@@ -94,8 +94,9 @@ metal ECOs (runs/release_1_2.rst). Release 1.1's figure is given in parentheses 
 
 Release 2.0 (power recovery, section "Release 2.0" below) is a new base of the partition and both tops, built
 from synthesis on release 1.2's function with the power change. The following figures come from the sign-off runs
-of commit fb31727 (records at a92c1cf) and the project's checks of the same layouts (runs/release_2_0.rst), whose
-clean-checkout run is given in that record.
+of commit fb31727 (records at a92c1cf) and the project's checks of the same layouts. One `make signoff` from a clean
+checkout of fb31727 with an empty build folder rebuilt releases 1.0 to 1.2 with the figures above and gave these
+figures again at the release bars, with every check passing, in 3 h 35 min (runs/release_2_0.rst).
 Release 1.2's figure (the bank's: release 1.0's) is given in parentheses.
 
 | Target | Specification or goal | moc_bank_r2 | kunzite_moc_a_r2 | kunzite_moc_b_r2 |
@@ -286,3 +287,12 @@ The sign-off configurations are `moc_bank_r2`, `kunzite_moc_a_r2` and `kunzite_m
 Every view of release 2.0 is new: the bank's LEF gains the pin `rd_match` beside `rd_hold`, with every other pin
 where it was, and its Liberty, GDS, netlist and SPEF are new; the tops' LEF and pin order files equal those of release
 1.2 but for the layout's name, and their GDS, netlist, SPEF and Liberty are new.
+
+The figures above come from commit fb31727. The release bars of the sign-off command, run by `make signoff` on the
+clean checkout's layouts, gave these verdicts:
+
+| Level | Release verdict |
+|---|---|
+| moc_bank_r2 | SIGNOFF PASS |
+| kunzite_moc_a_r2 | SIGNOFF PASS |
+| kunzite_moc_b_r2 | SIGNOFF PASS |
