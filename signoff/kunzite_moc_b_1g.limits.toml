@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------
+# kunzite_moc_b_1g.limits.toml: 1 GHz grade sign-off limits, revision B
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 36000
+
+# Static drop, the top's share of 3%
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# Tag macro power
+[power]
+macro_mw.fakeram7_128x64 = 2.0
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["axi_clk"]
+modes          = ["func"]
+period_ns      = 2.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# ------------------------------------------------------------------
+# Port budgets, as shares of the period
+# ------------------------------------------------------------------
+
+# Fill, west
+[[timing.port]]
+name       = ["fill_*"]
+modes      = ["func"]
+input_pct  = [0.0, 44.0]
+output_pct = [0.0, 44.0]
+
+# Lookup, east
+[[timing.port]]
+name       = ["lk_*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 48.0]
+
+# Rename, south
+[[timing.port]]
+name       = ["rn_*"]
+modes      = ["func"]
+input_pct  = [0.0, 52.0]
+output_pct = [0.0, 40.0]
+
+# Split report, invalidate and clock phase, north
+[[timing.port]]
+name      = ["split_*", "icinv_*", "axi_phase"]
+modes     = ["func"]
+input_pct = [0.0, 36.0]
+
+# AXI4-Lite, north
+[[timing.port]]
+name       = ["s_axi_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drive and load
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Sustained rate, eight fused ops per hit
+[[goal]]
+figure = "bench_hit_ops_per_cycle"
+min    = 7.95
+
+# Lookup to rename, six cycles at most
+[[goal]]
+figure = "bench_lookup_latency_cycles"
+max    = 6
+
+# Outline about twice as wide as deep
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.8
+max    = 2.2
+
+# Outline of release 2.0, revision B, 308.394 x 158.490 um
+[[goal]]
+figure = "die_width_um"
+min    = 308.389
+max    = 308.399
+
+[[goal]]
+figure = "die_height_um"
+min    = 158.485
+max    = 158.495
+
+[[goal]]
+figure = "die_area_um2"
+min    = 48853
+max    = 48902
