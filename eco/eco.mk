@@ -67,3 +67,22 @@ r2-source: $(R2_SRC).stamp
 $(R2_SRC).stamp: $(ECO_FROZEN) $(R2_PATCHES) eco/eco.mk FORCE
 	$(call run_stage,$@,$(ECO_FROZEN) $(R2_PATCHES) eco/eco.mk, \
 	  $(call eco_copy,$(R2_SRC),$(R2_PATCHES)))
+
+# ============================================================================
+# Release 3.0, 1 GHz speed grade on release 2.0's function
+# ============================================================================
+
+# The grade's timing changes are a fourth patch set on top of release 2.0's,
+# so that releases 1.0 to 2.0 still build from the same checkout.
+G1_NAME    := speed_grade
+G1_DIR     := eco/$(G1_NAME)
+G1_SRC     := $(BUILD)/g1/src
+G1_PATCHES := $(R2_PATCHES) $(call eco_patches,$(G1_NAME))
+
+.PHONY: g1-source
+
+g1-source: $(G1_SRC).stamp
+
+$(G1_SRC).stamp: $(ECO_FROZEN) $(G1_PATCHES) eco/eco.mk FORCE
+	$(call run_stage,$@,$(ECO_FROZEN) $(G1_PATCHES) eco/eco.mk, \
+	  $(call eco_copy,$(G1_SRC),$(G1_PATCHES)))

@@ -20,6 +20,46 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 
+# A top may take some sinks off the register tree and hang them on the root
+# buffer's output beside the clock pin (settings: clock_root_sinks, the
+# instances' names, and clock_root_port): the divider, so that the divided
+# clock starts early, and the lockup latch that follows it in its scan chain
+if {[info exists clock_root_sinks]} {
+  set port_net [[$block findBTerm $clock_root_port] getNet]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $clock_root_buffer]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "cts.tcl: no root buffer on [$port_net getName]"
+  }
+  set root_net ""
+  foreach iterm [$root getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set root_net [$iterm getNet]
+    }
+  }
+  foreach pattern $clock_root_sinks {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![string match $pattern $name]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      puts "root sink $name: from [[$clock_pin getNet] getName] to [$root_net getName]"
+      $clock_pin disconnect
+      $clock_pin connect $root_net
+      incr moved
+    }
+    if {!$moved} {
+      error "cts.tcl: no instance matches $pattern"
+    }
+  }
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

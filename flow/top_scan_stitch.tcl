@@ -158,6 +158,20 @@ foreach order $segments {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+    # A flop whose clock leaves the tree early hands its bit on through a
+    # latch beside it (settings: scan_lockup_after), so that the next flop,
+    # clocked later, takes it half a cycle later
+    if {[info exists scan_lockup_after]} {
+      foreach pattern $scan_lockup_after {
+        if {[string match $pattern [plain_name $inst]]} {
+          set latched [odb::dbNet_create $block scan_lockup_early_${chain}_q]
+          lockup scan_lockup_early_$chain $previous $latched [$inst getBBox]
+          set previous $latched
+          puts "chain $chain: latch after [plain_name $inst]"
+          break
+        }
+      }
+    }
   }
 
   # Each bank's scan input is gated with scan_en after its latch, so that

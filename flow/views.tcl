@@ -36,6 +36,8 @@ foreach line $lines {
 }
 close $channel
 
+# A flow constraint may leave a path out of repair only; the views keep it
+set ::views_sdc 1
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_wire_values
