@@ -1,6 +1,5 @@
 // ----------------------------------------------------------------------------
-// fakeram7_128x64_gated.sv: behavioural model of the kit SRAM for release 2.0
-// and later, with the clocking rule of Specification section 19
+// fakeram7_128x64.sv: kit SRAM model with the clocking rule
 // ----------------------------------------------------------------------------
 
 // From release 2.0 every SRAM is clocked through a clock gate that opens only
