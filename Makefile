@@ -17,6 +17,7 @@ include eco/eco.mk
 include flow/eco.mk
 include flow/spare.mk
 include flow/r2.mk
+include flow/g1.mk
 include checks/checks.mk
 include checks/handoff.mk
 include flow/views.mk
@@ -24,6 +25,7 @@ include checks/eco.mk
 include checks/masks.mk
 include checks/spare.mk
 include checks/r2.mk
+include checks/g1.mk
 include model/model.mk
 include tb/tb.mk
 include checks/port_compare.mk
@@ -82,19 +84,24 @@ signoff_ci = signoff run signoff/$(1).toml --only $(2) --out $(CI_OUT)/$(3) $(4)
 CI_MAIN := ci-function ci-place-bank check-floorplan-bank ci-early check-cases check-cases-liberty \
            check-cases-handoff ci-eco check-cases-eco ci-eco2 check-cases-spare check-cases-masks
 CI_R2   := ci-function-r2 ci-place-bank-r2 ci-floorplan-bank-r2 ci-early-r2 check-cases-r2
+CI_G1   := ci-function-1g ci-place-bank-1g ci-floorplan-bank-1g ci-early-1g check-cases-1g
 
-# Releases 1.0 to 1.2 and release 2.0 share no build folder, so the two
-# lists run side by side, each in its own order
-.PHONY: ci-main ci-r2
+# Releases 1.0 to 1.2, release 2.0 and the 1 GHz grade share no build
+# folder, so the three lists run side by side, each in its own order. The
+# grade's sources are made first, since they copy release 2.0's.
+.PHONY: ci-main ci-r2 ci-g1
 
-ci:
-	$(MAKE) -j2 --output-sync=recurse ci-main ci-r2
+ci: r2-source g1-source
+	$(MAKE) -j3 --output-sync=recurse ci-main ci-r2 ci-g1
 
 ci-main:
 	$(MAKE) -j1 $(CI_MAIN)
 
 ci-r2:
 	$(MAKE) -j1 $(CI_R2)
+
+ci-g1:
+	$(MAKE) -j1 $(CI_G1)
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -148,13 +155,32 @@ ci-early-r2: $(BANK_R2)/scan_stitch.stamp $(BUILD)/kunzite_moc_a_r2/synth.stamp 
 	signoff run signoff/kunzite_moc_a_r2.toml --early $(BUILD)/kunzite_moc_a_r2/synth.v --out $(CI_OUT)/early_kunzite_moc_a_r2
 	signoff run signoff/kunzite_moc_b_r2.toml --early $(BUILD)/kunzite_moc_b_r2/synth.v --out $(CI_OUT)/early_kunzite_moc_b_r2
 
+# Release 3.0, the 1 GHz grade: both benches at the grade's period with
+# coverage and mutants, the bank's flow through global placement with its
+# equivalence proof, its floorplan once the spares are placed, and the early
+# checks of the three levels
+.PHONY: ci-function-1g ci-floorplan-bank-1g ci-early-1g
+
+ci-function-1g: g1-source
+	$(call signoff_ci,moc_bank_1g,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_bank_1g)
+	$(call signoff_ci,kunzite_moc_b_1g,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_1g)
+
+ci-floorplan-bank-1g: $(BANK_1G)/detail_place.stamp
+	$(MAKE) FLOORPLAN_STAGE=detail_place check-floorplan-bank-1g
+
+ci-early-1g: $(BANK_1G)/scan_stitch.stamp $(BUILD)/kunzite_moc_a_1g/synth.stamp $(BUILD)/kunzite_moc_b_1g/synth.stamp
+	signoff run signoff/moc_bank_1g.toml --early $(BANK_1G)/scan_stitch.def --out $(CI_OUT)/early_moc_bank_1g
+	signoff run signoff/kunzite_moc_a_1g.toml --early $(BUILD)/kunzite_moc_a_1g/synth.v --out $(CI_OUT)/early_kunzite_moc_a_1g
+	signoff run signoff/kunzite_moc_b_1g.toml --early $(BUILD)/kunzite_moc_b_1g/synth.v --out $(CI_OUT)/early_kunzite_moc_b_1g
+
 # ============================================================================
 # Sign-off of every level, then the project's own checks
 # ============================================================================
 
 # Levels are signed off in order, one whole run at a time, since the tops
 # need the partition's pass on the same GDS and RTL
-.PHONY: signoff signoff-build signoff-build-r2 signoff-ports $(addprefix signoff-,$(LEVELS) $(R2_LEVELS))
+.PHONY: signoff signoff-build signoff-build-r2 signoff-build-1g signoff-ports
+.PHONY: $(addprefix signoff-,$(LEVELS) $(R2_LEVELS) $(G1_LEVELS))
 
 # The bank's views come first, so that the tops never start the bank's flow
 # a second time beside it
@@ -173,6 +199,11 @@ signoff-build-r2: r2-source
 	$(MAKE) views-bank-r2
 	$(MAKE) r2-a r2-b
 
+# The 1 GHz grade builds from its own copy of the sources and its own bank
+signoff-build-1g: g1-source
+	$(MAKE) views-bank-1g
+	$(MAKE) g1-a g1-b
+
 $(addprefix signoff-,$(LEVELS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): signoff-%: signoff-build
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
@@ -181,26 +212,31 @@ $(addprefix signoff-,$(LEVELS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): signoff
 $(addprefix signoff-,$(R2_LEVELS)): signoff-%: signoff-build-r2
 	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*
 
-# The port comparison of release 2.0 with release 1.2 needs only the
-# sources, so it runs beside the builds, and its verdict is read at the end
-signoff-ports: eco2-source r2-source
+$(addprefix signoff-,$(G1_LEVELS)): signoff-%: signoff-build-1g
+	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*
+
+# The port comparisons of release 2.0 with release 1.2 and of the grade with
+# release 2.0 need only the sources, so they run beside the builds, and their
+# verdict is read at the end
+signoff-ports: eco2-source r2-source g1-source
 	@mkdir -p $(CHECKS_OUT)
-	@$(MAKE) --no-print-directory check-r2-ports check-cases-port-compare \
+	@$(MAKE) --no-print-directory check-r2-ports check-1g-ports check-cases-port-compare \
 	   > $(CHECKS_OUT)/signoff_ports.log 2>&1; \
 	 echo $$? > $(CHECKS_OUT)/signoff_ports.status
 
 # Every level and check runs even after a miss, and the target fails at the end
-signoff: signoff-build signoff-build-r2 signoff-ports
+signoff: signoff-build signoff-build-r2 signoff-build-1g signoff-ports
 	@status=0; \
 	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
 	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
 	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco \
 	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare check-masks \
-	               $(addprefix signoff-,$(R2_LEVELS)) views-r2 check-r2; do \
+	               $(addprefix signoff-,$(R2_LEVELS)) views-r2 check-r2 \
+	               $(addprefix signoff-,$(G1_LEVELS)) views-1g check-1g; do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
 	 done; \
 	 grep -h '^MISS\|^FIGURE\|^case ' $(CHECKS_OUT)/signoff_ports.log; \
-	 test "$$(cat $(CHECKS_OUT)/signoff_ports.status)" = 0 || { echo "MISS check-r2-ports"; status=1; }; \
+	 test "$$(cat $(CHECKS_OUT)/signoff_ports.status)" = 0 || { echo "MISS port comparisons"; status=1; }; \
 	 exit $$status
 
 # ============================================================================

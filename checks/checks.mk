@@ -16,8 +16,13 @@ FINAL_STAGE     ?= finish
 
 # bank_of NAME: the partition that a top of that release holds, or the
 # bank itself; bank_lef NAME: that partition's abstract
-bank_of  = $(if $(filter %_r2,$(1)),moc_bank_r2,moc_bank)
+bank_of  = $(if $(filter %_r2,$(1)),moc_bank_r2,$(if $(filter %_1g,$(1)),moc_bank_1g,moc_bank))
 bank_lef = $(BUILD)/$(call bank_of,$(1))/$(call bank_of,$(1)).lef
+
+# grade_of NAME: _1g for a level of the 1 GHz grade, whose constraints are
+# their own; top_sdc NAME, MODE: a top's sign-off constraints of one mode
+grade_of = $(if $(filter %_1g,$(1)),_1g)
+top_sdc  = constraints/kunzite_moc$(call grade_of,$(1))_$(2).sdc
 
 # final_file NAME, SUFFIX: the final layout's DEF, netlist or parasitics
 final_file = $(BUILD)/$(1)/$(FINAL_STAGE).$(2)
@@ -48,6 +53,11 @@ check-floorplan-bank-r2:
 	@mkdir -p $(CHECKS_OUT)
 	$(call floorplan_env,moc_bank,moc_bank_r2) $(openroad_check) checks/floorplan_check.tcl \
 	  | tee $(CHECKS_OUT)/floorplan_moc_bank_r2.log
+
+check-floorplan-bank-1g:
+	@mkdir -p $(CHECKS_OUT)
+	$(call floorplan_env,moc_bank,moc_bank_1g) $(openroad_check) checks/floorplan_check.tcl \
+	  | tee $(CHECKS_OUT)/floorplan_moc_bank_1g.log
 
 check-floorplan-%:
 	@mkdir -p $(CHECKS_OUT)
@@ -85,7 +95,7 @@ level_env = CHECK_MODE=$(2) \
     CHECK_TOP=moc_bank CHECK_SDC=constraints/$(1)_$(2).sdc \
     CHECK_NETLISTS=$(call final_file,$(1),v) \
     CHECK_SPEFS='=$(call final_file,$(1),spef)', \
-    CHECK_TOP=kunzite_moc CHECK_SDC=constraints/kunzite_moc_$(2).sdc \
+    CHECK_TOP=kunzite_moc CHECK_SDC=$(call top_sdc,$(1),$(2)) \
     CHECK_NETLISTS='$(call final_file,$(call bank_of,$(1)),v) $(call final_file,$(1),v)' \
     CHECK_SPEFS='=$(call final_file,$(1),spef) \
       $(foreach bank,$(BANKS),$(bank)=$(call final_file,$(call bank_of,$(1)),spef))')

@@ -73,6 +73,37 @@ foreach buffer [get_cells -quiet -hierarchical *u_axi_clk_mux*u_buf] {
   set axi_sinks [clock_fanout [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 
+# A register that generates a clock, the divider, drives the clock mux
+# through its output stage. It is a source of axi_clk, not a sink of clk's
+# register tree, so it is held to the insertion limit and left out of clk's
+# skew; a level may clock it early on purpose.
+set register_cells {}
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+proc generates_clock {pin} {
+  set seen {}
+  set pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  for {set depth 0} {$depth < 3 && [llength $pins]} {incr depth} {
+    set next {}
+    foreach output $pins {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match *u_axi_clk_mux* [get_full_name $cell]]} {
+          return 1
+        }
+        if {[dict exists $seen [get_full_name $cell]] || [dict exists $::register_cells [get_full_name $cell]]} {
+          continue
+        }
+        dict set seen [get_full_name $cell] 1
+        lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+    set pins $next
+  }
+  return 0
+}
+
 set misses 0
 proc miss {text} {
   incr ::misses
@@ -86,7 +117,12 @@ foreach pin $sinks {
   }
   set latency [get_property $pin arrival_max_rise]
   set name [expr {[dict exists $axi_sinks [get_full_name $pin]] ? "axi_clk" : "clk"}]
-  lappend latencies($name) $latency
+  if {$name eq "clk" && [generates_clock $pin]} {
+    puts [format "clock generator %s: insertion %.1f ps, left out of clk's skew" [get_full_name $pin] $latency]
+    lappend generators $latency
+  } else {
+    lappend latencies($name) $latency
+  }
   if {$latency > $insertion_limit($name)} {
     incr over($name)
     if {$over($name) <= 5} {
@@ -145,6 +181,12 @@ if {[info exists slew_over] && $slew_over > 5} {
 # ============================================================================
 
 set label ${mode}_$corner
+if {[info exists latencies(clk)] && [info exists latencies(axi_clk)]} {
+  set axi_mean [expr {[tcl::mathop::+ {*}$latencies(axi_clk)] / [llength $latencies(axi_clk)]}]
+  set clk_mean [expr {[tcl::mathop::+ {*}$latencies(clk)] / [llength $latencies(clk)]}]
+  set offset [expr {$axi_mean - $clk_mean}]
+  puts [format "FIGURE clock_axi_offset_%s_ps %.1f" $label $offset]
+}
 puts [format "FIGURE clock_insertion_%s_ps %.1f" $label $worst_insertion]
 puts [format "FIGURE clock_skew_%s_ps %.1f" $label $worst_skew]
 puts [format "FIGURE clock_slew_%s_ps %.1f" $label $worst_slew]

@@ -26,8 +26,8 @@ handoff_openroad = openroad -no_init -no_splash -threads 4 -exit
 handoff_sta      = sta -no_splash -threads 4 -exit
 
 .PHONY: handoff-sdc pin-orders check-handoff-sdc check-pin-orders check-cases-handoff
-.PHONY: $(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS))
-.PHONY: $(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS))
+.PHONY: $(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS))
+.PHONY: $(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS))
 
 # ============================================================================
 # Hand-off constraints
@@ -36,7 +36,7 @@ handoff_sta      = sta -no_splash -threads 4 -exit
 # handoff_env NAME, MODE, CORNER: one session of the generator. The fast
 # session leaves its arrivals to the slow one, which writes the file.
 handoff_env = HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) \
-  HANDOFF_SDC=constraints/$($(1)_TOP)_$(2).sdc \
+  HANDOFF_SDC=constraints/$($(1)_TOP)$(call grade_of,$(1))_$(2).sdc \
   HANDOFF_LEFS='$(CHECK_LEFS) $(call handoff_bank,$(1)).lef' \
   HANDOFF_LIBS='$(if $(filter slow,$(3)),$(LIBS_SLOW),$(LIBS_FAST)) $(call handoff_bank,$(1))_$(3).lib' \
   HANDOFF_DEF=$(call handoff_final,$(1),def) \
@@ -53,7 +53,7 @@ define handoff_session
 endef
 
 define handoff_sdc_rule
-$(call handoff_dir,$(1))/$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/$($(1)_TOP)_$(2).sdc \
+$(call handoff_dir,$(1))/$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/$($(1)_TOP)$(call grade_of,$(1))_$(2).sdc \
     $(call handoff_final,$(1),def) $(call handoff_spef,$(1),SS) $(call handoff_spef,$(1),FF) \
     $(call handoff_bank,$(1)).lef \
     $(call handoff_bank,$(1))_slow.lib $(call handoff_bank,$(1))_fast.lib
@@ -62,10 +62,10 @@ $(call handoff_dir,$(1))/$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/$($(1)_
 	$(call handoff_session,$(1),$(2),slow)
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS),$(foreach mode,$(HANDOFF_MODES), \
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS),$(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_sdc_rule,$(top),$(mode)))))
 
-$(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
 
 handoff-sdc: $(addprefix handoff-sdc-,$(TOPS))
 
@@ -85,7 +85,7 @@ HANDOFF_SOURCE_TOLERANCE_PS := 0.01
 # handoff_check_env NAME, MODE: CHECK_CORNER and CHECK_LIBS come with each run
 handoff_check_env = CHECK_TOP=$($(1)_TOP) CHECK_MODE=$(2) \
   CHECK_SDC=$(call handoff_dir,$(1))/$(1)_$(2).sdc \
-  CHECK_SOURCE_SDC=constraints/$($(1)_TOP)_$(2).sdc \
+  CHECK_SOURCE_SDC=constraints/$($(1)_TOP)$(call grade_of,$(1))_$(2).sdc \
   CHECK_REPORT=$(HANDOFF_SIGNOFF)/$(1)/report.json \
   CHECK_NETLISTS=$(call handoff_final,$(1),v) \
   CHECK_SETUP_TOLERANCE_PS=$(HANDOFF_SETUP_TOLERANCE_PS) \
@@ -105,7 +105,7 @@ handoff_check = ( log=$(call handoff_dir,$(1))/$(1)_$(2)_check_$(3).log; \
 
 # Setup is judged at SS and hold at FF, each mode in a session of its own.
 # Every session runs, and the target fails at the end.
-$(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
 	@failed=0; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
 	  $(call handoff_check,$*,$(mode),$(corner)) || failed=1;)) \
@@ -123,7 +123,7 @@ $(call handoff_dir,$(1))/$(1)_pins.txt: flow/pin_order.py $(call handoff_final,$
 	python3 flow/pin_order.py $(call handoff_final,$(1),def) $$@
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS),$(eval $(call pin_order_rule,$(top))))
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS),$(eval $(call pin_order_rule,$(top))))
 
 pin_orders = $(foreach top,$(TOPS),$(call handoff_dir,$(top))/$(top)_pins.txt)
 

@@ -37,7 +37,7 @@ link_view = ( ln -fL $(1) $(2) 2>/dev/null || cp -L $(1) $(2) )
 # corner are those that sign-off extracted for it, so a top's views follow
 # its sign-off run.
 define top_views
-$(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(if $$(filter %_r2,$(1)),$$(bank_r2_views),$$(bank_views)) FORCE
+$(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(if $$(filter %_r2,$(1)),$$(bank_r2_views),$$(if $$(filter %_1g,$(1)),$$(bank_1g_views),$$(bank_views))) FORCE
 	$$(call run_stage,$$@,$(addprefix $(VIEWS_SRC)/$(1)/,finish.odb finish.spef finish.v $(1).gds) \
 	  $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
 	  flow/common.tcl flow/views.tcl $$(call settings_of,$(1)) $$($(1)_SDC) $$($(1)_INPUTS), \
@@ -51,7 +51,7 @@ $(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(if $$(filter %_r2,$(1
 	  true)
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS),$(eval $(call top_views,$(top))))
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS),$(eval $(call top_views,$(top))))
 
 # ============================================================================
 # Timing models against the routed tops
@@ -66,7 +66,7 @@ view_libs_fast    := $(LIBS_FAST)
 # liberty_env NAME, CORNER: a routed top with the bank's models, and the
 # top's own model, at one corner
 liberty_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_CORNER=$(2) \
-  CHECK_LIBS='$(view_libs_$(2))' CHECK_MACRO_LIBS='$(if $(filter %_r2,$(1)),$(bank_r2_view_$(2)),$(bank_view_$(2)))' \
+  CHECK_LIBS='$(view_libs_$(2))' CHECK_MACRO_LIBS='$(if $(filter %_r2,$(1)),$(bank_r2_view_$(2)),$(if $(filter %_1g,$(1)),$(bank_1g_view_$(2)),$(bank_view_$(2))))' \
   CHECK_NETLIST=$(VIEWS_SRC)/$(1)/finish.v CHECK_SPEF=$(VIEWS_SRC)/$(1)/finish.spef \
   CHECK_SDC=$($(1)_SDC) CHECK_MODEL=$(VIEWS_OUT)/$(1)/views/$(1)_$(2).lib \
   CHECK_OUT=$(LIBERTY_OUT)/$(1)_$(2)
@@ -75,12 +75,12 @@ liberty_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_CORNER=$(2) \
 liberty_run = $(1) CHECK_SIDE=layout $(sta_check) checks/liberty_check.tcl && \
               $(1) CHECK_SIDE=model $(sta_check) checks/liberty_check.tcl
 
-.PHONY: check-liberty check-cases-liberty $(addprefix check-liberty-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS))
+.PHONY: check-liberty check-cases-liberty $(addprefix check-liberty-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS))
 
 check-liberty: $(addprefix check-liberty-,$(TOPS))
 
 # Every corner runs after a miss, and the target fails at the end
-$(addprefix check-liberty-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS)): check-liberty-%:
+$(addprefix check-liberty-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS)): check-liberty-%:
 	@mkdir -p $(LIBERTY_OUT)
 	@failed=0; \
 	$(foreach corner,$(VIEW_CORNERS), \

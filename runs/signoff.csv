@@ -15,6 +15,22 @@ kunzite_moc_a,setup_slack_ns,0.096052
 kunzite_moc_a,synth_cells,20548
 kunzite_moc_a,timed_endpoints,27130
 kunzite_moc_a,wire_length_um,583499
+kunzite_moc_a_1g,bench_hit_ops_per_cycle,8
+kunzite_moc_a_1g,bench_lookup_latency_cycles,5
+kunzite_moc_a_1g,cell_area_um2,4338.32
+kunzite_moc_a_1g,core_area_um2,50460.7
+kunzite_moc_a_1g,die_area_um2,50462.3
+kunzite_moc_a_1g,die_aspect,2.00892
+kunzite_moc_a_1g,excepted_endpoints,8
+kunzite_moc_a_1g,exceptions,8
+kunzite_moc_a_1g,hold_slack_ns,0.017726
+kunzite_moc_a_1g,max_delays_ns,1
+kunzite_moc_a_1g,period_ns,1
+kunzite_moc_a_1g,power_mw,141.664
+kunzite_moc_a_1g,setup_slack_ns,0.060295
+kunzite_moc_a_1g,synth_cells,20334
+kunzite_moc_a_1g,timed_endpoints,26994
+kunzite_moc_a_1g,wire_length_um,581441
 kunzite_moc_a_eco,bench_hit_ops_per_cycle,8
 kunzite_moc_a_eco,bench_lookup_latency_cycles,5
 kunzite_moc_a_eco,cell_area_um2,4127.93
@@ -95,6 +111,22 @@ kunzite_moc_b,setup_slack_ns,0.052283
 kunzite_moc_b,synth_cells,20548
 kunzite_moc_b,timed_endpoints,27130
 kunzite_moc_b,wire_length_um,575965
+kunzite_moc_b_1g,bench_hit_ops_per_cycle,8
+kunzite_moc_b_1g,bench_lookup_latency_cycles,5
+kunzite_moc_b_1g,cell_area_um2,4278.22
+kunzite_moc_b_1g,core_area_um2,48877.4
+kunzite_moc_b_1g,die_area_um2,48877.4
+kunzite_moc_b_1g,die_aspect,1.94583
+kunzite_moc_b_1g,excepted_endpoints,8
+kunzite_moc_b_1g,exceptions,8
+kunzite_moc_b_1g,hold_slack_ns,0.015633
+kunzite_moc_b_1g,max_delays_ns,1
+kunzite_moc_b_1g,period_ns,1
+kunzite_moc_b_1g,power_mw,141.581
+kunzite_moc_b_1g,setup_slack_ns,0.077714
+kunzite_moc_b_1g,synth_cells,20334
+kunzite_moc_b_1g,timed_endpoints,26994
+kunzite_moc_b_1g,wire_length_um,578216
 kunzite_moc_b_eco,bench_hit_ops_per_cycle,8
 kunzite_moc_b_eco,bench_lookup_latency_cycles,5
 kunzite_moc_b_eco,cell_area_um2,4112
@@ -171,6 +203,18 @@ moc_bank,setup_slack_ns,0.11928
 moc_bank,synth_cells,3047
 moc_bank,timed_endpoints,7774
 moc_bank,wire_length_um,72502.4
+moc_bank_1g,cell_area_um2,830.652
+moc_bank_1g,core_area_um2,6502.74
+moc_bank_1g,die_area_um2,6558.32
+moc_bank_1g,excepted_endpoints,0
+moc_bank_1g,exceptions,2
+moc_bank_1g,hold_slack_ns,0.009571
+moc_bank_1g,period_ns,1
+moc_bank_1g,power_mw,27.3539
+moc_bank_1g,setup_slack_ns,0.066544
+moc_bank_1g,synth_cells,3060
+moc_bank_1g,timed_endpoints,7794
+moc_bank_1g,wire_length_um,74789
 moc_bank_r2,cell_area_um2,820.504
 moc_bank_r2,core_area_um2,6502.74
 moc_bank_r2,die_area_um2,6558.32
