@@ -30,7 +30,14 @@ Rows 54 to 63 come from a fresh review of the release 2.0 power recovery
 (Specification, section 19), which worked a hit in each way, the kinds of miss, a
 lookup after a split report, an invalidate in flight, fills against lookups, holds,
 scan shift and each reset alone through the Specification and the Interface, cycle
-by cycle against release 1.2. A covering run that has not passed yet is marked so.
+by cycle against release 1.2. Rows 64 to 73 come from a fresh review of the 1 GHz
+speed grade of release 3.0 (Specification, section 20, and Interface, section 11),
+which worked lookups one to three cycles after a split report, a hit in each way
+with rename stalled in each stage, an invalidate in flight, a fill against the set
+being looked up, a straddling pair across a stall, an AXI access after each reset,
+each reset alone, scan shift and every boundary budget at the new period. It found
+every functional case unchanged from release 2.0. A covering run that has not passed
+yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -597,3 +604,80 @@ by cycle against release 1.2. A covering run that has not passed yet is marked s
      - Section 19.2 rejects a slot read that adds a stage after LK2, and counts the fill
        unit's registers as section 4.5 has them.
      - none needed
+   * - 64
+     - The divider register, clocked from the root buffer, lay about 250 ps ahead of
+       every other clk register, against the 100 ps skew that section 20.5 kept, and
+       no section said whether the clock check counts it.
+     - medium
+     - Section 7.4 treats the divider as a source of axi_clk: it is held to the
+       insertion limit and not counted in clk's skew. Section 20.5 names its three
+       data paths, which sign-off times at every corner in both modes. The clock
+       check sets apart a register that drives the clock mux, and only that one.
+     - clock check of the grade's tops; sign-off timing of kunzite_moc_a_1g and
+       kunzite_moc_b_1g
+   * - 65
+     - The AXI registers' clock arrival, the reference of the s_axi_* budgets, moves
+       from about 615 to about 285 ps after the clk pin, which the Interface did not
+       state.
+     - medium
+     - Interface, section 11 gives the arrival of both releases and points to the
+       hand-off timing views for the arcs from the clk pin, which carry the move.
+     - timing model check of the grade's tops
+   * - 66
+     - No budget or hold figure was given for the scan ports and scan_en in the shift
+       mode, and the functional scan budgets read as if they bound the lockup latches.
+     - medium
+     - Interface, section 11 gives every port half of the 10 ns shift period in the
+       shift mode, and states that the functional mode holds scan_en at 0, so the
+       scan budgets there bound only the first and last flops of each chain.
+     - sign-off timing of the grade in the shift mode; scan shift check
+   * - 67
+     - Section 20.2 allowed 50 ps of skew into the core for the fill and 100 ps for
+       the other crossings, and nothing checked either.
+     - low
+     - One figure: the AXI registers' mean arrival lies within 30 ps of the core
+       registers' mean at SS and FF (section 20.5). The clock check reports it.
+     - clock check of the grade's tops (clock_axi_offset figures)
+   * - 68
+     - The cycle budget of section 20.2 left no room for setup and the +20 ps goal, so
+       a path that met it missed the goal.
+     - low
+     - Section 20.2 budgets 912 ps: the period less the uncertainty, about 30 ps of
+       setup and the goal, and gives skew, clock to output and logic per stage.
+     - sign-off of the grade's three levels
+   * - 69
+     - Several figures did not follow from one another: the divider's gain at the
+       level against the FUSE_DIS path's own, the cross-clock offsets, the fall of
+       revision B's FUSE_DIS path, and rd_match's length.
+     - low
+     - Section 20.3 gives the gain of each change at the level and explains that
+       repair stops at its margin once a path is no longer critical; section 20.6
+       adds up the FUSE_DIS path's fall (launch, data, capture); 245 um is the
+       Manhattan distance from the tag SRAM to the pin of the farthest bank.
+     - timing breakdown of release 2.0 at 1 GHz; run record of release 3.0
+   * - 70
+     - Section 20.5 named an inverter in the axi_clk path, which read as an inversion
+       of the divided clock.
+     - low
+     - It is the divider flop's output stage, restoring the polarity of QN; d's edges
+       stay those of section 7.1's trace.
+     - none needed
+   * - 71
+     - Hold was only "recorded" in section 20.8.
+     - low
+     - Section 20.8 requires hold at every corner in both modes, the paths between
+       the clocks and the divider's scan paths included, and records its slack.
+     - sign-off of the grade's three levels
+   * - 72
+     - Section 5.3 named the rename output register as rn_ready's only load, where
+       the skid's clock gate and hold_s and hold_e also take it.
+     - low
+     - Section 5.3 lists the four loads, and section 20.2 budgets them at 392 ps.
+     - sign-off timing of the grade's tops
+   * - 73
+     - The grade's scan structure was underspecified: the chain with the fifth
+       latch, and where the test clock mux takes clk.
+     - low
+     - Section 20.5 gives five latches in the chain that holds the divider and four
+       in the others, and the mux's clk from a leaf of the register tree.
+     - scan shift check of the grade's tops

@@ -565,3 +565,52 @@ scan_en are 1, clk runs at 10 ns and axi_clk is clk. Eight chains run from scan_
 to scan_out[k] as the Specification, section 13, gives. The RTL drives scan_out to 0
 at both levels, and the chains exist only after stitching. In the stitched netlist
 scan_out is gated with scan_en, so it reads 0 in the func mode as well.
+
+11 Release 3.0: 1 GHz speed grade
+=================================
+
+The grade has release 2.0's ports, pins, function and cycle timing, and differs only in
+its clock periods and budgets, which the following table gives for the top. Every
+budget keeps the share of the period of section 1, and counts from the mean clock
+arrival at the port registers, as there.
+
+==========================================  =======  ==========  ==================
+Ports                                       Clock    Release     Release 3.0
+                                                     2.0         (share)
+==========================================  =======  ==========  ==================
+clk period                                  clk      1250 ps     1000 ps
+axi_clk period (agent's clock)              axi_clk  2500 ps     2000 ps (500 MHz)
+scan shift period                           clk      10 ns       10 ns
+fill_* inputs, fill_ready                   clk      550 ps      440 ps (44%)
+lk_valid, lk_start, lk_exit                 clk      625 ps      500 ps (50%)
+lk_ready, lk_resp_valid, lk_hit             clk      600 ps      480 ps (48%)
+rn_* outputs                                clk      500 ps      400 ps (40%)
+rn_ready                                    clk      650 ps      520 ps (52%)
+split_*, icinv_*, axi_phase                 clk      450 ps      360 ps (36%)
+s_axi_* inputs and outputs                  axi_clk  1000 ps     800 ps (40%)
+scan_in, scan_out (func)                    clk      625 ps      500 ps (50%)
+==========================================  =======  ==========  ==================
+
+axi_phase is high in the clk cycle that ends on a rising edge of the agent's 500 MHz
+clock and alternates every cycle, as section 1 gives for 400 MHz. The drive of every
+input (BUFx2_ASAP7_75t_L) and the load of every output (4 fF) are unchanged.
+
+The AXI port registers, the reference of the s_axi_* budgets, are clocked earlier in
+the grade: about 285 ps after the clk pin at SS, where release 2.0 clocked them 590 to
+640 ps after it (Specification, section 20.5). Their inputs are therefore due, and
+their outputs change, that much earlier against the clk pin. The hand-off timing
+views give every arc from the clk pin and carry the move, and an integrator who
+balanced the AXI agent to release 2.0's arrival must time it again with them.
+
+In the shift mode every port is held to half the 10 ns shift period, 5000 ps in and
+out, with hold at 0, as in release 2.0. The functional mode holds test_mode and
+scan_en at 0, so the functional scan budgets above bound only the paths from scan_in
+to the first flop of each chain and from the last one to scan_out.
+
+A lookup accepted in cycle n still has its response in n+4 and its op group on the
+rename port in n+5; the fill, split, invalidate, register and reset rules of sections
+3 to 9 hold cycle for cycle, and the minimum reset lengths of section 9.5 count the
+same edges. The partition moc_bank keeps the ports and pins of section 2. Its
+budgets at the grade's period are 560 ps for rst_n, rd_valid, rd_set, rd_hold,
+wr_valid, wr_set and wr_line, 600 ps for rd_match, 720 ps for op_valid and op_data,
+and 500 ps for scan_in and scan_out in func (Specification, section 20.4).

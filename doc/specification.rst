@@ -534,8 +534,9 @@ LK3, the bank registers, W1 and W2 keep their contents through their clock gates
 the SRAM chip enables are low and lk_ready is low. An SRAM keeps its read data
 while its chip enable is low, so a held read is still there in the next cycle.
 
-rn_ready arrives 650 ps into the cycle and steers only the rename output register.
-That register keeps its group while rn_valid && !rn_ready. A group that arrives
+rn_ready arrives 650 ps into the cycle. Within the cycle it reaches the clock gates
+of the rename output register and of the skid, and the stall registers hold_s and
+hold_e. The rename output register keeps its group while rn_valid && !rn_ready. A group that arrives
 from the select in that same cycle, the last one before the hold acts, goes to a
 one-entry skid. The skid drains into the rename output register in the first
 cycle in which the output is accepted or empty. The skid can only fill in a stall
@@ -686,6 +687,8 @@ The SRAM clock pins hang on the same tree as the registers.
 The clock must arrive at every flop and SRAM clock pin within 595 ps of the clk
 port, partitions included, and within 714 ps through the divider, to match the
 decoders and rename. Skew among the registers of each clock is at most 100 ps. The
+divider register d (section 7.1) is a source of axi_clk, not one of clk's registers,
+so it is held to the insertion limit but not counted in clk's skew. The
 limits apply at the slow corner with the 5% late derate, so a nominal delay counts
 1.05 times. The split between the levels is given in the following table.
 
@@ -1590,3 +1593,241 @@ The four copies are charged alike, which is right for the workload, whose lookup
 spread evenly over the ways. Setup slack at SS
 must keep at least half of release 1.2's at each level: +59.6 ps in the bank, +47.2
 ps in revision A and +24.9 ps in revision B. The bank's power is recorded as well.
+
+20 Release 3.0: 1 GHz speed grade
+=================================
+
+Release 3.0 is a faster bin of release 2.0: the core clock runs at 1000 ps, axi_clk
+at 2000 ps (still divided by two from clk, on the edges of the outside agent's
+500 MHz clock) and scan shift at 10 ns, as before. The grade keeps release 2.0's
+function cycle for cycle, its outlines and every pin, and the 800 MHz releases stay
+as they are. The top's port budgets keep their share of the period (the grade's
+limits give them as percentages); the partition's are derived in section 20.4. The
+grade is built from synthesis at 1.0 ns on release 2.0's floorplan, grid, pins and
+spare clusters, and changed only where this section says why.
+
+20.1 Release 2.0 at 1 GHz
+-------------------------
+
+Release 2.0's routed layouts were timed under the grade's constraints with
+sign-off's own parasitics, and every failing endpoint was grouped by unit and
+pipeline stage. The following table gives the groups. The depth counts logic cells
+and, in brackets, all cells of the worst path. Cell delay runs from the launching
+clock pin, and skew is the launch clock's network delay less the capture clock's,
+so that a positive skew is lost from the cycle. The run record of release 3.0 gives
+the whole table for both revisions and the bank.
+
+=======================================  =====  ========  ========  =====  ==============  =====
+Group, revision B (A)                    Ends   WNS (ps)  TNS (ns)  Depth  Cell/wire (ps)  Skew
+=======================================  =====  ========  ========  =====  ==============  =====
+FUSE_DIS into pair match, fill g+1       403    -181.6    -44.8     19     721 / 30        379
+                                         (319)  (-120.0)  (-23.7)
+Event counters, CSR, core domain         129    -141.5    -4.1      32     1048 / 9        39
+                                         (57)   (-150.4)  (-2.9)
+AXI read data and snapshot, CSR          25     -71.2     -1.0      5      609 / 23        378
+Tag compare into rd_match, LK2           4      -68.6     -0.2      7      588 / 35        187
+LK2 compare into the hit, lookup         14     -54.7     -0.5      13     915 / 52        35
+Compaction into the line, fill g+2       105    -51.0     -1.9      13     885 / 56        34
+                                         (38)   (-96.6)   (-1.6)
+Invalidate into the cancels              1      -10.3     -0.0      10     909 / 14        40
+rn_ready into the rename clock gate      1      -8.1      -0.0      2      197 / 22        154
+rd_match into the slot SRAM enables      2      -16.9     -0.0      1      285 / 12        32
+(bank)
+=======================================  =====  ========  ========  =====  ==============  =====
+
+Three causes stand out. First, every path from a register on axi_clk into the core
+domain loses the skew between the two trees: the divider takes its clock at a leaf
+of the register tree, about 300 ps from the clk pin, and adds its clock to output,
+the clock mux and a tree of its own, so the AXI registers are clocked 310 to 380 ps
+after the core registers. FUSE_DIS bit 2, read by the pair match of every position,
+therefore starts 379 ps late in revision B. Second, the event counters, the pair
+match, the compaction and the LK2 compare were repaired only to 1250 ps plus the
+flow's 40 ps margin, so their depth (13 to 32 cells) and their repeated wires fill
+the shorter cycle; no path there is long for lack of a register. Third, the two
+paths that cross the die in one cycle, LK2's compare into the hit register at the
+east edge and the tag compare into rd_match at the far banks (245 um), lose 35 to
+55 ps of wire and 187 ps to the banks' own clock tree, which the top's budget at the
+bank pin (600 ps) already holds.
+
+20.2 Cycle budget
+-----------------
+
+A path between two core registers has 1000 ps less 38 ps of setup uncertainty, about
+30 ps of setup and the 20 ps of the grade's slack goal, which leaves 912 ps from the
+launching clock pin, less any skew by which the launch clock is later than the
+capture clock. The budget below splits that for each stage of sections 4.5, 5.1 and
+19.3, with release 2.0's worst path at 1 GHz beside it. A port's path counts from the
+mean clock arrival as its budget does.
+
+=========================  ====  ======  ===========  ====================================
+Stage                      Skew  Clock   Logic and    Release 2.0 at 1 GHz
+                                 to out  wire
+=========================  ====  ======  ===========  ====================================
+Fill g+1 (FUSE_DIS, pair   30    60      820          skew 379, 19 levels, 751 ps
+match, select, forming)
+Fill g+2 (compaction,      40    60      810          skew 34, 13 levels, 941 ps, 131 um
+line assembly)
+LK2 to LK3 (compare into   40    60      810          skew 35, 13 levels, 967 ps, 200 um
+the hit register)
+Counters (CSR)             40    60      810          skew 39, 32 levels, 1057 ps
+AXI read data and          30    60      820          skew 378, 5 levels, 631 ps
+snapshot
+Tag SRAM to rd_match at    --    240     340          588 + 35 ps to the pin of a far bank,
+the bank pin (LK1 to LK2)        (read)               245 um, against a 600 ps budget
+Bank op pins to the        --    --      192          met; the bank's share is 280 ps
+rename register (LK4)
+rn_ready to its four       --    --      392          -8 ps at the rename clock gate
+loads                                                 (section 5.3)
+=========================  ====  ======  ===========  ====================================
+
+The skew of the first and fifth rows is the offset between the AXI registers and the
+core registers, which section 20.5 takes from 310 to 380 ps down to within 30 ps in
+either direction. The others are the spread of the core register tree. rd_match must
+reach a bank pin 20 ps before its 600 ps budget, and the select has 912 - 720 = 192 ps
+once the bank's budget of 720 ps is used up. rn_ready, at 520 ps, reaches the clock
+gates of the rename output register and of the skid beside the spine and the two
+hold registers hold_s and hold_e, the last about 230 um from its pin, in the 392 ps
+left. Each row met once the cross-clock skew was taken down and the logic was mapped
+and repaired for the shorter period, so no stage is split and the latency from
+lookup to rename stays five cycles.
+
+20.3 Changes
+------------
+
+The following changes were chosen. Gains are from the first layouts of the grade,
+whose figures the run record gives. None changes the RTL, the latency or the
+function, so the grade's sources are release 2.0's, and the fourth patch set
+(eco/speed_grade) holds no change.
+
+==========================================  ============================  ==========================
+Change                                      Gain                          Cost
+==========================================  ============================  ==========================
+Synthesis and repair at 1000 ps, SLVT       every group of section 20.1   about 10 points more SLVT
+allowed within the 35% share, repair to a   met: +52.8 ps (A), +54.3 ps   cells at the top, within
+40 ps margin as in release 2.0              (B), +66.4 ps (bank)          35%; leakage
+The divider clocked from the root buffer    the AXI registers clocked     a lockup latch after the
+beside the clk pin (section 20.5)           about 357 ps earlier, skew    divider in its scan chain;
+                                            into the core near zero;      axi_clk insertion falls
+                                            setup +73.7 (A), +75.7 (B)    from about 640 to 285 ps
+The divider never last in a scan segment    its clock to output kept at   none
+                                            about 90 ps (section 20.5)
+scan_en's setup left out of the flow's own  repair works on functional    the views are written
+repair (flow constraints only)              paths; sign-off unchanged     without the exception
+==========================================  ============================  ==========================
+
+The following were weighed and not taken.
+
+- A register copy of FUSE_DIS in the core domain beside the fill. It makes the write
+  take effect one core cycle later, which the window of the Interface, section 7.2,
+  allows but which a cycle-for-cycle comparison with release 2.0 would show. With
+  the divider on the root the path keeps its full cycle and meets by about 80 ps.
+- A stage at the select or ahead of it (latency six). The select met at release 2.0's
+  layouts; the rename edge failed only on rn_ready's 520 ps into the output clock
+  gate (-8 ps), which repair at the grade's period closes. A stage would cost a
+  cycle of every lookup, a second skid entry for the rename stall (section 5.3), and
+  about 800 flops a bank or at the select.
+- Retiming inside the fill's window and compaction, or a second fill stage. The fill
+  has no latency limit (section 4.5), but a stage moves the straddling pair's carry
+  and FUSE_DIS's sampling cycle, and repair at the grade's period meets g+1 and g+2.
+- Moving bank pins or banks. rd_match's 245 um to the far banks is the longest cross-
+  die wire, and it meets at the bank's 600 ps budget with the layouts' repeaters.
+- A split or carry-save event counter. The 64-bit increment met at the grade's period
+  once mapped for it; a split counter changes what a read of both words returns.
+- Sizing and Vt beyond the flow's repair, and a hand-built tree for the shorter period.
+  The share of SLVT cells stays under 35% and the register tree keeps its skew.
+
+Since the pipeline is unchanged, the rules that rest on its depth hold as in release
+2.0: a lookup three cycles after a split report misses (section 6), one skid entry
+covers the rename stall (section 5.3), a block that straddles two groups forms its
+pair in the later group (section 4.2), and the tag is written one cycle ahead of its
+slots (section 19.3).
+
+20.4 Partition budgets
+----------------------
+
+The partition's budgets keep release 2.0's split of each path between the levels at
+the same share of the period, as the following table gives. The top delivers the
+read controls and the line write about 420 ps after the bank's mean register clock
+and rd_match about 540 ps after it in the first layouts, and takes the ops from the
+bank pins to the rename register in about 240 ps of select and spine.
+
+==============================  =========  ===========  =========================================
+Bank ports                      Budget     Bank share   Path in the top
+==============================  =========  ===========  =========================================
+rd_valid, rd_set, rd_hold       560 ps in  440 ps       LK0 or hold_s to the bank, up to 250 um
+rd_match                        600 ps in  400 ps       tag SRAM, compare and up to 270 um
+wr_valid, wr_set, wr_line       560 ps in  440 ps       W1 in the centre channel to four banks
+rst_n                           560 ps in  440 ps       the core reset synchronizer
+op_valid, op_data               720 ps     280 ps       two select levels and up to 195 um of
+                                out                     spine to the rename output register
+scan_in, scan_out (func)        500 ps     500 ps       half the period, as at the top
+==============================  =========  ===========  =========================================
+
+Flat timing across the hierarchy checks the split at every corner in both modes.
+
+20.5 Clocks
+-----------
+
+The divider register d of section 7.1 takes its clock from the output of the root
+buffer beside the clk pin, not from a leaf of the register tree. d's clock to output,
+its output stage (an inverter that restores the polarity of the scan flop's only
+output, QN), the clock mux and the axi_clk tree then reach the AXI registers about
+285 ps after the clk pin at SS, close to the core registers' 290 to 330 ps. d's
+edges are those of section 7.1's trace, so axi_clk still rises on the agent's edges.
+A path between the two clocks thus keeps nearly its whole cycle in both directions,
+and the mean arrival of the AXI registers must lie within 30 ps of the core
+registers' mean at SS and FF. In release 2.0 d stood at about 300 ps on the tree,
+and the AXI registers at 590 to 640 ps. d is clocked about 250 ps ahead of clk's
+registers, which section 7.4 allows for a clock source. Its only data paths are its
+own input from the axi_phase register, its scan input and its scan output, and each
+is timed at every corner in both modes.
+
+d's output is a clock. In release 2.0's revision B the scan stitch ended a segment on
+d, so that d drove the long hop to the next bank's lockup latch (68 um and a buffer),
+its clock to output grew from 95 to 150 ps and a second level of the axi_clk tree
+was added: the AXI registers moved from 549 to 641 ps (section 20.6). In the grade
+no segment ends on d, and d hands its scan bit on through a lockup latch placed
+beside it and clocked with it, since the next flop of its chain is clocked about
+270 ps after d and a clock net takes no hold buffer. The latch closes on the edge
+that launches d's bit and passes it at the falling edge. The chain that holds d
+therefore has five lockup latches, the other seven four (section 13). In the shift
+mode the test clock mux takes clk from a leaf of the register tree, as before, so
+the AXI registers are clocked within the register tree's spread; d and its latch
+stay on the root buffer in both modes.
+
+The insertion limits of section 7.4 stand (595 ps, and 714 ps through the divider),
+as does the skew limit of 100 ps among the registers of each clock.
+
+20.6 Release 2.0 figures
+------------------------
+
+Release 2.0's revision B met setup by +124.0 ps in its first base and by +68.4 ps at
+sign-off. The worst path at sign-off runs from FUSE_DIS bit 1 to the group register
+(u_fill/choice_body). In the first base that path had +146.5 ps and the worst was an
+event counter (+124.0 ps). At sign-off its axi_clk launch came 92 ps later (549 to
+641 ps, as section 20.5 gives), its data path was 23 ps shorter and its capture clock
+8 ps earlier, so 146.5 - 92 + 23 - 8 = +68.4 ps. Both layouts were timed by
+sign-off's timing group; the run record gives each level's worst paths by mode and
+corner and the core clock's own insertion and skew.
+
+20.7 Power
+----------
+
+The grade's dynamic power follows the clock. Of release 2.0's 128.5 mW (revision A),
+72 mW is the SRAM allowance, which the limits hold constant, and about 56 mW switches
+with the clock, so 1.25 times the frequency gives about 70 mW there. The added SLVT
+cells raise leakage, which was 4.7 mW over both levels. The estimate at the workload
+is therefore about 143 to 146 mW for each revision; the run record gives the measured
+figures.
+
+20.8 Targets
+------------
+
+Setup slack at SS must be at least +20 ps at each level, so that a later metal ECO
+has room. Hold must be met at every corner in both modes, the paths between the two
+clocks and d's scan paths included, and its slack at FF is recorded with the power
+and its breakdown. Every
+other target of the project stands: insertion and skew (section 7.4), SLVT at most
+35% of cells, plain channels at most 12 um, full scan in eight chains, and flat timing
+across the hierarchy at or above zero in both modes. The partition's starting
+utilization is reported against 52%.
