@@ -25,10 +25,10 @@ include checks/eco.mk
 include checks/masks.mk
 include checks/spare.mk
 include checks/r2.mk
-include checks/g1.mk
 include model/model.mk
 include tb/tb.mk
 include checks/port_compare.mk
+include checks/g1.mk
 
 # ============================================================================
 # Way bank
