@@ -188,8 +188,11 @@ if {$side eq "layout"} {
   # The constraints are read as before the clock tree, so that the port
   # budgets count from the clock edge and not from a reference register.
   # The port loads hold only once the parasitics are read again.
+  # A flow constraint may leave a path out of repair only, as it does when
+  # the views are written, so the layout is timed as the views were
   need_file $::env(CHECK_SPEF)
   read_spef $::env(CHECK_SPEF)
+  set ::views_sdc 1
   set ::clock_tree_built 0
   read_sdc $out/layout.sdc
   set_propagated_clock [all_clocks]
