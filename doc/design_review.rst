@@ -635,8 +635,9 @@ yet is marked so.
      - Section 20.2 allowed 50 ps of skew into the core for the fill and 100 ps for
        the other crossings, and nothing checked either.
      - low
-     - One figure: the AXI registers' mean arrival lies within 30 ps of the core
-       registers' mean at SS and FF (section 20.5). The clock check reports it.
+     - One figure: the AXI registers' mean arrival lies within 50 ps of the core
+       registers' mean at every corner in both modes (section 20.5). The clock check
+       reports it.
      - clock check of the grade's tops (clock_axi_offset figures)
    * - 68
      - The cycle budget of section 20.2 left no room for setup and the +20 ps goal, so

@@ -403,3 +403,53 @@ limits, to the outlines and pins of release 1.2 (the bank: of release 1.0, with
 rd_match added), to the power targets and to at least half of release 1.2's setup
 slack.
 
+
+14 Release 3.0
+==============
+
+Release 3.0 is a 1 GHz speed grade of release 2.0. The core clock runs at 1000 ps,
+axi_clk at 2000 ps, still divided by two from clk on the edges of the outside
+agent's 500 MHz clock, and scan shift at 10 ns. The outlines, pins, pin order, resets,
+register map and function are release 2.0's, cycle for cycle, and a lookup still
+reaches rename five cycles after it is taken. The port budgets keep release 2.0's
+share of the period, as the following table gives.
+
+==========================================  =======  ==========  ==========
+Ports                                       Clock    Release     Release
+                                                     2.0         3.0
+==========================================  =======  ==========  ==========
+fill_* inputs, fill_ready                   clk      550 ps      440 ps
+lk_valid, lk_start, lk_exit                 clk      625 ps      500 ps
+lk_ready, lk_resp_valid, lk_hit             clk      600 ps      480 ps
+rn_* outputs                                clk      500 ps      400 ps
+rn_ready                                    clk      650 ps      520 ps
+split_*, icinv_*, axi_phase                 clk      450 ps      360 ps
+s_axi_* inputs and outputs                  axi_clk  1000 ps     800 ps
+scan_in, scan_out (func)                    clk      625 ps      500 ps
+==========================================  =======  ==========  ==========
+
+The AXI port registers are clocked about 285 ps after the clk pin at SS, where
+release 2.0 clocked them 590 to 640 ps after it, so the AXI4-Lite interface's
+absolute timing at the pins moves by that much (Interface, section 11). A parent that
+balanced its AXI agent to release 2.0 must time it again with the grade's views.
+
+The grade draws 141.66 mW in revision A and 141.58 mW in revision B at the workload
+(TT), against 128.49 and 128.72 mW at 800 MHz, and its static drop is 1.58% (A) and
+1.75% (B), against 2.0%. The partition draws 27.35 mW a copy. Every view of the grade
+is new, as the following table gives.
+
+===========  ====================================================================
+View         Release 3.0 against release 2.0
+===========  ====================================================================
+GDS          a new base of every layer, banks included
+LEF          unchanged but for the name of the layout, at both levels
+Liberty      new figures at the grade's constraints; ports and arcs unchanged
+Netlist      new, with the spare cells of both levels
+SPEF         new parasitics
+SDC          the grade's periods and port delays
+Pin order    unchanged, and the pin comparison finds no pin moved
+===========  ====================================================================
+
+The three levels give SIGNOFF PASS with their own configurations (moc_bank_1g,
+kunzite_moc_a_1g, kunzite_moc_b_1g), which hold them to the grade's locked limits,
+to release 2.0's outlines and pins, and to a setup slack of at least +20 ps at SS.

@@ -1663,14 +1663,14 @@ mean clock arrival as its budget does.
 Stage                      Skew  Clock   Logic and    Release 2.0 at 1 GHz
                                  to out  wire
 =========================  ====  ======  ===========  ====================================
-Fill g+1 (FUSE_DIS, pair   30    60      820          skew 379, 19 levels, 751 ps
+Fill g+1 (FUSE_DIS, pair   50    60      800          skew 379, 19 levels, 751 ps
 match, select, forming)
-Fill g+2 (compaction,      40    60      810          skew 34, 13 levels, 941 ps, 131 um
-line assembly)
+Fill g+2 (compaction,      40    60      810          skew 34, 13 levels, 941 ps, 82 um
+line assembly)                                        (A: 12 levels, 989 ps, 131 um)
 LK2 to LK3 (compare into   40    60      810          skew 35, 13 levels, 967 ps, 200 um
 the hit register)
 Counters (CSR)             40    60      810          skew 39, 32 levels, 1057 ps
-AXI read data and          30    60      820          skew 378, 5 levels, 631 ps
+AXI read data and          50    60      800          skew 378, 5 levels, 631 ps
 snapshot
 Tag SRAM to rd_match at    --    240     340          588 + 35 ps to the pin of a far bank,
 the bank pin (LK1 to LK2)        (read)               245 um, against a 600 ps budget
@@ -1681,7 +1681,7 @@ loads                                                 (section 5.3)
 =========================  ====  ======  ===========  ====================================
 
 The skew of the first and fifth rows is the offset between the AXI registers and the
-core registers, which section 20.5 takes from 310 to 380 ps down to within 30 ps in
+core registers, which section 20.5 takes from 310 to 380 ps down to within 50 ps in
 either direction. The others are the spread of the core register tree. rd_match must
 reach a bank pin 20 ps before its 600 ps budget, and the select has 912 - 720 = 192 ps
 once the bank's budget of 720 ps is used up. rn_ready, at 520 ps, reaches the clock
@@ -1702,25 +1702,32 @@ function, so the grade's sources are release 2.0's, and the fourth patch set
 ==========================================  ============================  ==========================
 Change                                      Gain                          Cost
 ==========================================  ============================  ==========================
-Synthesis and repair at 1000 ps, SLVT       every group of section 20.1   about 10 points more SLVT
-allowed within the 35% share, repair to a   met: +52.8 ps (A), +54.3 ps   cells at the top, within
-40 ps margin as in release 2.0              (B), +66.4 ps (bank)          35%; leakage
-The divider clocked from the root buffer    the AXI registers clocked     a lockup latch after the
-beside the clk pin (section 20.5)           about 357 ps earlier, skew    divider in its scan chain;
-                                            into the core near zero;      axi_clk insertion falls
-                                            setup +73.7 (A), +75.7 (B)    from about 640 to 285 ps
+Synthesis and repair at 1000 ps, SLVT       every group of section 20.1   SLVT from 4.0 to 5.4% of
+allowed within the 35% share, repair to a   met: +52.8 ps (A), +54.3 ps   revision A's cells; 184
+40 ps margin as in release 2.0              (B), +66.4 ps (bank) in the   more cells at synthesis;
+                                            first layouts                 leakage unchanged
+The divider and the latch after it clocked  the AXI registers about 357   a lockup latch in one
+from the root buffer beside the clk pin     ps earlier, within 50 ps of   chain; axi_clk insertion
+(section 20.5)                              the core's; FUSE_DIS path     falls from about 640 to
+                                            +75.5 (A) and +152.0 ps (B)   285 ps
 The divider never last in a scan segment    its clock to output kept at   none
                                             about 90 ps (section 20.5)
-scan_en's setup left out of the flow's own  repair works on functional    the views are written
-repair (flow constraints only)              paths; sign-off unchanged     without the exception
+Flow constraints: scan_en's setup left out  repair works on functional    the views are written
+of repair; scan_in and the AXI inputs held  paths; hold met in the shift  without the exception
+60 ps early for hold                        mode as well                  
 ==========================================  ============================  ==========================
+
+Repair works each path only to its margin, so a path freed of its skew keeps the gain
+only where repair had nothing left to do on it, and the level's slack is then set by
+the next group. The signed-off layouts meet setup by +66.5 ps (bank), +60.3 ps (A)
+and +77.7 ps (B), each led by an event counter or its write from the AXI side.
 
 The following were weighed and not taken.
 
 - A register copy of FUSE_DIS in the core domain beside the fill. It makes the write
   take effect one core cycle later, which the window of the Interface, section 7.2,
   allows but which a cycle-for-cycle comparison with release 2.0 would show. With
-  the divider on the root the path keeps its full cycle and meets by about 80 ps.
+  the divider on the root the path keeps its full cycle and meets by +75.5 ps or more.
 - A stage at the select or ahead of it (latency six). The select met at release 2.0's
   layouts; the rename edge failed only on rn_ready's 520 ps into the output clock
   gate (-8 ps), which repair at the grade's period closes. A stage would cost a
@@ -1746,10 +1753,12 @@ slots (section 19.3).
 ----------------------
 
 The partition's budgets keep release 2.0's split of each path between the levels at
-the same share of the period, as the following table gives. The top delivers the
-read controls and the line write about 420 ps after the bank's mean register clock
-and rd_match about 540 ps after it in the first layouts, and takes the ops from the
-bank pins to the rename register in about 240 ps of select and spine.
+the same share of the period, as the following table gives. In revision A's
+signed-off layout the bank's registers are clocked on average about 317 ps after the
+clk pin (145 ps to the bank's pin and 172 ps inside). The top delivers rd_set and the
+line write 511 and 533 ps after that, and rd_match 545 ps after it, inside their
+budgets of 560 and 600 ps. The ops leave the bank pins about 165 ps after it, and
+the worst path through the select to the rename register meets with 223 ps to spare.
 
 ==============================  =========  ===========  =========================================
 Bank ports                      Budget     Bank share   Path in the top
@@ -1775,8 +1784,8 @@ output, QN), the clock mux and the axi_clk tree then reach the AXI registers abo
 285 ps after the clk pin at SS, close to the core registers' 290 to 330 ps. d's
 edges are those of section 7.1's trace, so axi_clk still rises on the agent's edges.
 A path between the two clocks thus keeps nearly its whole cycle in both directions,
-and the mean arrival of the AXI registers must lie within 30 ps of the core
-registers' mean at SS and FF. In release 2.0 d stood at about 300 ps on the tree,
+and the mean arrival of the AXI registers must lie within 50 ps of the core
+registers' mean at SS, TT and FF in both modes. In release 2.0 d stood at about 300 ps on the tree,
 and the AXI registers at 590 to 640 ps. d is clocked about 250 ps ahead of clk's
 registers, which section 7.4 allows for a clock source. Its only data paths are its
 own input from the axi_phase register, its scan input and its scan output, and each
@@ -1815,10 +1824,10 @@ corner and the core clock's own insertion and skew.
 
 The grade's dynamic power follows the clock. Of release 2.0's 128.5 mW (revision A),
 72 mW is the SRAM allowance, which the limits hold constant, and about 56 mW switches
-with the clock, so 1.25 times the frequency gives about 70 mW there. The added SLVT
-cells raise leakage, which was 4.7 mW over both levels. The estimate at the workload
-is therefore about 143 to 146 mW for each revision; the run record gives the measured
-figures.
+with the clock, so 1.25 times the frequency gives about 70 mW there. Leakage was
+4.7 mW over both levels, and the few cells that repair moves to SLVT add little. The
+estimate at the workload is therefore about 143 mW for each revision; the run record
+gives the measured figures (141.7 and 141.6 mW).
 
 20.8 Targets
 ------------

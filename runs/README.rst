@@ -59,6 +59,16 @@ bank 2.0, signed off        fb31727  sign-off      +83.1     0      +12.6  0    
 top A 2.0, signed off       fb31727  sign-off      +99.6     0      +7.7   0         0     50,462 die  release_2_0.rst
 top B 2.0, signed off       fb31727  sign-off      +68.4     0      +4.8   0         0     48,877 die  release_2_0.rst
 clean make signoff, 12      fb31727  release       as above  0      same   0         0     same        release_2_0.rst
+bank 2.0 at 1 GHz           f7dd1e7  sign-off      -16.9     -33    +12.6  0         0     6,558 die   timing_release_2_0_at_1g.rst
+top A 2.0 at 1 GHz          f7dd1e7  sign-off      -150.4    -29k   +7.7   0         0     50,462 die  timing_release_2_0_at_1g.rst
+top B 2.0 at 1 GHz          f7dd1e7  sign-off      -181.6    -53k   +4.8   0         0     48,877 die  timing_release_2_0_at_1g.rst
+1G, synthesis at 1000 ps    -        sign-off      +52.8     0      +14.6  0         0     50,462 die  release_3_0.rst
+1G B, synthesis at 1000 ps  -        sign-off      +54.3     0      +7.9   0         0     48,877 die  release_3_0.rst
+1G, divider on the root     -        sign-off      +73.7     0      -151   0         0     50,462 die  release_3_0.rst
+1G A, latch on the root     -        sign-off      +55.0     0      -24.9  0         0     50,462 die  release_3_0.rst
+bank 1G, signed off         2179b52  sign-off      +66.5     0      +9.6   0         0     6,558 die   release_3_0.rst
+top A 1G, signed off        2179b52  sign-off      +60.3     0      +17.7  0         0     50,462 die  release_3_0.rst
+top B 1G, signed off        2179b52  sign-off      +77.7     0      +15.6  0         0     48,877 die  release_3_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
@@ -73,3 +83,7 @@ every check. The first metal gate choice of release 1.2 was built from a working
 copy. The clean run of 1afc037 signed off all nine levels, and its checks of the
 metal layouts were finished in the same checkout after the disk had filled. The clean run of fb31727
 signed off all twelve configurations, those of release 2.0 at the release bars.
+Release 2.0's rows at 1 GHz time its signed-off layouts (fb31727) under the grade's
+constraints with the configurations of commit f7dd1e7; TNS is in ps. The grade's
+first three layouts were built from working copies between commits; the rows without
+"B" or "A" give revision A, and the third's hold is in the shift mode.

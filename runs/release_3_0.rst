@@ -1,0 +1,190 @@
+..
+   ----------------------------------------------------------------------------
+   release_3_0.rst: 1 GHz speed grade of the partition and both tops
+   ----------------------------------------------------------------------------
+
+=============================================
+Release 3.0, 1 GHz speed grade
+=============================================
+
+1. Change and method
+====================
+
+Release 3.0 runs the block's core clock at 1000 ps, axi_clk at 2000 ps and scan
+shift at 10 ns, with release 2.0's function, outlines and pins (Specification,
+section 20; Interface, section 11). The grade needs no change of the RTL: its sources
+are release 2.0's, copied by ``make g1-source`` to ``build/g1/src``, and the patch
+set ``eco/speed_grade`` is empty. The bank and both tops are built from synthesis at
+1000 ps on release 2.0's floorplan, grid, pins and spare clusters (``flow/g1.mk``),
+with three changes to the flow: the divider and the lockup latch after it in its scan
+chain hang on the clk root buffer, no scan segment ends on the divider, and the
+flow's own constraints leave scan_en's setup out of repair and hold scan_in and the
+AXI inputs 60 ps early. Sign-off configurations are ``moc_bank_1g``,
+``kunzite_moc_a_1g`` and ``kunzite_moc_b_1g``.
+
+Release 2.0's layouts were first timed under the grade's constraints by sign-off's
+timing group (configurations ``*_1g_base``, ``--only timing``), and every failing
+endpoint was listed by ``runs/timing_paths.tcl`` on the database and parasitics of
+those runs and grouped by ``runs/timing_breakdown.py``
+(timing_release_2_0_at_1g.rst).
+
+2. Release 2.0 findings
+=======================
+
+**Surviving mutants.** The partition's configurations of release 2.0 and the grade
+simulate the slot SRAMs with a model that fails any run in which the macro sees a
+rising clock edge without its chip enable (``sim/gated``), the rule of the
+Specification, section 19. The bench cannot reach the wrapper's gated clock, but the
+macro's model sits on it. The run ``signoff run signoff/moc_bank_r2.toml --only
+design,bench,mutants`` then caught both former survivors (mutants 1 and 12, a slot
+SRAM's clock-gate enable held at 1) in the directed run: 30 of 30 and 20 of 20.
+The bench passes its five runs with the model, so no slot SRAM of release 2.0 is
+clocked in a cycle that neither reads nor writes it.
+
+**Worst paths of release 2.0.** The following table gives each level's worst setup
+path at SS and worst hold path at FF in both modes, from the sign-off runs of
+commit fb31727. The worst setup in the shift mode is the reset bound of
+``set_max_delay``, since every other path has 10 ns.
+
+=========  =====  =====  ========  ==============================================================
+Level      Mode   Check  Slack     Path
+=========  =====  =====  ========  ==============================================================
+bank       func   setup  +83.1     rd_match to u_slot3/u_ram chip enable
+bank       func   hold   +12.6     wr_line[10] to w2_line[10]
+bank       shift  setup  +4556     rd_hold to u_slot3/u_ram chip enable
+bank       shift  hold   +12.6     wr_line[10] to w2_line[10]
+A          func   setup  +99.6     u_csr/count[1][1] to u_csr/count[1][61]
+A          func   hold   +7.9      icinv_line[32] to u_lookup/icinv_line_q[32]
+A          shift  setup  +1188     axi_rst_n to u_clock_reset/u_axi_rst_sync/stage[0]
+A          shift  hold   +7.7      icinv_line[32] to u_lookup/icinv_line_q[32]
+B          func   setup  +68.4     u_csr/fuse_dis_q[1] to u_fill/choice_body[312]
+B          func   hold   +17.9     u_lookup/lk1_set[3] to u_fill/block_pc[18]
+B          shift  setup  +1193     rst_n to u_clock_reset/u_core_rst_sync/stage[0]
+B          shift  hold   +4.8      u_csr/fuse_dis_q[2] to u_clock_reset/axi_phase_q
+=========  =====  =====  ========  ==============================================================
+
+**Revision B's fall from +124.0 to +68.4 ps.** The first base of revision B
+(e357eed) was built again in a scratch checkout and timed by sign-off. Its worst path
+was an event counter at +124.0 ps, and its FUSE_DIS path had +146.5 ps. The FUSE_DIS
+path of the signed-off layout (fb31727) launched 92 ps later, because the divider's
+clock to output grew from 95 to 150 ps and the axi_clk tree gained a second level::
+
+    first base  u_clock_reset/u_divider/q$_DFF_P_/QN  0.4062   u_csr/fuse_dis_q[1]/CLK  0.5489
+    signed off  u_clock_reset/u_divider/q$_DFF_P_/QN  0.4490   u_csr/fuse_dis_q[1]/CLK  0.6413
+
+In the signed-off layout the scan stitch had ended a segment on the divider, whose
+QN then drove a BUFx4 and 68 um of wire to the lockup latch ahead of u_bank0; in the
+first base it drove the scan input of its neighbour. The data path was 23 ps shorter
+and the capture clock 8 ps earlier, so 146.5 - 92 + 23 - 8 = +68.4 ps. The same load
+explains revision B's latest axi_clk sink of 600.6 ps against release 1.2's 551.5 ps.
+
+**Core clock at each top.** The project's clock check of release 2.0's layouts
+(flat, both levels) gave at SS in the func mode: revision A, clk from 298.4 to
+333.3 ps (skew 34.9 ps) and axi_clk from 584.0 to 589.2 ps; revision B, clk from
+289.2 to 317.6 ps (skew 28.5 ps) and axi_clk from 636.3 to 639.9 ps. The bank's own
+clk ran from 164.4 to 177.9 ps (skew 13.5 ps).
+
+3. Release 2.0 at 1 GHz
+=======================
+
+Under the grade's constraints release 2.0's layouts failed setup at SS in the func
+mode only: the bank by -16.9 ps (2 endpoints), revision A by -150.4 ps (452
+endpoints, -29.4 ns) and revision B by -181.6 ps (682 endpoints, -52.6 ns). Hold
+stayed at +12.6, +7.7 and +4.8 ps. timing_release_2_0_at_1g.rst gives every group.
+The paths from axi_clk into the core lost 310 to 380 ps to the late AXI clock
+(FUSE_DIS into the pair match, the AXI read data); the rest were deep paths that
+repair had left at 1250 ps: the event counters (32 levels), the compaction, the LK2
+compare into the hit register, the tag compare into rd_match and the cancels.
+
+4. Runs, causes and fixes
+=========================
+
+**Synthesis and repair at 1000 ps.** The first grade layouts (working copy) came
+from release 2.0's flow with the grade's constraints alone and met setup by
++66.4 ps (bank), +52.8 ps (A) and +54.3 ps (B), with hold +16.1, +14.6 and +7.9 ps.
+Synthesis gave 20,354 cells against release 2.0's 20,158; the gain came from repair
+working to the shorter period. The worst path of both tops was still FUSE_DIS into
+the group register, launched about 360 ps after the capture clock.
+
+**Divider on the root buffer.** Hanging the divider on the root buffer took the AXI
+registers from about 640 to 284 ps in revision B and setup to +73.7 ps (A) and
++75.7 ps (B), but hold then failed at the divider's scan output by up to 215 ps::
+
+    fail hold/func/SS: -0.2149 ns (at least 0), u_clock_reset/u_divider/q$_DFF_P_/QN to
+    u_clock_reset/u_core_rst_sync/stage[0]$_DFF_P_/SI
+
+Its output is a clock net, which repair does not buffer. A lockup latch after the
+divider, first left on the register tree, failed hold by 219 ps at its own D, since a
+latch closes on the rising edge as well. The latch now hangs on the root buffer with
+the divider and passes the bit at the falling edge.
+
+**Shift hold at the AXI registers.** The third layout of revision A met setup by
++55.0 ps, but hold failed in the shift mode on scan_in and the AXI inputs::
+
+    fail hold/shift/FF: -0.024913 ns (at least 0), scan_in[4] to u_csr/w_strb[2]$_DFFE_PP_/SI
+
+The shift mode takes axi_clk from a leaf of the register tree through the test mux,
+about 60 ps later at FF than the divider gives it in the func mode, which is the only
+mode the flow repairs. The flow's constraints now hold scan_in and the AXI inputs
+60 ps early, and both tops were built again.
+
+**Signed-off layouts.** The fourth layouts (commit 100dfdf, records at 2179b52) gave
+SIGNOFF PASS at all three levels with the figures of section 5.
+
+5. Sign-off
+===========
+
+The following table gives release 2.0's figures and the grade's, from the whole
+sign-off runs of the working build (each ``--record``). Slacks are in ps.
+
+=============================  =================  =================  =================
+Figure                         Bank 2.0 / 1G      A 2.0 / 1G         B 2.0 / 1G
+=============================  =================  =================  =================
+Setup, func, SS                +83.1 / +66.5      +99.6 / +60.3      +68.4 / +77.7
+Setup, func, TT                +184 / +126        +251 / +179        +245 / +189
+Setup, func, FF                +221 / +160        +326 / +237        +314 / +245
+Hold, func, SS                 +34.4 / +33.8      +35.8 / +41.6      +45.6 / +46.2
+Hold, func, TT                 +21.0 / +19.6      +20.5 / +29.4      +30.2 / +28.3
+Hold, func, FF                 +12.6 / +9.6       +7.9 / +17.7       +17.9 / +15.6
+Hold, shift, FF                +12.6 / +9.6       +7.7 / +18.0       +4.8 / +15.9
+Power at the workload, TT, mW  25.27 / 27.35      128.49 / 141.66    128.72 / 141.58
+Leakage, mW                    1.03 / 1.03        0.54 / 0.54        0.55 / 0.54
+Static IR drop                 0.21% / 0.23%      1.53% / 1.58%      1.39% / 1.75%
+Cells at synthesis             3,060 / 3,060      20,150 / 20,334    20,150 / 20,334
+Placed cells                   6,113 / 6,138      30,683 / 32,407    31,679 / 30,990
+Cell area, um2                 820.5 / 830.7      4,227 / 4,338      4,304 / 4,278
+Latest clock sink, SS, ps      158.5 / 162.5      545.7 / 300.2      600.6 / 312.9
+=============================  =================  =================  =================
+
+Every goal of the configurations passed: setup at least +20 ps at each level, and
+hold and power recorded. The bank's starting utilization is 49.8% (3,237.4 um2 of
+synthesized cells in the 6,502.7 um2 core of release 2.0's outline), under 52%.
+Sign-off's clock skew figure of the tops (287 and 284 ps) counts the divider, which
+now hangs on the root buffer; the project's clock check, which sets the divider apart
+as a clock source, gives the spread of clk's registers.
+
+6. Power
+========
+
+The grade draws 141.66 mW (A) and 141.58 mW (B) at the workload, against the plan's
+143 to 146 mW and release 2.0's 128.49 and 128.72 mW. Of the 13.2 mW added in
+revision A, 9.1 mW is the SRAMs' energy in their view, which follows the clock (slot
+SRAMs 32.96 to 40.20 mW, tag SRAMs 7.98 to 9.86 mW), and 4.1 mW the cells of both
+levels. Leakage did not change, since the SLVT share stayed small. power_release_3_0.rst
+gives the tables by level, unit and group as ``runs/power_breakdown.py`` writes them.
+
+7. Function
+===========
+
+The grade's sources equal release 2.0's, so the latency stays five cycles and the
+port comparison with release 2.0 applies cycle for cycle. The locked top bench passes
+its twelve runs at 1000 ps in the whole sign-off runs, and the partition's bench its
+five runs with 100% of lines and branches and 30 of 30 and 20 of 20 mutants.
+
+8. Not checked
+==============
+
+The figures rest on the SRAM's typical-only view with a 10% derate, on activity from
+runs without cell delays, and on the bank's workload run standing for each of its four
+copies. The AXI agent's own timing against the earlier AXI registers (Interface,
+section 11) is the integrator's to check with the hand-off views.

@@ -6,7 +6,8 @@ KUNZITE-MOC is the decoded macro-op cache of one core of a 128-core Arm-architec
 rename hints and writes each block as one line. A lookup from the branch predictor reads all four ways at once,
 and a hit delivers eight 96-bit rename-ready ops to rename five cycles after the lookup is taken. The design is
 ASAP7 at 800 MHz, with four hardened copies of the way-bank partition `moc_bank` under the top `kunzite_moc`,
-which ships as revision A and as revision B with a 10 um strip ceded at the east edge.
+which ships as revision A and as revision B with a 10 um strip ceded at the east edge. Release 3.0 adds a 1 GHz
+speed grade of the same function, outlines and pins.
 
 <img src="runs/kunzite_moc_b_finish.png" width="560" alt="Revision B, routed">
 
@@ -118,12 +119,34 @@ Release 1.2's figure (the bank's: release 1.0's) is given in parentheses.
 | Ports at the top, cycle for cycle | as release 1.2 | - | 132,124 cycles over 16 bench runs, none differing | |
 | Sustained hit rate, lookup to rename | >= 7.95 ops/cycle, <= 6 cycles | - | 8.000, 5 | 8.000, 5 |
 
+Release 3.0 (1 GHz speed grade, section "Release 3.0" below) builds the partition and both tops again from synthesis
+at 1000 ps on release 2.0's function, floorplan and pins. The following figures come from the sign-off runs of the
+working build at commit 2179b52 (flow at 100dfdf) and the project's checks of the same layouts
+(runs/release_3_0.rst). Release 2.0's figure is given in parentheses.
+
+| Target | Specification or goal | moc_bank_1g | kunzite_moc_a_1g | kunzite_moc_b_1g |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
+| Setup slack, SS, func, at 1000 ps | >= +20 ps | +66.5 ps | +60.3 ps | +77.7 ps |
+| Hold slack, FF, func / shift | >= 0, recorded | +9.6 / +9.6 ps | +17.7 / +18.0 ps | +15.6 / +15.9 ps |
+| Power at the workload, TT | recorded | 27.35 mW (25.27) | 141.66 mW (128.49) | 141.58 mW (128.72) |
+| Static IR drop | 1.0% bank, 2.0% top | 0.23% | 1.58% | 1.75% |
+| Insertion delay, SS, latest sink | <= 595 ps (714 via divider) | 162.5 ps | 300.2 ps (545.7) | 312.9 ps (600.6) |
+| Clock skew of clk's registers, SS | <= 100 ps | 17.7 ps | 38.1 ps | 39.0 ps |
+| AXI registers against the core registers, worst corner and mode | within 50 ps | - | -40.2 ps (FF, func) | +22.7 ps (SS, func) |
+| SLVT share of cells | <= 35% | 0.0% | 5.4% | 4.5% |
+| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | - | +46.4 / +15.1 ps | +70.6 / +18.1 ps |
+| Cells at synthesis (placed) | recorded | 3,060 (6,138) | 20,334 (32,407) | 20,334 (30,990) |
+| Starting utilization of the partition | 52% | 49.8% | - | - |
+| Lookup to rename | <= 6 cycles, as release 2.0 | - | 5 | 5 |
+
 ## Views
 
 `make views` writes the hand-off views after `make signoff`, `make views-eco` those of the release 1.1 layouts
 under `build/NAME_eco/views`, `make views-spare` those of the release 1.2 layouts under `build/NAME_spare/views` and
-`build/NAME_metal/views`, and `make views-r2` those of release 2.0 under `build/NAME_r2/views` (the bank's under
-`build/moc_bank_r2`): for each top revision NAME under `build/NAME/views`
+`build/NAME_metal/views`, `make views-r2` those of release 2.0 under `build/NAME_r2/views` (the bank's under
+`build/moc_bank_r2`) and `make views-1g` those of the 1 GHz grade under `build/NAME_1g/views` (the bank's under
+`build/moc_bank_1g`): for each top revision NAME under `build/NAME/views`
 the merged GDS, the LEF abstract, Liberty at slow, typical and fast, the final netlist, sign-off's SPEF at each
 corner, self-contained SDC for the func and shift modes, and the pin order file; for the partition its GDS, LEF,
 Liberty per corner, netlist and SPEF under `build/moc_bank`. The Integration Notes (doc/integration.rst) describe
@@ -160,6 +183,14 @@ and 20 of 20 mutants); the bank and both tops from synthesis with spare clusters
 their own configurations, power 29% under release 1.2's and setup above half of it; the project's own checks on the
 new layouts with their failing cases.
 
+Closed for release 3.0: release 2.0's findings (the two surviving partition mutants are caught by the SRAM model
+of the clocking rule, 30 of 30 and 20 of 20; each level's worst paths, the cause of revision B's fall to +68.4 ps and
+of its later axi_clk, and the core clock's own insertion and skew, in runs/release_3_0.rst); release 2.0 timed at
+1 GHz and grouped by unit and stage; the plan (Specification, section 20) and a fresh review of it (design review
+cases 64 to 73); the grade's three levels from synthesis at 1000 ps, signed off with their own configurations and
+the +20 ps setup goal met at each; the port comparison with release 2.0 finding no difference in 132,124 cycles;
+the project's checks on the new layouts.
+
 Open: the feeds are modelled as 16 um pads along the M9 straps at the sites of
 section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
 port input. The hold margin and every timing figure rest on the SRAM's typical-only view with a 10% derate. The
@@ -170,9 +201,9 @@ as the change asked, because per-group sampling would need a flag kept with ever
 review, case 39). Up to release 1.2 the partition has no spare cells, so a fix inside release 1.2's `moc_bank` needs a new bank
 base; release 2.0's bank holds twelve clusters. After release 1.2 the west strip's nearest complete spare cluster is
 up to 31.4 um (A) and 34.7 um (B) from a register, since the hint gates used spares of three and four clusters
-there. Two mutants of release 2.0's partition survive its testbench: each holds one slot SRAM's clock-gate enable at 1,
-which adds clock edges and power but changes no port, so no test at the bank's ports can see them. Release 2.0's
-revision B meets hold in shift by 4.8 ps, and its revision A meets hold at FF by 7.7 ps.
+there. Release 2.0's revision B meets hold in shift by 4.8 ps, and its revision A meets hold at FF by 7.7 ps. The
+grade's bank meets hold at FF by 9.6 ps. The grade moves the AXI registers' clock about 330 ps earlier against the clk
+pin, which the AXI agent of a parent balanced to release 2.0 must be timed against again (Interface, section 11).
 
 ## Release 1.0
 
@@ -220,8 +251,8 @@ their versions and which one runs each step are listed in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at every level, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case |
-| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks; then applies the release 1.1 ECO to both tops, signs off both ECO configurations, writes their views and runs the same checks on them; then builds both spare bases and both metal ECOs of release 1.2, signs them off and runs the same checks and the mask check; then signs off the three release 2.0 levels at the release bars (built beside the others), writes their views and runs their checks, and reads the port comparison with release 1.2, which runs beside the builds |
+| `make ci` | the test command: bench, coverage and mutants at every level and release, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case, in three lists side by side |
+| `make signoff` | rebuilds every level to GDS, signs off `moc_bank`, then both tops, then writes the views and runs the project's own checks; then applies the release 1.1 ECO to both tops, signs off both ECO configurations, writes their views and runs the same checks on them; then builds both spare bases and both metal ECOs of release 1.2, signs them off and runs the same checks and the mask check; then signs off the three release 2.0 levels at the release bars (built beside the others), writes their views and runs their checks; then does the same for the three levels of the 1 GHz grade; and reads the port comparisons with release 1.2 and with release 2.0, which run beside the builds |
 | `make eco-a`, `make eco-b` | the release 1.1 ECO on a top's routed release 1.0 database (`make eco-source` applies the patches, `make eco-synth` synthesizes the patched RTL) |
 | `make views-eco`, `make check-eco` | the views of the ECO layouts and the project's checks on them, with the pin comparisons against release 1.0 |
 | `make spare-a`, `make spare-b` | the release 1.2 spare base on a top's release 1.1 layout |
@@ -229,6 +260,8 @@ their versions and which one runs each step are listed in tools/README.rst.
 | `make views-spare`, `make check-spare`, `make check-masks` | the views of the release 1.2 layouts, the project's checks on them with the pin comparisons, and the masks that the metal ECO changes |
 | `make r2-source`, `make views-bank-r2`, `make r2-a`, `make r2-b` | release 2.0: the patched sources, the new bank base to its views, and each top from synthesis to GDS |
 | `make views-r2`, `make check-r2`, `make check-r2-ports` | the views of the release 2.0 layouts, the project's checks on them with the pin comparisons, and the port comparison with release 1.2 |
+| `make g1-source`, `make views-bank-1g`, `make g1-a`, `make g1-b` | release 3.0, the 1 GHz grade: its sources, the bank to its views, and each top from synthesis to GDS |
+| `make views-1g`, `make check-1g`, `make check-1g-ports` | the views of the grade's layouts, the project's checks on them with the pin comparisons, and the port comparison with release 2.0 |
 | `make views` | the hand-off views of every level, after sign-off |
 | `make bench`, `make bench-sim` | the testbench in Verilator and in the simulator |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
@@ -296,3 +329,25 @@ clean checkout's layouts, gave these verdicts:
 | moc_bank_r2 | SIGNOFF PASS |
 | kunzite_moc_a_r2 | SIGNOFF PASS |
 | kunzite_moc_b_r2 | SIGNOFF PASS |
+
+## Release 3.0
+
+Release 3.0 is a 1 GHz speed grade of release 2.0: the core clock runs at 1000 ps, axi_clk at 2000 ps (the outside
+agent at 500 MHz) and scan shift at 10 ns, in the same outlines with the same pins and pin order, and with release
+2.0's function cycle for cycle (Specification, section 20; Interface, section 11). The lookup still reaches rename
+five cycles after it is taken. Timed at 1 GHz, release 2.0's layouts missed setup by up to 182 ps, mostly on paths from
+axi_clk into the core, which lost 310 to 380 ps to the late AXI clock, and on deep paths that repair had left at
+1250 ps (runs/timing_release_2_0_at_1g.rst). No change of the RTL was needed: the bank and both tops are built again
+from synthesis at 1000 ps, the divider and the lockup latch after it hang on the clk root buffer, so that the AXI
+registers are clocked within 50 ps of the core registers, no scan segment ends on the divider, and the flow's own
+constraints leave scan_en's setup out of repair and hold scan_in and the AXI inputs 60 ps early. The grade draws
+141.7 mW (A) and 141.6 mW (B) at the workload.
+
+The sign-off configurations are `moc_bank_1g`, `kunzite_moc_a_1g` and `kunzite_moc_b_1g`, each with the locked limits
+of the grade. The sources are release 2.0's (`make g1-source` copies them to `build/g1/src`; the patch set
+`eco/speed_grade` is empty), so releases 1.0 to 2.0 rebuild exactly. Every view of the grade is new: Liberty at the
+grade's constraints, GDS, netlist, SPEF and the self-contained SDC; the LEF abstracts and pin order files equal release
+2.0's but for the layout's name. The AXI registers are clocked about 285 ps after the clk pin at SS, against 590 to 640
+ps in release 2.0, which the hand-off views carry (Interface, section 11).
+
+The figures above come from commit 2179b52.
