@@ -131,6 +131,15 @@ mode the flow repairs. The flow's constraints now hold scan_in and the AXI input
 **Signed-off layouts.** The fourth layouts (commit 100dfdf, records at 2179b52) gave
 SIGNOFF PASS at all three levels with the figures of section 5.
 
+**Own checks.** The grade's port comparison first ran release 2.0's bench under an
+empty name, since its make file was read before the comparison's, and the timing
+model check missed scan_en's setup arcs on the layout side, which read the flow's
+constraints with the exception that the views leave out::
+
+    MISS scan_en rise_late: layout ---, model -745.88
+
+Both were fixed (commits 3c6f354 and 4a36776) before the clean run.
+
 5. Sign-off
 ===========
 
@@ -163,6 +172,29 @@ Sign-off's clock skew figure of the tops (287 and 284 ps) counts the divider, wh
 now hangs on the root buffer; the project's clock check, which sets the divider apart
 as a clock source, gives the spread of clk's registers.
 
+The project's own checks (``make check-1g``) passed on the same layouts, the timing
+model check in a second run after its fix (section 4). The figures:
+
+=============================  ==================  ==================  ==================
+Check                          Bank                A                   B
+=============================  ==================  ==================  ==================
+Floorplan, spare clusters      12, 21.6 um         58, 24.6 um         54, 24.7 um
+Cells, SLVT share              0.0%                5.4%                4.5%
+Clock, SS func: clk, skew      up to 183.5, 17.7   291.0-329.1, 38.1   294.7-333.8, 39.0
+AXI registers from the core    -                   -40.2 ps (FF func)  +22.7 ps (SS func)
+Flat setup / hold (SS / FF)    -                   +46.4 / +15.1 ps    +70.6 / +18.1 ps
+Scan chains                    8, 162-163 flops    8, 1,286-1,291      8, 1,286-1,291
+Four-state reset               -                   passed, 80 cycles   passed, 80 cycles
+Timing model, worst            -                   17.3 ps (SS)        15.1 ps (SS)
+Hand-off SDC                   -                   equal, both modes   equal, both modes
+Pins                           1,318 kept          1,656 kept          1,656 kept; A-B
+                                                                       east only
+=============================  ==================  ==================  ==================
+
+The divider stands at 35 ps at SS, set apart as a clock source. The worst offset of
+the AXI registers from the core registers is revision A's at FF (-40.2 ps, the AXI
+registers earlier), within the 50 ps of the Specification, section 20.5.
+
 6. Power
 ========
 
@@ -177,9 +209,14 @@ gives the tables by level, unit and group as ``runs/power_breakdown.py`` writes 
 ===========
 
 The grade's sources equal release 2.0's, so the latency stays five cycles and the
-port comparison with release 2.0 applies cycle for cycle. The locked top bench passes
-its twelve runs at 1000 ps in the whole sign-off runs, and the partition's bench its
-five runs with 100% of lines and branches and 30 of 30 and 20 of 20 mutants.
+port comparison with release 2.0 applies cycle for cycle. ``make check-1g-ports``
+ran the sixteen runs of that comparison on both releases at 1000 ps and compared
+every top-level port once a cycle: 132,124 cycles, none differing. In the whole
+sign-off runs the locked top bench passes its twelve runs at 1000 ps (99.5% of lines,
+99.0% of branches, 30 of 30 and 20 of 20 mutants, 8.000 ops a cycle, five cycles
+from lookup to rename), and the partition's bench its five runs with 100% of lines
+and branches and 30 of 30 and 20 of 20 mutants. The pipeline is unchanged, so the
+Murphi pipeline model of release 2.0 stands as it is.
 
 8. Not checked
 ==============
