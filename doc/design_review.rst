@@ -617,7 +617,7 @@ yet is marked so.
        kunzite_moc_b_1g
    * - 65
      - The AXI registers' clock arrival, the reference of the s_axi_* budgets, moves
-       from about 615 to about 285 ps after the clk pin, which the Interface did not
+       from 584 to 640 ps to 282 to 343 ps after the clk pin, which the Interface did not
        state.
      - medium
      - Interface, section 11 gives the arrival of both releases and points to the

@@ -428,8 +428,8 @@ s_axi_* inputs and outputs                  axi_clk  1000 ps     800 ps
 scan_in, scan_out (func)                    clk      625 ps      500 ps
 ==========================================  =======  ==========  ==========
 
-The AXI port registers are clocked about 285 ps after the clk pin at SS, where
-release 2.0 clocked them 590 to 640 ps after it, so the AXI4-Lite interface's
+The AXI port registers are clocked 282 to 343 ps after the clk pin at SS, where
+release 2.0 clocked them 584 to 640 ps after it, so the AXI4-Lite interface's
 absolute timing at the pins moves by that much (Interface, section 11). A parent that
 balanced its AXI agent to release 2.0 must time it again with the grade's views.
 

@@ -596,7 +596,7 @@ clock and alternates every cycle, as section 1 gives for 400 MHz. The drive of e
 input (BUFx2_ASAP7_75t_L) and the load of every output (4 fF) are unchanged.
 
 The AXI port registers, the reference of the s_axi_* budgets, are clocked earlier in
-the grade: about 285 ps after the clk pin at SS, where release 2.0 clocked them 590 to
+the grade: 282 to 343 ps after the clk pin at SS, where release 2.0 clocked them 584 to
 640 ps after it (Specification, section 20.5). Their inputs are therefore due, and
 their outputs change, that much earlier against the clk pin. The hand-off timing
 views give every arc from the clk pin and carry the move, and an integrator who

@@ -1706,15 +1706,15 @@ Synthesis and repair at 1000 ps, SLVT       every group of section 20.1   SLVT f
 allowed within the 35% share, repair to a   met: +52.8 ps (A), +54.3 ps   revision A's cells; 184
 40 ps margin as in release 2.0              (B), +66.4 ps (bank) in the   more cells at synthesis;
                                             first layouts                 leakage unchanged
-The divider and the latch after it clocked  the AXI registers about 357   a lockup latch in one
-from the root buffer beside the clk pin     ps earlier, within 50 ps of   chain; axi_clk insertion
-(section 20.5)                              the core's; FUSE_DIS path     falls from about 640 to
-                                            +75.5 (A) and +152.0 ps (B)   285 ps
+The divider and the latch after it clocked  the AXI registers 300 ps      a lockup latch in one
+from the root buffer beside the clk pin     earlier or more, within 50    chain; axi_clk insertion
+(section 20.5)                              ps of the core's; FUSE_DIS    falls from 589 and 640 to
+                                            +75.5 (A) and +152.0 ps (B)   287 and 343 ps
 The divider never last in a scan segment    its clock to output kept at   none
                                             about 90 ps (section 20.5)
 Flow constraints: scan_en's setup left out  repair works on functional    the views are written
 of repair; scan_in and the AXI inputs held  paths; hold met in the shift  without the exception
-60 ps early for hold                        mode as well                  
+60 ps early for hold                        mode as well
 ==========================================  ============================  ==========================
 
 Repair works each path only to its margin, so a path freed of its skew keeps the gain
@@ -1781,12 +1781,13 @@ The divider register d of section 7.1 takes its clock from the output of the roo
 buffer beside the clk pin, not from a leaf of the register tree. d's clock to output,
 its output stage (an inverter that restores the polarity of the scan flop's only
 output, QN), the clock mux and the axi_clk tree then reach the AXI registers about
-285 ps after the clk pin at SS, close to the core registers' 290 to 330 ps. d's
+282 to 287 ps (A) and 328 to 343 ps (B) after the clk pin at SS, close to the core
+registers' 291 to 334 ps. d's
 edges are those of section 7.1's trace, so axi_clk still rises on the agent's edges.
 A path between the two clocks thus keeps nearly its whole cycle in both directions,
 and the mean arrival of the AXI registers must lie within 50 ps of the core
 registers' mean at SS, TT and FF in both modes. In release 2.0 d stood at about 300 ps on the tree,
-and the AXI registers at 590 to 640 ps. d is clocked about 250 ps ahead of clk's
+and the AXI registers at 584 to 640 ps. d is clocked about 250 ps ahead of clk's
 registers, which section 7.4 allows for a clock source. Its only data paths are its
 own input from the axi_phase register, its scan input and its scan output, and each
 is timed at every corner in both modes.

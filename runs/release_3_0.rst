@@ -107,7 +107,7 @@ working to the shorter period. The worst path of both tops was still FUSE_DIS in
 the group register, launched about 360 ps after the capture clock.
 
 **Divider on the root buffer.** Hanging the divider on the root buffer took the AXI
-registers from about 640 to 284 ps in revision B and setup to +73.7 ps (A) and
+registers from about 640 to 284 ps in revision B's second layout and setup to +73.7 ps (A) and
 +75.7 ps (B), but hold then failed at the divider's scan output by up to 215 ps::
 
     fail hold/func/SS: -0.2149 ns (at least 0), u_clock_reset/u_divider/q$_DFF_P_/QN to

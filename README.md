@@ -202,7 +202,7 @@ review, case 39). Up to release 1.2 the partition has no spare cells, so a fix i
 base; release 2.0's bank holds twelve clusters. After release 1.2 the west strip's nearest complete spare cluster is
 up to 31.4 um (A) and 34.7 um (B) from a register, since the hint gates used spares of three and four clusters
 there. Release 2.0's revision B meets hold in shift by 4.8 ps, and its revision A meets hold at FF by 7.7 ps. The
-grade's bank meets hold at FF by 9.6 ps. The grade moves the AXI registers' clock about 330 ps earlier against the clk
+grade's bank meets hold at FF by 9.6 ps. The grade moves the AXI registers' clock about 300 ps earlier against the clk
 pin, which the AXI agent of a parent balanced to release 2.0 must be timed against again (Interface, section 11).
 
 ## Release 1.0
@@ -347,7 +347,7 @@ The sign-off configurations are `moc_bank_1g`, `kunzite_moc_a_1g` and `kunzite_m
 of the grade. The sources are release 2.0's (`make g1-source` copies them to `build/g1/src`; the patch set
 `eco/speed_grade` is empty), so releases 1.0 to 2.0 rebuild exactly. Every view of the grade is new: Liberty at the
 grade's constraints, GDS, netlist, SPEF and the self-contained SDC; the LEF abstracts and pin order files equal release
-2.0's but for the layout's name. The AXI registers are clocked about 285 ps after the clk pin at SS, against 590 to 640
+2.0's but for the layout's name. The AXI registers are clocked 282 to 343 ps after the clk pin at SS, against 584 to 640
 ps in release 2.0, which the hand-off views carry (Interface, section 11).
 
 The figures above come from commit 2179b52.
