@@ -235,7 +235,11 @@ rename-hints disable*). One ``make signoff`` from a clean checkout of commit fb3
 rebuilt releases 1.0 to 1.2 with the same verdicts, and signed off the three levels of
 release 2.0 (section 13) at the release bars, twelve configurations in all, with every
 check of the project passing, in 3 hours and 35 minutes (run record *Release 2.0,
-power recovery on a new base*).
+power recovery on a new base*). The three levels of the 1 GHz grade (section 14)
+give SIGNOFF PASS at the release bars on the layouts of the working build, with every
+check of the project passing on them; one ``make signoff`` of all fifteen
+configurations from a clean checkout was still running when this was written (run
+record *Release 3.0, 1 GHz speed grade*).
 
 The following items stay open.
 
@@ -251,7 +255,9 @@ The following items stay open.
 - The spares of release 1.2 stand in the top alone, so a fix inside release 1.2's
   moc_bank needs a new bank base. Release 2.0's bank holds spares of its own.
 - Release 2.0's power rests on the bank's own workload run, with rd_match in one
-  read in four, standing for each of the four copies.
+  read in four, standing for each of the four copies. So does the grade's.
+- The grade's bank meets hold at FF by 9.6 ps, and the grade clocks the AXI
+  registers about 300 ps earlier against the clk pin than release 2.0 (section 14).
 - Bit 4 of FUSE_DIS is sampled once per line, so a block whose groups straddle a
   write follows its last group, unlike bits 0 to 3 (section 12).
 

@@ -69,6 +69,7 @@ top B 2.0 at 1 GHz          f7dd1e7  sign-off      -181.6    -53k   +4.8   0    
 bank 1G, signed off         2179b52  sign-off      +66.5     0      +9.6   0         0     6,558 die   release_3_0.rst
 top A 1G, signed off        2179b52  sign-off      +60.3     0      +17.7  0         0     50,462 die  release_3_0.rst
 top B 1G, signed off        2179b52  sign-off      +77.7     0      +15.6  0         0     48,877 die  release_3_0.rst
+release bars, 3 grade       2179b52  release       as above  0      same   0         0     same        release_3_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,

@@ -218,7 +218,26 @@ from lookup to rename), and the partition's bench its five runs with 100% of lin
 and branches and 30 of 30 and 20 of 20 mutants. The pipeline is unchanged, so the
 Murphi pipeline model of release 2.0 stands as it is.
 
-8. Not checked
+8. Release bars and clean checkout
+===================================
+
+The release bars (``signoff run --release``) on the layouts of the working build gave
+SIGNOFF PASS at moc_bank_1g (30 checks), kunzite_moc_a_1g (31 checks) and
+kunzite_moc_b_1g (31 checks), each with the figures of section 5.
+
+CI (``make ci``, three lists side by side) from a fresh clone of commit e2f92a5 with an
+empty home folder exited 0 in 750 s, while the clean run below was building.
+
+One ``make -j4 signoff`` from a clean checkout of commit 46769a4 with an empty build
+folder was started at 07:02. By 10:30 it had rebuilt releases 1.0 to 1.2 and given
+SIGNOFF PASS at their nine configurations with every own check of releases 1.0 and
+1.1 passing, and it was running release 1.2's checks. Its serial run of the
+remaining sign-offs and checks (release 2.0 and the grade) needs about two more hours,
+so it was not finished when these records were written. Two earlier clean runs were
+stopped after a few minutes, since the grade's port comparison and timing model
+check still needed the fixes of section 4.
+
+9. Not checked
 ==============
 
 The figures rest on the SRAM's typical-only view with a 10% derate, on activity from

@@ -350,4 +350,15 @@ grade's constraints, GDS, netlist, SPEF and the self-contained SDC; the LEF abst
 2.0's but for the layout's name. The AXI registers are clocked 282 to 343 ps after the clk pin at SS, against 584 to 640
 ps in release 2.0, which the hand-off views carry (Interface, section 11).
 
-The figures above come from commit 2179b52.
+The figures above come from commit 2179b52. The release bars of the sign-off command (`signoff run --release`), run on
+the same layouts of the working build, gave these verdicts:
+
+| Level | Release verdict |
+|---|---|
+| moc_bank_1g | SIGNOFF PASS |
+| kunzite_moc_a_1g | SIGNOFF PASS |
+| kunzite_moc_b_1g | SIGNOFF PASS |
+
+One `make signoff` of all fifteen configurations from a clean checkout of commit 46769a4 was started in this session
+and had not finished when these records were written; runs/release_3_0.rst gives how far it had come. Until it has
+passed, the grade's figures rest on the working build.
