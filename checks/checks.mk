@@ -100,18 +100,29 @@ level_env = CHECK_MODE=$(2) \
     CHECK_SPEFS='=$(call final_file,$(1),spef) \
       $(foreach bank,$(BANKS),$(bank)=$(call final_file,$(call bank_of,$(1)),spef))')
 
-# run_each SCRIPT, NAME, CORNERS: every corner and mode, failing at the end
+# run_each SCRIPT, NAME, CORNERS: every corner and mode, failing at the end.
+# The corners run side by side, one timer each, and the modes of a corner in
+# turn; the results are printed in a fixed order once all have ended.
 define run_each
 	@mkdir -p $(CHECKS_OUT)
-	@failed=0; \
+	@failed=0; pids=; \
+	for corner in $(3); do \
+	  ( status=0; \
+	    case $$corner in \
+	      SS) libs='$(LIBS_SLOW)' ;; TT) libs='$(LIBS_TYPICAL)' ;; FF) libs='$(LIBS_FAST)' ;; \
+	    esac; \
+	    for mode in func shift; do \
+	      log=$(CHECKS_OUT)/$(basename $(notdir $(1)))_$(2)_$${mode}_$${corner}.log; \
+	      $(call level_env,$(2),$$mode) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        $(sta_check) $(1) > $$log 2>&1 || status=1; \
+	    done; \
+	    exit $$status ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for corner in $(3); do for mode in func shift; do \
-	  log=$(CHECKS_OUT)/$(basename $(notdir $(1)))_$(2)_$${mode}_$${corner}.log; \
-	  case $$corner in \
-	    SS) libs='$(LIBS_SLOW)' ;; TT) libs='$(LIBS_TYPICAL)' ;; FF) libs='$(LIBS_FAST)' ;; \
-	  esac; \
-	  $(call level_env,$(2),$$mode) CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
-	    $(sta_check) $(1) > $$log 2>&1 || failed=1; \
-	  grep -h '^MISS\|^FIGURE\|^Error\|^[a-z_]*\.tcl: ' $$log; \
+	  grep -h '^MISS\|^FIGURE\|^Error\|^[a-z_]*\.tcl: ' \
+	    $(CHECKS_OUT)/$(basename $(notdir $(1)))_$(2)_$${mode}_$${corner}.log; \
 	done; done; \
 	exit $$failed
 endef

@@ -79,15 +79,19 @@ liberty_run = $(1) CHECK_SIDE=layout $(sta_check) checks/liberty_check.tcl && \
 
 check-liberty: $(addprefix check-liberty-,$(TOPS))
 
-# Every corner runs after a miss, and the target fails at the end
+# The corners run side by side, every corner runs after a miss, the results
+# are printed in a fixed order once all have ended, and the target fails at
+# the end
 $(addprefix check-liberty-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS)): check-liberty-%:
 	@mkdir -p $(LIBERTY_OUT)
-	@failed=0; \
+	@failed=0; pids=; \
 	$(foreach corner,$(VIEW_CORNERS), \
-	  log=$(LIBERTY_OUT)/$*_$(corner).log; \
+	  ( $(call liberty_run,$(call liberty_env,$*,$(corner))) ) > $(LIBERTY_OUT)/$*_$(corner).log 2>&1 & \
+	  pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(foreach corner,$(VIEW_CORNERS), \
 	  echo "timing model: $* $(corner)"; \
-	  ( $(call liberty_run,$(call liberty_env,$*,$(corner))) ) > $$log 2>&1 || failed=1; \
-	  grep -h '^MISS\|^FIGURE\|^corner \|^$(corner) \|^liberty_check' $$log;) \
+	  grep -h '^MISS\|^FIGURE\|^corner \|^$(corner) \|^liberty_check' $(LIBERTY_OUT)/$*_$(corner).log;) \
 	cat $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_OUT)/$*_$(corner).log) \
 	  | awk '/^FIGURE liberty_[a-z]*_worst_ps/ { if ($$3 > worst) worst = $$3 } \
 	         END { printf "FIGURE liberty_worst_$*_ps %.1f\n", worst }'; \
