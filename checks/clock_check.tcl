@@ -81,27 +81,32 @@ set register_cells {}
 foreach cell [all_registers -cells] {
   dict set register_cells [get_full_name $cell] 1
 }
-proc generates_clock {pin} {
-  set seen {}
-  set pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-  for {set depth 0} {$depth < 3 && [llength $pins]} {incr depth} {
-    set next {}
-    foreach output $pins {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        if {[string match *u_axi_clk_mux* [get_full_name $cell]]} {
-          return 1
-        }
-        if {[dict exists $seen [get_full_name $cell]] || [dict exists $::register_cells [get_full_name $cell]]} {
-          continue
-        }
-        dict set seen [get_full_name $cell] 1
-        lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+# The registers that generate a clock are found once, walking back from the
+# clock mux's inputs through at most two cells that are not registers
+set generating {}
+set level {}
+foreach cell [get_cells -quiet -hierarchical *u_axi_clk_mux*] {
+  lappend level {*}[get_pins -of_objects $cell -filter "direction == input"]
+}
+set seen {}
+for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
+  set next {}
+  foreach input $level {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[dict exists $register_cells $name]} {
+        dict set generating $name 1
+      } elseif {![dict exists $seen $name] && ![string match *u_axi_clk_mux* $name]} {
+        dict set seen $name 1
+        lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
       }
     }
-    set pins $next
   }
-  return 0
+  set level $next
+}
+proc generates_clock {pin} {
+  return [dict exists $::generating [get_full_name [get_cells -of_objects $pin]]]
 }
 
 set misses 0
