@@ -237,9 +237,9 @@ release 2.0 (section 13) at the release bars, twelve configurations in all, with
 check of the project passing, in 3 hours and 35 minutes (run record *Release 2.0,
 power recovery on a new base*). The three levels of the 1 GHz grade (section 14)
 give SIGNOFF PASS at the release bars on the layouts of the working build, with every
-check of the project passing on them; one ``make signoff`` of all fifteen
-configurations from a clean checkout was still running when this was written (run
-record *Release 3.0, 1 GHz speed grade*).
+check of the project passing on them; no ``make signoff`` of all fifteen
+configurations from a clean checkout has finished yet (run record *Release 3.0, 1 GHz
+speed grade*, section 8).
 
 The following items stay open.
 

@@ -226,16 +226,44 @@ SIGNOFF PASS at moc_bank_1g (30 checks), kunzite_moc_a_1g (31 checks) and
 kunzite_moc_b_1g (31 checks), each with the figures of section 5.
 
 CI (``make ci``, three lists side by side) from a fresh clone of commit e2f92a5 with an
-empty home folder exited 0 in 750 s, while the clean run below was building.
+empty home folder exited 0 in 750 s, and from a fresh clone of commit ab78149 (the
+faster checks below) in 652 s, each while a clean run was building.
 
 One ``make -j4 signoff`` from a clean checkout of commit 46769a4 with an empty build
-folder was started at 07:02. By 10:30 it had rebuilt releases 1.0 to 1.2 and given
-SIGNOFF PASS at their nine configurations with every own check of releases 1.0 and
-1.1 passing, and it was running release 1.2's checks. Its serial run of the
-remaining sign-offs and checks (release 2.0 and the grade) needs about two more hours,
-so it was not finished when these records were written. Two earlier clean runs were
-stopped after a few minutes, since the grade's port comparison and timing model
+folder was started at 07:02 on 2026-12-25. By 11:21 it had given SIGNOFF PASS at
+twelve configurations (releases 1.0 to 1.2, and release 2.0's three at the release
+bars) with every own check of releases 1.0 to 1.2 passing and no miss; it was ended
+with its session before release 2.0's checks and the grade. Two earlier clean runs
+were stopped after a few minutes, since the grade's port comparison and timing model
 check still needed the fixes of section 4.
+
+A second one, from a clean checkout of commit c03c590 with an empty build folder, was
+started at 11:40 the same day. By 17:25 it had given SIGNOFF PASS at thirteen configurations (releases 1.0 to
+1.2; release 2.0's three and the grade's moc_bank_1g at the release bars), every own
+check of releases 1.0 to 2.0 had passed with no miss, and both port comparisons (release
+2.0 with release 1.2, the grade with release 2.0) had found no differing cycle
+in 132,124 each; the grade's two tops and the grade's checks were still ahead. It had
+not finished when these records were written, and it is ended with its session.
+
+Its times show why neither run finished in a session: the run is serial by design
+(one whole sign-off at a time, each level's checks after it), and of each release's
+check phase of 47 to 85 minutes, the clock check took 30 minutes a top (six sessions
+of five minutes in turn, most of each in a walk from every clock sink to find the
+register that generates a clock). Two changes shorten it without changing what is
+checked:
+
+- the clock, flat timing and timing model checks run a level's corners side by side
+  (commit 10c8cd2): the grade's top A clock check took 576 s in place of about
+  30 minutes, with logs equal to the serial run's;
+- the clock check finds the clock-generating registers once, walking back from the
+  clock mux's inputs (commit ab78149): the same check took 125 s, with logs equal to
+  the earlier script's on the grade's top A and bank and on release 2.0's two tops
+  (all six sessions each; release 2.0's against the clean run's logs of the same
+  layouts).
+
+From the clean run's phase times, a whole ``make signoff`` should now take about
+4 h 40 min (fifteen sign-off runs of about nine minutes, 135 minutes, and check
+phases of about 20 to 30 minutes); this is an estimate, not a measured run.
 
 9. Not checked
 ==============

@@ -204,6 +204,8 @@ up to 31.4 um (A) and 34.7 um (B) from a register, since the hint gates used spa
 there. Release 2.0's revision B meets hold in shift by 4.8 ps, and its revision A meets hold at FF by 7.7 ps. The
 grade's bank meets hold at FF by 9.6 ps. The grade moves the AXI registers' clock about 300 ps earlier against the clk
 pin, which the AXI agent of a parent balanced to release 2.0 must be timed against again (Interface, section 11).
+Release 3.0 is not yet closed: no `make signoff` of all fifteen configurations from a clean checkout has finished
+(section "Release 3.0" below).
 
 ## Release 1.0
 
@@ -359,6 +361,10 @@ the same layouts of the working build, gave these verdicts:
 | kunzite_moc_a_1g | SIGNOFF PASS |
 | kunzite_moc_b_1g | SIGNOFF PASS |
 
-One `make signoff` of all fifteen configurations from a clean checkout of commit 46769a4 was started in this session
-and had not finished when these records were written; runs/release_3_0.rst gives how far it had come. Until it has
-passed, the grade's figures rest on the working build.
+No `make signoff` of all fifteen configurations from a clean checkout has finished yet. One from commit 46769a4
+gave SIGNOFF PASS at twelve configurations (releases 1.0 to 2.0) before its session ended; one from commit c03c590
+had given SIGNOFF PASS at thirteen (the grade's bank the last) with every own check of releases 1.0
+to 2.0 and both port comparisons passing, and was still running the grade's tops when these records were written. The own clock check was the longest part of each release's checks,
+and it now runs the corners side by side and in about a fourteenth of the time (commits 10c8cd2 and ab78149), so that
+the whole run should take about 4 h 40 min (an estimate). Until a clean run has passed, the grade's figures rest on
+the working build (run record *Release 3.0, 1 GHz speed grade*, section 8).
