@@ -235,11 +235,11 @@ rename-hints disable*). One ``make signoff`` from a clean checkout of commit fb3
 rebuilt releases 1.0 to 1.2 with the same verdicts, and signed off the three levels of
 release 2.0 (section 13) at the release bars, twelve configurations in all, with every
 check of the project passing, in 3 hours and 35 minutes (run record *Release 2.0,
-power recovery on a new base*). The three levels of the 1 GHz grade (section 14)
-give SIGNOFF PASS at the release bars on the layouts of the working build, with every
-check of the project passing on them; no ``make signoff`` of all fifteen
-configurations from a clean checkout has finished yet (run record *Release 3.0, 1 GHz
-speed grade*, section 8).
+power recovery on a new base*). One ``make signoff`` from a clean
+checkout of commit bb9e325 rebuilt releases 1.0 to 2.0 with the same verdicts and
+figures, and signed off the three levels of the 1 GHz grade (section 14) at the
+release bars, fifteen configurations in all, with every check of the project passing,
+in 3 hours and 5 minutes (run record *Release 3.0, 1 GHz speed grade*, section 8).
 
 The following items stay open.
 
@@ -459,3 +459,6 @@ Pin order    unchanged, and the pin comparison finds no pin moved
 The three levels give SIGNOFF PASS with their own configurations (moc_bank_1g,
 kunzite_moc_a_1g, kunzite_moc_b_1g), which hold them to the grade's locked limits,
 to release 2.0's outlines and pins, and to a setup slack of at least +20 ps at SS.
+Their release bars pass on the layouts of the working build (commit 2179b52) and
+again in one ``make signoff`` from a clean checkout of commit bb9e325, which rebuilt
+every level with the same figures (section 9).

@@ -70,6 +70,7 @@ bank 1G, signed off         2179b52  sign-off      +66.5     0      +9.6   0    
 top A 1G, signed off        2179b52  sign-off      +60.3     0      +17.7  0         0     50,462 die  release_3_0.rst
 top B 1G, signed off        2179b52  sign-off      +77.7     0      +15.6  0         0     48,877 die  release_3_0.rst
 release bars, 3 grade       2179b52  release       as above  0      same   0         0     same        release_3_0.rst
+clean make signoff, 15      bb9e325  release       as above  0      same   0         0     same        release_3_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
@@ -87,4 +88,7 @@ signed off all twelve configurations, those of release 2.0 at the release bars.
 Release 2.0's rows at 1 GHz time its signed-off layouts (fb31727) under the grade's
 constraints with the configurations of commit f7dd1e7; TNS is in ps. The grade's
 first three layouts were built from working copies between commits; the rows without
-"B" or "A" give revision A, and the third's hold is in the shift mode.
+"B" or "A" give revision A, and the third's hold is in the shift mode. The clean run of bb9e325
+signed off all fifteen configurations, the grade's and release 2.0's at the release
+bars, with every figure as recorded (revision B's release 1.1 ECO layout within
+0.1 ps) and every check passing, in 3 h 05 min.

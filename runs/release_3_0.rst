@@ -261,9 +261,31 @@ checked:
   (all six sessions each; release 2.0's against the clean run's logs of the same
   layouts).
 
-From the clean run's phase times, a whole ``make signoff`` should now take about
-4 h 40 min (fifteen sign-off runs of about nine minutes, 135 minutes, and check
-phases of about 20 to 30 minutes); this is an estimate, not a measured run.
+From the clean run's phase times, a whole ``make signoff`` was then estimated at
+about 4 h 40 min.
+
+A third one, from a clean checkout of commit bb9e325 (the changes above and records
+only) with an empty build folder, was started at 17:37 on 2026-12-25 and exited 0 at
+20:41, after 11,083 s (3 h 05 min) with four jobs. It rebuilt every level from the
+committed files and gave SIGNOFF PASS at all fifteen configurations: releases 1.0 to
+1.2 (nine), and release 2.0's three and the grade's three at the release bars
+(moc_bank_1g 30 checks, kunzite_moc_a_1g 31, kunzite_moc_b_1g 31). Each sign-off
+run's record check compared it with the figures of runs/signoff.csv and passed; read
+side by side, every recorded figure of the fifteen is equal to the run's to the
+record's six digits, except revision B's release 1.1 ECO layout, whose setup slack
+came out +49.25 ps against +49.15 ps recorded from a working copy. Every own check
+of the project ran on every layout and passed (290 reported miss counts, all zero):
+floorplan with the spare clusters, cell share, clock (insertion, skew, slew and the
+AXI registers' offset at each corner and mode), flat timing across the hierarchy,
+scan shift through every chain, the four-state reset check, the timing models and
+hand-off SDCs, the pin comparisons (each grade top against release 2.0's of its
+revision: none of 1,656 pins moved; grade A against grade B: east edge only; grade
+bank against release 2.0's: every kept pin in place), and both port comparisons
+(release 2.0 with release 1.2, and the grade with release 2.0: 132,124 cycles over
+16 runs each, none differing). The port comparison's failing case failed as it must.
+The grade's check logs of this run are byte for byte equal to those of the working
+build (48 logs: floorplan, cells, clock, flat timing, pins), so section 5's figures
+stand as the clean run's.
 
 9. Not checked
 ==============

@@ -122,7 +122,10 @@ Release 1.2's figure (the bank's: release 1.0's) is given in parentheses.
 Release 3.0 (1 GHz speed grade, section "Release 3.0" below) builds the partition and both tops again from synthesis
 at 1000 ps on release 2.0's function, floorplan and pins. The following figures come from the sign-off runs of the
 working build at commit 2179b52 (flow at 100dfdf) and the project's checks of the same layouts
-(runs/release_3_0.rst). Release 2.0's figure is given in parentheses.
+(runs/release_3_0.rst). One `make signoff` from a clean checkout of commit bb9e325 with an empty build folder
+rebuilt releases 1.0 to 2.0 with the figures above and gave these figures again at the release bars, with every check
+of the project passing and logs equal to the working build's, in 3 h 05 min (runs/release_3_0.rst, section 8).
+Release 2.0's figure is given in parentheses.
 
 | Target | Specification or goal | moc_bank_1g | kunzite_moc_a_1g | kunzite_moc_b_1g |
 |---|---|---|---|---|
@@ -189,7 +192,8 @@ of its later axi_clk, and the core clock's own insertion and skew, in runs/relea
 1 GHz and grouped by unit and stage; the plan (Specification, section 20) and a fresh review of it (design review
 cases 64 to 73); the grade's three levels from synthesis at 1000 ps, signed off with their own configurations and
 the +20 ps setup goal met at each; the port comparison with release 2.0 finding no difference in 132,124 cycles;
-the project's checks on the new layouts.
+the project's checks on the new layouts; one `make signoff` of all fifteen configurations from a clean checkout
+of commit bb9e325, with every check passing, in 3 h 05 min.
 
 Open: the feeds are modelled as 16 um pads along the M9 straps at the sites of
 section 12.1, and the package's bump map still has to be laid out. Revision B meets hold at FF by 3.9 ps, on a
@@ -204,8 +208,6 @@ up to 31.4 um (A) and 34.7 um (B) from a register, since the hint gates used spa
 there. Release 2.0's revision B meets hold in shift by 4.8 ps, and its revision A meets hold at FF by 7.7 ps. The
 grade's bank meets hold at FF by 9.6 ps. The grade moves the AXI registers' clock about 300 ps earlier against the clk
 pin, which the AXI agent of a parent balanced to release 2.0 must be timed against again (Interface, section 11).
-Release 3.0 is not yet closed: no `make signoff` of all fifteen configurations from a clean checkout has finished
-(section "Release 3.0" below).
 
 ## Release 1.0
 
@@ -361,10 +363,10 @@ the same layouts of the working build, gave these verdicts:
 | kunzite_moc_a_1g | SIGNOFF PASS |
 | kunzite_moc_b_1g | SIGNOFF PASS |
 
-No `make signoff` of all fifteen configurations from a clean checkout has finished yet. One from commit 46769a4
-gave SIGNOFF PASS at twelve configurations (releases 1.0 to 2.0) before its session ended; one from commit c03c590
-had given SIGNOFF PASS at thirteen (the grade's bank the last) with every own check of releases 1.0
-to 2.0 and both port comparisons passing, and was still running the grade's tops when these records were written. The own clock check was the longest part of each release's checks,
-and it now runs the corners side by side and in about a fourteenth of the time (commits 10c8cd2 and ab78149), so that
-the whole run should take about 4 h 40 min (an estimate). Until a clean run has passed, the grade's figures rest on
-the working build (run record *Release 3.0, 1 GHz speed grade*, section 8).
+One `make signoff` from a clean checkout of commit bb9e325 with an empty build folder rebuilt every level and gave
+SIGNOFF PASS at all fifteen configurations (releases 1.0 to 2.0 with their recorded figures, and the grade's three
+at the release bars with the figures above), with every check of the project passing on every layout and both port
+comparisons finding no differing cycle, in 3 h 05 min (run record *Release 3.0, 1 GHz speed grade*, section 8).
+Two earlier clean runs were ended with their sessions; the own clock check now runs a level's corners side by side
+and finds the clock-generating registers once (commits 10c8cd2 and ab78149), which took a top's clock check from
+about 30 minutes to about two.
