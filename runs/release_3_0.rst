@@ -227,7 +227,8 @@ kunzite_moc_b_1g (31 checks), each with the figures of section 5.
 
 CI (``make ci``, three lists side by side) from a fresh clone of commit e2f92a5 with an
 empty home folder exited 0 in 750 s, and from a fresh clone of commit ab78149 (the
-faster checks below) in 652 s, each while a clean run was building.
+faster checks below) in 652 s, each while a clean run was building, and from a fresh
+clone of commit 1b9949b (records of the clean run below) in 735 s.
 
 One ``make -j4 signoff`` from a clean checkout of commit 46769a4 with an empty build
 folder was started at 07:02 on 2026-12-25. By 11:21 it had given SIGNOFF PASS at
