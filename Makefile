@@ -18,6 +18,7 @@ include flow/eco.mk
 include flow/spare.mk
 include flow/r2.mk
 include flow/g1.mk
+include flow/k8.mk
 include checks/checks.mk
 include checks/handoff.mk
 include flow/views.mk

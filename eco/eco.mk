@@ -86,3 +86,23 @@ g1-source: $(G1_SRC).stamp
 $(G1_SRC).stamp: $(ECO_FROZEN) $(G1_PATCHES) eco/eco.mk FORCE
 	$(call run_stage,$@,$(ECO_FROZEN) $(G1_PATCHES) eco/eco.mk, \
 	  $(call eco_copy,$(G1_SRC),$(G1_PATCHES)))
+
+# ============================================================================
+# Release 4.0, 8K-slot derivative of release 2.0
+# ============================================================================
+
+# The derivative's sizes (256 sets per way on the 256 x 64 SRAM) are a fourth
+# patch set after those of releases 1.1 to 2.0, beside the grade's, so that
+# releases 1.0 to 3.0 still build from the same checkout.
+K8_NAME    := cache_8k
+K8_DIR     := eco/$(K8_NAME)
+K8_SRC     := $(BUILD)/k8/src
+K8_PATCHES := $(R2_PATCHES) $(call eco_patches,$(K8_NAME))
+
+.PHONY: k8-source
+
+k8-source: $(K8_SRC).stamp
+
+$(K8_SRC).stamp: $(ECO_FROZEN) $(K8_PATCHES) eco/eco.mk FORCE
+	$(call run_stage,$@,$(ECO_FROZEN) $(K8_PATCHES) eco/eco.mk, \
+	  $(call eco_copy,$(K8_SRC),$(K8_PATCHES)))

@@ -144,14 +144,17 @@ proc bus {name from to} {
   return $bits
 }
 
+# The set index is as wide as the read index port
+set index_width [llength [get_ports rd_set*]]
+
 # North: the line of each slot above its own column, one scan chain end
 # pair beside it, and the read, write and clock controls in the middle
 set slot_width [expr {[llength [get_ports wr_line*]] / [llength $srams]}]
 set north {}
 for {set column 0} {$column < $sram_columns} {incr column} {
   if {$column == $sram_columns / 2} {
-    lappend north clk rst_n rd_valid rd_hold {*}[bus rd_set 0 6] \
-      wr_valid {*}[bus wr_set 0 6] scan_en
+    lappend north clk rst_n rd_valid rd_hold {*}[bus rd_set 0 [expr {$index_width - 1}]] \
+      wr_valid {*}[bus wr_set 0 [expr {$index_width - 1}]] scan_en
   }
   for {set row 0} {$row < $sram_rows} {incr row} {
     set slot [expr {$column * $sram_rows + $row}]

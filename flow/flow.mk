@@ -53,10 +53,10 @@ endef
 flow_env = FLOW_DESIGN=$(1) FLOW_RESULTS=$(BUILD)/$(1) \
            FLOW_SETTINGS=$(call settings_of,$(1)) FLOW_SDC=$($(1)_SDC) \
            FLOW_PLATFORM=$(PLATFORM) \
-           FLOW_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
-           FLOW_LIBS_SLOW='$(strip $(LIBS_SLOW) $($(1)_MACRO_LIBS_SLOW))' \
-           FLOW_LIBS_FAST='$(strip $(LIBS_FAST) $($(1)_MACRO_LIBS_FAST))' \
-           FLOW_LIBS_TYPICAL='$(strip $(LIBS_TYPICAL) $($(1)_MACRO_LIBS_TYPICAL))'
+           FLOW_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(call sram_lef_of,$(1)) $($(1)_MACRO_LEFS))' \
+           FLOW_LIBS_SLOW='$(strip $(call libs_of,$(1),SLOW) $($(1)_MACRO_LIBS_SLOW))' \
+           FLOW_LIBS_FAST='$(strip $(call libs_of,$(1),FAST) $($(1)_MACRO_LIBS_FAST))' \
+           FLOW_LIBS_TYPICAL='$(strip $(call libs_of,$(1),TYPICAL) $($(1)_MACRO_LIBS_TYPICAL))'
 
 # settings_of DESIGN, script_of DESIGN, STAGE: a design's own files where it
 # names them
@@ -97,7 +97,7 @@ $(BUILD)/moc_bank/gds.stamp: $(BUILD)/moc_bank/finish.stamp flow/gds_merge.py FO
 # drawing tool finds a relative LEF path from the DEF's folder, so the
 # macros' views go by their full path.
 gds_merge = klayout -zz -rd layer_tech=$(LAYER_MAP) -rd def_file=$(BUILD)/$(1)/finish.def \
-            -rd lefs='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(abspath $($(1)_MACRO_LEFS)))' \
+            -rd lefs='$(strip $(TECH_LEF) $(CELL_LEF) $(call sram_lef_of,$(1)) $(abspath $($(1)_MACRO_LEFS)))' \
             -rd gds_files='$(strip $(CELL_GDS) $($(1)_MACRO_GDS))' \
             -rd out_file=$(BUILD)/$(1)/$(1).gds -r flow/gds_merge.py
 
@@ -147,6 +147,6 @@ $(BUILD)/%/picture_finish.stamp: $(BUILD)/%/finish.stamp flow/picture.tcl FORCE
 
 # picture DESIGN, STAGE
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
-          PICTURE_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
+          PICTURE_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(call sram_lef_of,$(1)) $($(1)_MACRO_LEFS))' \
           PICTURE_PNG=$(CURDIR)/runs/$(1)_$(2).png \
           openroad -no_init -no_splash -exit flow/picture.tcl

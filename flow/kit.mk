@@ -36,3 +36,20 @@ cell_libs = $(foreach vt,$(VT_ORDER), \
 LIBS_SLOW    := $(strip $(call cell_libs,SS) $(SRAM_LIB))
 LIBS_TYPICAL := $(strip $(call cell_libs,TT) $(SRAM_LIB))
 LIBS_FAST    := $(strip $(call cell_libs,FF) $(SRAM_LIB))
+
+# ============================================================================
+# Views of a design's own SRAM
+# ============================================================================
+
+# A design on another SRAM of the kit names its LEF as NAME_SRAM_LEF and its
+# corner views as NAME_LIBS_SLOW, NAME_LIBS_TYPICAL and NAME_LIBS_FAST; every
+# other design takes the 128 x 64 macro's above.
+sram_lef_of = $(or $($(1)_SRAM_LEF),$(SRAM_LEF))
+libs_of     = $(or $($(1)_LIBS_$(2)),$(LIBS_$(2)))
+
+# Release 4.0's SRAM, the 256 x 64 macro, with the same typical-only view
+SRAM_8K_LEF  := $(PLATFORM)/lef/fakeram_256x64.lef
+SRAM_8K_LIB  := $(LIB_DIR)/fakeram_256x64.lib
+LIBS_8K_SLOW    := $(strip $(call cell_libs,SS) $(SRAM_8K_LIB))
+LIBS_8K_TYPICAL := $(strip $(call cell_libs,TT) $(SRAM_8K_LIB))
+LIBS_8K_FAST    := $(strip $(call cell_libs,FF) $(SRAM_8K_LIB))

@@ -38,7 +38,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The SRAMs carry their supply on M4 bars, which the M5 straps of the cell
 # grid cross and join
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 

@@ -1,0 +1,59 @@
+{
+  "top": "moc_bank",
+  "files": [
+    "build/k8/src/rtl/moc_pkg.sv",
+    "build/k8/src/rtl/moc_clock_gate.sv",
+    "build/k8/src/rtl/moc_sram.sv",
+    "build/k8/src/rtl/moc_unpack.sv",
+    "build/k8/src/rtl/moc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "moc_bank_tb",
+    "files": [
+      "build/k8/src/model/moc_ref_pkg.sv",
+      "build/k8/src/tb/moc_bank_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hold +seed=3"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/moc_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/k8.mk",
+    "sdc": [
+      "constraints/moc_bank_8k_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

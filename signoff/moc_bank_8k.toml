@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# moc_bank_8k.toml: release 4.0 (8K-slot) way-bank partition
+# ------------------------------------------------------------------
+
+include = "signoff/moc_bank_8k.limits.toml"
+design  = "designs/moc_bank_8k.json"
+
+[files]
+synth = "build/moc_bank_8k/synth.v"
+def   = "build/moc_bank_8k/finish.def"
+gds   = "build/moc_bank_8k/moc_bank_8k.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/moc_bank_8k_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/moc_bank_8k_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Slot SRAM
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/gated/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# ------------------------------------------------------------------
+# Port budgets, derived from the top's floorplan
+# ------------------------------------------------------------------
+
+# Read index, hold, tag match and line write from the top's registers
+[[timing.port]]
+name     = ["rd_*", "wr_*", "rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.7]
+
+# Ops to the spine select
+[[timing.port]]
+name      = ["op_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.9]
+
+# Scan chain ends at capture speed
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# Every port while shifting, at half the shift period
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drive and load as at the top
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# ------------------------------------------------------------------
+# Release 4.0 goals
+# ------------------------------------------------------------------
+
+# Setup slack at SS of at least +20 ps, room for a later metal ECO
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+# Power and its breakdown, recorded
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "internal_power_mw"
+
+[[goal]]
+figure = "switching_power_mw"
+
+[[goal]]
+figure = "leakage_power_mw"
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
+
+# Hold at FF in both modes, recorded
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+
+# Outline, recorded until it is locked after this release
+[[goal]]
+figure = "die_width_um"
+
+[[goal]]
+figure = "die_height_um"
