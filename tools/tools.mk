@@ -22,8 +22,8 @@ SIMULATE := poppy sim --threads 4 --build-threads 4
 # ============================================================================
 
 # synth DESIGN: a design that names its top module and macro views gets them
-synth = SYNTH_LIBS='$(strip $(LIBS_SLOW) $($(1)_MACRO_LIBS_SLOW))' \
-        SYNTH_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $($(1)_MACRO_LEFS))' \
+synth = SYNTH_LIBS='$(strip $(call libs_of,$(1),SLOW) $($(1)_MACRO_LIBS_SLOW))' \
+        SYNTH_LEFS='$(strip $(TECH_LEF) $(CELL_LEF) $(call sram_lef_of,$(1)) $($(1)_MACRO_LEFS))' \
         SYNTH_THREADS=$(SYNTH_THREADS) \
         gatesyn tools/synth.tcl $(or $($(1)_TOP),$(1)) $(BUILD)/$(1) $($(1)_SDC) $($(1)_RTL)
 
@@ -78,12 +78,12 @@ endef
 # equiv DESIGN, STAGE
 equiv_dir = $(BUILD)/$(1)/equiv_$(2)
 equiv = rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in && \
-        gatesyn ref --top $(or $($(1)_TOP),$(1)) $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
+        gatesyn ref --top $(or $($(1)_TOP),$(1)) $(addprefix --lib ,$(call libs_of,$(1),SLOW)) --remove-port scan_out \
           --threads $(EQUIV_THREADS) -o $(equiv_dir)/in/ref.v $($(1)_RTL) && \
         cp $(BUILD)/$(1)/$(2)_equiv.v $(equiv_dir)/in/net.v && \
         cp -r $(BUILD)/$(1)/synth_stages $(equiv_dir)/in/stages && \
         sed -e 's|@TOP@|$(or $($(1)_TOP),$(1))|' -e 's|@CLOCKS@|$($(1)_CLOCKS)|' \
-            -e 's|@LIBS@|$(subst $() ,$(comma) ,$(LIBS_SLOW))|' \
+            -e 's|@LIBS@|$(subst $() ,$(comma) ,$(call libs_of,$(1),SLOW))|' \
             -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
             tools/equiv_job.yaml > $(equiv_dir)/job.yaml && \
         cd $$(realpath $(equiv_dir)) && eqcheck --config job.yaml
