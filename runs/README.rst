@@ -23,8 +23,8 @@ top A, first layout         fa097df  fill          +17.6     0      +16.3  0    
 top B, first layout         fa097df  fill          +24.3     0      +8.1   0         0     4,177       kunzite_moc_first_layout.rst
 top A, drop at 16.5%        fa097df  sign-off      -         -      -      0         0     49,636 die  kunzite_moc_ir.rst
 top A, grid rebuilt         8f60964  fill          +59.7     0      +18.4  0         0     49,636 die  kunzite_moc_ir.rst
-top A, signed off           b4ca6a0  sign-off      +66.5     0      +18.6  0         0     49,636 die  README (targets table)
-top B, signed off           f58ccbe  sign-off      +80.6     0      +17.9  0         0     48,413 die  README (targets table)
+top A, signed off           b4ca6a0  sign-off      +66.5     0      +18.6  0         0     49,636 die  kunzite_moc_replan.rst
+top B, signed off           f58ccbe  sign-off      +80.6     0      +17.9  0         0     48,413 die  kunzite_moc_replan.rst
 replan, layout 1            -        global route  -         -      -      19        -     -           kunzite_moc_replan.rst
 replan, layout 2, B         -        fill          +33.4     0      +14.6  0         3     50,270 die  kunzite_moc_replan.rst
 replan, layout 3, B         3b99235  sign-off      +50.4     0      +17.1  0         0     50,615 die  kunzite_moc_replan.rst
