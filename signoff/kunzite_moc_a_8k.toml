@@ -80,7 +80,71 @@ reason = "lockup latches at the partition boundaries of the scan chains"
 # Supply feeds
 # ------------------------------------------------------------------
 
-# FEEDS
+# Each pad of the specification's feed array is given as points 2 um apart
+# along 16 um of the M9 strap of its net. The banks' current is each bank's
+# own sign-off power, drawn at its M6 supply pins. The sources below are
+# generated from the outline by flow/feed_sources.py.
+[power]
+sources.VDD = [
+  ["M9", 42.5, 13], ["M9", 42.5, 15], ["M9", 42.5, 17], ["M9", 42.5, 19], ["M9", 42.5, 21], ["M9", 42.5, 23], ["M9", 42.5, 25], ["M9", 42.5, 27],
+  ["M9", 42.5, 63], ["M9", 42.5, 65], ["M9", 42.5, 67], ["M9", 42.5, 69], ["M9", 42.5, 71], ["M9", 42.5, 73], ["M9", 42.5, 75], ["M9", 42.5, 77],
+  ["M9", 42.5, 113], ["M9", 42.5, 115], ["M9", 42.5, 117], ["M9", 42.5, 119], ["M9", 42.5, 121], ["M9", 42.5, 123], ["M9", 42.5, 125], ["M9", 42.5, 127],
+  ["M9", 42.5, 163], ["M9", 42.5, 165], ["M9", 42.5, 167], ["M9", 42.5, 169], ["M9", 42.5, 171], ["M9", 42.5, 173], ["M9", 42.5, 175], ["M9", 42.5, 177],
+  ["M9", 92.5, 13], ["M9", 92.5, 15], ["M9", 92.5, 17], ["M9", 92.5, 19], ["M9", 92.5, 21], ["M9", 92.5, 23], ["M9", 92.5, 25], ["M9", 92.5, 27],
+  ["M9", 92.5, 63], ["M9", 92.5, 65], ["M9", 92.5, 67], ["M9", 92.5, 69], ["M9", 92.5, 71], ["M9", 92.5, 73], ["M9", 92.5, 75], ["M9", 92.5, 77],
+  ["M9", 92.5, 113], ["M9", 92.5, 115], ["M9", 92.5, 117], ["M9", 92.5, 119], ["M9", 92.5, 121], ["M9", 92.5, 123], ["M9", 92.5, 125], ["M9", 92.5, 127],
+  ["M9", 92.5, 163], ["M9", 92.5, 165], ["M9", 92.5, 167], ["M9", 92.5, 169], ["M9", 92.5, 171], ["M9", 92.5, 173], ["M9", 92.5, 175], ["M9", 92.5, 177],
+  ["M9", 142.5, 13], ["M9", 142.5, 15], ["M9", 142.5, 17], ["M9", 142.5, 19], ["M9", 142.5, 21], ["M9", 142.5, 23], ["M9", 142.5, 25], ["M9", 142.5, 27],
+  ["M9", 142.5, 63], ["M9", 142.5, 65], ["M9", 142.5, 67], ["M9", 142.5, 69], ["M9", 142.5, 71], ["M9", 142.5, 73], ["M9", 142.5, 75], ["M9", 142.5, 77],
+  ["M9", 142.5, 113], ["M9", 142.5, 115], ["M9", 142.5, 117], ["M9", 142.5, 119], ["M9", 142.5, 121], ["M9", 142.5, 123], ["M9", 142.5, 125], ["M9", 142.5, 127],
+  ["M9", 142.5, 163], ["M9", 142.5, 165], ["M9", 142.5, 167], ["M9", 142.5, 169], ["M9", 142.5, 171], ["M9", 142.5, 173], ["M9", 142.5, 175], ["M9", 142.5, 177],
+  ["M9", 192.5, 13], ["M9", 192.5, 15], ["M9", 192.5, 17], ["M9", 192.5, 19], ["M9", 192.5, 21], ["M9", 192.5, 23], ["M9", 192.5, 25], ["M9", 192.5, 27],
+  ["M9", 192.5, 63], ["M9", 192.5, 65], ["M9", 192.5, 67], ["M9", 192.5, 69], ["M9", 192.5, 71], ["M9", 192.5, 73], ["M9", 192.5, 75], ["M9", 192.5, 77],
+  ["M9", 192.5, 113], ["M9", 192.5, 115], ["M9", 192.5, 117], ["M9", 192.5, 119], ["M9", 192.5, 121], ["M9", 192.5, 123], ["M9", 192.5, 125], ["M9", 192.5, 127],
+  ["M9", 192.5, 163], ["M9", 192.5, 165], ["M9", 192.5, 167], ["M9", 192.5, 169], ["M9", 192.5, 171], ["M9", 192.5, 173], ["M9", 192.5, 175], ["M9", 192.5, 177],
+  ["M9", 242.5, 13], ["M9", 242.5, 15], ["M9", 242.5, 17], ["M9", 242.5, 19], ["M9", 242.5, 21], ["M9", 242.5, 23], ["M9", 242.5, 25], ["M9", 242.5, 27],
+  ["M9", 242.5, 63], ["M9", 242.5, 65], ["M9", 242.5, 67], ["M9", 242.5, 69], ["M9", 242.5, 71], ["M9", 242.5, 73], ["M9", 242.5, 75], ["M9", 242.5, 77],
+  ["M9", 242.5, 113], ["M9", 242.5, 115], ["M9", 242.5, 117], ["M9", 242.5, 119], ["M9", 242.5, 121], ["M9", 242.5, 123], ["M9", 242.5, 125], ["M9", 242.5, 127],
+  ["M9", 242.5, 163], ["M9", 242.5, 165], ["M9", 242.5, 167], ["M9", 242.5, 169], ["M9", 242.5, 171], ["M9", 242.5, 173], ["M9", 242.5, 175], ["M9", 242.5, 177],
+  ["M9", 292.5, 13], ["M9", 292.5, 15], ["M9", 292.5, 17], ["M9", 292.5, 19], ["M9", 292.5, 21], ["M9", 292.5, 23], ["M9", 292.5, 25], ["M9", 292.5, 27],
+  ["M9", 292.5, 63], ["M9", 292.5, 65], ["M9", 292.5, 67], ["M9", 292.5, 69], ["M9", 292.5, 71], ["M9", 292.5, 73], ["M9", 292.5, 75], ["M9", 292.5, 77],
+  ["M9", 292.5, 113], ["M9", 292.5, 115], ["M9", 292.5, 117], ["M9", 292.5, 119], ["M9", 292.5, 121], ["M9", 292.5, 123], ["M9", 292.5, 125], ["M9", 292.5, 127],
+  ["M9", 292.5, 163], ["M9", 292.5, 165], ["M9", 292.5, 167], ["M9", 292.5, 169], ["M9", 292.5, 171], ["M9", 292.5, 173], ["M9", 292.5, 175], ["M9", 292.5, 177],
+  ["M9", 342.5, 13], ["M9", 342.5, 15], ["M9", 342.5, 17], ["M9", 342.5, 19], ["M9", 342.5, 21], ["M9", 342.5, 23], ["M9", 342.5, 25], ["M9", 342.5, 27],
+  ["M9", 342.5, 63], ["M9", 342.5, 65], ["M9", 342.5, 67], ["M9", 342.5, 69], ["M9", 342.5, 71], ["M9", 342.5, 73], ["M9", 342.5, 75], ["M9", 342.5, 77],
+  ["M9", 342.5, 113], ["M9", 342.5, 115], ["M9", 342.5, 117], ["M9", 342.5, 119], ["M9", 342.5, 121], ["M9", 342.5, 123], ["M9", 342.5, 125], ["M9", 342.5, 127],
+  ["M9", 342.5, 163], ["M9", 342.5, 165], ["M9", 342.5, 167], ["M9", 342.5, 169], ["M9", 342.5, 171], ["M9", 342.5, 173], ["M9", 342.5, 175], ["M9", 342.5, 177],
+]
+sources.VSS = [
+  ["M9", 45.625, 13], ["M9", 45.625, 15], ["M9", 45.625, 17], ["M9", 45.625, 19], ["M9", 45.625, 21], ["M9", 45.625, 23], ["M9", 45.625, 25], ["M9", 45.625, 27],
+  ["M9", 45.625, 63], ["M9", 45.625, 65], ["M9", 45.625, 67], ["M9", 45.625, 69], ["M9", 45.625, 71], ["M9", 45.625, 73], ["M9", 45.625, 75], ["M9", 45.625, 77],
+  ["M9", 45.625, 113], ["M9", 45.625, 115], ["M9", 45.625, 117], ["M9", 45.625, 119], ["M9", 45.625, 121], ["M9", 45.625, 123], ["M9", 45.625, 125], ["M9", 45.625, 127],
+  ["M9", 45.625, 163], ["M9", 45.625, 165], ["M9", 45.625, 167], ["M9", 45.625, 169], ["M9", 45.625, 171], ["M9", 45.625, 173], ["M9", 45.625, 175], ["M9", 45.625, 177],
+  ["M9", 95.625, 13], ["M9", 95.625, 15], ["M9", 95.625, 17], ["M9", 95.625, 19], ["M9", 95.625, 21], ["M9", 95.625, 23], ["M9", 95.625, 25], ["M9", 95.625, 27],
+  ["M9", 95.625, 63], ["M9", 95.625, 65], ["M9", 95.625, 67], ["M9", 95.625, 69], ["M9", 95.625, 71], ["M9", 95.625, 73], ["M9", 95.625, 75], ["M9", 95.625, 77],
+  ["M9", 95.625, 113], ["M9", 95.625, 115], ["M9", 95.625, 117], ["M9", 95.625, 119], ["M9", 95.625, 121], ["M9", 95.625, 123], ["M9", 95.625, 125], ["M9", 95.625, 127],
+  ["M9", 95.625, 163], ["M9", 95.625, 165], ["M9", 95.625, 167], ["M9", 95.625, 169], ["M9", 95.625, 171], ["M9", 95.625, 173], ["M9", 95.625, 175], ["M9", 95.625, 177],
+  ["M9", 145.625, 13], ["M9", 145.625, 15], ["M9", 145.625, 17], ["M9", 145.625, 19], ["M9", 145.625, 21], ["M9", 145.625, 23], ["M9", 145.625, 25], ["M9", 145.625, 27],
+  ["M9", 145.625, 63], ["M9", 145.625, 65], ["M9", 145.625, 67], ["M9", 145.625, 69], ["M9", 145.625, 71], ["M9", 145.625, 73], ["M9", 145.625, 75], ["M9", 145.625, 77],
+  ["M9", 145.625, 113], ["M9", 145.625, 115], ["M9", 145.625, 117], ["M9", 145.625, 119], ["M9", 145.625, 121], ["M9", 145.625, 123], ["M9", 145.625, 125], ["M9", 145.625, 127],
+  ["M9", 145.625, 163], ["M9", 145.625, 165], ["M9", 145.625, 167], ["M9", 145.625, 169], ["M9", 145.625, 171], ["M9", 145.625, 173], ["M9", 145.625, 175], ["M9", 145.625, 177],
+  ["M9", 195.625, 13], ["M9", 195.625, 15], ["M9", 195.625, 17], ["M9", 195.625, 19], ["M9", 195.625, 21], ["M9", 195.625, 23], ["M9", 195.625, 25], ["M9", 195.625, 27],
+  ["M9", 195.625, 63], ["M9", 195.625, 65], ["M9", 195.625, 67], ["M9", 195.625, 69], ["M9", 195.625, 71], ["M9", 195.625, 73], ["M9", 195.625, 75], ["M9", 195.625, 77],
+  ["M9", 195.625, 113], ["M9", 195.625, 115], ["M9", 195.625, 117], ["M9", 195.625, 119], ["M9", 195.625, 121], ["M9", 195.625, 123], ["M9", 195.625, 125], ["M9", 195.625, 127],
+  ["M9", 195.625, 163], ["M9", 195.625, 165], ["M9", 195.625, 167], ["M9", 195.625, 169], ["M9", 195.625, 171], ["M9", 195.625, 173], ["M9", 195.625, 175], ["M9", 195.625, 177],
+  ["M9", 245.625, 13], ["M9", 245.625, 15], ["M9", 245.625, 17], ["M9", 245.625, 19], ["M9", 245.625, 21], ["M9", 245.625, 23], ["M9", 245.625, 25], ["M9", 245.625, 27],
+  ["M9", 245.625, 63], ["M9", 245.625, 65], ["M9", 245.625, 67], ["M9", 245.625, 69], ["M9", 245.625, 71], ["M9", 245.625, 73], ["M9", 245.625, 75], ["M9", 245.625, 77],
+  ["M9", 245.625, 113], ["M9", 245.625, 115], ["M9", 245.625, 117], ["M9", 245.625, 119], ["M9", 245.625, 121], ["M9", 245.625, 123], ["M9", 245.625, 125], ["M9", 245.625, 127],
+  ["M9", 245.625, 163], ["M9", 245.625, 165], ["M9", 245.625, 167], ["M9", 245.625, 169], ["M9", 245.625, 171], ["M9", 245.625, 173], ["M9", 245.625, 175], ["M9", 245.625, 177],
+  ["M9", 295.625, 13], ["M9", 295.625, 15], ["M9", 295.625, 17], ["M9", 295.625, 19], ["M9", 295.625, 21], ["M9", 295.625, 23], ["M9", 295.625, 25], ["M9", 295.625, 27],
+  ["M9", 295.625, 63], ["M9", 295.625, 65], ["M9", 295.625, 67], ["M9", 295.625, 69], ["M9", 295.625, 71], ["M9", 295.625, 73], ["M9", 295.625, 75], ["M9", 295.625, 77],
+  ["M9", 295.625, 113], ["M9", 295.625, 115], ["M9", 295.625, 117], ["M9", 295.625, 119], ["M9", 295.625, 121], ["M9", 295.625, 123], ["M9", 295.625, 125], ["M9", 295.625, 127],
+  ["M9", 295.625, 163], ["M9", 295.625, 165], ["M9", 295.625, 167], ["M9", 295.625, 169], ["M9", 295.625, 171], ["M9", 295.625, 173], ["M9", 295.625, 175], ["M9", 295.625, 177],
+  ["M9", 345.625, 13], ["M9", 345.625, 15], ["M9", 345.625, 17], ["M9", 345.625, 19], ["M9", 345.625, 21], ["M9", 345.625, 23], ["M9", 345.625, 25], ["M9", 345.625, 27],
+  ["M9", 345.625, 63], ["M9", 345.625, 65], ["M9", 345.625, 67], ["M9", 345.625, 69], ["M9", 345.625, 71], ["M9", 345.625, 73], ["M9", 345.625, 75], ["M9", 345.625, 77],
+  ["M9", 345.625, 113], ["M9", 345.625, 115], ["M9", 345.625, 117], ["M9", 345.625, 119], ["M9", 345.625, 121], ["M9", 345.625, 123], ["M9", 345.625, 125], ["M9", 345.625, 127],
+  ["M9", 345.625, 163], ["M9", 345.625, 165], ["M9", 345.625, 167], ["M9", 345.625, 169], ["M9", 345.625, 171], ["M9", 345.625, 173], ["M9", 345.625, 175], ["M9", 345.625, 177],
+]
 
 # ------------------------------------------------------------------
 # Structure

@@ -14,12 +14,16 @@ source [file join [file dirname [info script]] settings_r2.tcl]
 unset frozen_die
 
 # The eight 256 x 64 SRAMs (16.72 x 42.0 um) stand in four pairs as in
-# release 2.0. The unpack columns are widened from 9 um to 17 um, which sets
-# the bank about 1.55 times as wide as deep at 52% and the top at about two
-# to one (Specification, section 21). A column of 17 um is more than a plain
-# channel, so it is a placed region for the unpack logic, the op registers
-# and the line registers of its pair.
-set column_width   17.0
+# release 2.0. Columns of about 17.6 um make the bank as wide as it can be
+# with the pairs' height still setting no more than the 52% core, which
+# brings the top closest to two to one. A column that wide is a placed
+# region for the unpack logic, the op registers and the line registers of
+# its pair.
+#
+# The width must also come to 2 sites modulo 4 (137.268 um here), as release
+# 2.0's does, or the north pins of the banks mirrored east of the spine fall
+# off the M5 tracks.
+set column_width   17.59
 
 # ============================================================================
 # Spare cells
