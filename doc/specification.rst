@@ -1841,3 +1841,286 @@ other target of the project stands: insertion and skew (section 7.4), SLVT at mo
 35% of cells, plain channels at most 12 um, full scan in eight chains, and flat timing
 across the hierarchy at or above zero in both modes. The partition's starting
 utilization is reported against 52%.
+
+21 Release 4.0: 8K-slot derivative
+==================================
+
+Release 4.0 is a larger cache for a core with more front-end area. It holds 256 sets
+per way (8,192 slots) with release 2.0's function, rate and latency at the 800 MHz
+targets of sections 7 to 12, in both revisions. SETS moves from 128 to 256, and the
+kit's 256 x 64 SRAM (fakeram_256x64) takes the place of the 128 x 64 macro at every
+slot and tag position, so the block still holds 36 SRAMs. The change is a fourth patch
+set after those of releases 1.1 to 2.0 (eco/cache_8k), beside the grade's, so that
+releases 1.0 to 3.0 rebuild unchanged from the same checkout. The derivative has
+outlines of its own, derived below from its first synthesis and placement (run record
+*Release 4.0*, section 1), and is built from synthesis at every level.
+
+21.1 Widths and pins
+--------------------
+
+IDX_W becomes 8. The tag is start[45:8], 38 bits, and still fills the 40-bit field of
+the tag word (section 3.3) with bits 55:54 zero. Every width that follows SETS is
+listed in the following table; no other port or format changes.
+
+=======================  ==========  ==========  ===============================================
+Item                     Release     Release     Remark
+                         2.0         4.0
+=======================  ==========  ==========  ===============================================
+Set index (IDX_W)        7           8           start[IDX_W-1:0]
+Tag bits used            39          38          zero-extended to TAG_W = 40
+Valid bits               512         1,024       4 ways of SETS flops behind one clock gate
+SRAM address             7           8           slot and tag SRAMs alike
+Bank rd_set, wr_set      7 + 7       8 + 8       north edge, M5
+Top split_set            7           8           north edge, M5 and M7
+Top rn_set               7           8           south edge, M5 and M7
+Bank signal pins         1,318       1,320
+Top signal pins          1,656       1,658
+=======================  ==========  ==========  ===============================================
+
+The instruction-cache line of an invalidate is still 42 bits. A line covers 16
+instructions, so an invalidate matches sets on set[IDX_W-1:4] against line bits 3:0
+and now clears 16 of the 256 sets of each way (32 with the line before, section 6.3).
+
+21.2 SRAM
+---------
+
+fakeram_256x64 is 16.720 x 42.000 um (702.2 um2 in its LEF), twice the height of the
+128 x 64 macro at the same width. Its pins stand along one 42 um edge on M4 and its
+supply on M4 bars across its width, as before. Its Liberty view is the 128 x 64 view
+with one more address bit: the same typical corner only, the same clock-to-output,
+setup and hold tables, and the same pin energies. The 10% derate of section 9 and the
+clocking rule of section 19 (clocked only in a cycle that reads or writes it) stand.
+The simulation model of the derivative, like release 2.0's, fails a run in which the
+macro sees a clock edge without its chip enable.
+
+21.3 Partition floorplan
+------------------------
+
+The bank keeps release 2.0's data flow (section 11.3): the line and the set come in on
+the north edge, the SRAMs stand in four pairs along the south edge with their pin
+edges facing east into the unpack columns, and the ops leave on the east edge toward
+the spine. A pair is now 2 x 42.000 + 0.072 = 84.072 um deep.
+
+Synthesis gives 3,071 cells (486 um2) beside 5,617.9 um2 of SRAM, so the core needs
+6,104 / 0.52 = 11,738 um2 at the starting utilization of 52%. A stack of four SRAMs
+would be 168 um deep, and a single row of eight would give a top about 3.5 times as
+wide as deep, so the four pairs stay. Their depth then sets the core's depth to at
+least 84.072 + 1.08 of halo + one row, 85.35 um, and the width that keeps 52% is at
+most 11,738 / 85.35 = 137.5 um. The widest bank that still starts at 52% gives the top
+closest to two to one (section 21.4), so the unpack columns grow from 9 to 17.59 um.
+The width is 4 x (16.72 + 17.59) = 137.24 um, rounded up to 2,542 sites (137.268 um).
+The site count must be 2 modulo 4, as release 2.0's (1,906) is, or the north pins of
+the two banks that the top mirrors about the y axis fall between the M5 tracks. The
+core is 317 rows (85.590 um) deep and the die adds the two rows kept clear of the
+north pins, 137.268 x 86.130 um. Its aspect is 1.59.
+
+A column of 17.59 um is wider than a plain channel, so each is a placed region for
+the unpack logic, the op registers and the W2 line registers of its pair. The band
+north of the SRAMs, 20.4 um deep in release 2.0, is now about one micron, so LK1, W2
+and the clock gates stand at the north ends of the columns, under the pins that feed
+them. The north edge carries 550 pins on M5, about 2,860 tracks, and the east edge
+769 op pins on M4 and M6 by turns, one in every 0.224 um of each layer, where M4
+offers 1,794 tracks and M6 1,345.
+
+21.4 Top floorplan
+------------------
+
+The top keeps section 11.1's arrangement: four banks in a two-by-two array around the
+spine with the centre channel between the rows, the fill strip west, the lookup strip
+with the tag SRAMs east, the rename pins south and the north strip on top. Each strip
+is derived by the rules of section 11.1 from the first synthesis of the derivative
+(23,440 cells), as the following table gives.
+
+==============  =====  ==========  =====================================================
+Part            Cells  Area (um2)  Size
+==============  =====  ==========  =====================================================
+West strip      8,204  1,160       24.192 um: 15.1 um at 40% over 192.5 um, raised to
+                                   24 um for W1's inputs as in release 2.0
+Spine           3,935  736         50.112 um: 792 rename pins at 0.056 um and 1.4 um at
+                                   each corner need 47.2 um; the 50 um floor stands
+East strip      7,067  944         28.224 um: a tag SRAM of 16.72 um and a plain
+                                   channel of 11.5 um
+North strip     2,197  301         10.800 um (40 rows)
+Centre channel  589    172         20.192 um, W1 alone
+==============  =====  ==========  =====================================================
+
+The lookup unit grows by 3,200 cells, mostly the 512 added valid flops and their set
+decode. As in release 2.0, the placer puts the valid bits, LK1's set and the hit
+registers in the spine, level with the centre channel and nearest to the four banks'
+read pins, and keeps LK0 and the tag compare in the east strip. The tag SRAMs stand in two stacks of
+two as before, flush with revision B's east edge. A stack is 85.152 um deep, within a
+bank's 86.130 um, and the 21.0 um between the stacks, level with the centre channel,
+holds the lookup port registers. The outline follows in the following table.
+
+=========  ==========================================================  ==========  ==========
+Direction  Parts (um)                                                  Revision B  Revision A
+=========  ==========================================================  ==========  ==========
+Width      24.192 west, 137.268 bank, 50.112 spine, 137.268 bank,      377.082 um  387.082 um
+           28.224 east, rounded up to the site, and in revision A
+           the 10 um east strip
+Height     10.800 north, 86.130 bank, 20.192 channel, 86.130 bank,     203.310 um  203.310 um
+           rounded up to rows
+Area                                                                   76,664.5    78,697.6
+                                                                       um2         um2
+Aspect     width over height                                           1.855       1.904
+=========  ==========================================================  ==========  ==========
+
+Both revisions lie within the locked range of 1.8 to 2.2. The strips cannot be made
+narrower, and a bank with deeper columns or a third SRAM row would push the aspect
+below 1.8, so this is the plan's nearest approach to two to one. The gaps of the
+floorplan are listed in the following table. Every plain channel is within 12 um.
+
+=================================  ==========  ======  ===================================
+Gap                                Width (um)  Kind    Contents
+=================================  ==========  ======  ===================================
+SRAM rows of a bank                0.072       plain   none
+Unpack columns of a bank           17.59       placed  unpack logic, op and W2 registers
+Spine                              50.112      placed  select levels, rename register,
+                                                       valid bits and LK1 to LK3
+Centre channel                     20.028      placed  W1 and the repeaters of its buses
+East bank to tag SRAM column       11.522      plain   lookup logic where the placer puts it
+Tag SRAMs of one stack             1.152       plain   none
+Between the two tag SRAM stacks    21.024      placed  lookup port registers
+=================================  ==========  ======  ===================================
+
+North, west and south pins of both revisions stand in the same places, and the east
+pins keep their order and layers and move with the edge by 10 um, as in section 14.
+
+21.5 Wire lengths and budgets
+-----------------------------
+
+The larger top lengthens the paths that cross it. The following table gives the
+Manhattan distance between the placed registers and the pins at the two ends of each
+path, in the first placement of revision B of each release, against the budgets of
+section 10. Each bit is taken to its own pin, and the farthest is given. Every path is
+repeated wire in one cycle of 1250 ps.
+
+===============================  =========  =========  ============  ===============================
+Path                             Release    Release    Budget        Remark
+                                 2.0 (um)   4.0 (um)
+===============================  =========  =========  ============  ===============================
+LK0 (east strip) to a bank's     232        283        700 ps at     rd_set and rd_valid to all
+rd pins                                                the bank pin  four banks
+Tag SRAM to its bank's rd_match  278        343        750 ps at     SRAM read, compare and wire in
+                                                       the bank pin  the SRAM cycle
+W1 line bit to its bank pins     272        340        700 ps at     512-bit line along the centre
+                                                       the bank pin  channel to four banks
+Bank op bit to its rename        193        239        900 ps out    two select levels down the
+register bit                                           of the bank   spine, 350 ps at the top
+LK3 hit registers to the rename  135        174        1250 ps       hit way, set, count and pairs
+register
+Split and invalidate registers   84         76         1250 ps       set decode into the valid
+to the valid bits                                                    bits (512, now 1,024)
+rn_ready pin to its loads        114        105        600 ps        rename and skid clock gates and
+                                                       inside        the two hold registers
+===============================  =========  =========  ============  ===============================
+
+Every crossing path grows by 50 to 70 um, which costs about 25 to 35 ps of repeated
+wire at SS. The tightest is the tag match: release 2.0's took about 620 ps from the
+tag SRAM's clock to a far bank's pin at 245 um (section 20.2), so about 655 ps is
+expected against 750 ps. The clears do not grow, because the valid bits stand beside
+the north port registers in the spine as before; their decode now drives 1,024 flops.
+The bank's own shares (550 ps in, 350 ps out) do not change, and the longest op wire
+inside the bank, from the farthest column across the bank, grows from about 100 to
+135 um.
+
+21.6 Power grid and drop
+------------------------
+
+The grids of sections 12.2 and 12.3 are kept, with the straps found by query over the
+new outlines: at the top M5 at 5.4 um, M6 and M7 at 10.8 um, M8 and M9 close to a
+plane, a wide pair on M5 and M7 over the tag column, and each bank's own M7 pairs from
+its M6 pins; in the bank M5 at 2.7 um and M6 at 5.4 um. Every row keeps its whole
+length. Release 2.0 left the spine's stretch of the top's bottom row out, because its
+ground rail there had no strap above it (section 19.6); in the derivative no row is
+cut, and every row's rails reach an M5 strap of the cell grid at least every 5.4 um.
+The feed array of section 12.1 is laid out again over the new outlines, 7 by 4 pads of
+each net in both revisions, and its last column stands 15 um from the tag SRAMs.
+
+The partition's drop grows along the taller SRAM columns only as far as each SRAM's M4
+bars are longer. The M5 straps cross each SRAM every 2.7 um over its whole 42 um
+height, so the current of an SRAM reaches the grid through twice as many crossings as
+before, and the drop is expected to stay near release 2.0's 0.21%, against the
+partition's 1.0%. The top draws each bank's sign-off power at its M6 pins as before;
+the four banks and the tag SRAMs draw about what release 2.0's did (section 21.9), over
+a grid half as large again, and the drop is expected near release 2.0's 1.4 to 1.5%,
+against 2.0%.
+
+21.7 Clock tree
+---------------
+
+The clk port stands on the north edge over the spine. The farthest macro from it, the
+south tag SRAM, is 384 um of Manhattan distance from the port to its centre, against
+315 um in release 2.0 (first placements of revision B). At the speed of the tree's
+repeated wire the 69 um add about 35 ps. The banks' own
+trees are as shallow as before (the bank's first layout reaches its sinks in 165 to
+178 ps at the flow's SS estimate), so a partition register is expected about 380 ps
+after the clk port, within 595 ps. The AXI registers are clocked through the divider,
+which takes its clock at a leaf of the register tree as in release 2.0, so the larger
+tree reaches them later, about 650 to 680 ps at SS against the 714 ps limit. This is
+the target with the least margin, and the clock check reports it at every corner and
+mode. Skew within each clock stays the tree builder's, under 100 ps.
+
+21.8 Spare cells
+----------------
+
+Both levels keep release 2.0's cluster mixes and its rule that every register stands
+within 25 um of a complete cluster (section 18.2 and 19.5). In the bank each column
+holds two clusters, one beside each SRAM row, and the north band four, 12 in all; the
+distance to a register in a column is bounded by half an SRAM's height (21.0 um) and
+half a column (8.8 um), so the bank's plan distance is 30 um. At the top the strips are
+192.5 um tall in place of 148 um, so eight rows of clusters in place of six keep half a
+pitch each way in the spine (12.0 and 12.5 um) within 25 um. The clusters of each
+region are given in the following table.
+
+==============  ==================================  ===========  ===========
+Region          Grid                                Revision A   Revision B
+==============  ==================================  ===========  ===========
+West strip      2 columns, 8 rows                   16           16
+Spine           2 columns, 8 rows                   16           16
+Centre channel  4 columns in each half              8            8
+East strip      3 columns, 8 rows                   16           8
+North strip     12 columns                          12           12
+Total                                               68           60
+==============  ==================================  ===========  ===========
+
+In revision B the two east columns fall on the tag SRAMs at every row, since no row
+stands between the stacks, so only the column beside the banks holds clusters.
+Revision A adds a column in its strip.
+
+21.9 Cells and power
+--------------------
+
+The estimates per level are given in the following table, from the first synthesis
+and from release 2.0's figures at the workload (TT).
+
+==================  ==================  ====================  ==================================
+Level               Cells, synthesis    Cell ceiling          Power at the workload
+                    (placed estimate)   (locked)
+==================  ==================  ====================  ==================================
+moc_bank            3,071 (about        40,000                about 25.5 mW: release 2.0's
+                    6,200)                                    25.3 mW, the SRAMs the same, the
+                                                              bank's cells a little more
+kunzite_moc, each   23,440 (about       44,000                about 131 mW: release 2.0's
+revision            37,000)                                   128.5 mW with 512 more valid flops
+                                                              behind their gate, longer wires and
+                                                              about 20% more clock tree
+==================  ==================  ====================  ==================================
+
+The SRAM allowance stays 72 mW (36 x 2 mW), and the SRAMs' Liberty energy is the same
+as before because the view is, so the derivative's power differs from release 2.0's
+only by its cells and wires.
+
+21.10 Outlines and targets
+--------------------------
+
+The outlines are fixed with the derivative's RTL (the patch set above, whose RTL does
+not change after its first synthesis): revision B at 377.082 x 203.310 um, revision A
+at 387.082 x 203.310 um with the 10 um east strip, and the partition at 137.268 x
+86.130 um. They are locked after this release. The goals of each level are setup slack
+at SS of at least +20 ps, so that a later metal ECO has room, hold at FF in both modes
+recorded, and power with its breakdown recorded. Every other target of the project
+stands: insertion and skew (section 7.4), SLVT at most 35% of cells, the partition at
+52% starting utilization on M1 to M6, the top to M7 with M8 and M9 for power, plain
+channels at most 12 um, full scan in eight chains, and flat timing across the
+hierarchy at or above zero in both modes.
