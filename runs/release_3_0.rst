@@ -295,3 +295,127 @@ The figures rest on the SRAM's typical-only view with a 10% derate, on activity 
 runs without cell delays, and on the bank's workload run standing for each of its four
 copies. The AXI agent's own timing against the earlier AXI registers (Interface,
 section 11) is the integrator's to check with the hand-off views.
+
+10. Worst paths of the grade
+============================
+
+The grade's worst paths are those of sign-off's own timer, OpenSTA in OpenROAD, in
+the release-bar runs of section 8 (``signoff run --release``). Each run timed its level
+on a database read from the layout's DEF, with parasitics that it extracted itself
+(OpenRCX, one extraction for every corner), and wrote the worst paths of each path
+group to ``timing/<mode>/<corner>/setup.rpt`` and ``hold.rpt`` in its folder under
+``build/signoff``. The flow's own parasitics (``finish.spef``) were not used. The
+layouts are those of commit bb9e325, which the clean run of section 8 rebuilt equal
+to the working build's. The release-bar runs timed the working build, and the
+checksums that they recorded of each level's DEF, GDS, netlist and constraints match
+those files.
+
+The following table gives each level's worst setup path at SS and worst hold path at
+FF in both modes. Slacks are in ps. Each equals the figure that its run recorded,
+and section 5 gives the same setup and hold figures. The worst setup in the shift mode is the reset bound of
+``set_max_delay`` at the tops and rd_hold in the bank, since every other path has the
+10 ns shift period.
+
+=========  =====  =====  ========  ==============================================================
+Level      Mode   Check  Slack     Path
+=========  =====  =====  ========  ==============================================================
+bank       func   setup  +66.5     op_data[176] register to the op_data[176] output
+bank       func   hold   +9.6      wr_line[130] to w2_line[130]
+bank       shift  setup  +4631     rd_hold to u_slot0/u_ram chip enable
+bank       shift  hold   +9.6      wr_line[130] to w2_line[130]
+A          func   setup  +60.3     scan_in[6] to u_csr/count[0][28] (SI)
+A          func   hold   +17.7     icinv_line[27] to u_lookup/icinv_line_q[27]
+A          shift  setup  +938      rst_n to u_clock_reset/u_core_rst_sync/stage[0]
+A          shift  hold   +18.0     icinv_line[27] to u_lookup/icinv_line_q[27]
+B          func   setup  +77.7     u_csr/count[2][0] to u_csr/count[2][62]
+B          func   hold   +15.6     icinv_line[7] to u_lookup/icinv_line_q[7]
+B          shift  setup  +940      axi_rst_n to u_clock_reset/u_axi_rst_sync/stage[0]
+B          shift  hold   +15.9     icinv_line[7] to u_lookup/icinv_line_q[7]
+=========  =====  =====  ========  ==============================================================
+
+The next table splits each path into its stages, in ps. Launch is the clock's arrival
+at the launching register, or for a port at the register that its external delay
+refers to. Capture is the clock's arrival at the capturing register, less the edge.
+Margin is the clock uncertainty plus the library's setup or hold time, less the clock
+reconvergence pessimism. A setup slack is the period plus capture, less margin,
+external delay, launch and data, where the reset paths take their bound of 1000 ps
+for the period and have no clock. A hold slack is launch and data less capture and
+margin. Launch, capture and margin are read from sign-off's reports. Depth counts
+the data path's logic cells and, in brackets, all its cells, and the data delay is
+split into cell and wire delay as ``runs/timing_paths.tcl`` does it
+(``PATHS_DELAY`` and ``PATHS_WORST``), run on the same databases, parasitics and
+constraints. That run found the same twelve paths with the same slacks to 0.1 ps.
+
+=====  =====  =====  ======  ===========  ===============  ========  =======  ======  =======
+Level  Mode   Check  Launch  External     Cell / wire      Depth     Capture  Margin  Slack
+=====  =====  =====  ======  ===========  ===============  ========  =======  ======  =======
+bank   func   setup  181.2   720 (out)    168.5 / 1.3      1 (3)     175.5    38.0    +66.5
+bank   func   hold   85.9    0 (in)       24.4 / 3.9       0 (1)     95.9     8.7     +9.6
+bank   shift  setup  175.5   5000 (in)    224.1 / 23.3     1 (6)     142.1    88.0    +4631.3
+bank   shift  hold   85.9    0 (in)       24.4 / 3.9       0 (1)     95.9     8.7     +9.6
+A      func   setup  321.6   500 (in)     343.7 / 2.3      0 (4)     285.4    57.6    +60.3
+A      func   hold   167.7   0 (in)       30.3 / 5.9       0 (1)     181.1    5.1     +17.7
+A      shift  setup  -       0 (in)       28.6 / 2.3       0 (1)     -        31.5    +937.6
+A      shift  hold   167.9   0 (in)       30.3 / 5.9       0 (1)     181.1    5.1     +18.0
+B      func   setup  311.0   -            845.5 / 6.8      26 (29)   278.0    37.0    +77.7
+B      func   hold   166.2   0 (in)       50.5 / 5.4       0 (2)     191.3    15.1    +15.6
+B      shift  setup  -       0 (in)       25.5 / 1.9       0 (1)     -        32.5    +940.1
+B      shift  hold   166.4   0 (in)       50.5 / 5.4       0 (2)     191.3    15.1    +15.9
+=====  =====  =====  ======  ===========  ===============  ========  =======  ======  =======
+
+**Bank.** The worst setup path leaves the bank at op_data[176], from its register
+through an inverter and the output buffer (170 ps), against the 720 ps of the cycle
+that the top takes after the output. The slot SRAMs' chip enables, release 2.0's
+worst, have +71.3 ps from rd_hold. The worst hold path is the input wr_line[130]
+through its input buffer (HB1xp67, 24 ps) into w2_line[130], whose clock arrives
+10 ps after that of the register that the input delay refers to. The shift mode has
+the same hold path and slack.
+
+**Revision A.** The worst setup path of the func mode runs from scan_in[6] into the
+scan input of an event counter register. Three hold buffers stand on it (HB4xp67,
+327 ps in all), placed by hold repair against the flow's constraints, which hold
+scan_in 60 ps early (section 4). At sign-off the same path keeps +80.9 ps of hold at
+FF. In the func mode scan_en holds every scan flop on its data input, so this path
+cannot be captured there, but sign-off times the SI pin's setup in both modes. The
+worst functional paths are the event counters, u_csr/wr_req into u_csr/count[2][2]
+at +62.1 ps and u_csr/count[0][0] into u_csr/count[0][59] at +62.3 ps (26 logic
+cells). The FUSE_DIS path (u_csr/fuse_dis_q[1] into u_fill/choice_body[248]), the
+worst of both tops in the grade's first layouts (section 4), has +75.5 ps. Sign-off's report gives the worst path as follows
+(excerpt)::
+
+    Startpoint: scan_in[6] (input port clocked by clk)
+    Endpoint: u_csr/count[0][28]$_SDFFE_PP0P_
+                                  0.5000    0.8216 v input external delay
+         1    0.7435    0.0344    0.1048    0.9451 v hold9486/Y (HB4xp67_ASAP7_75t_R)
+         1    0.7205    0.0341    0.1119    1.0570 v hold9487/Y (HB4xp67_ASAP7_75t_R)
+         1    0.6528    0.0329    0.1105    1.1675 v hold9488/Y (HB4xp67_ASAP7_75t_R)
+                                            1.1675   data arrival time
+                        0.0281    0.0009    1.2854 ^ u_csr/count[0][28]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -0.0196    1.2278   library setup time
+                                            0.0603   slack (MET)
+
+**Revision B.** The worst setup path is the event counter from u_csr/count[2][0]
+into u_csr/count[2][62], a chain mostly of OR2 and OR3 gates with 26 logic cells and
+845.5 ps of cell delay. Release 2.0's layouts had the same counters at 32 levels under the grade's
+constraints (section 3). The scan inputs follow, scan_in[5] at +79.7 ps and
+scan_in[7] at +82.4 ps, each through hold buffers as in revision A. Sign-off's report
+gives the counter path as follows (excerpt)::
+
+    Startpoint: u_csr/count[2][0]$_SDFFE_PP0P_
+    Endpoint: u_csr/count[2][62]$_SDFFE_PP0P_
+                        0.0323    0.0021    0.3110 ^ u_csr/count[2][0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_SL)
+         7    5.0414    0.0551    0.0713    0.3823 v u_csr/count[2][0]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_SL)
+         1    0.4952    0.0180    0.0445    1.1096 v _34257_/Y (AO332x1_ASAP7_75t_L)
+         1    0.5226    0.0202    0.0536    1.1633 v hold10977/Y (HB2xp67_ASAP7_75t_R)
+                        0.0333    0.0018    1.2780 ^ u_csr/count[2][62]$_SDFFE_PP0P_/CLK (SDFHx3_ASAP7_75t_R)
+                                  0.0177    1.2577   clock reconvergence pessimism
+                                            0.0777   slack (MET)
+
+**Hold and shift at the tops.** The worst hold path of both tops is a north input
+into its lookup register, icinv_line[27] in revision A through its input buffer
+alone, and icinv_line[7] in revision B through its input buffer and one hold buffer
+(50.5 ps). The capturing clock arrives 13 ps (A) and 25 ps (B) after that of the
+register that the input delay refers to. The two modes differ by 0.3 ps, since each
+takes its own reference register at the clock's mean arrival. In the shift mode the
+worst setup paths are the reset inputs, rst_n (A) and axi_rst_n (B), each through one
+input buffer into its synchronizer under the 1000 ps bound.

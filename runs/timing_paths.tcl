@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# timing_paths.tcl: every failing setup endpoint of one level, one corner
+# timing_paths.tcl: failing or worst endpoints of one level, one corner
 # ----------------------------------------------------------------------------
 
 # Reads a routed level as sign-off timed it (its database and parasitics from
@@ -10,7 +10,10 @@
 # timing_breakdown.py groups the lines by unit and pipeline stage.
 #
 # Environment: PATHS_LIBS (Liberty files), PATHS_ODB, PATHS_SPEF, PATHS_SDC,
-# PATHS_OUT (the TSV written), PATHS_LIMIT (most endpoints, default 20000).
+# PATHS_OUT (the TSV written), PATHS_LIMIT (most endpoints, default 20000),
+# PATHS_DELAY (max for setup, the default, or min for hold), PATHS_WORST (list
+# this many of the worst endpoints, failing or not, in place of every failing
+# one).
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -67,11 +70,33 @@ proc where {name} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count $limit \
-  -endpoint_path_count 1 -slack_max 0]
-if {[llength $ends] >= $limit} {
-  puts "timing_paths.tcl: $limit endpoints or more fail; raise PATHS_LIMIT"
-  exit 2
+set delay max
+if {[info exists ::env(PATHS_DELAY)] && $::env(PATHS_DELAY) ne ""} {
+  set delay $::env(PATHS_DELAY)
+  if {$delay ni {max min}} {
+    puts "timing_paths.tcl: PATHS_DELAY is $delay, not max or min"
+    exit 2
+  }
+}
+set worst 0
+if {[info exists ::env(PATHS_WORST)] && $::env(PATHS_WORST) ne ""} {
+  set worst $::env(PATHS_WORST)
+  if {![string is integer -strict $worst] || $worst < 1} {
+    puts "timing_paths.tcl: PATHS_WORST is $worst, not a count"
+    exit 2
+  }
+}
+
+if {$worst} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count $worst \
+    -endpoint_path_count 1]
+} else {
+  set ends [find_timing_paths -path_delay $delay -group_path_count $limit \
+    -endpoint_path_count 1 -slack_max 0]
+  if {[llength $ends] >= $limit} {
+    puts "timing_paths.tcl: $limit endpoints or more fail; raise PATHS_LIMIT"
+    exit 2
+  }
 }
 
 set out [open [need PATHS_OUT] w]
@@ -84,14 +109,21 @@ foreach end $ends {
   lappend endpoints [list [get_full_name [$end pin]] [$end slack]]
 }
 unset ends
+# Each path group gives its own worst ends
+if {$worst} {
+  set endpoints [lrange [lsort -real -index 1 $endpoints] 0 [expr {$worst - 1}]]
+}
 
 foreach endpoint $endpoints {
   lassign $endpoint end_name slack
-  set end_pin [get_pins $end_name]
+  set end_pin [get_pins -quiet $end_name]
+  if {$end_pin eq ""} {
+    set end_pin [get_ports $end_name]
+  }
   # The worst path to the endpoint as the timer reports it, with input pins:
   # an input pin's increment is its wire's delay, an output pin's its cell's
   sta::redirect_string_begin
-  report_checks -to $end_pin -path_delay max -fields {input_pin} -digits 2
+  report_checks -to $end_pin -path_delay $delay -fields {input_pin} -digits 2
   set text [sta::redirect_string_end]
   set cell_delay 0.0
   set wire_delay 0.0
@@ -106,11 +138,15 @@ foreach endpoint $endpoints {
       lappend latencies $delta
     }
   }
-  if {[llength $latencies] != 2} {
+  # A path bound by set_max_delay or set_min_delay alone has no clock
+  if {[llength $latencies] == 0 && [regexp {\m(max|min)_delay\M} $text]} {
+    set skew -
+  } elseif {[llength $latencies] != 2} {
     puts "timing_paths.tcl: [llength $latencies] clock network delays for $end_name"
     exit 2
+  } else {
+    set skew [format %.1f [expr {[lindex $latencies 0] - [lindex $latencies 1]}]]
   }
-  set skew [expr {[lindex $latencies 0] - [lindex $latencies 1]}]
   foreach line [split $text "\n"] {
     if {[regexp {clock network delay|input external delay} $line]} {
       set in_data 1
@@ -158,8 +194,12 @@ foreach endpoint $endpoints {
   # The slack is in seconds, the report's increments in ps
   puts $out [join [list $end_name $start_name \
     [format %.1f [expr {$slack * 1e12}]] [expr {$cells - $buffers}] $cells $buffers \
-    [format %.1f $cell_delay] [format %.1f $wire_delay] [format %.1f $skew] \
+    [format %.1f $cell_delay] [format %.1f $wire_delay] $skew \
     [format %.1f $start_x] [format %.1f $start_y] [format %.1f $end_x] [format %.1f $end_y]] "\t"]
 }
 close $out
-puts "timing_paths.tcl: [llength $endpoints] failing endpoints"
+if {$worst} {
+  puts "timing_paths.tcl: [llength $endpoints] worst endpoints"
+} else {
+  puts "timing_paths.tcl: [llength $endpoints] failing endpoints"
+}
