@@ -312,8 +312,16 @@ proc strap_keepout {layer} {
   set pitch   [set ::${name}_pitch]
   set offset  [set ::${name}_offset]
   set margin  [expr {$spacing + double([$layer getWidth]) / $::dbu}]
+
+  # The grid puts a strap's centre at its offset. A layout that keeps its
+  # pins clear of the straps as drawn leaves room for every strap's via down
+  # to the bottom row's rail under the pins.
+  set shift 0.0
+  if {[info exists ::strap_keepout_centred] && $::strap_keepout_centred} {
+    set shift [expr {$width / 2}]
+  }
   set boxes {}
-  for {set start $offset} {$start < max($::die_width, $::die_height)} {set start [expr {$start + $pitch}]} {
+  for {set start [expr {$offset - $shift}]} {$start < max($::die_width, $::die_height)} {set start [expr {$start + $pitch}]} {
     foreach left [list $start [expr {$start + $width + $spacing}]] {
       lappend boxes [expr {round(($left - $margin) * $::dbu)}] \
                     [expr {round(($left + $width + $margin) * $::dbu)}]

@@ -29,7 +29,13 @@ set column_width   17.59
 # Spare cells
 # ============================================================================
 
-# Half an SRAM's height (21.0 um) plus half a column (8.5 um) bounds the
-# distance to a register in a column, and an eighth of the width (16.9 um)
-# plus half the band's depth in the north band
-set spare_plan_distance 30.0
+# The SRAM pairs are 84 um deep, so each column takes three clusters in
+# place of two. A sixth of a pair's depth (14.0 um) plus half a column
+# (8.8 um) then bounds the distance to a register in a column within
+# release 2.0's 25 um, and an eighth of the width (17.2 um) in the band.
+set spare_grid {
+  column {0.5}                    3
+  north  {0.125 0.375 0.625 0.875} 1
+}
+set spare_plan_clusters [dict create column 12 north 4]
+set spare_plan_distance 25.0
