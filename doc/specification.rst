@@ -10,7 +10,8 @@ KUNZITE-MOC Specification
 ========
 
 KUNZITE-MOC is the decoded macro-op cache of one core of a wide Arm-architecture
-server processor. It holds 4,096 slots in 4 ways of 128 sets, and each line holds
+server processor. It holds 4,096 slots in 4 ways of 128 sets (release 4.0: 8,192 in
+4 ways of 256 sets, section 21), and each line holds
 the eight 64-bit slots of one block. The decoders send groups of up to eight
 decoded instructions. The fill unit fuses adjacent pairs, marks register moves
 for elimination, records a producer-slot hint for each source, compacts the block
@@ -79,9 +80,10 @@ The size of the cache is set by SETS, the number of sets per way, in the package
 moc_pkg. The plan allowed SETS to be moved between 64 and 256 after the first
 synthesis, which gives 2,048 to 8,192 slots at the same rate, to bring the cell
 count near its estimate of 20,000 per partition and 18,000 at the top, about 98,000
-placed. The only 64-bit-wide SRAM of the kit is the 128x64 macro (fakeram7_128x64),
-so SETS sets the macro count and the number of valid bits, as the following table
-shows.
+placed. Releases 1.0 to 3.0 are built on the kit's 128 x 64 macro (fakeram7_128x64),
+on which SETS sets the macro count and the number of valid bits, as the following
+table shows. Release 4.0 takes 256 sets on the kit's 256 x 64 macro (fakeram_256x64,
+section 21), one per slot and tag position, and so keeps 36 SRAMs.
 
 =====  =====  ======  ===================  =========  =====  ==========  ========
 SETS   IDX_W  Slots   Slot SRAMs per bank  Tag SRAMs  Total  Valid bits  Tag bits
@@ -89,6 +91,8 @@ SETS   IDX_W  Slots   Slot SRAMs per bank  Tag SRAMs  Total  Valid bits  Tag bit
 64     6      2,048   8, half used         4          36     256         40
 128    7      4,096   8                    4          36     512         39
 256    8      8,192   16, two per slot     8          72     1,024       38
+                      (release 4.0: 8 on   (4)        (36)
+                      the 256 x 64 macro)
 =====  =====  ======  ===================  =========  =====  ==========  ========
 
 The first synthesis counted 3,047 cells per bank (partition sign-off run) and 20,536
@@ -610,8 +614,8 @@ An invalidate names a 64-byte line L, given as byte address bits 47:6. A block o
 at most 16 instructions that holds bytes of L starts in L or in L-1, and the set
 index bits IDX_W-1:4 of a block are the low bits of its start line. The sets
 cleared are therefore those whose upper index bits equal the low bits of L or of
-L-1, which are 32 of the 128 sets in all four ways. Tags are not compared, so the
-clear is a superset of the lines that can hold bytes of L.
+L-1, which are 32 of the 128 sets in all four ways (32 of 256 in release 4.0). Tags
+are not compared, so the clear is a superset of the lines that can hold bytes of L.
 
 A fill of a block that holds bytes of L may be in flight when the invalidate
 arrives, and is cancelled (section 4.9). A group that the decoders still hold is
