@@ -55,7 +55,7 @@ Name      Width  Dir  Side   Clock  Budget  Meaning
 rn_valid  1      out  south  clk    500 ps  an op group is offered
 rn_ops    768    out  south  clk    500 ps  op k at bits 96k+95:96k, zero for k >= rn_count
 rn_count  4      out  south  clk    500 ps  slots used in the line, 1 to 8
-rn_set    7      out  south  clk    500 ps  set of the hit line
+rn_set    7      out  south  clk    500 ps  set of the hit line (8 bits in release 4.0)
 rn_way    2      out  south  clk    500 ps  way of the hit line
 rn_pair   8      out  south  clk    500 ps  bit k set when op k is a fused pair
 rn_ready  1      in   south  clk    650 ps  rename takes the group
@@ -67,7 +67,7 @@ The split report and invalidate ports are listed below. They have no ready.
 Name         Width  Dir  Side   Clock  Budget  Meaning
 ===========  =====  ===  =====  =====  ======  ============================================
 split_valid  1      in   north  clk    450 ps  a fused pair was split by a fault
-split_set    7      in   north  clk    450 ps  set carried with the op (rn_set)
+split_set    7      in   north  clk    450 ps  rn_set of the op (8 bits in release 4.0)
 split_way    2      in   north  clk    450 ps  way carried with the op, for the record only
 icinv_valid  1      in   north  clk    450 ps  an instruction-cache line is invalidated
 icinv_line   42     in   north  clk    450 ps  the line as byte address bits 47:6
@@ -127,11 +127,11 @@ Name        Width  Dir  Side   Budget  Meaning
 clk         1      in   north          core clock
 rst_n       1      in   north  700 ps  synchronous reset, active low, the top's core reset
 rd_valid    1      in   north  700 ps  read of set rd_set, from LK0
-rd_set      7      in   north  700 ps  set to read
+rd_set      7      in   north  700 ps  set to read (8 bits in release 4.0)
 rd_hold     1      in   north  700 ps  hold, from hold_s
 rd_match    1      in   north  750 ps  tag of this way matched, in the SRAM cycle (release 2.0)
 wr_valid    1      in   north  700 ps  line write to this way, from W1
-wr_set      7      in   north  700 ps  set to write
+wr_set      7      in   north  700 ps  set to write (8 bits in release 4.0)
 wr_line     512    in   north  700 ps  slot k at bits 64k+63:64k
 op_valid    1      out  east   900 ps  op_data holds a read line
 op_data     768    out  east   900 ps  op k at bits 96k+95:96k, unpacked from slot k
@@ -614,3 +614,52 @@ same edges. The partition moc_bank keeps the ports and pins of section 2. Its
 budgets at the grade's period are 560 ps for rst_n, rd_valid, rd_set, rd_hold,
 wr_valid, wr_set and wr_line, 600 ps for rd_match, 720 ps for op_valid and op_data,
 and 500 ps for scan_in and scan_out in func (Specification, section 20.4).
+
+12 Release 4.0: 8K-slot derivative
+==================================
+
+The derivative holds 256 sets per way, 8,192 slots, with release 2.0's function, clocks,
+budgets and cycle timing (Specification, section 21). Every port of sections 1 and 2
+keeps its name, side, clock and budget, and only the ports that carry a set widen, as
+the following table gives.
+
+=========  =========  =======  =======  ========================================
+Port       Level      Release  Release  Meaning
+                      2.0      4.0
+=========  =========  =======  =======  ========================================
+rn_set     top        7        8        set of the hit line
+split_set  top        7        8        rn_set of the op that was split
+rd_set     moc_bank   7        8        set to read
+wr_set     moc_bank   7        8        set to write
+=========  =========  =======  =======  ========================================
+
+The top has 1,658 signal pins and the partition 1,320. The set of a block is its start's
+bits 7:0, and a split report must return all eight bits of rn_set: a report that
+dropped bit 7 would clear the set 128 away and leave the split line valid. An
+instruction-cache invalidate clears every way of the 32 sets of 256 whose bits 7:4
+equal bits 3:0 of the line or of the line before it (Specification, section 6.3), and
+the collision rules of section 8 hold with those sets. Every lookup, fill, split,
+invalidate, register and reset rule of sections 3 to 9 holds cycle for cycle; a core
+reset clears all 1,024 valid bits at one edge, and the minimum reset lengths of
+section 9.5 are unchanged.
+
+The derivative has outlines of its own: revision B 377.082 x 203.310 um, revision A
+387.082 x 203.310 um, and the partition 137.268 x 86.130 um. North, west and south pins
+of the two revisions stand in the same places, and the east pins keep their order and
+layers and move with the edge by 10 um. Pins stand on the sides and layers of the
+Specification, section 11.4.
+
+The larger top clocks its port registers later against the clk pin than release 2.0
+does, because its clock tree spans a larger die. The mean arrival at SS moves as the
+following table gives (sign-off's timing of the routed layouts, run record *Release
+4.0*). The budgets count from these arrivals, so the inputs are due, and the outputs
+change, that much later against the clk pin; the hand-off timing views give every arc
+from the clk pin and carry the move, and an integrator who balanced the agents to
+release 2.0 must time them again with them.
+
+=======================  ============  ============  ============  ============
+Port registers, SS       2.0, A        2.0, B        4.0, A        4.0, B
+=======================  ============  ============  ============  ============
+core (clk)               293.4 ps      283.7 ps      303.8 ps      322.4 ps
+AXI (axi_clk)            545.7 ps      600.6 ps      550.6 ps      616.6 ps
+=======================  ============  ============  ============  ============
