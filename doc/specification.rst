@@ -1061,14 +1061,17 @@ The top's grid is fed at bumps on M9, not over all its straps. The bumps form a
 regular array of VDD and VSS pairs on a 50 um pitch. The pair sites of revision B,
 in um from the die's south-west corner, are
 
-- x = 20 + 50i for i = 0 to 5 (20 to 270),
+- x = 45 + 50i for i = 0 to 5 (45 to 295),
 - y = 20 + 50j for j = 0 to 2 (20, 70 and 120).
 
 At each site the VDD bump lies 2.5 um west of the site and the VSS bump 2.5 um east
-of it. A site is used where both bumps lie inside the die, which gives 18 pairs.
-Revision A keeps these coordinates, since its extra strip lies at the east, and its
-wider die takes the next column at x = 320, for 21 pairs. The sources of the analysis
-are generated from the outline by the same rule (flow/feed_sources.py).
+of it. A site is used where both bumps lie inside the die, which gives 18 pairs in
+both revisions, since revision A's extra strip does not reach the next column at
+x = 345. The array starts 45 um in, so that its last column stands within 20 um of
+the tag SRAMs; a replanned layout with the array at x = 20 + 50i dropped 2.2% on
+VSS at u_tag0, with the last column 43.5 um away (run record *Top, replanned
+outline*, section 2). The sources of the analysis are
+generated from the outline by the same rule (flow/feed_sources.py).
 
 A bump is a pad of 16 um. It contacts the M9 strap of its net nearest to its centre
 along 16 um of that strap, centred on the site's y, and the part of a pad that
@@ -1077,12 +1080,12 @@ apart along the strap, from y - 7 to y + 7 um, each a square of the strap's widt
 All three rows lie inside the die. With the M9 straps of section 12.2 the pads land
 on the straps in the following table.
 
-=====  =====================  ================================
-Net    Strap (x, um)          Revision A adds
-=====  =====================  ================================
-VDD    17.5 + 50i             317.5
-VSS    20.625 + 50i           320.625
-=====  =====================  ================================
+=====  =====================
+Net    Strap (x, um)
+=====  =====================
+VDD    42.5 + 50i
+VSS    45.625 + 50i
+=====  =====================
 
 12.2 Top grid
 -------------
@@ -1888,11 +1891,14 @@ and now clears 16 of the 256 sets of each way (32 with the line before, section 
 21.2 SRAM
 ---------
 
-fakeram_256x64 is 16.720 x 42.000 um (702.2 um2 in its LEF), twice the height of the
-128 x 64 macro at the same width. Its pins stand along one 42 um edge on M4 and its
-supply on M4 bars across its width, as before. Its Liberty view is the 128 x 64 view
-with one more address bit: the same typical corner only, the same clock-to-output,
-setup and hold tables, and the same pin energies. The 10% derate of section 9 and the
+The macro is the kit's own fakeram_256x64, with the kit's LEF and Liberty view under
+that name (the kit spells it without the "7" of fakeram7_128x64). It is 16.720 x
+42.000 um (702.2 um2 in its LEF), 42.0 um tall against the 128 x 64 macro's 21.6 um
+at the same width. Its pins stand along one 42 um edge on M4 and its supply on M4
+bars across its width, as before. Its Liberty view differs from the 128 x 64 view
+only in the address width and the area: the same typical corner only, the same
+clock-to-output, setup and hold tables, and the same pin energies. Every figure that
+rests on it is an estimate, as section 9 gives. The 10% derate of section 9 and the
 clocking rule of section 19 (clocked only in a cycle that reads or writes it) stand.
 The simulation model of the derivative, like release 2.0's, fails a run in which the
 macro sees a clock edge without its chip enable.
@@ -1909,8 +1915,8 @@ Synthesis gives 3,071 cells (486 um2) beside 5,617.9 um2 of SRAM, so the core ne
 6,104 / 0.52 = 11,738 um2 at the starting utilization of 52%. A stack of four SRAMs
 would be 168 um deep, and a single row of eight would give a top about 3.5 times as
 wide as deep, so the four pairs stay. Their depth then sets the core's depth to at
-least 84.072 + 1.08 of halo + one row, 85.35 um, and the width that keeps 52% is at
-most 11,738 / 85.35 = 137.5 um. The widest bank that still starts at 52% gives the top
+least 84.072 + 1.08 of halo + one row, 85.42 um, and the width that keeps 52% is at
+most 11,738 / 85.42 = 137.4 um. The widest bank that still starts at 52% gives the top
 closest to two to one (section 21.4), so the unpack columns grow from 9 to 17.59 um.
 The width is 4 x (16.72 + 17.59) = 137.24 um, rounded up to 2,542 sites (137.268 um).
 The site count must be 2 modulo 4, as release 2.0's (1,906) is, or the north pins of
@@ -1922,7 +1928,7 @@ A column of 17.59 um is wider than a plain channel, so each is a placed region f
 the unpack logic, the op registers and the W2 line registers of its pair. The band
 north of the SRAMs, 20.4 um deep in release 2.0, is now about one micron, so LK1, W2
 and the clock gates stand at the north ends of the columns, under the pins that feed
-them. The north edge carries 550 pins on M5, about 2,860 tracks, and the east edge
+them. The north edge carries 551 pins on M5, about 2,860 tracks, and the east edge
 769 op pins on M4 and M6 by turns, one in every 0.224 um of each layer, where M4
 offers 1,794 tracks and M6 1,345.
 
@@ -1945,7 +1951,7 @@ Spine           3,935  736         50.112 um: 792 rename pins at 0.056 um and 1.
 East strip      7,067  944         28.224 um: a tag SRAM of 16.72 um and a plain
                                    channel of 11.5 um
 North strip     2,197  301         10.800 um (40 rows)
-Centre channel  589    172         20.192 um, W1 alone
+Centre channel  589    172         20.192 um (20.028 um between the banks), W1 alone
 ==============  =====  ==========  =====================================================
 
 The lookup unit grows by 3,200 cells, mostly the 512 added valid flops and their set
@@ -1983,6 +1989,8 @@ Spine                              50.112      placed  select levels, rename reg
                                                        valid bits and LK1 to LK3
 Centre channel                     20.028      placed  W1 and the repeaters of its buses
 East bank to tag SRAM column       11.522      plain   lookup logic where the placer puts it
+                                               or
+                                               placed
 Tag SRAMs of one stack             1.152       plain   none
 Between the two tag SRAM stacks    21.024      placed  lookup port registers
 =================================  ==========  ======  ===================================
@@ -1994,60 +2002,84 @@ pins keep their order and layers and move with the edge by 10 um, as in section 
 -----------------------------
 
 The larger top lengthens the paths that cross it. The following table gives the
-Manhattan distance between the placed registers and the pins at the two ends of each
-path, in the first placement of revision B of each release, against the budgets of
-section 10. Each bit is taken to its own pin, and the farthest is given. Every path is
-repeated wire in one cycle of 1250 ps.
+Manhattan distance between the placed registers, macros and pins at the two ends of
+each path in the routed layouts of revision B of both releases, each bit taken to its
+own pin and the farthest given, and the worst slack of the path at SS in the
+derivative's sign-off timing (revisions A and B, run record *Release 4.0*). Every
+path is repeated wire in one cycle of 1250 ps, and a budget at a bank pin leaves the
+bank its share of section 10.2.
 
-===============================  =========  =========  ============  ===============================
-Path                             Release    Release    Budget        Remark
-                                 2.0 (um)   4.0 (um)
-===============================  =========  =========  ============  ===============================
-LK0 (east strip) to a bank's     232        283        700 ps at     rd_set and rd_valid to all
-rd pins                                                the bank pin  four banks
-Tag SRAM to its bank's rd_match  278        343        750 ps at     SRAM read, compare and wire in
-                                                       the bank pin  the SRAM cycle
-W1 line bit to its bank pins     272        340        700 ps at     512-bit line along the centre
-                                                       the bank pin  channel to four banks
-Bank op bit to its rename        193        239        900 ps out    two select levels down the
-register bit                                           of the bank   spine, 350 ps at the top
-LK3 hit registers to the rename  135        174        1250 ps       hit way, set, count and pairs
-register
-Split and invalidate registers   84         76         1250 ps       set decode into the valid
-to the valid bits                                                    bits (512, now 1,024)
-rn_ready pin to its loads        114        105        600 ps        rename and skid clock gates and
-                                                       inside        the two hold registers
-===============================  =========  =========  ============  ===============================
+===============================  ========  ========  ============  ==============
+Path                             2.0 (um)  4.0 (um)  Budget        Slack, 4.0 A /
+                                                                   B (ps)
+===============================  ========  ========  ============  ==============
+LK0 (east strip) to a bank's     232       282       700 ps at     +275.8 /
+rd pins                                              the bank pin  +349.4
+Tag SRAM to its bank's rd_match  278       343       750 ps at     +118.0 /
+                                                     the bank pin  +159.7
+Tag SRAM to the LK2 match        206       256       1250 ps       +399.2 /
+registers                                                          +436.1
+LK2 registers to the LK3 hit     173       192       1250 ps       +250.5 /
+registers                                                          +176.5
+W1 line bit to its bank pins     272       342       700 ps at     +317.4 /
+                                                     the bank pin  +294.1
+W1 tag word to the tag SRAMs     329       408       1250 ps       +288.6 /
+                                                                   +353.3
+Bank op bit to its rename        193       240       900 ps in     +345.1 /
+register bit                                         the top       +299.9
+Split and invalidate registers   84        74        1250 ps       +280.8 /
+to the valid bits                                                  +335.5
+Split and invalidate registers   110       96        1250 ps       +195.6 /
+to the fill's cancels                                              +256.9
+Lookup response registers to     174       223       650 ps        +246.5 /
+the east pins                                        inside        +252.0
+rn_ready pin to its loads        114       111       600 ps        +112.5 /
+                                                     inside        +128.6
+===============================  ========  ========  ============  ==============
 
-Every crossing path grows by 50 to 70 um, which costs about 25 to 35 ps of repeated
-wire at SS. The tightest is the tag match: release 2.0's took about 620 ps from the
-tag SRAM's clock to a far bank's pin at 245 um (section 20.2), so about 655 ps is
-expected against 750 ps. The clears do not grow, because the valid bits stand beside
-the north port registers in the spine as before; their decode now drives 1,024 flops.
-The bank's own shares (550 ps in, 350 ps out) do not change, and the longest op wire
-inside the bank, from the farthest column across the bank, grows from about 100 to
-135 um.
+Every crossing path grows by 50 to 80 um, which costs about 25 to 40 ps of repeated
+wire at SS. The tightest is the tag match into the far banks' rd_match, which
+section 19.3 gave at about 670 ps from the bank's mean register clock in release
+2.0; with 65 um more it keeps +118 ps in revision A. The clears do not grow, because
+the valid bits and the split and invalidate registers stand together in the spine
+as in release 2.0. The placer keeps release 2.0's arrangement of the lookup: LK0,
+the LK1 tag and exit registers and lk_resp_valid in the east strip beside the tag
+SRAMs and the lookup pins, the LK2 match registers along the channel between them,
+and the valid bits, LK1's and LK2's set, lk_hit and the two hold registers in the
+spine, level with the centre channel. The bank's own shares (550 ps in, 350 ps out)
+do not change, and the longest op wire inside the bank, from the farthest column
+across the bank, grows from about 100 to 135 um.
 
 21.6 Power grid and drop
 ------------------------
 
-The grids of sections 12.2 and 12.3 are kept, with the straps found by query over the
-new outlines: at the top M5 at 5.4 um, M6 and M7 at 10.8 um, M8 and M9 close to a
-plane, a wide pair on M5 and M7 over the tag column, and each bank's own M7 pairs from
-its M6 pins; in the bank M5 at 2.7 um and M6 at 5.4 um. Every row keeps its whole
-length. Release 2.0 left the spine's stretch of the top's bottom row out, because its
-ground rail there had no strap above it (section 19.6); in the derivative no row is
-cut, and every row's rails reach an M5 strap of the cell grid at least every 5.4 um.
-The feed array of section 12.1 is laid out again over the new outlines, 7 by 4 pads of
-each net in both revisions, and its last column stands 15 um from the tag SRAMs.
+The grids of section 12.2 are kept, with the straps found by query over the new
+outlines: at the top M5 at 5.4 um, M6 and M7 at 10.8 um, M8 and M9 close to a plane,
+a wide pair on M5 and M7 over the tag column, and each bank's own M7 pairs from its
+M6 pins; in the bank M5 at 2.7 um and M6 at 5.4 um, joined to each SRAM's M4 bars
+wherever an M5 strap crosses them.
 
-The partition's drop grows along the taller SRAM columns only as far as each SRAM's M4
-bars are longer. The M5 straps cross each SRAM every 2.7 um over its whole 42 um
-height, so the current of an SRAM reaches the grid through twice as many crossings as
-before, and the drop is expected to stay near release 2.0's 0.21%, against the
-partition's 1.0%. The top draws each bank's sign-off power at its M6 pins as before;
-the four banks and the tag SRAMs draw about what release 2.0's did (section 21.9), over
-a grid half as large again, and the drop is expected near release 2.0's 1.4 to 1.5%,
+Every row keeps its whole length. Release 2.0 left the spine's stretch of the top's
+bottom row out (section 19.6). The cause was the pin placement: it kept pins clear of
+each strap from the strap's offset as its west edge, where the grid draws the strap
+centred on it, so a rename pin stood at the least spacing west of every VSS strap of
+the spine and the grid left out the strap's via to the bottom row's ground rail,
+which was then fed only at the spine's west end. In the derivative the pins keep
+clear of the straps as drawn, every VSS strap of the spine reaches that rail, one
+every 5.4 um as elsewhere, and no row is cut. The 792 rename pins still fit within
+the spine's south edge.
+
+The feed array of section 12.1 is laid out again over the new outlines: x = 45 + 50i
+up to 345 um and y = 20 + 50j up to 170 um, 7 by 4 pairs in both revisions, and its
+last column stands 15 um from the tag SRAMs.
+
+The partition's SRAMs are as wide as before, and each is crossed by the M5 straps
+every 2.7 um over twice the height, so the current of an SRAM reaches the grid through
+twice as many crossings. The bank draws about what release 2.0's did (section 21.9),
+so its drop is expected near release 2.0's 0.21%, against the partition's 1.0%. The
+top draws each bank's sign-off power at its M6 pins as before; the four banks and the
+tag SRAMs draw about what release 2.0's did over a grid half as large again with 28
+feed pairs in place of 18, and the drop is expected near release 2.0's 1.4 to 1.5%,
 against 2.0%.
 
 21.7 Clock tree
@@ -2055,42 +2087,45 @@ against 2.0%.
 
 The clk port stands on the north edge over the spine. The farthest macro from it, the
 south tag SRAM, is 384 um of Manhattan distance from the port to its centre, against
-315 um in release 2.0 (first placements of revision B). At the speed of the tree's
-repeated wire the 69 um add about 35 ps. The banks' own
-trees are as shallow as before (the bank's first layout reaches its sinks in 165 to
-178 ps at the flow's SS estimate), so a partition register is expected about 380 ps
-after the clk port, within 595 ps. The AXI registers are clocked through the divider,
-which takes its clock at a leaf of the register tree as in release 2.0, so the larger
-tree reaches them later, about 650 to 680 ps at SS against the 714 ps limit. This is
-the target with the least margin, and the clock check reports it at every corner and
-mode. Skew within each clock stays the tree builder's, under 100 ps.
+315 um in release 2.0 (revision B). At the speed of the tree's repeated wire the 69 um
+add about 35 ps. The banks' own trees are as shallow as before (165 to 178 ps at the
+flow's SS estimate), so a partition register is expected about 380 ps after the clk
+port with the 5% late derate of section 7.4, within 595 ps. The AXI registers are
+clocked through the divider, which takes its clock at a leaf of the register tree
+as in release 2.0, so the larger tree reaches them later. Release 2.0's revision B
+reached them at 600.6 ps at SS, 92 ps of which came from a scan segment that ended
+on the divider (section 20.5). The derivative keeps release 3.0's rule that no scan
+segment ends on the divider, and the estimate is 620 to 660 ps, derated, against the
+714 ps limit. It is the target with the least margin, and the clock check reports it
+at every corner and mode. Skew within each clock stays under 100 ps.
 
 21.8 Spare cells
 ----------------
 
 Both levels keep release 2.0's cluster mixes and its rule that every register stands
-within 25 um of a complete cluster (section 18.2 and 19.5). In the bank each column
-holds two clusters, one beside each SRAM row, and the north band four, 12 in all; the
-distance to a register in a column is bounded by half an SRAM's height (21.0 um) and
-half a column (8.8 um), so the bank's plan distance is 30 um. At the top the strips are
-192.5 um tall in place of 148 um, so eight rows of clusters in place of six keep half a
-pitch each way in the spine (12.0 and 12.5 um) within 25 um. The clusters of each
-region are given in the following table.
+within 25 um of a complete cluster (sections 18.2 and 19.5). The grids are scaled to
+the larger outlines so that half a cluster pitch each way stays within that distance
+in every region, as the following table gives.
 
-==============  ==================================  ===========  ===========
-Region          Grid                                Revision A   Revision B
-==============  ==================================  ===========  ===========
-West strip      2 columns, 8 rows                   16           16
-Spine           2 columns, 8 rows                   16           16
-Centre channel  4 columns in each half              8            8
-East strip      3 columns, 8 rows                   16           8
-North strip     12 columns                          12           12
-Total                                               68           60
-==============  ==================================  ===========  ===========
+==============  =================================  ==========  ==========  ==========
+Region          Grid                               Half pitch  Revision A  Revision B
+                                                   (um)
+==============  =================================  ==========  ==========  ==========
+Bank columns    1 column in each, 3 rows           14.0, 8.8   12 (bank)
+Bank north      4 columns                          17.2, 0.5   4 (bank)
+band
+West strip      2 columns, 8 rows                  6.0, 12.0   16          16
+Spine           2 columns, 8 rows                  12.5, 12.0  16          16
+Centre channel  5 columns in each half             13.7, 10.0  10          10
+East strip      3 columns, 9 rows                  see below   19          11
+North strip     12 columns                         15.7, 5.4   12          12
+Total, top                                                     73          65
+==============  =================================  ==========  ==========  ==========
 
-In revision B the two east columns fall on the tag SRAMs at every row, since no row
-stands between the stacks, so only the column beside the banks holds clusters.
-Revision A adds a column in its strip.
+The east strip's nine rows put one row at 96.1 um, between the tag stacks, where the
+lookup port registers stand. The two columns over the tag SRAMs give a cluster only
+there, and revision A's third column stands in the strip that it adds. The bank holds
+16 clusters in place of release 2.0's 12, since its SRAM pairs are 84 um deep.
 
 21.9 Cells and power
 --------------------
