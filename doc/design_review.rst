@@ -36,8 +36,17 @@ which worked lookups one to three cycles after a split report, a hit in each way
 with rename stalled in each stage, an invalidate in flight, a fill against the set
 being looked up, a straddling pair across a stall, an AXI access after each reset,
 each reset alone, scan shift and every boundary budget at the new period. It found
-every functional case unchanged from release 2.0. A covering run that has not passed
-yet is marked so.
+every functional case unchanged from release 2.0. Rows 74 to 82 come from a fresh
+review of the 8K-slot derivative of release 4.0 (Specification, section 21), which
+worked a split report on a set of the upper half with lookups one to three cycles
+after it, a fill of set 255 against a lookup of set 127, an invalidate in flight, the
+core reset over 1,024 valid bits, every set field from the lookup port to rename and
+back, area and pins against each outline, every boundary budget at the new wire
+lengths, insertion delay at the larger top and the drop along the taller SRAM
+columns. It found every functional case sound at 256 sets, provided that all eight
+bits of each set field are carried, and the invalidation-ordering models unchanged,
+since they are sized at two sets and their set and line matches reduce to the same
+test at any index width. A covering run that has not passed yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -682,3 +691,85 @@ yet is marked so.
      - Section 20.5 gives five latches in the chain that holds the divider and four
        in the others, and the mux's clk from a leaf of the register tree.
      - scan shift check of the grade's tops
+   * - 74
+     - The Interface still gave rn_set, split_set, rd_set and wr_set as 7 bits and had
+       no section for the derivative. A back end built from it returns split_set 72
+       for set 200, set 72 is cleared, and a lookup of set 200 three cycles later hits
+       the split line. The later clock arrival at the port registers was not stated.
+     - high
+     - Interface section 12 gives the four ports at 8 bits, the pin counts, the sets
+       an invalidate clears and the mean clock arrival of the derivative's port
+       registers; the port tables note the wider sets.
+     - top bench runs split and capacity at 256 sets, with split sets drawn over all
+       256
+   * - 75
+     - Section 2 said that the kit's only 64-bit SRAM was the 128 x 64 macro, while
+       section 21.2 built on a 256 x 64 one under another spelling, and called it
+       twice the height.
+     - medium
+     - Section 2 names both macros and the release of each; section 21.2 says the
+       macro and its views are the kit's own fakeram_256x64, 42.0 um tall, with the
+       estimate mark on every figure that rests on it.
+     - none needed
+   * - 76
+     - The spare grids broke the 25 um bound: 29.8 um in a bank column, 27.3 um in
+       the centre channel and about 35 um at the east edge of revision B's strip
+       between the tag stacks.
+     - medium
+     - Three clusters in each bank column (16 in the bank), five columns in each
+       channel half, and nine east rows with one between the tag stacks (73 and 65
+       at the top); section 21.8 gives each region's half pitch.
+     - floorplan check of the derivative's three layouts (spare distance)
+   * - 77
+     - Section 21.6 kept the spine's bottom row, which release 2.0 had cut after a
+       3.8% drop on its ground rail under the rename pins.
+     - medium
+     - The cause was found in the pin placement, which kept pins clear of each strap
+       half a strap width west of where the grid draws it, so that the VSS straps of
+       the spine lost their via to the bottom rail. The derivative keeps pins clear
+       of the straps as drawn, and every VSS strap reaches the rail.
+     - grid of both revisions (a via every 5.4 um along the spine's bottom rail);
+       sign-off drop of both tops
+   * - 78
+     - The rd_match estimate started from release 2.0's figure at 1 GHz and the wrong
+       distance, and overstated the margin.
+     - medium
+     - Section 21.5 gives the measured slack of the tag match at the far banks' pins
+       in sign-off's timing, +118.0 ps (A) and +159.7 ps (B), with release 2.0's 670 ps
+       on the budget's reference.
+     - sign-off timing of both tops
+   * - 79
+     - Section 21.5 left out one-cycle paths that cross the larger top: the tag
+       compare into LK2, LK2 into the hit registers, the W1 tag word to the tag
+       SRAMs, the split and invalidate registers to the fill's cancels, and the
+       lookup outputs.
+     - low
+     - Section 21.5 lists each with its length in both releases and its slack.
+     - sign-off timing of both tops
+   * - 80
+     - Sections 21.4 and 21.5 placed the valid bits and hold_e inconsistently with
+       each other and with sections 10.1 and 11.1, the op budget's remark named the
+       wrong level, and the gap beside the tag SRAMs was called plain while it holds
+       logic.
+     - low
+     - Section 21.5 states the placement of the lookup's registers as the routed
+       layouts have it, the op row gives 900 ps in the top, and the gap is plain or
+       placed, as in section 11.2.
+     - none needed
+   * - 81
+     - The AXI insertion estimate did not say whether it was derated, and the
+       derivative did not carry release 3.0's rule that no scan segment ends on the
+       divider, which had cost release 2.0's revision B 92 ps.
+     - low
+     - Section 21.7 gives a derated estimate against 714 ps and carries the scan rule
+       into the derivative's flow.
+     - clock check of both tops at every corner and mode
+   * - 82
+     - Smaller figures did not follow: 550 bank north pins in place of 551, a core
+       depth of 85.35 um in place of 85.42 um, a feed count by a rule that section
+       12.1 no longer gave, a missing section 12.3, and 32 of 128 sets in section 6.3.
+     - low
+     - Each figure is corrected; section 12.1 gives the feed array at x = 45 + 50i
+       that every release has used; sections 1, 2 and 6.3 name the derivative's
+       figures.
+     - none needed

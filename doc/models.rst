@@ -371,7 +371,23 @@ the edge of the line's slot write, so the valid bit ends 0 either way. The
 model follows the Specification, section 4.9, in which a cancelled line is
 still written.
 
-7. Running
+7. Release 4.0, 256 sets
+========================
+
+The models are unchanged for the 8K-slot derivative. Each is sized at the smallest
+case in which requests collide, two sets, one that lookups and splits use and one
+that takes only fill writes, and the rules compare a set or a line only for
+equality. At IDX_W = 8 the set of a block, the set of a split report and the sets of
+an invalidate are still matched by equality on the set index, and by the line and
+the line before it on the index's upper bits, so a model with more sets adds only
+states that are copies of these. The errors that the index width can bring, a
+field cut to seven bits on its way from the lookup port to rename and back, or a
+valid-bit or SRAM address that drops its top bit, are not ordering errors, and the
+testbenches' capacity and split runs at 256 sets stand for them. ``make model`` was
+run again on the derivative's commit, with every model passing and every broken
+run caught (run record *Release 4.0*).
+
+8. Running
 ==========
 
 ``make model`` runs the three models and then the broken runs, each under a
