@@ -28,6 +28,7 @@ include checks/spare.mk
 include checks/r2.mk
 include model/model.mk
 include tb/tb.mk
+include tb/k8.mk
 include checks/port_compare.mk
 include checks/g1.mk
 
