@@ -60,7 +60,7 @@
       "+test=axi +seed=2 +then=move_elim",
       "+test=reset_alone",
       "+test=reset_together +then=hints_off",
-      "+test=reset_crossing"
+      "+test=reset_crossing +then=capacity"
     ]
   },
   "spec": "doc/specification.rst",
