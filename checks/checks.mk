@@ -16,13 +16,19 @@ FINAL_STAGE     ?= finish
 
 # bank_of NAME: the partition that a top of that release holds, or the
 # bank itself; bank_lef NAME: that partition's abstract
-bank_of  = $(if $(filter %_r2,$(1)),moc_bank_r2,$(if $(filter %_1g,$(1)),moc_bank_1g,moc_bank))
+bank_of  = $(if $(filter %_r2,$(1)),moc_bank_r2,$(if $(filter %_1g,$(1)),moc_bank_1g,$(if $(filter %_8k,$(1)),moc_bank_8k,moc_bank)))
 bank_lef = $(BUILD)/$(call bank_of,$(1))/$(call bank_of,$(1)).lef
 
-# grade_of NAME: _1g for a level of the 1 GHz grade, whose constraints are
-# their own; top_sdc NAME, MODE: a top's sign-off constraints of one mode
-grade_of = $(if $(filter %_1g,$(1)),_1g)
+# grade_of NAME: _1g or _8k for a level of the 1 GHz grade or of release
+# 4.0, whose constraints are their own; top_sdc NAME, MODE: a top's sign-off
+# constraints of one mode
+grade_of = $(if $(filter %_1g,$(1)),_1g,$(if $(filter %_8k,$(1)),_8k))
 top_sdc  = constraints/kunzite_moc$(call grade_of,$(1))_$(2).sdc
+
+# check_lefs NAME: the kit's views with the level's own SRAM; sram_env NAME:
+# the SRAM that the floorplan check counts, where the level names its own
+check_lefs = $(TECH_LEF) $(CELL_LEF) $(call sram_lef_of,$(1))
+sram_env   = $(if $($(1)_SRAM_LEF),CHECK_SRAM=$(basename $(notdir $($(1)_SRAM_LEF))))
 
 # final_file NAME, SUFFIX: the final layout's DEF, netlist or parasitics
 final_file = $(BUILD)/$(1)/$(FINAL_STAGE).$(2)
@@ -41,8 +47,8 @@ checks: check-floorplan check-cells check-pins check-clock check-flat
 
 # floorplan_env LEVEL, NAME: placed DEF and settings of one layout
 floorplan_env = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(2)/$(FLOORPLAN_STAGE).def \
-                CHECK_SETTINGS=$(or $($(2)_SETTINGS),flow/$(2)/settings.tcl) \
-                CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc,$(1)),$(call bank_lef,$(2)))'
+                CHECK_SETTINGS=$(or $($(2)_SETTINGS),flow/$(2)/settings.tcl) $(call sram_env,$(2)) \
+                CHECK_LEFS='$(call check_lefs,$(2)) $(if $(filter kunzite_moc,$(1)),$(call bank_lef,$(2)))'
 
 check-floorplan-bank:
 	@mkdir -p $(CHECKS_OUT)
@@ -69,7 +75,7 @@ check-floorplan: check-floorplan-bank $(addprefix check-floorplan-,$(TOPS))
 check-cells-%:
 	@mkdir -p $(CHECKS_OUT)
 	CHECK_LAYOUT=$(call final_file,$*,def) \
-	CHECK_LEFS='$(CHECK_LEFS) $(if $(filter kunzite_moc_%,$*),$(call bank_lef,$*))' \
+	CHECK_LEFS='$(call check_lefs,$*) $(if $(filter kunzite_moc_%,$*),$(call bank_lef,$*))' \
 	  $(openroad_check) checks/cell_share.tcl | tee $(CHECKS_OUT)/cells_$*.log
 
 check-cells: check-cells-moc_bank $(addprefix check-cells-,$(TOPS))
@@ -109,7 +115,8 @@ define run_each
 	for corner in $(3); do \
 	  ( status=0; \
 	    case $$corner in \
-	      SS) libs='$(LIBS_SLOW)' ;; TT) libs='$(LIBS_TYPICAL)' ;; FF) libs='$(LIBS_FAST)' ;; \
+	      SS) libs='$(call libs_of,$(2),SLOW)' ;; TT) libs='$(call libs_of,$(2),TYPICAL)' ;; \
+	      FF) libs='$(call libs_of,$(2),FAST)' ;; \
 	    esac; \
 	    for mode in func shift; do \
 	      log=$(CHECKS_OUT)/$(basename $(notdir $(1)))_$(2)_$${mode}_$${corner}.log; \
@@ -193,7 +200,7 @@ SCAN_PERIOD_PS := 10000
 SCAN_OUT       := $(CHECKS_OUT)/scan
 
 # scan_env NAME, STAGE
-scan_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_LIBS='$(LIBS_SLOW)' \
+scan_env = CHECK_TOP=$(or $($(1)_TOP),$(1)) CHECK_LIBS='$(call libs_of,$(1),SLOW)' \
   CHECK_NETLISTS="$(strip $(if $(filter moc_bank%,$(1)),,$(call final_file,$(call bank_of,$(1)),v)) $(BUILD)/$(1)/$(2).v)" \
   CHECK_OUT=$(SCAN_OUT)/$(1)_$(2) CHECK_PERIOD_PS=$(SCAN_PERIOD_PS) CHECK_THREADS=$(CHECK_THREADS) \
   SIMULATE='$(SIMULATE)'
@@ -227,10 +234,14 @@ check-reset-x:
 # A top's synthesized netlist, with the bank's final netlist
 RESET_X_STAGE ?= synth
 
+# pkg_of NAME: the sizes package of a level's netlist. Release 4.0's sets
+# widen the ports, and every other release keeps the frozen package.
+pkg_of = $(if $(filter %_8k,$(1)),$(K8_SRC)/rtl/moc_pkg.sv,rtl/moc_pkg.sv)
+
 check-reset-x-%:
 	@mkdir -p $(RESET_X_OUT)
-	CHECK_FILES='rtl/moc_pkg.sv $(call final_file,$(call bank_of,$*),v) $(BUILD)/$*/$(RESET_X_STAGE).v' \
-	CHECK_LIBS='$(LIBS_SLOW)' CHECK_OUT=$(RESET_X_OUT)/$*_$(RESET_X_STAGE) SIMULATE='$(SIMULATE)' \
+	CHECK_FILES='$(call pkg_of,$*) $(call final_file,$(call bank_of,$*),v) $(BUILD)/$*/$(RESET_X_STAGE).v' \
+	CHECK_LIBS='$(call libs_of,$*,SLOW)' CHECK_OUT=$(RESET_X_OUT)/$*_$(RESET_X_STAGE) SIMULATE='$(SIMULATE)' \
 	  bash checks/reset_x.sh | tee $(RESET_X_OUT)/$*_$(RESET_X_STAGE).log
 
 # ============================================================================

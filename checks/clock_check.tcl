@@ -27,10 +27,12 @@ foreach sdc $::env(CHECK_SDC) {
 # Sinks
 # ============================================================================
 
-# Register clock pins, and the clock pins of the SRAMs, which the timer
-# does not count among registers
+# Register clock pins, and the clock pins of the SRAMs, every SRAM of the
+# kit whatever its size. The kit's SRAM views make the timer count these
+# pins among the registers as well, so each stands twice in the sink count,
+# which changes no insertion, skew or slew.
 set sinks [all_registers -clock_pins -edge_triggered]
-foreach inst [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_128x64" *] {
+foreach inst [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*" *] {
   lappend sinks {*}[get_pins -of_objects $inst -filter "name == clk"]
 }
 if {![llength $sinks]} {

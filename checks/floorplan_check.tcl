@@ -46,7 +46,7 @@ set plan_banks {
 set plan_utilization 0.52
 set plan_utilization_margin 0.03
 set plan_chains 8
-set plan_sram fakeram7_128x64
+set plan_sram [expr {[info exists ::env(CHECK_SRAM)] ? $::env(CHECK_SRAM) : "fakeram7_128x64"}]
 set plan_sram_count(moc_bank) 8
 set plan_sram_count(kunzite_moc) 4
 set plan_column_width 9.0
@@ -55,6 +55,16 @@ set plan_column_width 9.0
 set plan_aspect(kunzite_moc) {1.8 2.2}
 set plan_die_area(moc_bank)  6650
 set plan_channel_width       12.0
+
+# A level sized from its own cells at the starting utilization is given an
+# empty CHECK_DIE_AREA_UM2, and its die area is recorded with no bar
+if {[info exists ::env(CHECK_DIE_AREA_UM2)]} {
+  if {$::env(CHECK_DIE_AREA_UM2) eq ""} {
+    unset -nocomplain plan_die_area($level)
+  } else {
+    set plan_die_area($level) $::env(CHECK_DIE_AREA_UM2)
+  }
+}
 
 if {![info exists plan_pins($level)]} {
   puts "floorplan_check: unknown level $level"
@@ -88,6 +98,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
+
+# A DEF holds no core area, so the reader takes the extent of the rows. The
+# derivative bank has no row beside its west SRAM column, so a bank's core
+# is taken as the flow sets it, the die less the rows kept clear of the
+# north pins.
+if {$level eq "moc_bank" && [info exists flow::north_margin_rows] && [llength [$block getRows]]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $core init [$die xMin] [$die yMin] [$die xMax] \
+    [expr {[$die yMax] - $flow::north_margin_rows * $row_height}]
+}
 
 proc microns {value} {
   expr {double($value) / $::dbu}
@@ -353,6 +373,8 @@ if {[info exists plan_die_area($level)]} {
   if {$die_width * $die_height > $plan_die_area($level)} {
     miss [format "die area %.1f um2 over %.0f" [expr {$die_width * $die_height}] $plan_die_area($level)]
   }
+} elseif {$level eq "moc_bank"} {
+  puts "die area recorded, no bar for an outline of its own"
 }
 
 # ============================================================================

@@ -25,9 +25,12 @@ handoff_sdcs  = $(foreach mode,$(HANDOFF_MODES),$(call handoff_dir,$(1))/$(1)_$(
 handoff_openroad = openroad -no_init -no_splash -threads 4 -exit
 handoff_sta      = sta -no_splash -threads 4 -exit
 
+# Every top that is handed off
+HANDOFF_TOPS := $(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS) $(K8_TOPS)
+
 .PHONY: handoff-sdc pin-orders check-handoff-sdc check-pin-orders check-cases-handoff
-.PHONY: $(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS))
-.PHONY: $(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS))
+.PHONY: $(addprefix handoff-sdc-,$(HANDOFF_TOPS))
+.PHONY: $(addprefix check-handoff-sdc-,$(HANDOFF_TOPS))
 
 # ============================================================================
 # Hand-off constraints
@@ -37,8 +40,8 @@ handoff_sta      = sta -no_splash -threads 4 -exit
 # session leaves its arrivals to the slow one, which writes the file.
 handoff_env = HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) \
   HANDOFF_SDC=constraints/$($(1)_TOP)$(call grade_of,$(1))_$(2).sdc \
-  HANDOFF_LEFS='$(CHECK_LEFS) $(call handoff_bank,$(1)).lef' \
-  HANDOFF_LIBS='$(if $(filter slow,$(3)),$(LIBS_SLOW),$(LIBS_FAST)) $(call handoff_bank,$(1))_$(3).lib' \
+  HANDOFF_LEFS='$(call check_lefs,$(1)) $(call handoff_bank,$(1)).lef' \
+  HANDOFF_LIBS='$(call libs_of,$(1),$(if $(filter slow,$(3)),SLOW,FAST)) $(call handoff_bank,$(1))_$(3).lib' \
   HANDOFF_DEF=$(call handoff_final,$(1),def) \
   HANDOFF_SPEF=$(call handoff_spef,$(1),$(if $(filter slow,$(3)),SS,FF)) \
   HANDOFF_ARRIVALS=$(call handoff_dir,$(1))/$(1)_$(2)_fast.arrivals \
@@ -62,10 +65,10 @@ $(call handoff_dir,$(1))/$(1)_$(2).sdc: flow/handoff_sdc.tcl constraints/$($(1)_
 	$(call handoff_session,$(1),$(2),slow)
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS),$(foreach mode,$(HANDOFF_MODES), \
+$(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES), \
   $(eval $(call handoff_sdc_rule,$(top),$(mode)))))
 
-$(addprefix handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix handoff-sdc-,$(HANDOFF_TOPS)): handoff-sdc-%: $$(call handoff_sdcs,$$*)
 
 handoff-sdc: $(addprefix handoff-sdc-,$(TOPS))
 
@@ -97,7 +100,7 @@ handoff_check_env = CHECK_TOP=$($(1)_TOP) CHECK_MODE=$(2) \
 handoff_check = ( log=$(call handoff_dir,$(1))/$(1)_$(2)_check_$(3).log; \
   $(call handoff_check_env,$(1),$(2)) CHECK_CORNER=$(3) \
   CHECK_SPEFS='=$(call handoff_spef,$(1),$(3))' \
-  CHECK_LIBS='$(if $(filter SS,$(3)),$(LIBS_SLOW) $(call handoff_bank,$(1))_slow.lib,$(LIBS_FAST) $(call handoff_bank,$(1))_fast.lib)' \
+  CHECK_LIBS='$(if $(filter SS,$(3)),$(call libs_of,$(1),SLOW) $(call handoff_bank,$(1))_slow.lib,$(call libs_of,$(1),FAST) $(call handoff_bank,$(1))_fast.lib)' \
   $(handoff_sta) checks/handoff_sdc_check.tcl > $$log 2>&1; status=$$?; \
   printf 'hand-off constraints: $(1) $(2) $(3)\n%s\n' \
     "$$(grep -h '^MISS\|^FIGURE\|^Error\|^handoff_sdc_check' $$log)"; \
@@ -105,7 +108,7 @@ handoff_check = ( log=$(call handoff_dir,$(1))/$(1)_$(2)_check_$(3).log; \
 
 # Setup is judged at SS and hold at FF, each mode in a session of its own.
 # Every session runs, and the target fails at the end.
-$(addprefix check-handoff-sdc-,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
+$(addprefix check-handoff-sdc-,$(HANDOFF_TOPS)): check-handoff-sdc-%: $$(call handoff_sdcs,$$*)
 	@failed=0; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
 	  $(call handoff_check,$*,$(mode),$(corner)) || failed=1;)) \
@@ -123,7 +126,9 @@ $(call handoff_dir,$(1))/$(1)_pins.txt: flow/pin_order.py $(call handoff_final,$
 	python3 flow/pin_order.py $(call handoff_final,$(1),def) $$@
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS),$(eval $(call pin_order_rule,$(top))))
+# The derivative's bank has a pin order file of its own, against which its
+# abstract is held
+$(foreach top,$(HANDOFF_TOPS) moc_bank_8k,$(eval $(call pin_order_rule,$(top))))
 
 pin_orders = $(foreach top,$(TOPS),$(call handoff_dir,$(top))/$(top)_pins.txt)
 

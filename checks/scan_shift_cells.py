@@ -11,6 +11,32 @@ import sys
 
 SRAM_MODEL = "sim/fakeram7_128x64.sv"
 
+# Any other SRAM of the kit is modelled from its Liberty view, since the
+# kit's SRAMs share one port list. The models with the clocking rule
+# (sim/gated) do not serve here, because scan_en opens every SRAM clock
+# gate while the chains shift.
+SRAM_PORTS = {"rd_out", "addr_in", "we_in", "wd_in", "clk", "ce_in"}
+SRAM_TEMPLATE = """module {name} (
+  output reg [{data}:0] rd_out,
+  input      [{address}:0] addr_in,
+  input             we_in,
+  input      [{data}:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [{data}:0] mem [0:{last}];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
+"""
+
 # Liberty describes the clock gate by a state table, which the reader skips
 CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
@@ -44,6 +70,25 @@ def liberty_cells(path):
     return re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)", read_text(path), re.M)
 
 
+def sram_model(name, lib, out):
+    """Writes the plain model of one SRAM from its Liberty view. Returns its
+    path, or None with the reason printed."""
+    text = read_text(lib)
+    widths = dict(re.findall(r"type\s*\(\s*(\w+)\s*\)\s*\{[^}]*?bit_width\s*:\s*(\d+)", text))
+    buses = dict(re.findall(r"bus\s*\(\s*(\w+)\s*\)\s*\{[^}]*?bus_type\s*:\s*(\w+)", text))
+    pins = set(re.findall(r"\bpin\s*\(\s*(\w+)\s*\)", text))
+    if set(buses) | pins != SRAM_PORTS or any(bus_type not in widths for bus_type in buses.values()):
+        print(f"scan_shift_cells: {lib} gives {name} ports other than {' '.join(sorted(SRAM_PORTS))}")
+        return None
+    data = int(widths[buses["rd_out"]])
+    address = int(widths[buses["addr_in"]])
+    path = os.path.join(out, f"{name}.v")
+    with open(path, "w") as handle:
+        handle.write(SRAM_TEMPLATE.format(name=name, data=data - 1, address=address - 1,
+                                          last=(1 << address) - 1))
+    return path
+
+
 def instantiated_types(netlists):
     types = set()
     defined = set()
@@ -73,11 +118,16 @@ def write_models(libs, netlists, out):
     known = set()
     for lib in cell_libs:
         known.update(liberty_cells(lib))
+    sram_libs = {}
+    for lib in libs:
+        if "fakeram" in os.path.basename(lib):
+            sram_libs.update((name, lib) for name in liberty_cells(lib))
 
     needed = instantiated_types(netlists)
     gates = sorted(name for name in needed if name.startswith("ICG"))
     physical = sorted(name for name in needed if PHYSICAL_ONLY.match(name))
-    missing = sorted(needed - known - set(physical) - {"fakeram7_128x64"})
+    srams = sorted((needed & set(sram_libs)) - {"fakeram7_128x64"})
+    missing = sorted(needed - known - set(physical) - set(srams) - {"fakeram7_128x64"})
     if missing:
         print(f"scan_shift_cells: no model for {' '.join(missing[:10])}")
         return None
@@ -96,7 +146,17 @@ def write_models(libs, netlists, out):
         for name in physical:
             handle.write(f"module {name} ();\nendmodule\n\n")
 
-    return [cells, extra, SRAM_MODEL]
+    # SRAMs
+    models = []
+    for name in srams:
+        model = sram_model(name, sram_libs[name], out)
+        if model is None:
+            return None
+        models.append(model)
+    if "fakeram7_128x64" in needed or not models:
+        models.append(SRAM_MODEL)
+
+    return [cells, extra] + models
 
 
 if __name__ == "__main__":
