@@ -31,6 +31,7 @@ include tb/tb.mk
 include tb/k8.mk
 include checks/port_compare.mk
 include checks/g1.mk
+include checks/k8.mk
 
 # ============================================================================
 # Way bank
