@@ -88,14 +88,16 @@ CI_MAIN := ci-function ci-place-bank check-floorplan-bank ci-early check-cases c
            check-cases-handoff ci-eco check-cases-eco ci-eco2 check-cases-spare check-cases-masks
 CI_R2   := ci-function-r2 ci-place-bank-r2 ci-floorplan-bank-r2 ci-early-r2 check-cases-r2
 CI_G1   := ci-function-1g ci-place-bank-1g ci-floorplan-bank-1g ci-early-1g check-cases-1g
+CI_K8   := ci-function-8k ci-place-bank-8k ci-floorplan-bank-8k ci-early-8k check-cases-8k
 
-# Releases 1.0 to 1.2, release 2.0 and the 1 GHz grade share no build
-# folder, so the three lists run side by side, each in its own order. The
-# grade's sources are made first, since they copy release 2.0's.
-.PHONY: ci-main ci-r2 ci-g1
+# Releases 1.0 to 1.2, release 2.0, the 1 GHz grade and release 4.0 share
+# no build folder, so the four lists run side by side, each in its own
+# order. The sources of the grade and of release 4.0 are made first, since
+# they copy release 2.0's.
+.PHONY: ci-main ci-r2 ci-g1 ci-k8
 
-ci: r2-source g1-source
-	$(MAKE) -j3 --output-sync=recurse ci-main ci-r2 ci-g1
+ci: r2-source g1-source k8-source
+	$(MAKE) -j4 --output-sync=recurse ci-main ci-r2 ci-g1 ci-k8
 
 ci-main:
 	$(MAKE) -j1 $(CI_MAIN)
@@ -105,6 +107,9 @@ ci-r2:
 
 ci-g1:
 	$(MAKE) -j1 $(CI_G1)
+
+ci-k8:
+	$(MAKE) -j1 $(CI_K8)
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -176,14 +181,32 @@ ci-early-1g: $(BANK_1G)/scan_stitch.stamp $(BUILD)/kunzite_moc_a_1g/synth.stamp 
 	signoff run signoff/kunzite_moc_a_1g.toml --early $(BUILD)/kunzite_moc_a_1g/synth.v --out $(CI_OUT)/early_kunzite_moc_a_1g
 	signoff run signoff/kunzite_moc_b_1g.toml --early $(BUILD)/kunzite_moc_b_1g/synth.v --out $(CI_OUT)/early_kunzite_moc_b_1g
 
+# Release 4.0, the 8K-slot derivative: both benches with coverage and
+# mutants, the bank's flow through global placement with its equivalence
+# proof, its floorplan once the spares are placed, and the early checks of
+# the three levels
+.PHONY: ci-function-8k ci-floorplan-bank-8k ci-early-8k
+
+ci-function-8k: k8-source
+	$(call signoff_ci,moc_bank_8k,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_bank_8k)
+	$(call signoff_ci,kunzite_moc_b_8k,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function_8k)
+
+ci-floorplan-bank-8k: $(BANK_8K)/detail_place.stamp
+	$(MAKE) FLOORPLAN_STAGE=detail_place check-floorplan-bank-8k
+
+ci-early-8k: $(BANK_8K)/scan_stitch.stamp $(BUILD)/kunzite_moc_a_8k/synth.stamp $(BUILD)/kunzite_moc_b_8k/synth.stamp
+	signoff run signoff/moc_bank_8k.toml --early $(BANK_8K)/scan_stitch.def --out $(CI_OUT)/early_moc_bank_8k
+	signoff run signoff/kunzite_moc_a_8k.toml --early $(BUILD)/kunzite_moc_a_8k/synth.v --out $(CI_OUT)/early_kunzite_moc_a_8k
+	signoff run signoff/kunzite_moc_b_8k.toml --early $(BUILD)/kunzite_moc_b_8k/synth.v --out $(CI_OUT)/early_kunzite_moc_b_8k
+
 # ============================================================================
 # Sign-off of every level, then the project's own checks
 # ============================================================================
 
 # Levels are signed off in order, one whole run at a time, since the tops
 # need the partition's pass on the same GDS and RTL
-.PHONY: signoff signoff-build signoff-build-r2 signoff-build-1g signoff-ports
-.PHONY: $(addprefix signoff-,$(LEVELS) $(R2_LEVELS) $(G1_LEVELS))
+.PHONY: signoff signoff-build signoff-build-r2 signoff-build-1g signoff-build-8k signoff-ports
+.PHONY: $(addprefix signoff-,$(LEVELS) $(R2_LEVELS) $(G1_LEVELS) $(K8_LEVELS))
 
 # The bank's views come first, so that the tops never start the bank's flow
 # a second time beside it
@@ -207,6 +230,11 @@ signoff-build-1g: g1-source
 	$(MAKE) views-bank-1g
 	$(MAKE) g1-a g1-b
 
+# Release 4.0 builds from its own copy of the sources and its own bank
+signoff-build-8k: k8-source
+	$(MAKE) views-bank-8k
+	$(MAKE) k8-a k8-b
+
 $(addprefix signoff-,$(LEVELS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS)): signoff-%: signoff-build
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
 
@@ -216,6 +244,9 @@ $(addprefix signoff-,$(R2_LEVELS)): signoff-%: signoff-build-r2
 	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*
 
 $(addprefix signoff-,$(G1_LEVELS)): signoff-%: signoff-build-1g
+	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*
+
+$(addprefix signoff-,$(K8_LEVELS)): signoff-%: signoff-build-8k
 	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*
 
 # The port comparisons of release 2.0 with release 1.2 and of the grade with
@@ -228,14 +259,15 @@ signoff-ports: eco2-source r2-source g1-source
 	 echo $$? > $(CHECKS_OUT)/signoff_ports.status
 
 # Every level and check runs even after a miss, and the target fails at the end
-signoff: signoff-build signoff-build-r2 signoff-build-1g signoff-ports
+signoff: signoff-build signoff-build-r2 signoff-build-1g signoff-build-8k signoff-ports
 	@status=0; \
 	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
 	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
 	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco \
 	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare check-masks \
 	               $(addprefix signoff-,$(R2_LEVELS)) views-r2 check-r2 \
-	               $(addprefix signoff-,$(G1_LEVELS)) views-1g check-1g; do \
+	               $(addprefix signoff-,$(G1_LEVELS)) views-1g check-1g \
+	               $(addprefix signoff-,$(K8_LEVELS)) views-8k check-8k; do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
 	 done; \
 	 grep -h '^MISS\|^FIGURE\|^case ' $(CHECKS_OUT)/signoff_ports.log; \
