@@ -716,9 +716,10 @@ test at any index width. A covering run that has not passed yet is marked so.
        the centre channel and about 35 um at the east edge of revision B's strip
        between the tag stacks.
      - medium
-     - Three clusters in each bank column (16 in the bank), five columns in each
-       channel half, and nine east rows with one between the tag stacks (73 and 65
-       at the top); section 21.8 gives each region's half pitch.
+     - Four clusters in each bank column (16 in the bank, none in its band, which
+       is too shallow for one), five columns in each channel half, and nine east rows
+       with one between the tag stacks (73 and 65 at the top); section 21.8 gives
+       each region's half pitch.
      - floorplan check of the derivative's three layouts (spare distance)
    * - 77
      - Section 21.6 kept the spine's bottom row, which release 2.0 had cut after a

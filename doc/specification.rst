@@ -2111,9 +2111,7 @@ in every region, as the following table gives.
 Region          Grid                               Half pitch  Revision A  Revision B
                                                    (um)
 ==============  =================================  ==========  ==========  ==========
-Bank columns    1 column in each, 3 rows           14.0, 8.8   12 (bank)
-Bank north      4 columns                          17.2, 0.5   4 (bank)
-band
+Bank columns    1 column in each, 4 rows           10.5, 8.8   16 (bank)
 West strip      2 columns, 8 rows                  6.0, 12.0   16          16
 Spine           2 columns, 8 rows                  12.5, 12.0  16          16
 Centre channel  5 columns in each half             13.7, 10.0  10          10
@@ -2125,7 +2123,11 @@ Total, top                                                     73          65
 The east strip's nine rows put one row at 96.1 um, between the tag stacks, where the
 lookup port registers stand. The two columns over the tag SRAMs give a cluster only
 there, and revision A's third column stands in the strip that it adds. The bank holds
-16 clusters in place of release 2.0's 12, since its SRAM pairs are 84 um deep.
+16 clusters in place of release 2.0's 12, all in its columns, since its SRAM pairs are
+84 um deep and the band north of them is about a micron, too shallow for a cluster: a
+first layout with four clusters in the band pushed their cells down into the columns.
+The band's registers stand at the column tops, within reach of each column's top
+cluster.
 
 21.9 Cells and power
 --------------------

@@ -29,13 +29,13 @@ set column_width   17.59
 # Spare cells
 # ============================================================================
 
-# The SRAM pairs are 84 um deep, so each column takes three clusters in
-# place of two. A sixth of a pair's depth (14.0 um) plus half a column
-# (8.8 um) then bounds the distance to a register in a column within
-# release 2.0's 25 um, and an eighth of the width (17.2 um) in the band.
+# The SRAM pairs are 84 um deep and the band north of them only a micron,
+# too shallow for a cluster, so the columns take all sixteen clusters, four
+# in each. An eighth of a pair's depth (10.5 um) plus half a column (8.8 um)
+# bounds the distance to a register in a column, and the band's registers
+# stand at the column tops, within reach of each column's top cluster.
 set spare_grid {
-  column {0.5}                    3
-  north  {0.125 0.375 0.625 0.875} 1
+  column {0.5}                    4
 }
-set spare_plan_clusters [dict create column 12 north 4]
+set spare_plan_clusters [dict create column 16]
 set spare_plan_distance 25.0
