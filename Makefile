@@ -258,17 +258,44 @@ signoff-ports: eco2-source r2-source g1-source
 	   > $(CHECKS_OUT)/signoff_ports.log 2>&1; \
 	 echo $$? > $(CHECKS_OUT)/signoff_ports.status
 
-# Every level and check runs even after a miss, and the target fails at the end
-signoff: signoff-build signoff-build-r2 signoff-build-1g signoff-build-8k signoff-ports
+# Releases 1.0 to 1.2 and releases 2.0 to 4.0 share no layout, view or check
+# log, so the two lists run side by side once every level is built, each in
+# its own order. In each list every level and check runs even after a miss,
+# and the target fails at the end. Two lists keep two top-level runs at most
+# in memory at once.
+SIGNOFF_LIST_OLD := $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
+                    $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
+                    check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco \
+                    $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare check-masks
+SIGNOFF_LIST_NEW := $(addprefix signoff-,$(R2_LEVELS)) views-r2 check-r2 \
+                    $(addprefix signoff-,$(G1_LEVELS)) views-1g check-1g \
+                    $(addprefix signoff-,$(K8_LEVELS)) views-8k check-8k
+
+.PHONY: signoff-list-old signoff-list-new
+
+# signoff_list NAME: runs one list, keeping its misses in a status file
+define signoff_list
+	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
-	 for target in $(addprefix signoff-,$(LEVELS)) views checks check-scan check-reset-x \
-	               $(addprefix check-reset-x-,$(TOPS)) check-liberty check-handoff-sdc \
-	               check-pin-orders $(addprefix signoff-,$(ECO_TOPS)) views-eco check-eco \
-	               $(addprefix signoff-,$(SPARE_TOPS) $(METAL_TOPS)) views-spare check-spare check-masks \
-	               $(addprefix signoff-,$(R2_LEVELS)) views-r2 check-r2 \
-	               $(addprefix signoff-,$(G1_LEVELS)) views-1g check-1g \
-	               $(addprefix signoff-,$(K8_LEVELS)) views-8k check-8k; do \
+	 for target in $(SIGNOFF_LIST_$(1)); do \
 	   $(MAKE) --no-print-directory RESET_X_STAGE=finish $$target || { echo "MISS $$target"; status=1; }; \
+	 done; \
+	 echo $$status > $(CHECKS_OUT)/signoff_list_$(1).status
+endef
+
+signoff-list-old: signoff-build signoff-build-r2 signoff-build-1g signoff-build-8k
+	$(call signoff_list,OLD)
+
+signoff-list-new: signoff-build signoff-build-r2 signoff-build-1g signoff-build-8k
+	$(call signoff_list,NEW)
+
+signoff: signoff-build signoff-build-r2 signoff-build-1g signoff-build-8k signoff-ports
+	@rm -f $(CHECKS_OUT)/signoff_list_OLD.status $(CHECKS_OUT)/signoff_list_NEW.status
+	@$(MAKE) --no-print-directory signoff-list-old signoff-list-new
+	@status=0; \
+	 for list in OLD NEW; do \
+	   test "$$(cat $(CHECKS_OUT)/signoff_list_$$list.status 2>/dev/null)" = 0 \
+	     || { echo "MISS signoff list $$list"; status=1; }; \
 	 done; \
 	 grep -h '^MISS\|^FIGURE\|^case ' $(CHECKS_OUT)/signoff_ports.log; \
 	 test "$$(cat $(CHECKS_OUT)/signoff_ports.status)" = 0 || { echo "MISS port comparisons"; status=1; }; \
