@@ -31,6 +31,22 @@ kunzite_moc_a_1g,setup_slack_ns,0.060295
 kunzite_moc_a_1g,synth_cells,20334
 kunzite_moc_a_1g,timed_endpoints,26994
 kunzite_moc_a_1g,wire_length_um,581441
+kunzite_moc_a_8k,bench_hit_ops_per_cycle,8
+kunzite_moc_a_8k,bench_lookup_latency_cycles,5
+kunzite_moc_a_8k,cell_area_um2,4874.95
+kunzite_moc_a_8k,core_area_um2,78695.6
+kunzite_moc_a_8k,die_area_um2,78697.6
+kunzite_moc_a_8k,die_aspect,1.9039
+kunzite_moc_a_8k,excepted_endpoints,8
+kunzite_moc_a_8k,exceptions,8
+kunzite_moc_a_8k,hold_slack_ns,0.008891
+kunzite_moc_a_8k,max_delays_ns,1.25
+kunzite_moc_a_8k,period_ns,1.25
+kunzite_moc_a_8k,power_mw,139.035
+kunzite_moc_a_8k,setup_slack_ns,0.059063
+kunzite_moc_a_8k,synth_cells,24005
+kunzite_moc_a_8k,timed_endpoints,29090
+kunzite_moc_a_8k,wire_length_um,693479
 kunzite_moc_a_eco,bench_hit_ops_per_cycle,8
 kunzite_moc_a_eco,bench_lookup_latency_cycles,5
 kunzite_moc_a_eco,cell_area_um2,4127.93
@@ -127,6 +143,22 @@ kunzite_moc_b_1g,setup_slack_ns,0.077714
 kunzite_moc_b_1g,synth_cells,20334
 kunzite_moc_b_1g,timed_endpoints,26994
 kunzite_moc_b_1g,wire_length_um,578216
+kunzite_moc_b_8k,bench_hit_ops_per_cycle,8
+kunzite_moc_b_8k,bench_lookup_latency_cycles,5
+kunzite_moc_b_8k,cell_area_um2,5003.32
+kunzite_moc_b_8k,core_area_um2,76664.5
+kunzite_moc_b_8k,die_area_um2,76664.5
+kunzite_moc_b_8k,die_aspect,1.85471
+kunzite_moc_b_8k,excepted_endpoints,8
+kunzite_moc_b_8k,exceptions,8
+kunzite_moc_b_8k,hold_slack_ns,0.014889
+kunzite_moc_b_8k,max_delays_ns,1.25
+kunzite_moc_b_8k,period_ns,1.25
+kunzite_moc_b_8k,power_mw,139.334
+kunzite_moc_b_8k,setup_slack_ns,0.066611
+kunzite_moc_b_8k,synth_cells,24005
+kunzite_moc_b_8k,timed_endpoints,29090
+kunzite_moc_b_8k,wire_length_um,695425
 kunzite_moc_b_eco,bench_hit_ops_per_cycle,8
 kunzite_moc_b_eco,bench_lookup_latency_cycles,5
 kunzite_moc_b_eco,cell_area_um2,4112
@@ -215,6 +247,18 @@ moc_bank_1g,setup_slack_ns,0.066544
 moc_bank_1g,synth_cells,3060
 moc_bank_1g,timed_endpoints,7794
 moc_bank_1g,wire_length_um,74789
+moc_bank_8k,cell_area_um2,814.73
+moc_bank_8k,core_area_um2,10223.6
+moc_bank_8k,die_area_um2,11822.9
+moc_bank_8k,excepted_endpoints,0
+moc_bank_8k,exceptions,2
+moc_bank_8k,hold_slack_ns,0.015635
+moc_bank_8k,period_ns,1.25
+moc_bank_8k,power_mw,27.7157
+moc_bank_8k,setup_slack_ns,0.07985
+moc_bank_8k,synth_cells,3063
+moc_bank_8k,timed_endpoints,7818
+moc_bank_8k,wire_length_um,87955.2
 moc_bank_r2,cell_area_um2,820.504
 moc_bank_r2,core_area_um2,6502.74
 moc_bank_r2,die_area_um2,6558.32
