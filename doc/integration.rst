@@ -462,3 +462,68 @@ to release 2.0's outlines and pins, and to a setup slack of at least +20 ps at S
 Their release bars pass on the layouts of the working build (commit 2179b52) and
 again in one ``make signoff`` from a clean checkout of commit bb9e325, which rebuilt
 every level with the same figures (section 9).
+
+15 Release 4.0
+==============
+
+Release 4.0 is an 8K-slot derivative of release 2.0 for a core with more front-end
+area: 256 sets per way, 8,192 slots, with release 2.0's function, register map,
+resets, clocks, port budgets and latency (a lookup reaches rename five cycles after
+it is taken, at 8.000 ops a cycle in the workload). The capacity doubles, and a block
+that misses in release 2.0 for lack of a set may hit here; every other behaviour at
+the ports is release 2.0's cycle for cycle. The set of a block is its start's bits
+7:0, so the four ports that carry a set are one bit wider, as the following table
+gives (Interface, section 12).
+
+=========  =========  =====  =======  ============================================
+Port       Level      Side   Width    Change
+=========  =========  =====  =======  ============================================
+rn_set     top        south  8        7 in release 2.0
+split_set  top        north  8        7 in release 2.0; a split report must return
+                                      all eight bits of rn_set
+rd_set     moc_bank   north  8        internal to the top
+wr_set     moc_bank   north  8        internal to the top
+=========  =========  =====  =======  ============================================
+
+The top has 1,658 signal pins and the partition 1,320. An instruction-cache
+invalidate clears every way of 32 of the 256 sets. The outlines are new and larger:
+revision B is 377.082 x 203.310 um (76,664.5 um2) and revision A 387.082 x 203.310
+um with the 10 um east strip, and the partition is 137.268 x 86.130 um. Pins stand on
+the sides and layers of release 2.0, spread over the new edges; the north, west and
+south pins of the two revisions stand in the same places, and the east pins keep
+their order and layers and move with the edge. Every SRAM is the kit's 256 x 64
+macro (fakeram_256x64), 36 in all, with the same typical-only timing view and 10%
+derate as before.
+
+The larger clock tree clocks the port registers later against the clk pin: the core
+port registers at 303.8 ps (A) and 322.4 ps (B) at SS, against 293.4 and 283.7 ps, and
+the AXI port registers at 550.6 and 616.6 ps, against 545.7 and 600.6 ps. The budgets
+count from these arrivals, so a parent that balanced its agents to release 2.0 must
+time them again with the derivative's views.
+
+The derivative draws 139.04 mW (A) and 139.33 mW (B) at the workload (TT), of which
+the 36 SRAMs' allowance is 72 mW, and its static drop is 1.02% (A) and 1.11% (B)
+against 2.0%, with the feed array of the Specification, section 12.1, over the new
+outlines (7 by 4 pairs). Each partition copy draws 27.72 mW in its own run, with a
+drop of 0.13% against 1.0%. The views of release 4.0 are all new, as the following
+table gives.
+
+===========  ====================================================================
+View         Release 4.0 against release 2.0
+===========  ====================================================================
+GDS          a new base of every layer in the new outlines, banks included
+LEF          new outlines; rn_set and split_set at the top, rd_set and wr_set at
+             the bank one bit wider
+Liberty      new figures with the wider ports' arcs, per corner
+Netlist      new, with the spare cells of both levels (16 in the bank, 73 and 65
+             clusters at the tops)
+SPEF         new parasitics
+SDC          the same constraints, port delays moved with the mean clock arrival
+             at the port registers
+Pin order    new, with the east edge moved by 10 um between the revisions
+===========  ====================================================================
+
+The three levels give SIGNOFF PASS with their own configurations (moc_bank_8k,
+kunzite_moc_a_8k, kunzite_moc_b_8k), which hold them to the derivative's locked
+limits and to a setup slack of at least +20 ps at SS. The outlines above are fixed in
+the Specification, section 21.10, and are locked after this release.

@@ -20,7 +20,7 @@ PARTS = ["internal", "switching", "leakage"]
 TOLERANCE = 0.001
 
 # Must match power.macro_mw in the sign-off limits
-ALLOWANCE_MW = {"fakeram7_128x64": 2.0}
+ALLOWANCE_MW = {"fakeram7_128x64": 2.0, "fakeram_256x64": 2.0}
 
 CLOCK_PINS = {"CLK", "clk"}
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
