@@ -9,11 +9,6 @@
 # Views
 # ============================================================================
 
-# The tops' views are written by the rule of every other top, after the
-# derivative bank's views
-$(foreach top,$(K8_TOPS),$(eval $(call top_views,$(top))))
-$(foreach top,$(K8_TOPS),$(eval $(VIEWS_OUT)/$(top)/views.stamp: $(bank_8k_views)))
-
 views-8k: views-bank-8k $(foreach top,$(K8_TOPS),$(VIEWS_OUT)/$(top)/views.stamp)
 
 # ============================================================================

@@ -37,7 +37,7 @@ link_view = ( ln -fL $(1) $(2) 2>/dev/null || cp -L $(1) $(2) )
 # corner are those that sign-off extracted for it, so a top's views follow
 # its sign-off run.
 define top_views
-$(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(if $$(filter %_r2,$(1)),$$(bank_r2_views),$$(if $$(filter %_1g,$(1)),$$(bank_1g_views),$$(bank_views))) FORCE
+$(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(if $$(filter %_r2,$(1)),$$(bank_r2_views),$$(if $$(filter %_1g,$(1)),$$(bank_1g_views),$$(if $$(filter %_8k,$(1)),$$(bank_8k_views),$$(bank_views)))) FORCE
 	$$(call run_stage,$$@,$(addprefix $(VIEWS_SRC)/$(1)/,finish.odb finish.spef finish.v $(1).gds) \
 	  $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
 	  flow/common.tcl flow/views.tcl $$(call settings_of,$(1)) $$($(1)_SDC) $$($(1)_INPUTS), \
@@ -51,7 +51,7 @@ $(VIEWS_OUT)/$(1)/views.stamp: $(call view_layout,$(1)) $$(if $$(filter %_r2,$(1
 	  true)
 endef
 
-$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS),$(eval $(call top_views,$(top))))
+$(foreach top,$(TOPS) $(ECO_TOPS) $(SPARE_TOPS) $(METAL_TOPS) $(R2_TOPS) $(G1_TOPS) $(K8_TOPS),$(eval $(call top_views,$(top))))
 
 # ============================================================================
 # Timing models against the routed tops
