@@ -6,8 +6,9 @@ ways of 128 sets of eight-slot lines (4,096 slots of 64 bits). A fill unit fuses
 rename hints and writes each block as one line. A lookup from the branch predictor reads all four ways at once, and
 a hit delivers eight 96-bit rename-ready ops to rename five cycles after the lookup is taken. The design is ASAP7,
 with four hardened copies of the way-bank partition `moc_bank` under the top `kunzite_moc`, which ships as revision
-A and as revision B with a 10 um strip ceded at the east edge. Release 2.0 runs at 800 MHz, and release 3.0 is a
-1 GHz speed grade of the same function, outlines and pins.
+A and as revision B with a 10 um strip ceded at the east edge. Release 2.0 runs at 800 MHz, release 3.0 is a
+1 GHz speed grade of the same function, outlines and pins, and release 4.0 is a derivative with 256 sets per way
+(8,192 slots) on the 256 x 64 SRAM, at 800 MHz, in larger outlines.
 
 <img src="runs/kunzite_moc_b_1g_finish.png" width="560" alt="Revision B of release 3.0, routed">
 
@@ -21,26 +22,26 @@ A / revision B. Every timing and power figure is an estimate on the SRAM's typic
 sign-off reports and the Liberty views note. Releases 1.0 to 1.2, the figures before each change and the verdicts
 of each release are in the [Release Notes](doc/release_notes.rst).
 
-| Target | Specification or goal | Release 2.0, 800 MHz | Release 3.0, 1 GHz |
-|---|---|---|---|
-| Layouts and run | | commit fb31727 (records a92c1cf), the working build's sign-off runs, given again by a clean `make signoff` in 3 h 35 min ([run record](runs/release_2_0.rst)) | commit 2179b52 (flow 100dfdf), the working build's sign-off runs, given again by a clean `make signoff` of bb9e325 in 3 h 05 min ([run record](runs/release_3_0.rst)) |
-| Sign-off verdict at the release bars | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS |
-| Setup slack, SS 0.63 V 100 C, func | >= half of release 1.2's (2.0), >= +20 ps (3.0) | +83.1 / +99.6 / +68.4 ps | +66.5 / +60.3 / +77.7 ps |
-| Hold slack, FF, worst mode | >= 0 | +12.6 / +7.7 / +4.8 ps | +9.6 / +17.7 / +15.6 ps |
-| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | A +91.1 / +13.6 ps, B +62.7 / +18.6 ps | A +46.4 / +15.1 ps, B +70.6 / +18.1 ps |
-| Power at the workload, TT | A <= 163.1 mW, B <= 163.3 mW (2.0), recorded (3.0) | 25.27 / 128.49 / 128.72 mW | 27.35 / 141.66 / 141.58 mW |
-| Static IR drop | 1.0% bank, 2.0% top | 0.21 / 1.53 / 1.39% | 0.23 / 1.58 / 1.75% |
-| Insertion delay, SS, latest sink | <= 595 ps (714 via divider) | 158.5 / 545.7 / 600.6 ps (tops: axi_clk) | 162.5 / 300.2 / 312.9 ps |
-| Clock skew, SS | <= 100 ps | 13.5 / 36.1 / 31.5 ps | 17.7 / 38.1 / 39.0 ps (clk's registers) |
-| AXI registers against the core registers | within 50 ps (3.0) | - | A -40.2 ps (FF, func), B +22.7 ps (SS, func) |
-| SLVT share of cells | <= 35% | 0.0 / 4.0 / 4.7% | 0.0 / 5.4 / 4.5% |
-| Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,060 (6,113) / 20,150 (30,683) / 20,150 (31,679) | 3,060 (6,138) / 20,334 (32,407) / 20,334 (30,990) |
-| Spare clusters, farthest register from one | 12 / 58 / 54, <= 25 um | 21.5 / 24.2 / 24.6 um | 21.6 / 24.6 / 24.7 um |
-| Die (aspect) | 52% start (bank), 1.8 to 2.2 wide over deep (top) | 102.924 x 63.720 / 318.394 x 158.490 (2.01) / 308.394 x 158.490 um (1.95) | same outlines, bank start 49.8% |
-| Timing model against the routed top, hand-off SDC | within 25 ps, same worst slack | A 16.4 ps, B 9.5 ps, SDC equal to 0.001 ps | A 17.3 ps, B 15.1 ps, SDC equal in both modes |
-| Pins against the earlier release | none moved (bank: rd_match added in 2.0), A against B east only | bank 1,317 kept and 1 added, tops none of 1,656 moved | bank 1,318 kept, tops none of 1,656 moved |
-| Ports at the top, cycle for cycle | as the earlier release | 132,124 cycles against 1.2, none differing | 132,124 cycles against 2.0, none differing |
-| Sustained hit rate, lookup to rename | >= 7.95 ops/cycle, <= 6 cycles | 8.000, 5 | 8.000, 5 |
+| Target | Specification or goal | Release 2.0, 800 MHz | Release 3.0, 1 GHz | Release 4.0, 8K slots, 800 MHz |
+|---|---|---|---|---|
+| Layouts and run | | commit fb31727 (records a92c1cf), the working build's sign-off runs, given again by a clean `make signoff` in 3 h 35 min ([run record](runs/release_2_0.rst)) | commit 2179b52 (flow 100dfdf), the working build's sign-off runs, given again by a clean `make signoff` of bb9e325 in 3 h 05 min ([run record](runs/release_3_0.rst)) | commit 03a48f6 (records 2b77cbe), the working build's whole sign-off runs ([run record](runs/release_4_0.rst)) |
+| Sign-off verdict at the release bars | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | PASS / PASS / PASS (whole runs; release bars in the clean run) |
+| Setup slack, SS 0.63 V 100 C, func | >= half of release 1.2's (2.0), >= +20 ps (3.0) | +83.1 / +99.6 / +68.4 ps | +66.5 / +60.3 / +77.7 ps | +79.9 / +59.1 / +66.6 ps (>= +20 ps) |
+| Hold slack, FF, worst mode | >= 0 | +12.6 / +7.7 / +4.8 ps | +9.6 / +17.7 / +15.6 ps | +15.6 / +8.9 / +14.9 ps |
+| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | A +91.1 / +13.6 ps, B +62.7 / +18.6 ps | A +46.4 / +15.1 ps, B +70.6 / +18.1 ps | A +51.2 / +11.7 ps, B +59.4 / +17.6 ps |
+| Power at the workload, TT | A <= 163.1 mW, B <= 163.3 mW (2.0), recorded (3.0) | 25.27 / 128.49 / 128.72 mW | 27.35 / 141.66 / 141.58 mW | 27.72 / 139.04 / 139.33 mW (recorded) |
+| Static IR drop | 1.0% bank, 2.0% top | 0.21 / 1.53 / 1.39% | 0.23 / 1.58 / 1.75% | 0.13 / 1.02 / 1.11% |
+| Insertion delay, SS, latest sink | <= 595 ps (714 via divider) | 158.5 / 545.7 / 600.6 ps (tops: axi_clk) | 162.5 / 300.2 / 312.9 ps | 183.8 / 610.8 / 638.1 ps (tops: axi_clk) |
+| Clock skew, SS | <= 100 ps | 13.5 / 36.1 / 31.5 ps | 17.7 / 38.1 / 39.0 ps (clk's registers) | 17.6 / 41.2 / 46.9 ps |
+| AXI registers against the core registers | within 50 ps (3.0) | - | A -40.2 ps (FF, func), B +22.7 ps (SS, func) | - |
+| SLVT share of cells | <= 35% | 0.0 / 4.0 / 4.7% | 0.0 / 5.4 / 4.5% | 0.2 / 4.1 / 4.9% |
+| Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,060 (6,113) / 20,150 (30,683) / 20,150 (31,679) | 3,060 (6,138) / 20,334 (32,407) / 20,334 (30,990) | 3,063 (5,980) / 24,005 (36,612) / 24,005 (38,752) |
+| Spare clusters, farthest register from one | 12 / 58 / 54, <= 25 um | 21.5 / 24.2 / 24.6 um | 21.6 / 24.6 / 24.7 um | 16 / 73 / 65, 18.3 / 24.2 / 24.0 um |
+| Die (aspect) | 52% start (bank), 1.8 to 2.2 wide over deep (top) | 102.924 x 63.720 / 318.394 x 158.490 (2.01) / 308.394 x 158.490 um (1.95) | same outlines, bank start 49.8% | 137.268 x 86.130 (52.0% start) / 387.082 x 203.310 (1.904) / 377.082 x 203.310 um (1.855) |
+| Timing model against the routed top, hand-off SDC | within 25 ps, same worst slack | A 16.4 ps, B 9.5 ps, SDC equal to 0.001 ps | A 17.3 ps, B 15.1 ps, SDC equal in both modes | A 17.4 ps, B 15.6 ps, SDC equal in both modes |
+| Pins against the earlier release | none moved (bank: rd_match added in 2.0), A against B east only | bank 1,317 kept and 1 added, tops none of 1,656 moved | bank 1,318 kept, tops none of 1,656 moved | new outlines; bank LEF and pin order file alike (1,320 pins); A against B east only (54 of 1,658) |
+| Ports at the top, cycle for cycle | as the earlier release | 132,124 cycles against 1.2, none differing | 132,124 cycles against 2.0, none differing | release 2.0's function with 8-bit sets; capacity run over all 1,024 lines |
+| Sustained hit rate, lookup to rename | >= 7.95 ops/cycle, <= 6 cycles | 8.000, 5 | 8.000, 5 | 8.000, 5 |
 
 ## Status
 
@@ -87,11 +88,12 @@ test command, which CI runs from a fresh clone ([.ci/run](.ci/run)).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at every level and release, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case, in three lists side by side |
-| `make signoff` | rebuilds every level of releases 1.0 to 3.0 to GDS and signs off its fifteen configurations (2.0's and 3.0's at the release bars), writes their views, runs the project's own checks on every layout and reads the port comparisons with release 1.2 and with release 2.0 |
-| `make views` | release 1.0's hand-off views after sign-off (`views-eco`, `views-spare`, `views-r2` and `views-1g` for the later releases) |
+| `make ci` | the test command: bench, coverage and mutants at every level and release, the partition's flow through placement with the floorplan check and the equivalence proof, the early sign-off runs and every check's failing case, in four lists side by side |
+| `make signoff` | rebuilds every level of releases 1.0 to 4.0 to GDS and signs off its eighteen configurations (2.0's to 4.0's at the release bars), writes their views, runs the project's own checks on every layout and reads the port comparisons with release 1.2 and with release 2.0; releases 1.0 to 1.2 and releases 2.0 to 4.0 run as two lists side by side |
+| `make views` | release 1.0's hand-off views after sign-off (`views-eco`, `views-spare`, `views-r2`, `views-1g` and `views-8k` for the later releases) |
 | `make bench`, `make bench-sim` | the testbench in Verilator and in the simulator |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
+| `make check-cases-capacity` | release 4.0's capacity run on its sources and on the two bad copies of tests/cases, which must fail (outside CI, about 5 minutes) |
 | `make checks check-scan check-reset-x check-liberty check-handoff-sdc check-pin-orders` | the project's own checks |
 
 Each release's own targets are listed in its section of the release notes. Stages rerun only when the content of
