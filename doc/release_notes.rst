@@ -26,14 +26,15 @@ Release  Change                    Commit   Sign-off configurations
                                             kunzite_moc_a_metal, kunzite_moc_b_metal
 2.0      power recovery            fb31727  moc_bank_r2, kunzite_moc_a_r2, kunzite_moc_b_r2
 3.0      1 GHz speed grade         2179b52  moc_bank_1g, kunzite_moc_a_1g, kunzite_moc_b_1g
+4.0      8K slots, 256 sets        03a48f6  moc_bank_8k, kunzite_moc_a_8k, kunzite_moc_b_8k
 =======  ========================  =======  ============================================================
 
-Releases 1.0 to 2.0 run the core clock at 1250 ps (800 MHz), and release 3.0 at 1000
-ps. Figures that rest on the SRAM's typical-only timing view (every timing and power
+Releases 1.0 to 2.0 and release 4.0 run the core clock at 1250 ps (800 MHz), and
+release 3.0 at 1000 ps. Figures that rest on the SRAM's typical-only timing view (every timing and power
 figure) are estimates, as the sign-off reports and the Liberty views note. Each
 release's figures are given in its own section, with the earlier release's figure in
 parentheses where the release moved it. The open items of every release are listed
-in section 7.
+in section 8.
 
 2 Release 1.0
 =============
@@ -575,7 +576,91 @@ comparison with release 2.0 finds no difference in 132,124 cycles, and the proje
 checks pass on the new layouts. One ``make signoff`` of all fifteen configurations
 from a clean checkout of commit bb9e325 passed with every check, in 3 h 05 min.
 
-7 Known limitations
+7 Release 4.0
+=============
+
+7.1 Change
+----------
+
+Release 4.0 is an 8K-slot derivative of release 2.0 for a core with more front-end
+area: 256 sets per way (8,192 slots) with release 2.0's function, rate and latency at
+800 MHz, in both revisions (Specification, section 21; Interface, section 12). The
+kit's 256 x 64 SRAM takes the place of the 128 x 64 macro at every slot and tag
+position, so the block still holds 36 SRAMs, and the valid bits double to 1,024.
+rn_set and split_set at the top, and rd_set and wr_set at the bank, are eight bits
+wide. The outlines are new: the bank is 137.268 x 86.130 um at a starting
+utilization of 52%, revision B 377.082 x 203.310 um (aspect 1.855) and revision A
+387.082 x 203.310 um (1.904). The tops' pins keep clear of the grid's straps as they
+are drawn, so that every row's rails reach a strap and no stretch of the spine's
+bottom row is left out, and the spare clusters of both levels follow release 2.0's
+25 um rule over the larger outlines.
+
+The change is a fourth patch set after release 2.0's (``eco/cache_8k``), applied by
+``make k8-source`` to ``build/k8/src``, so releases 1.0 to 3.0 rebuild exactly. Its
+bench patch changes only the widths and ranges that follow SETS in the locked top
+bench and adds the capacity run, which writes and hits every one of the 1,024 lines.
+The sign-off configurations are ``moc_bank_8k``, ``kunzite_moc_a_8k`` and
+``kunzite_moc_b_8k``, each with the derivative's locked limits. Every view is new.
+The port registers are clocked later against the clk pin than in release 2.0 (core
+303.8 and 322.4 ps, AXI 550.6 and 616.6 ps at SS, A and B), which the hand-off views
+carry (Interface, section 12). ``make views-8k`` writes the views under
+``build/NAME_8k/views``, and the bank's under ``build/moc_bank_8k``.
+
+The release is built by the make targets of the following table, all of which
+``make signoff`` runs except the capacity cases.
+
+=================================================================  ============================================================
+Command                                                            What it does
+=================================================================  ============================================================
+``make k8-source``, ``make views-bank-8k``, ``make k8-a``,         the derivative's sources, the bank to its views, and each top
+``make k8-b``                                                      from synthesis to GDS
+``make views-8k``, ``make check-8k``                               the views of the derivative's layouts and the project's
+                                                                   checks on them with the pin comparisons
+``make check-cases-capacity``                                      the capacity run on the sources and on two bad copies, which
+                                                                   must fail
+=================================================================  ============================================================
+
+7.2 Figures
+-----------
+
+The following figures come from the whole sign-off runs of the working build (layouts
+of commit 03a48f6, records 2b77cbe) and the project's checks of the same layouts (run
+record *Release 4.0, 8K-slot derivative*). Release 2.0's figure is given in
+parentheses.
+
+===============================================================  =====================  ================  ==================  ===================
+Target                                                           Specification or goal  moc_bank_8k       kunzite_moc_a_8k    kunzite_moc_b_8k
+===============================================================  =====================  ================  ==================  ===================
+Sign-off verdict                                                 SIGNOFF PASS           PASS              PASS                PASS
+Setup slack, SS, func                                            >= +20 ps              +79.9 ps          +59.1 ps            +66.6 ps
+Hold slack, FF, func / shift                                     >= 0, recorded         +15.6 / +15.6 ps  +9.0 / +8.9 ps      +14.9 / +14.9 ps
+Power at the workload, TT                                        recorded               27.72 mW (25.27)  139.04 mW (128.49)  139.33 mW (128.72)
+Static IR drop                                                   1.0% bank, 2.0% top    0.13%             1.02%               1.11%
+Insertion delay, SS, latest sink                                 <= 595 ps (714 via     183.8 ps          610.8 ps (545.7)    638.1 ps (600.6)
+                                                                 divider)
+Clock skew of clk's registers, SS                                <= 100 ps              17.6 ps           41.2 ps             46.9 ps
+SLVT share of cells                                              <= 35%                 0.2%              4.1%                4.9%
+Flat setup / hold across the hierarchy (func, SS / FF)           >= 0                   n/a               +51.2 / +11.7 ps    +59.4 / +17.6 ps
+Cells at synthesis (placed)                                      <= 40,000 / 44,000     3,063 (5,980)     24,005 (36,612)     24,005 (38,752)
+Die                                                              1.8 to 2.2 wide over   137.268 x 86.130  387.082 x 203.310   377.082 x 203.310
+                                                                 deep (top)             um                um (1.904)          um (1.855)
+Starting utilization of the partition                            52%                    52.0%             n/a                 n/a
+Spare clusters, farthest register                                <= 25 um               16, 18.3 um       73, 24.2 um         65, 24.0 um
+Sustained rate, lookup to rename                                 >= 7.95 ops a cycle,   n/a               8.000, 5            8.000, 5
+                                                                 <= 6 cycles
+===============================================================  =====================  ================  ==================  ===================
+
+7.3 Verdicts
+------------
+
+PENDING
+
+7.4 Work closed
+---------------
+
+PENDING
+
+8 Known limitations
 ===================
 
 The following items stay open in the releases above.
@@ -604,3 +689,11 @@ The following items stay open in the releases above.
 - The grade moves the AXI registers' clock about 300 ps earlier against the clk pin,
   which the AXI agent of a parent balanced to release 2.0 must be timed against
   again (Interface, section 11).
+- Release 4.0 clocks its port registers later against the clk pin than release 2.0
+  (Interface, section 12), so agents balanced to release 2.0 must be timed again.
+- Release 4.0's revision A meets hold at FF by 8.9 ps.
+- The bank's power of releases 2.0 to 4.0 is its own workload run standing for each
+  of the four copies; release 4.0's run clocks the slot SRAMs more often than release
+  2.0's (run record *Release 4.0, 8K-slot derivative*, section 5).
+- Release 4.0's capacity cases (``make check-cases-capacity``) run outside CI and
+  ``make signoff``.

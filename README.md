@@ -63,7 +63,7 @@ Closed (in full in each release's section of the release notes):
 In work: release 4.0, the 8K-slot derivative with 256 sets per way on the 256 x 64 SRAM (patch set `eco/cache_8k`),
 is not yet signed off.
 
-Open, each given in full in the release notes, section 7:
+Open, each given in full in the release notes, section 8:
 
 - The feeds are modelled as 16 um pads on the M9 straps (Specification, section 12.1), and the package's bump map
   is not yet laid out.
