@@ -71,6 +71,14 @@ top A 1G, signed off        2179b52  sign-off      +60.3     0      +17.7  0    
 top B 1G, signed off        2179b52  sign-off      +77.7     0      +15.6  0         0     48,877 die  release_3_0.rst
 release bars, 3 grade       2179b52  release       as above  0      same   0         0     same        release_3_0.rst
 clean make signoff, 15      bb9e325  release       as above  0      same   0         0     same        release_3_0.rst
+bank 8K, first outline      e2cbfe5  sign-off      +86.2     0      +10.7  0         0     11,823 die  release_4_0.rst
+top B 8K, first outline     e2cbfe5  sign-off      +80.2     0      +18.0  0         0     76,664 die  release_4_0.rst
+bank 8K, after review       bf05aca  sign-off      +74.5     0      +13.5  0         0     11,823 die  release_4_0.rst
+top A 8K, after review      bf05aca  sign-off      +63.0     0      +18.4  0         0     78,698 die  release_4_0.rst
+top B 8K, after review      bf05aca  sign-off      +73.4     0      +14.4  0         0     76,664 die  release_4_0.rst
+bank 8K, signed off         03a48f6  sign-off      +79.9     0      +15.6  0         0     11,823 die  release_4_0.rst
+top A 8K, signed off        03a48f6  sign-off      +59.1     0      +8.9   0         0     78,698 die  release_4_0.rst
+top B 8K, signed off        03a48f6  sign-off      +66.6     0      +14.9  0         0     76,664 die  release_4_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
@@ -91,4 +99,7 @@ first three layouts were built from working copies between commits; the rows wit
 "B" or "A" give revision A, and the third's hold is in the shift mode. The clean run of bb9e325
 signed off all fifteen configurations, the grade's and release 2.0's at the release
 bars, with every figure as recorded (revision B's release 1.1 ECO layout within
-0.1 ps) and every check passing, in 3 h 05 min.
+0.1 ps) and every check passing, in 3 h 05 min. Release 4.0's rows before its
+signed-off layouts ran sign-off's physical groups alone (no bench, power or drop);
+its signed-off rows are whole runs with ``--record``, of layouts built at 03a48f6
+whose records were committed at 2b77cbe.
