@@ -79,6 +79,9 @@ Open, each given in full in the release notes, section 8:
   register.
 - The grade clocks the AXI registers about 300 ps earlier against the clk pin, so a parent's AXI agent balanced to
   release 2.0 must be timed again (Interface, section 11).
+- Release 4.0 clocks its port registers later against the clk pin than release 2.0 (Interface, section 12), its
+  revision A meets hold at FF by 8.9 ps, its bank's power rests on a workload run that clocks the slot SRAMs more
+  often than release 2.0's, and its capacity cases (`make check-cases-capacity`) run outside CI and `make signoff`.
 
 ## Using the repository
 
