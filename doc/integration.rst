@@ -240,6 +240,10 @@ checkout of commit bb9e325 rebuilt releases 1.0 to 2.0 with the same verdicts an
 figures, and signed off the three levels of the 1 GHz grade (section 14) at the
 release bars, fifteen configurations in all, with every check of the project passing,
 in 3 hours and 5 minutes (run record *Release 3.0, 1 GHz speed grade*, section 8).
+One ``make signoff`` from a clean checkout of commit 2b77cbe rebuilt releases 1.0 to
+3.0 with the same verdicts and signed off the three levels of release 4.0 (section
+15) at the release bars, eighteen configurations in all, with every check of the
+project passing, in 3 h 04 min (run record *Release 4.0, 8K-slot derivative*, section 8).
 
 The following items stay open.
 
@@ -258,6 +262,8 @@ The following items stay open.
   read in four, standing for each of the four copies. So does the grade's.
 - The grade's bank meets hold at FF by 9.6 ps, and the grade clocks the AXI
   registers about 300 ps earlier against the clk pin than release 2.0 (section 14).
+- Release 4.0's revision A meets hold at FF by 8.9 ps, and release 4.0 clocks its
+  port registers later against the clk pin than release 2.0 (section 15).
 - Bit 4 of FUSE_DIS is sampled once per line, so a block whose groups straddle a
   write follows its last group, unlike bits 0 to 3 (section 12).
 

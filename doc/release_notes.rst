@@ -653,12 +653,39 @@ Sustained rate, lookup to rename                                 >= 7.95 ops a c
 7.3 Verdicts
 ------------
 
-PENDING
+One ``make signoff`` from a clean checkout of commit 2b77cbe with an empty build folder
+rebuilt every level of releases 1.0 to 4.0 and ran the release bars of the sign-off
+command (``signoff run --release``) on the derivative's three configurations, which
+gave the verdicts of the following table.
+
+================  ===============
+Level             Release verdict
+================  ===============
+moc_bank_8k       SIGNOFF PASS
+kunzite_moc_a_8k  SIGNOFF PASS
+kunzite_moc_b_8k  SIGNOFF PASS
+================  ===============
+
+The same run gave SIGNOFF PASS at the other fifteen configurations with their
+recorded figures, every check of the project passed on every layout, and both port
+comparisons found no differing cycle, in 3 h 04 min (run record *Release 4.0, 8K-slot
+derivative*, section 8). Its two lists, releases 1.0 to 1.2 and releases 2.0 to 4.0,
+ran side by side.
 
 7.4 Work closed
 ---------------
 
-PENDING
+The README was made short again, with one table of targets and results for the
+shipped products, and the release sections moved to these notes. Release 3.0's
+record gives the worst setup and hold paths of the grade's levels in both modes
+(run record *Release 3.0, 1 GHz speed grade*, section 10). The derivative's plan
+(Specification, section 21) had a fresh review (Design Review, cases 74 to 82),
+whose findings changed the pin placement at the straps, the spare grids and the
+Interface. Its sources are a fourth patch set with the capacity run and its two bad
+copies, both benches pass with coverage and every mutant caught, and the three levels
+were built from synthesis in new outlines and signed off with the +20 ps setup goal
+met at each. One ``make signoff`` of all eighteen configurations from a clean
+checkout of commit 2b77cbe passed with every check, in 3 h 04 min.
 
 8 Known limitations
 ===================

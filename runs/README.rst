@@ -79,6 +79,7 @@ top B 8K, after review      bf05aca  sign-off      +73.4     0      +14.4  0    
 bank 8K, signed off         03a48f6  sign-off      +79.9     0      +15.6  0         0     11,823 die  release_4_0.rst
 top A 8K, signed off        03a48f6  sign-off      +59.1     0      +8.9   0         0     78,698 die  release_4_0.rst
 top B 8K, signed off        03a48f6  sign-off      +66.6     0      +14.9  0         0     76,664 die  release_4_0.rst
+clean make signoff, 18      2b77cbe  release       as above  0      same   0         0     same        release_4_0.rst
 ==========================  =======  ============  ========  =====  =====  ========  ====  ==========  ==============================
 
 The first signed-off runs at the top gave a static drop of 1.42% in both revisions,
@@ -102,4 +103,6 @@ bars, with every figure as recorded (revision B's release 1.1 ECO layout within
 0.1 ps) and every check passing, in 3 h 05 min. Release 4.0's rows before its
 signed-off layouts ran sign-off's physical groups alone (no bench, power or drop);
 its signed-off rows are whole runs with ``--record``, of layouts built at 03a48f6
-whose records were committed at 2b77cbe.
+whose records were committed at 2b77cbe. The clean run of 2b77cbe signed off all
+eighteen configurations, those of releases 2.0 to 4.0 at the release bars, with every
+check passing, in 3 h 04 min, in two lists side by side.

@@ -240,7 +240,27 @@ pins swapped and one missing.
 8. Release bars and clean checkout
 ==================================
 
-PENDING
+One ``make -j4 signoff`` from a clean checkout of commit 2b77cbe with an empty build
+folder rebuilt every level of releases 1.0 to 4.0 and gave SIGNOFF PASS at all
+eighteen configurations, those of releases 2.0 to 4.0 at the release bars
+(``signoff run --release``), with every check of the project passing on every layout
+and both port comparisons finding no differing cycle, in 3 h 04 min (11,095 s,
+started at 23:28 and ended at 02:33). Its two lists (releases 1.0 to 1.2, and
+releases 2.0 to 4.0) ran side by side once every level was built; the fifteen
+configurations of releases 1.0 to 3.0 had taken 3 h 05 min in one list. The release
+bars of the derivative's three levels compare every figure with ``runs/signoff.csv``,
+and the record check passed at each. Read side by side, the clean run's setup, hold,
+power, drop and outline of the three levels equal the working build's of section 4 to
+every digit, and its own checks give the figures of section 7 (clock insertion
+183.8, 610.8 and 638.1 ps, flat setup +51.2 and +59.4 ps, timing model 17.4 and
+15.6 ps, farthest register from a spare cluster 18.3, 24.2 and 24.0 um).
+
+CI (``.ci/run`` from a fresh clone of commit f282a9b with an empty home folder, the
+clean run going alongside) passed in 906 s (15 min 06 s), with the
+derivative's benches with coverage and mutants, its bank's flow through global
+placement with the equivalence proof, the floorplan check of its placed bank, the
+early checks of its three levels and the failing cases of its checks in a fourth
+list beside the other three.
 
 9. Hand-off views
 =================

@@ -24,8 +24,8 @@ of each release are in the [Release Notes](doc/release_notes.rst).
 
 | Target | Specification or goal | Release 2.0, 800 MHz | Release 3.0, 1 GHz | Release 4.0, 8K slots, 800 MHz |
 |---|---|---|---|---|
-| Layouts and run | | commit fb31727 (records a92c1cf), the working build's sign-off runs, given again by a clean `make signoff` in 3 h 35 min ([run record](runs/release_2_0.rst)) | commit 2179b52 (flow 100dfdf), the working build's sign-off runs, given again by a clean `make signoff` of bb9e325 in 3 h 05 min ([run record](runs/release_3_0.rst)) | commit 03a48f6 (records 2b77cbe), the working build's whole sign-off runs ([run record](runs/release_4_0.rst)) |
-| Sign-off verdict at the release bars | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | PASS / PASS / PASS (whole runs; release bars in the clean run) |
+| Layouts and run | | commit fb31727 (records a92c1cf), the working build's sign-off runs, given again by a clean `make signoff` in 3 h 35 min ([run record](runs/release_2_0.rst)) | commit 2179b52 (flow 100dfdf), the working build's sign-off runs, given again by a clean `make signoff` of bb9e325 in 3 h 05 min ([run record](runs/release_3_0.rst)) | commit 03a48f6 (records 2b77cbe), the working build's whole sign-off runs, given again by a clean `make signoff` of 2b77cbe in 3 h 04 min ([run record](runs/release_4_0.rst)) |
+| Sign-off verdict at the release bars | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | PASS / PASS / PASS |
 | Setup slack, SS 0.63 V 100 C, func | >= half of release 1.2's (2.0), >= +20 ps (3.0) | +83.1 / +99.6 / +68.4 ps | +66.5 / +60.3 / +77.7 ps | +79.9 / +59.1 / +66.6 ps (>= +20 ps) |
 | Hold slack, FF, worst mode | >= 0 | +12.6 / +7.7 / +4.8 ps | +9.6 / +17.7 / +15.6 ps | +15.6 / +8.9 / +14.9 ps |
 | Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | A +91.1 / +13.6 ps, B +62.7 / +18.6 ps | A +46.4 / +15.1 ps, B +70.6 / +18.1 ps | A +51.2 / +11.7 ps, B +59.4 / +17.6 ps |
@@ -56,12 +56,12 @@ Closed (in full in each release's section of the release notes):
   spare-cell plan.
 - Release 2.0: power recovery from synthesis (cases 54 to 63), 29% under release 1.2's power, with spare clusters
   at both levels and the pipeline model.
-- Release 3.0: the 1 GHz grade from synthesis at 1000 ps (cases 64 to 73) and release 2.0's findings.
-- A clean `make signoff` of commit bb9e325 gave SIGNOFF PASS at all fifteen configurations of releases 1.0 to 3.0,
-  with every check passing.
-
-In work: release 4.0, the 8K-slot derivative with 256 sets per way on the 256 x 64 SRAM (patch set `eco/cache_8k`),
-is not yet signed off.
+- Release 3.0: the 1 GHz grade from synthesis at 1000 ps (cases 64 to 73) and release 2.0's findings, with the
+  grade's worst paths recorded.
+- Release 4.0: the 8K-slot derivative with 256 sets per way on the 256 x 64 SRAM (patch set `eco/cache_8k`, cases
+  74 to 82), from synthesis in new outlines, with spare clusters at both levels and the capacity run.
+- A clean `make signoff` of commit 2b77cbe gave SIGNOFF PASS at all eighteen configurations of releases 1.0 to 4.0
+  (2.0 to 4.0 at the release bars), with every check passing, in 3 h 04 min; CI passed in 906 s.
 
 Open, each given in full in the release notes, section 8:
 
