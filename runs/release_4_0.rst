@@ -253,7 +253,10 @@ and the record check passed at each. Read side by side, the clean run's setup, h
 power, drop and outline of the three levels equal the working build's of section 4 to
 every digit, and its own checks give the figures of section 7 (clock insertion
 183.8, 610.8 and 638.1 ps, flat setup +51.2 and +59.4 ps, timing model 17.4 and
-15.6 ps, farthest register from a spare cluster 18.3, 24.2 and 24.0 um).
+15.6 ps, farthest register from a spare cluster 18.3, 24.2 and 24.0 um). After the
+clean run only documents changed, and the rule that writes the derivative's top views
+moved from the checks' make file to the views' own (324909d), the same rule with
+release 1.0's bank views no longer among its prerequisites.
 
 CI (``.ci/run`` from a fresh clone of commit f282a9b with an empty home folder, the
 clean run going alongside) passed in 906 s (15 min 06 s), with the
