@@ -256,7 +256,8 @@ every digit, and its own checks give the figures of section 7 (clock insertion
 15.6 ps, farthest register from a spare cluster 18.3, 24.2 and 24.0 um). After the
 clean run only documents changed, and the rule that writes the derivative's top views
 moved from the checks' make file to the views' own (324909d), the same rule with
-release 1.0's bank views no longer among its prerequisites.
+release 1.0's bank views no longer among its prerequisites, and the power breakdown
+script, which ``make signoff`` does not run, learned the 256 x 64 SRAM's allowance.
 
 CI (``.ci/run`` from a fresh clone of commit f282a9b with an empty home folder, the
 clean run going alongside) passed in 906 s (15 min 06 s), with the
