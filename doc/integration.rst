@@ -205,9 +205,12 @@ The block relies on the neighbouring units for the rules below.
   group fetched before it was accepted or dropped at the fill port.
 - A split report carries the rn_set and rn_way that came with the op whose fused pair
   was split.
-- Rename may make rn_ready wait for any event, the fill port included, because the
-  fill port never stalls. A lookup is taken only at an edge with lk_ready high, and the
-  branch predictor keeps it until then if it is still wanted.
+- rn_ready must not wait for lk_ready, lk_resp_valid or lk_hit, or for anything that
+  waits for them, because the hold keeps lk_ready low and stops the responses until
+  rename takes the group. It may depend on rn_valid and on every other port,
+  including progress at the fill port, which never stalls. A lookup is taken only at
+  an edge with lk_ready high, and the branch predictor keeps it until then if it is
+  still wanted.
 - axi_phase alternates in every clk cycle and matches the AXI4-Lite agent's clock.
 - test_mode and scan_en are 0 in function.
 - The clock reaches the clk pin balanced to the mean arrivals of section 4, and the

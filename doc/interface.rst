@@ -172,10 +172,10 @@ ignored. A group may carry both fill_start and fill_end. How groups form blocks,
 which pairs fuse and which blocks are discarded is given in the Specification,
 section 4.
 
-A line is written, and its valid bit set, at the latest at the end of cycle g+16,
-where g is the cycle in which the block's last group was accepted, provided hold is
-low throughout. Each cycle with hold high can add one cycle. A lookup accepted in
-g+15 or later can therefore hit the line. The n-th line that leaves W1 after the
+Let g be the cycle in which the block's last group was accepted. Without hold the
+line moves from W1 to W2 at the end of g+3, and its slots are written and its valid
+bit set in g+4. Each cycle with hold high from g+3 until the write adds one cycle. A
+lookup accepted in g+3 or later sees the line. The n-th line that leaves W1 after the
 core reset, counted from 0, is written to way n mod 4. Cancelled lines count, and
 discarded lines do not.
 
@@ -201,10 +201,12 @@ Specification, section 5.2.
 
 rn_valid is driven from a register and never depends on rn_ready in the same cycle.
 While rn_valid is high and rn_ready low, every output of the rename port keeps its
-value. rn_ready may depend on rn_valid and on any other port, including progress at
-the fill port, because fill_ready does not depend on the hold. With rn_ready high the
-port delivers one op group per cycle, so the rate is eight ops per cycle at one lookup
-per cycle when every lookup hits a full line.
+value. rn_ready must not wait for lk_ready, lk_resp_valid or lk_hit, or for anything
+that waits for them, because the hold keeps lk_ready low and stops the responses until
+rename takes the group. It may depend on rn_valid and on every other port, including
+progress at the fill port, since fill_ready does not depend on the hold. With
+rn_ready high the port delivers one op group per cycle, so the rate is eight ops per
+cycle at one lookup per cycle when every lookup hits a full line.
 
 Op groups come in the order of the hits. A hit is never dropped and never turned
 into a miss by backpressure. rn_set and rn_way name the line that the group came
@@ -239,7 +241,11 @@ Reads and writes run independently.
 Outside reset and with no access outstanding on its channels, the slave takes a
 write address, write data or read address within 2 axi_clk cycles of its valid. The
 write response follows within 16 axi_clk cycles of taking the later of address and
-data, and the read data within 16 axi_clk cycles of taking the address. Every
+data, and the read data within 16 axi_clk cycles of taking the address. Only an
+earlier access, until its response is taken, counts as outstanding, so the data of a
+write whose address was taken, or the reverse, is taken within 2 axi_clk cycles as
+well. A write or read taken while an earlier response waits is answered within 16
+axi_clk cycles of the later of its taking and the taking of that response. Every
 response is OKAY. Unmapped addresses read 0 and ignore writes.
 
 7.2 Register map
@@ -346,14 +352,18 @@ HITS        64     a response with lk_hit high
 LINES       64     a line as it moves from W1 to W2, unless it was cancelled before or in
                    that cycle. A line cancelled later, while it waits in W2, is still
                    counted. A cancelled line is counted neither here nor in DISCARDS.
+                   A cancelled block that is discarded for a cause of the
+                   Specification, section 4.7, is counted in DISCARDS as usual.
 DISCARDS    32     each cause of the Specification, section 4.7, once per block or line
 ==========  =====  =======================================================================
 
-A read whose address is taken 32 or more clk cycles after the last accepted group and
-lookup, with rn_ready high in between, returns every event. A write to a counter word
-loads that word, byte by byte as the strobes give. The snapshot and the write race are
-given in section 8. The core reset clears the counters, and a read while the core
-domain is in reset returns 0.
+Each event reaches its counter at most 8 clk cycles after it occurs (for a discard,
+after the acceptance of the group that shows its cause), so a read or a counter write
+may or may not see an event of the 8 cycles before it. A read whose address is taken
+32 or more clk cycles after the last accepted group and lookup, with rn_ready high in
+between, returns every event. A write to a counter word loads that word, byte by byte
+as the strobes give. The snapshot and the write race are given in section 8. The core
+reset clears the counters, and a read while the core domain is in reset returns 0.
 
 8 Collisions and ordering
 =========================
@@ -383,7 +393,8 @@ taken at its port.
    * - Split report or invalidate in s and a fill of a matching block in flight (its
        first group accepted in s or earlier, its line not yet written)
      - The line is written but ends invalid. It is counted in LINES only if it moved
-       from W1 to W2 at the end of s or earlier, and never in DISCARDS (section 7.3).
+       from W1 to W2 at the end of s or earlier, and not in DISCARDS. A block that is
+       discarded instead is counted in DISCARDS as usual (section 7.3).
    * - Invalidate of line L and a block whose first group is accepted in s+1 or later
      - The block is a new fetch and is cached as usual.
    * - Invalidate of line L and lines already cached
@@ -408,13 +419,15 @@ taken at its port.
        most the number of lines that moved in the window. None of them is counted in
        DISCARDS.
    * - Flush and a read of CTRL
-     - A read taken while the flush is in progress returns bit 1 set. A read taken after
-       the write response returns it clear.
+     - A read returns bit 1 as it stands when the read is performed, between the taking
+       of its address and its data. Bit 1 is set from the cycle after the flush write
+       is performed until the edge at which bvalid rises.
    * - AXI write to a counter word and an increment of that counter in the same core
        cycle
-     - The written value wins and that increment is lost. The write is applied in one
-       core cycle between the taking of the write and its response. Increments before it
-       are overwritten and increments after it count.
+     - The written value wins and that increment is lost. A write with every strobe low
+       also loses that increment. The write is applied in one core cycle between the
+       taking of the write and its response. Increments before it are overwritten and
+       increments after it count.
    * - Read of a 64-bit counter over the 32-bit bus
      - A read of LO returns bits 31:0 and copies bits 63:32 of the same cycle into a
        snapshot of that counter. A read of HI returns the snapshot taken by the last read
@@ -503,9 +516,11 @@ CTRL and FUSE_DIS are kept, all five bits of FUSE_DIS included, so move eliminat
 and the hints stay disabled through a core reset.
 
 The AXI side keeps working during a core reset. A counter read returns 0, and a
-counter write is dropped with an OKAY response. A flush written while the core domain
-is in reset completes at once with an OKAY response, since the reset clears every
-valid bit. A flush in progress when the core domain enters reset also completes.
+counter write is dropped with an OKAY response. A counter access whose window includes
+the end of the core reset may be dropped (a read returns 0) or performed after it. A
+flush written while the core domain is in reset completes at once with an OKAY
+response, since the reset clears every valid bit. A flush in progress when the core
+domain enters reset also completes.
 
 9.3 AXI reset alone
 -------------------

@@ -382,9 +382,7 @@ W1              end g+2   line assembly (the group's slots appended to the line 
 The held instruction and the carry of a straddling pair load with the group
 register, and the line so far loads with W1. A line therefore reaches W1 two cycles
 after its end group, at the end of g+2. Without hold it moves to W2 at the end of
-g+3 and is written in g+4, well inside the bound that the Interface, section 3,
-gives for verification. Fill latency is not a limit, so a stage can still be cut
-where placed timing asks.
+g+3 and is written in g+4, as the Interface, section 3, gives.
 
 4.6 Line write
 --------------
@@ -424,10 +422,12 @@ Line completed while CTRL.enable is 0            the line
 Line completed while W1 is full and held         the new line (section 4.8)
 ===============================================  ==============================================
 
-Each cause counts once. A block discarded for one of the first three causes is
-dropped up to its fill_end group or the next fill_start, whichever comes first, and
-its later groups are dropped without a further count. A group without fill_start
-that arrives after that is counted as a group outside a block.
+Each cause counts once. A held last instruction that needs a ninth slot is counted
+with the next group of its block, or at the next fill_start as an unfinished block.
+A block discarded for one of the first three causes is dropped up to its fill_end
+group or the next fill_start, whichever comes first, and its later groups are
+dropped without a further count. A group without fill_start that arrives after that
+is counted as a group outside a block.
 
 4.8 Hold and the deadlock rule
 ------------------------------
@@ -1740,9 +1740,9 @@ The following were weighed and not taken.
   gate (-8 ps), which repair at the grade's period closes. A stage would cost a
   cycle of every lookup, a second skid entry for the rename stall (section 5.3), and
   about 800 flops a bank or at the select.
-- Retiming inside the fill's window and compaction, or a second fill stage. The fill
-  has no latency limit (section 4.5), but a stage moves the straddling pair's carry
-  and FUSE_DIS's sampling cycle, and repair at the grade's period meets g+1 and g+2.
+- Retiming inside the fill's window and compaction, or a second fill stage. A stage
+  moves the line write of the Interface, section 3, the straddling pair's carry and
+  FUSE_DIS's sampling cycle, and repair at the grade's period meets g+1 and g+2.
 - Moving bank pins or banks. rd_match's 245 um to the far banks is the longest cross-
   die wire, and it meets at the bank's 600 ps budget with the layouts' repeaters.
 - A split or carry-save event counter. The 64-bit increment met at the grade's period
