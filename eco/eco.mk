@@ -54,11 +54,13 @@ $(ECO2_SRC).stamp: $(ECO_FROZEN) $(ECO2_PATCHES) eco/eco.mk FORCE
 # ============================================================================
 
 # Release 2.0 is a new base, not an ECO, but it keeps the same arrangement so
-# that releases 1.0 to 1.2 still build from unchanged sources.
+# that releases 1.0 to 1.2 still build from unchanged sources. The set
+# reset_entry, which keeps the core ports' readies and valids low in the
+# first cycle of a core reset, follows it in releases 2.0, 3.0 and 4.0.
 R2_NAME    := power_recovery
 R2_DIR     := eco/$(R2_NAME)
 R2_SRC     := $(BUILD)/r2/src
-R2_PATCHES := $(ECO2_PATCHES) $(call eco_patches,$(R2_NAME))
+R2_PATCHES := $(ECO2_PATCHES) $(call eco_patches,$(R2_NAME)) $(call eco_patches,reset_entry)
 
 .PHONY: r2-source
 
