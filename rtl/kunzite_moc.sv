@@ -342,4 +342,24 @@ module kunzite_moc
     .hold       (hold)
   );
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen: a gate-level run starts from
+  // a random register state, which they need not hold before the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The bank that hits holds the read of the same lookup
+  a_hit_bank_read : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    hit_valid |-> (hit_onehot & bank_op_valid) == hit_onehot);
+`endif
+
 endmodule

@@ -359,11 +359,21 @@ module moc_csr (
   // Checks
   // ==========================================================================
 
-  // Each invariant is checked as kept from one cycle to the next, so that a
-  // register state from before the first reset reports nothing
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync)
-    (!wr_ack || !write_start) |=> (!wr_ack || !write_start));
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync)
-    (!rd_ack || !read_start) |=> (!rd_ack || !read_start));
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen: a gate-level run starts from
+  // a random register state, which they need not hold before the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (axi_rst_n_sync === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync || !reset_seen)
+    wr_ack |-> !write_start);
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_n_sync || !reset_seen)
+    rd_ack |-> !read_start);
+`endif
 
 endmodule

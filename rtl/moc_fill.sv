@@ -621,20 +621,28 @@ module moc_fill
   // Assertions
   // ==========================================================================
 
-  // Each invariant is checked as kept from one cycle to the next, so that a
-  // register state from before the first reset reports nothing
-  a_open_or_dropping : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    !(build_open && build_dropping) |=> !(build_open && build_dropping));
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen: a gate-level run starts from
+  // a random register state, which they need not hold before the first reset
+  bit reset_seen = 1'b0;
 
-  a_open_fits : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (!build_open || (build_count <= 4'(SLOTS)) && (build_size <= 5'(MAX_INSNS))) |=>
-    (!build_open || (build_count <= 4'(SLOTS)) && (build_size <= 5'(MAX_INSNS))));
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  a_line_count : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (!line_valid || (line_count != 4'd0) && (line_count <= 4'(SLOTS))) |=>
-    (!line_valid || (line_count != 4'd0) && (line_count <= 4'(SLOTS))));
+  a_open_or_dropping : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    !(build_open && build_dropping));
 
-  a_one_discard_event : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    !(build_open && build_dropping) |-> !(orphan && (abandon || block_discard)));
+  a_open_fits : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    build_open |-> (build_count <= 4'(SLOTS)) && (build_size <= 5'(MAX_INSNS)));
+
+  a_line_count : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    line_valid |-> (line_count != 4'd0) && (line_count <= 4'(SLOTS)));
+
+  a_one_discard_event : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    !(orphan && (abandon || block_discard)));
+`endif
 
 endmodule

@@ -443,12 +443,22 @@ module moc_lookup
   // Assertions
   // ==========================================================================
 
-  // Each invariant is checked as kept from one cycle to the next, so that a
-  // register state from before the first reset reports nothing
-  a_ready_follows_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (lk_ready == !hold) |=> (lk_ready == !hold));
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen: a gate-level run starts from
+  // a random register state, which they need not hold before the first reset
+  bit reset_seen = 1'b0;
 
-  a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    $onehot0(first_hit));
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_ready_follows_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    (lk_ready == !hold) || ($past(core_rst_n) !== 1'b1));
+
+  a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $onehot0(hit_onehot));
+`endif
 
 endmodule

@@ -164,12 +164,22 @@ module moc_select
   // Assertions
   // ==========================================================================
 
-  // Each invariant is checked as kept from one cycle to the next, so that a
-  // register state from before the first reset reports nothing
-  a_skid_only_in_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (!skid_valid || hold) |=> (!skid_valid || hold));
+`ifndef SYNTHESIS
+  // The checks start once a reset has been seen: a gate-level run starts from
+  // a random register state, which they need not hold before the first reset
+  bit reset_seen = 1'b0;
 
-  a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (!hit_valid || $onehot(hit_onehot)) |=> (!hit_valid || $onehot(hit_onehot)));
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_skid_only_in_hold : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    skid_valid |-> hold);
+
+  a_one_hit_way : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    hit_valid |-> $onehot(hit_onehot));
+`endif
 
 endmodule
