@@ -8,6 +8,11 @@
 // any run in which the macro sees a rising clock edge without its chip
 // enable. A gate whose enable is lost or held open changes nothing at the
 // ports and is seen only here.
+//
+// The rule is one of the functional mode. scan_en drives the test enable of
+// every clock gate and clocks each SRAM with its chip enable low in shift, so
+// the check stands only while scan_en is low. It reads scan_en at the bench's
+// design instance, which every bench names dut.
 module fakeram7_128x64 (
   output reg [63:0] rd_out,
   input      [6:0]  addr_in,
@@ -24,7 +29,7 @@ module fakeram7_128x64 (
       mem[addr_in] <= wd_in;
     if (ce_in && !we_in)
       rd_out <= mem[addr_in];
-    if (ce_in !== 1'b1)
+    if (ce_in !== 1'b1 && dut.scan_en !== 1'b1)
       $error("fakeram7_128x64: clock edge without chip enable, against Specification section 19");
   end
 
