@@ -19,10 +19,10 @@ FINAL_STAGE     ?= finish
 bank_of  = $(if $(filter %_r2,$(1)),moc_bank_r2,$(if $(filter %_1g,$(1)),moc_bank_1g,$(if $(filter %_8k,$(1)),moc_bank_8k,moc_bank)))
 bank_lef = $(BUILD)/$(call bank_of,$(1))/$(call bank_of,$(1)).lef
 
-# grade_of NAME: _1g or _8k for a level of the 1 GHz grade or of release
-# 4.0, whose constraints are their own; top_sdc NAME, MODE: a top's sign-off
-# constraints of one mode
-grade_of = $(if $(filter %_1g,$(1)),_1g,$(if $(filter %_8k,$(1)),_8k))
+# grade_of NAME: _r2, _1g or _8k for a level of release 2.0, of the 1 GHz
+# grade or of release 4.0, whose constraints are their own; top_sdc NAME,
+# MODE: a top's sign-off constraints of one mode
+grade_of = $(if $(filter %_r2,$(1)),_r2,$(if $(filter %_1g,$(1)),_1g,$(if $(filter %_8k,$(1)),_8k)))
 top_sdc  = constraints/kunzite_moc$(call grade_of,$(1))_$(2).sdc
 
 # check_lefs NAME: the kit's views with the level's own SRAM; sram_env NAME:

@@ -40,9 +40,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The tag SRAM has a typical view only, so it carries 10% at every corner
+# The tag SRAM has a typical view only, so its delays and its setup and
+# hold times carry 10% at every corner. An early factor over 1 makes the hold
+# check harder, as a late one does the setup check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 
 # ------------------------------------------------------------------
 # Ports on clk
@@ -92,16 +96,18 @@ set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
 # scan_en reaches scan_out only through the AND2 that gates each chain end.
-# The enable is static in both sign-off modes, held by case analysis, so
-# this port-to-port path never switches within a cycle; its two 500 ps
-# budgets would only hold every repair on the chain ends.
+# The enable is 0 throughout the functional mode, and sign-off times this
+# port-to-port path in the shift mode at the shift period. At the functional
+# period its two 500 ps budgets would only hold every repair on the
+# chain ends.
 set_false_path -setup -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # At the grade's period the enable's setup into the banks' clock gates and
-# the scan muxes led the flow's reports, though sign-off times the enable
-# only in shift, at 10 ns, and holds it at 0 in functional mode. In this
-# flow-only constraint its setup is left out everywhere, so that repair
-# works on the functional paths; its hold, which the shift paths need, stays.
+# the scan muxes led the flow's reports, though sign-off times the enable in
+# the shift mode at 10 ns, to every scan flop and clock gate test enable, and
+# holds it at 0 in the functional mode. In this flow-only constraint its
+# setup is left out everywhere, so that repair works on the functional
+# paths; its hold, which the shift paths need, stays.
 # The timing views keep the enable's setup arcs: flow/views.tcl sets
 # views_sdc, and the exception is then not made.
 if {![info exists ::views_sdc]} {

@@ -17,9 +17,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test mode puts the AXI registers on clk through the AXI clock mux
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode opens every clock gate and selects the scan input of every flop
-set_case_analysis 1 [get_ports scan_en]
-
 # ------------------------------------------------------------------
 # Drive, load and derates
 # ------------------------------------------------------------------
@@ -32,9 +29,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The tag SRAM has a typical view only, so it carries 10% at every corner
+# The tag SRAM has a typical view only, so its delays and its setup and
+# hold times carry 10% at every corner. An early factor over 1 makes the hold
+# check harder, as a late one does the setup check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 
 # ------------------------------------------------------------------
 # Ports on clk
@@ -51,6 +52,12 @@ set_input_delay  {*}$outside -max 5000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# Scan enable, 1 at every shift edge and 0 at a capture edge. It changes at
+# most 2.5 ns after a clk edge and is timed at the shift period to every scan
+# flop's select and every clock gate's test enable.
+set_input_delay  {*}$outside -max 2500 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
 
 # ------------------------------------------------------------------
 # Asynchronous resets

@@ -40,9 +40,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The tag SRAM has a typical view only, so it carries 10% at every corner
+# The tag SRAM has a typical view only, so its delays and its setup and
+# hold times carry 10% at every corner. An early factor over 1 makes the hold
+# check harder, as a late one does the setup check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # ------------------------------------------------------------------
 # Ports on clk
@@ -88,9 +92,10 @@ set_output_delay {*}$outside -max 625 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
 # scan_en reaches scan_out only through the AND2 that gates each chain end.
-# The enable is static in both sign-off modes, held by case analysis, so
-# this port-to-port path never switches within a cycle; its two 625 ps
-# budgets would only hold every repair on the chain ends.
+# The enable is 0 throughout the functional mode, and sign-off times this
+# port-to-port path in the shift mode at the shift period. At the functional
+# period its two 625 ps budgets would only hold every repair on the
+# chain ends.
 set_false_path -setup -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # ------------------------------------------------------------------

@@ -26,9 +26,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The slot SRAM has a typical view only, so it carries 10% at every corner
+# The slot SRAM has a typical view only, so its delays and its setup and
+# hold times carry 10% at every corner. An early factor over 1 makes the hold
+# check harder, as a late one does the setup check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 
 # ------------------------------------------------------------------
 # Ports on clk
@@ -63,11 +67,11 @@ set_output_delay {*}$outside -min 0   [get_ports op_*]
 set_input_delay  {*}$outside -max 500 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 
-# Sign-off times the enable only in shift, at 10 ns, and holds it at 0 in
-# functional mode, so in this flow-only constraint its setup is left out
-# and repair works on the functional paths; its hold stays. The timing
-# views keep the enable's setup arcs: flow/views.tcl sets views_sdc, and
-# the exception is then not made.
+# Sign-off times the enable in the shift mode at 10 ns, to every scan flop
+# and clock gate test enable, and holds it at 0 in the functional mode, so
+# in this flow-only constraint its setup is left out and repair works on the
+# functional paths; its hold stays. The timing views keep the enable's setup
+# arcs: flow/views.tcl sets views_sdc, and the exception is then not made.
 if {![info exists ::views_sdc]} {
     set_false_path -setup -from [get_ports scan_en]
 }

@@ -14,9 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift mode opens every clock gate and selects the scan input of every flop
-set_case_analysis 1 [get_ports scan_en]
-
 # ------------------------------------------------------------------
 # Drive, load and derates
 # ------------------------------------------------------------------
@@ -29,9 +26,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The slot SRAM has a typical view only, so it carries 10% at every corner
+# The slot SRAM has a typical view only, so its delays and its setup and
+# hold times carry 10% at every corner. An early factor over 1 makes the hold
+# check harder, as a late one does the setup check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 
 # ------------------------------------------------------------------
 # Ports on clk
@@ -47,3 +48,9 @@ set_input_delay  {*}$outside -max 5000 $shift_inputs
 set_input_delay  {*}$outside -min 0    $shift_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# Scan enable, 1 at every shift edge and 0 at a capture edge, timed at the
+# shift period to every scan flop's select and every clock gate's test
+# enable. Half the period covers the top's 2.5 ns and its wire to the bank.
+set_input_delay  {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]

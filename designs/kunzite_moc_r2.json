@@ -73,7 +73,7 @@
   "flow": {
     "config": "flow/kunzite_moc/config.mk",
     "sdc": [
-      "constraints/kunzite_moc_func.sdc"
+      "constraints/kunzite_moc_r2_func.sdc"
     ]
   },
   "goal": {

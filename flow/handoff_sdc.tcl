@@ -32,7 +32,7 @@ proc read_text {path} {
 # ============================================================================
 
 # The sequential views give the clock gates' gated-clock arc a condition on
-# the scan enable. With the enable held at 1 in shift the timer then passes
+# the scan enable. With the enable held by case analysis the timer then passes
 # no edge, and every register behind a gate is left unclocked. Each view is
 # read through a copy without that condition, as sign-off reads them.
 set gate_condition {when : "(ENA) + (!ENA * SE)";}

@@ -68,7 +68,7 @@ $(bank_r2_views):
 define top_r2
 $(1)_r2_TOP                := kunzite_moc
 $(1)_r2_RTL                := $$(addprefix $$(R2_SRC)/,$$(kunzite_moc_RTL))
-$(1)_r2_SDC                := $$(kunzite_moc_SDC)
+$(1)_r2_SDC                := constraints/kunzite_moc_r2_flow.sdc
 $(1)_r2_CLOCKS             := $$(kunzite_moc_CLOCKS)
 $(1)_r2_SETTINGS           := flow/kunzite_moc/settings_$(2)_r2.tcl
 $(1)_r2_MACRO_LEFS         := $$(bank_r2_view_lef)

@@ -17,11 +17,11 @@ gds   = "build/kunzite_moc_a_r2/kunzite_moc_a_r2.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/kunzite_moc_func.sdc"]
+sdc  = ["constraints/kunzite_moc_r2_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/kunzite_moc_shift.sdc"]
+sdc  = ["constraints/kunzite_moc_r2_shift.sdc"]
 
 # ------------------------------------------------------------------
 # Macros: tag SRAMs and the way-bank partition
@@ -58,6 +58,13 @@ name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+
+# The scan enable gates the chain ends, so it changes at most 2.5 ns after
+# a clk edge while shifting, and the chain ends still meet their 5 ns
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
 
 # The specification budgets the ports in func only; while shifting every
 # port is held to half the 10 ns shift period

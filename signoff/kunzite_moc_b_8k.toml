@@ -59,6 +59,13 @@ modes     = ["func"]
 input_ns  = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
+# The scan enable gates the chain ends, so it changes at most 2.5 ns after
+# a clk edge while shifting, and the chain ends still meet their 5 ns
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+
 # The specification budgets the ports in func only; while shifting every
 # port is held to half the 10 ns shift period
 [[timing.port]]
