@@ -32,3 +32,12 @@ lappend scan_no_end u_clock_reset/u_divider/*
 # takes no hold buffer, so it hands the bit on through a latch beside it,
 # which opens half a cycle later
 set scan_lockup_after {u_clock_reset/u_divider/*}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Sign-off reads setup about 5 ps below the router's extraction, and the
+# grade keeps 20 ps at sign-off, so the repair after routing aims at 25 ps.
+# Its worst path was a scan input padded for hold far beyond its need.
+set post_route_setup_margin 25
