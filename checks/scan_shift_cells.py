@@ -13,8 +13,9 @@ SRAM_MODEL = "sim/fakeram7_128x64.sv"
 
 # Any other SRAM of the kit is modelled from its Liberty view, since the
 # kit's SRAMs share one port list. The models with the clocking rule
-# (sim/gated) do not serve here, because scan_en opens every SRAM clock
-# gate while the chains shift.
+# (sim/gated) are not taken: the rule is one of the functional mode, and
+# they read scan_en at a design instance named dut, which this bench does
+# not have.
 SRAM_PORTS = {"rd_out", "addr_in", "we_in", "wd_in", "clk", "ce_in"}
 SRAM_TEMPLATE = """module {name} (
   output reg [{data}:0] rd_out,

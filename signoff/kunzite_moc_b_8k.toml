@@ -195,15 +195,15 @@ reason = "every access completes with an OKAY response"
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_clock_reset.u_core_rst_sync.stage"]
-modes  = ["func"]
-reason = "asynchronous core reset into its two-stage synchronizer"
+modes  = ["func", "shift"]
+reason = "asynchronous core reset into its two-stage synchronizer, in the shift mode as well, where scan_en is timed and the synchronizer's input is not held off"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axi_rst_n"]
 to     = ["u_clock_reset.u_axi_rst_sync.stage"]
-modes  = ["func"]
-reason = "asynchronous AXI reset into its two-stage synchronizer"
+modes  = ["func", "shift"]
+reason = "asynchronous AXI reset into its two-stage synchronizer, in the shift mode as well, where scan_en is timed and the synchronizer's input is not held off"
 
 # ------------------------------------------------------------------
 # Release 4.0 goals
