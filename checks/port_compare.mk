@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 PORT_OUT       := $(BUILD)/port_compare
-PORT_REFERENCE := $(PORT_OUT)/eco2/obj/Vkunzite_moc_tb
+PORT_REF_SRC   := $(PORT_OUT)/reference/src
+PORT_REFERENCE := $(PORT_OUT)/reference/obj/Vkunzite_moc_tb
 PORT_CANDIDATE := $(PORT_OUT)/r2/obj/Vkunzite_moc_tb
 PORT_BAD       := $(PORT_OUT)/bad
 
@@ -58,16 +59,29 @@ define port_sources
 	 else mv $(1)/sources.want $(1)/sources.sha256; fi
 endef
 
+# The reference is release 1.2 with the reset-entry set, which release 2.0
+# carries and release 1.2 does not, run with release 2.0's bench. Release
+# 1.2's own ports differ in the first cycle of every core reset, and its
+# bench then reacts otherwise for the rest of the run.
+port_ref_files = $(subst $(ECO2_SRC)/,$(PORT_REF_SRC)/,$(call port_files,designs/kunzite_moc_eco2.json))
+
+$(PORT_REF_SRC).stamp: $(ECO2_SRC).stamp $(R2_SRC).stamp eco/reset_entry/rtl.patch
+	@rm -rf $(PORT_REF_SRC) && mkdir -p $(dir $(PORT_REF_SRC)) && cp -r $(ECO2_SRC) $(PORT_REF_SRC)
+	@patch -p1 -s -d $(PORT_REF_SRC) < eco/reset_entry/rtl.patch
+	@cp $(R2_SRC)/model/moc_ref_pkg.sv $(PORT_REF_SRC)/model/
+	@cp $(R2_SRC)/tb/moc_tb_pkg.sv $(R2_SRC)/tb/kunzite_moc_tb.sv $(PORT_REF_SRC)/tb/
+	@touch $@
+
 # A release's sources can be made again while its bench compiles, so the
 # builds follow the hashes of their sources rather than the source stamps
-$(PORT_OUT)/eco2/sources.sha256: $(ECO2_SRC).stamp FORCE
-	$(call port_sources,$(PORT_OUT)/eco2,$(call port_files,designs/kunzite_moc_eco2.json))
+$(PORT_OUT)/reference/sources.sha256: $(PORT_REF_SRC).stamp FORCE
+	$(call port_sources,$(PORT_OUT)/reference,$(port_ref_files))
 
 $(PORT_OUT)/r2/sources.sha256: $(R2_SRC).stamp FORCE
 	$(call port_sources,$(PORT_OUT)/r2,$(call port_files,designs/kunzite_moc_r2.json))
 
-$(PORT_REFERENCE): $(PORT_OUT)/eco2/sources.sha256
-	$(call port_build,$(PORT_OUT)/eco2,$(call port_files,designs/kunzite_moc_eco2.json))
+$(PORT_REFERENCE): $(PORT_OUT)/reference/sources.sha256
+	$(call port_build,$(PORT_OUT)/reference,$(port_ref_files))
 
 $(PORT_CANDIDATE): $(PORT_OUT)/r2/sources.sha256
 	$(call port_build,$(PORT_OUT)/r2,$(call port_files,designs/kunzite_moc_r2.json))
@@ -84,10 +98,10 @@ port_check = CHECK_REFERENCE=$(1) CHECK_CANDIDATE=$(2) CHECK_LABELS='1.2 2.0' \
 # Both builds must still match their sources and run the same bench, model
 # and package
 check-r2-ports: eco2-source r2-source $(PORT_REFERENCE) $(PORT_CANDIDATE)
-	@sha256sum -c --quiet $(PORT_OUT)/eco2/sources.sha256 $(PORT_OUT)/r2/sources.sha256 \
+	@sha256sum -c --quiet $(PORT_OUT)/reference/sources.sha256 $(PORT_OUT)/r2/sources.sha256 \
 	   || { echo "MISS port_compare sources changed while the benches were built"; exit 1; }
 	@for file in model/moc_ref_pkg.sv tb/moc_tb_pkg.sv tb/kunzite_moc_tb.sv; do \
-	   cmp -s $(ECO2_SRC)/$$file $(R2_SRC)/$$file \
+	   cmp -s $(PORT_REF_SRC)/$$file $(R2_SRC)/$$file \
 	     || { echo "MISS port_compare $$file differs between the releases"; exit 1; }; \
 	 done
 	@$(call port_runs,$(PORT_OUT)/runs.txt,$(PORT_RUNS))
