@@ -29,7 +29,7 @@ sdc  = ["constraints/kunzite_moc_8k_shift.sdc"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["sim/gated/fakeram_256x64.sv"]
+model = ["sim/gated/sram_rule_pkg.sv", "sim/gated/fakeram_256x64.sv"]
 
 [[macro]]
 name = "moc_bank"

@@ -28,7 +28,7 @@ sdc  = ["constraints/moc_bank_1g_shift.sdc"]
 
 [[macro]]
 name  = "fakeram7_128x64"
-model = ["sim/gated/fakeram7_128x64.sv"]
+model = ["sim/gated/sram_rule_pkg.sv", "sim/gated/fakeram7_128x64.sv"]
 
 # ------------------------------------------------------------------
 # Scan

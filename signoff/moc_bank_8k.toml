@@ -28,7 +28,7 @@ sdc  = ["constraints/moc_bank_8k_shift.sdc"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["sim/gated/fakeram_256x64.sv"]
+model = ["sim/gated/sram_rule_pkg.sv", "sim/gated/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------
 # Scan

@@ -6,7 +6,8 @@ TB_K8 := $(BUILD)/tb8k
 
 # Kit cell models and the SRAM model with the clocking rule, as sign-off
 # takes them for the derivative
-TB_K8_MODELS := $(filter-out sim/fakeram7_128x64.sv,$(wildcard sim/*.sv)) sim/gated/fakeram_256x64.sv
+TB_K8_MODELS := $(filter-out sim/fakeram7_128x64.sv,$(wildcard sim/*.sv)) sim/gated/sram_rule_pkg.sv \
+                sim/gated/fakeram_256x64.sv
 
 TB_K8_RTL_bank := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moc_bank_8k.json"))["files"]))')
 TB_K8_RTL_top  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/kunzite_moc_8k.json"))["files"]))')

@@ -11,8 +11,8 @@
 //
 // The rule is one of the functional mode. scan_en drives the test enable of
 // every clock gate and clocks each SRAM with its chip enable low in shift, so
-// the check stands only while scan_en is low. It reads scan_en at the bench's
-// design instance, which every bench names dut.
+// the check stands only while scan_en is low, as the bench copies it into
+// sram_rule_pkg.
 module fakeram7_128x64 (
   output reg [63:0] rd_out,
   input      [6:0]  addr_in,
@@ -29,7 +29,7 @@ module fakeram7_128x64 (
       mem[addr_in] <= wd_in;
     if (ce_in && !we_in)
       rd_out <= mem[addr_in];
-    if (ce_in !== 1'b1 && dut.scan_en !== 1'b1)
+    if (ce_in !== 1'b1 && !sram_rule_pkg::test_enable)
       $error("fakeram7_128x64: clock edge without chip enable, against Specification section 19");
   end
 

@@ -6,8 +6,7 @@
 // the same clock gate as release 2.0 (Specification, section 19). This model
 // behaves as the plain one and fails any run in which the macro sees a rising
 // clock edge without its chip enable while scan_en, the test enable of every
-// clock gate, is low. It reads scan_en at the bench's design instance, which
-// every bench names dut.
+// clock gate, is low, as the bench copies it into sram_rule_pkg.
 module fakeram_256x64 (
   output reg [63:0] rd_out,
   input      [7:0]  addr_in,
@@ -24,7 +23,7 @@ module fakeram_256x64 (
       mem[addr_in] <= wd_in;
     if (ce_in && !we_in)
       rd_out <= mem[addr_in];
-    if (ce_in !== 1'b1 && dut.scan_en !== 1'b1)
+    if (ce_in !== 1'b1 && !sram_rule_pkg::test_enable)
       $error("fakeram_256x64: clock edge without chip enable, against Specification section 19");
   end
 
