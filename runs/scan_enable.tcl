@@ -69,10 +69,27 @@ if {![llength $paths]} {
   puts "scan_enable.tcl: no timed path from scan_en"
   exit 1
 }
-set slack [get_property [lindex $paths 0] slack]
-set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
-puts [format "corner %s budget %d ps endpoints %d worst %s slack %.1f ps" \
-  $corner $budget [llength $paths] $endpoint $slack]
+# The settle time counts the scan flops and clock gates, not the chain ends
+set worst {}
+set ports 0
+foreach path $paths {
+  set endpoint [get_property $path endpoint]
+  if {[$endpoint is_top_level_port]} {
+    incr ports
+    continue
+  }
+  if {$worst eq {}} {
+    set worst $path
+  }
+}
+if {$worst eq {}} {
+  puts "scan_enable.tcl: no path from scan_en ends at a register or clock gate"
+  exit 1
+}
+set slack [get_property $worst slack]
+puts [format "corner %s budget %d ps endpoints %d and %d ports worst %s slack %.1f ps" \
+  $corner $budget [expr {[llength $paths] - $ports}] $ports \
+  [get_full_name [get_property $worst endpoint]] $slack]
 if {$delay eq "max"} {
   puts [format "settle %.1f ps before the edge" [expr {$period - $budget - $slack}]]
 }
