@@ -47,6 +47,9 @@
       "build/k8/src/tb/kunzite_moc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SRAM_RULE"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -56,9 +59,9 @@
       "+test=split +then=fuse_window",
       "+test=invalidate +then=hints_off",
       "+test=collide +then=enable_hold",
-      "+test=axi +seed=1",
+      "+test=axi +seed=1 +then=shift",
       "+test=axi +seed=2 +then=move_elim",
-      "+test=reset_alone",
+      "+test=reset_alone +then=reset_entry",
       "+test=reset_together +then=hints_off",
       "+test=reset_crossing +then=capacity"
     ]

@@ -34,7 +34,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hold +seed=3",
-      "+test=capacity"
+      "+test=capacity",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,8 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=hold +seed=3"
+      "+test=hold +seed=3",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

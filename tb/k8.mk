@@ -11,6 +11,7 @@ TB_K8_MODELS := $(filter-out sim/fakeram7_128x64.sv,$(wildcard sim/*.sv)) sim/ga
 
 TB_K8_RTL_bank := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moc_bank_8k.json"))["files"]))')
 TB_K8_RTL_top  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/kunzite_moc_8k.json"))["files"]))')
+TB_K8_DEFINES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/kunzite_moc_8k.json"))["bench"].get("defines", [])))')
 TB_K8_TB_bank  := model/moc_ref_pkg.sv tb/moc_bank_tb.sv
 TB_K8_TB_top   := model/moc_ref_pkg.sv tb/moc_tb_pkg.sv tb/kunzite_moc_tb.sv
 TB_K8_TOP_bank := moc_bank_tb
@@ -58,7 +59,8 @@ $(TB_K8)/cases/%/src.stamp: $(K8_SRC).stamp tests/cases/capacity_%.patch
 # becomes one C++ function of about half a million lines, which takes the
 # compiler over a quarter of an hour to optimise, so the benches are compiled
 # without optimisation. A capacity run still ends within a second.
-TB_K8_FLAGS := $(TB_VERILATOR_FLAGS) -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
+TB_K8_FLAGS := $(TB_VERILATOR_FLAGS) $(addprefix -D,$(TB_K8_DEFINES)) \
+               -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
 
 tb_k8_binary = $(TB_K8_DIR_$(1))/$(2)/V$(TB_K8_TOP_$(2))
 
