@@ -32,3 +32,12 @@ lappend scan_no_end u_clock_reset/u_divider/*
 # takes no hold buffer, so it hands the bit on through a latch beside it,
 # which opens half a cycle later
 set scan_lockup_after {u_clock_reset/u_divider/*}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The grade keeps 20 ps of setup at sign-off, and the repair after routing
+# aimed at none; its worst path, a scan input padded for hold, was left at
+# +11.9 ps. As in revision A, that repair aims at 25 ps.
+set post_route_setup_margin 25
