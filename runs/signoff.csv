@@ -17,36 +17,36 @@ kunzite_moc_a,timed_endpoints,27130
 kunzite_moc_a,wire_length_um,583499
 kunzite_moc_a_1g,bench_hit_ops_per_cycle,8
 kunzite_moc_a_1g,bench_lookup_latency_cycles,5
-kunzite_moc_a_1g,cell_area_um2,4338.32
+kunzite_moc_a_1g,cell_area_um2,4313.03
 kunzite_moc_a_1g,core_area_um2,50460.7
 kunzite_moc_a_1g,die_area_um2,50462.3
 kunzite_moc_a_1g,die_aspect,2.00892
 kunzite_moc_a_1g,excepted_endpoints,8
-kunzite_moc_a_1g,exceptions,8
-kunzite_moc_a_1g,hold_slack_ns,0.017726
+kunzite_moc_a_1g,exceptions,7
+kunzite_moc_a_1g,hold_slack_ns,0.017016
 kunzite_moc_a_1g,max_delays_ns,1
 kunzite_moc_a_1g,period_ns,1
-kunzite_moc_a_1g,power_mw,141.664
-kunzite_moc_a_1g,setup_slack_ns,0.060295
-kunzite_moc_a_1g,synth_cells,20334
-kunzite_moc_a_1g,timed_endpoints,26994
-kunzite_moc_a_1g,wire_length_um,581441
+kunzite_moc_a_1g,power_mw,141.527
+kunzite_moc_a_1g,setup_slack_ns,0.065708
+kunzite_moc_a_1g,synth_cells,20910
+kunzite_moc_a_1g,timed_endpoints,32119
+kunzite_moc_a_1g,wire_length_um,586551
 kunzite_moc_a_8k,bench_hit_ops_per_cycle,8
 kunzite_moc_a_8k,bench_lookup_latency_cycles,5
-kunzite_moc_a_8k,cell_area_um2,4874.95
+kunzite_moc_a_8k,cell_area_um2,4866.5
 kunzite_moc_a_8k,core_area_um2,78695.6
 kunzite_moc_a_8k,die_area_um2,78697.6
 kunzite_moc_a_8k,die_aspect,1.9039
 kunzite_moc_a_8k,excepted_endpoints,8
-kunzite_moc_a_8k,exceptions,8
-kunzite_moc_a_8k,hold_slack_ns,0.008891
+kunzite_moc_a_8k,exceptions,7
+kunzite_moc_a_8k,hold_slack_ns,0.016227
 kunzite_moc_a_8k,max_delays_ns,1.25
 kunzite_moc_a_8k,period_ns,1.25
-kunzite_moc_a_8k,power_mw,139.035
-kunzite_moc_a_8k,setup_slack_ns,0.059063
-kunzite_moc_a_8k,synth_cells,24005
-kunzite_moc_a_8k,timed_endpoints,29090
-kunzite_moc_a_8k,wire_length_um,693479
+kunzite_moc_a_8k,power_mw,139.002
+kunzite_moc_a_8k,setup_slack_ns,0.069705
+kunzite_moc_a_8k,synth_cells,23341
+kunzite_moc_a_8k,timed_endpoints,34734
+kunzite_moc_a_8k,wire_length_um,688585
 kunzite_moc_a_eco,bench_hit_ops_per_cycle,8
 kunzite_moc_a_eco,bench_lookup_latency_cycles,5
 kunzite_moc_a_eco,cell_area_um2,4127.93
@@ -81,20 +81,20 @@ kunzite_moc_a_metal,timed_endpoints,27138
 kunzite_moc_a_metal,wire_length_um,584800
 kunzite_moc_a_r2,bench_hit_ops_per_cycle,8
 kunzite_moc_a_r2,bench_lookup_latency_cycles,5
-kunzite_moc_a_r2,cell_area_um2,4226.98
+kunzite_moc_a_r2,cell_area_um2,4342.83
 kunzite_moc_a_r2,core_area_um2,50460.7
 kunzite_moc_a_r2,die_area_um2,50462.3
 kunzite_moc_a_r2,die_aspect,2.00892
 kunzite_moc_a_r2,excepted_endpoints,8
-kunzite_moc_a_r2,exceptions,8
-kunzite_moc_a_r2,hold_slack_ns,0.007708
+kunzite_moc_a_r2,exceptions,7
+kunzite_moc_a_r2,hold_slack_ns,0.012339
 kunzite_moc_a_r2,max_delays_ns,1.25
 kunzite_moc_a_r2,period_ns,1.25
-kunzite_moc_a_r2,power_mw,128.485
-kunzite_moc_a_r2,setup_slack_ns,0.099606
-kunzite_moc_a_r2,synth_cells,20150
-kunzite_moc_a_r2,timed_endpoints,26992
-kunzite_moc_a_r2,wire_length_um,577923
+kunzite_moc_a_r2,power_mw,128.464
+kunzite_moc_a_r2,setup_slack_ns,0.061678
+kunzite_moc_a_r2,synth_cells,20144
+kunzite_moc_a_r2,timed_endpoints,32117
+kunzite_moc_a_r2,wire_length_um,583532
 kunzite_moc_a_spare,bench_hit_ops_per_cycle,8
 kunzite_moc_a_spare,bench_lookup_latency_cycles,5
 kunzite_moc_a_spare,cell_area_um2,4274.23
@@ -129,36 +129,36 @@ kunzite_moc_b,timed_endpoints,27130
 kunzite_moc_b,wire_length_um,575965
 kunzite_moc_b_1g,bench_hit_ops_per_cycle,8
 kunzite_moc_b_1g,bench_lookup_latency_cycles,5
-kunzite_moc_b_1g,cell_area_um2,4278.22
+kunzite_moc_b_1g,cell_area_um2,4352.96
 kunzite_moc_b_1g,core_area_um2,48877.4
 kunzite_moc_b_1g,die_area_um2,48877.4
 kunzite_moc_b_1g,die_aspect,1.94583
 kunzite_moc_b_1g,excepted_endpoints,8
-kunzite_moc_b_1g,exceptions,8
-kunzite_moc_b_1g,hold_slack_ns,0.015633
+kunzite_moc_b_1g,exceptions,7
+kunzite_moc_b_1g,hold_slack_ns,0.017349
 kunzite_moc_b_1g,max_delays_ns,1
 kunzite_moc_b_1g,period_ns,1
-kunzite_moc_b_1g,power_mw,141.581
-kunzite_moc_b_1g,setup_slack_ns,0.077714
-kunzite_moc_b_1g,synth_cells,20334
-kunzite_moc_b_1g,timed_endpoints,26994
-kunzite_moc_b_1g,wire_length_um,578216
+kunzite_moc_b_1g,power_mw,141.868
+kunzite_moc_b_1g,setup_slack_ns,0.049155
+kunzite_moc_b_1g,synth_cells,20910
+kunzite_moc_b_1g,timed_endpoints,32119
+kunzite_moc_b_1g,wire_length_um,595132
 kunzite_moc_b_8k,bench_hit_ops_per_cycle,8
 kunzite_moc_b_8k,bench_lookup_latency_cycles,5
-kunzite_moc_b_8k,cell_area_um2,5003.32
+kunzite_moc_b_8k,cell_area_um2,4822.41
 kunzite_moc_b_8k,core_area_um2,76664.5
 kunzite_moc_b_8k,die_area_um2,76664.5
 kunzite_moc_b_8k,die_aspect,1.85471
 kunzite_moc_b_8k,excepted_endpoints,8
-kunzite_moc_b_8k,exceptions,8
-kunzite_moc_b_8k,hold_slack_ns,0.014889
+kunzite_moc_b_8k,exceptions,7
+kunzite_moc_b_8k,hold_slack_ns,0.018397
 kunzite_moc_b_8k,max_delays_ns,1.25
 kunzite_moc_b_8k,period_ns,1.25
-kunzite_moc_b_8k,power_mw,139.334
-kunzite_moc_b_8k,setup_slack_ns,0.066611
-kunzite_moc_b_8k,synth_cells,24005
-kunzite_moc_b_8k,timed_endpoints,29090
-kunzite_moc_b_8k,wire_length_um,695425
+kunzite_moc_b_8k,power_mw,138.933
+kunzite_moc_b_8k,setup_slack_ns,0.063538
+kunzite_moc_b_8k,synth_cells,23341
+kunzite_moc_b_8k,timed_endpoints,34734
+kunzite_moc_b_8k,wire_length_um,685689
 kunzite_moc_b_eco,bench_hit_ops_per_cycle,8
 kunzite_moc_b_eco,bench_lookup_latency_cycles,5
 kunzite_moc_b_eco,cell_area_um2,4112
@@ -193,20 +193,20 @@ kunzite_moc_b_metal,timed_endpoints,27138
 kunzite_moc_b_metal,wire_length_um,577309
 kunzite_moc_b_r2,bench_hit_ops_per_cycle,8
 kunzite_moc_b_r2,bench_lookup_latency_cycles,5
-kunzite_moc_b_r2,cell_area_um2,4304.19
+kunzite_moc_b_r2,cell_area_um2,4226.9
 kunzite_moc_b_r2,core_area_um2,48877.4
 kunzite_moc_b_r2,die_area_um2,48877.4
 kunzite_moc_b_r2,die_aspect,1.94583
 kunzite_moc_b_r2,excepted_endpoints,8
-kunzite_moc_b_r2,exceptions,8
-kunzite_moc_b_r2,hold_slack_ns,0.004794
+kunzite_moc_b_r2,exceptions,7
+kunzite_moc_b_r2,hold_slack_ns,0.010268
 kunzite_moc_b_r2,max_delays_ns,1.25
 kunzite_moc_b_r2,period_ns,1.25
-kunzite_moc_b_r2,power_mw,128.716
-kunzite_moc_b_r2,setup_slack_ns,0.068443
-kunzite_moc_b_r2,synth_cells,20150
-kunzite_moc_b_r2,timed_endpoints,26992
-kunzite_moc_b_r2,wire_length_um,580820
+kunzite_moc_b_r2,power_mw,128.395
+kunzite_moc_b_r2,setup_slack_ns,0.088698
+kunzite_moc_b_r2,synth_cells,20144
+kunzite_moc_b_r2,timed_endpoints,32117
+kunzite_moc_b_r2,wire_length_um,576666
 kunzite_moc_b_spare,bench_hit_ops_per_cycle,8
 kunzite_moc_b_spare,bench_lookup_latency_cycles,5
 kunzite_moc_b_spare,cell_area_um2,4248.2
@@ -235,39 +235,39 @@ moc_bank,setup_slack_ns,0.11928
 moc_bank,synth_cells,3047
 moc_bank,timed_endpoints,7774
 moc_bank,wire_length_um,72502.4
-moc_bank_1g,cell_area_um2,830.652
+moc_bank_1g,cell_area_um2,825.097
 moc_bank_1g,core_area_um2,6502.74
 moc_bank_1g,die_area_um2,6558.32
 moc_bank_1g,excepted_endpoints,0
-moc_bank_1g,exceptions,2
-moc_bank_1g,hold_slack_ns,0.009571
+moc_bank_1g,exceptions,1
+moc_bank_1g,hold_slack_ns,0.010608
 moc_bank_1g,period_ns,1
-moc_bank_1g,power_mw,27.3539
-moc_bank_1g,setup_slack_ns,0.066544
+moc_bank_1g,power_mw,27.3455
+moc_bank_1g,setup_slack_ns,0.052395
 moc_bank_1g,synth_cells,3060
-moc_bank_1g,timed_endpoints,7794
-moc_bank_1g,wire_length_um,74789
-moc_bank_8k,cell_area_um2,814.73
+moc_bank_1g,timed_endpoints,9104
+moc_bank_1g,wire_length_um,75642.6
+moc_bank_8k,cell_area_um2,833.495
 moc_bank_8k,core_area_um2,10223.6
 moc_bank_8k,die_area_um2,11822.9
 moc_bank_8k,excepted_endpoints,0
-moc_bank_8k,exceptions,2
-moc_bank_8k,hold_slack_ns,0.015635
+moc_bank_8k,exceptions,1
+moc_bank_8k,hold_slack_ns,0.013349
 moc_bank_8k,period_ns,1.25
-moc_bank_8k,power_mw,27.7157
-moc_bank_8k,setup_slack_ns,0.07985
+moc_bank_8k,power_mw,27.718
+moc_bank_8k,setup_slack_ns,0.070509
 moc_bank_8k,synth_cells,3063
-moc_bank_8k,timed_endpoints,7818
-moc_bank_8k,wire_length_um,87955.2
-moc_bank_r2,cell_area_um2,820.504
+moc_bank_8k,timed_endpoints,9130
+moc_bank_8k,wire_length_um,89629.1
+moc_bank_r2,cell_area_um2,818.113
 moc_bank_r2,core_area_um2,6502.74
 moc_bank_r2,die_area_um2,6558.32
 moc_bank_r2,excepted_endpoints,0
-moc_bank_r2,exceptions,2
-moc_bank_r2,hold_slack_ns,0.012649
+moc_bank_r2,exceptions,1
+moc_bank_r2,hold_slack_ns,0.012109
 moc_bank_r2,period_ns,1.25
-moc_bank_r2,power_mw,25.2707
-moc_bank_r2,setup_slack_ns,0.083143
+moc_bank_r2,power_mw,25.2697
+moc_bank_r2,setup_slack_ns,0.080578
 moc_bank_r2,synth_cells,3060
-moc_bank_r2,timed_endpoints,7794
-moc_bank_r2,wire_length_um,71825.4
+moc_bank_r2,timed_endpoints,9104
+moc_bank_r2,wire_length_um,72004.5
