@@ -188,7 +188,10 @@ the top's own segment of 643 or 644 flops and then chain k of u_bank0, u_bank1,
 u_bank2 and u_bank3, of 162 or 163 flops each. A lockup latch (DLLx1_ASAP7_75t_L)
 stands ahead of each bank, four in each chain. The last bank drives scan_out through a
 gate without a latch. scan_in and scan_out are timed at 625 ps each way in function
-and at half the shift period in shift. The stitched chains exist in the netlist views,
+and at half the shift period in shift. From release 2.0 scan_en is timed in shift as
+well: it may change at most 2500 ps after a clk edge and must be stable until the
+next, and the settle time that each layout needs is given in the Interface, section
+10. The stitched chains exist in the netlist views,
 not in the RTL, where scan_out is 0. In the netlist scan_out is gated with scan_en, so
 it reads 0 in function as well.
 
@@ -247,14 +250,18 @@ One ``make signoff`` from a clean checkout of commit 2b77cbe rebuilt releases 1.
 3.0 with the same verdicts and signed off the three levels of release 4.0 (section
 15) at the release bars, eighteen configurations in all, with every check of the
 project passing, in 3 h 04 min (run record *Release 4.0, 8K-slot derivative*, section 8).
+The levels of releases 2.0 to 4.0 were then laid out again at commit 9cb8be5 with the
+mends of the Release Notes, section 8. Each gives SIGNOFF PASS in its whole sign-off
+run and passes every check of the project, and sections 13 to 15 give the figures of
+these layouts (run record *Reset entry and sign-off checks*).
 
 The following items stay open.
 
 - The supply feeds are modelled as the pads of section 6. The package's bump map is
   not laid out, and the drop must be analysed again if the pads move.
 - Up to release 1.2, revision B meets hold at FF by 3.9 ps, on the split_set[5]
-  input. Release 2.0 meets it by 23.7 ps there, and its revision B meets hold in
-  shift by 4.8 ps and its revision A at FF by 7.7 ps.
+  input. Release 2.0's revision B meets it by 27.2 ps there, and release 2.0 meets
+  hold at FF by 10.3 ps (B) and 12.3 ps (A), each on an icinv_line input.
 - Every timing figure rests on the SRAM's typical-only view with a 10% derate, and
   the SRAMs' layouts are abstracts, so their GDS is taken from their LEF pins.
 - The top never reads a bank's op_valid, so the partition's valid pipeline is tested
@@ -263,10 +270,10 @@ The following items stay open.
   moc_bank needs a new bank base. Release 2.0's bank holds spares of its own.
 - Release 2.0's power rests on the bank's own workload run, with rd_match in one
   read in four, standing for each of the four copies. So does the grade's.
-- The grade's bank meets hold at FF by 9.6 ps, and the grade clocks the AXI
-  registers about 300 ps earlier against the clk pin than release 2.0 (section 14).
-- Release 4.0's revision A meets hold at FF by 8.9 ps, and release 4.0 clocks its
-  port registers later against the clk pin than release 2.0 (section 15).
+- The grade's bank meets hold at FF by 10.6 ps, and the grade clocks the AXI
+  registers about 270 ps earlier against the clk pin than release 2.0 (section 14).
+- Release 4.0 clocks its port registers at other times against the clk pin than
+  release 2.0, revision B up to 32 ps later (section 15).
 - Bit 4 of FUSE_DIS is sampled once per line, so a block whose groups straddle a
   write follows its last group, unlike bits 0 to 3 (section 12).
 
@@ -381,13 +388,13 @@ Release 2.0 is a new base of the partition and both tops, built from synthesis, 
 lower power. At the top's ports it behaves exactly as release 1.2 does, cycle for
 cycle, with the same outlines, pins, pin order, clocks, resets, budgets and register
 map, so a parent that integrates release 1.2 takes release 2.0 without change. It
-draws 128.49 mW in revision A and 128.72 mW in revision B at the workload (TT),
+draws 128.46 mW in revision A and 128.39 mW in revision B at the workload (TT),
 against 181.29 and 181.48 mW, because each SRAM is now clocked only when it is read
 or written and a bank reads its slots only for a lookup whose tag matched its way
 (Specification, section 19). The current per rail falls from 259 mA to 184 mA, and
-the static drop from 1.78% to 1.53% (A) and from 1.75% to 1.39% (B), against 2.0%.
-Revision B's north inputs meet hold at FF by +23.7 ps, where release 1.2 had +3.9 ps,
-and revision A's by +7.9 ps (icinv_line[32]).
+the static drop from 1.78% to 1.29% (A) and from 1.75% to 1.48% (B), against 2.0%.
+Revision B's north inputs meet hold at FF by +10.3 ps (icinv_line[23]), where release
+1.2 had +3.9 ps, and revision A's by +12.3 ps (icinv_line[19]).
 
 The partition holds twelve spare clusters from this release (section 19.5 of the
 Specification), and the tops keep the clusters of release 1.2, now placed with the
@@ -443,14 +450,14 @@ s_axi_* inputs and outputs                  axi_clk  1000 ps     800 ps
 scan_in, scan_out (func)                    clk      625 ps      500 ps
 ==========================================  =======  ==========  ==========
 
-The AXI port registers are clocked 282 to 343 ps after the clk pin at SS, where
-release 2.0 clocked them 584 to 640 ps after it, so the AXI4-Lite interface's
+The AXI port registers are clocked 310 to 347 ps after the clk pin at SS, where
+release 2.0 clocks them 593 to 615 ps after it, so the AXI4-Lite interface's
 absolute timing at the pins moves by that much (Interface, section 11). A parent that
 balanced its AXI agent to release 2.0 must time it again with the grade's views.
 
-The grade draws 141.66 mW in revision A and 141.58 mW in revision B at the workload
-(TT), against 128.49 and 128.72 mW at 800 MHz, and its static drop is 1.58% (A) and
-1.75% (B), against 2.0%. The partition draws 27.35 mW a copy. Every view of the grade
+The grade draws 141.53 mW in revision A and 141.87 mW in revision B at the workload
+(TT), against 128.46 and 128.39 mW at 800 MHz, and its static drop is 1.69% (A) and
+1.78% (B), against 2.0%. The partition draws 27.35 mW a copy. Every view of the grade
 is new, as the following table gives.
 
 ===========  ====================================================================
@@ -468,9 +475,7 @@ Pin order    unchanged, and the pin comparison finds no pin moved
 The three levels give SIGNOFF PASS with their own configurations (moc_bank_1g,
 kunzite_moc_a_1g, kunzite_moc_b_1g), which hold them to the grade's locked limits,
 to release 2.0's outlines and pins, and to a setup slack of at least +20 ps at SS.
-Their release bars pass on the layouts of the working build (commit 2179b52) and
-again in one ``make signoff`` from a clean checkout of commit bb9e325, which rebuilt
-every level with the same figures (section 9).
+Their layouts are those of commit 9cb8be5 (section 9).
 
 15 Release 4.0
 ==============
@@ -504,17 +509,17 @@ their order and layers and move with the edge. Every SRAM is the kit's 256 x 64
 macro (fakeram_256x64), 36 in all, with the same typical-only timing view and 10%
 derate as before.
 
-The larger clock tree clocks the port registers later against the clk pin: the core
-port registers at 303.8 ps (A) and 322.4 ps (B) at SS, against 293.4 and 283.7 ps, and
-the AXI port registers at 550.6 and 616.6 ps, against 545.7 and 600.6 ps. The budgets
-count from these arrivals, so a parent that balanced its agents to release 2.0 must
-time them again with the derivative's views.
+The larger clock trees clock the port registers at other times against the clk pin:
+the core port registers at 306.9 ps (A) and 321.7 ps (B) at SS, against 308.7 and
+290.1 ps, and the AXI port registers at 541.3 and 588.8 ps, against 551.5 and
+571.6 ps. The budgets count from these arrivals, so a parent that balanced its agents
+to release 2.0 must time them again with the derivative's views.
 
-The derivative draws 139.04 mW (A) and 139.33 mW (B) at the workload (TT), of which
-the 36 SRAMs' allowance is 72 mW, and its static drop is 1.02% (A) and 1.11% (B)
+The derivative draws 139.00 mW (A) and 138.93 mW (B) at the workload (TT), of which
+the 36 SRAMs' allowance is 72 mW, and its static drop is 1.05% (A) and 1.14% (B)
 against 2.0%, with the feed array of the Specification, section 12.1, over the new
 outlines (7 by 4 pairs). Each partition copy draws 27.72 mW in its own run, with a
-drop of 0.13% against 1.0%. The views of release 4.0 are all new, as the following
+drop of 0.22% against 1.0%. The views of release 4.0 are all new, as the following
 table gives.
 
 ===========  ====================================================================

@@ -109,7 +109,8 @@ axi_rst_n  1      in   async       AXI reset, active low
 axi_phase  1      in   clk 450 ps  high in the clk cycle that ends on a rising edge of the
                                    agent's 400 MHz clock, alternates every cycle
 test_mode  1      in   static      1 runs every register on clk, for scan
-scan_en    1      in   shift       scan enable and clock-gate test enable, 0 in func
+scan_en    1      in   shift       scan enable and clock-gate test enable, 0 in func,
+                                   2500 ps in shift (section 10)
 scan_in    8      in   clk 625 ps  scan chain inputs
 scan_out   8      out  clk 625 ps  scan chain outputs, 0 in the func mode
 =========  =====  ===  ==========  =======================================================
@@ -496,8 +497,13 @@ No port accepts a transfer while the logic behind it is in reset. Every ready an
 valid of a domain's ports is low in every cycle in which that domain is in reset.
 These are fill_ready, lk_ready, lk_resp_valid and rn_valid for the core domain, and
 s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid for the AXI
-domain. fill_ready and lk_ready are also low in the first cycle after the core reset,
-because they are driven from registers, and rise in the cycle that starts at R3.
+domain. The four core outputs are registers gated with the synchronized core reset, so
+they are low from the cycle that starts at A2. Releases 1.0 to 1.2 lack that gate: in
+the first cycle in reset fill_ready and lk_ready are still high and lk_resp_valid and
+rn_valid keep their values, so a group or lookup offered in that cycle is taken and
+lost (Release Notes, section 2.5). fill_ready and lk_ready are also low in the first
+cycle after the core reset, because they are driven from registers, and rise in the
+cycle that starts at R3.
 The four-state reset check, on the RTL and on the stitched netlist, sees fill_ready
 and lk_ready rise 3 clk cycles after rst_n rises, and s_axi_awready, s_axi_wready and
 s_axi_arready 3 clk cycles after axi_rst_n rises in its phase of axi_clk. Every
@@ -556,12 +562,12 @@ least 7 of its own cycles, one being lost when the assertion falls in a setup wi
 
 The core reset needs one edge in reset to clear every register that has a reset,
 because every stage's clock gate is open during reset and every stage's valid bit has
-its own synchronous reset. The depth of the pipelines adds nothing, since no stage has
-to be clocked empty. A second edge clears the registers that load from those, such as
-the registered readies and the discard events. A counter access or flush waiting at
-the core is answered at the first edge in reset, and the AXI side takes the answer at
-its next axi_clk edge, at most 2 clk cycles later. Seven cycles cover the longest of
-these, four clk cycles, with margin.
+its own synchronous reset. The depth of the pipelines adds nothing, since no stage
+has to be clocked empty. A second edge clears the registers that load from those,
+such as the discard events. A counter access or flush waiting at the core is answered
+at the first edge in reset, and the AXI side takes the answer at its next axi_clk
+edge, at most 2 clk cycles later. Seven cycles cover the longest of these, four clk
+cycles, with margin.
 
 The AXI reset has a clock in every case, because axi_clk runs from the second clk
 cycle after clk starts. The divider has no reset and only follows axi_phase, so no
@@ -580,6 +586,32 @@ scan_en are 1, clk runs at 10 ns and axi_clk is clk. Eight chains run from scan_
 to scan_out[k] as the Specification, section 13, gives. The RTL drives scan_out to 0
 at both levels, and the chains exist only after stitching. In the stitched netlist
 scan_out is gated with scan_en, so it reads 0 in the func mode as well.
+
+In the shift mode scan_en is 1 at every shift edge and 0 at a capture edge. It may
+change at most 2500 ps after a clk edge, counted as every budget from the mean clock
+arrival at the port registers, and must then be stable until the next edge. Sign-off
+times it at the shift period to every scan flop's select and every clock gate's test
+enable, those of the partitions included, setup at SS and hold at FF. The settle time
+in the following table is what the latest of these paths needs before the clk edge at
+which the new value is used, so scan_en must change at least that long before the
+edge. The hold column is the least hold slack of these paths. The chain ends gated by
+scan_en meet their own 5000 ps budget as well.
+
+=========  ===========  ===========  ===========  ==========================
+Release    Settle, A    Settle, B    Settle,      Hold at FF, A / B /
+                                     moc_bank     moc_bank
+=========  ===========  ===========  ===========  ==========================
+2.0        789 ps       810 ps       422 ps       +43.5 / +35.4 / +26.4 ps
+3.0        1975 ps      1708 ps      838 ps       +21.2 / +40.9 / +31.0 ps
+4.0        672 ps       832 ps       483 ps       +63.2 / +53.8 / +45.3 ps
+=========  ===========  ===========  ===========  ==========================
+
+The figures come from sign-off's timing of the layouts of commit 9cb8be5 (run record
+*Reset entry and sign-off checks*, section 5). The partition's settle time counts
+from its own scan_en pin, whose budget is half the shift period. The grade's flow
+leaves scan_en's setup out of repair (Specification, section 20.3), so its tops need
+the longest settle. Releases 1.0 to 1.2 hold scan_en at 1 in their shift constraints,
+and their settle time is not timed.
 
 11 Release 3.0: 1 GHz speed grade
 =================================
@@ -611,16 +643,18 @@ clock and alternates every cycle, as section 1 gives for 400 MHz. The drive of e
 input (BUFx2_ASAP7_75t_L) and the load of every output (4 fF) are unchanged.
 
 The AXI port registers, the reference of the s_axi_* budgets, are clocked earlier in
-the grade: 282 to 343 ps after the clk pin at SS, where release 2.0 clocked them 584 to
-640 ps after it (Specification, section 20.5). Their inputs are therefore due, and
-their outputs change, that much earlier against the clk pin. The hand-off timing
-views give every arc from the clk pin and carry the move, and an integrator who
-balanced the AXI agent to release 2.0's arrival must time it again with them.
+the grade: 310 to 347 ps after the clk pin at SS, where release 2.0 clocks them 593 to
+615 ps after it (Specification, section 20.5; run record *Reset entry and sign-off
+checks*). Their inputs are therefore due, and their outputs change, that much earlier
+against the clk pin. The hand-off timing views give every arc from the clk pin and
+carry the move, and an integrator who balanced the AXI agent to release 2.0's arrival
+must time it again with them.
 
-In the shift mode every port is held to half the 10 ns shift period, 5000 ps in and
-out, with hold at 0, as in release 2.0. The functional mode holds test_mode and
-scan_en at 0, so the functional scan budgets above bound only the paths from scan_in
-to the first flop of each chain and from the last one to scan_out.
+In the shift mode every port but scan_en is held to half the 10 ns shift period, 5000
+ps in and out, with hold at 0, and scan_en to 2500 ps (section 10), as in release
+2.0. The functional mode holds test_mode and scan_en at 0, so the functional scan
+budgets above bound only the paths from scan_in to the first flop of each chain and
+from the last one to scan_out.
 
 A lookup accepted in cycle n still has its response in n+4 and its op group on the
 rename port in n+5; the fill, split, invalidate, register and reset rules of sections
@@ -664,17 +698,18 @@ of the two revisions stand in the same places, and the east pins keep their orde
 layers and move with the edge by 10 um. Pins stand on the sides and layers of the
 Specification, section 11.4.
 
-The larger top clocks its port registers later against the clk pin than release 2.0
-does, because its clock tree spans a larger die. The mean arrival at SS moves as the
-following table gives (sign-off's timing of the routed layouts, run record *Release
-4.0*). The budgets count from these arrivals, so the inputs are due, and the outputs
-change, that much later against the clk pin; the hand-off timing views give every arc
-from the clk pin and carry the move, and an integrator who balanced the agents to
-release 2.0 must time them again with them.
+The larger top has clock trees of its own, so its port registers are clocked at other
+times against the clk pin than release 2.0's. Revision B clocks them later, and
+revision A slightly earlier. The mean arrival at SS moves as the following table gives
+(sign-off's timing of the routed layouts, run record *Reset entry and sign-off
+checks*). The budgets count from these arrivals, so the inputs are due, and the outputs
+change, that much later or earlier against the clk pin; the hand-off timing views give
+every arc from the clk pin and carry the move, and an integrator who balanced the
+agents to release 2.0 must time them again with them.
 
 =======================  ============  ============  ============  ============
 Port registers, SS       2.0, A        2.0, B        4.0, A        4.0, B
 =======================  ============  ============  ============  ============
-core (clk)               293.4 ps      283.7 ps      303.8 ps      322.4 ps
-AXI (axi_clk)            545.7 ps      600.6 ps      550.6 ps      616.6 ps
+core (clk)               308.7 ps      290.1 ps      306.9 ps      321.7 ps
+AXI (axi_clk)            551.5 ps      571.6 ps      541.3 ps      588.8 ps
 =======================  ============  ============  ============  ============

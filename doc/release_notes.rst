@@ -33,8 +33,9 @@ Releases 1.0 to 2.0 and release 4.0 run the core clock at 1250 ps (800 MHz), and
 release 3.0 at 1000 ps. Figures that rest on the SRAM's typical-only timing view (every timing and power
 figure) are estimates, as the sign-off reports and the Liberty views note. Each
 release's figures are given in its own section, with the earlier release's figure in
-parentheses where the release moved it. The open items of every release are listed
-in section 8.
+parentheses where the release moved it. Releases 2.0 to 4.0 were laid out again with
+the mends of section 8, and the figures of that section are those of their shipped
+layouts. The open items of every release are listed in section 9.
 
 2 Release 1.0
 =============
@@ -135,6 +136,18 @@ own checks pass on the final layouts: floorplan with aspect and channels, clock,
 cell share, flat timing, pin comparison on DEFs and pin order files, scan shift
 through every chain, four-state reset, timing models and hand-off constraints.
 
+2.5 Faults found after the release
+----------------------------------
+
+Release 1.0 is frozen and carries two faults that releases 2.0 to 4.0 mend
+(section 8.1). In the first cycle of a core reset, the cycle that starts at A2
+(Interface, section 9.1), fill_ready and lk_ready are still high and lk_resp_valid
+and rn_valid keep their values, so a group or lookup offered in that cycle is taken
+and lost, and the lookup is never answered. A parent avoids it by offering no group
+and no lookup from the cycle in which rst_n falls. Its sign-off constraints derate
+the SRAM's delays but not its setup and hold times, and hold scan_en at 1 in the
+shift mode, so no path from scan_en is timed.
+
 3 Release 1.1
 =============
 
@@ -228,6 +241,11 @@ reference model and testbench, with the move_elim test. All twelve runs pass, wi
 was added to both routed tops by a scripted ECO, signed off with its own
 configurations, and passed at the release bars. The project's own checks pass on the
 ECO layouts as well.
+
+3.5 Faults found after the release
+----------------------------------
+
+Release 1.1 is frozen and carries the faults of section 2.5.
 
 4 Release 1.2
 =============
@@ -340,6 +358,11 @@ hints_off test. All twelve runs pass, with 30 of 30 and 20 of 20 mutants caught.
 Both spare bases and both metal-only ECOs were signed off with their own
 configurations and passed at the release bars, and the project's own checks pass on
 the four new layouts.
+
+4.5 Faults found after the release
+----------------------------------
+
+Release 1.2 is frozen and carries the faults of section 2.5.
 
 5 Release 2.0
 =============
@@ -687,13 +710,107 @@ were built from synthesis in new outlines and signed off with the +20 ps setup g
 met at each. One ``make signoff`` of all eighteen configurations from a clean
 checkout of commit 2b77cbe passed with every check, in 3 h 04 min.
 
-8 Known limitations
+8 Reset entry and sign-off checks, releases 2.0 to 4.0
+======================================================
+
+8.1 Change
+----------
+
+Two faults and three checks weaker than the documents stated were found in the
+shipped releases 2.0, 3.0 and 4.0, and each is mended in all three, which were then
+laid out again from synthesis and signed off (run record *Reset entry and sign-off
+checks*).
+
+- The core ports' fill_ready, lk_ready, lk_resp_valid and rn_valid cleared only at the
+  edge that ends the first cycle in reset, so a group and a lookup offered in that
+  cycle were taken and lost (Interface, section 9.1). Each is now gated with the
+  synchronized core reset. The patch set ``eco/reset_entry`` follows release 2.0's
+  power recovery set, and its testbench patch adds the reset_entry test, which
+  failed on the unmended sources.
+- The SRAM models with the clocking rule stopped every shift-mode run, since scan_en
+  opens each SRAM clock gate with the chip enable low. They now judge the rule only
+  while scan_en is low, as the bench copies it into ``sram_rule_pkg``, and the shift
+  test of the bank and of the derivative's top, which failed on the earlier models,
+  runs in shift between functional traffic.
+- The SRAM's 10% derate applied to its delays only. Every constraint file of the
+  three releases now derates its setup and hold times as well (``-cell_check``).
+- No sign-off mode timed scan_en. The shift mode now times it at the shift period to
+  every scan flop and clock gate test enable, with a budget of 2500 ps at the tops,
+  and the Interface, section 10, gives the settle time that follows.
+- The hit-way and bank-read assertions and the units' invariants are back in their
+  full form, armed once a reset has been seen, in every release's sources. They
+  leave every netlist unchanged.
+
+The port comparison of release 2.0 now takes release 1.2 with the same reset-entry
+patch as its reference, since release 1.2's ports differ in the first cycle of every
+core reset. Releases 1.0 to 1.2 stay frozen and carry the faults (section 2.5).
+
+8.2 Figures
+-----------
+
+The following figures come from the whole sign-off runs of the working build on the
+layouts of commit 9cb8be5 and from the project's checks of the same layouts (run
+record *Reset entry and sign-off checks*). Each level gave SIGNOFF PASS in its whole
+run, and every check of the project passed on the nine layouts. The figure of the
+earlier layout, from sections 5.2, 6.2 and 7.2, is given in parentheses. The clock
+rows are the clock check's at SS in the func mode, the latest register clock of either
+clock and the spread of clk's registers with the divider set apart. Release 2.0's
+earlier clock figures come from the same check (run record *Release 3.0, 1 GHz speed
+grade*, section 2). The timing model error is the worst of the three corners, and the
+last row gives the farthest register from a complete spare cluster.
+
+==========================  =============  ===============  ===============  =============  ===============  ===============  =============  ===============  ===============
+Figure                      Bank 2.0       A 2.0            B 2.0            Bank 3.0       A 3.0            B 3.0            Bank 4.0       A 4.0            B 4.0
+==========================  =============  ===============  ===============  =============  ===============  ===============  =============  ===============  ===============
+Setup, SS, func (ps)        +80.6 (+83.1)  +61.7 (+99.6)    +88.7 (+68.4)    +52.4 (+66.5)  +65.7 (+60.3)    +49.2 (+77.7)    +70.5 (+79.9)  +69.7 (+59.1)    +63.5 (+66.6)
+Hold, FF, func (ps)         +12.1 (+12.6)  +12.8 (+7.9)     +10.3 (+17.9)    +10.6 (+9.6)   +17.0 (+17.7)    +17.3 (+15.6)    +13.3 (+15.6)  +16.2 (+9.0)     +18.4 (+14.9)
+Hold, FF, shift (ps)        +12.1 (+12.6)  +12.3 (+7.7)     +10.4 (+4.8)     +10.6 (+9.6)   +17.0 (+18.0)    +17.3 (+15.9)    +13.3 (+15.6)  +16.4 (+8.9)     +18.4 (+14.9)
+Power, workload, TT (mW)    25.27 (25.27)  128.46 (128.49)  128.39 (128.72)  27.35 (27.35)  141.53 (141.66)  141.87 (141.58)  27.72 (27.72)  139.00 (139.04)  138.93 (139.33)
+Static IR drop (%)          0.21 (0.21)    1.29 (1.53)      1.48 (1.39)      0.23 (0.23)    1.69 (1.58)      1.78 (1.75)      0.22 (0.13)    1.05 (1.02)      1.14 (1.11)
+Latest clock sink, SS (ps)  167.7 (177.9)  595.9 (589.2)    614.9 (639.9)    183.8 (183.5)  336.9 (329.1)    346.7 (343)      189.6 (183.8)  580.2 (610.8)    632.8 (638.1)
+Skew of clk, SS (ps)        17.9 (13.5)    30.7 (34.9)      43.2 (28.5)      14.2 (17.7)    38.3 (38.1)      31.7 (39.0)      11.7 (17.6)    31.3 (41.2)      39.9 (46.9)
+SLVT share (%)              0.2 (0.0)      3.9 (4.0)        4.9 (4.7)        0.0 (0.0)      5.1 (5.4)        8.9 (4.5)        0.2 (0.2)      4.7 (4.1)        4.3 (4.9)
+Cells at synthesis          3,060 (3,060)  20,144 (20,150)  20,144 (20,150)  3,060 (3,060)  20,910 (20,334)  20,910 (20,334)  3,063 (3,063)  23,341 (24,005)  23,341 (24,005)
+Cells placed                5,962 (6,113)  32,724 (30,683)  30,665 (31,679)  6,058 (6,138)  32,297 (32,407)  31,833 (30,990)  6,188 (5,980)  36,254 (36,612)  35,929 (38,752)
+Flat setup, func, SS (ps)   n/a            +53.9 (+91.1)    +81.1 (+62.7)    n/a            +69.4 (+46.4)    +41.6 (+70.6)    n/a            +64.3 (+51.2)    +56.4 (+59.4)
+Flat hold, func, FF (ps)    n/a            +13.4 (+13.6)    +10.7 (+18.6)    n/a            +16.6 (+15.1)    +18.5 (+18.1)    n/a            +18.2 (+11.7)    +18.8 (+17.6)
+Timing model error (ps)     n/a            7.7 (16.4)       9.3 (9.5)        n/a            16.7 (17.3)      19.1 (15.1)      n/a            6.1 (17.4)       19.0 (15.6)
+Farthest from spares (um)   21.8 (21.5)    24.7 (24.2)      24.5 (24.6)      20.3 (21.6)    24.3 (24.6)      24.7 (24.7)      18.8 (18.3)    24.3 (24.2)      24.3 (24.0)
+==========================  =============  ===============  ===============  =============  ===============  ===============  =============  ===============  ===============
+
+Every level meets the goals of its release: setup at least half of release 1.2's in
+release 2.0 and at least +20 ps in releases 3.0 and 4.0, and release 2.0's power at
+most 163.1 mW (A) and 163.3 mW (B). The least hold margin is now 10.3 ps, at revision
+B of release 2.0, where it was 4.8 ps.
+
+8.3 Verdicts
+------------
+
+The whole sign-off runs of the working build gave SIGNOFF PASS at all nine
+configurations, each with ``--record``, which wrote their figures to
+``runs/signoff.csv`` for the release bars. The project's own checks passed on every
+new layout: floorplan with spares, cell share, clock, flat timing, scan shift,
+four-state reset, timing models, hand-off constraints, pins and pin orders, and both
+port comparisons found no differing cycle.
+
+8.4 Work closed
+---------------
+
+Both faults are mended in releases 2.0, 3.0 and 4.0 with tests that failed before
+the mends, the SRAM's setup and hold times carry the 10% derate in every constraint
+file of the three releases, scan_en is timed in the shift mode with its settle time
+given in the Interface, section 10, and the assertions stand in their full form in
+every release's sources. The nine levels were built again from synthesis and signed
+off (run record *Reset entry and sign-off checks*).
+
+9 Known limitations
 ===================
 
 The following items stay open in the releases above.
 
 - The feeds are modelled as 16 um pads along the M9 straps at the sites of the
   Specification, section 12.1, and the package's bump map still has to be laid out.
+- Releases 1.0 to 1.2 carry the faults of section 2.5.
 - Revision B of releases 1.0 to 1.2 meets hold at FF by 3.9 ps, on a port input.
 - The hold margin and every timing figure rest on the SRAM's typical-only view with
   a 10% derate.
@@ -710,17 +827,23 @@ The following items stay open in the releases above.
 - After release 1.2 the west strip's nearest complete spare cluster is up to 31.4 um
   (A) and 34.7 um (B) from a register, since the hint gates used spares of three and
   four clusters there.
-- Release 2.0's revision B meets hold in shift by 4.8 ps, and its revision A meets
-  hold at FF by 7.7 ps.
-- The grade's bank meets hold at FF by 9.6 ps.
-- The grade moves the AXI registers' clock about 300 ps earlier against the clk pin,
+- Release 2.0's revision B meets hold at FF by 10.3 ps, and its revision A by
+  12.3 ps, each on an icinv_line input.
+- The grade's bank meets hold at FF by 10.6 ps.
+- The grade moves the AXI registers' clock about 270 ps earlier against the clk pin,
   which the AXI agent of a parent balanced to release 2.0 must be timed against
   again (Interface, section 11).
-- Release 4.0 clocks its port registers later against the clk pin than release 2.0
-  (Interface, section 12), so agents balanced to release 2.0 must be timed again.
-- Release 4.0's revision A meets hold at FF by 8.9 ps.
+- Release 4.0 clocks its port registers at other times against the clk pin than
+  release 2.0, revision B up to 32 ps later (Interface, section 12), so agents
+  balanced to release 2.0 must be timed again.
 - The bank's power of releases 2.0 to 4.0 is its own workload run standing for each
   of the four copies; release 4.0's run clocks the slot SRAMs more often than release
   2.0's (run record *Release 4.0, 8K-slot derivative*, section 5).
 - Release 4.0's capacity cases (``make check-cases-capacity``) run outside CI and
   ``make signoff``.
+- In the project's simulator, though not in Verilator, the bank bench's workload run
+  fails (``scenario not reached: read of the set just written``), and the gated SRAM
+  models report a clock edge without chip enable at the first clock edge of each bank
+  run. Both predate the changes of section 8 and were not investigated.
+- The power breakdowns of releases 2.0 to 4.0 were generated from the sign-off runs
+  of the earlier layouts and were not generated again for the layouts of section 8.

@@ -24,23 +24,23 @@ of each release are in the [Release Notes](doc/release_notes.rst).
 
 | Target | Specification or goal | Release 2.0, 800 MHz | Release 3.0, 1 GHz | Release 4.0, 8K slots, 800 MHz |
 |---|---|---|---|---|
-| Layouts and run | | commit fb31727 (records a92c1cf), the working build's sign-off runs, given again by a clean `make signoff` in 3 h 35 min ([run record](runs/release_2_0.rst)) | commit 2179b52 (flow 100dfdf), the working build's sign-off runs, given again by a clean `make signoff` of bb9e325 in 3 h 05 min ([run record](runs/release_3_0.rst)) | commit 03a48f6 (records 2b77cbe), the working build's whole sign-off runs, given again by a clean `make signoff` of 2b77cbe in 3 h 04 min ([run record](runs/release_4_0.rst)) |
-| Sign-off verdict at the release bars | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | PASS / PASS / PASS |
-| Setup slack, SS 0.63 V 100 C, func | >= half of release 1.2's (2.0), >= +20 ps (3.0) | +83.1 / +99.6 / +68.4 ps | +66.5 / +60.3 / +77.7 ps | +79.9 / +59.1 / +66.6 ps (>= +20 ps) |
-| Hold slack, FF, worst mode | >= 0 | +12.6 / +7.7 / +4.8 ps | +9.6 / +17.7 / +15.6 ps | +15.6 / +8.9 / +14.9 ps |
-| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | A +91.1 / +13.6 ps, B +62.7 / +18.6 ps | A +46.4 / +15.1 ps, B +70.6 / +18.1 ps | A +51.2 / +11.7 ps, B +59.4 / +17.6 ps |
-| Power at the workload, TT | A <= 163.1 mW, B <= 163.3 mW (2.0), recorded (3.0) | 25.27 / 128.49 / 128.72 mW | 27.35 / 141.66 / 141.58 mW | 27.72 / 139.04 / 139.33 mW (recorded) |
-| Static IR drop | 1.0% bank, 2.0% top | 0.21 / 1.53 / 1.39% | 0.23 / 1.58 / 1.75% | 0.13 / 1.02 / 1.11% |
-| Insertion delay, SS, latest sink | <= 595 ps (714 via divider) | 158.5 / 545.7 / 600.6 ps (tops: axi_clk) | 162.5 / 300.2 / 312.9 ps | 183.8 / 610.8 / 638.1 ps (tops: axi_clk) |
-| Clock skew, SS | <= 100 ps | 13.5 / 36.1 / 31.5 ps | 17.7 / 38.1 / 39.0 ps (clk's registers) | 17.6 / 41.2 / 46.9 ps |
-| AXI registers against the core registers | within 50 ps (3.0) | - | A -40.2 ps (FF, func), B +22.7 ps (SS, func) | - |
-| SLVT share of cells | <= 35% | 0.0 / 4.0 / 4.7% | 0.0 / 5.4 / 4.5% | 0.2 / 4.1 / 4.9% |
-| Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,060 (6,113) / 20,150 (30,683) / 20,150 (31,679) | 3,060 (6,138) / 20,334 (32,407) / 20,334 (30,990) | 3,063 (5,980) / 24,005 (36,612) / 24,005 (38,752) |
-| Spare clusters, farthest register from one | 12 / 58 / 54, <= 25 um | 21.5 / 24.2 / 24.6 um | 21.6 / 24.6 / 24.7 um | 16 / 73 / 65, 18.3 / 24.2 / 24.0 um |
+| Layouts and run | | commit 9cb8be5, the working build's whole sign-off runs ([run record](runs/reset_entry.rst)) | commit 9cb8be5, the working build's whole sign-off runs ([run record](runs/reset_entry.rst)) | commit 9cb8be5, the working build's whole sign-off runs ([run record](runs/reset_entry.rst)) |
+| Sign-off verdict, whole runs | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | PASS / PASS / PASS |
+| Setup slack, SS 0.63 V 100 C, func | >= half of release 1.2's (2.0), >= +20 ps (3.0) | +80.6 / +61.7 / +88.7 ps | +52.4 / +65.7 / +49.2 ps | +70.5 / +69.7 / +63.5 ps (>= +20 ps) |
+| Hold slack, FF, worst mode | >= 0 | +12.1 / +12.3 / +10.3 ps | +10.6 / +17.0 / +17.3 ps | +13.3 / +16.2 / +18.4 ps |
+| Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | A +53.9 / +13.4 ps, B +81.1 / +10.7 ps | A +69.4 / +16.6 ps, B +41.6 / +18.5 ps | A +64.3 / +18.2 ps, B +56.4 / +18.8 ps |
+| Power at the workload, TT | A <= 163.1 mW, B <= 163.3 mW (2.0), recorded (3.0) | 25.27 / 128.46 / 128.39 mW | 27.35 / 141.53 / 141.87 mW | 27.72 / 139.00 / 138.93 mW (recorded) |
+| Static IR drop | 1.0% bank, 2.0% top | 0.21 / 1.29 / 1.48% | 0.23 / 1.69 / 1.78% | 0.22 / 1.05 / 1.14% |
+| Insertion delay, SS, latest sink | <= 595 ps (714 via divider) | 167.7 / 595.9 / 614.9 ps (tops: axi_clk) | 183.8 / 336.9 / 346.7 ps (B: axi_clk) | 189.6 / 580.2 / 632.8 ps (tops: axi_clk) |
+| Clock skew of clk's registers, SS | <= 100 ps | 17.9 / 30.7 / 43.2 ps | 14.2 / 38.3 / 31.7 ps | 11.7 / 31.3 / 39.9 ps |
+| AXI registers against the core registers | within 50 ps (3.0) | - | A -28.3 ps (FF, func), B +31.1 ps (SS, func) | - |
+| SLVT share of cells | <= 35% | 0.2 / 3.9 / 4.9% | 0.0 / 5.1 / 8.9% | 0.2 / 4.7 / 4.3% |
+| Cells at synthesis (placed) | 20,000 / 18,000 estimated | 3,060 (5,962) / 20,144 (32,724) / 20,144 (30,665) | 3,060 (6,058) / 20,910 (32,297) / 20,910 (31,833) | 3,063 (6,188) / 23,341 (36,254) / 23,341 (35,929) |
+| Spare clusters, farthest register from one | 12 / 58 / 54, <= 25 um | 21.8 / 24.7 / 24.5 um | 20.3 / 24.3 / 24.7 um | 16 / 73 / 65, 18.8 / 24.3 / 24.3 um |
 | Die (aspect) | 52% start (bank), 1.8 to 2.2 wide over deep (top) | 102.924 x 63.720 / 318.394 x 158.490 (2.01) / 308.394 x 158.490 um (1.95) | same outlines, bank start 49.8% | 137.268 x 86.130 (52.0% start) / 387.082 x 203.310 (1.904) / 377.082 x 203.310 um (1.855) |
-| Timing model against the routed top, hand-off SDC | within 25 ps, same worst slack | A 16.4 ps, B 9.5 ps, SDC equal to 0.001 ps | A 17.3 ps, B 15.1 ps, SDC equal in both modes | A 17.4 ps, B 15.6 ps, SDC equal in both modes |
+| Timing model against the routed top, hand-off SDC | within 25 ps, same worst slack | A 7.7 ps, B 9.3 ps, SDC equal to 0.001 ps | A 16.7 ps, B 19.1 ps, SDC equal in both modes | A 6.1 ps, B 19.0 ps, SDC equal in both modes |
 | Pins against the earlier release | none moved (bank: rd_match added in 2.0), A against B east only | bank 1,317 kept and 1 added, tops none of 1,656 moved | bank 1,318 kept, tops none of 1,656 moved | new outlines; bank LEF and pin order file alike (1,320 pins); A against B east only (54 of 1,658) |
-| Ports at the top, cycle for cycle | as the earlier release | 132,124 cycles against 1.2, none differing | 132,124 cycles against 2.0, none differing | release 2.0's function with 8-bit sets; capacity run over all 1,024 lines |
+| Ports at the top, cycle for cycle | as the earlier release | 132,072 cycles against 1.2 with the reset-entry mend, none differing | 132,072 cycles against 2.0, none differing | release 2.0's function with 8-bit sets; capacity run over all 1,024 lines |
 | Sustained hit rate, lookup to rename | >= 7.95 ops/cycle, <= 6 cycles | 8.000, 5 | 8.000, 5 | 8.000, 5 |
 
 ## Status
@@ -60,16 +60,24 @@ Closed (in full in each release's section of the release notes):
   grade's worst paths recorded.
 - Release 4.0: the 8K-slot derivative with 256 sets per way on the 256 x 64 SRAM (patch set `eco/cache_8k`, cases
   74 to 82), from synthesis in new outlines, with spare clusters at both levels and the capacity run.
-- A clean `make signoff` of commit 2b77cbe gave SIGNOFF PASS at all eighteen configurations of releases 1.0 to 4.0
-  (2.0 to 4.0 at the release bars), with every check passing, in 3 h 04 min; CI passed in 906 s.
+- Reset entry and sign-off checks (release notes, section 8): the core ports low from the first cycle of a core
+  reset and the SRAM models' clocking rule held off in shift, each with a test that failed before its mend; the
+  SRAM's setup and hold times derated; scan_en timed in shift with its settle time (Interface, section 10); the
+  units' assertions in full. Releases 2.0 to 4.0 rebuilt from synthesis at commit 9cb8be5, each level SIGNOFF
+  PASS in whole runs of the working build, every own check passing; CI of 9cb8be5 passed in 1,124 s.
+- The Interface and Integration Notes state rename's bar on waiting for the lookup port, CTRL bit 1 as a read
+  performs it, the cycle of a line write, the lag of a counter, the counting of cancelled blocks and held ninth
+  slots, a counter write with no strobe, a counter access at the end of a core reset and the AXI bounds (commit
+  641e6f3).
+- Releases 1.0 to 1.2 stay frozen with the faults of release notes, section 2.5.
 
-Open, each given in full in the release notes, section 8:
+Open, each given in full in the release notes, section 9:
 
 - The feeds are modelled as 16 um pads on the M9 straps (Specification, section 12.1), and the package's bump map
   is not yet laid out.
 - Every timing figure and hold margin rests on the SRAM's typical-only view with a 10% derate.
 - Thin hold margins at FF: revision B of releases 1.0 to 1.2 by 3.9 ps on a port input, release 2.0's revision B by
-  4.8 ps in shift and revision A by 7.7 ps, the grade's bank by 9.6 ps.
+  10.3 ps and revision A by 12.3 ps, the grade's bank by 10.6 ps.
 - The fill strip's share in clearing the channel mouth was not isolated (Design Review, case 22).
 - The held last instruction is formed with the next group of its block, not as the release 1.1 change was first
   stated (Design Review, case 34).
@@ -77,11 +85,11 @@ Open, each given in full in the release notes, section 8:
 - Release 1.2's bank has no spare cells, so a fix inside it needs a new bank base (release 2.0's holds twelve).
 - After release 1.2 the west strip's nearest complete spare cluster is up to 31.4 um (A) and 34.7 um (B) from a
   register.
-- The grade clocks the AXI registers about 300 ps earlier against the clk pin, so a parent's AXI agent balanced to
+- The grade clocks the AXI registers about 270 ps earlier against the clk pin, so a parent's AXI agent balanced to
   release 2.0 must be timed again (Interface, section 11).
-- Release 4.0 clocks its port registers later against the clk pin than release 2.0 (Interface, section 12), its
-  revision A meets hold at FF by 8.9 ps, its bank's power rests on a workload run that clocks the slot SRAMs more
-  often than release 2.0's, and its capacity cases (`make check-cases-capacity`) run outside CI and `make signoff`.
+- Release 4.0 clocks its port registers at other times against the clk pin than release 2.0 (Interface, section
+  12), its bank's power rests on a workload run that clocks the slot SRAMs more often than release 2.0's, and its
+  capacity cases (`make check-cases-capacity`) run outside CI and `make signoff`.
 
 ## Using the repository
 
