@@ -33,9 +33,9 @@ Releases 1.0 to 2.0 and release 4.0 run the core clock at 1250 ps (800 MHz), and
 release 3.0 at 1000 ps. Figures that rest on the SRAM's typical-only timing view (every timing and power
 figure) are estimates, as the sign-off reports and the Liberty views note. Each
 release's figures are given in its own section, with the earlier release's figure in
-parentheses where the release moved it. Releases 2.0 to 4.0 were laid out again with
-the mends of section 8, and the figures of that section are those of their shipped
-layouts. The open items of every release are listed in section 9.
+parentheses where the release moved it. Releases 2.0 to 4.0 were laid out again at
+commit 9cb8be5 with the mends of section 8, and the figures of that section are those
+of their shipped layouts. The open items of every release are listed in section 9.
 
 2 Release 1.0
 =============
