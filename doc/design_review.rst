@@ -273,8 +273,10 @@ test at any index width. A covering run that has not passed yet is marked so.
        with 625 ps at each end, which cannot be met. Every run reads about -157 ps,
        repair stalls on those eight ends, and the real worst slack is hidden.
      - low
-     - The flow constraints declare that port-to-port path false for setup, with the
-       reason that scan_en is static in both sign-off modes.
+     - The flow constraints declare that port-to-port path false for setup, since
+       scan_en is 0 throughout the functional mode. Releases 1.0 to 1.2 hold it static
+       in both sign-off modes, and from release 2.0 the shift mode times the path at
+       the shift period.
      - flow reports of both tops
    * - 27
      - The rename hold register and the clock gates of the rename register and skid
