@@ -253,7 +253,9 @@ project passing, in 3 h 04 min (run record *Release 4.0, 8K-slot derivative*, se
 The levels of releases 2.0 to 4.0 were then laid out again at commit 9cb8be5 with the
 mends of the Release Notes, section 8. Each gives SIGNOFF PASS in its whole sign-off
 run and passes every check of the project, and sections 13 to 15 give the figures of
-these layouts (run record *Reset entry and sign-off checks*).
+these layouts (run record *Reset entry and sign-off checks*). One ``make signoff`` from
+a clean checkout of commit 9cb8be5 signed off all eighteen configurations, those of
+releases 2.0 to 4.0 at the release bars, with every check passing, in 3 h 08 min.
 
 The following items stay open.
 

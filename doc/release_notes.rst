@@ -788,7 +788,11 @@ B of release 2.0, where it was 4.8 ps.
 
 The whole sign-off runs of the working build gave SIGNOFF PASS at all nine
 configurations, each with ``--record``, which wrote their figures to
-``runs/signoff.csv`` for the release bars. The project's own checks passed on every
+``runs/signoff.csv`` for the release bars. One ``make signoff`` from a clean checkout
+of commit 9cb8be5 with an empty build folder then rebuilt every level of releases 1.0
+to 4.0 and gave SIGNOFF PASS at all eighteen configurations, the nine of releases 2.0
+to 4.0 at the release bars (``signoff run --release``), in 3 h 08 min (run record *Reset
+entry and sign-off checks*, section 7). The project's own checks passed on every
 new layout: floorplan with spares, cell share, clock, flat timing, scan shift,
 four-state reset, timing models, hand-off constraints, pins and pin orders, and both
 port comparisons found no differing cycle.

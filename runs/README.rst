@@ -118,4 +118,5 @@ eighteen configurations, those of releases 2.0 to 4.0 at the release bars, with 
 check passing, in 3 h 04 min, in two lists side by side. The rows at 9cb8be5 are
 whole sign-off runs with ``--record`` of the nine levels of releases 2.0 to 4.0, laid
 out again from synthesis with the reset-entry and sign-off mends, and their figures
-replace the earlier ones in signoff.csv. The clean run of 9cb8be5 took CLEANTIME.
+replace the earlier ones in signoff.csv. The clean run of 9cb8be5 signed off all eighteen configurations, those of releases 2.0
+to 4.0 at the release bars, with every check passing, in 3 h 08 min.

@@ -162,6 +162,14 @@ new reset_entry and shift runs.
 7. Release bars and clean checkout
 ==================================
 
+One ``make -j4 signoff`` from a clean checkout of commit 9cb8be5 with an empty build
+folder rebuilt every level of releases 1.0 to 4.0 and exited 0 in 11,317 s (3 h 08 min).
+It gave SIGNOFF PASS at all eighteen configurations, the nine of releases 2.0 to 4.0
+at the release bars (``--release``), whose record check compared every main figure
+with the whole runs above, every check of the project passed on every layout, and
+both port comparisons found no differing cycle. Releases 1.0 to 1.2 rebuilt with
+their recorded figures.
+
 CI from a fresh clone of commit 9cb8be5, with an empty home folder, passed in 1,124 s
 (``.ci/run``, ``make ci``): every level's bench, coverage and mutants, the partitions'
 flows through placement with their proofs, the early sign-off runs and every check's

@@ -24,8 +24,8 @@ of each release are in the [Release Notes](doc/release_notes.rst).
 
 | Target | Specification or goal | Release 2.0, 800 MHz | Release 3.0, 1 GHz | Release 4.0, 8K slots, 800 MHz |
 |---|---|---|---|---|
-| Layouts and run | | commit 9cb8be5, the working build's whole sign-off runs ([run record](runs/reset_entry.rst)) | commit 9cb8be5, the working build's whole sign-off runs ([run record](runs/reset_entry.rst)) | commit 9cb8be5, the working build's whole sign-off runs ([run record](runs/reset_entry.rst)) |
-| Sign-off verdict, whole runs | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | PASS / PASS / PASS |
+| Layouts and run | | commit 9cb8be5, the working build's whole sign-off runs, given again by a clean `make signoff` in 3 h 08 min ([run record](runs/reset_entry.rst)) | commit 9cb8be5, the working build's whole sign-off runs, given again by a clean `make signoff` in 3 h 08 min ([run record](runs/reset_entry.rst)) | commit 9cb8be5, the working build's whole sign-off runs, given again by a clean `make signoff` in 3 h 08 min ([run record](runs/reset_entry.rst)) |
+| Sign-off verdict at the release bars | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | PASS / PASS / PASS |
 | Setup slack, SS 0.63 V 100 C, func | >= half of release 1.2's (2.0), >= +20 ps (3.0) | +80.6 / +61.7 / +88.7 ps | +52.4 / +65.7 / +49.2 ps | +70.5 / +69.7 / +63.5 ps (>= +20 ps) |
 | Hold slack, FF, worst mode | >= 0 | +12.1 / +12.3 / +10.3 ps | +10.6 / +17.0 / +17.3 ps | +13.3 / +16.2 / +18.4 ps |
 | Flat setup / hold across the hierarchy (func, SS / FF) | >= 0 | A +53.9 / +13.4 ps, B +81.1 / +10.7 ps | A +69.4 / +16.6 ps, B +41.6 / +18.5 ps | A +64.3 / +18.2 ps, B +56.4 / +18.8 ps |
@@ -63,8 +63,9 @@ Closed (in full in each release's section of the release notes):
 - Reset entry and sign-off checks (release notes, section 8): the core ports low from the first cycle of a core
   reset and the SRAM models' clocking rule held off in shift, each with a test that failed before its mend; the
   SRAM's setup and hold times derated; scan_en timed in shift with its settle time (Interface, section 10); the
-  units' assertions in full. Releases 2.0 to 4.0 rebuilt from synthesis at commit 9cb8be5, each level SIGNOFF
-  PASS in whole runs of the working build, every own check passing; CI of 9cb8be5 passed in 1,124 s.
+  units' assertions in full. Releases 2.0 to 4.0 rebuilt from synthesis at commit 9cb8be5; a clean `make
+  signoff` of 9cb8be5 gave SIGNOFF PASS at all eighteen configurations of releases 1.0 to 4.0 (2.0 to 4.0 at the
+  release bars), with every check passing, in 3 h 08 min; CI of 9cb8be5 passed in 1,124 s.
 - The Interface and Integration Notes state rename's bar on waiting for the lookup port, CTRL bit 1 as a read
   performs it, the cycle of a line write, the lag of a counter, the counting of cancelled blocks and held ninth
   slots, a counter write with no strobe, a counter access at the end of a core reset and the AXI bounds (commit
