@@ -388,15 +388,17 @@ Every check of the project passes on the four layouts.
 
 Release 2.0 is a new base of the partition and both tops, built from synthesis, for
 lower power. At the top's ports it behaves exactly as release 1.2 does, cycle for
-cycle, with the same outlines, pins, pin order, clocks, resets, budgets and register
-map, so a parent that integrates release 1.2 takes release 2.0 without change. It
-draws 128.46 mW in revision A and 128.39 mW in revision B at the workload (TT),
-against 181.29 and 181.48 mW, because each SRAM is now clocked only when it is read
-or written and a bank reads its slots only for a lookup whose tag matched its way
-(Specification, section 19). The current per rail falls from 259 mA to 184 mA, and
-the static drop from 1.78% to 1.29% (A) and from 1.75% to 1.48% (B), against 2.0%.
-Revision B's north inputs meet hold at FF by +10.3 ps (icinv_line[23]), where release
-1.2 had +3.9 ps, and revision A's by +12.3 ps (icinv_line[19]).
+cycle, except in the first cycle of a core reset, in which its core ports' readies
+and valids are low (Interface, section 9.1). It has the same outlines, pins, pin
+order, clocks, resets, budgets and register map, so a parent that integrates release
+1.2 takes release 2.0 without change. It draws 128.46 mW in revision A and 128.39 mW
+in revision B at the workload (TT), against 181.29 and 181.48 mW, because each SRAM
+is now clocked only when it is read or written and a bank reads its slots only for a
+lookup whose tag matched its way (Specification, section 19). The current per rail
+falls from 259 mA to 184 mA, and the static drop from 1.78% to 1.29% (A) and from
+1.75% to 1.48% (B), against 2.0%. Revision B's north inputs meet hold at FF by +10.3
+ps (icinv_line[23]), where release 1.2 had +3.9 ps, and revision A's by +12.3 ps
+(icinv_line[19]).
 
 The partition holds twelve spare clusters from this release (section 19.5 of the
 Specification), and the tops keep the clusters of release 1.2, now placed with the

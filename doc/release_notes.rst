@@ -372,14 +372,16 @@ Release 1.2 is frozen and carries the faults of section 2.5.
 
 Release 2.0 is a power recovery on a new base of the partition and both tops, built
 from synthesis. At the top's ports it does exactly what release 1.2 does, cycle for
-cycle, in the same outlines, pins and pin order, and it draws 29% less power at the
-workload: 128.49 mW in revision A and 128.72 mW in revision B, against 181.29 and
-181.48 mW. Almost all of the power was the SRAMs' clock energy, which their view
-charges on every edge. Each SRAM is now clocked only when it is read or written, and
-the tags are read one cycle ahead, so that a bank reads its slots only for a lookup
-whose tag matched its way (new bank input ``rd_match``; Specification, section 19;
-Interface, section 2). Load enables on the bank's op_data and W2 registers, the
-select's skid and the valid bits save the rest.
+cycle, except in the first cycle of a core reset, in which its core ports' readies
+and valids are low (Interface, section 9.1, and section 8.1 here). It keeps the same
+outlines, pins and pin order, and it draws 29% less power at the workload: 128.49 mW
+in revision A and 128.72 mW in revision B, against 181.29 and 181.48 mW. Almost all
+of the power was the SRAMs' clock energy, which their view charges on every edge.
+Each SRAM is now clocked only when it is read or written, and the tags are read one
+cycle ahead, so that a bank reads its slots only for a lookup whose tag matched its
+way (new bank input ``rd_match``; Specification, section 19; Interface, section 2).
+Load enables on the bank's op_data and W2 registers, the select's skid and the valid
+bits save the rest.
 
 The partition now holds spare cells: twelve clusters of 13 spares and a tie cell,
 two in each unpack column and four north of the SRAMs. The tops hold release 1.2's
@@ -387,9 +389,10 @@ two in each unpack column and four north of the SRAMs. The tops hold release 1.2
 are unchanged, so they rebuild exactly. The change to the RTL and the partition's
 testbench is the patch set in ``eco/power_recovery``, which make applies after
 releases 1.1's and 1.2's to ``build/r2/src``. The locked top testbench runs on it
-unchanged, and the port comparison with release 1.2 finds no difference in 132,124
-cycles. The sign-off configurations are ``moc_bank_r2``, ``kunzite_moc_a_r2`` and
-``kunzite_moc_b_r2``.
+unchanged. The port comparison takes release 1.2 with the reset-entry patch of
+section 8.1 as its reference and finds no difference in 132,072 cycles (run record
+*Reset entry and sign-off checks*, section 6). The sign-off configurations are
+``moc_bank_r2``, ``kunzite_moc_a_r2`` and ``kunzite_moc_b_r2``.
 
 Every view of release 2.0 is new. The bank's LEF gains the pin ``rd_match`` beside
 ``rd_hold``, with every other pin where it was, and its Liberty, GDS, netlist and
@@ -448,9 +451,9 @@ Pins                                                    bank: rd_match added,  1
                                                         none moved against
                                                         release 1.2, A
                                                         against B east only
-Ports at the top, cycle for cycle                       as release 1.2         n/a                 132,124 cycles
-                                                                                                   over 16 bench
-                                                                                                   runs, none
+Ports at the top, cycle for cycle                       as release 1.2, but    n/a                 132,124 cycles
+                                                        the first cycle of                         over 16 bench
+                                                        a core reset (8.1)                         runs, none
                                                                                                    differing
 Sustained hit rate, lookup to rename                    >= 7.95 ops/cycle, <=  n/a                 8.000, 5            8.000, 5
                                                         6 cycles

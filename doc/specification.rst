@@ -1414,11 +1414,13 @@ own type. Release 1.2's change (section 17) is made in this way.
 ==============================
 
 Release 2.0 is a new base of the partition and both tops, built from synthesis. At
-the top's ports it does exactly what release 1.2 does, cycle for cycle, in the same
-outlines and pin places, and it draws at least a tenth less power at the workload.
-From this release the partition also holds spare cells (section 19.5). The change is
-a third patch set, applied after those of releases 1.1 and 1.2 to a copy of its own,
-so that releases 1.0 to 1.2 still rebuild exactly from the same checkout.
+the top's ports it does exactly what release 1.2 does, cycle for cycle, except in
+the first cycle of a core reset, in which its core ports' readies and valids are low
+(Interface, section 9.1); it keeps the same outlines and pin places, and it draws at
+least a tenth less power at the workload. From this release the partition also holds
+spare cells (section 19.5). The change is a third patch set, applied after those of
+releases 1.1 and 1.2 to a copy of its own, so that releases 1.0 to 1.2 still rebuild
+exactly from the same checkout.
 
 19.1 Where the power goes
 -------------------------

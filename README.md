@@ -40,7 +40,7 @@ of each release are in the [Release Notes](doc/release_notes.rst).
 | Die (aspect) | 52% start (bank), 1.8 to 2.2 wide over deep (top) | 102.924 x 63.720 / 318.394 x 158.490 (2.01) / 308.394 x 158.490 um (1.95) | same outlines, bank start 49.8% | 137.268 x 86.130 (52.0% start) / 387.082 x 203.310 (1.904) / 377.082 x 203.310 um (1.855) |
 | Timing model against the routed top, hand-off SDC | within 25 ps, same worst slack | A 7.7 ps, B 9.3 ps, SDC equal to 0.001 ps | A 16.7 ps, B 19.1 ps, SDC equal in both modes | A 6.1 ps, B 19.0 ps, SDC equal in both modes |
 | Pins against the earlier release | none moved (bank: rd_match added in 2.0), A against B east only | bank 1,317 kept and 1 added, tops none of 1,656 moved | bank 1,318 kept, tops none of 1,656 moved | new outlines; bank LEF and pin order file alike (1,320 pins); A against B east only (54 of 1,658) |
-| Ports at the top, cycle for cycle | as the earlier release | 132,072 cycles against 1.2 with the reset-entry mend, none differing | 132,072 cycles against 2.0, none differing | release 2.0's function with 8-bit sets; capacity run over all 1,024 lines |
+| Ports at the top, cycle for cycle | as the earlier release (2.0: except in the first cycle of a core reset, Interface 9.1) | 132,072 cycles against 1.2 with the reset-entry mend, none differing | 132,072 cycles against 2.0, none differing | release 2.0's function with 8-bit sets; capacity run over all 1,024 lines |
 | Sustained hit rate, lookup to rename | >= 7.95 ops/cycle, <= 6 cycles | 8.000, 5 | 8.000, 5 | 8.000, 5 |
 
 ## Status
