@@ -70,6 +70,9 @@ Closed (in full in each release's section of the release notes):
   performs it, the cycle of a line write, the lag of a counter, the counting of cancelled blocks and held ninth
   slots, a counter write with no strobe, a counter access at the end of a core reset and the AXI bounds (commit
   641e6f3).
+- The Specification (section 19), the Integration Notes (section 13) and the release notes (section 5) state that
+  release 2.0's ports equal release 1.2's cycle for cycle except in the first cycle of a core reset (commit
+  74e8fcd, documents only).
 - Releases 1.0 to 1.2 stay frozen with the faults of release notes, section 2.5.
 
 Open, each given in full in the release notes, section 9:
